@@ -1,0 +1,409 @@
+Ludhiana-RXA specification
+==========================
+
+Ludhiana-RXA is the receive aligner of one slice of a Fibre Channel switch.
+It takes eight SerDes lanes at 57.8 Gb/s, finds the alignment markers of each
+lane, deskews and reorders the four lanes of each 256GFC port, hands 256-bit
+codeword beats to two RS(544,514) decoders, and turns their corrected 257-bit
+blocks back into 64b/66b blocks for the MAC. It is built in ASAP7 at 1.41 GHz
+as eight identical lane partitions (``rxa_lane``) under a top level
+(``ludhiana_rxa``). The pins and registers are given in the interface
+document; this document gives the function behind them, the clocking and the
+floorplan.
+
+Rates
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Lane word
+     - 64 bits at 903.1 MHz (57.8 Gb/s), 0.64 words per core cycle
+   * - Core cycle
+     - 709 ps (1.41 GHz)
+   * - Codeword
+     - 5440 bits, 1360 bits a lane (21.25 lane words)
+   * - Codeword group
+     - four codewords fill 85 lane words exactly, starting at bits 0, 16, 32
+       and 48 of lane words 0, 21, 42 and 63 of the group
+   * - Corrected blocks
+     - 20 blocks of 257 bits a codeword; about 0.60 a core cycle a port
+       needed, one a cycle accepted
+   * - Deskew depth
+     - 128 words a lane, 141.7 ns at the lane rate
+
+The four lanes of a port carry one far-end clock, so they run at the same
+long-term rate and differ only in phase. The two ports and the core clock are
+independent within 100 ppm.
+
+Line format
+-----------
+
+Bit 0 of each word is the first bit received. A lane's bit stream is cut into
+64-bit words at an unknown bit offset. Every lane carries a quarter of each
+codeword, 1360 bits, and codewords follow each other without gaps.
+
+Alignment marker
+~~~~~~~~~~~~~~~~
+
+Every MARKER_GROUPS groups of four codewords, the first codeword of the group
+is a marker codeword. Its first 64 bits on each lane are that lane's marker:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Content
+   * - 47 to 0
+     - Marker pattern 0x9D71C4A2E35B (bit 0 first, so bit 0 of the marker is
+       bit 0 of the constant)
+   * - 55 to 48
+     - Lane number n (0 to 3) in bits 49 and 48; bits 55 to 50 are 0
+   * - 63 to 56
+     - The complement of bits 55 to 48
+
+A 64-bit window is a *match* when at most THRESHOLD bits of its bits 47 to 0
+differ from the pattern and its lane field is *valid*: bits 63 to 56 are the
+complement of bits 55 to 48, and bits 55 to 50 are 0. A marker that is not a
+match is a *bad marker*.
+
+The marker spacing is a whole number of groups, so that every marker falls at
+the same bit offset of the lane word as the one before it. The reset value is
+1024 groups (4096 codewords, 87,040 lane words). A testbench may program a
+shorter spacing; the least allowed is 2 groups, which keeps at most one
+marker of a lane in its deskew memory.
+
+Lane partition
+--------------
+
+Capture and FIFO
+~~~~~~~~~~~~~~~~
+
+The SerDes word is registered on ``rx_clk`` and written into an 8-entry
+asynchronous FIFO, one entry each ``rx_clk`` cycle. Pointers cross between
+the clocks as 4-bit Gray codes through two-stage synchronizers. The read side
+on ``core_clk`` takes one word in each cycle in which the FIFO is not empty.
+Because the core reads faster than the lane writes, the FIFO runs nearly
+empty and never overflows while the core side runs.
+
+While the read side is in reset, its read pointer follows the synchronized
+write pointer, so the FIFO is empty when the reset ends and no word written
+before or during the reset is read.
+
+Slip window
+~~~~~~~~~~~
+
+The slip window holds the last two words read, ``{word[t], word[t-1]}``,
+as 128 bits. The aligned word at bit offset o (0 to 63) is bits o+63 to o of
+the window. Once locked, the window gives one aligned word for each word read.
+
+Marker search
+~~~~~~~~~~~~~
+
+The search tests SEARCH_OFFSETS bit offsets of each window at once (the
+package parameter, 16 to 64; 64 in this design). The 64 offsets are divided
+into 64 / SEARCH_OFFSETS groups. While hunting, the search tests the offsets
+of one group on every window, and moves to the next group (cyclically) after
+every MARKER_GROUPS x 85 words read, counted from the start of the hunt. Each
+such span contains exactly one marker, so each group is tested against one
+marker. When several offsets match in one window, the lowest offset is taken.
+The search is pipelined; its latency is internal and does not show at the
+pins.
+
+Lock machine
+~~~~~~~~~~~~
+
+The lock machine has three states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Behaviour
+     - Leaves when
+   * - HUNT
+     - The search runs. ``lane_hunt`` is 1.
+     - A match is found at offset o with lane number n: go to CONFIRM, with
+       the offset and lane number held.
+   * - CONFIRM
+     - The window at offset o is checked exactly MARKER_GROUPS x 85 words
+       after the candidate.
+     - That window is a match with lane number n: go to LOCK, and this marker
+       is the first word out. Otherwise go to HUNT, continuing with the next
+       group.
+   * - LOCK
+     - Every aligned word is output. The window at each marker position is
+       checked.
+     - LOSS_LIMIT bad markers in a row: go to HUNT. A good marker clears the
+       count. A marker with another lane number is a bad marker.
+
+LOCK_COUNT counts entries to LOCK, LOSS_COUNT exits from LOCK, and
+MARKER_ERRORS bad markers in LOCK. A failed confirmation counts in none of
+them.
+
+In LOCK the lane outputs each aligned word with ``lane_valid``, the word at
+each marker position with ``lane_marker``, and ``lane_start`` with
+``lane_phase`` on words 0, 21, 42 and 63 of each 85-word group counted from
+the marker (phases 0, 1, 2 and 3). ``lane_number`` holds n and ``lane_lock``
+is 1. A bad marker in LOCK is still flagged with ``lane_marker``, since the
+position is known.
+
+Lock time
+~~~~~~~~~
+
+Lock time is counted from the first marker that reaches the search after the
+hunt starts, to the marker word that enters LOCK. With no bit errors it is at
+most 64 / SEARCH_OFFSETS marker periods, confirmation included: the group
+that holds the lane's offset is tested within the first 64 / SEARCH_OFFSETS
+- 1 periods, and confirmation takes one more. At SEARCH_OFFSETS = 64 lock is
+reached at the second marker, one period after the first; at 16 it takes up
+to four periods.
+
+Counters and ring node
+~~~~~~~~~~~~~~~~~~~~~~
+
+The lock machine's counters run on ``core_clk``. The lane's status and
+counters are copied to ring shadow registers by a two-phase handshake: the
+core side holds a snapshot and toggles a request, the ring side copies the
+snapshot and returns the toggle, and only then does the core side take a new
+snapshot. The configuration (CONFIG, MARKER_GROUPS) is held on the ring side
+and copied to the core side whenever a toggle that follows each write is seen
+there, and once after each core reset.
+
+Top level
+---------
+
+Deskew
+~~~~~~
+
+Each port has one two-port SRAM of 128 x 64 bits for each of its four lanes.
+A lane's valid words are registered once in the north band and written into
+its SRAM in order. Writing starts with a marker word at address 0.
+
+The port aligns as follows.
+
+1. Each locked lane starts writing at its next marker word (``lane_valid``
+   with ``lane_marker``).
+2. A lane that has written 128 words before all four lanes have started
+   stops, and starts again at its next marker. A lane whose next marker
+   arrives while the port is not aligned also starts again at address 0.
+3. When all four lanes have started, and their lane numbers are all
+   different, the port is aligned. If two lanes carry the same number, the
+   attempt is abandoned and counted in ALIGN_ERRORS, and all lanes start
+   again at their next markers.
+4. While aligned, the port reads address r from all four SRAMs in the same
+   cycle, as soon as every lane has written address r, and then moves to
+   r + 1 (modulo 128).
+
+The port leaves alignment, clears the codeword output and starts again at
+step 1 when:
+
+* a lane of the port loses lock or is disabled,
+* a lane would overwrite an address that has not been read (overflow),
+* a marker word of one lane is read without marker words of the other three
+  at the same address (marker out of step),
+* a lane's ``lane_start`` and ``lane_phase`` disagree with the position of
+  its word counted from its marker (framing disagreement),
+* the port is disabled.
+
+Each of these, except lock loss and disabling, counts in ALIGN_ERRORS.
+
+The write and the read of one address never fall in one cycle, because an
+address is read only after its write has completed.
+
+Reorder and codeword output
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The four words read in one cycle are registered, placed in logical order by
+the lane numbers (logical lane l comes from the port lane whose marker
+carries l), and registered on ``cw<p>_*``. The port counts the words read
+from the marker: word 0 of every 85-word group carries ``cw<p>_start`` with
+phase 0, words 21, 42 and 63 carry it with phases 1, 2 and 3, and a beat read
+from the marker address carries ``cw<p>_marker``.
+
+Transcode reversal
+~~~~~~~~~~~~~~~~~~
+
+A corrected block b (257 bits) is turned into four 66-bit blocks as in the
+usual 256b/257b transcoding of RS-FEC Ethernet PHYs (IEEE 802.3, clause 91,
+"Transcode").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Blocks
+   * - b[0] = 1
+     - Four data blocks; block i payload is b[64i+64:64i+1].
+   * - b[0] = 0, some of b[4:1] = 0
+     - Block i is a data block where b[1+i] = 1 and a control block where it
+       is 0. Let c be the first control block. Blocks i < c have payload
+       b[64i+68:64i+5]. Block c has payload bits 63 to 8 from b[64c+64:64c+9]
+       and the block type from the 4-bit code b[64c+8:64c+5]. Blocks i > c
+       have payload b[64i+64:64i+1].
+   * - b[0] = 0, b[4:1] = 1111
+     - Invalid: four error blocks.
+
+The 4-bit code is the high nibble of the block type, and the type is
+restored by this table:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - A
+     - B
+     - C
+     - D
+     - E
+     - F
+   * - Type
+     - 1E
+     - 2D
+     - 33
+     - 4B
+     - 55
+     - 66
+     - 78
+     - 87
+     - 99
+     - AA
+     - B4
+     - CC
+     - D2
+     - E1
+     - FF
+
+Code 0 is invalid and turns all four blocks of that 257-bit block into error
+blocks. An error block is a control block of type 0x1E whose other 56 payload
+bits hold eight 7-bit error characters 0x1E.
+
+A block with ``cb<p>_marker`` set is dropped here.
+
+Primitive check
+~~~~~~~~~~~~~~~
+
+An ordered set is a control block of type 0x4B. The check follows the blocks
+in order, block 0 to 3 of each beat, across beats; cycles with no valid beat
+and dropped marker blocks are skipped. A run is a series of ordered sets with
+equal payloads (bits 65 to 10) and no other block between them. ``mac<p>_prim``
+bit i is set when block i is the third or a later ordered set of a run, so
+three identical ordered sets make a primitive sequence. PRIMITIVES counts
+each run that reaches three.
+
+The run state is cleared by reset, when the port is disabled, and when the
+port's drain counter reaches zero, whether or not the gate then closes. A
+lane that loses lock for a while therefore always restarts the count.
+
+Latency
+~~~~~~~
+
+A block valid on ``cb<p>`` in cycle t is registered at the north edge (stage
+1), transcoded (stage 2), carried east through a transit register beside
+which the primitive check runs (stage 3), and registered at the east edge
+(stage 4). Its four blocks are valid on ``mac<p>`` in cycle t + 4. Both ports
+have the same four stages.
+
+Clock control
+-------------
+
+Regional gates
+~~~~~~~~~~~~~~
+
+``core_clk`` feeds a root buffer and ten regional clock gates near it:
+``u_cg_lane0`` to ``u_cg_lane7`` for the lane partitions and ``u_cg_port0``,
+``u_cg_port1`` for the ports' SRAMs and logic. An eleventh, ungated branch
+clocks the clock control: the enable registers, the enable synchronizers, the
+drain counters and the core reset synchronizer. Every gate's test enable is
+``scan_en``, so all gates are open in scan shift. While the core reset is
+active every gate is open, so that the synchronous resets behind them take
+effect.
+
+Lane gate sequence
+~~~~~~~~~~~~~~~~~~
+
+Lane k is enabled by LANE_ENABLE bit k, synchronized into ``core_clk``. The
+top qualifies ``lane_valid`` and ``lane_lock`` of lane k with that
+synchronized bit.
+
+* To disable, the lane's core reset is asserted for 16 cycles with the gate
+  open, and then the gate closes with the reset still asserted.
+* To enable, the gate opens with the reset asserted, and the reset is
+  released 16 cycles later.
+
+A lane in its disable or enable sequence completes the sequence before it
+follows a new value of its enable bit.
+
+Port clock gate
+~~~~~~~~~~~~~~~
+
+Each port has a drain counter on the ungated branch. It is loaded with
+DRAIN_RELOAD on every valid codeword beat of the port and counts down to
+zero otherwise. The port is *active*, and its gate open, while
+
+* PORT_ENABLE bit p is set and any of its four lanes has left the hunt
+  (``lane_hunt`` = 0 and the lane enabled), or
+* the drain counter is not zero.
+
+A lane leaves the hunt a marker period before it locks, so the gate is open
+when the first locked word arrives. In the cycle in which the drain counter
+reaches zero the port clears its transcode and primitive-check state and its
+pipeline valids, whether the gate then closes or not.
+
+Port disable and enable
+~~~~~~~~~~~~~~~~~~~~~~~
+
+When PORT_ENABLE bit p is cleared, the port stops writing and reading its
+deskew memories, drops alignment and codeword valid at once, and keeps
+accepting corrected blocks until the drain counter expires; then its state is
+cleared and the gate closes. When the bit is set again the gate opens (its
+lanes are still locked), and the port aligns anew from the next markers.
+
+Resets
+------
+
+Every register takes a synchronous reset from its domain's reset
+synchronizer, because the kit's scan flip-flops have no reset pin. Each reset
+pin passes through a two-stage synchronizer of plain flip-flops on its
+destination clock, so both edges of every internal reset are synchronous.
+An rx reset is also synchronized into the lane's core clock, so that it
+asserts there without ``rx_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - What it does
+   * - ``core_rst_n``
+     - Resets all ``core_clk`` logic: the lanes' read side, search, lock
+       machines and counters, the ports and the clock control. Gates are
+       open during the reset. Lanes hunt again after it; ports are inactive
+       until a lane leaves the hunt. Ring registers keep their values; the
+       core takes the configuration from the ring again when the reset ends.
+       Shadows show reset values within 16 ``ring_clk`` cycles of the end.
+   * - ``rx_rst_n<k>``
+     - Resets lane k's capture register and FIFO write side, and holds the
+       lane's FIFO read side, search and lock machine in reset. The lane
+       loses lock; its port leaves alignment. Lane counters keep their
+       values. After the reset the lane hunts and locks again, and its port
+       aligns anew.
+   * - ``ring_rst_n``
+     - Resets every ring node and register to its reset value; transactions
+       are dropped during the reset. The reset values (all lanes and ports
+       enabled, default threshold, spacing and drain reload) reach the core
+       after the reset as after any write.
+
+The minimum lengths in the interface document cover the two synchronizer
+stages, the registered lane reset of the clock control, the lane's own
+synchronizer and one cycle to take effect (six core cycles), with margin.
