@@ -1,0 +1,64 @@
+{
+  "top": "ludhiana_rxa",
+  "files": [
+    "rtl/rxa_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/ludhiana_rxa.sv",
+    "rtl/rxa_capture_fifo.sv",
+    "rtl/rxa_clock_control.sv",
+    "rtl/rxa_clock_node.sv",
+    "rtl/rxa_config_sync.sv",
+    "rtl/rxa_deskew.sv",
+    "rtl/rxa_lane.sv",
+    "rtl/rxa_lane_counters.sv",
+    "rtl/rxa_lane_ring_node.sv",
+    "rtl/rxa_lock_machine.sv",
+    "rtl/rxa_marker_search.sv",
+    "rtl/rxa_port.sv",
+    "rtl/rxa_port_node.sv",
+    "rtl/rxa_primitive_check.sv",
+    "rtl/rxa_shadow_sync.sv",
+    "rtl/rxa_slip_window.sv",
+    "rtl/rxa_transcode.sv",
+    "rtl/sram_2p_128x64.sv",
+    "rtl/sync_cell.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.709, "target_ns": 0.709},
+    {"port": "rx_clk0", "period_ns": 1.107, "target_ns": 1.107},
+    {"port": "rx_clk1", "period_ns": 1.107, "target_ns": 1.107},
+    {"port": "rx_clk2", "period_ns": 1.107, "target_ns": 1.107},
+    {"port": "rx_clk3", "period_ns": 1.107, "target_ns": 1.107},
+    {"port": "rx_clk4", "period_ns": 1.107, "target_ns": 1.107},
+    {"port": "rx_clk5", "period_ns": 1.107, "target_ns": 1.107},
+    {"port": "rx_clk6", "period_ns": 1.107, "target_ns": 1.107},
+    {"port": "rx_clk7", "period_ns": 1.107, "target_ns": 1.107},
+    {"port": "ring_clk", "period_ns": 5.0, "target_ns": 5.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "rx_rst_n0", "active": "low", "sync": false},
+    {"port": "rx_rst_n1", "active": "low", "sync": false},
+    {"port": "rx_rst_n2", "active": "low", "sync": false},
+    {"port": "rx_rst_n3", "active": "low", "sync": false},
+    {"port": "rx_rst_n4", "active": "low", "sync": false},
+    {"port": "rx_rst_n5", "active": "low", "sync": false},
+    {"port": "rx_rst_n6", "active": "low", "sync": false},
+    {"port": "rx_rst_n7", "active": "low", "sync": false},
+    {"port": "ring_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "ludhiana_rxa_tb",
+    "files": ["model/rxa_model_pkg.sv", "tb/bench_pkg.sv", "tb/ludhiana_rxa_tb.sv"],
+    "inc": [],
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/rxa_model_pkg.sv",
+  "macros": ["fakeregfile_128x64", "rxa_lane"],
+  "platform": "asap7",
+  "flow": {"config": "Makefile", "sdc": ["constraints/ludhiana_rxa.func.sdc"]},
+  "goal": {"figure": "area", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

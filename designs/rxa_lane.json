@@ -1,0 +1,55 @@
+{
+  "top": "rxa_lane",
+  "files": [
+    "rtl/rxa_pkg.sv",
+    "rtl/rxa_capture_fifo.sv",
+    "rtl/rxa_config_sync.sv",
+    "rtl/rxa_lane.sv",
+    "rtl/rxa_lane_counters.sv",
+    "rtl/rxa_lane_ring_node.sv",
+    "rtl/rxa_lock_machine.sv",
+    "rtl/rxa_marker_search.sv",
+    "rtl/rxa_shadow_sync.sv",
+    "rtl/rxa_slip_window.sv",
+    "rtl/sync_cell.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.709, "target_ns": 0.709},
+    {"port": "rx_clk", "period_ns": 1.107, "target_ns": 1.107},
+    {"port": "ring_clk", "period_ns": 5.0, "target_ns": 5.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "rx_rst_n", "active": "low", "sync": false},
+    {"port": "ring_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "ludhiana_rxa_tb",
+    "files": [
+      "rtl/clock_gate.sv",
+      "rtl/ludhiana_rxa.sv",
+      "rtl/rxa_clock_control.sv",
+      "rtl/rxa_clock_node.sv",
+      "rtl/rxa_deskew.sv",
+      "rtl/rxa_port.sv",
+      "rtl/rxa_port_node.sv",
+      "rtl/rxa_primitive_check.sv",
+      "rtl/rxa_transcode.sv",
+      "rtl/sram_2p_128x64.sv",
+      "model/rxa_model_pkg.sv",
+      "tb/bench_pkg.sv",
+      "tb/ludhiana_rxa_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_lane0",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/rxa_model_pkg.sv",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {"config": "Makefile", "sdc": ["constraints/rxa_lane.func.sdc"]},
+  "goal": {"figure": "area", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,65 @@
+# Top sign-off
+
+include = "signoff/ludhiana_rxa.limits.toml"
+design = "designs/ludhiana_rxa.json"
+
+[files]
+synth = "build/ludhiana_rxa/1_synth.v"
+def = "build/ludhiana_rxa/6_final.def"
+gds = "build/ludhiana_rxa/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/ludhiana_rxa.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ludhiana_rxa.shift.sdc"]
+
+# Macros
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "rxa_lane"
+lef = "build/rxa_lane/abstract/rxa_lane.lef"
+gds = "build/rxa_lane/6_final.gds"
+lib = { slow = "build/rxa_lane/abstract/rxa_lane_SS.lib", typical = "build/rxa_lane/abstract/rxa_lane_TT.lib", fast = "build/rxa_lane/abstract/rxa_lane_FF.lib" }
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Scan flops replace the plain ones after the floorplan, and the top's own chains are stitched by placement, so the synthesized netlist has no scan."
+
+# Crossings
+[[crossing]]
+scheme = "other"
+from = ["rx_rst_n*", "ring_rst_n"]
+to = ["u_lane*"]
+modes = ["func"]
+reason = "Raw reset pins of the lanes, sampled only by each lane's own two-stage synchronizers, which the lane's sign-off checks."
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "Raw reset pins, each sampled by a two-stage synchronizer on its own clock."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*.update_toggle", "*.request", "*.acknowledge"]
+reason = "The toggles of the configuration copy and status shadow handshakes."
+
+[[crossing]]
+scheme = "qualified"
+from = ["*.u_node.lane_enable", "*.u_node.port_enable", "*.u_node.drain_reload"]
+reason = "Ring configuration registers of the clock node, copied into core_clk after the synchronized update toggle."
+
+[[crossing]]
+scheme = "qualified"
+from = ["*.snapshot"]
+reason = "Port status and gate state snapshots, held still until the synchronized request toggle lets ring_clk copy them."
