@@ -1,0 +1,186 @@
+# Ludhiana-RXA build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+.PHONY: FORCE
+
+# Kit
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export SRAM_LEF := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export SRAM_LIB := $(LIB_DIR)/fakeregfile_128x64.lib
+
+# Libraries of one corner
+# $(call corner_libs,SS) lists the LVT, RVT and SLVT views of that corner.
+corner_libs = $(foreach vt,LVT RVT SLVT,\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+export LIBS_SS := $(strip $(call corner_libs,SS))
+export LIBS_FF := $(strip $(call corner_libs,FF))
+export LIBS_TT := $(strip $(call corner_libs,TT))
+
+# Cells kept out of the design
+# DFFHQx4 has no scan twin, so flops map to DFFHQN and become SDFH after the
+# floorplan. The small-drive cells crowd the pins.
+export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL*
+SYNTH_DONT_USE := $(DONT_USE) SDF*
+
+# Sign-off SDC procedures
+# The constraints source the port-budget procedures of sign-off from here.
+SIGNOFF_SDC_DIR := /opt/signoff
+
+# Kit settings that every stage stamp carries
+KIT_SETTINGS = $(TECH_LEF) $(CELL_LEFS) $(LIBS_SS) $(LIBS_FF) $(DONT_USE)
+
+# Run settings
+LANE_THREADS := 6
+PYTHON := python3
+OPENROAD := openroad
+
+include tools/tools.mk
+
+# Content stamps
+# $(call stamp,FILE,INPUTS,SETTINGS) hashes the contents of the inputs, the
+# settings and the tool versions, and rewrites FILE only when the hash
+# changes. A stage that depends on FILE alone then reruns on a change of
+# content, never on a date.
+define stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2); echo '$(3)'; echo '$(TOOL_VERSIONS)'; } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "stamp: $(1) changed"; fi
+endef
+
+# Lane partition
+LANE := build/rxa_lane
+LANE_REPORTS := $(LANE)/reports
+LANE_RTL := $(shell $(PYTHON) scripts/rtl_files.py rxa_lane)
+LANE_SDC := constraints/rxa_lane.func.sdc
+LANE_SDC_FILES := $(wildcard constraints/rxa_lane.*.sdc) $(SIGNOFF_SDC_DIR)/sdc.tcl
+LANE_FLOW := flow/common/plan.tcl flow/common/scan_swap.tcl flow/rxa_lane/settings.tcl
+
+LANE_SYNTH_ENV := SYNTH_TOP=rxa_lane SYNTH_RTL="$(LANE_RTL)" \
+  SYNTH_SDC=$(LANE_SDC) SYNTH_SDC_DIR=$(SIGNOFF_SDC_DIR) \
+  SYNTH_LIBS="$(LIBS_SS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+  SYNTH_NETLIST=$(LANE)/1_synth.v SYNTH_STAGES=$(LANE)/synth_stages \
+  SYNTH_REPORTS=$(LANE_REPORTS)
+
+# The flow leaves scan_en free so that hold repair sees the shift paths.
+LANE_LAYOUT_ENV := BUILD_DIR=$(LANE) REPORTS_DIR=$(LANE_REPORTS) \
+  SDC=$(LANE_SDC) SDC_FREE_SCAN_ENABLE=1
+
+.PHONY: all lane lane-synth lane-floorplan lane-pdn lane-place lane-abstract lane-image lane-check
+all: lane
+lane: lane-synth lane-floorplan lane-pdn lane-place lane-abstract lane-image lane-check
+lane-synth: $(LANE)/1_synth.v $(LANE_REPORTS)/cell_count.rpt
+lane-floorplan: $(LANE)/2_floorplan.odb
+lane-pdn: $(LANE)/3_pdn.odb
+lane-place: $(LANE)/4_place.odb
+lane-abstract: $(LANE)/abstract/rxa_lane.lef $(LANE)/abstract/rxa_lane_SS.lib $(LANE)/abstract/rxa_lane_FF.lib $(LANE)/abstract/rxa_lane_TT.lib
+lane-image: $(LANE)/rxa_lane_place.png
+lane-check: $(LANE_REPORTS)/check_floorplan.rpt $(LANE_REPORTS)/place_cell_count.rpt
+
+# Synthesis
+$(LANE)/stamps/synth: FORCE $(LANE_RTL) $(LANE_SDC_FILES) tools/synth.tcl
+	$(call stamp,$@,$(filter-out FORCE,$^),$(LANE_SYNTH_ENV))
+
+$(LANE)/1_synth.v: $(LANE)/stamps/synth
+	rm -rf $(LANE)/synth_stages
+	$(call synthesize,$(LANE_THREADS),$(LANE_SYNTH_ENV),$(LANE)/logs/1_synth.log)
+
+$(LANE)/stamps/count: FORCE $(LANE)/1_synth.v scripts/count_cells.py
+	$(call stamp,$@,$(filter-out FORCE,$^),$(LIBS_SS))
+
+$(LANE_REPORTS)/cell_count.rpt: $(LANE)/stamps/count
+	$(PYTHON) scripts/count_cells.py --level rxa_lane --netlist $(LANE)/1_synth.v --libs "$(LIBS_SS)" --out $@
+
+# Floorplan, pins and scan flops
+$(LANE)/stamps/floorplan: FORCE $(LANE)/1_synth.v $(LANE_SDC_FILES) $(LANE_FLOW) flow/rxa_lane/floorplan.tcl
+	$(call stamp,$@,$(filter-out FORCE,$^),$(LANE_LAYOUT_ENV) $(LANE_THREADS) $(KIT_SETTINGS))
+
+$(LANE)/2_floorplan.odb $(LANE)/2_floorplan.def &: $(LANE)/stamps/floorplan
+	$(call layout,flow/rxa_lane/floorplan.tcl,$(LANE_THREADS),$(LANE_LAYOUT_ENV),$(LANE)/logs/2_floorplan.log)
+
+# Power grid
+$(LANE)/stamps/pdn: FORCE $(LANE)/2_floorplan.odb $(LANE_FLOW) flow/rxa_lane/pdn.tcl
+	$(call stamp,$@,$(filter-out FORCE,$^),$(LANE_LAYOUT_ENV) $(LANE_THREADS) $(KIT_SETTINGS))
+
+$(LANE)/3_pdn.odb $(LANE)/3_pdn.def &: $(LANE)/stamps/pdn
+	$(call layout,flow/rxa_lane/pdn.tcl,$(LANE_THREADS),$(LANE_LAYOUT_ENV),$(LANE)/logs/3_pdn.log)
+
+# Placement
+$(LANE)/stamps/place: FORCE $(LANE)/3_pdn.odb $(LANE_SDC_FILES) $(LANE_FLOW) flow/rxa_lane/place.tcl
+	$(call stamp,$@,$(filter-out FORCE,$^),$(LANE_LAYOUT_ENV) $(LANE_THREADS) $(KIT_SETTINGS))
+
+$(LANE)/4_place.odb $(LANE)/4_place.def &: $(LANE)/stamps/place
+	$(call layout,flow/rxa_lane/place.tcl,$(LANE_THREADS),$(LANE_LAYOUT_ENV),$(LANE)/logs/4_place.log)
+
+# Abstract for the top
+# Each corner's timing view is written in a session of its own, from the
+# constraints without the slow driving cell.
+LANE_ABSTRACT_ENV := $(LANE_LAYOUT_ENV) SDC_TIMING_VIEWS=1 ABSTRACT_DIR=$(LANE)/abstract
+
+$(LANE)/stamps/abstract: FORCE $(LANE)/4_place.odb $(LANE_SDC_FILES) $(LANE_FLOW) flow/rxa_lane/abstract.tcl
+	$(call stamp,$@,$(filter-out FORCE,$^),$(LANE_ABSTRACT_ENV) $(LANE_THREADS) $(KIT_SETTINGS))
+
+$(LANE)/abstract/rxa_lane.lef $(LANE)/abstract/rxa_lane_SS.lib &: $(LANE)/stamps/abstract
+	$(call layout,flow/rxa_lane/abstract.tcl,$(LANE_THREADS),$(LANE_ABSTRACT_ENV) CORNER=SS LIBS="$(LIBS_SS)",$(LANE)/logs/5_abstract_SS.log)
+
+$(LANE)/abstract/rxa_lane_FF.lib: $(LANE)/stamps/abstract
+	$(call layout,flow/rxa_lane/abstract.tcl,$(LANE_THREADS),$(LANE_ABSTRACT_ENV) CORNER=FF LIBS="$(LIBS_FF)",$(LANE)/logs/5_abstract_FF.log)
+
+$(LANE)/abstract/rxa_lane_TT.lib: $(LANE)/stamps/abstract
+	$(call layout,flow/rxa_lane/abstract.tcl,$(LANE_THREADS),$(LANE_ABSTRACT_ENV) CORNER=TT LIBS="$(LIBS_TT)",$(LANE)/logs/5_abstract_TT.log)
+
+# Layout picture
+$(LANE)/stamps/image: FORCE $(LANE)/4_place.def flow/rxa_lane/image.tcl
+	$(call stamp,$@,$(filter-out FORCE,$^),$(KIT_SETTINGS))
+
+$(LANE)/rxa_lane_place.png: $(LANE)/stamps/image
+	@mkdir -p $(LANE)/logs
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(LANE)/4_place.def IMAGE_FILE=$(abspath $@) \
+	  $(OPENROAD) -exit -no_init -no_splash flow/rxa_lane/image.tcl 2>&1 | tee $(LANE)/logs/image.log
+
+# Floorplan check
+$(LANE)/stamps/check: FORCE $(LANE)/4_place.def $(LANE_FLOW) scripts/check_floorplan.tcl scripts/check_floorplan_rxa_lane.tcl scripts/count_cells.py
+	$(call stamp,$@,$(filter-out FORCE,$^),$(KIT_SETTINGS))
+
+$(LANE_REPORTS)/check_floorplan.rpt: $(LANE)/stamps/check
+	LEVEL=rxa_lane CHECK_DEF=$(LANE)/4_place.def CHECK_REPORT=$@ \
+	  $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+# Placed cell count
+$(LANE_REPORTS)/place_cell_count.rpt: $(LANE)/stamps/check
+	$(PYTHON) scripts/count_cells.py --level rxa_lane --def $(LANE)/4_place.def --libs "$(LIBS_SS)" --out $@
+
+# Early sign-off on the placement
+.PHONY: lane-early
+lane-early: $(LANE)/4_place.def
+	signoff run signoff/rxa_lane.toml --early $(LANE)/4_place.def --out $(LANE)/signoff_early -j $(LANE_THREADS)
+
+# Checks on bad inputs
+# Each check must fail on a copy of the lane's results with one fault: the
+# core clock pin moved to M4, and every cell of the netlist made SLVT.
+.PHONY: lane-selftest
+lane-selftest: $(LANE)/4_place.def $(LANE)/1_synth.v
+	@mkdir -p $(LANE)/logs $(LANE_REPORTS)
+	sed '/^ *- core_clk /,/;/s/LAYER M5/LAYER M4/' $(LANE)/4_place.def > $(LANE)/selftest_place.def
+	if LEVEL=rxa_lane CHECK_DEF=$(LANE)/selftest_place.def CHECK_REPORT=$(LANE_REPORTS)/selftest_floorplan.rpt \
+	  $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl > $(LANE)/logs/selftest_floorplan.log; then \
+	  echo "selftest: the floorplan check passed a pin on the wrong layer"; exit 1; fi
+	grep -q "^FAIL pin_layers" $(LANE_REPORTS)/selftest_floorplan.rpt
+	echo "selftest: the floorplan check failed the moved pin"
+	sed -E 's/_ASAP7_75t_(R|L) /_ASAP7_75t_SL /' $(LANE)/1_synth.v > $(LANE)/selftest_synth.v
+	if $(PYTHON) scripts/count_cells.py --level rxa_lane --netlist $(LANE)/selftest_synth.v --libs "$(LIBS_SS)" \
+	  > $(LANE)/logs/selftest_count.log; then \
+	  echo "selftest: the cell count passed an all-SLVT netlist"; exit 1; fi
+	grep -q "SLVT share 100.0%" $(LANE)/logs/selftest_count.log
+	echo "selftest: the cell count failed the all-SLVT netlist"
+
+-include flow/ludhiana_rxa/top.mk

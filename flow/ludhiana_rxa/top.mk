@@ -1,0 +1,90 @@
+# Top level
+
+TOP := build/ludhiana_rxa
+TOP_REPORTS := $(TOP)/reports
+TOP_THREADS := 4
+TOP_RTL := $(shell $(PYTHON) scripts/rtl_files.py ludhiana_rxa --blackbox rxa_lane)
+TOP_SDC := constraints/ludhiana_rxa.func.sdc
+TOP_SDC_FILES := $(wildcard constraints/ludhiana_rxa.*.sdc)
+TOP_FLOW := flow/common/plan.tcl flow/common/scan_swap.tcl flow/ludhiana_rxa/settings.tcl
+
+# Partition abstract
+# The top places eight copies of the partition's LEF and times them by its
+# slow Liberty view.
+LANE_ABSTRACT := $(LANE)/abstract/rxa_lane.lef $(LANE)/abstract/rxa_lane_SS.lib
+
+TOP_SYNTH_ENV := SYNTH_TOP=ludhiana_rxa SYNTH_RTL="$(TOP_RTL)" SYNTH_BLACKBOXES=rxa_lane \
+  SYNTH_SDC=$(TOP_SDC) SYNTH_SDC_DIR=$(SIGNOFF_SDC_DIR) \
+  SYNTH_LIBS="$(LIBS_SS) $(SRAM_LIB) $(LANE)/abstract/rxa_lane_SS.lib" \
+  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+  SYNTH_NETLIST=$(TOP)/1_synth.v SYNTH_STAGES=$(TOP)/synth_stages \
+  SYNTH_REPORTS=$(TOP_REPORTS)
+
+# The flow leaves scan_en free so that hold repair sees the shift paths.
+TOP_LAYOUT_ENV := BUILD_DIR=$(TOP) REPORTS_DIR=$(TOP_REPORTS) \
+  SDC=$(TOP_SDC) SDC_FREE_SCAN_ENABLE=1 \
+  LANE_LEF=$(LANE)/abstract/rxa_lane.lef LANE_LIB=$(LANE)/abstract/rxa_lane_SS.lib
+
+.PHONY: top top-synth top-floorplan top-pdn top-place top-image top-check
+top: top-synth top-floorplan top-pdn top-place top-image top-check
+top-synth: $(TOP)/1_synth.v $(TOP_REPORTS)/cell_count.rpt
+top-floorplan: $(TOP)/2_floorplan.odb
+top-pdn: $(TOP)/3_pdn.odb
+top-place: $(TOP)/4_place.odb
+top-image: $(TOP)/ludhiana_rxa_place.png
+top-check: $(TOP_REPORTS)/check_floorplan.rpt
+
+# Synthesis
+$(TOP)/stamps/synth: FORCE $(TOP_RTL) $(TOP_SDC_FILES) $(LANE)/abstract/rxa_lane_SS.lib tools/synth.tcl
+	$(call stamp,$@,$(filter-out FORCE,$^),$(TOP_SYNTH_ENV))
+
+$(TOP)/1_synth.v: $(TOP)/stamps/synth
+	@mkdir -p $(TOP)/logs $(TOP_REPORTS)
+	rm -rf $(TOP)/synth_stages
+	$(call synthesize,$(TOP_THREADS),$(TOP_SYNTH_ENV),$(TOP)/logs/1_synth.log)
+
+$(TOP)/stamps/count: FORCE $(TOP)/1_synth.v scripts/count_cells.py
+	$(call stamp,$@,$(filter-out FORCE,$^),$(LIBS_SS))
+
+$(TOP_REPORTS)/cell_count.rpt: $(TOP)/stamps/count
+	$(PYTHON) scripts/count_cells.py --level ludhiana_rxa --netlist $(TOP)/1_synth.v --libs "$(LIBS_SS)" --out $@
+
+# Floorplan, blocks, pins and scan flops
+$(TOP)/stamps/floorplan: FORCE $(TOP)/1_synth.v $(LANE_ABSTRACT) $(TOP_SDC_FILES) $(TOP_FLOW) flow/ludhiana_rxa/floorplan.tcl
+	$(call stamp,$@,$(filter-out FORCE,$^),$(TOP_LAYOUT_ENV) $(TOP_THREADS) $(DONT_USE))
+
+$(TOP)/2_floorplan.odb $(TOP)/2_floorplan.def &: $(TOP)/stamps/floorplan
+	@mkdir -p $(TOP)/logs $(TOP_REPORTS)
+	$(call layout,flow/ludhiana_rxa/floorplan.tcl,$(TOP_THREADS),$(TOP_LAYOUT_ENV),$(TOP)/logs/2_floorplan.log)
+
+# Power grid
+$(TOP)/stamps/pdn: FORCE $(TOP)/2_floorplan.odb $(LANE_ABSTRACT) $(TOP_FLOW) flow/ludhiana_rxa/pdn.tcl
+	$(call stamp,$@,$(filter-out FORCE,$^),$(TOP_LAYOUT_ENV) $(TOP_THREADS))
+
+$(TOP)/3_pdn.odb $(TOP)/3_pdn.def &: $(TOP)/stamps/pdn
+	$(call layout,flow/ludhiana_rxa/pdn.tcl,$(TOP_THREADS),$(TOP_LAYOUT_ENV),$(TOP)/logs/3_pdn.log)
+
+# Placement
+$(TOP)/stamps/place: FORCE $(TOP)/3_pdn.odb $(LANE_ABSTRACT) $(TOP_SDC_FILES) $(TOP_FLOW) flow/ludhiana_rxa/place.tcl
+	$(call stamp,$@,$(filter-out FORCE,$^),$(TOP_LAYOUT_ENV) $(TOP_THREADS) $(DONT_USE))
+
+$(TOP)/4_place.odb $(TOP)/4_place.def &: $(TOP)/stamps/place
+	$(call layout,flow/ludhiana_rxa/place.tcl,$(TOP_THREADS),$(TOP_LAYOUT_ENV),$(TOP)/logs/4_place.log)
+
+# Layout picture
+$(TOP)/stamps/image: FORCE $(TOP)/4_place.def $(LANE)/abstract/rxa_lane.lef flow/ludhiana_rxa/image.tcl
+	$(call stamp,$@,$(filter-out FORCE,$^),)
+
+$(TOP)/ludhiana_rxa_place.png: $(TOP)/stamps/image
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(TOP)/4_place.def IMAGE_FILE=$@ IMAGE_WIDTH=2400 \
+	  LANE_LEF=$(LANE)/abstract/rxa_lane.lef \
+	  $(OPENROAD) -exit -no_init -no_splash flow/ludhiana_rxa/image.tcl 2>&1 | tee $(TOP)/logs/image.log
+
+# Floorplan check
+$(TOP)/stamps/check: FORCE $(TOP)/4_place.def $(LANE)/abstract/rxa_lane.lef $(TOP_FLOW) scripts/check_floorplan.tcl scripts/check_floorplan_ludhiana_rxa.tcl
+	$(call stamp,$@,$(filter-out FORCE,$^),)
+
+$(TOP_REPORTS)/check_floorplan.rpt: $(TOP)/stamps/check
+	LEVEL=ludhiana_rxa CHECK_DEF=$(TOP)/4_place.def CHECK_REPORT=$@ \
+	  CHECK_LEFS="$(SRAM_LEF) $(LANE)/abstract/rxa_lane.lef" \
+	  $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl

@@ -1,0 +1,25 @@
+# Lane partition settings
+
+# Die and core
+# The core is inset from the die so that the straps end short of the edge
+# pins. Sizes snap to 0.432 um (sites and M5 tracks) across and to two rows up.
+set lane_margin_x 1.08
+set lane_margin_y 0.81
+set lane_width_step 0.432
+set lane_height_step 0.54
+set lane_site asap7sc7p5t
+
+# Pins
+set lane_pin_layer_vertical M5
+set lane_pin_layers_horizontal {M4 M6}
+set lane_south_pins {rx_clk rx_rst_n rx_data*}
+set lane_west_pins {ring_in_*}
+set lane_east_pins {ring_out_*}
+set lane_north_pins {core_clk ring_clk core_rst_n ring_rst_n lane_id* scan_* lane_*}
+
+# Routing and supply
+# M1 holds only cell pins and rails, so signals start on M2.
+set lane_signal_layers M2-M6
+set lane_clock_layers M4-M6
+set lane_top_layer M6
+set lane_supply_pin_layer M6

@@ -1,0 +1,63 @@
+# Floorplan check
+
+set level $::env(LEVEL)
+set results {}
+
+# Record one result
+proc check {name passed detail} {
+  set verdict [expr {$passed ? "PASS" : "FAIL"}]
+  set line "$verdict $name: $detail"
+  puts "check_floorplan: $line"
+  lappend ::results $line
+}
+
+# Report and end
+proc finish {} {
+  set failed [llength [lsearch -all $::results FAIL*]]
+  set passed [expr {[llength $::results] - $failed}]
+  set summary "$passed passed, $failed failed"
+  set report [open $::env(CHECK_REPORT) w]
+  puts $report "Floorplan check of $::level ($::env(CHECK_DEF))\n"
+  puts $report [join $::results "\n"]
+  puts $report "\n$summary"
+  close $report
+  puts $summary
+  exit [expr {$failed > 0 || $passed == 0}]
+}
+
+# Read the layout
+# A layout that can't be read fails the check.
+puts "check_floorplan: reading $::env(CHECK_DEF)"
+if {[catch {
+  read_lef $::env(TECH_LEF)
+  foreach lef [concat $::env(CELL_LEFS) [expr {[info exists ::env(CHECK_LEFS)] ? $::env(CHECK_LEFS) : {}}]] {
+    read_lef $lef
+  }
+  read_def $::env(CHECK_DEF)
+} message]} {
+  check read false $message
+  finish
+}
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+
+# Units and comparisons
+proc um {value} {
+  return [expr {$value / $::dbu}]
+}
+
+proc near {a b tolerance} {
+  return [expr {abs($a - $b) <= $tolerance}]
+}
+
+# Run the level's checks
+# Each level keeps its checks in scripts/check_floorplan_LEVEL.tcl.
+set section [file join [file dirname [info script]] check_floorplan_$level.tcl]
+if {![file exists $section]} {
+  check level false "no checks for $level"
+  finish
+}
+if {[catch {source $section} message]} {
+  check run false "the checks of $level stopped: $message"
+}
+finish
