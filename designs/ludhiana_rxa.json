@@ -25,40 +25,148 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.709, "target_ns": 0.709},
-    {"port": "rx_clk0", "period_ns": 1.107, "target_ns": 1.107},
-    {"port": "rx_clk1", "period_ns": 1.107, "target_ns": 1.107},
-    {"port": "rx_clk2", "period_ns": 1.107, "target_ns": 1.107},
-    {"port": "rx_clk3", "period_ns": 1.107, "target_ns": 1.107},
-    {"port": "rx_clk4", "period_ns": 1.107, "target_ns": 1.107},
-    {"port": "rx_clk5", "period_ns": 1.107, "target_ns": 1.107},
-    {"port": "rx_clk6", "period_ns": 1.107, "target_ns": 1.107},
-    {"port": "rx_clk7", "period_ns": 1.107, "target_ns": 1.107},
-    {"port": "ring_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.709,
+      "target_ns": 0.709
+    },
+    {
+      "port": "rx_clk0",
+      "period_ns": 1.107,
+      "target_ns": 1.107
+    },
+    {
+      "port": "rx_clk1",
+      "period_ns": 1.107,
+      "target_ns": 1.107
+    },
+    {
+      "port": "rx_clk2",
+      "period_ns": 1.107,
+      "target_ns": 1.107
+    },
+    {
+      "port": "rx_clk3",
+      "period_ns": 1.107,
+      "target_ns": 1.107
+    },
+    {
+      "port": "rx_clk4",
+      "period_ns": 1.107,
+      "target_ns": 1.107
+    },
+    {
+      "port": "rx_clk5",
+      "period_ns": 1.107,
+      "target_ns": 1.107
+    },
+    {
+      "port": "rx_clk6",
+      "period_ns": 1.107,
+      "target_ns": 1.107
+    },
+    {
+      "port": "rx_clk7",
+      "period_ns": 1.107,
+      "target_ns": 1.107
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rx_rst_n0", "active": "low", "sync": false},
-    {"port": "rx_rst_n1", "active": "low", "sync": false},
-    {"port": "rx_rst_n2", "active": "low", "sync": false},
-    {"port": "rx_rst_n3", "active": "low", "sync": false},
-    {"port": "rx_rst_n4", "active": "low", "sync": false},
-    {"port": "rx_rst_n5", "active": "low", "sync": false},
-    {"port": "rx_rst_n6", "active": "low", "sync": false},
-    {"port": "rx_rst_n7", "active": "low", "sync": false},
-    {"port": "ring_rst_n", "active": "low", "sync": false}
+    {
+      "port": "rx_rst_n0",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n1",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n2",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n3",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n4",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n5",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n6",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n7",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "ludhiana_rxa_tb",
-    "files": ["model/rxa_model_pkg.sv", "tb/bench_pkg.sv", "tb/ludhiana_rxa_tb.sv"],
+    "files": [
+      "model/rxa_model_pkg.sv",
+      "tb/bench_pkg.sv",
+      "tb/ludhiana_rxa_tb.sv"
+    ],
     "inc": [],
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=markers +seed=2",
+      "+test=lanes +seed=3",
+      "+test=resets +seed=4",
+      "+test=rxreset +seed=5",
+      "+test=standard +seed=6",
+      "+test=locktime +seed=7",
+      "+test=rxreset +seed=8 +verilator+rand+reset+2",
+      "+test=workload +seed=9 +verilator+rand+reset+2"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/rxa_model_pkg.sv",
-  "macros": ["fakeregfile_128x64", "rxa_lane"],
+  "macros": [
+    "fakeregfile_128x64",
+    "rxa_lane"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/ludhiana_rxa.func.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/ludhiana_rxa.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -15,14 +15,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.709, "target_ns": 0.709},
-    {"port": "rx_clk", "period_ns": 1.107, "target_ns": 1.107},
-    {"port": "ring_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.709,
+      "target_ns": 0.709
+    },
+    {
+      "port": "rx_clk",
+      "period_ns": 1.107,
+      "target_ns": 1.107
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rx_rst_n", "active": "low", "sync": false},
-    {"port": "ring_rst_n", "active": "low", "sync": false}
+    {
+      "port": "rx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "ludhiana_rxa_tb",
@@ -43,13 +67,34 @@
     ],
     "inc": [],
     "instance": "dut.u_lane0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=markers +seed=2",
+      "+test=lanes +seed=3",
+      "+test=resets +seed=4",
+      "+test=rxreset +seed=5",
+      "+test=standard +seed=6",
+      "+test=locktime +seed=7",
+      "+test=rxreset +seed=8 +verilator+rand+reset+2",
+      "+test=workload +seed=9 +verilator+rand+reset+2"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/rxa_model_pkg.sv",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/rxa_lane.func.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/rxa_lane.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

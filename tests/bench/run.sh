@@ -1,0 +1,104 @@
+#!/bin/bash
+# Top-level testbench runs
+set -euo pipefail
+cd "$(dirname "$0")/../.."
+
+build=build/work_tb/bench
+threads=${THREADS:-3}
+period_ns=0.709
+budget_s=40
+mkdir -p "$build"
+
+# Take the runs from the arguments, one plusargs entry each, else from the design file
+runs=()
+if [ "$#" -gt 0 ]; then
+  runs=("$@")
+else
+  while IFS= read -r entry; do runs+=("$entry"); done < <(python3 -c '
+import json
+for entry in json.load(open("designs/ludhiana_rxa.json"))["bench"]["plusargs"]:
+    print(entry)')
+fi
+[ "${#runs[@]}" -gt 0 ] || { echo "bench: no runs listed"; exit 1; }
+
+# Check the reference model, and that its check catches a wrong vector
+echo "bench: building the model check"
+verilator --binary -Wno-fatal -Wno-lint -Wno-style --top-module rxa_model_check \
+  model/rxa_model_pkg.sv tests/cases/rxa_model_check.sv --Mdir "$build/model" -o model_check -j "$threads" \
+  > "$build/model_build.log" 2>&1 || { tail -20 "$build/model_build.log"; echo "bench: model check does not build"; exit 1; }
+"$build/model/model_check" > "$build/model.log" 2>&1
+grep -E "^MODEL (PASS|FAIL)" "$build/model.log"
+grep -q "^MODEL PASS" "$build/model.log" || { grep "MODEL FAIL" "$build/model.log" | head; exit 1; }
+"$build/model/model_check" +inject_fault > "$build/model_fault.log" 2>&1
+grep -q "^MODEL FAIL" "$build/model_fault.log" || { echo "bench: the model check missed a wrong vector"; exit 1; }
+echo "model check: a wrong vector is caught"
+
+# Build the bench as the sign-off build does
+sources=(rtl/rxa_pkg.sv)
+for file in rtl/*.sv; do [ "$file" = rtl/rxa_pkg.sv ] || sources+=("$file"); done
+sources+=(tb/models/*.sv model/*.sv tb/*.sv)
+echo "bench: building ${#sources[@]} files"
+start=$(date +%s)
+verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+  -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --top-module ludhiana_rxa_tb \
+  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --Mdir "$build/obj" -o bench -j "$threads" "${sources[@]}" \
+  > "$build/build.log" 2>&1 || { grep -m5 "%Error" "$build/build.log"; echo "bench: build failed"; exit 1; }
+echo "bench: built in $(( $(date +%s) - start )) s"
+
+# Run each entry, up to the thread count side by side
+names=()
+for index in "${!runs[@]}"; do
+  name=$(echo "${runs[$index]}" | sed 's/^+//; s/ +/,/g')
+  names+=("$name")
+  echo "bench: running $name"
+  # shellcheck disable=SC2086
+  "$build/obj/bench" +verilator+seed+1 ${runs[$index]} +period_ns=$period_ns > "$build/run.$name.log" 2>&1 &
+  while [ "$(jobs -rp | wc -l)" -ge "$threads" ]; do wait -n || true; done
+done
+wait
+
+# Verdicts
+passed=0
+failed=0
+total=0
+for name in "${names[@]}"; do
+  log="$build/run.$name.log"
+  cpu=$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' "$log" | tail -1)
+  cpu=${cpu:-0}
+  total=$(awk -v a="$total" -v b="$cpu" 'BEGIN { print a + b }')
+  last=$(grep -v -E '^(- |FIGURE )' "$log" | grep -v '^\s*$' | tail -1)
+  if grep -q "BENCH FAIL" "$log" || [ "$last" != "BENCH PASS" ]; then
+    failed=$((failed + 1))
+    printf 'FAIL  %-40s %6.2f s  %s\n' "$name" "$cpu" "$(grep -m1 'BENCH FAIL' "$log" || echo "last line: $last")"
+  else
+    passed=$((passed + 1))
+    printf 'PASS  %-40s %6.2f s\n' "$name" "$cpu"
+  fi
+  grep "^FIGURE" "$log" | sed 's/^/      /' || true
+done
+printf 'bench: %s s of simulation for all runs, budget %s s\n' "$total" "$budget_s"
+if awk -v total="$total" -v budget="$budget_s" 'BEGIN { exit !(total > budget) }'; then
+  echo "FAIL  time budget"
+  failed=$((failed + 1))
+else
+  passed=$((passed + 1))
+fi
+
+# Second simulator, through the hook in tools/
+if [ -x tools/bench_sim.sh ]; then
+  printf '%s\n' "${sources[@]}" > "$build/files.f"
+  if tools/bench_sim.sh "$build/files.f" ludhiana_rxa_tb "+test=locktime +seed=8 +period_ns=$period_ns" \
+       > "$build/second.log" 2>&1 && grep -q "^BENCH PASS" "$build/second.log"; then
+    echo "PASS  second simulator, test=locktime,seed=8"
+    passed=$((passed + 1))
+  else
+    echo "FAIL  second simulator, test=locktime,seed=8 (see $build/second.log)"
+    failed=$((failed + 1))
+  fi
+else
+  echo "FAIL  second simulator: tools/bench_sim.sh is missing"
+  failed=$((failed + 1))
+fi
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
