@@ -170,12 +170,15 @@ lane-early: $(LANE)/4_place.def
 .PHONY: lane-selftest
 lane-selftest: $(LANE)/4_place.def $(LANE)/1_synth.v
 	@mkdir -p $(LANE)/logs $(LANE_REPORTS)
-	sed '/^ *- core_clk /,/;/s/LAYER M5/LAYER M4/' $(LANE)/4_place.def > $(LANE)/selftest_place.def
+	sed -e '/^ *- core_clk /,/;/s/LAYER M5/LAYER M4/' \
+	  -e 's/( u_capture_fifo\.capture_valid\$$_DFF_P_ SE )//' $(LANE)/4_place.def > $(LANE)/selftest_place.def
 	if LEVEL=rxa_lane CHECK_DEF=$(LANE)/selftest_place.def CHECK_REPORT=$(LANE_REPORTS)/selftest_floorplan.rpt \
 	  $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl > $(LANE)/logs/selftest_floorplan.log; then \
 	  echo "selftest: the floorplan check passed a pin on the wrong layer"; exit 1; fi
 	grep -q "^FAIL pin_layers" $(LANE_REPORTS)/selftest_floorplan.rpt
 	echo "selftest: the floorplan check failed the moved pin"
+	grep -q "^FAIL scan_enable" $(LANE_REPORTS)/selftest_floorplan.rpt
+	echo "selftest: the floorplan check failed the scan flop cut off scan_en"
 	sed -E 's/_ASAP7_75t_(R|L) /_ASAP7_75t_SL /' $(LANE)/1_synth.v > $(LANE)/selftest_synth.v
 	if $(PYTHON) scripts/count_cells.py --level rxa_lane --netlist $(LANE)/selftest_synth.v --libs "$(LIBS_SS)" \
 	  > $(LANE)/logs/selftest_count.log; then \
@@ -184,3 +187,24 @@ lane-selftest: $(LANE)/4_place.def $(LANE)/1_synth.v
 	echo "selftest: the cell count failed the all-SLVT netlist"
 
 -include flow/ludhiana_rxa/top.mk
+
+# Sign-off command runs
+# Each run gets its own folder, because a run empties its folder first.
+SIGNOFF_OUT := build/signoff_runs
+SIGNOFF_JOBS := 4
+.PHONY: bench mutants early ci
+bench:
+	signoff run signoff/rxa_lane.toml --only lock,design,bench --out $(SIGNOFF_OUT)/rxa_lane_bench -j $(SIGNOFF_JOBS)
+	signoff run signoff/ludhiana_rxa.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ludhiana_rxa_bench -j $(SIGNOFF_JOBS)
+
+mutants:
+	signoff run signoff/rxa_lane.toml --only mutants --out $(SIGNOFF_OUT)/rxa_lane_mutants -j $(SIGNOFF_JOBS)
+	signoff run signoff/ludhiana_rxa.toml --only mutants --out $(SIGNOFF_OUT)/ludhiana_rxa_mutants -j $(SIGNOFF_JOBS)
+
+early: $(LANE)/4_place.def $(TOP)/4_place.def $(LANE)/abstract/rxa_lane_TT.lib
+	signoff run signoff/rxa_lane.toml --early $(LANE)/4_place.def --out $(SIGNOFF_OUT)/rxa_lane_early -j $(SIGNOFF_JOBS)
+	signoff run signoff/ludhiana_rxa.toml --early $(TOP)/4_place.def --out $(SIGNOFF_OUT)/ludhiana_rxa_early -j $(SIGNOFF_JOBS)
+
+# Continuous integration: bench, flow to placement at full size, early
+# sign-off on the placed layouts, floorplan checks, then mutants.
+ci: bench lane top early mutants

@@ -26,7 +26,8 @@ set_output_delay {*}$tester -min 0 [all_outputs]
 # captured in this mode. Drop the hold checks from registers to D, which
 # between clock trees of different depth would show paths that cannot fail.
 # The functional mode times the same paths within each clock, and ports keep
-# their hold checks here.
+# their hold checks here. The floorplan check's scan_enable item proves on
+# each placed layout that every scan flop's SE is driven from scan_en.
 set scan_data [get_pins -of_objects [get_cells -hierarchical * -filter "ref_name =~ SDF*"] -filter "lib_pin_name == D"]
 if {[llength $scan_data]} {
   set_false_path -hold -from [all_registers] -to $scan_data

@@ -60,4 +60,55 @@ if {![file exists $section]} {
 if {[catch {source $section} message]} {
   check run false "the checks of $level stopped: $message"
 }
+
+# Trace a net back through buffers and inverter pairs to its source
+# An odd number of inverters on the way gives the source name with a ~.
+proc net_source {net} {
+  set inverted 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [expr {$inverted ? "~" : ""}][$bterm getName]
+    }
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq {}} {
+      return {}
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match INV* $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![string match BUF* $master]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return {}
+    }
+  }
+  return {}
+}
+
+# Check the scan enable of every scan flop
+# The shift-mode hold exception on scan flop D inputs rests on this: with
+# scan_en at 1 every scan flop selects SI.
+set stray {}
+set scan 0
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr scan
+  set enable [$inst findITerm SE]
+  set net [$enable getNet]
+  if {$net eq {} || $net eq "NULL" || [net_source $net] ne "scan_en"} {
+    lappend stray [$inst getName]
+  }
+}
+check scan_enable [expr {$scan > 0 && [llength $stray] == 0}] \
+  "$scan scan flops, [llength $stray] with SE not driven from scan_en [lrange $stray 0 4]"
 finish
