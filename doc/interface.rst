@@ -52,6 +52,26 @@ Clocks and resets
 Every clock is asynchronous to every other. In scan shift every clock input
 carries the 100 MHz scan clock and ``scan_en`` is 1.
 
+Each scan chain holds registers of one functional clock domain only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Registers
+   * - 6k to 6k+3
+     - lane k, ``core_clk``
+   * - 6k+4
+     - lane k, ``rx_clk<k>``
+   * - 6k+5
+     - lane k, ``ring_clk``
+   * - 48 to 54
+     - top, ``core_clk``
+   * - 55
+     - top, ``ring_clk``
+
+Until the chains are stitched, ``scan_out`` is 0.
+
 Each reset is asserted and released asynchronously at the pin and is
 synchronized inside to its own clock. The minimum length of each reset, with
 every clock running, is 16 cycles of its own clock:
@@ -261,7 +281,7 @@ Lane node k (address 0xk0 to 0xkF, k = 0 to 7):
      - 0xk1
      - RW
      - [15:0] marker spacing in groups of 85 lane words (four codewords);
-       at least 2
+       at least 3
      - 1024 (4096 codewords)
    * - STATUS
      - 0xk2

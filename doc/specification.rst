@@ -72,8 +72,9 @@ match is a *bad marker*.
 The marker spacing is a whole number of groups, so that every marker falls at
 the same bit offset of the lane word as the one before it. The reset value is
 1024 groups (4096 codewords, 87,040 lane words). A testbench may program a
-shorter spacing; the least allowed is 2 groups, which keeps at most one
-marker of a lane in its deskew memory.
+shorter spacing; the least allowed is 3 groups (255 words). A spacing of 2
+groups (170 words) is shorter than the deskew depth plus the largest skew
+(128 + 120 words), so the deskew could pair markers of different periods.
 
 Lane partition
 --------------
@@ -82,8 +83,10 @@ Capture and FIFO
 ~~~~~~~~~~~~~~~~
 
 The SerDes word is registered on ``rx_clk`` and written into an 8-entry
-asynchronous FIFO, one entry each ``rx_clk`` cycle. Pointers cross between
-the clocks as 4-bit Gray codes through two-stage synchronizers. The read side
+asynchronous FIFO, one entry each ``rx_clk`` cycle. The write pointer
+crosses to ``core_clk`` as a 4-bit Gray code through two-stage
+synchronizers. The read pointer does not cross back: the FIFO has no full
+check, because it cannot overflow while the read side runs. The read side
 on ``core_clk`` takes one word in each cycle in which the FIFO is not empty.
 Because the core reads faster than the lane writes, the FIFO runs nearly
 empty and never overflows while the core side runs.
@@ -103,7 +106,8 @@ Marker search
 ~~~~~~~~~~~~~
 
 The search tests SEARCH_OFFSETS bit offsets of each window at once (the
-package parameter, 16 to 64; 64 in this design). The 64 offsets are divided
+package parameter, 16 to 64; 64 in this design, the value nearest the
+planned partition size). The 64 offsets are divided
 into 64 / SEARCH_OFFSETS groups. While hunting, the search tests the offsets
 of one group on every window, and moves to the next group (cyclically) after
 every MARKER_GROUPS x 85 words read, counted from the start of the hunt. Each
@@ -148,7 +152,12 @@ each marker position with ``lane_marker``, and ``lane_start`` with
 ``lane_phase`` on words 0, 21, 42 and 63 of each 85-word group counted from
 the marker (phases 0, 1, 2 and 3). ``lane_number`` holds n and ``lane_lock``
 is 1. A bad marker in LOCK is still flagged with ``lane_marker``, since the
-position is known.
+position is known. The marker that ends lock is not output, so ``lane_valid``
+is never 1 while ``lane_lock`` is 0. Outside LOCK, ``lane_number`` and the
+offset in STATUS keep the last candidate's values.
+
+After a lost lock the hunt starts again with the group that held the lock.
+After a failed confirmation it continues with the next group.
 
 Lock time
 ~~~~~~~~~
@@ -357,7 +366,13 @@ zero otherwise. The port is *active*, and its gate open, while
 * the drain counter is not zero.
 
 A lane leaves the hunt a marker period before it locks, so the gate is open
-when the first locked word arrives. In the cycle in which the drain counter
+when the first locked word arrives.
+
+The gate stays open for 63 more cycles after the port goes inactive, and
+after the core reset. The port's status handshake to its ring shadows runs
+on the gated clock, and this hold lets it deliver the final and the reset
+values before the clock stops. GATE_STATUS shows the gate itself, hold
+included. In the cycle in which the drain counter
 reaches zero the port clears its transcode and primitive-check state and its
 pipeline valids, whether the gate then closes or not.
 
@@ -407,3 +422,194 @@ asserts there without ``rx_clk``.
 The minimum lengths in the interface document cover the two synchronizer
 stages, the registered lane reset of the clock control, the lane's own
 synchronizer and one cycle to take effect (six core cycles), with margin.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source and entry
+   * - ``core_clk``
+     - 709 ps
+     - chip PLL, pin at the middle of the north edge
+   * - ``rx_clk0`` to ``rx_clk7``
+     - 1107 ps (903.1 MHz + 100 ppm)
+     - lane k's SerDes, south edge under lane k
+   * - ``ring_clk``
+     - 5 ns
+     - chip control clock, west edge
+   * - ``scan_clk``
+     - 10 ns
+     - shift mode only, on every clock input
+
+The design has two modes. In ``func`` all clocks are asynchronous to each
+other. In ``shift`` one clock, ``scan_clk``, is created on every clock port,
+``scan_en`` is 1 and every regional gate is open through its test enable.
+Setup uncertainty is 3% of each period and hold uncertainty 8 ps. Timing is
+signed off at SS (0.63 V, 100 C) with 5% OCV, and hold also at FF.
+
+Core clock trunk
+~~~~~~~~~~~~~~~~
+
+The ``core_clk`` pin feeds a root buffer and the ten regional gates, placed
+within about 20 um of the pin. Each of the eleven nets (ten gated, one
+ungated) runs on its own delay-matched trunk, so that every region sees the
+same arrival. ASAP7's M6 is horizontal and M7 vertical, so the east-west legs
+run on M6 in the north band at double width and spacing, and M7 carries the
+drops to the partitions' clock pins. Lanes near the root get padding to match
+the far ones. Each port's net has two matched legs, one to its SRAM cluster
+and one to its east-edge output registers, so that the port registers sit
+near the clock's mean arrival. SRAM clock pins hang on the register tree of
+their port, not on a separate macro tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget at SS
+     - Plan
+     - Limit
+   * - root and gate
+     - 60 ps
+     -
+   * - trunk to a partition pin or port region
+     - 220 ps
+     -
+   * - tree inside a partition or port region
+     - 200 ps, to be confirmed by a trial tree
+     -
+   * - insertion to every flop and SRAM
+     - 480 ps
+     - 646 ps
+   * - skew within a partition
+     - 50 ps
+     - 60 ps
+   * - skew block-wide
+     - 100 ps
+     - 120 ps
+   * - registers on port paths, every corner
+     - within 30 ps of their clock's mean
+     - 30 ps
+
+Gate enable budget
+~~~~~~~~~~~~~~~~~~
+
+Each gate's enable register sits beside its gate, is built in LVT and is
+clocked on the ungated branch. The gate's clock pin arrives about 60 ps after
+the root edge. At SS the gate's enable setup is about 65 ps and a scan
+flip-flop's clock to output about 100 ps. With 5% OCV and the setup
+uncertainty of 21 ps, an enable register clocked at L has about
+568 - 1.05 x L ps left for its short path to the gate. L must therefore stay
+under about 500 ps at SS, which binds the tree more tightly than the 646 ps
+insertion limit. The enables' own sources (ring shadow bits near the root,
+lane state flags up to 430 um away) reach the enable registers in a full
+cycle between balanced leaves. At least 90% of the ``core_clk`` flip-flops
+sit behind a regional gate.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the registers. Every port
+is driven by BUFx4_ASAP7_75t_R and loads 5 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget outside
+     - Left inside at SS
+   * - ``rx_data<k>``
+     - input 445 ps of 1107 ps
+     - about 630 ps less setup to the capture register at the south edge
+   * - ``cb<p>_*``
+     - input 320 ps of 709 ps
+     - about 370 ps to the input register at the north edge
+   * - ``cw<p>_*``
+     - output 320 ps
+     - about 270 ps from the output register at the north edge
+   * - ``mac<p>_*``
+     - output 390 ps
+     - about 200 ps from the output register at the east edge
+   * - ``ring_in_*``, ``ring_out_*``
+     - 2.0 ns each way of 5 ns
+     - about 2.8 ns
+   * - other functional ports
+     - half the period of their clock
+     -
+   * - every port in ``shift``
+     - 3 ns each way
+     -
+
+Because every one of these leaves a register next to its pins, the inside of
+each budget goes to the wire from the pin and one stage of logic at most.
+
+Floorplan
+---------
+
+The outline is an 8:1 strip whose height is fixed by the SerDes row to the
+south and the decoders to the north. The lane partitions stand in a row
+along the south edge, lane 0 at the west, so that each lane's rx pins lie
+directly above their die pins. Channels between partitions are 12 um at
+most. A band across the north holds the top's logic, the SRAMs and the
+trunk.
+
+Each port's four SRAMs stand side by side in the north band above the middle
+of that port's lanes (port 0 above the boundary of lanes 1 and 2, port 1
+above lanes 5 and 6). Mirrored pairs face their pins (west edge, M4) to a
+shared logic channel. The aligned read register, the reorder and the codeword
+output registers sit between the SRAMs and the north pins. Each lane's word
+reaches its SRAM through one register stage in the band. The transcode
+reversal of each port sits beside its ``cb``/``cw`` pins, and its four 66-bit
+blocks travel east on M4 and M6 through the transit register to the output
+registers at the east edge. M6 tracks over port 1's SRAMs are left free for
+port 0's bus.
+
+The sizes follow from the partition's cell area. With band height b and
+channel c, the die height H solves (H - c)(H - b) = A, where A is one
+partition's core area at 62% utilization, and the die width is 8H. Each
+partition is then (H - c) wide and (H - b) high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - First estimate
+     - From the first synthesis
+   * - partition cells
+     - 32,000
+     - 13,827 at SEARCH_OFFSETS = 64
+   * - top cells (own logic)
+     - 30,000
+     - 13,932
+   * - partition core area A at 62%
+     - 6,144 um2
+     - 3,656 um2 (2,267 um2 of cells with scan flip-flops)
+   * - die
+     - about 856 x 107 um
+     - 732.7 x 92.3 um
+   * - partition
+     - about 96 x 64 um
+     - 79.9 x 49.1 um
+   * - channel
+     - about 10.8 um
+     - 11.7 um
+   * - north band
+     - about 42 um
+     - 42.2 um, sized by the SRAM height (33.6 um) and its halo
+
+Even at SEARCH_OFFSETS = 64, the top of its range, a partition synthesizes
+to 43% of the first estimate, so 64 is the setting nearest the planned size.
+The marker search takes about 9,300 of the partition's cells, the FIFO about
+2,100 and the slip window about 900. The outline above is solved from the
+measured area: the core is inset by 1.08 um at the sides and 0.81 um at top
+and bottom so that the straps end short of the edge pins, and the partition
+is snapped to the placement grid (0.432 um across, 0.54 um up) and placed on
+a 1.728 um pitch so that its pins fall on the top's tracks.
+
+Partitions route on M1 to M6 with their supply straps on M5 and M6, pinned on
+M6. The top routes on M1 to M7. Its grid is M7 straps over the partitions and
+channels, with M8 and M9 as the supply mesh, fed from flip-chip bumps on a
+50 um pitch for each rail. The 3% static drop is shared as 0.75% for a
+partition and 2.25% for the top, with each SRAM taken at 4 mW.

@@ -1,0 +1,144 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and again later on a second reading of the plan.
+Each row gives a case that failed on the plan as it then stood, its
+severity, the fix now in the specification or the reason for none, and the
+test or run that covers it. Bench runs are named by their plusargs
+(``+test=NAME``) in the top-level testbench; flow reports are named by their
+make target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Test or run
+   * - R1
+     - A codeword is 21.25 lane words, so three codewords in four start at
+       bit 16, 32 or 48 of a word. A single start bit misframes them, and a
+       marker spacing that is not a whole number of four-codeword groups
+       moves the next marker off the locked offset, so lock is never
+       confirmed.
+     - high
+     - ``lane_*`` and ``cw<p>_*`` carry the start with a 2-bit phase. The
+       spacing is counted in 85-word groups.
+     - ``+test=workload`` (short spacing) and ``+test=standard`` (1024 groups): start and phase of every codeword beat
+   * - R2
+     - The marker blocks came back on ``cb<p>`` and were passed to the MAC
+       and counted by the primitive check.
+     - high
+     - ``cw<p>_marker`` flags the marker beat and the decoder flags the
+       marker block on ``cb<p>``; transcode reversal drops it.
+     - ``+test=workload``: no marker block on ``mac<p>``, and no primitive flag from one
+   * - R3
+     - The port gate opened two cycles after the first lock, so the first
+       locked words, the marker among them, were never written and the other
+       lanes overflowed waiting for it.
+     - medium
+     - The port gate opens when a lane leaves the hunt, a marker period
+       before lock.
+     - ``+test=workload``: the first beat is the marker beat of the first lane to lock; lock to first codeword measured
+   * - R4
+     - Latency counted from the input register was one cycle short of the
+       pin-to-pin measure, so one more stage would have passed the figure and
+       missed the requirement.
+     - high
+     - Latency is counted pin to pin: four register stages, t + 4.
+     - ``+test=workload``: ``FIGURE block_latency_cycles`` pin to pin on both ports; placed timing of port 0's transit legs (``make top-place``)
+   * - R5
+     - East-west trunk legs on M7, which is vertical in ASAP7, would be moved
+       to other layers by the router without delay matching.
+     - medium
+     - East-west legs on M6 in the north band at double width and spacing,
+       M7 for the drops.
+     - floorplan check (routing layers, ``make lane-check top-check``); the
+       trunk's leg report at clock tree synthesis, which is not built yet
+   * - R6
+     - A 100 ps block-wide skew lets the east-edge ``mac`` registers sit
+       40 ps late against the north ``cw``/``cb`` registers, over the 30 ps
+       port-register limit.
+     - high
+     - Port registers within 30 ps of their clock's mean; matched legs to
+       each port's SRAM cluster and east-edge registers.
+     - signoff ``clocks`` and the project's skew script, after clock tree
+       synthesis (not built yet)
+   * - R7
+     - At 16 offsets a marker found at the fourth marker and confirmed at the
+       fifth reads as five periods from the start of the hunt.
+     - medium
+     - Lock time is counted from the first marker that reaches the search:
+       at most 64 / SEARCH_OFFSETS periods, confirmation included.
+     - ``+test=locktime``: first and last offset of each search group, bound from the ID register
+   * - R8
+     - Clearing a lane's enable froze a locked lane with valid and lock
+       held, so the port wrote a stale word every cycle.
+     - high
+     - Lane disable and enable sequences with the lane's reset held while the
+       gate is open; the top qualifies valid and lock with the enable.
+     - ``+test=lanes``: lane disable and enable in traffic, back to back too
+   * - R9
+     - The port gate closed while the decoder still held the last codeword,
+       so its blocks were lost and the primitive count froze.
+     - high
+     - A drain counter keeps the gate open after the last codeword beat;
+       state clears when it expires; ``cb<p>`` is accepted only while active.
+     - ``+test=rxreset`` (all lanes of port 1 held with blocks in flight) and ``+test=resets`` (a block in the first cycle after the core reset)
+   * - R10
+     - An rx reset alone reset the write pointer while the core side stayed
+       locked and read stale or torn entries.
+     - high
+     - The rx reset is synchronized into the lane's core clock and holds the
+       read side and lock machine in reset.
+     - ``+test=rxreset``: an rx reset on every lane at a random phase, and again from a random start state
+   * - R11
+     - The enable path budget left out the flip-flop's clock to output and
+       used a fifth of the gate's real enable setup, so it fails near 540 ps
+       of insertion.
+     - high
+     - LVT enable registers beside their gates on the ungated branch;
+       insertion to them under about 500 ps at SS.
+     - gating checks of the ten gates in the top's placement report (``make top-place``, place_gates.rpt)
+   * - R12
+     - The locked cell ceilings with the 1.5 ratio would pass a partition of
+       three times its planned size.
+     - high (not adopted)
+     - The ceilings stay. The planned size is held by the count at first
+       synthesis, the sizing parameter and the utilization.
+     - cell counts in the runs table and README; floorplan check
+       (utilization)
+   * - S1
+     - Disabling a port in traffic either never takes effect (the drain
+       counter is reloaded by every beat) or freezes valid and leaves the
+       four SRAMs a word apart.
+     - high
+     - A port disable sequence: reads, writes and alignment stop at once, the
+       drain counter expires, then the gate closes; on enable the port aligns
+       from new markers.
+     - ``+test=lanes``: port disable in traffic, blocks taken until the drain ends, realignment from new markers
+   * - S2
+     - An asynchronously asserted internal reset drives synchronous-reset
+       logic and can be taken by some flip-flops and missed by others.
+     - high
+     - Every reset pin passes through two plain flip-flops on its destination
+       clock, so both edges are synchronous; the minimum length covers them.
+     - signoff ``crossings`` (reset scheme); ``+test=resets``: each reset alone and all together at the minimum length
+   * - S3
+     - A decoder that flags all 20 blocks of a marker codeword makes the
+       transcode drop 19 payload blocks at every marker.
+     - high
+     - ``cb<p>_marker`` is defined per block and set on the first block of
+       the marker codeword only.
+     - ``+test=workload``: the 19 other blocks of every marker codeword reach ``mac<p>``
+   * - S4
+     - A primitive count of two survives one lane's loss of lock while the
+       port stays active, so one ordered set after the gap completes a false
+       sequence.
+     - medium
+     - Run state clears whenever the drain counter reaches zero, whether or
+       not the gate closes.
+     - ``+test=lanes``: one lane dropped after two identical ordered sets; the count restarts

@@ -1,0 +1,45 @@
+Runs
+====
+
+Each row is one run of the flow at full size. Slack is the worst setup slack
+of ``core_clk`` at SS (0.63 V, 100 C) with 5% OCV, the setup uncertainty and
+estimated parasitics, before any clock tree (ideal clocks). Hold, overflow and
+DRC count are not measured before routing. Areas are standard-cell area from
+the placed DEF, without the SRAMs and partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - Cells
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - P1
+     - rxa_lane
+     - placement
+     - 13,827 synthesized, 17,714 placed
+     - +1.2
+     - 0
+     - not run
+     - not run
+     - not run
+     - 2,468
+     - first_placement.rst
+   * - P1
+     - ludhiana_rxa
+     - placement
+     - 13,932 synthesized
+     - +55.0
+     - 0
+     - not run
+     - not run
+     - not run
+     - 2,758 at floorplan
+     - first_placement.rst
