@@ -191,11 +191,11 @@ lane-selftest: $(LANE)/4_place.def $(LANE)/1_synth.v
 # Sign-off command runs
 # Each run gets its own folder, because a run empties its folder first.
 SIGNOFF_OUT := build/signoff_runs
-SIGNOFF_JOBS := 4
+SIGNOFF_JOBS := 6
 .PHONY: bench mutants early ci
 bench:
-	signoff run signoff/rxa_lane.toml --only lock,design,bench --out $(SIGNOFF_OUT)/rxa_lane_bench -j $(SIGNOFF_JOBS)
-	signoff run signoff/ludhiana_rxa.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ludhiana_rxa_bench -j $(SIGNOFF_JOBS)
+	signoff run signoff/rxa_lane.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/rxa_lane_bench -j $(SIGNOFF_JOBS)
+	signoff run signoff/ludhiana_rxa.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/ludhiana_rxa_bench -j $(SIGNOFF_JOBS)
 
 mutants:
 	signoff run signoff/rxa_lane.toml --only mutants --out $(SIGNOFF_OUT)/rxa_lane_mutants -j $(SIGNOFF_JOBS)
