@@ -63,7 +63,7 @@ LANE_REPORTS := $(LANE)/reports
 LANE_RTL := $(shell $(PYTHON) scripts/rtl_files.py rxa_lane)
 LANE_SDC := constraints/rxa_lane.func.sdc
 LANE_SDC_FILES := $(wildcard constraints/rxa_lane.*.sdc) $(SIGNOFF_SDC_DIR)/sdc.tcl
-LANE_FLOW := flow/common/plan.tcl flow/common/scan_swap.tcl flow/rxa_lane/settings.tcl
+LANE_FLOW := flow/common/plan.tcl flow/common/scan_swap.tcl flow/common/scan_stitch.tcl flow/rxa_lane/settings.tcl
 
 LANE_SYNTH_ENV := SYNTH_TOP=rxa_lane SYNTH_RTL="$(LANE_RTL)" \
   SYNTH_SDC=$(LANE_SDC) SYNTH_SDC_DIR=$(SIGNOFF_SDC_DIR) \
@@ -118,7 +118,7 @@ $(LANE)/3_pdn.odb $(LANE)/3_pdn.def &: $(LANE)/stamps/pdn
 $(LANE)/stamps/place: FORCE $(LANE)/3_pdn.odb $(LANE_SDC_FILES) $(LANE_FLOW) flow/rxa_lane/place.tcl
 	$(call stamp,$@,$(filter-out FORCE,$^),$(LANE_LAYOUT_ENV) $(LANE_THREADS) $(KIT_SETTINGS))
 
-$(LANE)/4_place.odb $(LANE)/4_place.def &: $(LANE)/stamps/place
+$(LANE)/4_place.odb $(LANE)/4_place.def $(LANE)/4_place.v &: $(LANE)/stamps/place
 	$(call layout,flow/rxa_lane/place.tcl,$(LANE_THREADS),$(LANE_LAYOUT_ENV),$(LANE)/logs/4_place.log)
 
 # Abstract for the top
@@ -166,9 +166,14 @@ lane-early: $(LANE)/4_place.def
 
 # Checks on bad inputs
 # Each check must fail on a copy of the lane's results with one fault: the
-# core clock pin moved to M4, and every cell of the netlist made SLVT.
+# core clock pin moved to M4, every cell of the netlist made SLVT, and the
+# scan faults of scripts/scan_faults.tcl, each listed with the checks that
+# it must fail.
+LANE_SCAN_FAULTS := break:scan_chains,scan_chain_members join:scan_chain_length \
+  clock:scan_chain_clocks sync_end:scan_chain_ends flat_enable:scan_enable_tree
+
 .PHONY: lane-selftest
-lane-selftest: $(LANE)/4_place.def $(LANE)/1_synth.v
+lane-selftest: $(LANE)/4_place.def $(LANE)/1_synth.v scripts/scan_faults.tcl
 	@mkdir -p $(LANE)/logs $(LANE_REPORTS)
 	sed -e '/^ *- core_clk /,/;/s/LAYER M5/LAYER M4/' \
 	  -e 's/( u_capture_fifo\.capture_valid\$$_DFF_P_ SE )//' $(LANE)/4_place.def > $(LANE)/selftest_place.def
@@ -185,8 +190,33 @@ lane-selftest: $(LANE)/4_place.def $(LANE)/1_synth.v
 	  echo "selftest: the cell count passed an all-SLVT netlist"; exit 1; fi
 	grep -q "SLVT share 100.0%" $(LANE)/logs/selftest_count.log
 	echo "selftest: the cell count failed the all-SLVT netlist"
+	for entry in $(LANE_SCAN_FAULTS); do \
+	  fault=$${entry%%:*}; \
+	  FAULT=$$fault CHECK_DEF=$(LANE)/4_place.def FAULT_DEF=$(LANE)/selftest_$$fault.def \
+	    SCAN_CHAINS=$(LANE_REPORTS)/scan_chains.rpt \
+	    $(OPENROAD) -exit -no_init -no_splash scripts/scan_faults.tcl > $(LANE)/logs/selftest_$$fault.log; \
+	  if LEVEL=rxa_lane CHECK_DEF=$(LANE)/selftest_$$fault.def CHECK_REPORT=$(LANE_REPORTS)/selftest_$$fault.rpt \
+	    $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl >> $(LANE)/logs/selftest_$$fault.log; then \
+	    echo "selftest: the floorplan check passed the scan fault $$fault"; exit 1; fi; \
+	  for item in $$(echo $${entry#*:} | tr , ' '); do \
+	    grep -q "^FAIL $$item:" $(LANE_REPORTS)/selftest_$$fault.rpt \
+	      || { echo "selftest: $$item passed the scan fault $$fault"; exit 1; }; \
+	    echo "selftest: $$item failed the scan fault $$fault"; \
+	  done; \
+	done
 
 -include flow/ludhiana_rxa/top.mk
+
+# Scan shift and reset runs
+# scan-sim shifts a pattern through every chain of both placed netlists, and
+# reset-sim runs the top's RTL from X through the shortest resets. Each also
+# shows its check failing on a broken copy.
+.PHONY: scan-sim reset-sim
+scan-sim: $(LANE)/4_place.v $(TOP)/4_place.v tests/scan/run.py
+	$(PYTHON) tests/scan/run.py
+
+reset-sim:
+	tests/reset/run.sh
 
 # Sign-off command runs
 # Each run gets its own folder, because a run empties its folder first.
@@ -206,5 +236,6 @@ early: $(LANE)/4_place.def $(TOP)/4_place.def $(LANE)/abstract/rxa_lane_TT.lib
 	signoff run signoff/ludhiana_rxa.toml --early $(TOP)/4_place.def --out $(SIGNOFF_OUT)/ludhiana_rxa_early -j $(SIGNOFF_JOBS)
 
 # Continuous integration: bench, flow to placement at full size, early
-# sign-off on the placed layouts, floorplan checks, then mutants.
-ci: bench lane top early mutants
+# sign-off on the placed layouts, floorplan checks, the scan shift and reset
+# runs, then mutants.
+ci: bench lane top early scan-sim reset-sim mutants

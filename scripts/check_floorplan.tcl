@@ -50,6 +50,80 @@ proc near {a b tolerance} {
   return [expr {abs($a - $b) <= $tolerance}]
 }
 
+# Trace a net back through buffers and inverters to what drives it
+# Gives {port NAME}, {flop INSTANCE}, {pin INSTANCE PIN} for any other cell
+# or block, or {none}.
+proc scan_driver {net} {
+  for {set depth 0} {$depth < 64 && $net ne {} && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [$bterm getName]]
+      }
+    }
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq {}} {
+      return none
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      return [list flop $inst]
+    }
+    if {![regexp {^(BUF|INV|HB)} $master]} {
+      return [list pin $inst [[$driver getMTerm] getName]]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return none
+}
+
+# First few names of a list, for a report line
+proc some {names} {
+  return [join [lmap name [lrange $names 0 2] {string map {\\ {}} $name}] {, }]
+}
+
+proc driver_name {source} {
+  switch [lindex $source 0] {
+    port { return [lindex $source 1] }
+    flop { return [string map {\\ {}} [[lindex $source 1] getName]] }
+    pin { return "[[lindex $source 1] getName]/[lindex $source 2]" }
+    default { return nothing }
+  }
+}
+
+# Trace a clock net back through buffers, inverters and clock gates to its port
+proc clock_port {net} {
+  for {set depth 0} {$depth < 64 && $net ne {} && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq {}} {
+      return {}
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return {}
+    }
+  }
+  return {}
+}
+
 # Run the level's checks
 # Each level keeps its checks in scripts/check_floorplan_LEVEL.tcl.
 set section [file join [file dirname [info script]] check_floorplan_$level.tcl]
@@ -111,4 +185,115 @@ foreach inst [$block getInsts] {
 }
 check scan_enable [expr {$scan > 0 && [llength $stray] == 0}] \
   "$scan scan flops, [llength $stray] with SE not driven from scan_en [lrange $stray 0 4]"
+
+# Check the buffer tree of scan_en
+# Left to itself, one net would carry every SE pin and clock gate. No net
+# of the tree may drive more than 64 pins.
+set tree [list [[$block findBTerm scan_en] getNet]]
+set widest 0
+set tree_nets 0
+while {[llength $tree] > 0} {
+  set tree [lassign $tree net]
+  incr tree_nets
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    incr loads
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      lappend tree [[$inst findITerm Y] getNet]
+    }
+  }
+  set widest [expr {max($widest, $loads)}]
+}
+check scan_enable_tree [expr {$widest <= 64}] "$tree_nets nets from scan_en, the largest drives $widest pins, at most 64"
+
+# Trace the scan chains
+# Each chain is followed back from its scan_out port through QN and SI to
+# its scan_in port.
+if {![info exists scan_chain_map]} {
+  check scan_chains false "no scan chain map for $level"
+  finish
+}
+set owners [dict create]
+set broken {}
+set lengths {}
+set mixed {}
+set sync_ends {}
+set chain_count 0
+dict for {clock chains} $scan_chain_map {
+  foreach chain $chains {
+    incr chain_count
+    set output [$block findBTerm "scan_out\[$chain\]"]
+    set source [expr {$output eq "NULL" ? "none" : [scan_driver [$output getNet]]}]
+    set members {}
+    set seen [dict create]
+    while {[lindex $source 0] eq "flop" && ![dict exists $seen [lindex $source 1]]} {
+      set inst [lindex $source 1]
+      dict set seen $inst 1
+      lappend members $inst
+      set source [scan_driver [[$inst findITerm SI] getNet]]
+    }
+    if {$source ne [list port "scan_in\[$chain\]"]} {
+      lappend broken "$chain ([llength $members] flops back to [driver_name $source])"
+    }
+    lappend lengths $chain [llength $members]
+    foreach inst $members {
+      dict lappend owners [$inst getName] $chain
+    }
+
+    # Clock of every flop and the synchronizer rule at the scan_out end
+    set clocks {}
+    foreach inst $members {
+      lappend clocks [clock_port [[$inst findITerm CLK] getNet]]
+    }
+    set clocks [lsort -unique $clocks]
+    if {$clocks ne [list $clock]} {
+      lappend mixed "$chain ($clocks, not $clock)"
+    }
+    if {[llength $members] > 0} {
+      set tail [string map {\\ {}} [[lindex $members 0] getName]]
+      if {[string match *sync* $tail] && [string match {*sync_stage\[0\]*} $tail]} {
+        lappend sync_ends "$chain ($tail)"
+      }
+    }
+  }
+}
+set driven 0
+foreach bterm [$block getBTerms] {
+  if {[string match scan_out* [$bterm getName]] && [lindex [scan_driver [$bterm getNet]] 0] eq "flop"} {
+    incr driven
+  }
+}
+check scan_chains [expr {$chain_count > 0 && [llength $broken] == 0 && $driven == $chain_count}] \
+  "[expr {$chain_count - [llength $broken]}] of $chain_count chains whole from scan_in to scan_out,\
+ $driven scan outputs driven by flops of $level, broken [some $broken]"
+
+# Check that every scan flop stands on exactly one chain
+set loose {}
+set doubled {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set name [$inst getName]
+  if {![dict exists $owners $name]} {
+    lappend loose $name
+  } elseif {[llength [dict get $owners $name]] > 1} {
+    lappend doubled $name
+  }
+}
+check scan_chain_members [expr {$scan > 0 && [llength $loose] == 0 && [llength $doubled] == 0}] \
+  "$scan scan flops, [llength $loose] on no chain [some $loose], [llength $doubled] on several [some $doubled]"
+
+# Check the lengths, clocks and ends of the chains
+set longest [tcl::mathfunc::max 0 {*}[dict values $lengths]]
+check scan_chain_length [expr {$longest <= $plan_scan_length}] \
+  "longest chain $longest flops, at most $plan_scan_length; by chain $lengths"
+check scan_chain_clocks [expr {[llength $mixed] == 0}] \
+  "[llength $mixed] chains with flops of another clock [some $mixed]"
+check scan_chain_ends [expr {[llength $sync_ends] == 0}] \
+  "[llength $sync_ends] chains end on a synchronizer's first stage [some $sync_ends]"
 finish

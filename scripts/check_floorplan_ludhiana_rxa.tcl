@@ -462,3 +462,30 @@ foreach net_name {VDD VSS} {
   set pin_layers [lsort -unique $pin_layers]
   check ${net_name}_pins [expr {$pin_layers eq $top_supply_pin_layer}] "supply pins on $pin_layers"
 }
+
+# Check the lanes' scan ports
+# Lane k's chain j passes straight from scan_in[6k+j] to scan_out[6k+j].
+set astray {}
+set joined 0
+foreach entry $lanes {
+  set inst [lindex $entry 1]
+  set k [string range [$inst getName] end end]
+  for {set j 0} {$j < 6} {incr j} {
+    set chain [expr {6 * $k + $j}]
+    set input [scan_driver [[$inst findITerm "scan_in\[$j\]"] getNet]]
+    set output [$block findBTerm "scan_out\[$chain\]"]
+    set source [expr {$output eq "NULL" ? "none" : [scan_driver [$output getNet]]}]
+    if {$input ne [list port "scan_in\[$chain\]"]} {
+      lappend astray "[$inst getName]/scan_in\[$j\] from [driver_name $input]"
+    } elseif {[lindex $source 0] ne "pin" || [lindex $source 1] ne $inst || [lindex $source 2] ne "scan_out\[$j\]"} {
+      lappend astray "scan_out\[$chain\] from [driver_name $source]"
+    } else {
+      incr joined
+    }
+  }
+}
+check lane_scan_ports [expr {$joined == 48 && [llength $astray] == 0}] \
+  "$joined of 48 lane chains on their own top ports [some $astray]"
+
+# Chains for the common checks
+set scan_chain_map $top_scan_chains

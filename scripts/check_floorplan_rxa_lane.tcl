@@ -232,3 +232,6 @@ foreach inst [$block getInsts] {
 }
 check scan_flops [expr {$scan > 0 && [llength $plain] == 0}] \
   "$scan scan flops, [llength $plain] plain flops outside the reset synchronizers [lrange $plain 0 4]"
+
+# Chains for the common checks
+set scan_chain_map $lane_scan_chains

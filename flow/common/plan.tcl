@@ -20,3 +20,6 @@ proc plan_slot {cell_area margin_x margin_y} {
   set difference [expr {$height_loss - $width_loss}]
   return [expr {($sum + sqrt($difference * $difference + 4.0 * $core_area)) / 2.0}]
 }
+
+# Longest scan chain in flops
+set plan_scan_length 1000

@@ -15,6 +15,10 @@ file mkdir $reports
 # Spread the cells
 global_placement -timing_driven -density $top_density
 
+# Stitch the top's own scan chains by location
+set scan_chains $top_scan_chains
+source [file join [file dirname [info script]] .. common scan_stitch.tcl]
+
 # Release the pipeline guides
 # Buffers that placement adds join the group of the register they drive, and
 # legalization would pull them back into its box, away from the far end of
@@ -74,4 +78,5 @@ puts "place: total negative slack [format %.1f [total_negative_slack -max]] ps"
 # Save the placement
 write_db $::env(BUILD_DIR)/4_place.odb
 write_def $::env(BUILD_DIR)/4_place.def
+write_verilog $::env(BUILD_DIR)/4_place.v
 puts "place: wrote $::env(BUILD_DIR)/4_place.odb"

@@ -50,6 +50,10 @@ set top_north_port_span 128.0
 set top_east_pins {mac* ring_out_*}
 set top_west_pins {ring_clk ring_rst_n}
 
+# Scan chains by clock
+# Lane k's chains pass through its own scan ports to chains 6k to 6k+5.
+set top_scan_chains {core_clk {48 49 50 51 52 53 54} ring_clk {55}}
+
 # Routing and supply
 set top_signal_layers M2-M7
 set top_clock_layers M4-M7

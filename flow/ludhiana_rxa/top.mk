@@ -6,7 +6,7 @@ TOP_THREADS := 4
 TOP_RTL := $(shell $(PYTHON) scripts/rtl_files.py ludhiana_rxa --blackbox rxa_lane)
 TOP_SDC := constraints/ludhiana_rxa.func.sdc
 TOP_SDC_FILES := $(wildcard constraints/ludhiana_rxa.*.sdc)
-TOP_FLOW := flow/common/plan.tcl flow/common/scan_swap.tcl flow/ludhiana_rxa/settings.tcl
+TOP_FLOW := flow/common/plan.tcl flow/common/scan_swap.tcl flow/common/scan_stitch.tcl flow/ludhiana_rxa/settings.tcl
 
 # Partition abstract
 # The top places eight copies of the partition's LEF and times them by its
@@ -68,7 +68,7 @@ $(TOP)/3_pdn.odb $(TOP)/3_pdn.def &: $(TOP)/stamps/pdn
 $(TOP)/stamps/place: FORCE $(TOP)/3_pdn.odb $(LANE_ABSTRACT) $(TOP_SDC_FILES) $(TOP_FLOW) flow/ludhiana_rxa/place.tcl
 	$(call stamp,$@,$(filter-out FORCE,$^),$(TOP_LAYOUT_ENV) $(TOP_THREADS) $(DONT_USE))
 
-$(TOP)/4_place.odb $(TOP)/4_place.def &: $(TOP)/stamps/place
+$(TOP)/4_place.odb $(TOP)/4_place.def $(TOP)/4_place.v &: $(TOP)/stamps/place
 	$(call layout,flow/ludhiana_rxa/place.tcl,$(TOP_THREADS),$(TOP_LAYOUT_ENV),$(TOP)/logs/4_place.log)
 
 # Layout picture
@@ -88,3 +88,19 @@ $(TOP_REPORTS)/check_floorplan.rpt: $(TOP)/stamps/check
 	LEVEL=ludhiana_rxa CHECK_DEF=$(TOP)/4_place.def CHECK_REPORT=$@ \
 	  CHECK_LEFS="$(SRAM_LEF) $(LANE)/abstract/rxa_lane.lef" \
 	  $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+# Check on a bad input
+# The lane port check must fail when lane 0's first chain is fed from the
+# port of its second.
+.PHONY: top-selftest
+top-selftest: $(TOP)/4_place.def scripts/scan_faults.tcl
+	@mkdir -p $(TOP)/logs $(TOP_REPORTS)
+	FAULT=lane_ports CHECK_DEF=$(TOP)/4_place.def FAULT_DEF=$(TOP)/selftest_lane_ports.def \
+	  SCAN_CHAINS=$(TOP_REPORTS)/scan_chains.rpt CHECK_LEFS="$(SRAM_LEF) $(LANE)/abstract/rxa_lane.lef" \
+	  $(OPENROAD) -exit -no_init -no_splash scripts/scan_faults.tcl > $(TOP)/logs/selftest_lane_ports.log
+	if LEVEL=ludhiana_rxa CHECK_DEF=$(TOP)/selftest_lane_ports.def CHECK_REPORT=$(TOP_REPORTS)/selftest_lane_ports.rpt \
+	  CHECK_LEFS="$(SRAM_LEF) $(LANE)/abstract/rxa_lane.lef" \
+	  $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl >> $(TOP)/logs/selftest_lane_ports.log; then \
+	  echo "selftest: the floorplan check passed a lane chain on the wrong port"; exit 1; fi
+	grep -q "^FAIL lane_scan_ports:" $(TOP_REPORTS)/selftest_lane_ports.rpt
+	echo "selftest: lane_scan_ports failed the lane chain on the wrong port"

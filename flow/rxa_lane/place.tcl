@@ -22,10 +22,9 @@ buffer_ports -inputs -outputs
 # Place the cells
 global_placement -timing_driven -density 0.70
 
-# Give each scan input its own tie cell
-# The ties of the floorplan, one for sixteen flops, would otherwise get a
-# buffer tree each.
-repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_R/L
+# Stitch the scan chains by location
+set scan_chains $lane_scan_chains
+source flow/common/scan_stitch.tcl
 
 # Repair and legalize
 estimate_parasitics -placement
@@ -61,4 +60,5 @@ close $summary
 # Save the placement
 write_db $build/4_place.odb
 write_def $build/4_place.def
+write_verilog $build/4_place.v
 puts "place: wrote $build/4_place.odb"

@@ -17,6 +17,9 @@ set lane_west_pins {ring_in_*}
 set lane_east_pins {ring_out_*}
 set lane_north_pins {core_clk ring_clk core_rst_n ring_rst_n lane_id* scan_* lane_*}
 
+# Scan chains by clock
+set lane_scan_chains {core_clk {0 1 2 3} rx_clk {4} ring_clk {5}}
+
 # Routing and supply
 # M1 holds only cell pins and rails, so signals start on M2.
 set lane_signal_layers M2-M6

@@ -1,0 +1,4 @@
+// Physical-only cells of the placed netlist
+
+module TAPCELL_ASAP7_75t_R;
+endmodule
