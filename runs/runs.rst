@@ -43,3 +43,25 @@ the placed DEF, without the SRAMs and partitions.
      - not run
      - 2,758 at floorplan
      - first_placement.rst
+   * - P2
+     - rxa_lane
+     - placement, scan stitched
+     - 13,827 synthesized, 14,624 placed
+     - -2.0
+     - 0
+     - not run
+     - not run
+     - not run
+     - 2,336
+     - scan_stitching.rst
+   * - P2
+     - ludhiana_rxa
+     - placement, scan stitched
+     - 13,932 synthesized
+     - -33.9
+     - -296
+     - not run
+     - not run
+     - not run
+     - 2,758 at floorplan
+     - scan_stitching.rst
