@@ -186,7 +186,9 @@ lane-selftest: $(LANE)/4_place.def $(LANE)/1_synth.v
 	grep -q "SLVT share 100.0%" $(LANE)/logs/selftest_count.log
 	echo "selftest: the cell count failed the all-SLVT netlist"
 
+include flow/rxa_lane/finish.mk
 -include flow/ludhiana_rxa/top.mk
+-include flow/ludhiana_rxa/finish.mk
 
 # Sign-off command runs
 # Each run gets its own folder, because a run empties its folder first.

@@ -1,0 +1,355 @@
+# Top clock trunk
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] .. common timing.tcl]
+set build $::env(BUILD_DIR)
+set reports $::env(REPORTS_DIR)
+file mkdir $reports
+
+# Read the placement at both corners
+# The partitions are timed by the routed views of each corner, and the
+# memories by their one view.
+set corner_libs [dict create \
+  SS [concat $::env(LIBS_SS) $::env(SRAM_LIB) $::env(LANE_LIB_SS)] \
+  FF [concat $::env(LIBS_FF) $::env(SRAM_LIB) $::env(LANE_LIB_FF)]]
+define_corners SS FF
+dict for {corner libs} $corner_libs {
+  foreach lib $libs {
+    read_liberty -corner $corner $lib
+  }
+}
+top_read_lefs
+read_db $build/4_place.odb
+read_sdc -mode func $::env(SDC)
+set_dont_use $::env(DONT_USE)
+top_set_wire_values
+set_routing_layers -signal $top_signal_layers -clock $top_clock_layers
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width [expr {[$die xMax] / double($dbu)}]
+set die_height [expr {[$die yMax] / double($dbu)}]
+set lane_master [[ord::get_db] findMaster rxa_lane]
+set slot [expr {ceil(([$lane_master getWidth] / double($dbu) + $plan_channel) / $top_x_grid) * $top_x_grid}]
+
+proc to_um {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+proc centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [to_um [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Trunk figures
+# The legs run in the rows between the memories and the gates. Every leg has
+# the same number of stages, so that padding makes up only for wire.
+set trunk_y [expr {$die_height - ($top_gate_rows_down + 4) * 0.27}]
+set trunk_stages 4
+set trunk_cell BUFx12f_ASAP7_75t_SL
+set root_cell BUFx24_ASAP7_75t_SL
+set pad_cell BUFx2_ASAP7_75t_R
+set pad_limit 24
+set match_tolerance 5.0
+set clock_wires M6
+
+# Drive the gates from one root buffer at the pin
+# The root's net also carries the ungated branch, which gets a leg of its
+# own below.
+set clock_pin [lindex [[$block findBTerm core_clk] getBPins] 0]
+set pin_x [to_um [expr {([[$clock_pin getBBox] xMin] + [[$clock_pin getBBox] xMax]) / 2}]]
+set root [get_full_name [insert_buffer -net core_clk -buffer_cell $root_cell \
+  -location [list $pin_x $trunk_y] -buffer_name trunk_root_ -net_name trunk_root_]]
+set root_net [[[$block findInst $root] findITerm Y] getNet]
+
+# Find the gates and their loads
+set gates {}
+foreach gate $top_gate_order {
+  lappend gates $gate [$block findInst $gate.u_icg]
+}
+set free_pins {}
+foreach iterm [$root_net getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && ![string match ICG* [[$inst getMaster] getName]]} {
+    lappend free_pins $iterm
+  }
+}
+
+# Build one leg as a chain of buffers
+# The buffers go in from the far end back to the gate, each in front of the
+# one after it, evenly spaced along the band. The last one stands at the end
+# of the leg, where the drop or the tree below it begins.
+proc build_leg {name loads start_x end_x} {
+  set pins [lmap iterm $loads {pin_name $iterm}]
+  set buffers {}
+  for {set stage $::trunk_stages} {$stage >= 1} {incr stage -1} {
+    set x [expr {$start_x + ($end_x - $start_x) * $stage / double($::trunk_stages)}]
+    set buffer [insert_buffer -load_pins $pins -load_pins_on_diff_nets -buffer_cell $::trunk_cell \
+      -location [list $x $::trunk_y] -buffer_name ${name}_stage${stage}_ -net_name ${name}_stage${stage}_]
+    set pins [list [get_full_name $buffer]/A]
+    set buffers [linsert $buffers 0 [get_full_name $buffer]]
+  }
+  dict set ::legs $name buffers $buffers
+  dict set ::legs $name pads {}
+  dict set ::legs $name sinks $loads
+  puts [format "cts: leg %s, %d stages from %.1f to %.1f um" $name $::trunk_stages $start_x $end_x]
+}
+
+proc inst_x {name} {
+  set box [[$::block findInst $name] getBBox]
+  return [to_um [expr {([$box xMin] + [$box xMax]) / 2}]]
+}
+
+set legs [dict create]
+set root_x [inst_x $root]
+
+# Build the ungated leg
+# It ends over the middle of the clock control's registers, beside the
+# gates.
+set free_x [tcl::mathop::+ {*}[lmap iterm $free_pins {lindex [centre $iterm] 0}]]
+build_leg free $free_pins $root_x [expr {$free_x / [llength $free_pins]}]
+
+# Build the lane legs
+# Each ends above its partition's clock pin, from which the drop runs down.
+set lane_trees [dict create SS $::env(LANE_CLOCK_TREE_SS) FF $::env(LANE_CLOCK_TREE_FF)]
+foreach {gate inst} $gates {
+  if {![regexp {^u_cg_lane([0-7])$} $gate -> lane]} {
+    continue
+  }
+  set pin [[$block findInst u_lane$lane] findITerm core_clk]
+  build_leg lane$lane [list $pin] [inst_x $gate.u_icg] [lindex [centre $pin] 0]
+}
+
+# Build the port legs
+# Each port has a leg to its memories and one to its registers at the east
+# edge, and each register takes the nearer one. The memories' clock pins
+# come off the net for now and join the register tree once it is built.
+set east_x [expr {$die_width - $top_core_margin_x - $top_guide_width / 2}]
+set sram_pins {}
+foreach port {0 1} {
+  set net [[[$block findInst u_cg_port$port.u_icg] findITerm GCLK] getNet]
+  set sram_x [expr {(4 * $port + 2) * $slot}]
+  set near {}
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      dict lappend sram_pins $port $iterm
+      $iterm disconnect
+      continue
+    }
+    set x [lindex [centre $iterm] 0]
+    if {abs($x - $sram_x) <= abs($x - $east_x)} {
+      lappend near $iterm
+    } else {
+      lappend far $iterm
+    }
+  }
+  set gate_x [inst_x u_cg_port$port.u_icg]
+  build_leg port${port}_sram $near $gate_x $sram_x
+  build_leg port${port}_east $far $gate_x $east_x
+}
+
+# Legalize the trunk
+# Its buffers move into free sites of the band.
+detailed_placement
+
+proc leg_end {name} {
+  set last [lindex [dict get $::legs $name buffers] end]
+  return [[[$::block findInst $last] findITerm Y] getNet]
+}
+
+# Give the trunk's wires double width and spacing
+# Each net into a trunk buffer gets the rule, and so does a lane leg's drop,
+# before padding so that the legs are matched on the wires that they will
+# have. The legs are meant for M6 and the drops for M7, which the router
+# must be held to.
+create_ndr -name trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+set trunk_nets {}
+foreach cell [concat [list $root] {*}[lmap {name leg} $legs {dict get $leg buffers}]] {
+  lappend trunk_nets [[[$block findInst $cell] findITerm A] getNet]
+}
+dict for {name leg} $legs {
+  if {[string match lane* $name]} {
+    lappend trunk_nets [leg_end $name]
+  }
+}
+foreach net [lsort -unique $trunk_nets] {
+  assign_ndr -ndr trunk -net [$net getName]
+}
+puts "cts: [llength [lsort -unique $trunk_nets]] trunk nets at double width and spacing"
+
+# Build the trees below the legs
+# Only the nets at the ends of the port and ungated legs get a tree, and
+# ring_clk gets its own. The lane legs end at their partitions' pins.
+set_wire_rc -clock -layer $clock_wires
+set tree_nets [list ring_clk]
+foreach name {free port0_sram port0_east port1_sram port1_east} {
+  lappend tree_nets [[leg_end $name] getName]
+}
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets $tree_nets -root_buf $trunk_cell \
+  -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
+  -max_skew 30 -sink_clustering_size 32 -sink_clustering_max_diameter 30
+
+# Hang the memories on their port's register tree
+# Each clock pin joins the leaf net of the nearest register on the memory
+# leg, because a tree of their own would clock them apart from the
+# registers that they talk to.
+dict for {port pins} $sram_pins {
+  set registers [dict get $legs port${port}_sram sinks]
+  foreach pin $pins {
+    lassign [centre $pin] pin_x pin_y
+    set best ""
+    foreach register $registers {
+      lassign [centre $register] register_x register_y
+      set distance [expr {abs($register_x - $pin_x) + abs($register_y - $pin_y)}]
+      if {$best eq "" || $distance < $best} {
+        set best $distance
+        set nearest $register
+      }
+    }
+    $pin connect [$nearest getNet]
+    puts [format "cts: %s on %s, %.1f um from %s" [pin_name $pin] [[$nearest getNet] getName] \
+      $best [pin_name $nearest]]
+  }
+}
+
+# Time the tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Mean clock arrival at a leg's sinks, in ps
+# A lane's partition adds its own tree, and a sample of at most 200 sinks
+# stands for a long leg.
+proc leg_arrival {name corner} {
+  set sinks [dict get $::legs $name sinks]
+  set step [expr {max(1, [llength $sinks] / 200)}]
+  set total 0.0
+  set count 0
+  for {set index 0} {$index < [llength $sinks]} {incr index $step} {
+    set pin [pin_name [lindex $sinks $index]]
+    with_output_to_variable text {
+      report_arrival -scene $corner -digits 3 $pin
+    }
+    if {![regexp {\(core_clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+      error "cts: no core_clk arrival at $pin"
+    }
+    set total [expr {$total + ($early + $late) / 2.0}]
+    incr count
+  }
+  set arrival [expr {$total / $count}]
+  if {[string match lane* $name]} {
+    set arrival [expr {$arrival + [dict get $::lane_trees $corner]}]
+  }
+  return $arrival
+}
+
+# Pad the early legs
+# Every leg is held to the latest one at both corners. Pads are cells and
+# the far legs mostly wire, which scale apart from SS to FF, so a pad goes
+# in front of a leg's first stage only while it brings the leg's worse
+# corner nearer, and the last one comes out again where it did not.
+proc leg_error {name targets} {
+  set error 0.0
+  dict for {corner target} $targets {
+    set error [expr {max($error, abs($target - [leg_arrival $name $corner]))}]
+  }
+  return $error
+}
+
+proc pad_leg {name targets} {
+  set error [leg_error $name $targets]
+  while {$error > $::match_tolerance && [llength [dict get $::legs $name pads]] < $::pad_limit} {
+    set first [lindex [concat [dict get $::legs $name pads] [dict get $::legs $name buffers]] 0]
+    set pad [get_full_name [insert_buffer -load_pins [list $first/A] -buffer_cell $::pad_cell \
+      -location [centre [[$::block findInst $first] findITerm A]] \
+      -buffer_name ${name}_pad_ -net_name ${name}_pad_]]
+    dict set ::legs $name pads [linsert [dict get $::legs $name pads] 0 $pad]
+    set padded [leg_error $name $targets]
+    if {$padded >= $error} {
+      remove_buffers [list $pad]
+      dict set ::legs $name pads [lrange [dict get $::legs $name pads] 1 end]
+      break
+    }
+    set error $padded
+  }
+  return $error
+}
+
+set targets [dict create]
+foreach corner {SS FF} {
+  set arrivals {}
+  dict for {name leg} $legs {
+    lappend arrivals [leg_arrival $name $corner]
+  }
+  dict set targets $corner [tcl::mathfunc::max {*}$arrivals]
+  puts [format "cts: legs arrive from %.1f to %.1f ps at %s before padding" \
+    [tcl::mathfunc::min {*}$arrivals] [dict get $targets $corner] $corner]
+}
+dict for {name leg} $legs {
+  puts [format "cts: leg %s within %.1f ps of the latest" $name [pad_leg $name $targets]]
+}
+
+# Hold the trunk as built
+# Later repairs would otherwise size or remove its buffers and pads.
+detailed_placement
+set trunk_cells [list $root]
+dict for {name leg} $legs {
+  lappend trunk_cells {*}[dict get $leg pads] {*}[dict get $leg buffers]
+}
+set_dont_touch $trunk_cells
+
+# Repair setup and hold in both modes
+add_shift_mode $::env(SHIFT_SDC) $corner_libs
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement
+global_connect
+estimate_parasitics -placement
+
+# Report the trunk
+# Each leg's mean arrival counts a lane's own tree, so that all eleven are
+# compared at the registers.
+set trunk [open $reports/cts_trunk.rpt w]
+puts $trunk [format "%-12s %6s %5s %7s %9s %9s" leg stages pads sinks SS_ps FF_ps]
+dict for {name leg} $legs {
+  set line [format "%-12s %6d %5d %7d %9.1f %9.1f" $name [llength [dict get $leg buffers]] \
+    [llength [dict get $leg pads]] [llength [dict get $leg sinks]] \
+    [leg_arrival $name SS] [leg_arrival $name FF]]
+  puts $trunk $line
+  puts "cts: $line"
+}
+close $trunk
+
+# Report the gates' enables
+set enables [get_pins -of_objects [get_cells -hierarchical u_cg_*.u_icg] -filter "lib_pin_name == ENA"]
+report_checks -path_delay max -scenes SS -to $enables -format end -group_path_count 20 \
+  -endpoint_path_count 1 > $reports/cts_gates.rpt
+
+# Report the clocks and slack
+foreach corner {SS FF} {
+  report_clock_latency -include_internal_latency -scenes $corner -digits 1 > $reports/cts_latency_$corner.rpt
+  report_clock_skew -setup -include_internal_latency -scenes $corner -digits 1 > $reports/cts_skew_$corner.rpt
+}
+report_checks -path_delay max -scenes SS -group_path_count 10 -digits 1 > $reports/cts_setup_SS.rpt
+report_checks -path_delay min -scenes FF -group_path_count 10 -digits 1 > $reports/cts_hold_FF.rpt
+write_timing_summary $reports/cts_summary.rpt cts {core_clk ring_clk}
+
+# Save the trunk and trees
+write_db $build/5_cts.odb
+write_def $build/5_cts.def
+puts "cts: wrote $build/5_cts.odb"
