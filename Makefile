@@ -237,7 +237,7 @@ early: $(LANE)/4_place.def $(TOP)/4_place.def $(LANE)/abstract/rxa_lane_TT.lib
 	signoff run signoff/rxa_lane.toml --early $(LANE)/4_place.def --out $(SIGNOFF_OUT)/rxa_lane_early -j $(SIGNOFF_JOBS)
 	signoff run signoff/ludhiana_rxa.toml --early $(TOP)/4_place.def --out $(SIGNOFF_OUT)/ludhiana_rxa_early -j $(SIGNOFF_JOBS)
 
-# Continuous integration: bench, flow to placement at full size, early
-# sign-off on the placed layouts, floorplan checks, the scan shift and reset
-# runs, then mutants.
-ci: bench lane top early scan-sim reset-sim mutants
+# Continuous integration: bench, the partition through detailed routing and
+# the top to placement at full size, early sign-off on the placed layouts,
+# floorplan checks, the scan shift and reset runs, then mutants.
+ci: bench lane lane-finish top early scan-sim reset-sim mutants
