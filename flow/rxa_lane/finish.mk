@@ -101,3 +101,11 @@ lane-finish-selftest: $(LANE)/5_cts.odb $(LANE)/6_final.def
 	  echo "selftest: the GDS merge passed cells without a layout"; exit 1; fi
 	grep -q "^gds: [0-9]* cells have no layout" $(LANE)/logs/selftest_gds.log
 	echo "selftest: the GDS merge refused the cells without a layout"
+
+# Picture of the routed partition
+.PHONY: lane-final-image
+lane-final-image: $(LANE)/rxa_lane_final.png
+$(LANE)/rxa_lane_final.png: $(LANE)/6_final.def flow/rxa_lane/image.tcl
+	@mkdir -p $(LANE)/logs
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(LANE)/6_final.def IMAGE_FILE=$(abspath $@) \
+	  $(OPENROAD) -exit -no_init -no_splash flow/rxa_lane/image.tcl 2>&1 | tee $(LANE)/logs/final_image.log
