@@ -70,7 +70,10 @@ Each scan chain holds registers of one functional clock domain only:
    * - 55
      - top, ``ring_clk``
 
-Until the chains are stitched, ``scan_out`` is 0.
+The chains are stitched by location in the layout, so their order is that of
+the placed netlist. In the RTL, which has no chains, ``scan_out`` is 0.
+A chain of SDFH flip-flops inverts at every stage, because the kit's scan
+flip-flop has only an inverted output.
 
 Each reset is asserted and released asynchronously at the pin and is
 synchronized inside to its own clock. The minimum length of each reset, with

@@ -2,10 +2,11 @@ Runs
 ====
 
 Each row is one run of the flow at full size. Slack is the worst setup slack
-of ``core_clk`` at SS (0.63 V, 100 C) with 5% OCV, the setup uncertainty and
-estimated parasitics, before any clock tree (ideal clocks). Hold, overflow and
-DRC count are not measured before routing. Areas are standard-cell area from
-the placed DEF, without the SRAMs and partitions.
+at SS (0.63 V, 100 C) with 5% OCV and the setup uncertainty: with estimated
+parasitics and ideal clocks at placement, and from the sign-off command's
+extraction after routing. Hold is the worst hold slack over both modes and
+all corners. Hold, overflow and DRC count are not measured before routing.
+Areas are standard-cell area, without the SRAMs and partitions.
 
 .. list-table::
    :header-rows: 1
@@ -65,3 +66,14 @@ the placed DEF, without the SRAMs and partitions.
      - not run
      - 2,758 at floorplan
      - scan_stitching.rst
+   * - P3
+     - rxa_lane
+     - routed, GDS, full sign-off run
+     - 13,827 synthesized, 14,901 final
+     - +22.1
+     - 0
+     - +7.7
+     - 0
+     - 0 (router); DRC deck clean
+     - 2,381
+     - partition_routing.rst
