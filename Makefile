@@ -240,6 +240,6 @@ early: $(LANE)/4_place.def $(TOP)/4_place.def $(LANE)/abstract/rxa_lane_TT.lib
 # Continuous integration: bench, the partition through detailed routing and
 # the top to placement at full size, early sign-off on the placed layouts,
 # floorplan checks, the scan shift and reset runs, then mutants.
-ci: bench lane lane-finish lane-equiv top early scan-sim reset-sim mutants
+ci: bench lane lane-finish lane-equiv top gated-share early scan-sim reset-sim mutants
 
 -include tools/equiv.mk

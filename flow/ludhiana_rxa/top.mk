@@ -104,3 +104,30 @@ top-selftest: $(TOP)/4_place.def scripts/scan_faults.tcl
 	  echo "selftest: the floorplan check passed a lane chain on the wrong port"; exit 1; fi
 	grep -q "^FAIL lane_scan_ports:" $(TOP_REPORTS)/selftest_lane_ports.rpt
 	echo "selftest: lane_scan_ports failed the lane chain on the wrong port"
+
+# Gated share
+# The partition's core_clk flops are counted on its own layout, then each
+# copy at the top counts as gated when its core_clk pin is fed through a
+# regional gate.
+.PHONY: gated-share
+gated-share: $(TOP_REPORTS)/gated_share.rpt
+$(LANE_REPORTS)/lane_core_flops.txt: $(LANE)/4_place.def scripts/gated_share.tcl
+	LEVEL=rxa_lane GATED_DEF=$(LANE)/4_place.def GATED_LANE_FLOPS=$@ GATED_REPORT=$(LANE_REPORTS)/gated_share.rpt \
+	  $(OPENROAD) -exit -no_init -no_splash scripts/gated_share.tcl
+$(TOP_REPORTS)/gated_share.rpt: $(TOP)/4_place.def $(LANE_REPORTS)/lane_core_flops.txt scripts/gated_share.tcl
+	LEVEL=ludhiana_rxa GATED_DEF=$(TOP)/4_place.def GATED_LANE_FLOPS=$(LANE_REPORTS)/lane_core_flops.txt \
+	  GATED_LEFS="$(SRAM_LEF) $(LANE)/abstract/rxa_lane.lef" GATED_REPORT=$@ \
+	  $(OPENROAD) -exit -no_init -no_splash scripts/gated_share.tcl
+
+# Check on a bad input: with every partition's core_clk pin moved from its
+# gated net onto the root net, the share falls under 90% and must fail.
+.PHONY: gated-share-selftest
+gated-share-selftest: $(TOP)/4_place.def $(LANE_REPORTS)/lane_core_flops.txt
+	sed -e 's/( u_lane[0-7] core_clk )//g' \
+	  -e 's/^\( *- core_clk ( PIN core_clk )\)/\1 ( u_lane0 core_clk ) ( u_lane1 core_clk ) ( u_lane2 core_clk ) ( u_lane3 core_clk ) ( u_lane4 core_clk ) ( u_lane5 core_clk ) ( u_lane6 core_clk ) ( u_lane7 core_clk )/' \
+	  $(TOP)/4_place.def > $(TOP)/selftest_gated.def
+	if LEVEL=ludhiana_rxa GATED_DEF=$(TOP)/selftest_gated.def GATED_LANE_FLOPS=$(LANE_REPORTS)/lane_core_flops.txt \
+	  GATED_LEFS="$(SRAM_LEF) $(LANE)/abstract/rxa_lane.lef" GATED_REPORT=$(TOP_REPORTS)/selftest_gated.rpt \
+	  $(OPENROAD) -exit -no_init -no_splash scripts/gated_share.tcl > $(TOP)/logs/selftest_gated.log; then \
+	  echo "selftest: the gated share passed ungated partitions"; exit 1; fi
+	echo "selftest: the gated share failed the ungated partitions"
