@@ -82,8 +82,12 @@ Sign-off
      - 5.1%
      - 35%
 
-``record`` failed because no ``runs/signoff.csv`` existed yet; a run with
-``--record`` writes it. The routed netlist was also proved equal to the RTL
+``record`` failed because no ``runs/signoff.csv`` existed yet. A second whole
+run with ``--record`` (17 min 48 s) wrote that file, which the sign-off
+command generates and which is committed as it wrote it, and ended::
+
+  OPEN  mutants      1 of 2 items passed, 1065 s
+  SIGNOFF OPEN rxa_lane (not signed off): 25 passed; open: mutants The routed netlist was also proved equal to the RTL
 by the project's own equivalence run (``make lane-equiv``, 9 s).
 
 Not run
