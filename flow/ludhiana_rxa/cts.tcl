@@ -23,7 +23,13 @@ read_db $build/4_place.odb
 read_sdc -mode func $::env(SDC)
 set_dont_use $::env(DONT_USE)
 top_set_wire_values
-set_routing_layers -signal $top_signal_layers -clock $top_clock_layers
+# Hold the trunk to M6 and M7
+# The clock range binds only nets that reach no register or partition clock
+# pin: the root, the legs, the pads and the upper tree. The drops into the
+# partitions end on their clock pins, so they keep the signal layers and
+# only their double width and spacing.
+set trunk_layers M6-M7
+set_routing_layers -signal $top_signal_layers -clock $trunk_layers
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -227,6 +233,23 @@ dict for {port pins} $sram_pins {
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+
+# Time the receive words from the partitions' registers
+# The top has no rx_clk register, so the constraints time rx_data<k> from
+# the ideal edge, while the partition's views carry its rx_clk tree in their
+# arcs. Time the words from the partition's mean rx_clk arrival instead, as
+# its own sign-off does. That is about 63 ps of hold at FF, which no cell at
+# the top could give, since the partitions stand 0.96 um above the pins with
+# no row between. The fast corner's mean serves for hold and the slow one's
+# for setup, which leaves each check on the safe side at the other corner.
+set rx_word_budget 445
+for {set lane 0} {$lane < 8} {incr lane} {
+  set words [get_ports rx_data$lane*]
+  set_input_delay -clock rx_clk$lane -max [expr {$rx_word_budget + $::env(LANE_RX_TREE_SS)}] $words
+  set_input_delay -clock rx_clk$lane -min $::env(LANE_RX_TREE_FF) $words
+}
+puts [format "cts: receive words from %.1f ps at SS and %.1f ps at FF" \
+  $::env(LANE_RX_TREE_SS) $::env(LANE_RX_TREE_FF)]
 estimate_parasitics -placement
 
 # Mean clock arrival at a leg's sinks, in ps
@@ -339,6 +362,83 @@ close $trunk
 set enables [get_pins -of_objects [get_cells -hierarchical u_cg_*.u_icg] -filter "lib_pin_name == ENA"]
 report_checks -path_delay max -scenes SS -to $enables -format end -group_path_count 20 \
   -endpoint_path_count 1 > $reports/cts_gates.rpt
+
+# Latest clock arrival at a pin, in ps
+proc late_arrival {pin corner} {
+  with_output_to_variable text {
+    report_arrival -scene $corner -digits 3 $pin
+  }
+  if {![regexp {\(core_clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+    error "cts: no core_clk arrival at $pin"
+  }
+  return $late
+}
+
+# Find the worst enable slack and the latest enable register
+set enable_slack ""
+set enable_arrival 0.0
+foreach path [find_timing_paths -path_delay max -scenes SS -to $enables -group_path_count 20 \
+                -endpoint_path_count 1] {
+  set slack [expr {[$path slack] * 1e12}]
+  if {$enable_slack eq "" || $slack < $enable_slack} {
+    set enable_slack $slack
+  }
+  set register [[$path startpoint] instance]
+  set clock_pin [get_pins -of_objects $register -filter "direction == input && is_clock == 1"]
+  set arrival [late_arrival [get_full_name $clock_pin] SS]
+  if {$arrival > $enable_arrival} {
+    set enable_arrival $arrival
+    set enable_register [get_full_name $register]
+  }
+}
+
+# Find the latest core_clk insertion at the top's flops and memories
+set insertion 0.0
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  if {[get_property [$pin instance] ref_name] eq "rxa_lane"} {
+    continue
+  }
+  set arrival [late_arrival [get_full_name $pin] SS]
+  if {$arrival > $insertion} {
+    set insertion $arrival
+    set insertion_pin [get_full_name $pin]
+  }
+}
+
+# Count the setup misses at SS, and those at the scan ports
+set setup_misses 0
+set scan_misses 0
+foreach path [find_timing_paths -path_delay max -scenes SS -slack_max 0 -group_path_count 100000 \
+                -endpoint_path_count 1] {
+  incr setup_misses
+  if {[string match scan_* [get_full_name [$path startpoint]]] ||
+      [string match scan_* [get_full_name [$path endpoint]]]} {
+    incr scan_misses
+  }
+}
+
+# Write the closure table
+lassign [corner_slack SS max] setup_worst setup_total
+set hold_worst ""
+foreach scene {FF SS shift_FF shift_SS} {
+  lassign [corner_slack $scene min] worst total
+  if {$hold_worst eq "" || $worst < $hold_worst} {
+    set hold_worst $worst
+  }
+}
+set closure [open $reports/cts_closure.rpt w]
+foreach {item figure limit} [list \
+    "setup at SS, worst (ps)" [format %.1f $setup_worst] 0 \
+    "setup at SS, failing ends (at scan ports)" "$setup_misses ($scan_misses)" 0 \
+    "hold, both modes, SS and FF, worst (ps)" [format %.1f $hold_worst] 0 \
+    "gate enable slack at SS (ps)" [format %.1f $enable_slack] 0 \
+    "enable register arrival L at SS (ps)" [format "%.1f at %s" $enable_arrival $enable_register] "below 500" \
+    "core_clk insertion at SS, top flops and SRAMs (ps)" [format "%.1f at %s" $insertion $insertion_pin] "below 646"] {
+  set line [format "%-52s %-12s %s" $item $limit $figure]
+  puts $closure $line
+  puts "cts: $line"
+}
+close $closure
 
 # Report the clocks and slack
 foreach corner {SS FF} {
