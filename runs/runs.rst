@@ -77,3 +77,14 @@ Areas are standard-cell area, without the SRAMs and partitions.
      - 0 (router); DRC deck clean
      - 2,381
      - partition_routing.rst
+   * - T1
+     - ludhiana_rxa
+     - clock trunk (trial)
+     - 13,932 synthesized
+     - -158.7
+     - -3,312
+     - -87.3 (shift)
+     - not run
+     - not run
+     - not measured
+     - top_trunk.rst
