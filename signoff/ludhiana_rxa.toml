@@ -28,6 +28,21 @@ lef = "build/rxa_lane/abstract/rxa_lane.lef"
 gds = "build/rxa_lane/6_final.gds"
 lib = { slow = "build/rxa_lane/abstract/rxa_lane_SS.lib", typical = "build/rxa_lane/abstract/rxa_lane_TT.lib", fast = "build/rxa_lane/abstract/rxa_lane_FF.lib" }
 
+# Lane bench at the top
+# Mutants at the top sit in one lane instance each, so this bench takes
+# every lane through the search border cases and the lane resets, and both
+# ports through a repeated lane number and past the primitive count's top.
+[[extra_bench]]
+top = "ludhiana_rxa_lanes_tb"
+files = ["model/rxa_model_pkg.sv", "model/rxa_lane_model_pkg.sv", "tb/lane_stimulus_pkg.sv", "tb/ludhiana_rxa_lanes_tb.sv"]
+plusargs = [
+  "+test=lanes +seed=5",
+  "+test=search +seed=1 +first=0 +last=15",
+  "+test=search +seed=2 +first=16 +last=31",
+  "+test=search +seed=3 +first=32 +last=47",
+  "+test=search +seed=4 +first=48 +last=63",
+]
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }

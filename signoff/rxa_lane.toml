@@ -24,6 +24,20 @@ sdc = ["constraints/rxa_lane.shift.sdc"]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
 
+# Lane bench
+# The design's own bench runs the whole top. This one drives the lane alone,
+# fast enough to take every search offset through the border cases.
+[[extra_bench]]
+top = "rxa_lane_tb"
+files = ["model/rxa_model_pkg.sv", "model/rxa_lane_model_pkg.sv", "tb/lane_stimulus_pkg.sv", "tb/rxa_lane_tb.sv"]
+plusargs = [
+  "+test=search +seed=1 +first=0 +last=31",
+  "+test=search +seed=2 +first=32 +last=63",
+  "+test=lock +seed=3",
+  "+test=resets +seed=4",
+  "+test=lock +seed=5",
+]
+
 # Port budgets
 # The partition's budgets follow from its place in the top. The rx side
 # faces the die's south pins through one buffer, the lane word goes to a
