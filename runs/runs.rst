@@ -88,3 +88,6 @@ Areas are standard-cell area, without the SRAMs and partitions.
      - not run
      - not measured
      - top_trunk.rst
+
+Test runs that decided something are recorded beside these: ``mutants.rst``
+(M1).
