@@ -87,7 +87,13 @@ run with ``--record`` (17 min 48 s) wrote that file, which the sign-off
 command generates and which is committed as it wrote it, and ended::
 
   OPEN  mutants      1 of 2 items passed, 1065 s
-  SIGNOFF OPEN rxa_lane (not signed off): 25 passed; open: mutants The routed netlist was also proved equal to the RTL
+  SIGNOFF OPEN rxa_lane (not signed off): 25 passed; open: mutants After the lane-level benches of M1 were added, a third whole run with
+``--record`` (12 min 53 s) renewed that file and ended::
+
+  SIGNOFF PASS rxa_lane: 26 passed; not applicable: frozen, macros, antenna,
+        rebuilt, levels, goals, faults, record
+
+The routed netlist was also proved equal to the RTL
 by the project's own equivalence run (``make lane-equiv``, 9 s).
 
 Not run
