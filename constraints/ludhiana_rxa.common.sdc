@@ -1,7 +1,12 @@
 # Top boundary and variation
 
 # Drive inputs from a mid-size buffer
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off timing views are written with SDC_TIMING_VIEWS set to 1,
+# because a view would otherwise count the clock port's driver into every
+# arc.
+if {!([info exists ::env(SDC_TIMING_VIEWS)] && $::env(SDC_TIMING_VIEWS))} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 
 # Load outputs
 set_load 5 [all_outputs]

@@ -117,8 +117,11 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # Reset pins
 # Each raw reset reaches only the first stages of synchronizers, here and in
 # the lanes, which sample it on their own clock. Bound each pin to one cycle
-# of its own clock, with no hold check.
-set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
+# of its own clock, with no hold check. The bound on core_rst_n is two
+# cycles, because it also counts the pin's input delay and the mean register
+# clock arrival that the delay is referred to, about 850 ps at SS, which
+# leaves the wire most of a cycle.
+set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay $rx_period -ignore_clock_latency -from [get_ports rx_rst_n*]
 set_false_path -hold -from [get_ports rx_rst_n*]
