@@ -39,6 +39,7 @@ clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL -buf_list $tree_buffers \
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+lane_time_words_from_pin 465
 add_shift_mode $::env(SHIFT_SDC) [dict create SS $::env(LIBS_SS) FF $::env(LIBS_FF)]
 
 # Repair setup and hold in both modes

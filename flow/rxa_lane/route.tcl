@@ -17,6 +17,7 @@ read_db $build/5_cts.odb
 set ::clock_tree_built 1
 read_sdc -mode func $::env(SDC)
 set_propagated_clock [all_clocks]
+lane_time_words_from_pin 465
 add_shift_mode $::env(SHIFT_SDC) [dict create SS $::env(LIBS_SS) FF $::env(LIBS_FF)]
 set_dont_use $::env(DONT_USE)
 source $::env(PLATFORM_DIR)/setRC.tcl

@@ -26,3 +26,18 @@ set lane_signal_layers M2-M6
 set lane_clock_layers M4-M6
 set lane_top_layer M6
 set lane_supply_pin_layer M6
+
+# Time the receive words from the rx_clk pin
+# The constraints count rx_data from the partition's mean rx_clk arrival,
+# as sign-off does. The partition's views carry that tree inside their arcs,
+# but the top has no rx_clk register to refer the words to, and its receive
+# pins stand right under the partition with no row for delay cells. Hold is
+# therefore repaired here from the pin's own edge, so that the views ask the
+# top for none. Setup keeps the mean arrival at SS.
+proc lane_time_words_from_pin {budget} {
+  set words [get_ports rx_data*]
+  set_input_delay -clock rx_clk -max [expr {$budget + [mean_clock_arrival rx_clk SS]}] $words
+  set_input_delay -clock rx_clk -min 0 $words
+  puts [format "lane: receive words timed from the rx_clk pin, %.1f ps of tree at SS" \
+    [mean_clock_arrival rx_clk SS]]
+}
