@@ -74,7 +74,7 @@ proc scan_driver {net} {
     if {[string match SDFH* $master]} {
       return [list flop $inst]
     }
-    if {![regexp {^(BUF|INV|HB)} $master]} {
+    if {![regexp {^(CK)?(BUF|INV)|^HB} $master]} {
       return [list pin $inst [[$driver getMTerm] getName]]
     }
     set net [[$inst findITerm A] getNet]
@@ -154,9 +154,9 @@ proc net_source {net} {
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {[string match INV* $master]} {
+    if {[regexp {^(CK)?INV} $master]} {
       set inverted [expr {!$inverted}]
-    } elseif {![string match BUF* $master]} {
+    } elseif {![regexp {^((CK)?BUF|HB)} $master]} {
       return [$inst getName]
     }
     set net [[$inst findITerm A] getNet]
@@ -202,7 +202,7 @@ while {[llength $tree] > 0} {
     }
     incr loads
     set inst [$iterm getInst]
-    if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    if {[regexp {^(CK)?(BUF|INV)|^HB} [[$inst getMaster] getName]]} {
       lappend tree [[$inst findITerm Y] getNet]
     }
   }
