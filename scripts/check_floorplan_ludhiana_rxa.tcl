@@ -335,7 +335,8 @@ proc check_side {name patterns edge {from {}} {to {}}} {
 
 set middle [expr {$die_width / 2}]
 set half [expr {$top_north_middle_span / 2}]
-check_side north_middle_pins [concat core_clk $top_north_middle_pins] north \
+set own_scan_pins [lmap name [top_own_scan_ports] {string map {[ \\[ ] \\]} $name}]
+check_side north_middle_pins [concat core_clk $top_north_middle_pins $own_scan_pins] north \
   [expr {$middle - $half}] [expr {$middle + $half}]
 if {$clock_pin ne {}} {
   set pin_x [expr {([lindex $clock_pin 0] + [lindex $clock_pin 2]) / 2}]
@@ -359,6 +360,11 @@ if {[llength $lane_boxes] == 8} {
     lassign [alignment $inst rx_* 0] joined misaligned
     check lane${k}_receive_alignment [expr {$joined > 0 && $misaligned == 0}] \
       "$joined receive pins wired to [$inst getName], $misaligned off their partition pin"
+    set scan_pins {}
+    for {set chain [expr {6 * $k}]} {$chain < 6 * $k + 6} {incr chain} {
+      lappend scan_pins "scan_in\\\[$chain\\\]" "scan_out\\\[$chain\\\]"
+    }
+    check_side lane${k}_scan_pins $scan_pins north [lindex $box 0] [lindex $box 2]
   }
 }
 # The ring inputs stand level with lane 0's ring pins.

@@ -4,7 +4,7 @@
 # The north band holds the SRAMs and the trunk, and the channel between two
 # partitions stays under the 12 um limit.
 set plan_utilization 0.62
-set plan_band 42.0
+set plan_band 48.0
 set plan_channel 10.8
 
 # Die slot of one partition

@@ -98,6 +98,24 @@ set sram_height [to_um [$sram_master getHeight]]
 set sram_y [expr {ceil(($lane_top + $top_sram_lift) / 0.048) * 0.048}]
 set cluster_width [expr {4 * $sram_width + 2 * $top_logic_channel + $top_back_gap}]
 set gaps [list $top_logic_channel $top_back_gap $top_logic_channel 0]
+
+# Memory x with its pins between two M5 tracks
+# The pins sit on M4 at one side edge. With an M5 track through the pin
+# column, the router reaches every pin from above on that one track, and
+# left hundreds of spacing errors and shorts there (run R1).
+set m5_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX]
+set m5_origin [to_um [lindex $m5_tracks 0]]
+set m5_pitch [to_um [expr {[lindex $m5_tracks 1] - [lindex $m5_tracks 0]}]]
+set sram_pin_inset [to_um [[[lindex [[$sram_master findMTerm rclk] getMPins] 0] getBBox] xMax]]
+proc pin_clear_x {x orient} {
+  if {$orient eq "MY"} {
+    set pin [expr {$x + $::sram_width - $::sram_pin_inset / 2}]
+  } else {
+    set pin [expr {$x + $::sram_pin_inset / 2}]
+  }
+  set middle [expr {$::m5_origin + (floor(($pin - $::m5_origin) / $::m5_pitch) + 0.5) * $::m5_pitch}]
+  return [expr {round(($x + $middle - $pin) * 1000) / 1000.0}]
+}
 set soft_blockages {}
 foreach port {0 1} {
   set srams [lsort -dictionary [names_of \
@@ -106,13 +124,15 @@ foreach port {0 1} {
     error "floorplan: expected 4 memories in u_port$port, found [llength $srams]"
   }
   set x [expr {(4 * $port + 2) * $slot - $cluster_width / 2}]
+  set channel_start ""
   foreach sram $srams orient $top_sram_orients gap $gaps {
-    set x [snap $x 0.054]
+    set x [pin_clear_x $x $orient]
     place_macro -macro_name $sram -location "$x $sram_y" -orientation $orient -exact
-    set x [expr {$x + $sram_width}]
-    if {$gap > 0} {
-      lappend soft_blockages [list $x $sram_y [expr {$x + $gap}] [expr {$sram_y + $sram_height}]]
+    if {$channel_start ne ""} {
+      lappend soft_blockages [list $channel_start $sram_y $x [expr {$sram_y + $sram_height}]]
     }
+    set x [expr {$x + $sram_width}]
+    set channel_start [expr {$gap == $top_logic_channel ? $x : ""}]
     set x [expr {$x + $gap}]
   }
 }
@@ -200,6 +220,24 @@ dict for {register gates} $owners {
 }
 
 # Guide the port pipelines east
+# Registers with the gates in front of their data inputs
+# Logic in front of a guided register would otherwise pile up on the guide's
+# edge, which left its column of gcells overflowing (run R1).
+proc with_input_logic {cells} {
+  set inputs [get_pins -of_objects $cells -filter "lib_pin_name == D"]
+  set logic [get_fanin -to $inputs -levels 3 -only_cells -trace_arcs all]
+  set kept [dict create]
+  foreach cell $cells {
+    dict set kept [get_full_name $cell] $cell
+  }
+  foreach cell $logic {
+    if {![get_property $cell is_sequential]} {
+      dict set kept [get_full_name $cell] $cell
+    }
+  }
+  return [dict values $kept]
+}
+
 proc guide {name cells box} {
   set region [odb::dbRegion_create $::block $name]
   $region setRegionType INCLUSIVE
@@ -227,7 +265,7 @@ foreach port {0 1} {
     error "floorplan: no transit registers in u_port$port"
   }
   set middle [expr {((4 * $port + 2) * $slot + $east) / 2}]
-  guide transit$port $cells [list [expr {$middle - $top_guide_width / 2}] $guide_bottom \
+  guide transit$port [with_input_logic $cells] [list [expr {$middle - $top_guide_width / 2}] $guide_bottom \
     [expr {$middle + $top_guide_width / 2}] $guide_top]
   foreach pattern $top_output_registers {
     lappend outputs *u_port${port}?$pattern
@@ -237,7 +275,7 @@ set cells [get_cells -filter "is_sequential == 1" $outputs]
 if {[llength $cells] == 0} {
   error "floorplan: no MAC output registers"
 }
-guide mac_outputs $cells [list [expr {$east - $top_guide_width}] $guide_bottom $east $guide_top]
+guide mac_outputs [with_input_logic $cells] [list [expr {$east - $top_guide_width}] $guide_bottom $east $guide_top]
 
 # Put each lane's receive pins under the partition's own pins
 foreach lane $lanes {
@@ -248,6 +286,19 @@ foreach lane $lanes {
     }
     place_pin -pin_name [$port getName] -layer [pin_layer $iterm] \
       -location "[lindex [pin_centre $iterm] 0] 0" -force_to_die_boundary
+  }
+}
+
+# Put each lane's scan pins above the partition's own
+foreach lane $lanes {
+  foreach iterm [[$block findInst $lane] getITerms] {
+    set port [port_of $iterm]
+    set name [[$iterm getMTerm] getName]
+    if {$port eq "" || !([string match scan_in* $name] || [string match scan_out* $name])} {
+      continue
+    }
+    place_pin -pin_name [$port getName] -layer [pin_layer $iterm] \
+      -location "[lindex [pin_centre $iterm] 0] $die_height" -force_to_die_boundary
   }
 }
 
@@ -269,7 +320,7 @@ place_pin -pin_name core_clk -layer $top_pin_layer_vertical -location "$middle $
 # Constrain the other pins by edge
 set half [expr {$top_north_middle_span / 2}]
 set_io_pin_constraint -region top:[expr {$middle - $half}]-[expr {$middle + $half}] \
-  -pin_names [names_of [get_ports $top_north_middle_pins]]
+  -pin_names [names_of [get_ports [concat $top_north_middle_pins [top_own_scan_ports]]]]
 set half [expr {$top_north_port_span / 2}]
 foreach port {0 1} {
   set centre [expr {(4 * $port + 2) * $slot}]

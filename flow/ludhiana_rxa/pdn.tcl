@@ -36,12 +36,18 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Join the partitions' M6 supply pins from the M7 straps
-define_pdn_grid -name lanes -macro -cells rxa_lane -voltage_domains CORE
+# The core grid keeps out of the rows' halo beside the partitions, because
+# its M6 straps ended on the partitions' M6 ring pins and shorted them
+# (run R1).
+define_pdn_grid -name lanes -macro -cells rxa_lane -voltage_domains CORE -halo {1.0 0 1.0 0}
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
 
 # Strap the memories on M5 over their M4 supply pins
-# The straps stay 1.2 um from both edges, clear of the signal pins.
-define_pdn_grid -name memories -macro -cells $top_sram_master -voltage_domains CORE
+# The straps stay 1.2 um from both edges, clear of the signal pins. The core
+# grid keeps out of the rows' halo at the memories' sides, because the M4
+# landings of its M5 straps hemmed in the memory pins (run R1).
+define_pdn_grid -name memories -macro -cells $top_sram_master -voltage_domains CORE \
+  -halo {1.0 0 1.0 0}
 add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.9 -pitch 2.4 -offset 1.2
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}

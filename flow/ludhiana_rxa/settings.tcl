@@ -23,7 +23,7 @@ set top_sram_master fakeregfile_128x64
 set top_sram_orients {MY R0 MY R0}
 set top_logic_channel 12.0
 set top_back_gap 3.0
-set top_sram_lift 3.0
+set top_sram_lift 4.5
 
 # Regional clock gates
 # One row under the core clock pin, lanes 0 to 3 and port 0 west of it.
@@ -44,7 +44,7 @@ set top_guide_width 24.0
 # Pins
 set top_pin_layer_vertical M5
 set top_pin_layers_horizontal {M4 M6}
-set top_north_middle_pins {core_rst_n scan_en scan_in* scan_out*}
+set top_north_middle_pins {core_rst_n scan_en}
 set top_north_middle_span 48.0
 set top_north_port_span 128.0
 set top_east_pins {mac* ring_out_*}
@@ -53,6 +53,20 @@ set top_west_pins {ring_clk ring_rst_n}
 # Scan chains by clock
 # Lane k's chains pass through its own scan ports to chains 6k to 6k+5.
 set top_scan_chains {core_clk {48 49 50 51 52 53 54} ring_clk {55}}
+
+# Scan pins of the top's own chains
+# They stand at the middle of the north edge with the scan enable. A lane's
+# scan pins stand above the partition's own, because from the middle its
+# core_clk chains missed the half-cycle port budget by up to 159 ps (run T1).
+proc top_own_scan_ports {} {
+  set names {}
+  dict for {clock chains} $::top_scan_chains {
+    foreach chain $chains {
+      lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
+    }
+  }
+  return $names
+}
 
 # Routing and supply
 set top_signal_layers M2-M7
