@@ -233,7 +233,7 @@ mutants:
 	signoff run signoff/rxa_lane.toml --only mutants --out $(SIGNOFF_OUT)/rxa_lane_mutants -j $(SIGNOFF_JOBS)
 	signoff run signoff/ludhiana_rxa.toml --only mutants --out $(SIGNOFF_OUT)/ludhiana_rxa_mutants -j $(SIGNOFF_JOBS)
 
-early: $(LANE)/4_place.def $(TOP)/4_place.def $(LANE)/abstract/rxa_lane_TT.lib
+early: $(LANE)/4_place.def $(TOP)/4_place.def $(LANE_VIEWS)/rxa_lane_TT.lib
 	signoff run signoff/rxa_lane.toml --early $(LANE)/4_place.def --out $(SIGNOFF_OUT)/rxa_lane_early -j $(SIGNOFF_JOBS)
 	signoff run signoff/ludhiana_rxa.toml --early $(TOP)/4_place.def --out $(SIGNOFF_OUT)/ludhiana_rxa_early -j $(SIGNOFF_JOBS)
 

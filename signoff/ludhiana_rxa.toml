@@ -24,9 +24,9 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "rxa_lane"
-lef = "build/rxa_lane/abstract/rxa_lane.lef"
+lef = "build/rxa_lane/views/rxa_lane.lef"
 gds = "build/rxa_lane/6_final.gds"
-lib = { slow = "build/rxa_lane/abstract/rxa_lane_SS.lib", typical = "build/rxa_lane/abstract/rxa_lane_TT.lib", fast = "build/rxa_lane/abstract/rxa_lane_FF.lib" }
+lib = { slow = "build/rxa_lane/views/rxa_lane_SS.lib", typical = "build/rxa_lane/views/rxa_lane_TT.lib", fast = "build/rxa_lane/views/rxa_lane_FF.lib" }
 
 # Lane bench at the top
 # Mutants at the top sit in one lane instance each, so this bench takes

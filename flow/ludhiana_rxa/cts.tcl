@@ -234,22 +234,6 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
-# Time the receive words from the partitions' registers
-# The top has no rx_clk register, so the constraints time rx_data<k> from
-# the ideal edge, while the partition's views carry its rx_clk tree in their
-# arcs. Time the words from the partition's mean rx_clk arrival instead, as
-# its own sign-off does. That is about 63 ps of hold at FF, which no cell at
-# the top could give, since the partitions stand 0.96 um above the pins with
-# no row between. The fast corner's mean serves for hold and the slow one's
-# for setup, which leaves each check on the safe side at the other corner.
-set rx_word_budget 445
-for {set lane 0} {$lane < 8} {incr lane} {
-  set words [get_ports rx_data$lane*]
-  set_input_delay -clock rx_clk$lane -max [expr {$rx_word_budget + $::env(LANE_RX_TREE_SS)}] $words
-  set_input_delay -clock rx_clk$lane -min $::env(LANE_RX_TREE_FF) $words
-}
-puts [format "cts: receive words from %.1f ps at SS and %.1f ps at FF" \
-  $::env(LANE_RX_TREE_SS) $::env(LANE_RX_TREE_FF)]
 estimate_parasitics -placement
 
 # Mean clock arrival at a leg's sinks, in ps
@@ -338,7 +322,7 @@ add_shift_mode $::env(SHIFT_SDC) $corner_libs
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 detailed_placement
 check_placement
 global_connect

@@ -8,14 +8,14 @@ TOP_SDC := constraints/ludhiana_rxa.func.sdc
 TOP_SDC_FILES := $(wildcard constraints/ludhiana_rxa.*.sdc)
 TOP_FLOW := flow/common/plan.tcl flow/common/scan_swap.tcl flow/common/scan_stitch.tcl flow/ludhiana_rxa/settings.tcl
 
-# Partition abstract
-# The top places eight copies of the partition's LEF and times them by its
-# slow Liberty view.
-LANE_ABSTRACT := $(LANE)/abstract/rxa_lane.lef $(LANE)/abstract/rxa_lane_SS.lib
+# Partition views
+# The top places eight copies of the routed partition's LEF and times them by
+# its slow Liberty view.
+LANE_ABSTRACT := $(LANE_VIEWS)/rxa_lane.lef $(LANE_VIEWS)/rxa_lane_SS.lib
 
 TOP_SYNTH_ENV := SYNTH_TOP=ludhiana_rxa SYNTH_RTL="$(TOP_RTL)" SYNTH_BLACKBOXES=rxa_lane \
   SYNTH_SDC=$(TOP_SDC) SYNTH_SDC_DIR=$(SIGNOFF_SDC_DIR) \
-  SYNTH_LIBS="$(LIBS_SS) $(SRAM_LIB) $(LANE)/abstract/rxa_lane_SS.lib" \
+  SYNTH_LIBS="$(LIBS_SS) $(SRAM_LIB) $(LANE_VIEWS)/rxa_lane_SS.lib" \
   SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
   SYNTH_NETLIST=$(TOP)/1_synth.v SYNTH_STAGES=$(TOP)/synth_stages \
   SYNTH_REPORTS=$(TOP_REPORTS)
@@ -23,7 +23,7 @@ TOP_SYNTH_ENV := SYNTH_TOP=ludhiana_rxa SYNTH_RTL="$(TOP_RTL)" SYNTH_BLACKBOXES=
 # The flow leaves scan_en free so that hold repair sees the shift paths.
 TOP_LAYOUT_ENV := BUILD_DIR=$(TOP) REPORTS_DIR=$(TOP_REPORTS) \
   SDC=$(TOP_SDC) SDC_FREE_SCAN_ENABLE=1 \
-  LANE_LEF=$(LANE)/abstract/rxa_lane.lef LANE_LIB=$(LANE)/abstract/rxa_lane_SS.lib
+  LANE_LEF=$(LANE_VIEWS)/rxa_lane.lef LANE_LIB=$(LANE_VIEWS)/rxa_lane_SS.lib
 
 .PHONY: top top-synth top-floorplan top-pdn top-place top-image top-check
 top: top-synth top-floorplan top-pdn top-place top-image top-check
@@ -35,7 +35,7 @@ top-image: $(TOP)/ludhiana_rxa_place.png
 top-check: $(TOP_REPORTS)/check_floorplan.rpt
 
 # Synthesis
-$(TOP)/stamps/synth: FORCE $(TOP_RTL) $(TOP_SDC_FILES) $(LANE)/abstract/rxa_lane_SS.lib tools/synth.tcl
+$(TOP)/stamps/synth: FORCE $(TOP_RTL) $(TOP_SDC_FILES) $(LANE_VIEWS)/rxa_lane_SS.lib tools/synth.tcl
 	$(call stamp,$@,$(filter-out FORCE,$^),$(TOP_SYNTH_ENV))
 
 $(TOP)/1_synth.v: $(TOP)/stamps/synth
@@ -72,21 +72,21 @@ $(TOP)/4_place.odb $(TOP)/4_place.def $(TOP)/4_place.v &: $(TOP)/stamps/place
 	$(call layout,flow/ludhiana_rxa/place.tcl,$(TOP_THREADS),$(TOP_LAYOUT_ENV),$(TOP)/logs/4_place.log)
 
 # Layout picture
-$(TOP)/stamps/image: FORCE $(TOP)/4_place.def $(LANE)/abstract/rxa_lane.lef flow/ludhiana_rxa/image.tcl
+$(TOP)/stamps/image: FORCE $(TOP)/4_place.def $(LANE_VIEWS)/rxa_lane.lef flow/ludhiana_rxa/image.tcl
 	$(call stamp,$@,$(filter-out FORCE,$^),)
 
 $(TOP)/ludhiana_rxa_place.png: $(TOP)/stamps/image
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(TOP)/4_place.def IMAGE_FILE=$@ IMAGE_WIDTH=2400 \
-	  LANE_LEF=$(LANE)/abstract/rxa_lane.lef \
+	  LANE_LEF=$(LANE_VIEWS)/rxa_lane.lef \
 	  $(OPENROAD) -exit -no_init -no_splash flow/ludhiana_rxa/image.tcl 2>&1 | tee $(TOP)/logs/image.log
 
 # Floorplan check
-$(TOP)/stamps/check: FORCE $(TOP)/4_place.def $(LANE)/abstract/rxa_lane.lef $(TOP_FLOW) scripts/check_floorplan.tcl scripts/check_floorplan_ludhiana_rxa.tcl
+$(TOP)/stamps/check: FORCE $(TOP)/4_place.def $(LANE_VIEWS)/rxa_lane.lef $(TOP_FLOW) scripts/check_floorplan.tcl scripts/check_floorplan_ludhiana_rxa.tcl
 	$(call stamp,$@,$(filter-out FORCE,$^),)
 
 $(TOP_REPORTS)/check_floorplan.rpt: $(TOP)/stamps/check
 	LEVEL=ludhiana_rxa CHECK_DEF=$(TOP)/4_place.def CHECK_REPORT=$@ \
-	  CHECK_LEFS="$(SRAM_LEF) $(LANE)/abstract/rxa_lane.lef" \
+	  CHECK_LEFS="$(SRAM_LEF) $(LANE_VIEWS)/rxa_lane.lef" \
 	  $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl
 
 # Check on a bad input
@@ -96,10 +96,10 @@ $(TOP_REPORTS)/check_floorplan.rpt: $(TOP)/stamps/check
 top-selftest: $(TOP)/4_place.def scripts/scan_faults.tcl
 	@mkdir -p $(TOP)/logs $(TOP_REPORTS)
 	FAULT=lane_ports CHECK_DEF=$(TOP)/4_place.def FAULT_DEF=$(TOP)/selftest_lane_ports.def \
-	  SCAN_CHAINS=$(TOP_REPORTS)/scan_chains.rpt CHECK_LEFS="$(SRAM_LEF) $(LANE)/abstract/rxa_lane.lef" \
+	  SCAN_CHAINS=$(TOP_REPORTS)/scan_chains.rpt CHECK_LEFS="$(SRAM_LEF) $(LANE_VIEWS)/rxa_lane.lef" \
 	  $(OPENROAD) -exit -no_init -no_splash scripts/scan_faults.tcl > $(TOP)/logs/selftest_lane_ports.log
 	if LEVEL=ludhiana_rxa CHECK_DEF=$(TOP)/selftest_lane_ports.def CHECK_REPORT=$(TOP_REPORTS)/selftest_lane_ports.rpt \
-	  CHECK_LEFS="$(SRAM_LEF) $(LANE)/abstract/rxa_lane.lef" \
+	  CHECK_LEFS="$(SRAM_LEF) $(LANE_VIEWS)/rxa_lane.lef" \
 	  $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl >> $(TOP)/logs/selftest_lane_ports.log; then \
 	  echo "selftest: the floorplan check passed a lane chain on the wrong port"; exit 1; fi
 	grep -q "^FAIL lane_scan_ports:" $(TOP_REPORTS)/selftest_lane_ports.rpt
@@ -116,7 +116,7 @@ $(LANE_REPORTS)/lane_core_flops.txt: $(LANE)/4_place.def scripts/gated_share.tcl
 	  $(OPENROAD) -exit -no_init -no_splash scripts/gated_share.tcl
 $(TOP_REPORTS)/gated_share.rpt: $(TOP)/4_place.def $(LANE_REPORTS)/lane_core_flops.txt scripts/gated_share.tcl
 	LEVEL=ludhiana_rxa GATED_DEF=$(TOP)/4_place.def GATED_LANE_FLOPS=$(LANE_REPORTS)/lane_core_flops.txt \
-	  GATED_LEFS="$(SRAM_LEF) $(LANE)/abstract/rxa_lane.lef" GATED_REPORT=$@ \
+	  GATED_LEFS="$(SRAM_LEF) $(LANE_VIEWS)/rxa_lane.lef" GATED_REPORT=$@ \
 	  $(OPENROAD) -exit -no_init -no_splash scripts/gated_share.tcl
 
 # Check on a bad input: with every partition's core_clk pin moved from its
@@ -127,7 +127,7 @@ gated-share-selftest: $(TOP)/4_place.def $(LANE_REPORTS)/lane_core_flops.txt
 	  -e 's/^\( *- core_clk ( PIN core_clk )\)/\1 ( u_lane0 core_clk ) ( u_lane1 core_clk ) ( u_lane2 core_clk ) ( u_lane3 core_clk ) ( u_lane4 core_clk ) ( u_lane5 core_clk ) ( u_lane6 core_clk ) ( u_lane7 core_clk )/' \
 	  $(TOP)/4_place.def > $(TOP)/selftest_gated.def
 	if LEVEL=ludhiana_rxa GATED_DEF=$(TOP)/selftest_gated.def GATED_LANE_FLOPS=$(LANE_REPORTS)/lane_core_flops.txt \
-	  GATED_LEFS="$(SRAM_LEF) $(LANE)/abstract/rxa_lane.lef" GATED_REPORT=$(TOP_REPORTS)/selftest_gated.rpt \
+	  GATED_LEFS="$(SRAM_LEF) $(LANE_VIEWS)/rxa_lane.lef" GATED_REPORT=$(TOP_REPORTS)/selftest_gated.rpt \
 	  $(OPENROAD) -exit -no_init -no_splash scripts/gated_share.tcl > $(TOP)/logs/selftest_gated.log; then \
 	  echo "selftest: the gated share passed ungated partitions"; exit 1; fi
 	echo "selftest: the gated share failed the ungated partitions"
