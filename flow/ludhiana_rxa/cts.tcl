@@ -89,13 +89,15 @@ foreach iterm [$root_net getITerms] {
 
 # Build one leg as a chain of buffers
 # The buffers go in from the far end back to the gate, each in front of the
-# one after it, evenly spaced along the band. The last one stands at the end
-# of the leg, where the drop or the tree below it begins.
+# one after it, evenly spaced along the band. The first one stands at the
+# gate, whose own drive is weak: with a quarter of the leg to drive, it got
+# slew repairs of 200 ps on one leg after routing (run R2). The last one
+# stands at the end of the leg, where the drop or the tree below it begins.
 proc build_leg {name loads start_x end_x} {
   set pins [lmap iterm $loads {pin_name $iterm}]
   set buffers {}
   for {set stage $::trunk_stages} {$stage >= 1} {incr stage -1} {
-    set x [expr {$start_x + ($end_x - $start_x) * $stage / double($::trunk_stages)}]
+    set x [expr {$start_x + ($end_x - $start_x) * ($stage - 1) / double($::trunk_stages - 1)}]
     set buffer [insert_buffer -load_pins $pins -load_pins_on_diff_nets -buffer_cell $::trunk_cell \
       -location [list $x $::trunk_y] -buffer_name ${name}_stage${stage}_ -net_name ${name}_stage${stage}_]
     set pins [list [get_full_name $buffer]/A]
@@ -316,6 +318,20 @@ dict for {name leg} $legs {
   lappend trunk_cells {*}[dict get $leg pads] {*}[dict get $leg buffers]
 }
 set_dont_touch $trunk_cells
+
+# Hold the trunk's nets as built
+# Later repairs would otherwise buffer them for slew as if they were data.
+set trunk_wires {}
+foreach cell $trunk_cells {
+  lappend trunk_wires [get_full_name [get_nets -of_objects [get_pins $cell/A]]]
+}
+dict for {name leg} $legs {
+  if {[string match lane* $name]} {
+    lappend trunk_wires [[leg_end $name] getName]
+  }
+}
+set_dont_touch [get_nets [lsort -unique $trunk_wires]]
+puts "cts: [llength [lsort -unique $trunk_wires]] trunk nets held"
 
 # Repair setup and hold in both modes
 add_shift_mode $::env(SHIFT_SDC) $corner_libs

@@ -60,9 +60,23 @@ if {$overflow > 0} {
 }
 puts "route: global routing has no overflow"
 
+# Read the constraints again on each new set of wires
+# The port budgets refer to the register whose clock arrival is nearest the
+# mean, and that register changes with the wires. On the routed layout the
+# one chosen at the tree stage stood 144 ps after the mean at SS.
+proc read_constraints {} {
+  read_sdc -mode func $::env(SDC)
+  set_propagated_clock [all_clocks]
+  set_mode shift
+  read_sdc -mode shift $::env(SHIFT_SDC)
+  set_propagated_clock [all_clocks]
+  set_mode func
+}
+
 # Repair timing on the global routes
 # The trunk's cells are held, so repairs work around it.
 estimate_parasitics -global_routing
+read_constraints
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
@@ -142,6 +156,7 @@ puts "route: wrote $build/6_final.odb"
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build/6_final.spef
 read_spef $build/6_final.spef
+read_constraints
 
 # Report timing on the extracted wires
 foreach corner {SS FF} {
