@@ -26,17 +26,28 @@ $(TOP)/5_cts.odb $(TOP)/5_cts.def &: $(TOP)/stamps/cts
 TOP_ROUTE_ENV := $(TOP_LAYOUT_ENV) SHIFT_SDC=constraints/ludhiana_rxa.shift.sdc \
   LANE_LIB_SS=$(LANE_VIEWS)/rxa_lane_SS.lib LANE_LIB_FF=$(LANE_VIEWS)/rxa_lane_FF.lib
 
-.PHONY: top-route top-final top-views top-finish top-final-image
-top-route: $(TOP)/6_final.odb
+.PHONY: top-route top-eco top-final top-views top-finish top-final-image
+top-route: $(TOP)/6_route.odb
+top-eco: $(TOP)/6_final.odb
 top-final: $(TOP)/6_final.gds
-top-finish: top-cts top-route top-final top-views
+top-finish: top-cts top-route top-eco top-final top-views
 
 $(TOP)/stamps/route: FORCE $(TOP)/5_cts.odb $(LANE_VIEWS)/rxa_lane_SS.lib $(LANE_VIEWS)/rxa_lane_FF.lib \
   $(TOP_SDC_FILES) $(TOP_FLOW) flow/common/timing.tcl flow/ludhiana_rxa/route.tcl
 	$(call stamp,$@,$(filter-out FORCE,$^),$(TOP_ROUTE_ENV) $(TOP_THREADS) $(KIT_SETTINGS))
 
-$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef $(TOP_REPORTS)/route_timing.rpt &: $(TOP)/stamps/route
+$(TOP)/6_route.odb $(TOP)/6_route.def $(TOP)/6_route.spef $(TOP_REPORTS)/route_timing.rpt &: $(TOP)/stamps/route
 	$(call layout,flow/ludhiana_rxa/route.tcl,$(TOP_THREADS),$(TOP_ROUTE_ENV),$(TOP)/logs/6_route.log)
+
+# Hold ECO on the routed layout
+# Hold is repaired again on the extracted wires, and only the changed nets
+# are routed again.
+$(TOP)/stamps/eco: FORCE $(TOP)/6_route.odb $(TOP)/6_route.spef $(LANE_VIEWS)/rxa_lane_SS.lib \
+  $(LANE_VIEWS)/rxa_lane_FF.lib $(TOP_SDC_FILES) $(TOP_FLOW) flow/common/timing.tcl flow/ludhiana_rxa/eco.tcl
+	$(call stamp,$@,$(filter-out FORCE,$^),$(TOP_ROUTE_ENV) $(TOP_THREADS) $(KIT_SETTINGS))
+
+$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef $(TOP_REPORTS)/final_timing.rpt &: $(TOP)/stamps/eco
+	$(call layout,flow/ludhiana_rxa/eco.tcl,$(TOP_THREADS),$(TOP_ROUTE_ENV),$(TOP)/logs/6_eco.log)
 
 # GDS
 # The partitions come from their own GDS. The memories are the kit's stubs,
