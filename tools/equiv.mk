@@ -35,3 +35,17 @@ lane-equiv-selftest: $(LANE)/6_final.v $(LANE)/1_synth.v $(LANE_RTL) $(EQUIV_SCR
 	  echo "selftest: the equivalence check ended with exit $$status on the changed gate"; exit 1; fi
 	grep -q "Verdict: NOT-EQUIVALENT" $(LANE_REPORTS)/equiv_selftest.rpt
 	echo "selftest: the equivalence check found the changed gate"
+
+# Top level
+# The partitions and memories are cells of their Liberty views on both sides.
+TOP_EQUIV_THREADS := 4
+TOP_EQUIV_ENV = EQUIV_TOP=ludhiana_rxa EQUIV_RTL="$(TOP_RTL)" \
+  EQUIV_LIBS="$(LIBS_SS) $(SRAM_LIB) $(LANE_VIEWS)/rxa_lane_SS.lib" \
+  EQUIV_STAGES=$(TOP)/synth_stages \
+  EQUIV_CLOCKS="core_clk $(foreach lane,0 1 2 3 4 5 6 7,rx_clk$(lane)) ring_clk" \
+  EQUIV_SCAN_ENABLE=scan_en EQUIV_SCAN_OUTPUTS=scan_out EQUIV_WALL=540
+
+.PHONY: top-equiv
+top-equiv: $(TOP)/6_final.v $(TOP)/1_synth.v $(TOP_RTL) $(LANE_VIEWS)/rxa_lane_SS.lib $(EQUIV_SCRIPTS)
+	$(call equivalence,$(TOP_EQUIV_THREADS),$(TOP_EQUIV_ENV) EQUIV_NETLIST=$(TOP)/6_final.v \
+	  EQUIV_WORK=$(TOP)/equiv EQUIV_REPORT=$(TOP_REPORTS)/equiv.rpt,$(TOP)/logs/equiv.log)
