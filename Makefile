@@ -237,9 +237,54 @@ early: $(LANE)/4_place.def $(TOP)/4_place.def $(LANE_VIEWS)/rxa_lane_TT.lib
 	signoff run signoff/rxa_lane.toml --early $(LANE)/4_place.def --out $(SIGNOFF_OUT)/rxa_lane_early -j $(SIGNOFF_JOBS)
 	signoff run signoff/ludhiana_rxa.toml --early $(TOP)/4_place.def --out $(SIGNOFF_OUT)/ludhiana_rxa_early -j $(SIGNOFF_JOBS)
 
-# Continuous integration: bench, the partition through detailed routing and
-# the top to placement at full size, early sign-off on the placed layouts,
-# floorplan checks, the scan shift and reset runs, then mutants.
-ci: bench lane lane-finish lane-equiv top gated-share early scan-sim reset-sim mutants
+# Routed layout checks
+# Every net of two or more pins must have wires, and every negative slack of
+# the flow's final timing must stand in signoff/pending.
+ROUTED_LEFS_lane :=
+ROUTED_LEFS_top = $(SRAM_LEF) $(LANE_VIEWS)/rxa_lane.lef
+.PHONY: check-routed check-slack routed-selftest
+check-routed: $(LANE)/6_final.def $(TOP)/6_final.def scripts/check_routed.tcl
+	CHECK_LEFS="$(ROUTED_LEFS_lane)" CHECK_DEF=$(LANE)/6_final.def \
+	  $(OPENROAD) -exit -no_init -no_splash scripts/check_routed.tcl
+	CHECK_LEFS="$(ROUTED_LEFS_top)" CHECK_DEF=$(TOP)/6_final.def \
+	  $(OPENROAD) -exit -no_init -no_splash scripts/check_routed.tcl
+
+check-slack: $(LANE_REPORTS)/route_timing.rpt $(TOP_REPORTS)/final_timing.rpt scripts/check_slack.py signoff/pending
+	$(PYTHON) scripts/check_slack.py --level rxa_lane --summary $(LANE_REPORTS)/route_timing.rpt --pending signoff/pending
+	$(PYTHON) scripts/check_slack.py --level ludhiana_rxa --summary $(TOP_REPORTS)/final_timing.rpt --pending signoff/pending
+
+# Checks on bad inputs
+# The net check must fail on the partition's layout with the wires of one
+# net taken off, and the slack gate on a summary with a hold miss that no
+# pending row lists.
+routed-selftest: $(LANE)/6_final.def scripts/check_routed.tcl scripts/check_slack.py
+	$(PYTHON) tests/cases/unroute_net.py $(LANE)/6_final.def $(LANE)/selftest_unrouted.def
+	if CHECK_LEFS="$(ROUTED_LEFS_lane)" CHECK_DEF=$(LANE)/selftest_unrouted.def \
+	  $(OPENROAD) -exit -no_init -no_splash scripts/check_routed.tcl > $(LANE)/logs/selftest_routed.log; then \
+	  echo "selftest: the net check passed a net without wires"; exit 1; fi
+	grep -q "^check_routed: 1 of" $(LANE)/logs/selftest_routed.log
+	echo "selftest: the net check failed the net without wires"
+	if $(PYTHON) scripts/check_slack.py --level ludhiana_rxa --summary tests/cases/slack_hold_miss.rpt \
+	  --pending tests/cases/pending_empty > $(LANE)/logs/selftest_slack.log; then \
+	  echo "selftest: the slack gate passed an unlisted hold miss"; exit 1; fi
+	grep -q "^check_slack: FAIL 1 negative" $(LANE)/logs/selftest_slack.log
+	echo "selftest: the slack gate failed the unlisted hold miss"
+
+# Continuous integration: bench, both levels through detailed routing at full
+# size with their equivalence proofs, early sign-off on the placed layouts,
+# floorplan, net and slack checks, the scan shift and reset runs, then
+# mutants.
+ci: bench lane lane-finish lane-equiv top top-finish top-equiv check-routed check-slack \
+  gated-share early scan-sim reset-sim mutants
+
+# Sign-off
+# Every level is built from its sources to GDS, the project's own figures
+# are measured, and the sign-off command runs whole on each level in turn.
+.PHONY: signoff
+signoff: lane lane-finish lane-equiv top top-finish top-equiv check-routed check-slack gated-share \
+  flat-timing clock-figures
+	signoff run signoff/rxa_lane.toml --out $(SIGNOFF_OUT)/rxa_lane -j $(SIGNOFF_JOBS)
+	signoff run signoff/ludhiana_rxa.toml --out $(SIGNOFF_OUT)/ludhiana_rxa -j $(SIGNOFF_JOBS)
 
 -include tools/equiv.mk
+-include flow/common/measure.mk
