@@ -17,6 +17,47 @@ sdc = ["constraints/ludhiana_rxa.func.sdc"]
 name = "shift"
 sdc = ["constraints/ludhiana_rxa.shift.sdc"]
 
+# Power
+# The supply enters at flip-chip bumps 50 um apart for each rail, in rows at
+# y = 25 and 75 um, VDD on the M9 straps at x = 9.88 + 50i um and VSS at
+# x = 30.08 + 50i um. Each bump lands on its strap over about 12 um, which
+# three feed points stand for.
+[power]
+sources.VDD = [
+  ["M9", 9.88, 19.0], ["M9", 9.88, 25.0], ["M9", 9.88, 31.0], ["M9", 9.88, 69.0], ["M9", 9.88, 75.0], ["M9", 9.88, 81.0],
+  ["M9", 59.88, 19.0], ["M9", 59.88, 25.0], ["M9", 59.88, 31.0], ["M9", 59.88, 69.0], ["M9", 59.88, 75.0], ["M9", 59.88, 81.0],
+  ["M9", 109.88, 19.0], ["M9", 109.88, 25.0], ["M9", 109.88, 31.0], ["M9", 109.88, 69.0], ["M9", 109.88, 75.0], ["M9", 109.88, 81.0],
+  ["M9", 159.88, 19.0], ["M9", 159.88, 25.0], ["M9", 159.88, 31.0], ["M9", 159.88, 69.0], ["M9", 159.88, 75.0], ["M9", 159.88, 81.0],
+  ["M9", 209.88, 19.0], ["M9", 209.88, 25.0], ["M9", 209.88, 31.0], ["M9", 209.88, 69.0], ["M9", 209.88, 75.0], ["M9", 209.88, 81.0],
+  ["M9", 259.88, 19.0], ["M9", 259.88, 25.0], ["M9", 259.88, 31.0], ["M9", 259.88, 69.0], ["M9", 259.88, 75.0], ["M9", 259.88, 81.0],
+  ["M9", 309.88, 19.0], ["M9", 309.88, 25.0], ["M9", 309.88, 31.0], ["M9", 309.88, 69.0], ["M9", 309.88, 75.0], ["M9", 309.88, 81.0],
+  ["M9", 359.88, 19.0], ["M9", 359.88, 25.0], ["M9", 359.88, 31.0], ["M9", 359.88, 69.0], ["M9", 359.88, 75.0], ["M9", 359.88, 81.0],
+  ["M9", 409.88, 19.0], ["M9", 409.88, 25.0], ["M9", 409.88, 31.0], ["M9", 409.88, 69.0], ["M9", 409.88, 75.0], ["M9", 409.88, 81.0],
+  ["M9", 459.88, 19.0], ["M9", 459.88, 25.0], ["M9", 459.88, 31.0], ["M9", 459.88, 69.0], ["M9", 459.88, 75.0], ["M9", 459.88, 81.0],
+  ["M9", 509.88, 19.0], ["M9", 509.88, 25.0], ["M9", 509.88, 31.0], ["M9", 509.88, 69.0], ["M9", 509.88, 75.0], ["M9", 509.88, 81.0],
+  ["M9", 559.88, 19.0], ["M9", 559.88, 25.0], ["M9", 559.88, 31.0], ["M9", 559.88, 69.0], ["M9", 559.88, 75.0], ["M9", 559.88, 81.0],
+  ["M9", 609.88, 19.0], ["M9", 609.88, 25.0], ["M9", 609.88, 31.0], ["M9", 609.88, 69.0], ["M9", 609.88, 75.0], ["M9", 609.88, 81.0],
+  ["M9", 659.88, 19.0], ["M9", 659.88, 25.0], ["M9", 659.88, 31.0], ["M9", 659.88, 69.0], ["M9", 659.88, 75.0], ["M9", 659.88, 81.0],
+  ["M9", 709.88, 19.0], ["M9", 709.88, 25.0], ["M9", 709.88, 31.0], ["M9", 709.88, 69.0], ["M9", 709.88, 75.0], ["M9", 709.88, 81.0],
+]
+sources.VSS = [
+  ["M9", 30.08, 19.0], ["M9", 30.08, 25.0], ["M9", 30.08, 31.0], ["M9", 30.08, 69.0], ["M9", 30.08, 75.0], ["M9", 30.08, 81.0],
+  ["M9", 80.08, 19.0], ["M9", 80.08, 25.0], ["M9", 80.08, 31.0], ["M9", 80.08, 69.0], ["M9", 80.08, 75.0], ["M9", 80.08, 81.0],
+  ["M9", 130.08, 19.0], ["M9", 130.08, 25.0], ["M9", 130.08, 31.0], ["M9", 130.08, 69.0], ["M9", 130.08, 75.0], ["M9", 130.08, 81.0],
+  ["M9", 180.08, 19.0], ["M9", 180.08, 25.0], ["M9", 180.08, 31.0], ["M9", 180.08, 69.0], ["M9", 180.08, 75.0], ["M9", 180.08, 81.0],
+  ["M9", 230.08, 19.0], ["M9", 230.08, 25.0], ["M9", 230.08, 31.0], ["M9", 230.08, 69.0], ["M9", 230.08, 75.0], ["M9", 230.08, 81.0],
+  ["M9", 280.08, 19.0], ["M9", 280.08, 25.0], ["M9", 280.08, 31.0], ["M9", 280.08, 69.0], ["M9", 280.08, 75.0], ["M9", 280.08, 81.0],
+  ["M9", 330.08, 19.0], ["M9", 330.08, 25.0], ["M9", 330.08, 31.0], ["M9", 330.08, 69.0], ["M9", 330.08, 75.0], ["M9", 330.08, 81.0],
+  ["M9", 380.08, 19.0], ["M9", 380.08, 25.0], ["M9", 380.08, 31.0], ["M9", 380.08, 69.0], ["M9", 380.08, 75.0], ["M9", 380.08, 81.0],
+  ["M9", 430.08, 19.0], ["M9", 430.08, 25.0], ["M9", 430.08, 31.0], ["M9", 430.08, 69.0], ["M9", 430.08, 75.0], ["M9", 430.08, 81.0],
+  ["M9", 480.08, 19.0], ["M9", 480.08, 25.0], ["M9", 480.08, 31.0], ["M9", 480.08, 69.0], ["M9", 480.08, 75.0], ["M9", 480.08, 81.0],
+  ["M9", 530.08, 19.0], ["M9", 530.08, 25.0], ["M9", 530.08, 31.0], ["M9", 530.08, 69.0], ["M9", 530.08, 75.0], ["M9", 530.08, 81.0],
+  ["M9", 580.08, 19.0], ["M9", 580.08, 25.0], ["M9", 580.08, 31.0], ["M9", 580.08, 69.0], ["M9", 580.08, 75.0], ["M9", 580.08, 81.0],
+  ["M9", 630.08, 19.0], ["M9", 630.08, 25.0], ["M9", 630.08, 31.0], ["M9", 630.08, 69.0], ["M9", 630.08, 75.0], ["M9", 630.08, 81.0],
+  ["M9", 680.08, 19.0], ["M9", 680.08, 25.0], ["M9", 680.08, 31.0], ["M9", 680.08, 69.0], ["M9", 680.08, 75.0], ["M9", 680.08, 81.0],
+  ["M9", 730.08, 19.0], ["M9", 730.08, 25.0], ["M9", 730.08, 31.0], ["M9", 730.08, 69.0], ["M9", 730.08, 75.0], ["M9", 730.08, 81.0],
+]
+
 # Macros
 [[macro]]
 name = "fakeregfile_128x64"
