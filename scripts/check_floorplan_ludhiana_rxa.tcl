@@ -61,6 +61,22 @@ proc ports_matching {patterns} {
   return $names
 }
 
+# Net of the top pin that drives a net straight or through one buffer
+proc port_net {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return $net
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set input [[$iterm getInst] findITerm A]
+      if {[$input getNet] ne "NULL"} {
+        return [$input getNet]
+      }
+    }
+  }
+  return $net
+}
+
 # Count the partition pins of a kind that a top pin drives, and those of
 # them whose top pin is off their line (0 compares x, 1 compares y)
 proc alignment {inst pattern axis} {
@@ -68,8 +84,11 @@ proc alignment {inst pattern axis} {
   set misaligned 0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || ![string match $pattern [[$iterm getMTerm] getName]]
-        || [llength [$net getBTerms]] != 1} {
+    if {$net eq "NULL" || ![string match $pattern [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set net [port_net $net]
+    if {[llength [$net getBTerms]] != 1} {
       continue
     }
     incr joined

@@ -65,7 +65,9 @@ $(TOP)/6_final.gds: $(TOP)/stamps/gds
 # constraints without the slow driving cell.
 TOP_VIEWS := $(TOP)/views
 TOP_VIEW_FILES := $(addprefix $(TOP_VIEWS)/ludhiana_rxa,.gds .lef _SS.lib _TT.lib _FF.lib .v .spef .sdc)
-TOP_VIEWS_ENV := $(TOP_LAYOUT_ENV) SDC_TIMING_VIEWS=1 VIEWS_DIR=$(TOP_VIEWS)
+# The views take the functional constraints, with scan_en held at 0, which
+# the layout flow leaves free.
+TOP_VIEWS_ENV := BUILD_DIR=$(TOP) REPORTS_DIR=$(TOP_REPORTS) SDC=$(TOP_SDC) SDC_TIMING_VIEWS=1 VIEWS_DIR=$(TOP_VIEWS)
 top-views: $(TOP_VIEW_FILES)
 
 $(TOP)/stamps/views: FORCE $(TOP)/6_final.odb $(TOP)/6_final.spef $(LANE_VIEWS)/rxa_lane_SS.lib \

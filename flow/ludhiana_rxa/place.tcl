@@ -19,6 +19,11 @@ global_placement -timing_driven -density $top_density
 set scan_chains $top_scan_chains
 source [file join [file dirname [info script]] .. common scan_stitch.tcl]
 
+# Buffer the inputs
+# Each input then meets one buffer before any logic, partition or memory pin.
+# The receive words' buffers take the two rows under their partition.
+buffer_ports -inputs
+
 # Release the pipeline guides
 # Buffers that placement adds join the group of the register they drive, and
 # legalization would pull them back into its box, away from the far end of
