@@ -137,8 +137,8 @@ foreach entry $lanes {
   if {[$inst getOrient] ne "R0"} {
     lappend bad_orient [$inst getName]
   }
-  # Two rows of receive pin buffers and the halo fit under a partition.
-  if {[lindex $box 1] > 2.5 || ![$inst isFixed] && [$inst getPlacementStatus] ne "FIRM"} {
+  # Four rows of receive pin buffers and the halo fit under a partition.
+  if {[lindex $box 1] > 3.0 || ![$inst isFixed] && [$inst getPlacementStatus] ne "FIRM"} {
     lappend bad_row [$inst getName]
   }
 }
@@ -146,7 +146,7 @@ check lane_order [expr {$order eq {u_lane0 u_lane1 u_lane2 u_lane3 u_lane4 u_lan
   "west to east: $order"
 check lane_orient [expr {[llength $bad_orient] == 0}] "[llength $bad_orient] copies turned or mirrored [join $bad_orient { }]"
 check lane_row [expr {[llength $bad_row] == 0}] \
-  "[llength $bad_row] copies loose or over 2.5 um above the south edge [join $bad_row { }]"
+  "[llength $bad_row] copies loose or over 3 um above the south edge [join $bad_row { }]"
 set widest 0.0
 set narrowest 1e9
 for {set k 1} {$k < [llength $lane_boxes]} {incr k} {

@@ -21,7 +21,7 @@ source [file join [file dirname [info script]] .. common scan_stitch.tcl]
 
 # Buffer the inputs
 # Each input then meets one buffer before any logic, partition or memory pin.
-# The receive words' buffers take the two rows under their partition.
+# The receive words' buffers take the four rows under their partition.
 buffer_ports -inputs
 
 # Release the pipeline guides

@@ -5,8 +5,8 @@ source [file join [file dirname [info script]] .. common plan.tcl]
 # Strip
 # Partition origins snap to 1.728 um across (site, M5 and M7 pitches) and to
 # 0.192 um up (M4 and M6 pitches), so that the abstract's pins stay on the
-# top's tracks. The partitions stand 2.112 um above the south edge, which
-# leaves two rows under them for the buffers of the receive pins. The core
+# top's tracks. The partitions stand 2.688 um above the south edge, which
+# leaves four rows under them for the buffers of the receive pins. The core
 # is inset from the die so that the straps end short of the edge and only
 # the M9 mesh carries supply pins.
 set top_site asap7sc7p5t
@@ -14,7 +14,7 @@ set top_core_margin_x 1.08
 set top_core_margin_y 0.54
 set top_x_grid 1.728
 set top_y_grid 0.192
-set top_lane_y 2.112
+set top_lane_y 2.688
 set top_halo 1.0
 
 # Memories
