@@ -211,7 +211,10 @@ clock_tree_synthesis -clk_nets $tree_nets -root_buf $trunk_cell \
 # Hang the memories on their port's register tree
 # Each clock pin joins the leaf net of the nearest register on the memory
 # leg, because a tree of their own would clock them apart from the
-# registers that they talk to.
+# registers that they talk to. A buffer of its own drives each memory clock
+# pin, because hung straight on a leaf it slowed that leaf's registers to
+# 99 ps of clock slew at TT, over the limit of 60 ps (run R3).
+set sram_clock_buffers {}
 dict for {port pins} $sram_pins {
   set registers [dict get $legs port${port}_sram sinks]
   foreach pin $pins {
@@ -226,8 +229,11 @@ dict for {port pins} $sram_pins {
       }
     }
     $pin connect [$nearest getNet]
-    puts [format "cts: %s on %s, %.1f um from %s" [pin_name $pin] [[$nearest getNet] getName] \
-      $best [pin_name $nearest]]
+    set buffer [insert_buffer -load_pins [list [pin_name $pin]] -buffer_cell BUFx4f_ASAP7_75t_SL \
+      -location [list $pin_x $pin_y] -buffer_name sram_clock_ -net_name sram_clock_]
+    lappend sram_clock_buffers [get_full_name $buffer]
+    puts [format "cts: %s on %s through %s, %.1f um from %s" [pin_name $pin] [[$nearest getNet] getName] \
+      [get_full_name $buffer] $best [pin_name $nearest]]
   }
 }
 
@@ -313,7 +319,7 @@ dict for {name leg} $legs {
 # Hold the trunk as built
 # Later repairs would otherwise size or remove its buffers and pads.
 detailed_placement
-set trunk_cells [list $root]
+set trunk_cells [concat [list $root] $sram_clock_buffers]
 dict for {name leg} $legs {
   lappend trunk_cells {*}[dict get $leg pads] {*}[dict get $leg buffers]
 }
