@@ -393,7 +393,7 @@ if {[llength $lanes] == 8} {
   check ring_alignment [expr {$joined > 0 && $misaligned == 0}] \
     "$joined ring inputs wired to u_lane0, $misaligned off their partition pin"
 }
-check_side east_pins $top_east_pins east [expr {$lane_top + $top_halo - 0.01}] [expr {$die_height - $top_halo + 0.01}]
+check_side east_pins $top_east_pins east [expr {$top_halo - 0.01}] [expr {$die_height - $top_halo + 0.01}]
 check_side west_pins [concat $top_west_pins ring_in_*] west
 
 # Check the pin layers

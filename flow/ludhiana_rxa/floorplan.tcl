@@ -328,7 +328,12 @@ foreach port {0 1} {
     -pin_names [names_of [get_ports "cw${port}_* cb${port}_*"]]
 }
 set band_pins [expr {$lane_top + $top_halo}]-[expr {$die_height - $top_halo}]
-set_io_pin_constraint -region right:$band_pins -pin_names [names_of [get_ports $top_east_pins]]
+
+# Spread the east pins over the whole edge
+# The MAC and ring outputs are 583 pins. Held to the band, their wires
+# overflowed where the band meets the strip east of lane 7 (run R3).
+set east_pins $top_halo-[expr {$die_height - $top_halo}]
+set_io_pin_constraint -region right:$east_pins -pin_names [names_of [get_ports $top_east_pins]]
 set_io_pin_constraint -region left:$band_pins -pin_names [names_of [get_ports $top_west_pins]]
 place_pins -hor_layers $top_pin_layers_horizontal -ver_layers $top_pin_layer_vertical \
   -corner_avoidance $top_halo
