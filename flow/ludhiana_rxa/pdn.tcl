@@ -15,15 +15,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Build the core grid
 # Rails on M1 and M2 and straps on M5 and M6 feed the band's cells. M7 runs
 # over partitions and channels, and the M8 and M9 mesh takes the supply from
-# the bumps. The partitions block M1 to M6, so only M7 crosses them.
+# the bumps. The partitions block M1 to M6, so only M7 crosses them. The mesh
+# straps are 2 um wide, the most the kit allows, at half the first pitch,
+# because with 1.6 um straps the SRAMs, 4 mW each in clusters between bumps
+# 50 um apart, dropped 6.1% (run R3).
 define_pdn_grid -name core -voltage_domains CORE -pins $top_supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.5
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.6 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.2 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.2 -pitch 25.0 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 3.2 -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 3.2 -pitch 12.5 -offset 4.0
 
 # Join the layers
 # The M6 to M7 and M8 to M9 cuts are spread beyond pdngen's default arrays,
@@ -36,10 +39,10 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Join the partitions' M6 supply pins from the M7 straps
-# The core grid keeps out of the rows' halo beside the partitions, because
-# its M6 straps ended on the partitions' M6 ring pins and shorted them
-# (run R1).
-define_pdn_grid -name lanes -macro -cells rxa_lane -voltage_domains CORE -halo {1.0 0 1.0 0}
+# The core grid keeps out of the rows' halo around the partitions, because
+# its M6 straps ended on the partitions' M6 ring pins and shorted them, and
+# its M5 straps on their receive pins (runs R1 and R3).
+define_pdn_grid -name lanes -macro -cells rxa_lane -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
 
 # Strap the memories on M5 over their M4 supply pins
