@@ -39,12 +39,13 @@ foreach inst [$block getInsts] {
   dict set places [$inst getName] [$inst getLocation]
 }
 
-# Repair hold on the extracted wires
+# Repair setup and hold on the extracted wires
 # Hold from the scan ports into the partitions read 40 to 50 ps worse on
 # the extracted wires than on the global routes that the routing stage
 # repaired on (run R2).
 remove_fillers
 global_route -start_incremental
+repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 5 -max_buffer_percent 40
 detailed_placement
 check_placement
