@@ -19,26 +19,26 @@ sdc = ["constraints/ludhiana_rxa.shift.sdc"]
 
 # Power
 # The supply enters at flip-chip bumps 50 um apart for each rail, in rows at
-# y = 25 and 75 um, VDD on the M9 straps at x = 9.88 + 50i um and VSS at
+# y = 25 and 75 um, VDD on the M9 straps at x = 10.28 + 50i um and VSS at
 # x = 30.08 + 50i um. Each bump lands on its strap over about 12 um, which
 # three feed points stand for.
 [power]
 sources.VDD = [
-  ["M9", 9.88, 19.0], ["M9", 9.88, 25.0], ["M9", 9.88, 31.0], ["M9", 9.88, 69.0], ["M9", 9.88, 75.0], ["M9", 9.88, 81.0],
-  ["M9", 59.88, 19.0], ["M9", 59.88, 25.0], ["M9", 59.88, 31.0], ["M9", 59.88, 69.0], ["M9", 59.88, 75.0], ["M9", 59.88, 81.0],
-  ["M9", 109.88, 19.0], ["M9", 109.88, 25.0], ["M9", 109.88, 31.0], ["M9", 109.88, 69.0], ["M9", 109.88, 75.0], ["M9", 109.88, 81.0],
-  ["M9", 159.88, 19.0], ["M9", 159.88, 25.0], ["M9", 159.88, 31.0], ["M9", 159.88, 69.0], ["M9", 159.88, 75.0], ["M9", 159.88, 81.0],
-  ["M9", 209.88, 19.0], ["M9", 209.88, 25.0], ["M9", 209.88, 31.0], ["M9", 209.88, 69.0], ["M9", 209.88, 75.0], ["M9", 209.88, 81.0],
-  ["M9", 259.88, 19.0], ["M9", 259.88, 25.0], ["M9", 259.88, 31.0], ["M9", 259.88, 69.0], ["M9", 259.88, 75.0], ["M9", 259.88, 81.0],
-  ["M9", 309.88, 19.0], ["M9", 309.88, 25.0], ["M9", 309.88, 31.0], ["M9", 309.88, 69.0], ["M9", 309.88, 75.0], ["M9", 309.88, 81.0],
-  ["M9", 359.88, 19.0], ["M9", 359.88, 25.0], ["M9", 359.88, 31.0], ["M9", 359.88, 69.0], ["M9", 359.88, 75.0], ["M9", 359.88, 81.0],
-  ["M9", 409.88, 19.0], ["M9", 409.88, 25.0], ["M9", 409.88, 31.0], ["M9", 409.88, 69.0], ["M9", 409.88, 75.0], ["M9", 409.88, 81.0],
-  ["M9", 459.88, 19.0], ["M9", 459.88, 25.0], ["M9", 459.88, 31.0], ["M9", 459.88, 69.0], ["M9", 459.88, 75.0], ["M9", 459.88, 81.0],
-  ["M9", 509.88, 19.0], ["M9", 509.88, 25.0], ["M9", 509.88, 31.0], ["M9", 509.88, 69.0], ["M9", 509.88, 75.0], ["M9", 509.88, 81.0],
-  ["M9", 559.88, 19.0], ["M9", 559.88, 25.0], ["M9", 559.88, 31.0], ["M9", 559.88, 69.0], ["M9", 559.88, 75.0], ["M9", 559.88, 81.0],
-  ["M9", 609.88, 19.0], ["M9", 609.88, 25.0], ["M9", 609.88, 31.0], ["M9", 609.88, 69.0], ["M9", 609.88, 75.0], ["M9", 609.88, 81.0],
-  ["M9", 659.88, 19.0], ["M9", 659.88, 25.0], ["M9", 659.88, 31.0], ["M9", 659.88, 69.0], ["M9", 659.88, 75.0], ["M9", 659.88, 81.0],
-  ["M9", 709.88, 19.0], ["M9", 709.88, 25.0], ["M9", 709.88, 31.0], ["M9", 709.88, 69.0], ["M9", 709.88, 75.0], ["M9", 709.88, 81.0],
+  ["M9", 10.28, 19.0], ["M9", 10.28, 25.0], ["M9", 10.28, 31.0], ["M9", 10.28, 69.0], ["M9", 10.28, 75.0], ["M9", 10.28, 81.0],
+  ["M9", 60.28, 19.0], ["M9", 60.28, 25.0], ["M9", 60.28, 31.0], ["M9", 60.28, 69.0], ["M9", 60.28, 75.0], ["M9", 60.28, 81.0],
+  ["M9", 110.28, 19.0], ["M9", 110.28, 25.0], ["M9", 110.28, 31.0], ["M9", 110.28, 69.0], ["M9", 110.28, 75.0], ["M9", 110.28, 81.0],
+  ["M9", 160.28, 19.0], ["M9", 160.28, 25.0], ["M9", 160.28, 31.0], ["M9", 160.28, 69.0], ["M9", 160.28, 75.0], ["M9", 160.28, 81.0],
+  ["M9", 210.28, 19.0], ["M9", 210.28, 25.0], ["M9", 210.28, 31.0], ["M9", 210.28, 69.0], ["M9", 210.28, 75.0], ["M9", 210.28, 81.0],
+  ["M9", 260.28, 19.0], ["M9", 260.28, 25.0], ["M9", 260.28, 31.0], ["M9", 260.28, 69.0], ["M9", 260.28, 75.0], ["M9", 260.28, 81.0],
+  ["M9", 310.28, 19.0], ["M9", 310.28, 25.0], ["M9", 310.28, 31.0], ["M9", 310.28, 69.0], ["M9", 310.28, 75.0], ["M9", 310.28, 81.0],
+  ["M9", 360.28, 19.0], ["M9", 360.28, 25.0], ["M9", 360.28, 31.0], ["M9", 360.28, 69.0], ["M9", 360.28, 75.0], ["M9", 360.28, 81.0],
+  ["M9", 410.28, 19.0], ["M9", 410.28, 25.0], ["M9", 410.28, 31.0], ["M9", 410.28, 69.0], ["M9", 410.28, 75.0], ["M9", 410.28, 81.0],
+  ["M9", 460.28, 19.0], ["M9", 460.28, 25.0], ["M9", 460.28, 31.0], ["M9", 460.28, 69.0], ["M9", 460.28, 75.0], ["M9", 460.28, 81.0],
+  ["M9", 510.28, 19.0], ["M9", 510.28, 25.0], ["M9", 510.28, 31.0], ["M9", 510.28, 69.0], ["M9", 510.28, 75.0], ["M9", 510.28, 81.0],
+  ["M9", 560.28, 19.0], ["M9", 560.28, 25.0], ["M9", 560.28, 31.0], ["M9", 560.28, 69.0], ["M9", 560.28, 75.0], ["M9", 560.28, 81.0],
+  ["M9", 610.28, 19.0], ["M9", 610.28, 25.0], ["M9", 610.28, 31.0], ["M9", 610.28, 69.0], ["M9", 610.28, 75.0], ["M9", 610.28, 81.0],
+  ["M9", 660.28, 19.0], ["M9", 660.28, 25.0], ["M9", 660.28, 31.0], ["M9", 660.28, 69.0], ["M9", 660.28, 75.0], ["M9", 660.28, 81.0],
+  ["M9", 710.28, 19.0], ["M9", 710.28, 25.0], ["M9", 710.28, 31.0], ["M9", 710.28, 69.0], ["M9", 710.28, 75.0], ["M9", 710.28, 81.0],
 ]
 sources.VSS = [
   ["M9", 30.08, 19.0], ["M9", 30.08, 25.0], ["M9", 30.08, 31.0], ["M9", 30.08, 69.0], ["M9", 30.08, 75.0], ["M9", 30.08, 81.0],
