@@ -564,7 +564,15 @@ reaches its SRAM through one register stage in the band. The transcode
 reversal of each port sits beside its ``cb``/``cw`` pins, and its four 66-bit
 blocks travel east on M4 and M6 through the transit register to the output
 registers at the east edge. M6 tracks over port 1's SRAMs are left free for
-port 0's bus.
+port 0's bus. Each SRAM stands with its pin column midway between two M5
+tracks, and the core supply grid keeps out of the 1 um halo beside SRAMs and
+partitions, so that the router reaches every SRAM and partition pin on M4.
+
+``core_clk``, ``core_rst_n``, ``scan_en`` and the scan ports of the top's own
+chains (48 to 55) stand at the middle of the north edge. The scan ports of
+lane k's chains stand on the north edge directly above the partition's own
+scan pins, because the functional budget of half a core cycle on every scan
+port cannot carry a chain 350 um from the middle of the edge to a far lane.
 
 The sizes follow from the partition's cell area. With band height b and
 channel c, the die height H solves (H - c)(H - b) = A, where A is one
@@ -588,16 +596,22 @@ partition is then (H - c) wide and (H - b) high.
      - 3,656 um2 (2,267 um2 of cells with scan flip-flops)
    * - die
      - about 856 x 107 um
-     - 732.7 x 92.3 um
+     - 760.3 x 96.1 um
    * - partition
      - about 96 x 64 um
-     - 79.9 x 49.1 um
+     - 83.8 x 47.0 um
    * - channel
      - about 10.8 um
-     - 11.7 um
+     - 11.2 um
    * - north band
      - about 42 um
-     - 42.2 um, sized by the SRAM height (33.6 um) and its halo
+     - 48.2 um
+
+The band was first sized at 42 um from the SRAM height (33.6 um) and its
+halo. Every bus that runs east crosses a port's SRAMs on M6 alone or in the
+few rows above and below them, and at 42 um the first global route of the
+top left 1,706 gcell edges overflowing. At 48 um the strip stays 8:1 and the
+rows above and below the SRAMs carry the rest.
 
 Even at SEARCH_OFFSETS = 64, the top of its range, a partition synthesizes
 to 43% of the first estimate, so 64 is the setting nearest the planned size.
