@@ -9,7 +9,6 @@ import sys
 
 SUMMARY_LINE = re.compile(
     r"^(setup|hold) at (shift_)?(SS|FF): worst slack (-?[0-9.]+) ps, total negative slack (-?[0-9.]+) ps$")
-CORNERS = {"SS": "slow", "FF": "fast"}
 EXPECTED_LINES = 7
 
 
@@ -54,7 +53,7 @@ def main():
         # Sign-off names hold misses at output ports output_hold, which the
         # flow's summary does not tell apart.
         kinds = [check] if check == "setup" else ["hold", "output_hold"]
-        items = [f"{args.level}:slack:{kind}/{mode}/{CORNERS[corner]}" for kind in kinds]
+        items = [f"{args.level}:slack:{kind}/{mode}/{corner}" for kind in kinds]
         listed = [key for key in keys for item in items if fnmatch.fnmatchcase(item, key)]
         if listed:
             print(f"check_slack: {args.level} {check} {mode} {corner} {worst:+.1f} ps, listed as {listed[0]}")

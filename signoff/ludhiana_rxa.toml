@@ -19,26 +19,27 @@ sdc = ["constraints/ludhiana_rxa.shift.sdc"]
 
 # Power
 # The supply enters at flip-chip bumps 50 um apart for each rail, in rows at
-# y = 25 and 75 um, VDD on the M9 straps at x = 10.28 + 50i um and VSS at
+# y = 25 and 75 um, VDD on the M9 straps at x = 8.08 + 50i um and VSS at
 # x = 30.08 + 50i um. Each bump lands on its strap over about 12 um, which
 # three feed points stand for.
 [power]
 sources.VDD = [
-  ["M9", 10.28, 19.0], ["M9", 10.28, 25.0], ["M9", 10.28, 31.0], ["M9", 10.28, 69.0], ["M9", 10.28, 75.0], ["M9", 10.28, 81.0],
-  ["M9", 60.28, 19.0], ["M9", 60.28, 25.0], ["M9", 60.28, 31.0], ["M9", 60.28, 69.0], ["M9", 60.28, 75.0], ["M9", 60.28, 81.0],
-  ["M9", 110.28, 19.0], ["M9", 110.28, 25.0], ["M9", 110.28, 31.0], ["M9", 110.28, 69.0], ["M9", 110.28, 75.0], ["M9", 110.28, 81.0],
-  ["M9", 160.28, 19.0], ["M9", 160.28, 25.0], ["M9", 160.28, 31.0], ["M9", 160.28, 69.0], ["M9", 160.28, 75.0], ["M9", 160.28, 81.0],
-  ["M9", 210.28, 19.0], ["M9", 210.28, 25.0], ["M9", 210.28, 31.0], ["M9", 210.28, 69.0], ["M9", 210.28, 75.0], ["M9", 210.28, 81.0],
-  ["M9", 260.28, 19.0], ["M9", 260.28, 25.0], ["M9", 260.28, 31.0], ["M9", 260.28, 69.0], ["M9", 260.28, 75.0], ["M9", 260.28, 81.0],
-  ["M9", 310.28, 19.0], ["M9", 310.28, 25.0], ["M9", 310.28, 31.0], ["M9", 310.28, 69.0], ["M9", 310.28, 75.0], ["M9", 310.28, 81.0],
-  ["M9", 360.28, 19.0], ["M9", 360.28, 25.0], ["M9", 360.28, 31.0], ["M9", 360.28, 69.0], ["M9", 360.28, 75.0], ["M9", 360.28, 81.0],
-  ["M9", 410.28, 19.0], ["M9", 410.28, 25.0], ["M9", 410.28, 31.0], ["M9", 410.28, 69.0], ["M9", 410.28, 75.0], ["M9", 410.28, 81.0],
-  ["M9", 460.28, 19.0], ["M9", 460.28, 25.0], ["M9", 460.28, 31.0], ["M9", 460.28, 69.0], ["M9", 460.28, 75.0], ["M9", 460.28, 81.0],
-  ["M9", 510.28, 19.0], ["M9", 510.28, 25.0], ["M9", 510.28, 31.0], ["M9", 510.28, 69.0], ["M9", 510.28, 75.0], ["M9", 510.28, 81.0],
-  ["M9", 560.28, 19.0], ["M9", 560.28, 25.0], ["M9", 560.28, 31.0], ["M9", 560.28, 69.0], ["M9", 560.28, 75.0], ["M9", 560.28, 81.0],
-  ["M9", 610.28, 19.0], ["M9", 610.28, 25.0], ["M9", 610.28, 31.0], ["M9", 610.28, 69.0], ["M9", 610.28, 75.0], ["M9", 610.28, 81.0],
-  ["M9", 660.28, 19.0], ["M9", 660.28, 25.0], ["M9", 660.28, 31.0], ["M9", 660.28, 69.0], ["M9", 660.28, 75.0], ["M9", 660.28, 81.0],
-  ["M9", 710.28, 19.0], ["M9", 710.28, 25.0], ["M9", 710.28, 31.0], ["M9", 710.28, 69.0], ["M9", 710.28, 75.0], ["M9", 710.28, 81.0],
+  ["M9", 8.08, 19.0], ["M9", 8.08, 25.0], ["M9", 8.08, 31.0], ["M9", 8.08, 69.0], ["M9", 8.08, 75.0], ["M9", 8.08, 81.0],
+  ["M9", 58.08, 19.0], ["M9", 58.08, 25.0], ["M9", 58.08, 31.0], ["M9", 58.08, 69.0], ["M9", 58.08, 75.0], ["M9", 58.08, 81.0],
+  ["M9", 108.08, 19.0], ["M9", 108.08, 25.0], ["M9", 108.08, 31.0], ["M9", 108.08, 69.0], ["M9", 108.08, 75.0], ["M9", 108.08, 81.0],
+  ["M9", 158.08, 19.0], ["M9", 158.08, 25.0], ["M9", 158.08, 31.0], ["M9", 158.08, 69.0], ["M9", 158.08, 75.0], ["M9", 158.08, 81.0],
+  ["M9", 208.08, 19.0], ["M9", 208.08, 25.0], ["M9", 208.08, 31.0], ["M9", 208.08, 69.0], ["M9", 208.08, 75.0], ["M9", 208.08, 81.0],
+  ["M9", 258.08, 19.0], ["M9", 258.08, 25.0], ["M9", 258.08, 31.0], ["M9", 258.08, 69.0], ["M9", 258.08, 75.0], ["M9", 258.08, 81.0],
+  ["M9", 308.08, 19.0], ["M9", 308.08, 25.0], ["M9", 308.08, 31.0], ["M9", 308.08, 69.0], ["M9", 308.08, 75.0], ["M9", 308.08, 81.0],
+  ["M9", 358.08, 19.0], ["M9", 358.08, 25.0], ["M9", 358.08, 31.0], ["M9", 358.08, 69.0], ["M9", 358.08, 75.0], ["M9", 358.08, 81.0],
+  ["M9", 408.08, 19.0], ["M9", 408.08, 25.0], ["M9", 408.08, 31.0], ["M9", 408.08, 69.0], ["M9", 408.08, 75.0], ["M9", 408.08, 81.0],
+  ["M9", 458.08, 19.0], ["M9", 458.08, 25.0], ["M9", 458.08, 31.0], ["M9", 458.08, 69.0], ["M9", 458.08, 75.0], ["M9", 458.08, 81.0],
+  ["M9", 508.08, 19.0], ["M9", 508.08, 25.0], ["M9", 508.08, 31.0], ["M9", 508.08, 69.0], ["M9", 508.08, 75.0], ["M9", 508.08, 81.0],
+  ["M9", 558.08, 19.0], ["M9", 558.08, 25.0], ["M9", 558.08, 31.0], ["M9", 558.08, 69.0], ["M9", 558.08, 75.0], ["M9", 558.08, 81.0],
+  ["M9", 608.08, 19.0], ["M9", 608.08, 25.0], ["M9", 608.08, 31.0], ["M9", 608.08, 69.0], ["M9", 608.08, 75.0], ["M9", 608.08, 81.0],
+  ["M9", 658.08, 19.0], ["M9", 658.08, 25.0], ["M9", 658.08, 31.0], ["M9", 658.08, 69.0], ["M9", 658.08, 75.0], ["M9", 658.08, 81.0],
+  ["M9", 708.08, 19.0], ["M9", 708.08, 25.0], ["M9", 708.08, 31.0], ["M9", 708.08, 69.0], ["M9", 708.08, 75.0], ["M9", 708.08, 81.0],
+  ["M9", 758.08, 19.0], ["M9", 758.08, 25.0], ["M9", 758.08, 31.0], ["M9", 758.08, 69.0], ["M9", 758.08, 75.0], ["M9", 758.08, 81.0],
 ]
 sources.VSS = [
   ["M9", 30.08, 19.0], ["M9", 30.08, 25.0], ["M9", 30.08, 31.0], ["M9", 30.08, 69.0], ["M9", 30.08, 75.0], ["M9", 30.08, 81.0],

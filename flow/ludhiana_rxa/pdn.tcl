@@ -15,18 +15,20 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Build the core grid
 # Rails on M1 and M2 and straps on M5 and M6 feed the band's cells. M7 runs
 # over partitions and channels, and the M8 and M9 mesh takes the supply from
-# the bumps. The partitions block M1 to M6, so only M7 crosses them. The mesh
-# straps are 2 um wide, the most the kit allows, at half the first pitch,
-# because with 1.6 um straps the SRAMs, 4 mW each in clusters between bumps
-# 50 um apart, dropped 6.1% (run R3).
+# the bumps. The partitions block M1 to M6, so only M7 crosses them. M9 is
+# the most resistive layer of the path, and the SRAMs draw 4 mW each in
+# clusters up to 25 um from the nearest bump, so the mesh is dense: straps
+# 2 um wide, the most the kit allows, every 7.2 um on M8 and 6.25 um on M9.
+# With 1.6 um straps every 21.6 and 25 um the drop at the SRAMs was 6.1%,
+# and with 2 um straps at half those pitches 3.4% (run R3).
 define_pdn_grid -name core -voltage_domains CORE -pins $top_supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.5
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.6 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 3.2 -pitch 10.8 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 3.2 -pitch 12.5 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.2 -pitch 7.2 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.25 -offset 4.0
 
 # Join the layers
 # The M6 to M7 and M8 to M9 cuts are spread beyond pdngen's default arrays,
