@@ -274,17 +274,17 @@ routed-selftest: $(LANE)/6_final.def scripts/check_routed.tcl scripts/check_slac
 # size with their equivalence proofs, early sign-off on the placed layouts,
 # floorplan, net and slack checks, the scan shift and reset runs, then
 # mutants.
-ci: bench lane lane-finish lane-equiv top top-finish top-equiv check-routed check-slack \
+ci: bench lane lane-finish lane-equiv top top-finish top-equiv check-routed check-slack routed-selftest \
   gated-share early scan-sim reset-sim mutants
 
 # Sign-off
 # Every level is built from its sources to GDS, the project's own figures
 # are measured, and the sign-off command runs whole on each level in turn.
 .PHONY: signoff
-signoff: lane lane-finish lane-equiv top top-finish top-equiv check-routed check-slack gated-share \
-  flat-timing clock-figures
+signoff: lane lane-finish lane-equiv top top-finish top-equiv check-routed check-slack gated-share
 	signoff run signoff/rxa_lane.toml --out $(SIGNOFF_OUT)/rxa_lane -j $(SIGNOFF_JOBS)
 	signoff run signoff/ludhiana_rxa.toml --out $(SIGNOFF_OUT)/ludhiana_rxa -j $(SIGNOFF_JOBS)
+	$(MAKE) flat-timing clock-figures
 
 -include tools/equiv.mk
 -include flow/common/measure.mk
