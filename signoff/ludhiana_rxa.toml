@@ -19,44 +19,104 @@ sdc = ["constraints/ludhiana_rxa.shift.sdc"]
 
 # Power
 # The supply enters at flip-chip bumps 50 um apart for each rail, in rows at
-# y = 25 and 75 um, VDD on the M9 straps at x = 8.08 + 50i um and VSS at
-# x = 30.08 + 50i um. Each bump lands on its strap over about 12 um, which
-# three feed points stand for.
+# y = 25 and 75 um, VDD centred on the M9 straps at x = 8.08 + 50i um and
+# VSS at x = 30.08 + 50i um. A bump's 16 um pad lands on three straps of its
+# rail, 6.25 um apart, over 12 um of each, which nine feed points stand for.
 [power]
 sources.VDD = [
   ["M9", 8.08, 19.0], ["M9", 8.08, 25.0], ["M9", 8.08, 31.0], ["M9", 8.08, 69.0], ["M9", 8.08, 75.0], ["M9", 8.08, 81.0],
+  ["M9", 14.33, 19.0], ["M9", 14.33, 25.0], ["M9", 14.33, 31.0], ["M9", 14.33, 69.0], ["M9", 14.33, 75.0], ["M9", 14.33, 81.0],
+  ["M9", 51.83, 19.0], ["M9", 51.83, 25.0], ["M9", 51.83, 31.0], ["M9", 51.83, 69.0], ["M9", 51.83, 75.0], ["M9", 51.83, 81.0],
   ["M9", 58.08, 19.0], ["M9", 58.08, 25.0], ["M9", 58.08, 31.0], ["M9", 58.08, 69.0], ["M9", 58.08, 75.0], ["M9", 58.08, 81.0],
+  ["M9", 64.33, 19.0], ["M9", 64.33, 25.0], ["M9", 64.33, 31.0], ["M9", 64.33, 69.0], ["M9", 64.33, 75.0], ["M9", 64.33, 81.0],
+  ["M9", 101.83, 19.0], ["M9", 101.83, 25.0], ["M9", 101.83, 31.0], ["M9", 101.83, 69.0], ["M9", 101.83, 75.0], ["M9", 101.83, 81.0],
   ["M9", 108.08, 19.0], ["M9", 108.08, 25.0], ["M9", 108.08, 31.0], ["M9", 108.08, 69.0], ["M9", 108.08, 75.0], ["M9", 108.08, 81.0],
+  ["M9", 114.33, 19.0], ["M9", 114.33, 25.0], ["M9", 114.33, 31.0], ["M9", 114.33, 69.0], ["M9", 114.33, 75.0], ["M9", 114.33, 81.0],
+  ["M9", 151.83, 19.0], ["M9", 151.83, 25.0], ["M9", 151.83, 31.0], ["M9", 151.83, 69.0], ["M9", 151.83, 75.0], ["M9", 151.83, 81.0],
   ["M9", 158.08, 19.0], ["M9", 158.08, 25.0], ["M9", 158.08, 31.0], ["M9", 158.08, 69.0], ["M9", 158.08, 75.0], ["M9", 158.08, 81.0],
+  ["M9", 164.33, 19.0], ["M9", 164.33, 25.0], ["M9", 164.33, 31.0], ["M9", 164.33, 69.0], ["M9", 164.33, 75.0], ["M9", 164.33, 81.0],
+  ["M9", 201.83, 19.0], ["M9", 201.83, 25.0], ["M9", 201.83, 31.0], ["M9", 201.83, 69.0], ["M9", 201.83, 75.0], ["M9", 201.83, 81.0],
   ["M9", 208.08, 19.0], ["M9", 208.08, 25.0], ["M9", 208.08, 31.0], ["M9", 208.08, 69.0], ["M9", 208.08, 75.0], ["M9", 208.08, 81.0],
+  ["M9", 214.33, 19.0], ["M9", 214.33, 25.0], ["M9", 214.33, 31.0], ["M9", 214.33, 69.0], ["M9", 214.33, 75.0], ["M9", 214.33, 81.0],
+  ["M9", 251.83, 19.0], ["M9", 251.83, 25.0], ["M9", 251.83, 31.0], ["M9", 251.83, 69.0], ["M9", 251.83, 75.0], ["M9", 251.83, 81.0],
   ["M9", 258.08, 19.0], ["M9", 258.08, 25.0], ["M9", 258.08, 31.0], ["M9", 258.08, 69.0], ["M9", 258.08, 75.0], ["M9", 258.08, 81.0],
+  ["M9", 264.33, 19.0], ["M9", 264.33, 25.0], ["M9", 264.33, 31.0], ["M9", 264.33, 69.0], ["M9", 264.33, 75.0], ["M9", 264.33, 81.0],
+  ["M9", 301.83, 19.0], ["M9", 301.83, 25.0], ["M9", 301.83, 31.0], ["M9", 301.83, 69.0], ["M9", 301.83, 75.0], ["M9", 301.83, 81.0],
   ["M9", 308.08, 19.0], ["M9", 308.08, 25.0], ["M9", 308.08, 31.0], ["M9", 308.08, 69.0], ["M9", 308.08, 75.0], ["M9", 308.08, 81.0],
+  ["M9", 314.33, 19.0], ["M9", 314.33, 25.0], ["M9", 314.33, 31.0], ["M9", 314.33, 69.0], ["M9", 314.33, 75.0], ["M9", 314.33, 81.0],
+  ["M9", 351.83, 19.0], ["M9", 351.83, 25.0], ["M9", 351.83, 31.0], ["M9", 351.83, 69.0], ["M9", 351.83, 75.0], ["M9", 351.83, 81.0],
   ["M9", 358.08, 19.0], ["M9", 358.08, 25.0], ["M9", 358.08, 31.0], ["M9", 358.08, 69.0], ["M9", 358.08, 75.0], ["M9", 358.08, 81.0],
+  ["M9", 364.33, 19.0], ["M9", 364.33, 25.0], ["M9", 364.33, 31.0], ["M9", 364.33, 69.0], ["M9", 364.33, 75.0], ["M9", 364.33, 81.0],
+  ["M9", 401.83, 19.0], ["M9", 401.83, 25.0], ["M9", 401.83, 31.0], ["M9", 401.83, 69.0], ["M9", 401.83, 75.0], ["M9", 401.83, 81.0],
   ["M9", 408.08, 19.0], ["M9", 408.08, 25.0], ["M9", 408.08, 31.0], ["M9", 408.08, 69.0], ["M9", 408.08, 75.0], ["M9", 408.08, 81.0],
+  ["M9", 414.33, 19.0], ["M9", 414.33, 25.0], ["M9", 414.33, 31.0], ["M9", 414.33, 69.0], ["M9", 414.33, 75.0], ["M9", 414.33, 81.0],
+  ["M9", 451.83, 19.0], ["M9", 451.83, 25.0], ["M9", 451.83, 31.0], ["M9", 451.83, 69.0], ["M9", 451.83, 75.0], ["M9", 451.83, 81.0],
   ["M9", 458.08, 19.0], ["M9", 458.08, 25.0], ["M9", 458.08, 31.0], ["M9", 458.08, 69.0], ["M9", 458.08, 75.0], ["M9", 458.08, 81.0],
+  ["M9", 464.33, 19.0], ["M9", 464.33, 25.0], ["M9", 464.33, 31.0], ["M9", 464.33, 69.0], ["M9", 464.33, 75.0], ["M9", 464.33, 81.0],
+  ["M9", 501.83, 19.0], ["M9", 501.83, 25.0], ["M9", 501.83, 31.0], ["M9", 501.83, 69.0], ["M9", 501.83, 75.0], ["M9", 501.83, 81.0],
   ["M9", 508.08, 19.0], ["M9", 508.08, 25.0], ["M9", 508.08, 31.0], ["M9", 508.08, 69.0], ["M9", 508.08, 75.0], ["M9", 508.08, 81.0],
+  ["M9", 514.33, 19.0], ["M9", 514.33, 25.0], ["M9", 514.33, 31.0], ["M9", 514.33, 69.0], ["M9", 514.33, 75.0], ["M9", 514.33, 81.0],
+  ["M9", 551.83, 19.0], ["M9", 551.83, 25.0], ["M9", 551.83, 31.0], ["M9", 551.83, 69.0], ["M9", 551.83, 75.0], ["M9", 551.83, 81.0],
   ["M9", 558.08, 19.0], ["M9", 558.08, 25.0], ["M9", 558.08, 31.0], ["M9", 558.08, 69.0], ["M9", 558.08, 75.0], ["M9", 558.08, 81.0],
+  ["M9", 564.33, 19.0], ["M9", 564.33, 25.0], ["M9", 564.33, 31.0], ["M9", 564.33, 69.0], ["M9", 564.33, 75.0], ["M9", 564.33, 81.0],
+  ["M9", 601.83, 19.0], ["M9", 601.83, 25.0], ["M9", 601.83, 31.0], ["M9", 601.83, 69.0], ["M9", 601.83, 75.0], ["M9", 601.83, 81.0],
   ["M9", 608.08, 19.0], ["M9", 608.08, 25.0], ["M9", 608.08, 31.0], ["M9", 608.08, 69.0], ["M9", 608.08, 75.0], ["M9", 608.08, 81.0],
+  ["M9", 614.33, 19.0], ["M9", 614.33, 25.0], ["M9", 614.33, 31.0], ["M9", 614.33, 69.0], ["M9", 614.33, 75.0], ["M9", 614.33, 81.0],
+  ["M9", 651.83, 19.0], ["M9", 651.83, 25.0], ["M9", 651.83, 31.0], ["M9", 651.83, 69.0], ["M9", 651.83, 75.0], ["M9", 651.83, 81.0],
   ["M9", 658.08, 19.0], ["M9", 658.08, 25.0], ["M9", 658.08, 31.0], ["M9", 658.08, 69.0], ["M9", 658.08, 75.0], ["M9", 658.08, 81.0],
+  ["M9", 664.33, 19.0], ["M9", 664.33, 25.0], ["M9", 664.33, 31.0], ["M9", 664.33, 69.0], ["M9", 664.33, 75.0], ["M9", 664.33, 81.0],
+  ["M9", 701.83, 19.0], ["M9", 701.83, 25.0], ["M9", 701.83, 31.0], ["M9", 701.83, 69.0], ["M9", 701.83, 75.0], ["M9", 701.83, 81.0],
   ["M9", 708.08, 19.0], ["M9", 708.08, 25.0], ["M9", 708.08, 31.0], ["M9", 708.08, 69.0], ["M9", 708.08, 75.0], ["M9", 708.08, 81.0],
+  ["M9", 714.33, 19.0], ["M9", 714.33, 25.0], ["M9", 714.33, 31.0], ["M9", 714.33, 69.0], ["M9", 714.33, 75.0], ["M9", 714.33, 81.0],
+  ["M9", 751.83, 19.0], ["M9", 751.83, 25.0], ["M9", 751.83, 31.0], ["M9", 751.83, 69.0], ["M9", 751.83, 75.0], ["M9", 751.83, 81.0],
   ["M9", 758.08, 19.0], ["M9", 758.08, 25.0], ["M9", 758.08, 31.0], ["M9", 758.08, 69.0], ["M9", 758.08, 75.0], ["M9", 758.08, 81.0],
 ]
 sources.VSS = [
+  ["M9", 23.83, 19.0], ["M9", 23.83, 25.0], ["M9", 23.83, 31.0], ["M9", 23.83, 69.0], ["M9", 23.83, 75.0], ["M9", 23.83, 81.0],
   ["M9", 30.08, 19.0], ["M9", 30.08, 25.0], ["M9", 30.08, 31.0], ["M9", 30.08, 69.0], ["M9", 30.08, 75.0], ["M9", 30.08, 81.0],
+  ["M9", 36.33, 19.0], ["M9", 36.33, 25.0], ["M9", 36.33, 31.0], ["M9", 36.33, 69.0], ["M9", 36.33, 75.0], ["M9", 36.33, 81.0],
+  ["M9", 73.83, 19.0], ["M9", 73.83, 25.0], ["M9", 73.83, 31.0], ["M9", 73.83, 69.0], ["M9", 73.83, 75.0], ["M9", 73.83, 81.0],
   ["M9", 80.08, 19.0], ["M9", 80.08, 25.0], ["M9", 80.08, 31.0], ["M9", 80.08, 69.0], ["M9", 80.08, 75.0], ["M9", 80.08, 81.0],
+  ["M9", 86.33, 19.0], ["M9", 86.33, 25.0], ["M9", 86.33, 31.0], ["M9", 86.33, 69.0], ["M9", 86.33, 75.0], ["M9", 86.33, 81.0],
+  ["M9", 123.83, 19.0], ["M9", 123.83, 25.0], ["M9", 123.83, 31.0], ["M9", 123.83, 69.0], ["M9", 123.83, 75.0], ["M9", 123.83, 81.0],
   ["M9", 130.08, 19.0], ["M9", 130.08, 25.0], ["M9", 130.08, 31.0], ["M9", 130.08, 69.0], ["M9", 130.08, 75.0], ["M9", 130.08, 81.0],
+  ["M9", 136.33, 19.0], ["M9", 136.33, 25.0], ["M9", 136.33, 31.0], ["M9", 136.33, 69.0], ["M9", 136.33, 75.0], ["M9", 136.33, 81.0],
+  ["M9", 173.83, 19.0], ["M9", 173.83, 25.0], ["M9", 173.83, 31.0], ["M9", 173.83, 69.0], ["M9", 173.83, 75.0], ["M9", 173.83, 81.0],
   ["M9", 180.08, 19.0], ["M9", 180.08, 25.0], ["M9", 180.08, 31.0], ["M9", 180.08, 69.0], ["M9", 180.08, 75.0], ["M9", 180.08, 81.0],
+  ["M9", 186.33, 19.0], ["M9", 186.33, 25.0], ["M9", 186.33, 31.0], ["M9", 186.33, 69.0], ["M9", 186.33, 75.0], ["M9", 186.33, 81.0],
+  ["M9", 223.83, 19.0], ["M9", 223.83, 25.0], ["M9", 223.83, 31.0], ["M9", 223.83, 69.0], ["M9", 223.83, 75.0], ["M9", 223.83, 81.0],
   ["M9", 230.08, 19.0], ["M9", 230.08, 25.0], ["M9", 230.08, 31.0], ["M9", 230.08, 69.0], ["M9", 230.08, 75.0], ["M9", 230.08, 81.0],
+  ["M9", 236.33, 19.0], ["M9", 236.33, 25.0], ["M9", 236.33, 31.0], ["M9", 236.33, 69.0], ["M9", 236.33, 75.0], ["M9", 236.33, 81.0],
+  ["M9", 273.83, 19.0], ["M9", 273.83, 25.0], ["M9", 273.83, 31.0], ["M9", 273.83, 69.0], ["M9", 273.83, 75.0], ["M9", 273.83, 81.0],
   ["M9", 280.08, 19.0], ["M9", 280.08, 25.0], ["M9", 280.08, 31.0], ["M9", 280.08, 69.0], ["M9", 280.08, 75.0], ["M9", 280.08, 81.0],
+  ["M9", 286.33, 19.0], ["M9", 286.33, 25.0], ["M9", 286.33, 31.0], ["M9", 286.33, 69.0], ["M9", 286.33, 75.0], ["M9", 286.33, 81.0],
+  ["M9", 323.83, 19.0], ["M9", 323.83, 25.0], ["M9", 323.83, 31.0], ["M9", 323.83, 69.0], ["M9", 323.83, 75.0], ["M9", 323.83, 81.0],
   ["M9", 330.08, 19.0], ["M9", 330.08, 25.0], ["M9", 330.08, 31.0], ["M9", 330.08, 69.0], ["M9", 330.08, 75.0], ["M9", 330.08, 81.0],
+  ["M9", 336.33, 19.0], ["M9", 336.33, 25.0], ["M9", 336.33, 31.0], ["M9", 336.33, 69.0], ["M9", 336.33, 75.0], ["M9", 336.33, 81.0],
+  ["M9", 373.83, 19.0], ["M9", 373.83, 25.0], ["M9", 373.83, 31.0], ["M9", 373.83, 69.0], ["M9", 373.83, 75.0], ["M9", 373.83, 81.0],
   ["M9", 380.08, 19.0], ["M9", 380.08, 25.0], ["M9", 380.08, 31.0], ["M9", 380.08, 69.0], ["M9", 380.08, 75.0], ["M9", 380.08, 81.0],
+  ["M9", 386.33, 19.0], ["M9", 386.33, 25.0], ["M9", 386.33, 31.0], ["M9", 386.33, 69.0], ["M9", 386.33, 75.0], ["M9", 386.33, 81.0],
+  ["M9", 423.83, 19.0], ["M9", 423.83, 25.0], ["M9", 423.83, 31.0], ["M9", 423.83, 69.0], ["M9", 423.83, 75.0], ["M9", 423.83, 81.0],
   ["M9", 430.08, 19.0], ["M9", 430.08, 25.0], ["M9", 430.08, 31.0], ["M9", 430.08, 69.0], ["M9", 430.08, 75.0], ["M9", 430.08, 81.0],
+  ["M9", 436.33, 19.0], ["M9", 436.33, 25.0], ["M9", 436.33, 31.0], ["M9", 436.33, 69.0], ["M9", 436.33, 75.0], ["M9", 436.33, 81.0],
+  ["M9", 473.83, 19.0], ["M9", 473.83, 25.0], ["M9", 473.83, 31.0], ["M9", 473.83, 69.0], ["M9", 473.83, 75.0], ["M9", 473.83, 81.0],
   ["M9", 480.08, 19.0], ["M9", 480.08, 25.0], ["M9", 480.08, 31.0], ["M9", 480.08, 69.0], ["M9", 480.08, 75.0], ["M9", 480.08, 81.0],
+  ["M9", 486.33, 19.0], ["M9", 486.33, 25.0], ["M9", 486.33, 31.0], ["M9", 486.33, 69.0], ["M9", 486.33, 75.0], ["M9", 486.33, 81.0],
+  ["M9", 523.83, 19.0], ["M9", 523.83, 25.0], ["M9", 523.83, 31.0], ["M9", 523.83, 69.0], ["M9", 523.83, 75.0], ["M9", 523.83, 81.0],
   ["M9", 530.08, 19.0], ["M9", 530.08, 25.0], ["M9", 530.08, 31.0], ["M9", 530.08, 69.0], ["M9", 530.08, 75.0], ["M9", 530.08, 81.0],
+  ["M9", 536.33, 19.0], ["M9", 536.33, 25.0], ["M9", 536.33, 31.0], ["M9", 536.33, 69.0], ["M9", 536.33, 75.0], ["M9", 536.33, 81.0],
+  ["M9", 573.83, 19.0], ["M9", 573.83, 25.0], ["M9", 573.83, 31.0], ["M9", 573.83, 69.0], ["M9", 573.83, 75.0], ["M9", 573.83, 81.0],
   ["M9", 580.08, 19.0], ["M9", 580.08, 25.0], ["M9", 580.08, 31.0], ["M9", 580.08, 69.0], ["M9", 580.08, 75.0], ["M9", 580.08, 81.0],
+  ["M9", 586.33, 19.0], ["M9", 586.33, 25.0], ["M9", 586.33, 31.0], ["M9", 586.33, 69.0], ["M9", 586.33, 75.0], ["M9", 586.33, 81.0],
+  ["M9", 623.83, 19.0], ["M9", 623.83, 25.0], ["M9", 623.83, 31.0], ["M9", 623.83, 69.0], ["M9", 623.83, 75.0], ["M9", 623.83, 81.0],
   ["M9", 630.08, 19.0], ["M9", 630.08, 25.0], ["M9", 630.08, 31.0], ["M9", 630.08, 69.0], ["M9", 630.08, 75.0], ["M9", 630.08, 81.0],
+  ["M9", 636.33, 19.0], ["M9", 636.33, 25.0], ["M9", 636.33, 31.0], ["M9", 636.33, 69.0], ["M9", 636.33, 75.0], ["M9", 636.33, 81.0],
+  ["M9", 673.83, 19.0], ["M9", 673.83, 25.0], ["M9", 673.83, 31.0], ["M9", 673.83, 69.0], ["M9", 673.83, 75.0], ["M9", 673.83, 81.0],
   ["M9", 680.08, 19.0], ["M9", 680.08, 25.0], ["M9", 680.08, 31.0], ["M9", 680.08, 69.0], ["M9", 680.08, 75.0], ["M9", 680.08, 81.0],
+  ["M9", 686.33, 19.0], ["M9", 686.33, 25.0], ["M9", 686.33, 31.0], ["M9", 686.33, 69.0], ["M9", 686.33, 75.0], ["M9", 686.33, 81.0],
+  ["M9", 723.83, 19.0], ["M9", 723.83, 25.0], ["M9", 723.83, 31.0], ["M9", 723.83, 69.0], ["M9", 723.83, 75.0], ["M9", 723.83, 81.0],
   ["M9", 730.08, 19.0], ["M9", 730.08, 25.0], ["M9", 730.08, 31.0], ["M9", 730.08, 69.0], ["M9", 730.08, 75.0], ["M9", 730.08, 81.0],
+  ["M9", 736.33, 19.0], ["M9", 736.33, 25.0], ["M9", 736.33, 31.0], ["M9", 736.33, 69.0], ["M9", 736.33, 75.0], ["M9", 736.33, 81.0],
 ]
 
 # Macros
