@@ -463,7 +463,14 @@ drops to the partitions' clock pins. Lanes near the root get padding to match
 the far ones. Each port's net has two matched legs, one to its SRAM cluster
 and one to its east-edge output registers, so that the port registers sit
 near the clock's mean arrival. SRAM clock pins hang on the register tree of
-their port, not on a separate macro tree.
+their port, not on a separate macro tree, each through a buffer of its own so
+that it does not slow the leaf that it joins.
+
+Each leg is a chain of four BUFx12f stages spread evenly from its gate, the
+first one beside the gate, whose own drive is weak, and the last where the
+drop or the port's tree begins. Legs that arrive early at the tree stage get
+BUFx2 pads in front of their first stage. The trunk's cells and nets are held
+from later repairs.
 
 .. list-table::
    :header-rows: 1
@@ -551,7 +558,9 @@ Floorplan
 The outline is an 8:1 strip whose height is fixed by the SerDes row to the
 south and the decoders to the north. The lane partitions stand in a row
 along the south edge, lane 0 at the west, so that each lane's rx pins lie
-directly above their die pins. Channels between partitions are 12 um at
+directly above their die pins. Four rows under the partitions hold the
+buffers of those pins, so that every input meets a buffer before any
+partition pin. Channels between partitions are 12 um at
 most. A band across the north holds the top's logic, the SRAMs and the
 trunk.
 
@@ -596,7 +605,7 @@ partition is then (H - c) wide and (H - b) high.
      - 3,656 um2 (2,267 um2 of cells with scan flip-flops)
    * - die
      - about 856 x 107 um
-     - 760.3 x 96.1 um
+     - 760.3 x 97.7 um
    * - partition
      - about 96 x 64 um
      - 83.8 x 47.0 um
@@ -605,7 +614,7 @@ partition is then (H - c) wide and (H - b) high.
      - 11.2 um
    * - north band
      - about 42 um
-     - 48.2 um
+     - 48.1 um
 
 The band was first sized at 42 um from the SRAM height (33.6 um) and its
 halo. Every bus that runs east crosses a port's SRAMs on M6 alone or in the
@@ -623,7 +632,12 @@ is snapped to the placement grid (0.432 um across, 0.54 um up) and placed on
 a 1.728 um pitch so that its pins fall on the top's tracks.
 
 Partitions route on M1 to M6 with their supply straps on M5 and M6, pinned on
-M6. The top routes on M1 to M7. Its grid is M7 straps over the partitions and
-channels, with M8 and M9 as the supply mesh, fed from flip-chip bumps on a
-50 um pitch for each rail. The 3% static drop is shared as 0.75% for a
-partition and 2.25% for the top, with each SRAM taken at 4 mW.
+M6: five M6 straps for each rail, 9.72 um apart. The top routes on M1 to M7.
+Its grid is M7 straps over the partitions and channels, with M8 and M9 as the
+supply mesh, fed from flip-chip bumps on a 50 um pitch for each rail. The
+mesh straps are 2 um wide, the most the kit allows, every 7.2 um on M8 and
+6.25 um on M9, because the kit's upper metals are thin and the SRAM clusters
+and partitions stand up to 25 um from the nearest bump. The 3% static drop
+is shared as 0.75% for a partition and 2.25% for the top, with each SRAM
+taken at 4 mW. The analysis assumes bumps in two rows, at y = 25 and 75 um,
+each with a 16 um pad over three M9 straps of its rail.
