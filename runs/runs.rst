@@ -89,5 +89,50 @@ Areas are standard-cell area, without the SRAMs and partitions.
      - not measured
      - top_trunk.rst
 
+   * - P4
+     - rxa_lane
+     - routed, GDS, views, whole sign-off run: SIGNOFF PASS
+     - 13,827 synthesized, 15,267 final
+     - +21.2
+     - 0
+     - +8.9
+     - 0
+     - 0 (router); DRC deck clean
+     - 2,416
+     - top_closure.rst (partition)
+   * - R1
+     - ludhiana_rxa
+     - routed, 0 router markers
+     - 13,932 synthesized
+     - +12.3 (flow, extracted)
+     - 0
+     - +1.6
+     - 0 (from 1,706)
+     - 0 (from 740)
+     - not measured
+     - top_routing.rst
+   * - R2
+     - ludhiana_rxa
+     - routed, hold ECO
+     - 13,932 synthesized
+     - +11.9 (flow, extracted)
+     - 0
+     - -30.9 (shift, flow)
+     - 0
+     - 0
+     - not measured
+     - top_closure.rst
+   * - R3
+     - ludhiana_rxa
+     - routed, GDS, views, whole sign-off runs
+     - 13,931 synthesized, 36,045 final
+     - +0.2 (sign-off)
+     - 0
+     - -4.8 (shift, pending); +9.6 func
+     - 0
+     - 0 (router); DRC deck clean
+     - 4,541
+     - top_signoff.rst
+
 Test runs that decided something are recorded beside these: ``mutants.rst``
 (M1).
