@@ -340,8 +340,13 @@ set_dont_touch [get_nets [lsort -unique $trunk_wires]]
 puts "cts: [llength [lsort -unique $trunk_wires]] trunk nets held"
 
 # Repair setup and hold in both modes
+# The constraints are read again on the estimated wires, so that the port
+# budgets count from the register nearest the mean arrival. Read before the
+# estimate, they took one up to 100 ps off it, and the repairs put 175 ps
+# of hold buffers on the MAC outputs that their setup then lacked (run C1).
 add_shift_mode $::env(SHIFT_SDC) $corner_libs
 estimate_parasitics -placement
+top_read_constraints
 repair_design
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40

@@ -18,10 +18,15 @@ dict for {corner libs} $corner_libs {
 }
 read_db $build/6_route.odb
 set ::clock_tree_built 1
-read_spef $build/6_route.spef
 read_sdc -mode func $::env(SDC)
 set_propagated_clock [all_clocks]
 add_shift_mode $::env(SHIFT_SDC) $corner_libs
+
+# Read the wires once every scene is defined
+# A scene defined after read_spef has no wires: the shift scenes then read
+# clock arrivals 80 ps early, and the ECO repaired shift hold on them.
+read_spef $build/6_route.spef
+top_read_constraints
 set_dont_use $::env(DONT_USE)
 top_set_wire_values
 set_routing_layers -signal $top_signal_layers -clock M6-M7
@@ -47,6 +52,7 @@ remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+top_scan_output_hold 8.0
 detailed_placement
 check_placement
 
@@ -105,12 +111,7 @@ puts "eco: wrote $build/6_final.odb"
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build/6_final.spef
 read_spef $build/6_final.spef
-read_sdc -mode func $::env(SDC)
-set_propagated_clock [all_clocks]
-set_mode shift
-read_sdc -mode shift $::env(SHIFT_SDC)
-set_propagated_clock [all_clocks]
-set_mode func
+top_read_constraints
 
 # Report the final timing
 foreach corner {SS FF} {

@@ -65,12 +65,168 @@ puts "route: global routing has no overflow"
 # mean, and that register changes with the wires. On the routed layout the
 # one chosen at the tree stage stood 144 ps after the mean at SS.
 proc read_constraints {} {
-  read_sdc -mode func $::env(SDC)
-  set_propagated_clock [all_clocks]
-  set_mode shift
-  read_sdc -mode shift $::env(SHIFT_SDC)
-  set_propagated_clock [all_clocks]
-  set_mode func
+  top_read_constraints
+}
+
+# Match the top's legs on the global routes
+# The tree stage matched the legs on estimated wires, and after routing the
+# registers of port 0's east leg came 37 ps before the mean arrival of the
+# top's registers at SS, over the port skew limit (run R3). On the global
+# routes each leg that feeds the top's registers now gets the number of pads
+# in front of its first stage, taken off or added, that brings the mean
+# arrival of its registers nearest the top's mean at both SS and FF.
+proc leg_cells {leg kind} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ${leg}_${kind}* [$inst getName]]} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+proc leg_registers {leg} {
+  set last ""
+  foreach inst [leg_cells $leg stage] {
+    if {$last eq "" || [string compare [$inst getName] [$last getName]] > 0} {
+      set last $inst
+    }
+  }
+  set nets [list [[$last findITerm Y] getNet]]
+  set registers {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] && [[$iterm getMTerm] getName] eq "A"} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[string match *DF* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend registers "[$inst getName]/CLK"
+      }
+    }
+  }
+  return $registers
+}
+
+proc mid_arrival {pin scene} {
+  with_output_to_variable text {
+    report_arrival -scene $scene -digits 3 [get_pins $pin]
+  }
+  if {![regexp {\(core_clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+    error "route: no core_clk arrival at $pin in $scene"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+proc mean_arrival {pins scene} {
+  set step [expr {max(1, [llength $pins] / 200)}]
+  set total 0.0
+  set count 0
+  for {set index 0} {$index < [llength $pins]} {incr index $step} {
+    set total [expr {$total + [mid_arrival [lindex $pins $index] $scene]}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
+
+proc match_legs {legs} {
+  set pad_cell BUFx2_ASAP7_75t_R
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+
+  # Measure one pad's delay at each corner
+  set sample [lindex [concat {*}[lmap leg $legs {leg_cells $leg pad}]] 0]
+  if {$sample eq ""} {
+    error "route: no trunk pad to measure"
+  }
+  foreach scene {SS FF} {
+    dict set mean $scene [mean_clock_arrival core_clk $scene]
+    dict set pad_delay $scene [expr {[mid_arrival [$sample getName]/Y $scene] - [mid_arrival [$sample getName]/A $scene]}]
+  }
+  puts [format "route: one pad takes %.1f ps at SS and %.1f ps at FF, top's mean %.1f and %.1f ps" \
+    [dict get $pad_delay SS] [dict get $pad_delay FF] [dict get $mean SS] [dict get $mean FF]]
+
+  foreach leg $legs {
+    set registers [leg_registers $leg]
+    set pads [leg_cells $leg pad]
+    foreach scene {SS FF} {
+      dict set offset $scene [expr {[mean_arrival $registers $scene] - [dict get $mean $scene]}]
+    }
+
+    # Choose the pad count with the least error at the worse corner
+    set best 0
+    set best_error 1e9
+    for {set change [expr {-[llength $pads]}]} {$change <= 6} {incr change} {
+      set error 0.0
+      foreach scene {SS FF} {
+        set error [expr {max($error, abs([dict get $offset $scene] + $change * [dict get $pad_delay $scene]))}]
+      }
+      if {$error < $best_error - 0.5} {
+        set best $change
+        set best_error $error
+      }
+    }
+    puts [format "route: leg %s, %d registers %.1f ps from the mean at SS and %.1f at FF, %+d pads" \
+      $leg [llength $registers] [dict get $offset SS] [dict get $offset FF] $best]
+
+    # Take pads off at the gate end
+    for {set index 0} {$index < -$best} {incr index} {
+      set front [lindex [leg_front $leg] 0]
+      if {![string match ${leg}_pad_* [$front getName]]} {
+        error "route: leg $leg starts at [$front getName], not at a pad"
+      }
+      set input [[$front findITerm A] getNet]
+      set output [[$front findITerm Y] getNet]
+      unset_dont_touch [get_cells [$front getName]]
+      unset_dont_touch [get_nets [list [$input getName] [$output getName]]]
+      set next [[$output getFirstOutput] getInst]
+      foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $front} {
+          set next [$iterm getInst]
+        }
+      }
+      unset_dont_touch [get_cells [$next getName]]
+      remove_buffers [$front getName]
+      set_dont_touch [get_cells [$next getName]]
+      set_dont_touch [get_nets -of_objects [get_pins [[lindex [leg_front $leg] 0] getName]/A]]
+    }
+
+    # Add pads in front of the first cell
+    for {set index 0} {$index < $best} {incr index} {
+      set first [lindex [leg_front $leg] 0]
+      set input [get_nets -of_objects [get_pins [$first getName]/A]]
+      unset_dont_touch $input
+      unset_dont_touch [get_cells [$first getName]]
+      set box [[$first findITerm A] getBBox]
+      set location [list [expr {([$box xMin] + [$box xMax]) / 2 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2 / $dbu}]]
+      set added [insert_buffer -load_pins [list [$first getName]/A] -buffer_cell $pad_cell \
+        -location $location -buffer_name ${leg}_pad_ -net_name ${leg}_pad_]
+      set_dont_touch [get_cells [list [get_full_name $added] [$first getName]]]
+      set_dont_touch [get_nets -of_objects [get_pins [list [get_full_name $added]/A [$first getName]/A]]]
+    }
+  }
+}
+
+# The leg's cells from the gate on
+proc leg_front {leg} {
+  set block [ord::get_db_block]
+  set cells [concat [leg_cells $leg pad] [leg_cells $leg stage]]
+  set driven [dict create]
+  foreach inst $cells {
+    dict set driven [[[$inst findITerm A] getNet] getName] $inst
+  }
+  foreach inst $cells {
+    set output [[[$inst findITerm Y] getNet] getName]
+    if {[dict exists $driven $output]} {
+      dict unset driven $output
+    }
+  }
+  return [dict values $driven]
 }
 
 # Repair timing on the global routes
@@ -78,9 +234,15 @@ proc read_constraints {} {
 estimate_parasitics -global_routing
 read_constraints
 global_route -start_incremental
+match_legs {free port0_sram port0_east port1_sram port1_east}
+global_route -end_incremental
+estimate_parasitics -global_routing
+read_constraints
+global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+top_scan_output_hold 8.0
 detailed_placement
 check_placement
 global_route -end_incremental

@@ -103,3 +103,121 @@ proc top_set_wire_values {} {
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-01
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-01
 }
+
+# Time output hold against the reference register's early arrival
+# A port budget counts from a reference register's clock arrival. Sign-off
+# times an output's hold check against about that register's early arrival,
+# and this timer against its late one, which read 21 to 26 ps of hold misses
+# at the scan outputs where sign-off read 4.8 (run C1). Each output's minimum
+# delay is raised by half its reference register's spread between late and
+# early arrival at the mode's FF scene. On run R3's layout the flow then
+# stood 5 ps on the safe side of sign-off, whose long trunk legs come out a
+# few ps slower.
+proc top_match_output_hold {mode scene} {
+  set_mode $mode
+  set written [file join $::env(BUILD_DIR) constraints_$mode.sdc]
+  write_sdc $written
+  set channel [open $written]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set spreads [dict create]
+  set count 0
+  foreach line $lines {
+    if {![regexp {^set_output_delay (\S+) -clock \[get_clocks \{([^\}]+)\}\] -min -add_delay -reference_pin \[get_pins \{(.+)\}\] \[get_ports \{(.+)\}\]$} \
+            $line -> value clock pin port]} {
+      continue
+    }
+    if {![dict exists $spreads $pin]} {
+      with_output_to_variable text {
+        report_arrival -scene $scene -digits 3 [get_pins $pin]
+      }
+      if {![regexp "\\($clock \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> early late]} {
+        error "top_match_output_hold: no $clock arrival at $pin in $scene"
+      }
+      dict set spreads $pin [expr {($late - $early) / 2.0}]
+    }
+    set_output_delay [expr {$value + [dict get $spreads $pin]}] -clock [get_clocks $clock] -min \
+      -reference_pin [get_pins $pin] [get_ports $port]
+    incr count
+  }
+  dict for {pin spread} $spreads {
+    puts [format "timing: %s outputs hold from %s, %.1f ps before its late arrival at %s" \
+      $mode $pin $spread $scene]
+  }
+  puts "timing: $count output hold budgets moved in $mode"
+  set_mode func
+}
+
+# Read both modes' constraints
+proc top_read_constraints {} {
+  read_sdc -mode func $::env(SDC)
+  set_propagated_clock [all_clocks]
+  set_mode shift
+  read_sdc -mode shift $::env(SHIFT_SDC)
+  set_propagated_clock [all_clocks]
+  set_mode func
+  top_match_output_hold func FF
+  top_match_output_hold shift shift_FF
+}
+
+# Worst slack at a port in one scene, in ps
+proc top_port_slack {port side scene} {
+  set worst 1e6
+  foreach path [find_timing_paths -path_delay $side -scenes $scene -to [get_ports $port]] {
+    set worst [expr {min($worst, [$path slack] * 1e12)}]
+  }
+  return $worst
+}
+
+# Delay the receive chains' scan outputs in SLVT
+# A receive chain leaves its partition about 115 ps after the edge at FF,
+# yet in shift it must hold past the mean scan clock arrival of the core
+# registers, about 220 ps, while in func it keeps only half an rx_clk cycle
+# outside. On that path an RVT buffer is 2.6 times slower at SS late than
+# at FF early, and an SLVT one about 2.2 times, so the path's buffers become
+# their SLVT twins and SLVT buffers go in until hold is met.
+proc top_scan_output_hold {margin} {
+  set block [ord::get_db_block]
+  set pad_master BUFx2_ASAP7_75t_SL
+  for {set lane 0} {$lane < 8} {incr lane} {
+    set port "scan_out\[[expr {6 * $lane + 4}]\]"
+    set net [[$block findBTerm $port] getNet]
+    set first ""
+    while {1} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(BUFx[0-9a-z]+)_ASAP7_75t_(R|L|SL)$} $master -> cell flavour]} {
+        break
+      }
+      if {$flavour ne "SL"} {
+        replace_cell [$inst getName] ${cell}_ASAP7_75t_SL
+      }
+      set first $inst
+      set net [[$inst findITerm A] getNet]
+    }
+    if {$first eq ""} {
+      error "top_scan_output_hold: no buffer drives $port"
+    }
+    set added 0
+    while {$added < 16} {
+      set hold [expr {min([top_port_slack $port min FF], [top_port_slack $port min shift_FF])}]
+      set setup [expr {min([top_port_slack $port max SS], [top_port_slack $port max shift_SS])}]
+      if {$hold >= $margin || $setup < $margin + 25.0} {
+        break
+      }
+      set dbu [expr {double([$block getDbUnitsPerMicron])}]
+      set box [[$first findITerm A] getBBox]
+      set location [list [expr {([$box xMin] + [$box xMax]) / 2 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2 / $dbu}]]
+      set first [$block findInst [get_full_name [insert_buffer -load_pins [list [$first getName]/A] \
+        -buffer_cell $pad_master -location $location -buffer_name scan_hold_ -net_name scan_hold_]]]
+      incr added
+    }
+    puts [format "timing: %s hold %.1f ps, setup %.1f ps, %d SLVT buffers added" $port \
+      [expr {min([top_port_slack $port min FF], [top_port_slack $port min shift_FF])}] \
+      [expr {min([top_port_slack $port max SS], [top_port_slack $port max shift_SS])}] $added]
+  }
+}
