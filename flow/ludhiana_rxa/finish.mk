@@ -33,7 +33,7 @@ top-final: $(TOP)/6_final.gds
 top-finish: top-cts top-route top-eco top-final top-views
 
 $(TOP)/stamps/route: FORCE $(TOP)/5_cts.odb $(LANE_VIEWS)/rxa_lane_SS.lib $(LANE_VIEWS)/rxa_lane_FF.lib \
-  $(TOP_SDC_FILES) $(TOP_FLOW) flow/common/timing.tcl flow/ludhiana_rxa/route.tcl
+  $(TOP_SDC_FILES) $(TOP_FLOW) flow/common/timing.tcl flow/ludhiana_rxa/route.tcl flow/ludhiana_rxa/grid.tcl
 	$(call stamp,$@,$(filter-out FORCE,$^),$(TOP_ROUTE_ENV) $(TOP_THREADS) $(KIT_SETTINGS))
 
 $(TOP)/6_route.odb $(TOP)/6_route.def $(TOP)/6_route.spef $(TOP_REPORTS)/route_timing.rpt &: $(TOP)/stamps/route

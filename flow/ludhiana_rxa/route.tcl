@@ -24,6 +24,18 @@ add_shift_mode $::env(SHIFT_SDC) $corner_libs
 set_dont_use $::env(DONT_USE)
 top_set_wire_values
 
+# Build the grid again with the partitions' own M7 straps
+# No cell stands under them, and built before placement they moved the
+# placement and the trees (runs C1 and C3).
+set_voltage_domain -name CORE -power VDD -ground VSS
+pdngen -ripup
+set partition_straps 1
+source [file join [file dirname [info script]] grid.tcl]
+global_connect
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
 # Hold the trunk to M6 and M7
 # As in the tree stage, the clock range binds the root, the legs and the
 # upper trees, and the drops keep their double width and spacing.

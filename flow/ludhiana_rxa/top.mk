@@ -58,7 +58,7 @@ $(TOP)/2_floorplan.odb $(TOP)/2_floorplan.def &: $(TOP)/stamps/floorplan
 	$(call layout,flow/ludhiana_rxa/floorplan.tcl,$(TOP_THREADS),$(TOP_LAYOUT_ENV),$(TOP)/logs/2_floorplan.log)
 
 # Power grid
-$(TOP)/stamps/pdn: FORCE $(TOP)/2_floorplan.odb $(LANE_ABSTRACT) $(TOP_FLOW) flow/ludhiana_rxa/pdn.tcl
+$(TOP)/stamps/pdn: FORCE $(TOP)/2_floorplan.odb $(LANE_ABSTRACT) $(TOP_FLOW) flow/ludhiana_rxa/pdn.tcl flow/ludhiana_rxa/grid.tcl
 	$(call stamp,$@,$(filter-out FORCE,$^),$(TOP_LAYOUT_ENV) $(TOP_THREADS))
 
 $(TOP)/3_pdn.odb $(TOP)/3_pdn.def &: $(TOP)/stamps/pdn
