@@ -47,10 +47,11 @@ foreach inst [$block getInsts] {
 # Repair setup and hold on the extracted wires
 # Hold from the scan ports into the partitions read 40 to 50 ps worse on
 # the extracted wires than on the global routes that the routing stage
-# repaired on (run R2).
+# repaired on (run R2). Setup is repaired to 8 ps, because a repair to zero
+# left paths from the port 0 inputs 3 to 5 ps short (runs C1 and C3).
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin 8
 repair_timing -hold -hold_margin 5 -max_buffer_percent 40
 top_scan_output_hold 8.0
 detailed_placement
