@@ -76,7 +76,7 @@ LANE_LAYOUT_ENV := BUILD_DIR=$(LANE) REPORTS_DIR=$(LANE_REPORTS) \
   SDC=$(LANE_SDC) SDC_FREE_SCAN_ENABLE=1
 
 .PHONY: all lane lane-synth lane-floorplan lane-pdn lane-place lane-abstract lane-image lane-check
-all: lane
+all: lane lane-finish top top-finish handoff-check top-picture
 lane: lane-synth lane-floorplan lane-pdn lane-place lane-abstract lane-image lane-check
 lane-synth: $(LANE)/1_synth.v $(LANE_REPORTS)/cell_count.rpt
 lane-floorplan: $(LANE)/2_floorplan.odb
@@ -288,3 +288,5 @@ signoff: lane lane-finish lane-equiv top top-finish top-equiv check-routed check
 
 -include tools/equiv.mk
 -include flow/common/measure.mk
+-include flow/common/handoff.mk
+-include flow/common/trunk.mk
