@@ -1,13 +1,14 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, and again later on a second reading of the plan.
-Each row gives a case that failed on the plan as it then stood, its
+The plan was read against the requirements before design work, and again
+later. Each row gives a case that failed on the plan as it then stood, its
 severity, the fix now in the specification or the reason for none, and the
 test or run that covers it. Bench runs are named by their plusargs
-(``+test=NAME``) in the top-level testbench; flow reports are named by their
-make target.
+(``+test=NAME``) in the top-level testbench. They run in the sign-off
+command's bench check (``make bench``), which passed in the whole sign-off
+runs of both levels (runs P4 and R3). Flow reports are named by their make
+target, and runs by their row in the runs table.
 
 .. list-table::
    :header-rows: 1
@@ -49,15 +50,19 @@ make target.
        missed the requirement.
      - high
      - Latency is counted pin to pin: four register stages, t + 4.
-     - ``+test=workload``: ``FIGURE block_latency_cycles`` pin to pin on both ports; placed timing of port 0's transit legs (``make top-place``)
+     - ``+test=workload``: ``FIGURE block_latency_cycles`` pin to pin on both ports (4 cycles); placed timing of port 0's transit legs (``make top-place``). Routed setup of the whole top is +0.2 ps at SS in sign-off (run R3).
    * - R5
      - East-west trunk legs on M7, which is vertical in ASAP7, would be moved
        to other layers by the router without delay matching.
      - medium
      - East-west legs on M6 in the north band at double width and spacing,
        M7 for the drops.
-     - floorplan check (routing layers, ``make lane-check top-check``); the
-       trunk's leg report at clock tree synthesis, which is not built yet
+     - Floorplan check of the routing layers (``make lane-check
+       top-check``). Leg report of the clock tree stage (``make
+       top-finish``, ``cts_trunk.rpt``, runs T1 and R3). Wire by layer and
+       rule of every routed leg (``make trunk-report``, on run R3), which
+       shows M6 and M7 carrying 80% to 99% of each leg's wire under the
+       ``trunk`` rule.
    * - R6
      - A 100 ps block-wide skew lets the east-edge ``mac`` registers sit
        40 ps late against the north ``cw``/``cb`` registers, over the 30 ps
@@ -65,8 +70,11 @@ make target.
      - high
      - Port registers within 30 ps of their clock's mean; matched legs to
        each port's SRAM cluster and east-edge registers.
-     - signoff ``clocks`` and the project's skew script, after clock tree
-       synthesis (not built yet)
+     - ``make clock-figures`` (``clock_figures_<corner>.rpt``) and the
+       sign-off ``clocks`` check, both on run R3. Port 0's MAC output
+       registers still sit 45.6 ps before the mean at SS by the project's
+       measure and 36.7 ps by sign-off (limit 35.45 ps, pending). TT and FF
+       meet with 24.5 and 24.6 ps.
    * - R7
      - At 16 offsets a marker found at the fourth marker and confirmed at the
        fifth reads as five periods from the start of the hunt.
@@ -102,7 +110,7 @@ make target.
      - high
      - LVT enable registers beside their gates on the ungated branch;
        insertion to them under about 500 ps at SS.
-     - gating checks of the ten gates in the top's placement report (``make top-place``, place_gates.rpt)
+     - Gating checks of the ten gates in the top's placement report (``make top-place``, place_gates.rpt) and at the clock tree stage, +115.6 ps at SS (``make top-finish``, cts_gates.rpt, run R3). The latest enable register is clocked at 403.3 ps at SS on the routed layout (``make clock-figures``, run R3).
    * - R12
      - The locked cell ceilings with the 1.5 ratio would pass a partition of
        three times its planned size.
@@ -126,7 +134,7 @@ make target.
      - high
      - Every reset pin passes through two plain flip-flops on its destination
        clock, so both edges are synchronous; the minimum length covers them.
-     - signoff ``crossings`` (reset scheme); ``+test=resets``: each reset alone and all together at the minimum length
+     - signoff ``crossings`` (reset scheme), passed in run R3; ``+test=resets``: each reset alone and all together at the minimum length. The four-state run of the top's RTL through the shortest resets (``make reset-sim``) covers it too.
    * - S3
      - A decoder that flags all 20 blocks of a marker codeword makes the
        transcode drop 19 payload blocks at every marker.
