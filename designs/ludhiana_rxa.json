@@ -132,6 +132,7 @@
     "top": "ludhiana_rxa_tb",
     "files": [
       "model/rxa_model_pkg.sv",
+      "model/rxa_lane_model_pkg.sv",
       "tb/bench_pkg.sv",
       "tb/ludhiana_rxa_tb.sv"
     ],
@@ -145,7 +146,9 @@
       "+test=standard +seed=6",
       "+test=locktime +seed=7",
       "+test=rxreset +seed=8 +verilator+rand+reset+2",
-      "+test=workload +seed=9 +verilator+rand+reset+2"
+      "+test=workload +seed=9 +verilator+rand+reset+2",
+      "+test=search +seed=10",
+      "+test=config +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

@@ -62,6 +62,7 @@
       "rtl/rxa_transcode.sv",
       "rtl/sram_2p_128x64.sv",
       "model/rxa_model_pkg.sv",
+      "model/rxa_lane_model_pkg.sv",
       "tb/bench_pkg.sv",
       "tb/ludhiana_rxa_tb.sv"
     ],
@@ -76,7 +77,9 @@
       "+test=standard +seed=6",
       "+test=locktime +seed=7",
       "+test=rxreset +seed=8 +verilator+rand+reset+2",
-      "+test=workload +seed=9 +verilator+rand+reset+2"
+      "+test=workload +seed=9 +verilator+rand+reset+2",
+      "+test=search +seed=10",
+      "+test=config +seed=11"
     ]
   },
   "spec": "doc/specification.rst",
