@@ -18,6 +18,15 @@ proc check {name value limit where} {
   lappend ::results $line
 }
 
+# Record one design goal
+# A goal is reported beside the limit and fails nothing.
+proc goal {name value target where} {
+  set verdict [expr {$value <= $target ? "GOAL MET" : "GOAL MISSED"}]
+  set line [format "%s %s: %.1f ps, goal %s ps, %s" $verdict $name $value $target $where]
+  puts "clock_figures: $line"
+  lappend ::results $line
+}
+
 # Early and late arrival of the rising clock edge at a pin, in ps
 proc clock_arrival {pin} {
   set vertex [lindex [$pin vertices] 0]
@@ -49,6 +58,7 @@ proc clock_pins {cells} {
 # queries below read them as they stand.
 sta::worst_slack_cmd max
 set srams [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64" *]
+set sram_pins [lmap pin [clock_pins $srams] { get_full_name $pin }]
 set sinks {}
 foreach pin [concat [all_registers -edge_triggered -clock_pins] [clock_pins $srams]] {
   set name [get_full_name $pin]
@@ -63,6 +73,33 @@ foreach pin [concat [all_registers -edge_triggered -clock_pins] [clock_pins $sra
   lassign [clock_arrival $pin] early late
   dict set sinks $name [list [get_name [lindex $clocks 0]] $early $late [expr {($early + $late) / 2.0}]]
 }
+
+# Split off the top's own registers
+# The top's sign-off times each partition by its Liberty view and leaves the
+# SRAM clock pins out of its sinks.
+set lane_prefixes [lmap lane $lanes { string cat [get_full_name $lane] / }]
+set top_sinks {}
+set own {}
+foreach name [dict keys $sinks] {
+  if {$name in $sram_pins} {
+    continue
+  }
+  set inside 0
+  foreach prefix $lane_prefixes {
+    if {[string first $prefix $name] == 0} {
+      set inside 1
+      break
+    }
+  }
+  if {!$inside} {
+    lappend top_sinks $name
+    dict set own $name 1
+  }
+}
+if {![llength $top_sinks]} {
+  puts "clock_figures: FAIL no register of the top's own found"
+  exit 1
+}
 puts "clock_figures: [dict size $sinks] register clock pins, [llength $srams] SRAMs"
 
 # Gather each clock's mid arrivals
@@ -74,6 +111,15 @@ dict for {name sink} $sinks {
 foreach clock [dict keys $mid] {
   set values [dict get $mid $clock]
   set mean($clock) [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+set top_mid {}
+foreach name $top_sinks {
+  lassign [dict get $sinks $name] clock early late middle
+  dict lappend top_mid $clock $middle
+}
+foreach clock [dict keys $top_mid] {
+  set values [dict get $top_mid $clock]
+  set top_mean($clock) [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
 # Find the latest and earliest of a set of sinks
@@ -113,6 +159,9 @@ check "gate enable arrival" [lindex $latest 1] [expr {$at_ss ? 500 : ""}] \
 lassign [extremes $core_sinks 3] latest earliest
 check "core_clk skew" [expr {[lindex $latest 1] - [lindex $earliest 1]}] 120 \
   "[lindex $latest 0] after [lindex $earliest 0]"
+lassign [extremes $top_sinks 3] latest earliest
+check "skew of the top's own registers, all clocks" [expr {[lindex $latest 1] - [lindex $earliest 1]}] "" \
+  "[lindex $latest 0] after [lindex $earliest 0], [llength $top_sinks] flops"
 foreach lane $lanes {
   set prefix "[get_full_name $lane]/"
   set lane_sinks [lsearch -all -inline -glob $core_sinks "$prefix*"]
@@ -123,6 +172,37 @@ foreach lane $lanes {
   lassign [extremes $lane_sinks 3] latest earliest
   check "core_clk skew in [get_full_name $lane]" [expr {[lindex $latest 1] - [lindex $earliest 1]}] 60 \
     "[lindex $latest 0] after [lindex $earliest 0], [llength $lane_sinks] flops"
+
+  # Measure each copy as the partition's own sign-off does
+  # Every register of the copy counts, on all of its clocks, from the copy's
+  # clock pins. A hierarchical pin carries no arrival, so the pin's driver
+  # stands in for it. Note that the partition's own run starts each clock at
+  # a port behind the SDC's driving cell, which this figure can't match.
+  set references {}
+  foreach pin [get_pins -of_objects $lane -filter "direction == input"] {
+    foreach driver [get_fanin -to $pin -flat -levels 1] {
+      if {![$driver is_driver]} {
+        continue
+      }
+      foreach clock [get_property $driver clocks] {
+        lassign [clock_arrival $driver] early late
+        dict set references [get_name $clock] [expr {($early + $late) / 2.0}]
+      }
+    }
+  }
+  set from_pins {}
+  foreach name [dict keys $sinks "$prefix*"] {
+    lassign [dict get $sinks $name] clock early late middle
+    if {![dict exists $references $clock]} {
+      puts "clock_figures: FAIL no clock pin of [get_full_name $lane] carries $clock to $name"
+      exit 1
+    }
+    lappend from_pins [list $name [expr {$middle - [dict get $references $clock]}]]
+  }
+  set from_pins [lsort -real -index 1 $from_pins]
+  check "skew in [get_full_name $lane], all clocks from its pins" \
+    [expr {[lindex $from_pins end 1] - [lindex $from_pins 0 1]}] "" \
+    "[lindex $from_pins end 0] after [lindex $from_pins 0 0], [llength $from_pins] flops on [dict size $references] clocks"
 }
 
 # Find the registers on port paths
@@ -169,9 +249,36 @@ if {![llength $offsets]} {
 puts "clock_figures: [llength $offsets] registers on port paths, $passed_over other startpoints and endpoints passed over"
 set offsets [lsort -real -decreasing -index 5 $offsets]
 set worst [lindex $offsets 0]
-check "port register offset" [lindex $worst 5] 30 \
+goal "port register offset against the mean of all sinks" [lindex $worst 5] 30 \
   [format "%s on %s, %.1f ps from the %s mean, over %d registers" [lindex $worst 0] \
     [lindex $worst 2] [lindex $worst 4] [lindex $worst 1] [llength $offsets]]
+
+# Measure the top's port registers as its sign-off does
+# Only the top's own registers count, both on port paths and in the mean.
+set top_offsets {}
+foreach offset $offsets {
+  lassign $offset name clock port middle
+  if {[dict exists $own $name]} {
+    set gap [expr {$middle - $top_mean($clock)}]
+    lappend top_offsets [list $name $clock $port $middle $gap [expr {abs($gap)}]]
+  }
+}
+if {![llength $top_offsets]} {
+  puts "clock_figures: FAIL no register of the top's own found on a port path"
+  exit 1
+}
+set top_offsets [lsort -real -decreasing -index 5 $top_offsets]
+foreach clock [lsort -dictionary [array names top_mean]] {
+  set worst [lsearch -inline -index 1 $top_offsets $clock]
+  if {$worst eq ""} {
+    continue
+  }
+  set limit [format %.2f [expr {0.05 * [get_property [get_clocks $clock] period]}]]
+  check "port register offset against the mean of the top's own registers on $clock" [lindex $worst 5] $limit \
+    [format "%s on %s, %.1f ps from the mean of the top's own %s registers, over %d registers" \
+      [lindex $worst 0] [lindex $worst 2] [lindex $worst 4] $clock \
+      [llength [lsearch -all -index 1 $top_offsets $clock]]]
+}
 
 # Write the report
 set failed [llength [lsearch -all $results FAIL*]]
@@ -182,13 +289,24 @@ puts $report "Insertion and gate enable arrival are late arrivals. Skew and port
 puts $report "offsets use the mid arrival (early + late) / 2. Sinks are edge-triggered flops"
 puts $report "and SRAM clock pins, without clock gates, and each clock's mean is taken over"
 puts $report "all of its sinks, those in the partition copies included. The limits on"
-puts $report "insertion and gate enable arrival hold at SS.\n"
+puts $report "insertion and gate enable arrival hold at SS."
+puts $report ""
+puts $report "The INFO lines follow the sign-off's definitions. Skew there is the spread of"
+puts $report "mid arrivals over every register of the level, on all clocks together. Inside a"
+puts $report "copy it is counted from the copy's clock pins, as in the partition's own run,"
+puts $report "and at the top over the top's own flops alone. Port register offsets there use"
+puts $report "the top's own flops, on port paths and in each clock's mean.\n"
 puts $report [join $results "\n"]
 puts $report "\n$passed passed, $failed failed"
 puts $report "\nMean mid arrival of each clock"
-puts $report [format "%-10s %8s %10s" clock sinks mean_ps]
+puts $report [format "%-10s %8s %10s %10s %12s" clock sinks mean_ps top_sinks top_mean_ps]
 foreach clock [lsort -dictionary [array names mean]] {
-  puts $report [format "%-10s %8d %10.1f" $clock [llength [dict get $mid $clock]] $mean($clock)]
+  if {[info exists top_mean($clock)]} {
+    set top [format "%10d %12.1f" [llength [dict get $top_mid $clock]] $top_mean($clock)]
+  } else {
+    set top [format "%10s %12s" - -]
+  }
+  puts $report [format "%-10s %8d %10.1f %s" $clock [llength [dict get $mid $clock]] $mean($clock) $top]
 }
 puts $report "\nPort registers, largest offset first"
 puts $report [format "%-10s %10s %10s  %-24s %s" clock mid_ps offset_ps port register]

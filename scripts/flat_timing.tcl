@@ -31,6 +31,45 @@ if {![llength $lanes]} {
 }
 puts "flat_timing: linked [llength [get_cells -hierarchical *]] instances, [llength $lanes] partition copies"
 
+# Find the scan flops' enables
+set scan_enables {}
+foreach cell [all_registers -edge_triggered -cells] {
+  set pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name == SE"]
+  if {[llength $pin]} {
+    lappend scan_enables $pin
+  }
+}
+
+# Check what scan_en reaches
+# Holding SE at 1 on the scan flops rather than on the port frees only the
+# gates' SE pins, as long as scan_en reaches no other pin.
+if {$mode eq "shift"} {
+  if {![llength $scan_enables]} {
+    puts "flat_timing: FAIL no scan flop found for shift mode"
+    exit 1
+  }
+  set held {}
+  foreach pin $scan_enables {
+    dict set held [get_full_name $pin] 1
+  }
+  set other {}
+  set gate_enables 0
+  foreach pin [get_fanout -from [get_ports scan_en] -flat -endpoints_only] {
+    if {[dict exists $held [get_full_name $pin]]} {
+      continue
+    }
+    if {[get_property $pin lib_pin_name] eq "SE" && [string match ICG* [get_property [$pin instance] ref_name]]} {
+      incr gate_enables
+    } else {
+      lappend other [get_full_name $pin]
+    }
+  }
+  if {[llength $other]} {
+    puts "flat_timing: FAIL scan_en reaches [llength $other] pins other than scan flop and clock gate enables, first [lindex $other 0]"
+    exit 1
+  }
+}
+
 # Read the parasitics, the partition once for each copy
 read_spef $::env(TOP_SPEF)
 foreach lane $lanes {
@@ -65,11 +104,41 @@ if {[llength $missing] || $partial > 0} {
 }
 puts "flat_timing: parasitics on every loaded net, [expr {$count - [llength $missing]}] drivers without loads left out"
 
+# Move scan_en's case value to the scan flops
+# With SE held at 1, the ICG's conditional fall arc from CLK to GCLK has a
+# when condition that is true, and the timer then turns off the unconditional
+# CLK to GCLK arc, so no rising edge passes a regional gate. The value is put
+# on every scan flop's SE pin instead, and the gates' SE pins follow the free
+# scan_en. It is moved before the port budgets are set, so that they count
+# from the mean arrival of every register.
+if {$mode eq "shift"} {
+  rename set_case_analysis port_case_analysis
+  proc set_case_analysis {value objects} {
+    if {[llength $objects] == 1 && [get_ports -quiet scan_en] eq $objects} {
+      port_case_analysis $value $::scan_enables
+      set ::scan_enable_value $value
+    } else {
+      port_case_analysis $value $objects
+    }
+  }
+}
+
 # Read the constraints
 # The port budgets count from the mean clock arrival of this layout.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+
+# Restore the case analysis command
+if {$mode eq "shift"} {
+  rename set_case_analysis {}
+  rename port_case_analysis set_case_analysis
+  if {![info exists scan_enable_value] || $scan_enable_value ne "1"} {
+    puts "flat_timing: FAIL the shift constraints set no case value of 1 on scan_en"
+    exit 1
+  }
+  puts "flat_timing: SE held at 1 on [llength $scan_enables] scan flops, scan_en free at $gate_enables clock gates"
+}
 
 # Bound the partition's receive crossings
 # The top's constraints time each lane by its Liberty view, which holds no
@@ -119,16 +188,67 @@ if {[llength $unclocked]} {
 }
 puts "flat_timing: $clocked"
 
+# Read the enable checks of the regional gates
+set gates [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
+if {![llength $gates]} {
+  puts "flat_timing: FAIL no clock gate found"
+  exit 1
+}
+set gate_rows {}
+set ungated {}
+foreach gate [lsort -dictionary [lmap gate $gates { get_full_name $gate }]] {
+  set row [list $gate]
+  foreach side {max min} {
+    set ends [find_timing_paths -to [get_pins $gate/ENA] -path_delay $side]
+    if {![llength $ends]} {
+      lappend ungated "$gate/ENA $side"
+      lappend row - -
+      continue
+    }
+    lappend row [get_property [lindex $ends 0] slack] [get_name [get_property [lindex $ends 0] endpoint_clock]]
+  }
+  lappend gate_rows $row
+}
+if {[llength $ungated]} {
+  set gating "FAIL [llength $ungated] of [expr {2 * [llength $gates]}] clock gate enable checks untimed, first [lindex $ungated 0]"
+} else {
+  set gating "PASS setup and hold timed at the enable of every one of [llength $gates] clock gates"
+}
+puts "flat_timing: $gating"
+foreach row $gate_rows {
+  lassign $row gate setup clock hold
+  puts [format "flat_timing: %s/ENA setup %s, hold %s" $gate \
+    [expr {$setup eq "-" ? "untimed" : [format "%.1f ps" $setup]}] \
+    [expr {$hold eq "-" ? "untimed" : [format "%.1f ps" $hold]}]]
+}
+
 # Write the report
 set report [open $::env(REPORT) w]
 puts $report "Flat timing of ludhiana_rxa, $mode mode at $corner, [llength $lanes] partition copies"
 if {[llength [get_clocks -quiet rx_clk*]]} {
   puts $report "Receive crossings bound to one core cycle in each copy, as in the partition's constraints"
 }
-puts $report "\n$clocked\n"
+if {$mode eq "shift"} {
+  puts $report "SE held at 1 on every one of [llength $scan_enables] scan flops instead of on the scan_en port;"
+  puts $report "the SE pins of the $gate_enables clock gates follow the free scan_en"
+}
+puts $report "\n$clocked\n$gating\n"
 puts $report [format "%-6s %12s %12s %10s" check worst_ps tns_ps failing]
 puts $report [format "%-6s %12.1f %12.1f %10d" setup $setup_worst $setup_total $setup_failing]
 puts $report [format "%-6s %12.1f %12.1f %10d" hold $hold_worst $hold_total $hold_failing]
+
+# Add the clock gate enables
+puts $report "\nClock gate enables"
+puts $report [format "%-24s %-10s %10s %10s" gate clock setup_ps hold_ps]
+foreach row $gate_rows {
+  lassign $row gate setup clock hold hold_clock
+  if {$clock eq "-"} {
+    set clock $hold_clock
+  }
+  puts $report [format "%-24s %-10s %10s %10s" $gate $clock \
+    [expr {$setup eq "-" ? "untimed" : [format "%.1f" $setup]}] \
+    [expr {$hold eq "-" ? "untimed" : [format "%.1f" $hold]}]]
+}
 
 # Add the five worst paths of each kind
 foreach {check side} {setup max hold min} {
@@ -149,4 +269,4 @@ foreach side {max min} {
     -endpoint_path_count 1 -format full_clock_expanded -digits 1 >> $::env(REPORT)
 }
 puts "flat_timing: wrote $::env(REPORT)"
-exit [expr {[llength $unclocked] > 0}]
+exit [expr {[llength $unclocked] + [llength $ungated] > 0}]
