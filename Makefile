@@ -278,13 +278,20 @@ ci: bench lane lane-finish lane-equiv top top-finish top-equiv check-routed chec
   gated-share early scan-sim reset-sim mutants
 
 # Sign-off
-# Every level is built from its sources to GDS, the project's own figures
-# are measured, and the sign-off command runs whole on each level in turn.
+# Every level is built from its sources to GDS and its hand-off views, the
+# sign-off command runs whole on each level in turn, and the project's own
+# figures are measured. Every step runs, and the target fails at the end if
+# any of them failed. SIGNOFF_FLAGS passes --release or --record on.
+SIGNOFF_FLAGS :=
 .PHONY: signoff
-signoff: lane lane-finish lane-equiv top top-finish top-equiv check-routed check-slack gated-share
-	signoff run signoff/rxa_lane.toml --out $(SIGNOFF_OUT)/rxa_lane -j $(SIGNOFF_JOBS)
-	signoff run signoff/ludhiana_rxa.toml --out $(SIGNOFF_OUT)/ludhiana_rxa -j $(SIGNOFF_JOBS)
-	$(MAKE) flat-timing clock-figures
+signoff: lane lane-finish lane-equiv top top-finish top-equiv check-routed check-slack gated-share \
+  handoff-check
+	status=0; \
+	signoff run signoff/rxa_lane.toml --out $(SIGNOFF_OUT)/rxa_lane -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/ludhiana_rxa.toml --out $(SIGNOFF_OUT)/ludhiana_rxa -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) flat-timing clock-figures trunk-report || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: a step failed, see above"; fi; \
+	exit $$status
 
 -include tools/equiv.mk
 -include flow/common/measure.mk
