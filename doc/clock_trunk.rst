@@ -34,7 +34,7 @@ one session per corner, with the cells' Liberty of that corner, the SRAM's
 typical Liberty under the 10% derate of the constraints, and the
 partition's view of that corner. It writes
 ``build/ludhiana_rxa/reports/trunk_<corner>.rpt`` and then this table. The
-figures below were measured on the layout of run R3.
+figures below were measured on the layout of commit ``fbf8f81`` (run S1).
 
 A leg's wire is the routed length of every net from its gate to the end of
 the leg, the net that its last stage drives included. For a lane leg that
@@ -48,22 +48,23 @@ slew at that pin.
 
 .. include:: clock_trunk_table.rst
 
-M6 and M7 carry 80% (lane 4) to 99% (lane 7) of each leg's wire, and M6
+M6 and M7 carry 79% (lane 4) to 99% (lane 0) of each leg's wire, and M6
 the longest share on every leg but lane 4, whose leg is short and mostly its
-M7 drop. The rest, up to 34 um on a leg (lane 2), runs on M2 to M5, where
+M7 drop. The rest, up to 42 um on a leg (port 0's SRAM leg, 31.5 um of it on
+M4), runs on M2 to M5, where
 the rule's double spacing does not apply. The net that each port and
 ungated leg drives carries ``CTS_NDR_0``, the tree builder's own rule,
 instead of ``trunk``.
 
-Compared with the plan at SS, the root and gate take 61 to 73 ps against
-60 ps, and a lane leg from its gate to the partition pin takes 191 to 257 ps
+Compared with the plan at SS, the root and gate take 63 to 67 ps against
+60 ps, and a lane leg from its gate to the partition pin takes 187 to 258 ps
 against 220 ps. The partition's own tree adds about 102 ps, well inside the
-200 ps planned. The latest insertion, 470.4 ps at an SRAM of port 0, is
+200 ps planned. The latest insertion, 455.8 ps at an SRAM of port 1, is
 under the 646 ps limit.
 
 The lane legs were matched at the clock tree stage on estimated wires
 (``cts_trunk.rpt``, within 39 ps at SS). On the routed wires they spread
-over 64.8 ps at SS, from lane 0 (255.4 ps at its pin) to lane 3 (320.2 ps).
+over 69.6 ps at SS, from lane 0 (252.1 ps at its pin) to lane 3 (321.7 ps).
 The lanes nearest the root (3 and 4) have seven pads each and now come
 latest. The cause of the shift between the two stages has not been traced.
 The block-wide skew below still meets its limit, but this spread takes most
@@ -74,7 +75,7 @@ Skew
 
 Skew is measured on mid arrivals ((early + late) / 2) over every
 edge-triggered flop and SRAM clock pin, those in the eight partition copies
-included, by ``make clock-figures`` on the layout of run R3
+included, by ``make clock-figures`` on commit ``fbf8f81``
 (``clock_figures_<corner>.rpt``). That target times both levels flat, with
 each partition's netlist and parasitics read once for each copy.
 
@@ -87,9 +88,9 @@ each partition's netlist and parasitics read once for each copy.
      - FF
      - Limit
    * - block-wide
-     - 114.2
-     - 74.8
-     - 57.9
+     - 97.4
+     - 59.8
+     - 38.9
      - 120
    * - within a partition copy, worst of eight
      - 6.5
@@ -97,54 +98,70 @@ each partition's netlist and parasitics read once for each copy.
      - 6.7
      - 60
    * - mean mid arrival over all sinks
-     - 369.1
-     - 278.0
-     - 228.3
+     - 367.8
+     - 277.0
+     - 227.5
      -
    * - latest insertion
-     - 470.4
-     - 355.7
-     - 293.7
+     - 455.8
+     - 335.9
+     - 270.0
      - 646 at SS
 
-At every corner the latest sink is ``u_port0.u_deskew.u_sram2.u_mem/rclk``.
-The earliest is a primitive check register of port 0 at SS, a lane 0 flop
-at TT and a codeword output register of port 1 at FF.
+The latest sink is a memory clock pin of port 1 at every corner
+(``u_port1.u_deskew.u_sram2.u_mem/rclk`` at SS and TT,
+``u_port1.u_deskew.u_sram0.u_mem/wclk`` at FF),
+and the earliest is a lane 0 flop. The sign-off command measures its own
+skew over the top's own registers on all clocks together, 83.7 ps at SS
+(run S1). The project's report gives the same measure as 81.4 ps.
 
 Port registers against the mean
 -------------------------------
 
 Port budgets count from the mean clock arrival, so every register on a port
-path must sit within 30 ps of it (the specification, section Core clock
-trunk). ``make clock-figures`` on run R3 measures 2,325 such registers.
+path must sit near it. The limit is 5% of the period (35.45 ps) on the top's
+own registers, and the plan sets a goal of 30 ps (the specification, section
+Core clock trunk). Both measures are given below. The sign-off command
+counts from the mean of the top's own registers (run S1), and ``make
+clock-figures`` counts both from that mean (1,580 registers) and from the
+mean over all sinks (2,325 registers, partition registers on port paths
+included).
 
 .. list-table:: Largest port register offset from the core_clk mean (ps)
    :header-rows: 1
 
-   * - Corner
-     - Offset
-     - Register
+   * - Measure
+     - SS
+     - TT
+     - FF
      - Limit
-   * - SS
-     - -45.6
-     - ``u_port0.mac_data[120]`` (``mac0_data[120]``)
-     - 30
-   * - TT
-     - +24.5
-     - ``u_port0.input_data[185]`` (``cb0_data[185]``)
-     - 30
-   * - FF
-     - +24.6
-     - ``u_port0.input_data[185]`` (``cb0_data[185]``)
-     - 30
+   * - sign-off, the top's own registers
+     - 25.4
+     - 23.8
+     - 24.9
+     - 35.45
+   * - ``make clock-figures``, the top's own registers
+     - 19.7
+     - 18.8
+     - 18.1
+     - 35.45
+   * - ``make clock-figures``, all sinks
+     - **39.8**
+     - 22.5
+     - 17.7
+     - 30, goal
 
-Port 0's MAC output registers miss at SS. They hang on the port's east leg,
-which is 479.5 um long, has no pad, and reaches its registers at 346 to
-351 ps at SS (trunk table above), against a mean of 369.1 ps. The sign-off
-command reads the same registers 36.7 ps early against its 35.45 ps limit
-(run R3), and that row stands in the sign-off pending list. A pad on that
-leg after routing brought them to the mean but took setup at the MAC outputs
-to -6.6 ps (run R3), so it was not kept.
+The top's worst register is ``u_port1.mac_data[43]`` (``mac1_data[43]``),
+late against the mean at SS and TT. Over all sinks the goal is missed at SS
+by lane 0's receive reset synchronizer
+(``u_lane0/u_rx_core_reset_sync.sync_stage[0]``, on ``rx_rst_n0``), which
+sits 39.8 ps before the mean, and lane 0's scan ports follow within 4 ps.
+Lane 0 has the earliest partition pin (252.1 ps at SS). At TT the same
+register is worst with 22.5 ps, and at FF ``u_port1.mac_data[43]``.
+
+Port 0's east leg, which missed in run R3 (36.7 ps in sign-off), got one
+pad after global routing and now reaches its registers at 382.2 to
+387.7 ps at SS (trunk table above).
 
 Gate enables
 ------------
@@ -152,8 +169,7 @@ Gate enables
 Each gate's enable register sits beside its gate on the ungated branch. Its
 clock arrival L must stay under 500 ps at SS, so that the short path to the
 gate's enable pin fits in the cycle (the specification, section Gate enable
-budget). ``make clock-figures`` on run R3 reads L on all ten enable
-registers:
+budget). ``make clock-figures`` reads L on all ten enable registers:
 
 .. list-table:: Latest enable register clock arrival L (ps)
    :header-rows: 1
@@ -162,9 +178,9 @@ registers:
      - TT
      - FF
      - Limit
-   * - 403.3
-     - 294.2
-     - 233.6
+   * - 407.9
+     - 297.9
+     - 237.0
      - 500 at SS
 
 In every corner the latest is ``u_clock.lane_gate_enable[6]``.
@@ -172,39 +188,66 @@ In every corner the latest is ``u_clock.lane_gate_enable[6]``.
 .. list-table:: Gate enable slack (ps)
    :header-rows: 1
 
-   * - Mode and corner
-     - Routed layout
+   * - Check
+     - Slack, ten gates
+     - Worst gate
      - Report
-   * - ``func``, SS
-     - *to be filled*
-     - ``make clock-figures``, ``clock_figures_SS.rpt``
-   * - ``func``, FF (hold)
-     - *to be filled*
-     - ``make clock-figures``, ``clock_figures_FF.rpt``
-   * - ``shift``, SS
-     - *to be filled*
-     - ``make flat-timing``, ``flat_shift_SS.rpt``
-   * - ``shift``, FF (hold)
-     - *to be filled*
-     - ``make flat-timing``, ``flat_shift_FF.rpt``
+   * - ``func`` setup, SS
+     - 137.8 to 170.5
+     - ``u_cg_lane4``
+     - ``flat_func_SS.rpt``
+   * - ``func`` hold, FF
+     - 225.8 to 239.9
+     - ``u_cg_lane0``
+     - ``flat_func_FF.rpt``
+   * - ``shift`` setup, SS
+     - 9150.1 to 9182.8
+     - ``u_cg_lane4``
+     - ``flat_shift_SS.rpt``
+   * - ``shift`` hold, FF
+     - 225.8 to 239.9
+     - ``u_cg_lane0``
+     - ``flat_shift_FF.rpt``
 
-**Place for the routed figures.** The rows above are to be filled from the
-reports named, once both targets report the gates' enable checks. Until
-then the only enable slack on record is that of the clock tree stage on
-estimated wires: +115.6 ps at SS in ``func``, worst at ``u_cg_lane3``
-(``cts_gates.rpt`` and ``cts_closure.rpt``, ``make top-finish`` of run R3).
-In ``shift`` ``scan_en`` holds every gate open through its test enable, so
-the enable register does not decide the gate there.
+The figures come from ``make flat-timing`` on the routed layout. The clock
+tree stage, on estimated wires, reads 133.2 ps at SS in ``func``, worst at
+``u_cg_lane3`` (``cts_gates.rpt``). In ``shift`` ``scan_en`` holds every gate
+open through its test enable, so the enable register does not decide the
+gate there.
 
 Flat timing
 -----------
 
-``make flat-timing`` on run R3 times both levels flat in ``func``: setup
-+5.3 ps at SS (``cb0_data[242]`` into ``u_port0.input_data[242]``) and hold
-+6.7 ps at FF (``ring_in_valid`` into lane 0's ring node), with every one of
-29,723 register clock pins reached by a rising edge (``flat_func_SS.rpt``,
-``flat_func_FF.rpt``). ``shift`` is not timed flat, because with ``scan_en``
-held at 1 the timer passes no rising edge through a regional gate.
+``make flat-timing`` times both levels flat in both modes, and every one of
+29,723 register clock pins is reached by a rising edge in each.
+
+.. list-table:: Flat timing (ps)
+   :header-rows: 1
+
+   * - Mode
+     - Setup at SS
+     - Hold at FF
+     - Worst hold path at FF
+   * - ``func``
+     - +14.6
+     - +8.0
+     - inside each partition copy's marker search
+   * - ``shift``
+     - +5750.1
+     - -15.9 at 66 input ports
+     - ``ring_rst_n`` into lane 0's ring reset synchronizer
+
+In ``shift`` the case value 1 is set on the SE pins of the 29,647 scan
+flops, not on the ``scan_en`` port. The SE pins of the ten gates follow the
+free ``scan_en``. With SE held at 1 on a gate, the timer drops the gate's
+unconditional CLK to GCLK arc, because its conditional arc then always
+holds, and no clock would reach the registers behind it.
+
+The 66 ports that miss hold at FF in ``shift`` (``ring_rst_n``,
+``rx_rst_n<k>`` and some ``cb<p>_data`` bits) are not a sign-off miss. The
+flat session counts the tester budgets from the mean arrival over every
+register, partitions included. Sign-off counts them from the top's own
+registers and passes these ports (run S1).
 
 What the report does not cover
 ------------------------------

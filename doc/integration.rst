@@ -9,8 +9,9 @@ a band across the north holds the top-level logic, eight 128 x 64 two-port
 memories and the core clock trunk. The pins and registers are given in the
 interface document and the function in the specification.
 
-The layout described here is that of run R3 for the top and run P4 for the
-partition (runs table). Figures read from ``build/`` name their report. A
+The layout described here is that of commit ``fbf8f81``, signed off at both
+levels in run S1 (runs table). The partition's layout is that of run P4,
+unchanged since. Figures read from ``build/`` name their report. A
 report named without a folder is in ``build/ludhiana_rxa/reports/``, and one
 under ``build/rxa_lane/`` belongs to the partition.
 
@@ -66,14 +67,14 @@ variation. The shift mode has no view. Its budgets are given under Scan.
 
 The routed top-level netlist, with the partitions and memories as boxes, is
 proved equal to its RTL with ``scan_en`` held at 0 (``make top-equiv``,
-``equiv.rpt``, run R3).
+``equiv.rpt``, commit ``fbf8f81``).
 
 Pins and budgets
 ----------------
 
 All 2,307 signal pins are on the die edge. Pins on the north and south
-edges are on M5, and pins on the east and west edges on M4 and M6. Positions are pin centres from ``build/ludhiana_rxa/6_final.def``
-(run R3), with x counted from the west edge and y from the south edge.
+edges are on M5, and pins on the east and west edges on M4 and M6. Positions are pin centres from ``build/ludhiana_rxa/6_final.def``,
+with x counted from the west edge and y from the south edge.
 
 Every budget counts from the mean clock arrival at the block's registers,
 except that of ``rx_data<k>``, which counts from the clock edge at the pin
@@ -197,7 +198,7 @@ across the block.
 The constraints set each budget with ``at_mean_arrival``, which takes as the
 reference the clock pin of the top-level register nearest the mean arrival.
 Partitions and memories are left out of that mean. In ``ludhiana_rxa.sdc``
-the reference for ``core_clk`` is ``u_port0.cw_data[113]$_DFF_P_/CLK`` and
+the reference for ``core_clk`` is ``u_port1.mac_data[180]$_SDFF_PP0_/CLK`` and
 for ``ring_clk`` it is
 ``u_clock.u_drain_reload_sync.update_toggle$_DFFE_PP_/CLK``.
 
@@ -209,9 +210,9 @@ the edge. If your registers are clocked earlier or later than the mean, the
 difference comes out of these budgets. The Liberty views carry the same
 arcs, so chip timing with them shows the effect.
 
-The block meets these budgets on its routed layout with 5% OCV, except hold
-in shift mode (see Scan). The flow's final timing (``final_timing.rpt``,
-run R3) times the partitions through their views:
+The block meets these budgets on its routed layout with 5% OCV in both
+modes. The flow's final timing (``final_timing.rpt``, ``make top-finish`` on
+commit ``fbf8f81``) times the partitions through their views:
 
 .. list-table::
    :header-rows: 1
@@ -219,24 +220,62 @@ run R3) times the partitions through their views:
    * - Check
      - Worst slack (ps)
    * - setup at SS, functional
-     - +0.5
+     - +13.8
    * - setup at FF, functional
-     - +124.6
+     - +143.7
    * - hold at FF, functional
-     - +10.0
+     - +7.1
    * - hold at SS, functional
-     - +27.5
+     - +23.6
    * - setup at SS, shift
-     - +5624.5
+     - +5726.9
    * - hold at FF, shift
-     - -26.3
+     - +8.4
    * - hold at SS, shift
-     - +2.2
+     - +23.6
 
-The sign-off command reads +0.2 ps of setup and -4.8 ps of shift hold on
-the same layout (run R3), and flat timing of both levels reads +5.3 ps of
-setup at SS and +6.7 ps of hold at FF in the functional mode (``make
-flat-timing`` on run R3).
+The sign-off command, on its own extraction, reads the same layout as
+follows (run S1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Worst slack (ps)
+     - Where
+   * - setup, every mode and corner
+     - +14.5
+     - ``u_lane7/scan_out[4]`` to ``scan_out[46]``, func at SS
+   * - hold, every mode and corner
+     - +9.9
+     - ``u_port0.input_data[94]`` to ``u_port0.input_data[86]``, FF
+   * - output hold, shift at FF
+     - +18.3
+     - ``u_lane0/scan_out[4]`` to ``scan_out[4]``
+
+Flat timing of both levels (``make flat-timing``) reads the following:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup at SS (ps)
+     - Hold at SS (ps)
+     - Hold at FF (ps)
+   * - func
+     - +14.6
+     - +19.8
+     - +8.0
+   * - shift
+     - +5750.1
+     - +8.7
+     - -15.9 at 66 input ports
+
+The flat shift figure at FF is not a miss of the budgets. The flat session
+counts the tester budgets from the mean clock arrival over every register,
+partitions included, while the budgets above and sign-off count them from
+the top's own registers. Sign-off passes these 66 ports (``ring_rst_n``,
+``rx_rst_n<k>`` and some ``cb<p>_data`` bits).
 
 Clocks
 ------
@@ -289,22 +328,22 @@ specification, section Capture and FIFO).
      - SS
      - FF
      - Source
-   * - earliest top-level sink, a partition clock pin
-     - 219.4
-     - 143.6
-     - ``final_latency_SS.rpt``, ``final_latency_FF.rpt`` (run R3)
-   * - latest top-level sink, a port 0 memory
-     - 470.5
-     - 293.8
+   * - earliest top-level sink, lane 0's clock pin
+     - 216.5
+     - 140.5
+     - ``final_latency_SS.rpt``, ``final_latency_FF.rpt``
+   * - latest top-level sink, a port 1 memory
+     - 455.8
+     - 270.0
      - same
    * - latest flop inside a partition
-     - 422.2
-     - 250.8
-     - ``make trunk-report`` (run R3)
+     - 423.8
+     - 250.1
+     - ``make trunk-report``
    * - mean over every flop and memory, partitions included
-     - 369.1
-     - 228.3
-     - ``make clock-figures`` (run R3)
+     - 367.8
+     - 227.5
+     - ``make clock-figures``
 
 The limit on insertion is 646 ps at SS. Your clock tree must treat the
 ``core_clk`` pin as a macro clock pin with this insertion delay, and not as
@@ -318,16 +357,16 @@ Receive and ring clocks
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 ``rx_clk<k>`` reaches its partition's pin 4.5 to 6.2 ps after the die pin at
-SS (``final_latency_SS.rpt``, run R3), and the tree inside the partition
+SS (``final_latency_SS.rpt``), and the tree inside the partition
 adds 83.4 to 101.7 ps (``build/rxa_lane/reports/route_timing.rpt``, run P4).
 The top level has no register on ``rx_clk<k>``, so the ``rx_data<k>`` budget
 counts from the clock edge at the pin. Drive the clock and data of each lane
 from its SerDes as a pair. The lanes need no balancing against each other or
 against ``core_clk``, because the deskew inside the block absorbs lane skew.
 
-``ring_clk`` reaches its sinks 219.4 to 325.6 ps after the pin at SS, with a
-mean at the top-level registers of 302.8 ps at SS and 215.5 ps at FF
-(``final_timing.rpt``, run R3). The ring budgets count from that mean.
+``ring_clk`` reaches its sinks 220.7 to 327.0 ps after the pin at SS, with a
+mean at the top-level registers of 303.6 ps at SS and 216.4 ps at FF
+(``final_timing.rpt``). The ring budgets count from that mean.
 
 Resets
 ------
@@ -378,11 +417,13 @@ Power
 The block has one supply, VDD and VSS, with its supply pins on M9: 121 VDD
 and 121 VSS straps, each 2 um wide, from y = 0.53 um to 97.21 um on a
 6.25 um pitch for each rail. VDD straps are centred at x = 8.08 + 6.25j um
-and VSS straps at x = 5.08 + 6.25j um (``ludhiana_rxa.lef``, run R3). M8
+and VSS straps at x = 5.08 + 6.25j um (``ludhiana_rxa.lef``). M8
 straps of the same width run east to west under them every 7.2 um for each
-rail. The mesh feeds M7 straps over the partitions and channels and the
-finer grid of the north band, and the partitions take their supply from M7
-through their M6 pins.
+rail. The mesh feeds M7 straps over the channels and the finer grid of the
+north band. Each partition has M7 straps of its own at the core grid's
+10.8 um pitch, with a VSS and a VDD strap 1.07 um to either side of its
+middle, and takes its supply from them through its M6 pins. The core grid's
+M7 is kept off the partitions.
 
 The drop analysis assumes flip-chip bumps on a 50 um pitch for each rail, in
 two rows at y = 25 um and y = 75 um, each with a 16 um pad over three M9
@@ -420,19 +461,19 @@ Floorplan).
      - Limit
      - Run
    * - top
-     - **2.60%** (18.2 mV at ``u_lane2``)
-     - 2.23%
+     - 2.18% (15.3 mV at ``u_port0.u_deskew.u_sram1``)
+     - 1.77%
      - 2.25%
-     - R3, sign-off
+     - S1, sign-off
    * - partition
      - 0.71%
      -
      - 0.75%
      - P4, sign-off
 
-The VDD drop at the top is over its share at the partitions' supply pins
-between bumps, and stands in the sign-off pending list. The block drew
-223.8 mW in the same sign-off run. The two levels were analysed apart, so the
+The worst VDD drop at the top sits at a memory of port 0 that stands between
+bumps and draws its current across M8. It leaves 0.07% of the supply as
+margin. The block drew 224.8 mW in the same sign-off run. The two levels were analysed apart, so the
 partition's drop comes on top of the top's figure. If the chip's bumps stand
 elsewhere, or the chip grid adds drop ahead of the M9 pins, the analysis must
 be run again with the chip's bump plan.
@@ -479,7 +520,7 @@ pin.
    * - 48 to 54
      - top level, ``core_clk``
      - 641 or 642
-     - ``scan_chains.rpt`` (run R3)
+     - ``scan_chains.rpt``
    * - 55
      - top level, ``ring_clk``
      - 260
@@ -502,28 +543,18 @@ The kit's scan flip-flop (SDFH) has only an inverted output, so a chain
 inverts at every stage. Your pattern tool must take the polarity of each bit
 from the netlists of the block and the partition.
 
-Hold in shift mode at FF misses by up to 26.3 ps at the eight receive-chain
-outputs ``scan_out[6k+4]`` (``final_hold_shift_FF.rpt``, run R3), and by
-4.8 ps in sign-off (run R3, pending). These chains are launched from the
+The eight receive-chain outputs ``scan_out[6k+4]`` are launched from the
 partition's ``rx_clk`` pin, a few ps after the scan clock edge, while the
 output budget counts from the mean scan clock arrival at the top's
-registers, most of them about 230 ps into the core trunk. No delay is added
-in the block, because in the functional mode the same ports have less setup
-slack at SS than the smallest hold buffer adds there. Your tester or chip
-logic must capture these eight outputs with about 27 ps more hold margin at
-FF than the 0 ps minimum gives.
+registers, most of them about 230 ps into the core trunk. Each of these
+outputs therefore passes through SLVT hold buffers at the top. Shift hold at
+these outputs is +18.3 ps at FF in sign-off (run S1), so the 0 ps minimum
+of the budget holds for them as for every other output. In run R3, before
+the buffers, the same outputs missed hold by 4.8 ps in sign-off.
 
 What was not checked
 --------------------
 
 * The memory's SS and FF timing beyond the 10% derate, and its layout.
 * Flat IR analysis of the partitions and the top together, and dynamic drop.
-* Flat timing of the shift mode. Shift is timed by the sign-off command at
-  each level, with the partitions through their views at the top.
 * Crosstalk, electromigration and metal fill.
-* Gate enable slack on the routed layout (see the core clock trunk guide).
-* The three misses in the sign-off pending list: shift hold at the
-  receive-chain scan outputs, port 0's MAC output registers 36.7 ps before
-  the mean ``core_clk`` arrival at SS (limit 35.45 ps), and the VDD drop of
-  2.60%. The README, section "What is closed and what is open", gives them
-  with their causes.
