@@ -133,6 +133,61 @@ Areas are standard-cell area, without the SRAMs and partitions.
      - 0 (router); DRC deck clean
      - 4,541
      - top_signoff.rst
+   * - C1
+     - ludhiana_rxa
+     - routed, partial sign-off
+     - 13,931 synthesized
+     - -0.1 (sign-off)
+     - -0.1
+     - +10.6
+     - 0
+     - 0 (router)
+     - not measured
+     - top_closure_misses.rst
+   * - C2
+     - ludhiana_rxa
+     - routed, partial sign-off
+     - 13,931 synthesized
+     - +15.3 (sign-off)
+     - 0
+     - +10.2
+     - 0
+     - 0 (router)
+     - not measured
+     - top_closure_misses.rst
+   * - C3, C4
+     - ludhiana_rxa
+     - routed, partial sign-off
+     - 13,931 synthesized
+     - -7.7 (sign-off, C4)
+     - -57.7
+     - +9.2
+     - 0
+     - 0 (router)
+     - not measured
+     - top_closure_misses.rst
+   * - C5
+     - ludhiana_rxa
+     - routed, GDS, views, whole sign-off run
+     - 13,931 synthesized, 35,888 final
+     - +14.5 (sign-off)
+     - 0
+     - +9.9
+     - 0
+     - 0 (router); DRC deck clean
+     - 4,692
+     - top_closure_misses.rst
+   * - S1
+     - both
+     - built from an empty build/ by make signoff, recorded sign-off runs
+     - as P4 and C5, cell for cell
+     - +21.2 (rxa_lane), +14.5 (ludhiana_rxa)
+     - 0
+     - +8.9, +9.9
+     - 0
+     - 0 (router); DRC deck clean
+     - 2,416 (rxa_lane), 4,692 (ludhiana_rxa)
+     - release.rst
 
 Test runs that decided something are recorded beside these: ``mutants.rst``
 (M1).
