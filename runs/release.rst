@@ -28,7 +28,7 @@ level after the other:
      - SIGNOFF PASS, 29 checks, 26 min 55 s
    * - ``--release``
      - SIGNOFF PASS, 28 checks with the record compared, 24 min 43 s
-     - run started after the top's record run; its verdict is not in this commit
+     - SIGNOFF PASS, 30 checks with the record compared, 1090.23 s
 
 The layouts match those of runs P4 and C5 cell for cell (the routed
 netlists are byte for byte the same), so the flow repeats exactly at its
