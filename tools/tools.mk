@@ -21,3 +21,10 @@ synthesize = mkdir -p $(dir $(3)) && env THREADS=$(1) $(2) $(SYNTH_TOOL) tools/s
 # the flow. The placer's seed stays at its default, so a rerun on the same
 # inputs and thread count gives the same database.
 layout = mkdir -p $(dir $(4)) && env THREADS=$(2) $(3) $(PNR_TOOL) -exit -no_init -no_splash -threads $(2) $(1) 2>&1 | tee $(4)
+
+# Hold repair
+# The place-and-route tool's hold repair also pads endpoints that already
+# meet the margin, by up to 50 ps at FF on the top's buses. This option
+# limits it to the endpoints that miss. The top's layout scripts pass
+# HOLD_REPAIR_OPTIONS to repair_timing -hold.
+HOLD_REPAIR_OPTIONS := -hold_missed_only
