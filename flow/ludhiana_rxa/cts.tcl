@@ -209,11 +209,15 @@ clock_tree_synthesis -clk_nets $tree_nets -root_buf $trunk_cell \
   -max_skew 30 -sink_clustering_size 32 -sink_clustering_max_diameter 30
 
 # Hang the memories on their port's register tree
-# Each clock pin joins the leaf net of the nearest register on the memory
-# leg, because a tree of their own would clock them apart from the
-# registers that they talk to. A buffer of its own drives each memory clock
-# pin, because hung straight on a leaf it slowed that leaf's registers to
-# 99 ps of clock slew at TT, over the limit of 60 ps (run R3).
+# Each clock pin joins the tree of the nearest register on the memory leg,
+# because a tree of their own would clock them apart from the registers
+# that they talk to. A buffer of its own drives each memory clock pin,
+# because hung straight on a leaf it slowed that leaf's registers to 99 ps
+# of clock slew at TT, over the limit of 60 ps (run R3). The buffer hangs
+# on the net in front of that register's leaf buffer, because behind the
+# leaf it clocked the memory 60 ps after its write registers at FF, which
+# with the memory's 50 ps of hold time cost two hold cells a data bit
+# (run H2).
 set sram_clock_buffers {}
 dict for {port pins} $sram_pins {
   set registers [dict get $legs port${port}_sram sinks]
@@ -228,11 +232,16 @@ dict for {port pins} $sram_pins {
         set nearest $register
       }
     }
-    $pin connect [$nearest getNet]
+    set branch [$nearest getNet]
+    set leaf [[$branch getFirstOutput] getInst]
+    if {[string match clkbuf_* [$leaf getName]]} {
+      set branch [[$leaf findITerm A] getNet]
+    }
+    $pin connect $branch
     set buffer [insert_buffer -load_pins [list [pin_name $pin]] -buffer_cell BUFx4f_ASAP7_75t_SL \
       -location [list $pin_x $pin_y] -buffer_name sram_clock_ -net_name sram_clock_]
     lappend sram_clock_buffers [get_full_name $buffer]
-    puts [format "cts: %s on %s through %s, %.1f um from %s" [pin_name $pin] [[$nearest getNet] getName] \
+    puts [format "cts: %s on %s through %s, %.1f um from %s" [pin_name $pin] [$branch getName] \
       [get_full_name $buffer] $best [pin_name $nearest]]
   }
 }
@@ -349,7 +358,7 @@ estimate_parasitics -placement
 top_read_constraints
 repair_design
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+top_repair_hold 5
 detailed_placement
 check_placement
 global_connect

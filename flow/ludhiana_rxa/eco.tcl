@@ -52,7 +52,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin 8
-repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+top_repair_hold 5
 top_scan_output_hold 8.0
 detailed_placement
 check_placement

@@ -7,6 +7,7 @@ LANE_TREE_REPORT := $(LANE_REPORTS)/route_timing.rpt
 lane_tree = $(shell awk '$$1 == "$(1)" && $$2 == "$(2)" {print $$5}' $(LANE_TREE_REPORT) 2>/dev/null)
 
 TOP_CTS_ENV = $(TOP_LAYOUT_ENV) SHIFT_SDC=constraints/ludhiana_rxa.shift.sdc \
+  HOLD_REPAIR_OPTIONS="$(HOLD_REPAIR_OPTIONS)" \
   LANE_LIB_SS=$(LANE_VIEWS)/rxa_lane_SS.lib LANE_LIB_FF=$(LANE_VIEWS)/rxa_lane_FF.lib \
   LANE_CLOCK_TREE_SS=$(call lane_tree,core_clk,SS) LANE_CLOCK_TREE_FF=$(call lane_tree,core_clk,FF)
 
@@ -24,6 +25,7 @@ $(TOP)/5_cts.odb $(TOP)/5_cts.def &: $(TOP)/stamps/cts
 # As for the partition, the stage stops on overflow after global routing and
 # on router markers after detailed routing.
 TOP_ROUTE_ENV := $(TOP_LAYOUT_ENV) SHIFT_SDC=constraints/ludhiana_rxa.shift.sdc \
+  HOLD_REPAIR_OPTIONS="$(HOLD_REPAIR_OPTIONS)" \
   LANE_LIB_SS=$(LANE_VIEWS)/rxa_lane_SS.lib LANE_LIB_FF=$(LANE_VIEWS)/rxa_lane_FF.lib
 
 .PHONY: top-route top-eco top-final top-views top-finish top-final-image

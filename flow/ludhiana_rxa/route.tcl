@@ -253,7 +253,7 @@ read_constraints
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+top_repair_hold 10
 top_scan_output_hold 8.0
 detailed_placement
 check_placement

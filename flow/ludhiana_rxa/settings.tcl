@@ -148,6 +148,23 @@ proc top_match_output_hold {mode scene} {
   set_mode func
 }
 
+# Repair hold with the kit's hold cells
+# The don't-use list bars the HB delay cells with every other xp cell, which
+# left hold repair only chains of BUFx2 and BUFx4. They are freed for hold
+# repair alone, in RVT, which gives the most delay for a cell. The place and
+# route tool's own options for hold repair come in HOLD_REPAIR_OPTIONS.
+set top_hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+proc top_repair_hold {margin} {
+  set options {}
+  if {[info exists ::env(HOLD_REPAIR_OPTIONS)]} {
+    set options $::env(HOLD_REPAIR_OPTIONS)
+  }
+  set cells [get_lib_cells $::top_hold_cells]
+  unset_dont_use $cells
+  repair_timing -hold -hold_margin $margin -max_buffer_percent 40 {*}$options
+  set_dont_use $cells
+}
+
 # Read both modes' constraints
 proc top_read_constraints {} {
   read_sdc -mode func $::env(SDC)
@@ -175,7 +192,8 @@ proc top_port_slack {port side scene} {
 # registers, about 220 ps, while in func it keeps only half an rx_clk cycle
 # outside. On that path an RVT buffer is 2.6 times slower at SS late than
 # at FF early, and an SLVT one about 2.2 times, so the path's buffers become
-# their SLVT twins and SLVT buffers go in until hold is met.
+# their SLVT twins and SLVT buffers go in until hold is met. Hold cells there
+# are slower still at SS, and become SLVT buffers too.
 proc top_scan_output_hold {margin} {
   set block [ord::get_db_block]
   set pad_master BUFx2_ASAP7_75t_SL
@@ -190,10 +208,11 @@ proc top_scan_output_hold {margin} {
       }
       set inst [$driver getInst]
       set master [[$inst getMaster] getName]
-      if {![regexp {^(BUFx[0-9a-z]+)_ASAP7_75t_(R|L|SL)$} $master -> cell flavour]} {
+      if {[regexp {^HB[1-4]xp67_ASAP7_75t_} $master]} {
+        replace_cell [$inst getName] $pad_master
+      } elseif {![regexp {^(BUFx[0-9a-z]+)_ASAP7_75t_(R|L|SL)$} $master -> cell flavour]} {
         break
-      }
-      if {$flavour ne "SL"} {
+      } elseif {$flavour ne "SL"} {
         replace_cell [$inst getName] ${cell}_ASAP7_75t_SL
       }
       set first $inst
