@@ -15,7 +15,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Build the grid
 # The partitions' own M7 straps go in at the routing stage, because the
 # placer's result moved with any change to the grid (runs C1 and C3).
-set partition_straps 0
+set final_grid 0
 source [file join [file dirname [info script]] grid.tcl]
 
 # Check that every partition, memory and cell is joined

@@ -24,12 +24,13 @@ add_shift_mode $::env(SHIFT_SDC) $corner_libs
 set_dont_use $::env(DONT_USE)
 top_set_wire_values
 
-# Build the grid again with the partitions' own M7 straps
-# No cell stands under them, and built before placement they moved the
-# placement and the trees (runs C1 and C3).
+# Build the final grid
+# It adds the partitions' own M7 straps and closes up the M8 mesh. No cell
+# stands under them, and built before placement they moved the placement
+# and the trees (runs C1 and C3).
 set_voltage_domain -name CORE -power VDD -ground VSS
 pdngen -ripup
-set partition_straps 1
+set final_grid 1
 source [file join [file dirname [info script]] grid.tcl]
 global_connect
 foreach net {VDD VSS} {
