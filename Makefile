@@ -41,6 +41,7 @@ KIT_SETTINGS = $(TECH_LEF) $(CELL_LEFS) $(LIBS_SS) $(LIBS_FF) $(DONT_USE)
 
 # Run settings
 LANE_THREADS := 6
+CHECK_THREADS := 4
 PYTHON := python3
 OPENROAD := openroad
 
@@ -148,12 +149,14 @@ $(LANE)/rxa_lane_place.png: $(LANE)/stamps/image
 	  $(OPENROAD) -exit -no_init -no_splash flow/rxa_lane/image.tcl 2>&1 | tee $(LANE)/logs/image.log
 
 # Floorplan check
+# $(call lane_check_env,DEF,REPORT) gives the check's environment.
+lane_check_env = LEVEL=rxa_lane CHECK_DEF=$(1) CHECK_REPORT=$(2)
+
 $(LANE)/stamps/check: FORCE $(LANE)/4_place.def $(LANE_FLOW) scripts/check_floorplan.tcl scripts/check_floorplan_rxa_lane.tcl scripts/count_cells.py
-	$(call stamp,$@,$(filter-out FORCE,$^),$(KIT_SETTINGS))
+	$(call stamp,$@,$(filter-out FORCE,$^),$(KIT_SETTINGS) $(PNR_TOOL))
 
 $(LANE_REPORTS)/check_floorplan.rpt: $(LANE)/stamps/check
-	LEVEL=rxa_lane CHECK_DEF=$(LANE)/4_place.def CHECK_REPORT=$@ \
-	  $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl
+	$(call layout,scripts/check_floorplan.tcl,$(CHECK_THREADS),$(call lane_check_env,$(LANE)/4_place.def,$@),$(LANE)/logs/check_floorplan.log)
 
 # Placed cell count
 $(LANE_REPORTS)/place_cell_count.rpt: $(LANE)/stamps/check
@@ -175,10 +178,12 @@ LANE_SCAN_FAULTS := break:scan_chains,scan_chain_members join:scan_chain_length 
 .PHONY: lane-selftest
 lane-selftest: $(LANE)/4_place.def $(LANE)/1_synth.v scripts/scan_faults.tcl
 	@mkdir -p $(LANE)/logs $(LANE_REPORTS)
+	rm -f $(LANE_REPORTS)/selftest_*.rpt
 	sed -e '/^ *- core_clk /,/;/s/LAYER M5/LAYER M4/' \
 	  -e 's/( u_capture_fifo\.capture_valid\$$_DFF_P_ SE )//' $(LANE)/4_place.def > $(LANE)/selftest_place.def
-	if LEVEL=rxa_lane CHECK_DEF=$(LANE)/selftest_place.def CHECK_REPORT=$(LANE_REPORTS)/selftest_floorplan.rpt \
-	  $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl > $(LANE)/logs/selftest_floorplan.log; then \
+	if $(call layout,scripts/check_floorplan.tcl,$(CHECK_THREADS),\
+	  $(call lane_check_env,$(LANE)/selftest_place.def,$(LANE_REPORTS)/selftest_floorplan.rpt),\
+	  $(LANE)/logs/selftest_floorplan.log) > /dev/null; then \
 	  echo "selftest: the floorplan check passed a pin on the wrong layer"; exit 1; fi
 	grep -q "^FAIL pin_layers" $(LANE_REPORTS)/selftest_floorplan.rpt
 	echo "selftest: the floorplan check failed the moved pin"
@@ -192,11 +197,12 @@ lane-selftest: $(LANE)/4_place.def $(LANE)/1_synth.v scripts/scan_faults.tcl
 	echo "selftest: the cell count failed the all-SLVT netlist"
 	for entry in $(LANE_SCAN_FAULTS); do \
 	  fault=$${entry%%:*}; \
-	  FAULT=$$fault CHECK_DEF=$(LANE)/4_place.def FAULT_DEF=$(LANE)/selftest_$$fault.def \
-	    SCAN_CHAINS=$(LANE_REPORTS)/scan_chains.rpt \
-	    $(OPENROAD) -exit -no_init -no_splash scripts/scan_faults.tcl > $(LANE)/logs/selftest_$$fault.log; \
-	  if LEVEL=rxa_lane CHECK_DEF=$(LANE)/selftest_$$fault.def CHECK_REPORT=$(LANE_REPORTS)/selftest_$$fault.rpt \
-	    $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl >> $(LANE)/logs/selftest_$$fault.log; then \
+	  $(call layout,scripts/scan_faults.tcl,$(CHECK_THREADS),\
+	    FAULT=$$fault CHECK_DEF=$(LANE)/4_place.def FAULT_DEF=$(LANE)/selftest_$$fault.def \
+	    SCAN_CHAINS=$(LANE_REPORTS)/scan_chains.rpt,$(LANE)/logs/selftest_fault_$$fault.log) > /dev/null; \
+	  if $(call layout,scripts/check_floorplan.tcl,$(CHECK_THREADS),\
+	    $(call lane_check_env,$(LANE)/selftest_$$fault.def,$(LANE_REPORTS)/selftest_$$fault.rpt),\
+	    $(LANE)/logs/selftest_$$fault.log) > /dev/null; then \
 	    echo "selftest: the floorplan check passed the scan fault $$fault"; exit 1; fi; \
 	  for item in $$(echo $${entry#*:} | tr , ' '); do \
 	    grep -q "^FAIL $$item:" $(LANE_REPORTS)/selftest_$$fault.rpt \
@@ -244,10 +250,10 @@ ROUTED_LEFS_lane :=
 ROUTED_LEFS_top = $(SRAM_LEF) $(LANE_VIEWS)/rxa_lane.lef
 .PHONY: check-routed check-slack routed-selftest
 check-routed: $(LANE)/6_final.def $(TOP)/6_final.def scripts/check_routed.tcl
-	CHECK_LEFS="$(ROUTED_LEFS_lane)" CHECK_DEF=$(LANE)/6_final.def \
-	  $(OPENROAD) -exit -no_init -no_splash scripts/check_routed.tcl
-	CHECK_LEFS="$(ROUTED_LEFS_top)" CHECK_DEF=$(TOP)/6_final.def \
-	  $(OPENROAD) -exit -no_init -no_splash scripts/check_routed.tcl
+	$(call layout,scripts/check_routed.tcl,$(CHECK_THREADS),\
+	  CHECK_LEFS="$(ROUTED_LEFS_lane)" CHECK_DEF=$(LANE)/6_final.def,$(LANE)/logs/check_routed.log)
+	$(call layout,scripts/check_routed.tcl,$(CHECK_THREADS),\
+	  CHECK_LEFS="$(ROUTED_LEFS_top)" CHECK_DEF=$(TOP)/6_final.def,$(TOP)/logs/check_routed.log)
 
 check-slack: $(LANE_REPORTS)/route_timing.rpt $(TOP_REPORTS)/final_timing.rpt scripts/check_slack.py signoff/pending
 	$(PYTHON) scripts/check_slack.py --level rxa_lane --summary $(LANE_REPORTS)/route_timing.rpt --pending signoff/pending
@@ -259,8 +265,8 @@ check-slack: $(LANE_REPORTS)/route_timing.rpt $(TOP_REPORTS)/final_timing.rpt sc
 # pending row lists.
 routed-selftest: $(LANE)/6_final.def scripts/check_routed.tcl scripts/check_slack.py
 	$(PYTHON) tests/cases/unroute_net.py $(LANE)/6_final.def $(LANE)/selftest_unrouted.def
-	if CHECK_LEFS="$(ROUTED_LEFS_lane)" CHECK_DEF=$(LANE)/selftest_unrouted.def \
-	  $(OPENROAD) -exit -no_init -no_splash scripts/check_routed.tcl > $(LANE)/logs/selftest_routed.log; then \
+	if $(call layout,scripts/check_routed.tcl,$(CHECK_THREADS),\
+	  CHECK_LEFS="$(ROUTED_LEFS_lane)" CHECK_DEF=$(LANE)/selftest_unrouted.def,$(LANE)/logs/selftest_routed.log) > /dev/null; then \
 	  echo "selftest: the net check passed a net without wires"; exit 1; fi
 	grep -q "^check_routed: 1 of" $(LANE)/logs/selftest_routed.log
 	echo "selftest: the net check failed the net without wires"

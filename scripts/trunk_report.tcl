@@ -169,8 +169,8 @@ set corner $::env(CORNER)
 puts "trunk_report: reading the routed top at $corner"
 
 # Read the routed top
-# The router's own database can't be read here, so the layout comes from
-# its DEF, which carries the same wires and rules.
+# The layout is read from its DEF, which carries the same wires and rules
+# as the .odb, so that OpenROAD can run the report too.
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
@@ -186,7 +186,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(TRUNK_SPEF)
-sta::worst_slack_cmd max
+worst_slack -max
 puts "trunk_report: timed at $corner"
 
 proc pin_name {iterm} {
@@ -251,8 +251,8 @@ if {$view eq ""} {
 set tree_table [view_tree_table $view]
 
 # Wire length of a net by layer, in um
-# The router's length report is read from a file, because a report
-# captured inside a procedure comes back empty.
+# The router's length report is read in its file form, which gives one row
+# for each net with a column for each layer.
 proc wire_layers {net} {
   close [file tempfile path]
   report_wire_length -net [list [$net getName]] -detailed_route -verbose -file $path

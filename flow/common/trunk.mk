@@ -12,8 +12,8 @@ trunk_env = CORNER=$(1) LIBS="$(LIBS_$(1)) $(SRAM_LIB) $(LANE_VIEWS)/rxa_lane_$(
   MACRO_LEFS="$(SRAM_LEF) $(LANE_VIEWS)/rxa_lane.lef" \
   TRUNK_DEF=$(TOP)/6_final.def TRUNK_SPEF=$(TOP)/6_final.spef SDC=$(TOP_SDC)
 
-trunk_run = $(OPENROAD) -threads 4 -exit -no_init -no_splash scripts/trunk_report.tcl 2>&1 | tee $(1) \
-  | grep -E '^(trunk_report|Error)'
+# $(call trunk_run,ENVIRONMENT,LOG) runs the report and shows its progress.
+trunk_run = $(call layout,scripts/trunk_report.tcl,$(CHECK_THREADS),$(1),$(2)) | grep -E '^(trunk_report|Error)'
 
 .PHONY: trunk-report trunk-report-selftest
 trunk-report: $(TRUNK_TABLE)
@@ -21,11 +21,11 @@ trunk-report: $(TRUNK_TABLE)
 $(TOP_REPORTS)/trunk_%.rpt: $(TRUNK_INPUTS) $(LANE_VIEWS)/rxa_lane_%.lib $(TOP_SDC_FILES) scripts/trunk_report.tcl
 	@mkdir -p $(TOP_REPORTS) $(TOP)/logs
 	rm -f $@
-	$(call trunk_env,$*) REPORT=$@ $(call trunk_run,$(TOP)/logs/trunk_$*.log)
+	$(call trunk_run,$(call trunk_env,$*) REPORT=$@,$(TOP)/logs/trunk_$*.log)
 
 $(TRUNK_TABLE): $(TRUNK_REPORTS) scripts/trunk_report.tcl
-	TRUNK_TABLE=$@ TRUNK_REPORTS=$(TOP_REPORTS) TRUNK_COMMIT=$$(git rev-parse --short HEAD) \
-	  $(call trunk_run,$(TOP)/logs/trunk_table.log)
+	$(call trunk_run,TRUNK_TABLE=$@ TRUNK_REPORTS=$(TOP_REPORTS) TRUNK_COMMIT=$$(git rev-parse --short HEAD),\
+	  $(TOP)/logs/trunk_table.log)
 
 # Checks on bad inputs
 # The report must fail on a copy of the routed layout with lane 3's gate
@@ -34,14 +34,14 @@ trunk-report-selftest: $(TRUNK_INPUTS) $(LANE_VIEWS)/rxa_lane_SS.lib $(TOP_REPOR
 	@mkdir -p $(TRUNK_WORK)
 	sed 's/u_cg_lane3\.u_icg /u_cg_lane3.u_xcg /' $(TOP)/6_final.def > $(TRUNK_WORK)/renamed.def
 	grep -q 'u_cg_lane3\.u_xcg ' $(TRUNK_WORK)/renamed.def
-	if $(call trunk_env,SS) TRUNK_DEF=$(TRUNK_WORK)/renamed.def REPORT=$(TRUNK_WORK)/renamed.rpt \
-	  $(call trunk_run,$(TRUNK_WORK)/renamed.log); then \
+	if $(call trunk_run,$(call trunk_env,SS) TRUNK_DEF=$(TRUNK_WORK)/renamed.def REPORT=$(TRUNK_WORK)/renamed.rpt,\
+	  $(TRUNK_WORK)/renamed.log); then \
 	  echo "selftest: the trunk report passed a layout without lane 3's gate"; exit 1; fi
 	grep -q '^trunk_report: FAIL no regional gate u_cg_lane3.u_icg' $(TRUNK_WORK)/renamed.log
 	echo "selftest: the trunk report failed the layout without lane 3's gate"
 	for corner in SS TT FF; do sed '/^== legs/,$$d' $(TOP_REPORTS)/trunk_SS.rpt > $(TRUNK_WORK)/trunk_$$corner.rpt; done
-	if TRUNK_TABLE=$(TRUNK_WORK)/table.rst TRUNK_REPORTS=$(TRUNK_WORK) TRUNK_COMMIT=selftest \
-	  $(call trunk_run,$(TRUNK_WORK)/cut.log); then \
+	if $(call trunk_run,TRUNK_TABLE=$(TRUNK_WORK)/table.rst TRUNK_REPORTS=$(TRUNK_WORK) TRUNK_COMMIT=selftest,\
+	  $(TRUNK_WORK)/cut.log); then \
 	  echo "selftest: the trunk table passed a report without legs"; exit 1; fi
 	grep -q '^trunk_report: FAIL no section legs' $(TRUNK_WORK)/cut.log
 	echo "selftest: the trunk table failed the report without legs"

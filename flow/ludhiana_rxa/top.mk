@@ -81,13 +81,14 @@ $(TOP)/ludhiana_rxa_place.png: $(TOP)/stamps/image
 	  $(OPENROAD) -exit -no_init -no_splash flow/ludhiana_rxa/image.tcl 2>&1 | tee $(TOP)/logs/image.log
 
 # Floorplan check
+# $(call top_check_env,DEF,REPORT) gives the check's environment.
+top_check_env = LEVEL=ludhiana_rxa CHECK_DEF=$(1) CHECK_REPORT=$(2) CHECK_LEFS="$(SRAM_LEF) $(LANE_VIEWS)/rxa_lane.lef"
+
 $(TOP)/stamps/check: FORCE $(TOP)/4_place.def $(LANE_VIEWS)/rxa_lane.lef $(TOP_FLOW) scripts/check_floorplan.tcl scripts/check_floorplan_ludhiana_rxa.tcl
-	$(call stamp,$@,$(filter-out FORCE,$^),)
+	$(call stamp,$@,$(filter-out FORCE,$^),$(PNR_TOOL))
 
 $(TOP_REPORTS)/check_floorplan.rpt: $(TOP)/stamps/check
-	LEVEL=ludhiana_rxa CHECK_DEF=$(TOP)/4_place.def CHECK_REPORT=$@ \
-	  CHECK_LEFS="$(SRAM_LEF) $(LANE_VIEWS)/rxa_lane.lef" \
-	  $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl
+	$(call layout,scripts/check_floorplan.tcl,$(CHECK_THREADS),$(call top_check_env,$(TOP)/4_place.def,$@),$(TOP)/logs/check_floorplan.log)
 
 # Check on a bad input
 # The lane port check must fail when lane 0's first chain is fed from the
@@ -95,12 +96,14 @@ $(TOP_REPORTS)/check_floorplan.rpt: $(TOP)/stamps/check
 .PHONY: top-selftest
 top-selftest: $(TOP)/4_place.def scripts/scan_faults.tcl
 	@mkdir -p $(TOP)/logs $(TOP_REPORTS)
-	FAULT=lane_ports CHECK_DEF=$(TOP)/4_place.def FAULT_DEF=$(TOP)/selftest_lane_ports.def \
-	  SCAN_CHAINS=$(TOP_REPORTS)/scan_chains.rpt CHECK_LEFS="$(SRAM_LEF) $(LANE_VIEWS)/rxa_lane.lef" \
-	  $(OPENROAD) -exit -no_init -no_splash scripts/scan_faults.tcl > $(TOP)/logs/selftest_lane_ports.log
-	if LEVEL=ludhiana_rxa CHECK_DEF=$(TOP)/selftest_lane_ports.def CHECK_REPORT=$(TOP_REPORTS)/selftest_lane_ports.rpt \
-	  CHECK_LEFS="$(SRAM_LEF) $(LANE_VIEWS)/rxa_lane.lef" \
-	  $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl >> $(TOP)/logs/selftest_lane_ports.log; then \
+	rm -f $(TOP_REPORTS)/selftest_lane_ports.rpt
+	$(call layout,scripts/scan_faults.tcl,$(CHECK_THREADS),\
+	  FAULT=lane_ports CHECK_DEF=$(TOP)/4_place.def FAULT_DEF=$(TOP)/selftest_lane_ports.def \
+	  SCAN_CHAINS=$(TOP_REPORTS)/scan_chains.rpt CHECK_LEFS="$(SRAM_LEF) $(LANE_VIEWS)/rxa_lane.lef",\
+	  $(TOP)/logs/selftest_fault_lane_ports.log) > /dev/null
+	if $(call layout,scripts/check_floorplan.tcl,$(CHECK_THREADS),\
+	  $(call top_check_env,$(TOP)/selftest_lane_ports.def,$(TOP_REPORTS)/selftest_lane_ports.rpt),\
+	  $(TOP)/logs/selftest_lane_ports.log) > /dev/null; then \
 	  echo "selftest: the floorplan check passed a lane chain on the wrong port"; exit 1; fi
 	grep -q "^FAIL lane_scan_ports:" $(TOP_REPORTS)/selftest_lane_ports.rpt
 	echo "selftest: lane_scan_ports failed the lane chain on the wrong port"
@@ -111,13 +114,17 @@ top-selftest: $(TOP)/4_place.def scripts/scan_faults.tcl
 # regional gate.
 .PHONY: gated-share
 gated-share: $(TOP_REPORTS)/gated_share.rpt
+
+# $(call top_gated_env,DEF,REPORT) gives the top's environment.
+top_gated_env = LEVEL=ludhiana_rxa GATED_DEF=$(1) GATED_REPORT=$(2) GATED_LANE_FLOPS=$(LANE_REPORTS)/lane_core_flops.txt \
+  GATED_LEFS="$(SRAM_LEF) $(LANE_VIEWS)/rxa_lane.lef"
+
 $(LANE_REPORTS)/lane_core_flops.txt: $(LANE)/4_place.def scripts/gated_share.tcl
-	LEVEL=rxa_lane GATED_DEF=$(LANE)/4_place.def GATED_LANE_FLOPS=$@ GATED_REPORT=$(LANE_REPORTS)/gated_share.rpt \
-	  $(OPENROAD) -exit -no_init -no_splash scripts/gated_share.tcl
+	$(call layout,scripts/gated_share.tcl,$(CHECK_THREADS),\
+	  LEVEL=rxa_lane GATED_DEF=$(LANE)/4_place.def GATED_LANE_FLOPS=$@ GATED_REPORT=$(LANE_REPORTS)/gated_share.rpt,\
+	  $(LANE)/logs/gated_share.log)
 $(TOP_REPORTS)/gated_share.rpt: $(TOP)/4_place.def $(LANE_REPORTS)/lane_core_flops.txt scripts/gated_share.tcl
-	LEVEL=ludhiana_rxa GATED_DEF=$(TOP)/4_place.def GATED_LANE_FLOPS=$(LANE_REPORTS)/lane_core_flops.txt \
-	  GATED_LEFS="$(SRAM_LEF) $(LANE_VIEWS)/rxa_lane.lef" GATED_REPORT=$@ \
-	  $(OPENROAD) -exit -no_init -no_splash scripts/gated_share.tcl
+	$(call layout,scripts/gated_share.tcl,$(CHECK_THREADS),$(call top_gated_env,$(TOP)/4_place.def,$@),$(TOP)/logs/gated_share.log)
 
 # Check on a bad input: with every partition's core_clk pin moved from its
 # gated net onto the root net, the share falls under 90% and must fail.
@@ -126,8 +133,9 @@ gated-share-selftest: $(TOP)/4_place.def $(LANE_REPORTS)/lane_core_flops.txt
 	sed -e 's/( u_lane[0-7] core_clk )//g' \
 	  -e 's/^\( *- core_clk ( PIN core_clk )\)/\1 ( u_lane0 core_clk ) ( u_lane1 core_clk ) ( u_lane2 core_clk ) ( u_lane3 core_clk ) ( u_lane4 core_clk ) ( u_lane5 core_clk ) ( u_lane6 core_clk ) ( u_lane7 core_clk )/' \
 	  $(TOP)/4_place.def > $(TOP)/selftest_gated.def
-	if LEVEL=ludhiana_rxa GATED_DEF=$(TOP)/selftest_gated.def GATED_LANE_FLOPS=$(LANE_REPORTS)/lane_core_flops.txt \
-	  GATED_LEFS="$(SRAM_LEF) $(LANE_VIEWS)/rxa_lane.lef" GATED_REPORT=$(TOP_REPORTS)/selftest_gated.rpt \
-	  $(OPENROAD) -exit -no_init -no_splash scripts/gated_share.tcl > $(TOP)/logs/selftest_gated.log; then \
+	if $(call layout,scripts/gated_share.tcl,$(CHECK_THREADS),\
+	  $(call top_gated_env,$(TOP)/selftest_gated.def,$(TOP_REPORTS)/selftest_gated.rpt),\
+	  $(TOP)/logs/selftest_gated.log) > /dev/null; then \
 	  echo "selftest: the gated share passed ungated partitions"; exit 1; fi
+	grep -qE "^gated_share: [0-9]+ of [0-9]+ core_clk flops" $(TOP)/logs/selftest_gated.log
 	echo "selftest: the gated share failed the ungated partitions"
