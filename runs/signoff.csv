@@ -1,19 +1,19 @@
 name,figure,value
 ludhiana_rxa,bench_block_latency_cycles,4
 ludhiana_rxa,bench_blocks_per_kcycle,1000
-ludhiana_rxa,cell_area_um2,4692.12
+ludhiana_rxa,cell_area_um2,3982.32
 ludhiana_rxa,core_area_um2,73283.7
 ludhiana_rxa,die_area_um2,74313.7
 ludhiana_rxa,excepted_endpoints,4525
 ludhiana_rxa,exceptions,13
-ludhiana_rxa,hold_slack_ns,0.00988
+ludhiana_rxa,hold_slack_ns,0.001951
 ludhiana_rxa,max_delays_ns,8.234
 ludhiana_rxa,period_ns,0.709
-ludhiana_rxa,power_mw,224.777
-ludhiana_rxa,setup_slack_ns,0.014466
+ludhiana_rxa,power_mw,221.11
+ludhiana_rxa,setup_slack_ns,0.005677
 ludhiana_rxa,synth_cells,13931
 ludhiana_rxa,timed_endpoints,24468
-ludhiana_rxa,wire_length_um,400668
+ludhiana_rxa,wire_length_um,387339
 rxa_lane,bench_block_latency_cycles,4
 rxa_lane,bench_blocks_per_kcycle,1000
 rxa_lane,cell_area_um2,2415.56
