@@ -188,6 +188,50 @@ Areas are standard-cell area, without the SRAMs and partitions.
      - 0 (router); DRC deck clean
      - 2,416 (rxa_lane), 4,692 (ludhiana_rxa)
      - release.rst
+   * - H1
+     - ludhiana_rxa
+     - routed, flow timing only
+     - 13,931 synthesized; 2,451 hold cells
+     - +1.1 (flow)
+     - 0
+     - -22.2 (flow, receive-chain scan outputs)
+     - 0
+     - 0 (router)
+     - not measured
+     - top_hold_cells.rst
+   * - H2
+     - ludhiana_rxa
+     - routed, flow timing only
+     - 13,931 synthesized, 30,448 final
+     - +7.8 (flow)
+     - 0
+     - +5.3 (flow)
+     - 0
+     - 0 (router)
+     - 4,050
+     - top_hold_cells.rst
+   * - H3
+     - ludhiana_rxa
+     - routed; sign-off slack, clocks and drop
+     - 13,931 synthesized, 29,661 final
+     - +5.7 (sign-off)
+     - 0
+     - +2.0
+     - 0
+     - 0 (router)
+     - 3,982
+     - top_hold_cells.rst
+   * - S2
+     - both
+     - recorded sign-off runs at 2a91261
+     - rxa_lane as P4; ludhiana_rxa as H3, cell for cell
+     - +21.2 (rxa_lane), +5.7 (ludhiana_rxa)
+     - 0
+     - +8.9, +2.0
+     - 0
+     - 0 (router); DRC deck clean
+     - 2,416 (rxa_lane), 3,982 (ludhiana_rxa)
+     - top_hold_cells.rst, release.rst
 
 Test runs that decided something are recorded beside these: ``mutants.rst``
 (M1).

@@ -103,6 +103,19 @@ on each write data bit. H3 hangs the memory's clock buffer on the net in
 front of that leaf buffer, one level up the tree, which takes 474 cells
 instead of 732.
 
+Static drop
+-----------
+
+In run S1 the worst VDD drop, 2.18% of the 2.25% limit, lay at
+``u_port0.u_deskew.u_sram1``, a memory midway between two bump columns
+(x = 165 and 201 um), whose current crosses M8 to the nearest bumps. The
+final grid, which the routing stage builds again, now places its 2 um M8
+straps 1 um apart, the kit's spacing for wide straps, every 6 um instead
+of 7.2. M8 carries no signals, so no track is lost, the bumps keep their
+50 um pitch, and the placement's grid is unchanged. The worst VDD point is
+the same memory, at 1.89% (13.2 mV), which leaves 0.36% of margin; VSS
+reads 1.67% at ``u_port0.u_deskew.u_sram3`` (run S2).
+
 What remains
 ------------
 
@@ -125,8 +138,9 @@ Results
 
 Each run rebuilt the top with ``make top top-finish``. Sign-off figures of
 H3 come from ``signoff run --only parasitics,slack,clocks`` and
-``--only ir``, each with its own output folder. Power is sign-off's at TT,
-its standard cells without the memory models.
+``--only ir``, each with its own output folder, and equal those of the
+whole recorded run S2 on the same layout. Power is sign-off's at TT, less
+its models of the memories and partitions (194.3 mW in both runs).
 
 .. list-table::
    :header-rows: 1
@@ -181,3 +195,13 @@ its standard cells without the memory models.
      -
      -
      - 26.8
+   * - Port registers against the mean, SS / TT / FF (ps, sign-off)
+     - 25.4 / 23.8 / 24.9
+     -
+     -
+     - 17.4 / 17.4 / 20.4
+   * - Static drop, VDD / VSS
+     - 2.18% / 1.77%
+     -
+     -
+     - 1.89% / 1.67%
