@@ -28,15 +28,15 @@ proc goal {name value target where} {
 }
 
 # Early and late arrival of the rising clock edge at a pin, in ps
+# A pin that no rising edge reaches reads as infinite.
 proc clock_arrival {pin} {
-  set vertex [lindex [$pin vertices] 0]
   set times {}
   foreach side {min max} {
-    set path [sta::vertex_worst_arrival_path_rf $vertex rise $side]
-    if {$path eq "NULL"} {
+    set time [get_property $pin arrival_${side}_rise]
+    if {![string is double -strict $time] || abs($time) > 1e20} {
       error "clock_figures: no clock arrival at [get_full_name $pin]"
     }
-    lappend times [sta::time_sta_ui [$path arrival]]
+    lappend times $time
   }
   return $times
 }
@@ -56,7 +56,9 @@ proc clock_pins {cells} {
 # Sinks are the edge-triggered flops and the SRAM clock pins. Clock gates
 # are left out. A slack query updates the arrivals first, because the pin
 # queries below read them as they stand.
-sta::worst_slack_cmd max
+with_output_to_variable timing_update {
+  report_worst_slack -max
+}
 set srams [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64" *]
 set sram_pins [lmap pin [clock_pins $srams] { get_full_name $pin }]
 set sinks {}
@@ -181,7 +183,8 @@ foreach lane $lanes {
   set references {}
   foreach pin [get_pins -of_objects $lane -filter "direction == input"] {
     foreach driver [get_fanin -to $pin -flat -levels 1] {
-      if {![$driver is_driver]} {
+      set direction [get_property $driver direction]
+      if {[get_property $driver is_port] ? $direction ne "input" : $direction ne "output"} {
         continue
       }
       foreach clock [get_property $driver clocks] {
@@ -213,11 +216,9 @@ set port_registers {}
 foreach end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max \
                -group_path_count 1000000 -endpoint_path_count 1] {
   set port [get_full_name [get_property $end startpoint]]
-  set target [$end target_clk_path]
-  if {$target ne "NULL"} {
-    set pins [list [$target pin]]
-  } else {
-    set pins [clock_pins [[$end pin] instance]]
+  set pins [get_property $end endpoint_clock_pin]
+  if {![llength $pins]} {
+    set pins [clock_pins [get_cells -of_objects [get_property $end endpoint]]]
   }
   foreach pin $pins {
     dict set port_registers [get_full_name $pin] $port

@@ -16,7 +16,7 @@ link_design ludhiana_rxa
 # The linker leaves a module it can't find as a black box and only warns.
 set unlinked {}
 foreach cell [get_cells -hierarchical *] {
-  if {![get_property $cell is_hierarchical] && [$cell liberty_cell] eq "NULL"} {
+  if {![get_property $cell is_hierarchical] && [get_property $cell liberty_cell] in {"" NULL}} {
     lappend unlinked [get_full_name $cell]
   }
 }
@@ -58,7 +58,8 @@ if {$mode eq "shift"} {
     if {[dict exists $held [get_full_name $pin]]} {
       continue
     }
-    if {[get_property $pin lib_pin_name] eq "SE" && [string match ICG* [get_property [$pin instance] ref_name]]} {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $pin lib_pin_name] eq "SE" && [string match ICG* [get_property $cell ref_name]]} {
       incr gate_enables
     } else {
       lappend other [get_full_name $pin]
@@ -89,12 +90,12 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> count]
 }
 set missing {}
 foreach line [split $annotation "\n"] {
-  set pin [sta::find_pin [string trim $line]]
-  if {$pin eq "NULL"} {
+  set pin [get_pins -quiet [string trim $line]]
+  if {[llength $pin] != 1} {
     continue
   }
-  set net [$pin net]
-  if {$net ne "NULL" && [llength [get_pins -of_objects $net]] > 1} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] && $net ne "NULL" && [llength [get_pins -of_objects $net]] > 1} {
     lappend missing [get_full_name $pin]
   }
 }
@@ -106,11 +107,10 @@ puts "flat_timing: parasitics on every loaded net, [expr {$count - [llength $mis
 
 # Move scan_en's case value to the scan flops
 # With SE held at 1, the ICG's conditional fall arc from CLK to GCLK has a
-# when condition that is true, and the timer then turns off the unconditional
+# when condition that is true, and OpenSTA then turns off the unconditional
 # CLK to GCLK arc, so no rising edge passes a regional gate. The value is put
 # on every scan flop's SE pin instead, and the gates' SE pins follow the free
-# scan_en. It is moved before the port budgets are set, so that they count
-# from the mean arrival of every register.
+# scan_en.
 if {$mode eq "shift"} {
   rename set_case_analysis port_case_analysis
   proc set_case_analysis {value objects} {
@@ -123,13 +123,130 @@ if {$mode eq "shift"} {
   }
 }
 
+# Read the reference figures of the hand-off constraints
+# The comment block at their head names each clock's reference pin and its
+# mid arrival at every corner.
+set handoff_sdc $::env(HANDOFF_SDC)
+if {![file readable $handoff_sdc]} {
+  puts "flat_timing: FAIL no hand-off constraints $handoff_sdc"
+  exit 1
+}
+set channel [open $handoff_sdc]
+set named {}
+foreach line [split [read $channel] "\n"] {
+  if {![string match #* $line]} {
+    break
+  }
+  if {[regexp {^# (\S+) +([A-Z]+) +(\S+) +(\S+) +(\S+)$} $line -> clock at figure clock_mean pin] && $at eq $corner} {
+    dict set named $clock [list $pin $figure $clock_mean]
+  }
+}
+close $channel
+if {![dict size $named]} {
+  puts "flat_timing: FAIL $handoff_sdc names no reference pin at $corner"
+  exit 1
+}
+
+# Put each reference pin's figure in its place
+# A delay given with -reference_pin is timed on the bare clock, from the
+# edge plus the pin's figure at this corner. An input delay grows by the
+# figure and an output delay shrinks by it, because an output's required
+# time counts back from the edge. The figure is a constant, so no derate
+# falls on it, and the timer's own way of taking a reference pin's early or
+# late arrival stays out of the result.
+set channel [open $::env(SDC)]
+set text [string map [list "\\\n" " "] [read $channel]]
+close $channel
+set referenced {}
+set rewritten {}
+set lines {}
+foreach line [split $text "\n"] {
+  if {![regexp {^set_(input|output)_delay } $line -> direction]} {
+    lappend lines $line
+    continue
+  }
+  set clock ""
+  regexp {\-clock \[get_clocks \{([^\}]+)\}\]} $line -> clock
+  if {![regexp {^(set_\S+) (-?[0-9.]+) (.*)$} $line -> command delay rest]
+      || ![regexp {^(.*) -reference_pin \[get_pins \{([^\}]+)\}\](.*)$} $rest -> before pin after]} {
+    if {[string match *-reference_pin* $line]} {
+      puts "flat_timing: FAIL can't read the reference pin in: $line"
+      exit 1
+    }
+    if {$clock ne ""} {
+      dict set referenced $clock none 1
+    }
+    lappend lines $line
+    continue
+  }
+  if {$clock eq ""} {
+    puts "flat_timing: FAIL can't read the clock in: $line"
+    exit 1
+  }
+  if {![dict exists $named $clock]} {
+    puts "flat_timing: FAIL $handoff_sdc gives no figure of $clock at $corner"
+    exit 1
+  }
+  set figure [lindex [dict get $named $clock] 1]
+  if {![string is double -strict $figure]} {
+    puts "flat_timing: FAIL $handoff_sdc gives $clock at $corner no figure it can read, but $figure"
+    exit 1
+  }
+  set shift [expr {$direction eq "input" ? $figure : -$figure}]
+  lappend lines [format "%s %.4f %s%s" $command [expr {$delay + $shift}] $before $after]
+  dict set referenced $clock $pin 1
+  dict incr rewritten $clock
+}
+set session_sdc $::env(SDC)
+if {[dict size $rewritten]} {
+  set session_sdc [file rootname $::env(REPORT)].session.sdc
+  set channel [open $session_sdc w]
+  puts -nonewline $channel [join $lines "\n"]
+  close $channel
+}
+
+# Record the reference pin of every port delay read
+# After the rewrite none may be left. A delay without one counts from the
+# clock edge at the port.
+set applied {}
+proc record_reference {words} {
+  set clock ""
+  set pin none
+  for {set i 0} {$i < [llength $words]} {incr i} {
+    switch -- [lindex $words $i] {
+      -clock {
+        set clock [get_name [get_clocks [lindex $words [incr i]]]]
+      }
+      -reference_pin {
+        set pin [get_full_name [get_pins [lindex $words [incr i]]]]
+      }
+    }
+  }
+  if {$clock ne ""} {
+    dict set ::applied $clock $pin 1
+  }
+}
+foreach command {set_input_delay set_output_delay} {
+  rename $command sdc_$command
+  proc $command {args} [string map [list COMMAND sdc_$command] {
+    record_reference $args
+    uplevel 1 [list COMMAND {*}$args]
+  }]
+}
+
 # Read the constraints
-# The port budgets count from the mean clock arrival of this layout.
+# They are the hand-off constraints of the mode, written on the routed top
+# with the partitions as timing models. A file with no delay to rewrite is
+# read as it stands, so that the files it sources are found beside it.
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+read_sdc $session_sdc
 set_propagated_clock [all_clocks]
 
-# Restore the case analysis command
+# Restore the constraint commands
+foreach command {set_input_delay set_output_delay} {
+  rename $command {}
+  rename sdc_$command $command
+}
 if {$mode eq "shift"} {
   rename set_case_analysis {}
   rename port_case_analysis set_case_analysis
@@ -138,6 +255,10 @@ if {$mode eq "shift"} {
     exit 1
   }
   puts "flat_timing: SE held at 1 on [llength $scan_enables] scan flops, scan_en free at $gate_enables clock gates"
+}
+if {![dict size $applied]} {
+  puts "flat_timing: FAIL the constraints set no port delay"
+  exit 1
 }
 
 # Bound the partition's receive crossings
@@ -151,25 +272,119 @@ if {[llength [get_clocks -quiet rx_clk*]]} {
   set_false_path -hold -from [get_clocks rx_clk*] -to [get_clocks core_clk]
 }
 
+# Drop hold into the scan flops' D pins in every copy
+# The hand-off shift constraints list the top's own scan flops, and name each
+# partition copy as one cell, which has no register of its own here. Both
+# levels' shift constraints drop these checks, because with scan_en at 1 no
+# scan flop captures D.
+if {$mode eq "shift"} {
+  set scan_data [get_pins -of_objects [get_cells -hierarchical * -filter "ref_name =~ SDF*"] -filter "lib_pin_name == D"]
+  set_false_path -hold -from [all_registers] -to $scan_data
+}
+
 # Stop here for the clock figures
 if {[info exists flat_session_only]} {
   return
 }
 
+# Compare the reference pins with those of the hand-off constraints
+# A clock passes when every delay that named a pin named the hand-off pin
+# and was rewritten. A slack query updates the arrivals first, because the
+# pin queries below read them as they stand.
+with_output_to_variable timing_update {
+  report_worst_slack -max
+}
+set reference_rows {}
+set strays {}
+foreach clock [lsort -dictionary [lsort -unique [concat [dict keys $applied] [dict keys $named] [dict keys $referenced]]]] {
+  set left [expr {[dict exists $applied $clock] ? [lsearch -all -inline -not [dict keys [dict get $applied $clock]] none] : {}}]
+  set pins [expr {[dict exists $referenced $clock] ? [dict keys [dict get $referenced $clock]] : {}}]
+  if {[llength $left]} {
+    lappend strays "$clock counts from [join $left {, }] as read, not from a figure"
+    continue
+  }
+  if {![dict exists $named $clock]} {
+    lappend strays "$clock counts from [join $pins {, }], which the hand-off constraints don't name"
+    continue
+  }
+  lassign [dict get $named $clock] handoff_pin figure clock_mean
+  if {$pins ne [list $handoff_pin]} {
+    lappend strays "$clock counts from [expr {[llength $pins] ? [join $pins {, }] : {no port delay}}] where the hand-off constraints name $handoff_pin"
+    continue
+  }
+  set count [expr {[dict exists $rewritten $clock] ? [dict get $rewritten $clock] : 0}]
+  set early -
+  set late -
+  set arrival -
+  if {$handoff_pin ne "none"} {
+    set early [get_property [get_pins $handoff_pin] arrival_min_rise]
+    set late [get_property [get_pins $handoff_pin] arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late] || abs($early) > 1e20 || abs($late) > 1e20} {
+      lappend strays "$clock reaches its reference pin $handoff_pin with no rising edge"
+      continue
+    }
+    set arrival [format %.1f [expr {($early + $late) / 2.0}]]
+    set early [format %.1f $early]
+    set late [format %.1f $late]
+    puts "flat_timing: $clock counts $count port delays from the edge plus $figure ps, the figure of $handoff_pin, which is at $arrival ps flat over a mean of $clock_mean ps"
+  } else {
+    puts "flat_timing: $clock has no reference pin, its budgets count from the clock edge at the port"
+  }
+  lappend reference_rows [list $clock $handoff_pin $figure $count $early $late $arrival $clock_mean]
+}
+if {[llength $strays]} {
+  set referenced_check "FAIL [llength $strays] clocks off the hand-off reference pins, first [lindex $strays 0]"
+} else {
+  set referenced_check "PASS every one of [llength $reference_rows] clocks counts its port budgets from the figure of its hand-off reference pin"
+}
+puts "flat_timing: $referenced_check"
+
 # Read the slack figures
-# A figure of 1e30 s stands for no timed path, which must not pass as slack.
-proc slack_figures {side} {
-  set worst [sta::worst_slack_cmd $side]
-  set total [sta::total_negative_slack_cmd $side]
-  if {![string is double -strict $worst] || abs($worst) >= 1e20 || ![string is double -strict $total]} {
-    puts "flat_timing: FAIL no $side slack could be read (worst '$worst', total '$total')"
+# A report that shows no number stands for no timed path, which must not
+# pass as slack. The report command is passed as a list, because OpenSTA
+# runs the body of with_output_to_variable in a scope of its own.
+proc slack_figure {command side} {
+  with_output_to_variable text [list $command -$side -digits 3]
+  if {![regexp {(-?[0-9]+\.[0-9]+)\s*$} $text -> value]} {
+    puts "flat_timing: FAIL $command -$side can't be read: [string trim $text]"
     exit 1
   }
-  return [list [sta::time_sta_ui $worst] [sta::time_sta_ui $total] [sta::endpoint_violation_count $side]]
+  return $value
 }
-lassign [slack_figures max] setup_worst setup_total setup_failing
-lassign [slack_figures min] hold_worst hold_total hold_failing
-puts [format "flat_timing: setup %.1f ps, %d failing, hold %.1f ps, %d failing" $setup_worst $setup_failing $hold_worst $hold_failing]
+
+# Find the failing endpoints of each side
+# Every endpoint below 0 ps is listed with the start of its worst path.
+proc failing_paths {side} {
+  set rows {}
+  foreach end [find_timing_paths -path_delay $side -slack_max 0 -sort_by_slack \
+                 -group_path_count 1000000 -endpoint_path_count 1] {
+    set slack [get_property $end slack]
+    if {$slack < 0} {
+      lappend rows [list $slack [get_full_name [get_property $end startpoint]] \
+        [get_full_name [get_property $end endpoint]]]
+    }
+  }
+  return [lsort -real -index 0 $rows]
+}
+foreach {check side} {setup max hold min} {
+  set worst($check) [slack_figure report_worst_slack $side]
+  set total($check) [slack_figure report_tns $side]
+  set failing($check) [failing_paths $side]
+  set count [llength $failing($check)]
+  if {($worst($check) < 0) != ($count > 0)} {
+    set slack($check) "FAIL $check slack can't be read, worst $worst($check) ps against $count failing endpoints"
+  } elseif {$count} {
+    lassign [lindex $failing($check) 0] value start end
+    set slack($check) [format "FAIL %s slack %.1f ps, %d endpoints below 0 ps, worst from %s to %s" \
+      $check $worst($check) $count $start $end]
+  } else {
+    set slack($check) [format "PASS %s slack %.1f ps, no endpoint below 0 ps" $check $worst($check)]
+  }
+}
+puts [format "flat_timing: setup %.1f ps, %d failing, hold %.1f ps, %d failing" \
+  $worst(setup) [llength $failing(setup)] $worst(hold) [llength $failing(hold)]]
+puts "flat_timing: $slack(setup)"
+puts "flat_timing: $slack(hold)"
 
 # Count the registers that no rising clock edge reaches
 # Their paths go untimed, which no slack figure shows. Every flop of the
@@ -177,7 +392,8 @@ puts [format "flat_timing: setup %.1f ps, %d failing, hold %.1f ps, %d failing" 
 set registers [all_registers -edge_triggered -clock_pins]
 set unclocked {}
 foreach pin $registers {
-  if {[sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max] eq "NULL"} {
+  set late [get_property $pin arrival_max_rise]
+  if {![string is double -strict $late] || abs($late) > 1e20} {
     lappend unclocked [get_full_name $pin]
   }
 }
@@ -225,17 +441,35 @@ foreach row $gate_rows {
 # Write the report
 set report [open $::env(REPORT) w]
 puts $report "Flat timing of ludhiana_rxa, $mode mode at $corner, [llength $lanes] partition copies"
+puts $report "Constraints $::env(SDC), read as $session_sdc with the reference figures of $handoff_sdc"
 if {[llength [get_clocks -quiet rx_clk*]]} {
   puts $report "Receive crossings bound to one core cycle in each copy, as in the partition's constraints"
 }
 if {$mode eq "shift"} {
   puts $report "SE held at 1 on every one of [llength $scan_enables] scan flops instead of on the scan_en port;"
-  puts $report "the SE pins of the $gate_enables clock gates follow the free scan_en"
+  puts $report "the SE pins of the $gate_enables clock gates follow the free scan_en;"
+  puts $report "no hold check into the D pin of a scan flop in any copy"
 }
-puts $report "\n$clocked\n$gating\n"
+puts $report "\n$clocked\n$gating\n$referenced_check\n$slack(setup)\n$slack(hold)\n"
 puts $report [format "%-6s %12s %12s %10s" check worst_ps tns_ps failing]
-puts $report [format "%-6s %12.1f %12.1f %10d" setup $setup_worst $setup_total $setup_failing]
-puts $report [format "%-6s %12.1f %12.1f %10d" hold $hold_worst $hold_total $hold_failing]
+foreach check {setup hold} {
+  puts $report [format "%-6s %12.1f %12.1f %10d" $check $worst($check) $total($check) [llength $failing($check)]]
+}
+
+# Add the reference figures
+# Each delay that named a reference pin counts from the edge plus the
+# pin's hand-off figure at this corner. The flat arrival at the pin is
+# given beside it, and the hand-off session times the partitions by their
+# timing models.
+puts $report "\nReference figures of the port budgets at $corner, arrival of the rising edge"
+puts $report [format "%-10s %9s %7s %8s %8s %8s %8s  %s" clock figure_ps delays early_ps late_ps mid_ps mean_ps pin]
+foreach row $reference_rows {
+  lassign $row clock pin figure count early late arrival clock_mean
+  puts $report [format "%-10s %9s %7s %8s %8s %8s %8s  %s" $clock $figure $count $early $late $arrival $clock_mean $pin]
+}
+foreach stray $strays {
+  puts $report "FAIL $stray"
+}
 
 # Add the clock gate enables
 puts $report "\nClock gate enables"
@@ -248,6 +482,19 @@ foreach row $gate_rows {
   puts $report [format "%-24s %-10s %10s %10s" $gate $clock \
     [expr {$setup eq "-" ? "untimed" : [format "%.1f" $setup]}] \
     [expr {$hold eq "-" ? "untimed" : [format "%.1f" $hold]}]]
+}
+
+# Add the failing endpoints
+foreach check {setup hold} {
+  if {![llength $failing($check)]} {
+    continue
+  }
+  puts $report "\nFailing $check endpoints, worst first"
+  puts $report [format "%10s  %s" slack_ps "startpoint -> endpoint"]
+  foreach row $failing($check) {
+    lassign $row value start end
+    puts $report [format "%10.1f  %s -> %s" $value $start $end]
+  }
 }
 
 # Add the five worst paths of each kind
@@ -269,4 +516,6 @@ foreach side {max min} {
     -endpoint_path_count 1 -format full_clock_expanded -digits 1 >> $::env(REPORT)
 }
 puts "flat_timing: wrote $::env(REPORT)"
-exit [expr {[llength $unclocked] + [llength $ungated] > 0}]
+set failures [expr {[llength $unclocked] + [llength $ungated] + [llength $strays] \
+  + [llength $failing(setup)] + [llength $failing(hold)]}]
+exit [expr {$failures > 0 || [string match FAIL* $slack(setup)] || [string match FAIL* $slack(hold)]}]

@@ -26,13 +26,18 @@ HANDOFF_SDC_ludhiana_rxa_shift := $(patsubst SHIFT_SDC=%,%,$(filter SHIFT_SDC=%,
 HANDOFF_SDC_FILES_rxa_lane := $(LANE_SDC_FILES)
 HANDOFF_SDC_FILES_ludhiana_rxa := $(TOP_SDC_FILES) $(SIGNOFF_SDC_DIR)/sdc.tcl
 
-# Libraries of the constraint sessions
-# The port budgets are referred to the registers' mean clock arrival at SS,
-# as in the timing views.
-HANDOFF_LANE_LIB_rxa_lane :=
-HANDOFF_LANE_LIB_ludhiana_rxa := $(HANDOFF_LANE_BUILD)/views/rxa_lane_SS.lib
-handoff_sdc_env = BUILD_DIR=$(HANDOFF_BUILD_$(1)) MODE=$(2) CORNER=SS SDC=$(HANDOFF_SDC_$(1)_$(2)) \
-  LIBS="$(LIBS_SS) $(if $(HANDOFF_LANE_LIB_$(1)),$(SRAM_LIB) $(HANDOFF_LANE_LIB_$(1)))"
+# Sessions of the constraints
+# Each corner is read in a session of its own, with the partition's view of
+# that corner, so that the port drivers come from that corner's library. The
+# first writes the constraints, and every session measures the clock arrival
+# at each of the level's registers. The last chooses each clock's reference
+# pin over all three corners and writes the file with that pin.
+HANDOFF_WORK := $(HANDOFF)/work
+HANDOFF_LANE_LIBS_rxa_lane :=
+HANDOFF_LANE_LIBS_ludhiana_rxa := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LANE_BUILD)/views/rxa_lane_$(corner).lib)
+handoff_sdc_env = BUILD_DIR=$(HANDOFF_BUILD_$(1)) MODE=$(2) CORNER=$(3) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
+  SDC=$(HANDOFF_SDC_$(1)_$(2)) HANDOFF_WORK=$(HANDOFF_WORK) SIGNOFF_SDC=$(SIGNOFF_SDC_DIR)/sdc.tcl \
+  LIBS="$(LIBS_$(3)) $(if $(HANDOFF_LANE_LIBS_$(1)),$(SRAM_LIB) $(filter %_$(3).lib,$(HANDOFF_LANE_LIBS_$(1))))"
 
 # Files of each level
 # $(call handoff_entry,LEVEL,FILE,SOURCES,RUNS,CONTENTS) lists one file of
@@ -92,15 +97,15 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach file,$(HANDOFF_FILES_$(level)),\
   $(if $(HANDOFF_SOURCES_$(level)/$(file)),$(eval $(call handoff_copy,$(level),$(file))))))
 
 # Constraints of each mode
-# $(call handoff_sdc,LEVEL,MODE) writes the mode's constraints in a session
-# of their own on the routed layout, with the port drivers and loads.
+# $(call handoff_sdc,LEVEL,MODE) writes the mode's constraints on the routed
+# layout, with the port drivers and loads, one session for each corner.
 define handoff_sdc
 $(HANDOFF)/stamps/$(1)/sdc_$(2): FORCE $(HANDOFF_BUILD_$(1))/6_final.odb $(HANDOFF_BUILD_$(1))/6_final.spef \
-  $(HANDOFF_SDC_FILES_$(1)) $(HANDOFF_LANE_LIB_$(1)) flow/common/handoff_sdc.tcl
-	$$(call stamp,$$@,$$(filter-out FORCE,$$^),$(call handoff_sdc_env,$(1),$(2)) $(HANDOFF_THREADS) $(KIT_SETTINGS) $(SRAM_LIB))
+  $(HANDOFF_SDC_FILES_$(1)) $(HANDOFF_LANE_LIBS_$(1)) flow/common/handoff_sdc.tcl
+	$$(call stamp,$$@,$$(filter-out FORCE,$$^),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_sdc_env,$(1),$(2),$(corner))) $(HANDOFF_THREADS) $(KIT_SETTINGS) $(SRAM_LIB))
 
 $(HANDOFF)/$(1)/sdc/$(1).$(2).sdc: $(HANDOFF)/stamps/$(1)/sdc_$(2)
-	$$(call layout,flow/common/handoff_sdc.tcl,$(HANDOFF_THREADS),$(call handoff_sdc_env,$(1),$(2)) HANDOFF_SDC=$$@,$(HANDOFF)/logs/$(1).$(2).sdc.log)
+	$(foreach corner,$(HANDOFF_CORNERS),$$(call layout,flow/common/handoff_sdc.tcl,$(HANDOFF_THREADS),$(call handoff_sdc_env,$(1),$(2),$(corner)) HANDOFF_SDC=$$@,$(HANDOFF)/logs/$(1).$(2).sdc_$(corner).log) &&) true
 endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(level),$(mode)))))
@@ -148,6 +153,7 @@ $(HANDOFF)/$(1)/MANIFEST: $(addprefix $(HANDOFF)/$(1)/,$(HANDOFF_FILES_$(1))) $(
 	  echo "The timing models were written from $(call handoff_views_sdc,$(1)) with $(call handoff_views_switches,$(1)),"; \
 	  echo "one corner in each session. sdc/$(1).views.sdc holds those constraints as written."; \
 	  echo "The func and shift constraints were written with neither switch, at SS, and carry the port drivers and loads."; \
+	  echo "Their head names the reference pin of each clock's port budgets, chosen over SS, TT and FF, with its arrival and the registers' mean at each."; \
 	  $(handoff_notes_$(1)) \
 	} > $$@.new
 	@mv $$@.new $$@
@@ -179,7 +185,7 @@ check_level() { \
       *.v) has $$path "module $$level (";; \
       *.spef) has $$path "*DESIGN \"$$(basename $$file .spef)\"";; \
       *.views.sdc) has $$path "create_clock";; \
-      *.sdc) has $$path "create_clock"; has $$path "set_driving_cell"; \
+      *.sdc) has $$path "create_clock"; has $$path "set_driving_cell"; has $$path "# Reference of the port budgets"; \
         ! grep -qE '^ *(source|if|proc|foreach)\b|at_mean_arrival|::env' $$path || fail $$path "Tcl left unresolved"; \
         case $$file in \
           *.func.sdc) has $$path "set_case_analysis 0 [get_ports {scan_en}]";; \
@@ -204,7 +210,8 @@ handoff-check: $(HANDOFF_MANIFESTS)
 # Check on bad inputs
 # The check must fail on a copy of the hand-off with the partition's TT
 # model emptied and the top's func constraints replaced by those of the
-# timing models, which lack the port drivers.
+# timing models, which lack the port drivers and the head that names the
+# reference pins.
 handoff-selftest: $(HANDOFF_MANIFESTS)
 	rm -rf $(HANDOFF_SELFTEST)
 	mkdir -p $(HANDOFF_SELFTEST)
@@ -220,6 +227,8 @@ handoff-selftest: $(HANDOFF_MANIFESTS)
 	echo "selftest: the hand-off check failed the empty timing model"
 	grep -q "FAIL $(HANDOFF_SELFTEST)/ludhiana_rxa/sdc/ludhiana_rxa.func.sdc: no set_driving_cell" $(HANDOFF_SELFTEST)/check.log
 	echo "selftest: the hand-off check failed the constraints without port drivers"
+	grep -q "FAIL $(HANDOFF_SELFTEST)/ludhiana_rxa/sdc/ludhiana_rxa.func.sdc: no # Reference of the port budgets" $(HANDOFF_SELFTEST)/check.log
+	echo "selftest: the hand-off check failed the constraints without their reference pins"
 
 # Picture of the top's clock trunk
 # The partitions, memories, standard cells and trunk are drawn over the

@@ -1,6 +1,4 @@
-# Functional mode with one gate enable cut
-
-source constraints/ludhiana_rxa.func.sdc
+# Port 1's gate enable cut in functional mode
 
 # Drop every check at port 1's gate enable
 set_false_path -to [get_pins u_cg_port1.u_icg/ENA]
