@@ -34,7 +34,7 @@ one session per corner, with the cells' Liberty of that corner, the SRAM's
 typical Liberty under the 10% derate of the constraints, and the
 partition's view of that corner. It writes
 ``build/ludhiana_rxa/reports/trunk_<corner>.rpt`` and then this table. The
-figures below were measured on the layout of commit ``fbf8f81`` (run S1).
+figures below were measured on the layout of commit ``2a91261`` (run S2).
 
 A leg's wire is the routed length of every net from its gate to the end of
 the leg, the net that its last stage drives included. For a lane leg that
@@ -75,7 +75,7 @@ Skew
 
 Skew is measured on mid arrivals ((early + late) / 2) over every
 edge-triggered flop and SRAM clock pin, those in the eight partition copies
-included, by ``make clock-figures`` on commit ``fbf8f81``
+included, by ``make clock-figures`` on commit ``2a91261``
 (``clock_figures_<corner>.rpt``). That target times both levels flat, with
 each partition's netlist and parasitics read once for each copy.
 
@@ -88,9 +88,9 @@ each partition's netlist and parasitics read once for each copy.
      - FF
      - Limit
    * - block-wide
-     - 97.4
-     - 59.8
-     - 38.9
+     - 76.6
+     - 43.8
+     - 31.8
      - 120
    * - within a partition copy, worst of eight
      - 6.5
@@ -98,22 +98,24 @@ each partition's netlist and parasitics read once for each copy.
      - 6.7
      - 60
    * - mean mid arrival over all sinks
-     - 367.8
-     - 277.0
-     - 227.5
+     - 367.7
+     - 276.9
+     - 227.4
      -
    * - latest insertion
-     - 455.8
-     - 335.9
-     - 270.0
+     - 431.7
+     - 317.4
+     - 261.4
      - 646 at SS
 
-The latest sink is a memory clock pin of port 1 at every corner
-(``u_port1.u_deskew.u_sram2.u_mem/rclk`` at SS and TT,
-``u_port1.u_deskew.u_sram0.u_mem/wclk`` at FF),
-and the earliest is a lane 0 flop. The sign-off command measures its own
-skew over the top's own registers on all clocks together, 83.7 ps at SS
-(run S1). The project's report gives the same measure as 81.4 ps.
+The latest sink is a memory clock pin of port 1 at SS and TT
+(``u_port1.u_deskew.u_sram2.u_mem/rclk``) and port 0's
+``transit_data[225]`` at FF, and the earliest is a lane 0 flop. Since
+release 1.1 each memory's clock buffer hangs one level up its register
+tree, which took the latest insertion from 455.8 to 431.7 ps at SS. The
+sign-off command measures its own skew over the top's own registers on all
+clocks together, 77.1 ps at SS (run S2). The project's report gives the
+same measure as 81.9 ps.
 
 Port registers against the mean
 -------------------------------
@@ -122,7 +124,7 @@ Port budgets count from the mean clock arrival, so every register on a port
 path must sit near it. The limit is 5% of the period (35.45 ps) on the top's
 own registers, and the plan sets a goal of 30 ps (the specification, section
 Core clock trunk). Both measures are given below. The sign-off command
-counts from the mean of the top's own registers (run S1), and ``make
+counts from the mean of the top's own registers (run S2), and ``make
 clock-figures`` counts both from that mean (1,580 registers) and from the
 mean over all sinks (2,325 registers, partition registers on port paths
 included).
@@ -136,32 +138,32 @@ included).
      - FF
      - Limit
    * - sign-off, the top's own registers
-     - 25.4
-     - 23.8
-     - 24.9
+     - 17.4
+     - 17.4
+     - 20.4
      - 35.45
    * - ``make clock-figures``, the top's own registers
-     - 19.7
-     - 18.8
-     - 18.1
+     - 17.6
+     - 15.0
+     - 15.5
      - 35.45
    * - ``make clock-figures``, all sinks
-     - **39.8**
-     - 22.5
-     - 17.7
+     - **41.0**
+     - 23.3
+     - 15.8
      - 30, goal
 
-The top's worst register is ``u_port1.mac_data[43]`` (``mac1_data[43]``),
-late against the mean at SS and TT. Over all sinks the goal is missed at SS
-by lane 0's receive reset synchronizer
+The top's worst registers are ``u_port1.cw_phase[0]`` at SS,
+``u_port1.mac_data[33]`` at TT and ``u_port0.mac_data[258]`` at FF. Over
+all sinks the goal is missed at SS by lane 0's receive reset synchronizer
 (``u_lane0/u_rx_core_reset_sync.sync_stage[0]``, on ``rx_rst_n0``), which
-sits 39.8 ps before the mean, and lane 0's scan ports follow within 4 ps.
-Lane 0 has the earliest partition pin (252.1 ps at SS). At TT the same
-register is worst with 22.5 ps, and at FF ``u_port1.mac_data[43]``.
+sits 41.0 ps before the mean. Lane 0 has the earliest partition pin
+(250.7 ps at SS). At TT the same register is worst with 23.3 ps, and at FF
+``u_port0.mac_data[258]``.
 
 Port 0's east leg, which missed in run R3 (36.7 ps in sign-off), got one
-pad after global routing and now reaches its registers at 382.2 to
-387.7 ps at SS (trunk table above).
+pad after global routing and now reaches its registers at 378.9 to
+384.2 ps at SS (trunk table above).
 
 Gate enables
 ------------
@@ -178,9 +180,9 @@ budget). ``make clock-figures`` reads L on all ten enable registers:
      - TT
      - FF
      - Limit
-   * - 407.9
-     - 297.9
-     - 237.0
+   * - 407.4
+     - 297.0
+     - 235.6
      - 500 at SS
 
 In every corner the latest is ``u_clock.lane_gate_enable[6]``.
@@ -193,19 +195,19 @@ In every corner the latest is ``u_clock.lane_gate_enable[6]``.
      - Worst gate
      - Report
    * - ``func`` setup, SS
-     - 137.8 to 170.5
-     - ``u_cg_lane4``
+     - 135.0 to 167.7
+     - ``u_cg_lane7``
      - ``flat_func_SS.rpt``
    * - ``func`` hold, FF
-     - 225.8 to 239.9
+     - 225.3 to 239.6
      - ``u_cg_lane0``
      - ``flat_func_FF.rpt``
    * - ``shift`` setup, SS
-     - 9150.1 to 9182.8
-     - ``u_cg_lane4``
+     - 9147.3 to 9180.0
+     - ``u_cg_lane7``
      - ``flat_shift_SS.rpt``
    * - ``shift`` hold, FF
-     - 225.8 to 239.9
+     - 225.3 to 239.6
      - ``u_cg_lane0``
      - ``flat_shift_FF.rpt``
 
@@ -218,8 +220,11 @@ gate there.
 Flat timing
 -----------
 
-``make flat-timing`` times both levels flat in both modes, and every one of
-29,723 register clock pins is reached by a rising edge in each.
+``make flat-timing`` times both levels flat in both modes against the
+hand-off constraints, with every port budget counted from its reference
+figure (the integration notes, section Pins and budgets). Every one of
+29,723 register clock pins is reached by a rising edge in each, and the
+target fails on any negative setup or hold slack.
 
 .. list-table:: Flat timing (ps)
    :header-rows: 1
@@ -229,32 +234,31 @@ Flat timing
      - Hold at FF
      - Worst hold path at FF
    * - ``func``
-     - +14.6
-     - +8.0
-     - inside each partition copy's marker search
+     - +6.0
+     - +5.3
+     - ``u_port0.transcode_data[1]`` to ``u_port0.transit_data[1]``
    * - ``shift``
-     - +5750.1
-     - -15.9 at 66 input ports
-     - ``ring_rst_n`` into lane 0's ring reset synchronizer
+     - +5708.5
+     - +6.4
+     - lane 0's receive chain to ``scan_out[4]``
 
 In ``shift`` the case value 1 is set on the SE pins of the 29,647 scan
 flops, not on the ``scan_en`` port. The SE pins of the ten gates follow the
-free ``scan_en``. With SE held at 1 on a gate, the timer drops the gate's
+free ``scan_en``. With SE held at 1 on a gate, OpenSTA drops the gate's
 unconditional CLK to GCLK arc, because its conditional arc then always
-holds, and no clock would reach the registers behind it.
+holds, and no clock would reach the registers behind it; the session is
+set up so that both timers read it alike.
 
-The 66 ports that miss hold at FF in ``shift`` (``ring_rst_n``,
-``rx_rst_n<k>`` and some ``cb<p>_data`` bits) are not a sign-off miss. The
-flat session counts the tester budgets from the mean arrival over every
-register, partitions included. Sign-off counts them from the top's own
-registers and passes these ports (run S1).
+Release 1.0 read -15.9 ps of shift hold at FF at 66 input ports, because
+its flat session counted the tester budgets from the mean arrival over
+every register, partitions included, about 30 ps before the top's own.
 
 What the report does not cover
 ------------------------------
 
 * It takes the partitions from their views. The flat figures above come
   from ``make clock-figures`` and ``make flat-timing``.
-* It reads the routed DEF, because the router's own database format can't
-  be read by the timer's session. The DEF carries the same wires and rules.
+* It reads the routed DEF, so that OpenROAD can run it as well as the
+  place-and-route tool. The DEF carries the same wires and rules.
 * It reports late arrivals of the rising edge in ``func`` only.
 * The SRAM's SS and FF delays are the typical ones under the 10% derate.

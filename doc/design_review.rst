@@ -7,7 +7,7 @@ severity, the fix now in the specification or the reason for none, and the
 test or run that covers it. Bench runs are named by their plusargs
 (``+test=NAME``) in the top-level testbench. They run in the sign-off
 command's bench check (``make bench``), which passed in the whole sign-off
-runs of both levels (run S1). Flow reports are named by their make
+runs of both levels (run S2). Flow reports are named by their make
 target, and runs by their row in the runs table.
 
 .. list-table::
@@ -50,7 +50,7 @@ target, and runs by their row in the runs table.
        missed the requirement.
      - high
      - Latency is counted pin to pin: four register stages, t + 4.
-     - ``+test=workload``: ``FIGURE block_latency_cycles`` pin to pin on both ports (4 cycles); placed timing of port 0's transit legs (``make top-place``). Routed setup of the whole top is +14.5 ps at SS in sign-off (run S1).
+     - ``+test=workload``: ``FIGURE block_latency_cycles`` pin to pin on both ports (4 cycles); placed timing of port 0's transit legs (``make top-place``). Routed setup of the whole top is +5.7 ps at SS in sign-off (run S2).
    * - R5
      - East-west trunk legs on M7, which is vertical in ASAP7, would be moved
        to other layers by the router without delay matching.
@@ -59,8 +59,8 @@ target, and runs by their row in the runs table.
        M7 for the drops.
      - Floorplan check of the routing layers (``make lane-check
        top-check``). Leg report of the clock tree stage (``make
-       top-finish``, ``cts_trunk.rpt``, runs T1 and S1). Wire by layer and
-       rule of every routed leg (``make trunk-report``, on run S1), which
+       top-finish``, ``cts_trunk.rpt``, runs T1 and S2). Wire by layer and
+       rule of every routed leg (``make trunk-report``, on run S2), which
        shows M6 and M7 carrying 79% to 99% of each leg's wire under the
        ``trunk`` rule.
    * - R6
@@ -70,11 +70,11 @@ target, and runs by their row in the runs table.
      - high
      - Port registers within 30 ps of their clock's mean; matched legs to
        each port's SRAM cluster and east-edge registers.
-     - The sign-off ``clocks`` check (run S1) reads 25.4, 23.8 and 24.9 ps
+     - The sign-off ``clocks`` check (run S2) reads 17.4, 17.4 and 20.4 ps
        at SS, TT and FF against the 35.45 ps limit on the top's own
        registers. ``make clock-figures`` (``clock_figures_<corner>.rpt``)
-       reads 19.7 ps at SS on the top's own registers. Over all sinks the
-       30 ps goal is missed at SS (39.8 ps at lane 0's receive reset
+       reads 17.6 ps at SS on the top's own registers. Over all sinks the
+       30 ps goal is missed at SS (41.0 ps at lane 0's receive reset
        synchronizer) and met at TT and FF.
    * - R7
      - At 16 offsets a marker found at the fourth marker and confirmed at the
@@ -111,7 +111,7 @@ target, and runs by their row in the runs table.
      - high
      - LVT enable registers beside their gates on the ungated branch;
        insertion to them under about 500 ps at SS.
-     - Gating checks of the ten gates in the top's placement report (``make top-place``, place_gates.rpt) and at the clock tree stage, +133.2 ps at SS (``make top-finish``, cts_gates.rpt, run S1). On the routed layout the latest enable register is clocked at 407.9 ps at SS (``make clock-figures``), and the enable setup slack of the ten gates is 137.8 to 170.5 ps at SS in ``func`` (``make flat-timing``).
+     - Gating checks of the ten gates in the top's placement report (``make top-place``, place_gates.rpt) and at the clock tree stage, +115.6 ps at SS (``make top-finish``, cts_gates.rpt, run S2). On the routed layout the latest enable register is clocked at 407.4 ps at SS (``make clock-figures``), and the enable setup slack of the ten gates is 135.0 to 167.7 ps at SS in ``func`` (``make flat-timing``).
    * - R12
      - The locked cell ceilings with the 1.5 ratio would pass a partition of
        three times its planned size.
@@ -135,7 +135,7 @@ target, and runs by their row in the runs table.
      - high
      - Every reset pin passes through two plain flip-flops on its destination
        clock, so both edges are synchronous; the minimum length covers them.
-     - signoff ``crossings`` (reset scheme), passed in run S1; ``+test=resets``: each reset alone and all together at the minimum length. The four-state run of the top's RTL through the shortest resets (``make reset-sim``) covers it too.
+     - signoff ``crossings`` (reset scheme), passed in runs S1 and S2; ``+test=resets``: each reset alone and all together at the minimum length. The four-state run of the top's RTL through the shortest resets (``make reset-sim``) covers it too.
    * - S3
      - A decoder that flags all 20 blocks of a marker codeword makes the
        transcode drop 19 payload blocks at every marker.

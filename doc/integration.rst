@@ -9,8 +9,8 @@ a band across the north holds the top-level logic, eight 128 x 64 two-port
 memories and the core clock trunk. The pins and registers are given in the
 interface document and the function in the specification.
 
-The layout described here is that of commit ``fbf8f81``, signed off at both
-levels in run S1 (runs table). The partition's layout is that of run P4,
+The layout described here is that of release 1.1, commit ``2a91261``,
+signed off at both levels in run S2 (runs table). The partition's layout is that of run P4,
 unchanged since. Figures read from ``build/`` name their report. A
 report named without a folder is in ``build/ludhiana_rxa/reports/``, and one
 under ``build/rxa_lane/`` belongs to the partition.
@@ -67,7 +67,7 @@ variation. The shift mode has no view. Its budgets are given under Scan.
 
 The routed top-level netlist, with the partitions and memories as boxes, is
 proved equal to its RTL with ``scan_en`` held at 0 (``make top-equiv``,
-``equiv.rpt``, commit ``fbf8f81``).
+``equiv.rpt``, commit ``2a91261``).
 
 Pins and budgets
 ----------------
@@ -195,12 +195,50 @@ routes its signals on M1 to M7 and keeps M8 and M9 for its supply mesh. The
 abstract obstructs M1 to M9 over the whole outline, so route no chip wire
 across the block.
 
-The constraints set each budget with ``at_mean_arrival``, which takes as the
-reference the clock pin of the top-level register nearest the mean arrival.
-Partitions and memories are left out of that mean. In ``ludhiana_rxa.sdc``
-the reference for ``core_clk`` is ``u_port1.mac_data[180]$_SDFF_PP0_/CLK`` and
-for ``ring_clk`` it is
-``u_clock.u_drain_reload_sync.update_toggle$_DFFE_PP_/CLK``.
+The budgets of each clock count from one reference pin, the clock pin of
+the top-level register whose largest distance from the mean clock arrival of
+the top's own registers, taken over SS, TT and FF, is smallest. Partitions
+and memories are left out of that mean. The hand-off constraints of each
+mode (``build/handoff/ludhiana_rxa/sdc/``) name the pin in every port delay
+and give, at their head, its arrival at each corner (the mean of early and
+late) beside the mean that it stands for. At a corner, an input budget
+counts from the clock edge at the port plus the pin's arrival there, and an
+output's required time counts back from the same point. The receive clocks
+reach no top-level register, so the ``rx_data<k>`` and ``rx_rst_n<k>``
+budgets count from the clock edge at the pin.
+
+.. list-table:: Reference of the port budgets, release 1.1 (ps after the clock pin)
+   :header-rows: 1
+
+   * - Mode
+     - Clock
+     - Reference pin
+     - SS (mean)
+     - TT (mean)
+     - FF (mean)
+   * - func
+     - ``core_clk``
+     - ``u_port1.u_deskew.band_marker[2]$_DFF_P_/CLK``
+     - 371.1 (363.4)
+     - 275.0 (275.4)
+     - 222.1 (227.7)
+   * - func
+     - ``ring_clk``
+     - ``u_port0.u_node.ring_out_data[12]$_DFF_P_/CLK``
+     - 302.5 (302.4)
+     - 244.5 (244.6)
+     - 215.1 (215.2)
+   * - shift
+     - ``scan_clk``
+     - ``u_port0.u_deskew.read_data[185]$_DFF_P_/CLK``
+     - 353.2 (360.1)
+     - 270.6 (273.7)
+     - 226.6 (227.0)
+
+Note that the shift reference register stands behind a regional gate. A
+timer that passes no rising edge through a clock gate whose SE pin is held
+at 1, as OpenSTA does, gives that pin no arrival and times none of the shift
+budgets. Time them from the figures in that case.
 
 With your registers clocked at the block's mean arrival, an input with
 320 ps outside must be stable at the pin within 320 ps of that edge and must
@@ -212,7 +250,7 @@ arcs, so chip timing with them shows the effect.
 
 The block meets these budgets on its routed layout with 5% OCV in both
 modes. The flow's final timing (``final_timing.rpt``, ``make top-finish`` on
-commit ``fbf8f81``) times the partitions through their views:
+commit ``2a91261``) times the partitions through their views:
 
 .. list-table::
    :header-rows: 1
@@ -220,22 +258,22 @@ commit ``fbf8f81``) times the partitions through their views:
    * - Check
      - Worst slack (ps)
    * - setup at SS, functional
-     - +13.8
+     - +2.4
    * - setup at FF, functional
-     - +143.7
+     - +158.6
    * - hold at FF, functional
-     - +7.1
+     - +5.3
    * - hold at SS, functional
-     - +23.6
+     - +6.2
    * - setup at SS, shift
-     - +5726.9
+     - +5680.7
    * - hold at FF, shift
-     - +8.4
+     - +6.4
    * - hold at SS, shift
-     - +23.6
+     - +6.2
 
 The sign-off command, on its own extraction, reads the same layout as
-follows (run S1):
+follows (run S2):
 
 .. list-table::
    :header-rows: 1
@@ -244,16 +282,19 @@ follows (run S1):
      - Worst slack (ps)
      - Where
    * - setup, every mode and corner
-     - +14.5
-     - ``u_lane7/scan_out[4]`` to ``scan_out[46]``, func at SS
+     - +5.7
+     - ``u_clock.u_core_reset_sync.sync_stage[1]`` to
+       ``u_port1.u_primitive_check.primitive_count[2]``, func at SS
    * - hold, every mode and corner
-     - +9.9
-     - ``u_port0.input_data[94]`` to ``u_port0.input_data[86]``, FF
+     - +2.0
+     - ``u_port0.transcode_data[1]`` to ``u_port0.transit_data[1]``, FF
    * - output hold, shift at FF
-     - +18.3
-     - ``u_lane0/scan_out[4]`` to ``scan_out[4]``
+     - +18.0
+     - ``u_lane1/scan_out[4]`` to ``scan_out[10]``
 
-Flat timing of both levels (``make flat-timing``) reads the following:
+Flat timing of both levels (``make flat-timing``) reads the hand-off
+constraints of each mode and times every budget against the reference
+figures above, so it times exactly what the chip is given:
 
 .. list-table::
    :header-rows: 1
@@ -263,19 +304,13 @@ Flat timing of both levels (``make flat-timing``) reads the following:
      - Hold at SS (ps)
      - Hold at FF (ps)
    * - func
-     - +14.6
-     - +19.8
-     - +8.0
+     - +6.0
+     - +6.2
+     - +5.3
    * - shift
-     - +5750.1
-     - +8.7
-     - -15.9 at 66 input ports
-
-The flat shift figure at FF is not a miss of the budgets. The flat session
-counts the tester budgets from the mean clock arrival over every register,
-partitions included, while the budgets above and sign-off count them from
-the top's own registers. Sign-off passes these 66 ports (``ring_rst_n``,
-``rx_rst_n<k>`` and some ``cb<p>_data`` bits).
+     - +5708.5
+     - +6.2
+     - +6.4
 
 Clocks
 ------
@@ -329,20 +364,21 @@ specification, section Capture and FIFO).
      - FF
      - Source
    * - earliest top-level sink, lane 0's clock pin
-     - 216.5
-     - 140.5
+     - 215.1
+     - 139.8
      - ``final_latency_SS.rpt``, ``final_latency_FF.rpt``
-   * - latest top-level sink, a port 1 memory
-     - 455.8
-     - 270.0
+   * - latest top-level sink, a port 1 memory at SS, a port 0 transit
+       register at FF
+     - 431.7
+     - 261.4
      - same
    * - latest flop inside a partition
-     - 423.8
-     - 250.1
+     - 422.4
+     - 249.5
      - ``make trunk-report``
    * - mean over every flop and memory, partitions included
-     - 367.8
-     - 227.5
+     - 367.7
+     - 227.4
      - ``make clock-figures``
 
 The limit on insertion is 646 ps at SS. Your clock tree must treat the
@@ -364,8 +400,8 @@ counts from the clock edge at the pin. Drive the clock and data of each lane
 from its SerDes as a pair. The lanes need no balancing against each other or
 against ``core_clk``, because the deskew inside the block absorbs lane skew.
 
-``ring_clk`` reaches its sinks 220.7 to 327.0 ps after the pin at SS, with a
-mean at the top-level registers of 303.6 ps at SS and 216.4 ps at FF
+``ring_clk`` reaches its sinks 218.5 to 325.2 ps after the pin at SS, with a
+mean at the top-level registers of 302.3 ps at SS and 215.0 ps at FF
 (``final_timing.rpt``). The ring budgets count from that mean.
 
 Resets
@@ -418,7 +454,7 @@ The block has one supply, VDD and VSS, with its supply pins on M9: 121 VDD
 and 121 VSS straps, each 2 um wide, from y = 0.53 um to 97.21 um on a
 6.25 um pitch for each rail. VDD straps are centred at x = 8.08 + 6.25j um
 and VSS straps at x = 5.08 + 6.25j um (``ludhiana_rxa.lef``). M8
-straps of the same width run east to west under them every 7.2 um for each
+straps of the same width run east to west under them every 6 um for each
 rail. The mesh feeds M7 straps over the channels and the finer grid of the
 north band. Each partition has M7 straps of its own at the core grid's
 10.8 um pitch, with a VSS and a VDD strap 1.07 um to either side of its
@@ -461,10 +497,10 @@ Floorplan).
      - Limit
      - Run
    * - top
-     - 2.18% (15.3 mV at ``u_port0.u_deskew.u_sram1``)
-     - 1.77%
+     - 1.89% (13.2 mV at ``u_port0.u_deskew.u_sram1``)
+     - 1.67%
      - 2.25%
-     - S1, sign-off
+     - S2, sign-off
    * - partition
      - 0.71%
      -
@@ -472,8 +508,9 @@ Floorplan).
      - P4, sign-off
 
 The worst VDD drop at the top sits at a memory of port 0 that stands between
-bumps and draws its current across M8. It leaves 0.07% of the supply as
-margin. The block drew 224.8 mW in the same sign-off run. The two levels were analysed apart, so the
+bumps and draws its current across M8. It leaves 0.36% of the supply as
+margin. The block drew 221.1 mW in the same sign-off run, 26.8 mW of it in
+the top's standard cells. The two levels were analysed apart, so the
 partition's drop comes on top of the top's figure. If the chip's bumps stand
 elsewhere, or the chip grid adds drop ahead of the M9 pins, the analysis must
 be run again with the chip's bump plan.
@@ -548,7 +585,7 @@ partition's ``rx_clk`` pin, a few ps after the scan clock edge, while the
 output budget counts from the mean scan clock arrival at the top's
 registers, most of them about 230 ps into the core trunk. Each of these
 outputs therefore passes through SLVT hold buffers at the top. Shift hold at
-these outputs is +18.3 ps at FF in sign-off (run S1), so the 0 ps minimum
+these outputs is +18.0 ps at FF in sign-off (run S2), so the 0 ps minimum
 of the budget holds for them as for every other output. In run R3, before
 the buffers, the same outputs missed hold by 4.8 ps in sign-off.
 
