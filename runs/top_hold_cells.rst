@@ -133,6 +133,12 @@ What remains
 * Clocking the ``cb`` input registers early within the port register limit
   was not tried.
 
+What each change cost in setup: H1's HB cells on the receive chains' scan
+outputs took the flow's SS setup from +13.8 to +1.1 ps there; H2 won it
+back to +7.8 ps by turning them into SLVT buffers; H3's memory clocks moved
+the worst setup path to port 0's ``cb`` inputs, +2.4 ps in the flow and
++5.7 ps at sign-off, where 1.0 read +14.5 ps.
+
 Results
 -------
 
