@@ -1,3 +1,74 @@
+S2 and S3: release 1.1
+======================
+
+Run S2 recorded both levels at commit ``2a91261``, in the working checkout,
+one level after the other:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - rxa_lane
+     - ludhiana_rxa
+   * - ``--record``
+     - SIGNOFF PASS, 27 checks, 12 min 38 s
+     - SIGNOFF PASS, 29 checks, 25 min 38 s
+
+A first recorded run of the top, made before the partition's and written
+to another folder, ended SIGNOFF FAIL on its ``levels`` check alone, which
+reads the partition's result from ``build/signoff_runs/rxa_lane``; its
+power also left out the partitions' 100.9 mW. The top's run was made again
+after the partition's, into the folders that the configuration names.
+
+Release 1.1 is built from commit ``5090e88``, whose later commits change
+only documents and records. A fresh clone of that commit, with ``build/``
+an empty folder, ran::
+
+  make signoff SIGNOFF_FLAGS=--release
+
+It built both levels from their sources to GDS and hand-off views in
+5 min 10 s, ran the sign-off command on each level in turn and then the
+project's scripts, and ended with status 0 after 57 min 12 s. A clean-checkout
+run of the CI entry with an empty HOME went alongside it and passed in
+23 min 54 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - rxa_lane
+     - ludhiana_rxa
+   * - ``--release``
+     - SIGNOFF PASS, 28 checks with the record compared, 17 min 55 s
+     - SIGNOFF PASS, 30 checks with the record compared, 33 min 32 s
+
+The top's routed DEF and netlist of the release build and of the CI build
+are byte for byte those of run H3, and the partition's are those of P4.
+
+The project's own scripts in the same run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Result
+   * - ``make flat-timing``
+     - passes: every register clocked, every gate enable timed and every
+       budget on the hand-off reference figures; func setup +6.0 ps at SS,
+       hold +6.2 ps at SS and +5.3 ps at FF; shift hold +6.2 ps at SS and
+       +6.4 ps at FF
+   * - ``make clock-figures``
+     - passes at SS, TT and FF: insertion 431.7 ps at SS, enable register
+       arrival 407.4 ps, skew 76.6 ps block-wide and 6.5 ps in a copy, port
+       registers 17.6 ps from the mean of the top's own registers; the
+       plan's 30 ps goal is missed at SS (41.0 ps) over all sinks
+   * - ``make trunk-report``
+     - writes ``doc/clock_trunk_table.rst``, equal to the committed table
+       but for its commit line
+   * - ``make check-routed``, ``make check-slack``, ``make gated-share``,
+       ``make handoff-check``, both equivalence proofs
+     - pass
+
 S1: release 1.0 from a clean checkout
 =====================================
 

@@ -232,6 +232,17 @@ Areas are standard-cell area, without the SRAMs and partitions.
      - 0 (router); DRC deck clean
      - 2,416 (rxa_lane), 3,982 (ludhiana_rxa)
      - top_hold_cells.rst, release.rst
+   * - S3
+     - both
+     - built from an empty build/ at 5090e88 by make signoff, release runs
+     - as S2, byte for byte
+     - +21.2 (rxa_lane), +5.7 (ludhiana_rxa)
+     - 0
+     - +8.9, +2.0
+     - 0
+     - 0 (router); DRC deck clean
+     - 2,416 (rxa_lane), 3,982 (ludhiana_rxa)
+     - release.rst
 
 Test runs that decided something are recorded beside these: ``mutants.rst``
 (M1).
