@@ -291,7 +291,7 @@ ci: bench lane lane-finish lane-equiv top top-finish top-equiv check-routed chec
 SIGNOFF_FLAGS :=
 .PHONY: signoff
 signoff: lane lane-finish lane-equiv top top-finish top-equiv check-routed check-slack gated-share \
-  handoff-check
+  handoff-check handoff-ports
 	status=0; \
 	signoff run signoff/rxa_lane.toml --out $(SIGNOFF_OUT)/rxa_lane -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/ludhiana_rxa.toml --out $(SIGNOFF_OUT)/ludhiana_rxa -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \

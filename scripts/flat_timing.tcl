@@ -123,91 +123,38 @@ if {$mode eq "shift"} {
   }
 }
 
-# Read the reference figures of the hand-off constraints
-# The comment block at their head names each clock's reference pin and its
-# mid arrival at every corner.
+# Read the stated latencies of the hand-off constraints
+# The comment block at their head gives each clock's mean latency at the
+# corner, which the port delays already hold.
 set handoff_sdc $::env(HANDOFF_SDC)
 if {![file readable $handoff_sdc]} {
   puts "flat_timing: FAIL no hand-off constraints $handoff_sdc"
   exit 1
 }
 set channel [open $handoff_sdc]
-set named {}
+set stated {}
 foreach line [split [read $channel] "\n"] {
   if {![string match #* $line]} {
     break
   }
-  if {[regexp {^# (\S+) +([A-Z]+) +(\S+) +(\S+) +(\S+)$} $line -> clock at figure clock_mean pin] && $at eq $corner} {
-    dict set named $clock [list $pin $figure $clock_mean]
-  }
-}
-close $channel
-if {![dict size $named]} {
-  puts "flat_timing: FAIL $handoff_sdc names no reference pin at $corner"
-  exit 1
-}
-
-# Put each reference pin's figure in its place
-# A delay given with -reference_pin is timed on the bare clock, from the
-# edge plus the pin's figure at this corner. An input delay grows by the
-# figure and an output delay shrinks by it, because an output's required
-# time counts back from the edge. The figure is a constant, so no derate
-# falls on it, and the timer's own way of taking a reference pin's early or
-# late arrival stays out of the result.
-set channel [open $::env(SDC)]
-set text [string map [list "\\\n" " "] [read $channel]]
-close $channel
-set referenced {}
-set rewritten {}
-set lines {}
-foreach line [split $text "\n"] {
-  if {![regexp {^set_(input|output)_delay } $line -> direction]} {
-    lappend lines $line
-    continue
-  }
-  set clock ""
-  regexp {\-clock \[get_clocks \{([^\}]+)\}\]} $line -> clock
-  if {![regexp {^(set_\S+) (-?[0-9.]+) (.*)$} $line -> command delay rest]
-      || ![regexp {^(.*) -reference_pin \[get_pins \{([^\}]+)\}\](.*)$} $rest -> before pin after]} {
-    if {[string match *-reference_pin* $line]} {
-      puts "flat_timing: FAIL can't read the reference pin in: $line"
+  if {[regexp {^# (\S+) +([A-Z]+) +(-?[0-9.]+) +([0-9]+)$} $line -> clock at value registers]} {
+    if {$at ne $corner} {
+      puts "flat_timing: FAIL $handoff_sdc states $clock at $at, not at $corner"
       exit 1
     }
-    if {$clock ne ""} {
-      dict set referenced $clock none 1
-    }
-    lappend lines $line
-    continue
+    dict set stated $clock $value
   }
-  if {$clock eq ""} {
-    puts "flat_timing: FAIL can't read the clock in: $line"
-    exit 1
-  }
-  if {![dict exists $named $clock]} {
-    puts "flat_timing: FAIL $handoff_sdc gives no figure of $clock at $corner"
-    exit 1
-  }
-  set figure [lindex [dict get $named $clock] 1]
-  if {![string is double -strict $figure]} {
-    puts "flat_timing: FAIL $handoff_sdc gives $clock at $corner no figure it can read, but $figure"
-    exit 1
-  }
-  set shift [expr {$direction eq "input" ? $figure : -$figure}]
-  lappend lines [format "%s %.4f %s%s" $command [expr {$delay + $shift}] $before $after]
-  dict set referenced $clock $pin 1
-  dict incr rewritten $clock
+}
+close $channel
+if {![dict size $stated]} {
+  puts "flat_timing: FAIL $handoff_sdc states no clock latency at $corner"
+  exit 1
 }
 set session_sdc $::env(SDC)
-if {[dict size $rewritten]} {
-  set session_sdc [file rootname $::env(REPORT)].session.sdc
-  set channel [open $session_sdc w]
-  puts -nonewline $channel [join $lines "\n"]
-  close $channel
-}
 
 # Record the reference pin of every port delay read
-# After the rewrite none may be left. A delay without one counts from the
-# clock edge at the port.
+# None may be left in the hand-off constraints. A delay without one counts
+# from the clock edge at the port.
 set applied {}
 proc record_reference {words} {
   set clock ""
@@ -235,9 +182,8 @@ foreach command {set_input_delay set_output_delay} {
 }
 
 # Read the constraints
-# They are the hand-off constraints of the mode, written on the routed top
-# with the partitions as timing models. A file with no delay to rewrite is
-# read as it stands, so that the files it sources are found beside it.
+# They are the hand-off constraints of the mode at this corner, written on
+# the routed top with the partitions as timing models.
 set ::clock_tree_built 1
 read_sdc $session_sdc
 set_propagated_clock [all_clocks]
@@ -287,55 +233,60 @@ if {[info exists flat_session_only]} {
   return
 }
 
-# Compare the reference pins with those of the hand-off constraints
-# A clock passes when every delay that named a pin named the hand-off pin
-# and was rewritten. A slack query updates the arrivals first, because the
-# pin queries below read them as they stand.
+# Compare the stated latencies with the flat mean
+# Every port delay must count from the clock edge at the port, and each
+# stated latency must be the flat mean over the top's own registers and
+# memories within 1 ps. The hand-off session times the partitions by
+# their timing models, which load the trunk a little differently. A slack
+# query updates the arrivals first.
 with_output_to_variable timing_update {
   report_worst_slack -max
 }
 set reference_rows {}
 set strays {}
-foreach clock [lsort -dictionary [lsort -unique [concat [dict keys $applied] [dict keys $named] [dict keys $referenced]]]] {
-  set left [expr {[dict exists $applied $clock] ? [lsearch -all -inline -not [dict keys [dict get $applied $clock]] none] : {}}]
-  set pins [expr {[dict exists $referenced $clock] ? [dict keys [dict get $referenced $clock]] : {}}]
-  if {[llength $left]} {
-    lappend strays "$clock counts from [join $left {, }] as read, not from a figure"
+foreach clock [lsort -dictionary [lsort -unique [concat [dict keys $applied] [dict keys $stated]]]] {
+  set pins [expr {[dict exists $applied $clock] ? [lsearch -all -inline -not [dict keys [dict get $applied $clock]] none] : {}}]
+  if {[llength $pins]} {
+    lappend strays "$clock has port delays from [join $pins {, }], not from its port"
     continue
   }
-  if {![dict exists $named $clock]} {
-    lappend strays "$clock counts from [join $pins {, }], which the hand-off constraints don't name"
+  if {![dict exists $stated $clock]} {
+    puts "flat_timing: $clock has no stated latency, its budgets count from the clock edge at the port"
+    lappend reference_rows [list $clock - - -]
     continue
   }
-  lassign [dict get $named $clock] handoff_pin figure clock_mean
-  if {$pins ne [list $handoff_pin]} {
-    lappend strays "$clock counts from [expr {[llength $pins] ? [join $pins {, }] : {no port delay}}] where the hand-off constraints name $handoff_pin"
-    continue
-  }
-  set count [expr {[dict exists $rewritten $clock] ? [dict get $rewritten $clock] : 0}]
-  set early -
-  set late -
-  set arrival -
-  if {$handoff_pin ne "none"} {
-    set early [get_property [get_pins $handoff_pin] arrival_min_rise]
-    set late [get_property [get_pins $handoff_pin] arrival_max_rise]
-    if {![string is double -strict $early] || ![string is double -strict $late] || abs($early) > 1e20 || abs($late) > 1e20} {
-      lappend strays "$clock reaches its reference pin $handoff_pin with no rising edge"
+  set times {}
+  foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    if {[llength [split $name /]] != 2} {
       continue
     }
-    set arrival [format %.1f [expr {($early + $late) / 2.0}]]
-    set early [format %.1f $early]
-    set late [format %.1f $late]
-    puts "flat_timing: $clock counts $count port delays from the edge plus $figure ps, the figure of $handoff_pin, which is at $arrival ps flat over a mean of $clock_mean ps"
-  } else {
-    puts "flat_timing: $clock has no reference pin, its budgets count from the clock edge at the port"
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late] || abs($early) > 1e20 || abs($late) > 1e20} {
+      continue
+    }
+    lappend times [expr {($early + $late) / 2.0}]
   }
-  lappend reference_rows [list $clock $handoff_pin $figure $count $early $late $arrival $clock_mean]
+  if {![llength $times]} {
+    lappend strays "$clock reaches no register of the top, but the hand-off constraints state a latency"
+    continue
+  }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set value [dict get $stated $clock]
+  lappend reference_rows [list $clock $value [format %.1f $mean] [llength $times]]
+  if {abs($mean - $value) > 1.0} {
+    lappend strays [format "%s states %.1f ps, but the flat mean over %d registers and memories of the top is %.1f ps" \
+      $clock $value [llength $times] $mean]
+    continue
+  }
+  puts [format "flat_timing: %s port delays hold %.1f ps, the flat mean over %d registers and memories of the top is %.1f ps" \
+    $clock $value [llength $times] $mean]
 }
 if {[llength $strays]} {
-  set referenced_check "FAIL [llength $strays] clocks off the hand-off reference pins, first [lindex $strays 0]"
+  set referenced_check "FAIL [llength $strays] clocks off the stated latency, first [lindex $strays 0]"
 } else {
-  set referenced_check "PASS every one of [llength $reference_rows] clocks counts its port budgets from the figure of its hand-off reference pin"
+  set referenced_check "PASS every one of [llength $reference_rows] clocks counts its port budgets from the clock port, with the latency stated within 1 ps of the flat mean"
 }
 puts "flat_timing: $referenced_check"
 
@@ -441,7 +392,7 @@ foreach row $gate_rows {
 # Write the report
 set report [open $::env(REPORT) w]
 puts $report "Flat timing of ludhiana_rxa, $mode mode at $corner, [llength $lanes] partition copies"
-puts $report "Constraints $::env(SDC), read as $session_sdc with the reference figures of $handoff_sdc"
+puts $report "Constraints $::env(SDC), with the latencies stated in $handoff_sdc"
 if {[llength [get_clocks -quiet rx_clk*]]} {
   puts $report "Receive crossings bound to one core cycle in each copy, as in the partition's constraints"
 }
@@ -456,16 +407,11 @@ foreach check {setup hold} {
   puts $report [format "%-6s %12.1f %12.1f %10d" $check $worst($check) $total($check) [llength $failing($check)]]
 }
 
-# Add the reference figures
-# Each delay that named a reference pin counts from the edge plus the
-# pin's hand-off figure at this corner. The flat arrival at the pin is
-# given beside it, and the hand-off session times the partitions by their
-# timing models.
-puts $report "\nReference figures of the port budgets at $corner, arrival of the rising edge"
-puts $report [format "%-10s %9s %7s %8s %8s %8s %8s  %s" clock figure_ps delays early_ps late_ps mid_ps mean_ps pin]
+# Add the stated latencies
+puts $report "\nStated latencies of the port budgets at $corner, mid of the rising edge"
+puts $report [format "%-10s %10s %10s %9s" clock stated_ps flat_ps registers]
 foreach row $reference_rows {
-  lassign $row clock pin figure count early late arrival clock_mean
-  puts $report [format "%-10s %9s %7s %8s %8s %8s %8s  %s" $clock $figure $count $early $late $arrival $clock_mean $pin]
+  puts $report [format "%-10s %10s %10s %9s" {*}$row]
 }
 foreach stray $strays {
   puts $report "FAIL $stray"

@@ -57,8 +57,8 @@ $(call handoff_entry,$(1),lef/$(1).lef,$(HANDOFF_BUILD_$(1))/views/$(1).lef,$(HA
 $(foreach corner,$(HANDOFF_CORNERS),
 $(call handoff_entry,$(1),lib/$(1)_$(corner).lib,$(HANDOFF_BUILD_$(1))/views/$(1)_$(corner).lib,$(HANDOFF_BUILD_$(1))/stamps/views,Timing model at $(corner)))
 $(call handoff_entry,$(1),spef/$(1).spef,$(HANDOFF_BUILD_$(1))/views/$(1).spef,$(HANDOFF_BUILD_$(1))/stamps/$(HANDOFF_NETLIST_STAGE_$(1)),Parasitics of the routed $(1))
-$(foreach mode,$(HANDOFF_MODES),
-$(call handoff_entry,$(1),sdc/$(1).$(mode).sdc,,$(HANDOFF)/stamps/$(1)/sdc_$(mode),Constraints of the $(mode) mode written on the routed layout))
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),
+$(call handoff_entry,$(1),sdc/$(1).$(mode).$(corner).sdc,,$(HANDOFF)/stamps/$(1)/sdc_$(mode),Constraints of the $(mode) mode at $(corner) written on the routed layout)))
 $(call handoff_entry,$(1),sdc/$(1).views.sdc,$(HANDOFF_BUILD_$(1))/views/$(1).sdc,$(HANDOFF_BUILD_$(1))/stamps/views,Constraints that the timing models were written with)
 endef
 
@@ -98,14 +98,22 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach file,$(HANDOFF_FILES_$(level)),\
 
 # Constraints of each mode
 # $(call handoff_sdc,LEVEL,MODE) writes the mode's constraints on the routed
-# layout, with the port drivers and loads, one session for each corner.
+# layout, with the port drivers and loads, one file and one session for
+# each corner. The first session writes them all, the others read its
+# constraints back.
+handoff_sdc_file = $(HANDOFF)/$(1)/sdc/$(1).$(2).$(3).sdc
 define handoff_sdc
 $(HANDOFF)/stamps/$(1)/sdc_$(2): FORCE $(HANDOFF_BUILD_$(1))/6_final.odb $(HANDOFF_BUILD_$(1))/6_final.spef \
   $(HANDOFF_SDC_FILES_$(1)) $(HANDOFF_LANE_LIBS_$(1)) flow/common/handoff_sdc.tcl
 	$$(call stamp,$$@,$$(filter-out FORCE,$$^),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_sdc_env,$(1),$(2),$(corner))) $(HANDOFF_THREADS) $(KIT_SETTINGS) $(SRAM_LIB))
 
-$(HANDOFF)/$(1)/sdc/$(1).$(2).sdc: $(HANDOFF)/stamps/$(1)/sdc_$(2)
-	$(foreach corner,$(HANDOFF_CORNERS),$$(call layout,flow/common/handoff_sdc.tcl,$(HANDOFF_THREADS),$(call handoff_sdc_env,$(1),$(2),$(corner)) HANDOFF_SDC=$$@,$(HANDOFF)/logs/$(1).$(2).sdc_$(corner).log) &&) true
+$(call handoff_sdc_file,$(1),$(2),$(firstword $(HANDOFF_CORNERS))): $(HANDOFF)/stamps/$(1)/sdc_$(2)
+	$(foreach corner,$(HANDOFF_CORNERS),$$(call layout,flow/common/handoff_sdc.tcl,$(HANDOFF_THREADS),$(call handoff_sdc_env,$(1),$(2),$(corner)) \
+	  HANDOFF_SDC=$(call handoff_sdc_file,$(1),$(2),$(corner)),$(HANDOFF)/logs/$(1).$(2).sdc_$(corner).log) &&) true
+
+$(foreach corner,$(wordlist 2,$(words $(HANDOFF_CORNERS)),$(HANDOFF_CORNERS)),$(call handoff_sdc_file,$(1),$(2),$(corner))): \
+  $(call handoff_sdc_file,$(1),$(2),$(firstword $(HANDOFF_CORNERS)))
+	test -s $$@
 endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(level),$(mode)))))
@@ -152,8 +160,8 @@ $(HANDOFF)/$(1)/MANIFEST: $(addprefix $(HANDOFF)/$(1)/,$(HANDOFF_FILES_$(1))) $(
 	  echo "A run is the start of the content stamp of the build stage that wrote the file."; \
 	  echo "The timing models were written from $(call handoff_views_sdc,$(1)) with $(call handoff_views_switches,$(1)),"; \
 	  echo "one corner in each session. sdc/$(1).views.sdc holds those constraints as written."; \
-	  echo "The func and shift constraints were written with neither switch, at SS, and carry the port drivers and loads."; \
-	  echo "Their head names the reference pin of each clock's port budgets, chosen over SS, TT and FF, with its arrival and the registers' mean at each."; \
+	  echo "The func and shift constraints were written with neither switch, one file a corner, and carry the port drivers and loads."; \
+	  echo "Their port delays count from the clock ports, with each clock's mean register latency at that corner, which their head states."; \
 	  $(handoff_notes_$(1)) \
 	} > $$@.new
 	@mv $$@.new $$@
@@ -187,9 +195,12 @@ check_level() { \
       *.views.sdc) has $$path "create_clock";; \
       *.sdc) has $$path "create_clock"; has $$path "set_driving_cell"; has $$path "# Reference of the port budgets"; \
         ! grep -qE '^ *(source|if|proc|foreach)\b|at_mean_arrival|::env' $$path || fail $$path "Tcl left unresolved"; \
+        ! grep -q -- '-reference_pin' $$path || fail $$path "a port delay names a reference pin"; \
+        corner=$$(basename $$file .sdc); corner=$${corner##*.}; \
+        grep -qE "^# [a-z_0-9]+ +$$corner +-?[0-9.]+ +[0-9]+$$" $$path || fail $$path "no latency stated at $$corner"; \
         case $$file in \
-          *.func.sdc) has $$path "set_case_analysis 0 [get_ports {scan_en}]";; \
-          *.shift.sdc) has $$path "set_case_analysis 1 [get_ports {scan_en}]";; \
+          *.func.*.sdc) has $$path "set_case_analysis 0 [get_ports {scan_en}]";; \
+          *.shift.*.sdc) has $$path "set_case_analysis 1 [get_ports {scan_en}]";; \
         esac;; \
     esac; \
   done; \
@@ -209,26 +220,81 @@ handoff-check: $(HANDOFF_MANIFESTS)
 
 # Check on bad inputs
 # The check must fail on a copy of the hand-off with the partition's TT
-# model emptied and the top's func constraints replaced by those of the
-# timing models, which lack the port drivers and the head that names the
-# reference pins.
-handoff-selftest: $(HANDOFF_MANIFESTS)
+# model emptied and the top's func constraints at SS replaced by those of
+# the timing models, which lack the port drivers, the stated latencies and
+# the head. The port check must fail on the top's func constraints at SS
+# with false paths from cb0_data[0] and to mac1_data[3]. The constraint
+# sessions must fail at TT on the top's func constraints with the sign-off
+# procedures' mean taken 1 ps late, and with one port delay continued on a
+# second line ahead of its reference pin, which the rewrite would miss.
+HANDOFF_SELFTEST_ENV = $(call handoff_sdc_env,ludhiana_rxa,func,TT) HANDOFF_WORK=$(HANDOFF_SELFTEST)/work
+handoff-selftest: $(HANDOFF_MANIFESTS) tests/cases/handoff_port_false_paths.sdc
 	rm -rf $(HANDOFF_SELFTEST)
-	mkdir -p $(HANDOFF_SELFTEST)
+	mkdir -p $(HANDOFF_SELFTEST)/work
 	cp -al $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)) $(HANDOFF_SELFTEST)/
 	rm $(HANDOFF_SELFTEST)/rxa_lane/lib/rxa_lane_TT.lib
 	touch $(HANDOFF_SELFTEST)/rxa_lane/lib/rxa_lane_TT.lib
-	rm $(HANDOFF_SELFTEST)/ludhiana_rxa/sdc/ludhiana_rxa.func.sdc
-	cp $(HANDOFF)/ludhiana_rxa/sdc/ludhiana_rxa.views.sdc $(HANDOFF_SELFTEST)/ludhiana_rxa/sdc/ludhiana_rxa.func.sdc
+	rm $(HANDOFF_SELFTEST)/ludhiana_rxa/sdc/ludhiana_rxa.func.SS.sdc
+	cp $(HANDOFF)/ludhiana_rxa/sdc/ludhiana_rxa.views.sdc $(HANDOFF_SELFTEST)/ludhiana_rxa/sdc/ludhiana_rxa.func.SS.sdc
 	@if ( $(call handoff_check,$(HANDOFF_SELFTEST)) ) > $(HANDOFF_SELFTEST)/check.log; then \
 	  cat $(HANDOFF_SELFTEST)/check.log; echo "selftest: the hand-off check passed a broken copy"; exit 1; fi
 	cat $(HANDOFF_SELFTEST)/check.log
 	grep -q "FAIL $(HANDOFF_SELFTEST)/rxa_lane/lib/rxa_lane_TT.lib: missing or empty" $(HANDOFF_SELFTEST)/check.log
 	echo "selftest: the hand-off check failed the empty timing model"
-	grep -q "FAIL $(HANDOFF_SELFTEST)/ludhiana_rxa/sdc/ludhiana_rxa.func.sdc: no set_driving_cell" $(HANDOFF_SELFTEST)/check.log
+	grep -q "FAIL $(HANDOFF_SELFTEST)/ludhiana_rxa/sdc/ludhiana_rxa.func.SS.sdc: no set_driving_cell" $(HANDOFF_SELFTEST)/check.log
 	echo "selftest: the hand-off check failed the constraints without port drivers"
-	grep -q "FAIL $(HANDOFF_SELFTEST)/ludhiana_rxa/sdc/ludhiana_rxa.func.sdc: no # Reference of the port budgets" $(HANDOFF_SELFTEST)/check.log
-	echo "selftest: the hand-off check failed the constraints without their reference pins"
+	grep -q "FAIL $(HANDOFF_SELFTEST)/ludhiana_rxa/sdc/ludhiana_rxa.func.SS.sdc: no latency stated at SS" $(HANDOFF_SELFTEST)/check.log
+	grep -q "FAIL $(HANDOFF_SELFTEST)/ludhiana_rxa/sdc/ludhiana_rxa.func.SS.sdc: no # Reference of the port budgets" $(HANDOFF_SELFTEST)/check.log
+	echo "selftest: the hand-off check failed the constraints without their stated latencies"
+	if $(call layout,scripts/handoff_ports.tcl,$(HANDOFF_THREADS),$(call handoff_ports_env,ludhiana_rxa,func,SS) \
+	  EXTRA_SDC=tests/cases/handoff_port_false_paths.sdc REPORT=$(HANDOFF_SELFTEST)/ports.rpt,$(HANDOFF_SELFTEST)/ports.log); then \
+	  echo "selftest: the port check passed two ports under false paths"; exit 1; fi
+	grep '^FAIL 2 of [0-9]* constrained ports untimed, first cb0_data\[0\] (setup and hold)$$' $(HANDOFF_SELFTEST)/ports.rpt
+	grep -q '^untimed mac1_data\[3\] (setup and hold)$$' $(HANDOFF_SELFTEST)/ports.rpt
+	echo "selftest: the port check failed the two ports under false paths"
+	cp $(HANDOFF_WORK)/ludhiana_rxa.func.sdc $(HANDOFF_SELFTEST)/work/
+	printf '%s\n' "source $(SIGNOFF_SDC_DIR)/sdc.tcl" "rename mean_clock_arrival signoff_mean_clock_arrival" \
+	  'proc mean_clock_arrival {args} { expr {[signoff_mean_clock_arrival {*}$$args] + 1.0} }' > $(HANDOFF_SELFTEST)/mean_late.tcl
+	if $(call layout,flow/common/handoff_sdc.tcl,$(HANDOFF_THREADS),$(HANDOFF_SELFTEST_ENV) SIGNOFF_SDC=$(HANDOFF_SELFTEST)/mean_late.tcl \
+	  HANDOFF_SDC=$(HANDOFF_SELFTEST)/mean_late.sdc,$(HANDOFF_SELFTEST)/mean_late.log); then \
+	  echo "selftest: the constraint session passed a mean 1 ps off the sign-off procedures'"; exit 1; fi
+	grep -q '^handoff: FAIL core_clk mean .* ps over [0-9]* registers and memories, the sign-off procedures give ' $(HANDOFF_SELFTEST)/mean_late.log
+	echo "selftest: the constraint session failed the mean 1 ps off"
+	awk '/^set_input_delay .*\[get_ports \{cb0_data\[0\]\}\]$$/ && !done { sub(/ -reference_pin /, " \\\n    -reference_pin "); done = 1 } \
+	  { print } END { exit !done }' $(HANDOFF_WORK)/ludhiana_rxa.func.sdc > $(HANDOFF_SELFTEST)/work/ludhiana_rxa.func.sdc
+	if $(call layout,flow/common/handoff_sdc.tcl,$(HANDOFF_THREADS),$(HANDOFF_SELFTEST_ENV) \
+	  HANDOFF_SDC=$(HANDOFF_SELFTEST)/continued.sdc,$(HANDOFF_SELFTEST)/continued.log); then \
+	  echo "selftest: the constraint session passed a port delay left with its reference pin"; exit 1; fi
+	grep -q '^handoff: FAIL [0-9]* of [0-9]* port delays that name a reference pin were moved to the clock port' $(HANDOFF_SELFTEST)/continued.log
+	echo "selftest: the constraint session failed the port delay left with its reference pin"
+
+# Port budgets timed with the hand-off constraints
+# Each level's constraints of each mode are read at SS and FF on the routed
+# layout, and every port with a delay must be timed at setup and hold.
+HANDOFF_REPORTS := $(HANDOFF)/reports
+HANDOFF_PORT_CORNERS := SS FF
+handoff_ports_env = LEVEL=$(1) CORNER=$(3) BUILD_DIR=$(HANDOFF_BUILD_$(1)) HANDOFF_SDC=$(call handoff_sdc_file,$(1),$(2),$(3)) \
+  LIBS="$(LIBS_$(3)) $(if $(HANDOFF_LANE_LIBS_$(1)),$(SRAM_LIB) $(filter %_$(3).lib,$(HANDOFF_LANE_LIBS_$(1))))"
+HANDOFF_PORT_REPORTS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
+  $(foreach corner,$(HANDOFF_PORT_CORNERS),$(HANDOFF_REPORTS)/$(level).$(mode).$(corner).ports.rpt)))
+
+.PHONY: handoff-ports
+handoff-ports: $(HANDOFF_PORT_REPORTS)
+	@grep -H '^PASS\|^FAIL' $^
+	@if grep -q '^FAIL' $^; then echo "handoff-ports: constrained ports left untimed"; exit 1; fi
+	@echo "handoff-ports: every constrained port of both modes timed"
+
+define handoff_ports
+$(HANDOFF_REPORTS)/$(1).$(2).$(3).ports.rpt: $(call handoff_sdc_file,$(1),$(2),$(3)) $(HANDOFF_BUILD_$(1))/6_final.odb \
+  $(HANDOFF_BUILD_$(1))/6_final.spef $(HANDOFF_LANE_LIBS_$(1)) scripts/handoff_ports.tcl
+	@mkdir -p $(HANDOFF_REPORTS)
+	rm -f $$@
+	$$(call layout,scripts/handoff_ports.tcl,$(HANDOFF_THREADS),$(call handoff_ports_env,$(1),$(2),$(3)) REPORT=$$@,$(HANDOFF)/logs/$(1).$(2).$(3).ports.log) \
+	  || grep -q '^FAIL' $$@
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_PORT_CORNERS),\
+  $(eval $(call handoff_ports,$(level),$(mode),$(corner))))))
 
 # Picture of the top's clock trunk
 # The partitions, memories, standard cells and trunk are drawn over the

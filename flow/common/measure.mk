@@ -2,22 +2,22 @@
 
 # Both levels are timed flat in one session of the place-and-route tool, the
 # partition's netlist and parasitics once for each copy. The session reads
-# the top's hand-off constraints of the mode, with each delay that names a
-# reference pin counted instead from the clock edge plus that pin's arrival
-# at the corner as the head of the file states it. The ports are then timed
-# against exactly the figures that the chip is given.
+# the top's hand-off constraints of the mode and corner, whose port delays
+# count from the clock ports with the mean latency that their head states.
+# The ports are then timed against exactly the figures that the chip is
+# given.
 MEASURE_THREADS := 4
 MEASURE_REPORTS := $(TOP_REPORTS)
 MEASURE_LOGS := $(TOP)/logs
 MEASURE_WORK := $(TOP)/measure_selftest
 MEASURE_INPUTS := $(TOP)/6_final.v $(TOP)/6_final.spef $(LANE)/6_final.v $(LANE)/6_final.spef
-measure_sdc = $(HANDOFF)/ludhiana_rxa/sdc/ludhiana_rxa.$(1).sdc
+measure_sdc = $(HANDOFF)/ludhiana_rxa/sdc/ludhiana_rxa.$(1).$(2).sdc
 
 # $(call measure_env,CORNER,MODE) gives the session's environment.
 measure_env = CORNER=$(1) MODE=$(2) LIBS="$(LIBS_$(1)) $(SRAM_LIB)" \
   TOP_NETLIST=$(TOP)/6_final.v LANE_NETLIST=$(LANE)/6_final.v \
   TOP_SPEF=$(TOP)/6_final.spef LANE_SPEF=$(LANE)/6_final.spef \
-  SDC=$(call measure_sdc,$(2)) HANDOFF_SDC=$(call measure_sdc,$(2))
+  SDC=$(call measure_sdc,$(2),$(1)) HANDOFF_SDC=$(call measure_sdc,$(2),$(1))
 
 # $(call measure_run,SCRIPT,ENVIRONMENT,LOG) runs a script and shows its
 # progress.
@@ -41,10 +41,11 @@ measure_run = $(call layout,$(1),$(MEASURE_THREADS),$(2),$(3)) \
 # both timers read the same constraints alike.
 FLAT_TIMING := $(foreach run,func_SS func_FF shift_SS shift_FF,$(MEASURE_REPORTS)/flat_$(run).rpt)
 flat-timing: $(FLAT_TIMING)
-	@if grep -H '^FAIL' $^; then echo "flat-timing: negative slack, untimed registers or gate enables, or budgets off the hand-off reference pins"; exit 1; fi
-	@echo "flat-timing: every register and gate enable timed, no negative slack, budgets on the hand-off reference pins"
+	@if grep -H '^FAIL' $^; then echo "flat-timing: negative slack, untimed registers or gate enables, or budgets off the stated latencies"; exit 1; fi
+	@echo "flat-timing: every register and gate enable timed, no negative slack, budgets on the stated latencies"
 
-$(MEASURE_REPORTS)/flat_%.rpt: $(MEASURE_INPUTS) $$(call measure_sdc,$$(firstword $$(subst _, ,$$*))) scripts/flat_timing.tcl
+$(MEASURE_REPORTS)/flat_%.rpt: $(MEASURE_INPUTS) $$(call measure_sdc,$$(firstword $$(subst _, ,$$*)),$$(lastword $$(subst _, ,$$*))) \
+  scripts/flat_timing.tcl
 	@mkdir -p $(MEASURE_REPORTS) $(MEASURE_LOGS)
 	rm -f $@
 	$(call measure_run,scripts/flat_timing.tcl,$(call measure_env,$(lastword $(subst _, ,$*)),$(firstword $(subst _, ,$*))) REPORT=$@,$(MEASURE_LOGS)/flat_$*.log) \
@@ -56,7 +57,7 @@ clock-figures: $(CLOCK_FIGURES)
 	@if grep -H '^FAIL' $^; then echo "clock-figures: limits missed"; exit 1; fi
 	@echo "clock-figures: every limit met"
 
-$(MEASURE_REPORTS)/clock_figures_%.rpt: $(MEASURE_INPUTS) $$(call measure_sdc,func) scripts/flat_timing.tcl scripts/clock_figures.tcl
+$(MEASURE_REPORTS)/clock_figures_%.rpt: $(MEASURE_INPUTS) $$(call measure_sdc,func,$$*) scripts/flat_timing.tcl scripts/clock_figures.tcl
 	@mkdir -p $(MEASURE_REPORTS) $(MEASURE_LOGS)
 	rm -f $@
 	$(call measure_run,scripts/clock_figures.tcl,$(call measure_env,$*,func) REPORT=$@,$(MEASURE_LOGS)/clock_figures_$*.log) \
@@ -72,14 +73,13 @@ $(MEASURE_REPORTS)/clock_figures_%.rpt: $(MEASURE_INPUTS) $$(call measure_sdc,fu
 # functional constraints with a false path to port 1's gate enable, and that
 # enable wired to scan_en in shift mode. The cases in tests/cases are added
 # to a copy of the hand-off constraints. Flat timing must fail on slack and
-# on reference pins with a copy of the functional hand-off constraints in
-# which mac0_data[0] keeps 700 of the 709 ps outside, cw0_data[0] must hold
-# 100 ps past the reference edge, and the core_clk delays name ring_clk's
-# reference pin. It must also fail on reference pins with the shift
-# constraints of the source, which at FF refer the tester budgets to the
-# mean over every register of the flat die.
+# on the stated latency with a copy of the functional hand-off constraints
+# at SS in which mac0_data[0] keeps 700 of the 709 ps outside, cw0_data[0]
+# must hold 1 ns past the edge, and core_clk's latency is stated 10 ps late.
+# It must also fail the shift constraints of the source, whose port delays
+# name a reference pin.
 MEASURE_CASES := tests/cases/measure_shift_gate_closed.sdc tests/cases/measure_gate_enable_false.sdc
-measure-selftest: $(MEASURE_INPUTS) $(MEASURE_CASES) $$(call measure_sdc,func) $$(call measure_sdc,shift) \
+measure-selftest: $(MEASURE_INPUTS) $(MEASURE_CASES) $$(call measure_sdc,func,SS) $$(call measure_sdc,shift,SS) \
   scripts/flat_timing.tcl scripts/clock_figures.tcl
 	@mkdir -p $(MEASURE_WORK)
 	sed 's/^ BUFx24_ASAP7_75t_SL clkbuf_0_core_clk / BUFx24_UNKNOWN clkbuf_0_core_clk /' \
@@ -112,18 +112,18 @@ measure-selftest: $(MEASURE_INPUTS) $(MEASURE_CASES) $$(call measure_sdc,func) $
 	  echo "selftest: the clock figures passed a delay cell in a clock leaf"; exit 1; fi
 	test $$(grep -c '^FAIL core_clk skew in u_lane' $(MEASURE_WORK)/delay.rpt) -eq 8
 	echo "selftest: the clock figures failed the delay cell in every copy"
-	cat $(call measure_sdc,shift) tests/cases/measure_shift_gate_closed.sdc > $(MEASURE_WORK)/shift_gate_closed.sdc
+	cat $(call measure_sdc,shift,SS) tests/cases/measure_shift_gate_closed.sdc > $(MEASURE_WORK)/shift_gate_closed.sdc
 	if $(call measure_run,scripts/flat_timing.tcl,$(call measure_env,SS,shift) SDC=$(MEASURE_WORK)/shift_gate_closed.sdc \
 	  REPORT=$(MEASURE_WORK)/closed.rpt,$(MEASURE_WORK)/closed.log); then \
 	  echo "selftest: flat timing passed a closed gate in shift mode"; exit 1; fi
 	grep -q '^FAIL [0-9]* of [0-9]* register clock pins see no rising clock edge, first u_lane3/' $(MEASURE_WORK)/closed.rpt
 	echo "selftest: flat timing failed the closed gate in shift mode"
-	if $(call measure_run,scripts/flat_timing.tcl,$(call measure_env,SS,shift) SDC=$(call measure_sdc,func) \
-	  HANDOFF_SDC=$(call measure_sdc,func) REPORT=$(MEASURE_WORK)/func_as_shift.rpt,$(MEASURE_WORK)/func_as_shift.log); then \
+	if $(call measure_run,scripts/flat_timing.tcl,$(call measure_env,SS,shift) SDC=$(call measure_sdc,func,SS) \
+	  HANDOFF_SDC=$(call measure_sdc,func,SS) REPORT=$(MEASURE_WORK)/func_as_shift.rpt,$(MEASURE_WORK)/func_as_shift.log); then \
 	  echo "selftest: flat timing passed shift mode with scan_en at 0"; exit 1; fi
 	grep -q 'FAIL the shift constraints set no case value of 1 on scan_en' $(MEASURE_WORK)/func_as_shift.log
 	echo "selftest: flat timing failed shift mode with scan_en at 0"
-	cat $(call measure_sdc,func) tests/cases/measure_gate_enable_false.sdc > $(MEASURE_WORK)/gate_enable_false.sdc
+	cat $(call measure_sdc,func,SS) tests/cases/measure_gate_enable_false.sdc > $(MEASURE_WORK)/gate_enable_false.sdc
 	if $(call measure_run,scripts/flat_timing.tcl,$(call measure_env,SS,func) SDC=$(MEASURE_WORK)/gate_enable_false.sdc \
 	  REPORT=$(MEASURE_WORK)/enable_false.rpt,$(MEASURE_WORK)/enable_false.log); then \
 	  echo "selftest: flat timing passed a gate enable without checks"; exit 1; fi
@@ -137,24 +137,23 @@ measure-selftest: $(MEASURE_INPUTS) $(MEASURE_CASES) $$(call measure_sdc,func) $
 	  echo "selftest: flat timing passed scan_en at a gate enable in shift mode"; exit 1; fi
 	grep -q 'FAIL scan_en reaches 1 pins other than .*, first u_cg_port1.u_icg/ENA' $(MEASURE_WORK)/enable_shift.log
 	echo "selftest: flat timing failed scan_en at a gate enable in shift mode"
-	sed -E -e '/\[get_ports \{mac0_data\[0\]\}\]$$/ s/^set_output_delay 390\.0000 (.* -max )/set_output_delay 700.0000 \1/' \
-	  -e '/\[get_ports \{cw0_data\[0\]\}\]$$/ s/^set_output_delay 0\.0000 (.* -min )/set_output_delay -100.0000 \1/' \
-	  $(call measure_sdc,func) | awk '/^# core_clk +SS / { core = $$6 } /^# ring_clk +SS / { ring = $$6 } \
-	    /-clock \[get_clocks \{core_clk\}\]/ { at = index($$0, "{" core "}"); if (at) { $$0 = substr($$0, 1, at) ring substr($$0, at + length(core) + 1); swapped++ } } \
-	    { print } END { exit !(core != "" && ring != "" && swapped > 0) }' > $(MEASURE_WORK)/budgets_tight.sdc
+	sed -E -e '/\[get_ports \{mac0_data\[0\]\}\]$$/ s/^set_output_delay -?[0-9.]+ (.* -max )/set_output_delay 700.0000 \1/' \
+	  -e '/\[get_ports \{cw0_data\[0\]\}\]$$/ s/^set_output_delay -?[0-9.]+ (.* -min )/set_output_delay -1000.0000 \1/' \
+	  $(call measure_sdc,func,SS) | awk '/^# core_clk +SS +[-0-9.]+ +[0-9]+$$/ { $$4 = sprintf("%.1f", $$4 + 10); moved++ } \
+	    { print } END { exit !(moved == 1) }' > $(MEASURE_WORK)/budgets_tight.sdc
 	grep -q '^set_output_delay 700.0000 .*mac0_data\[0\]' $(MEASURE_WORK)/budgets_tight.sdc
-	grep -q '^set_output_delay -100.0000 .*cw0_data\[0\]' $(MEASURE_WORK)/budgets_tight.sdc
+	grep -q '^set_output_delay -1000.0000 .*cw0_data\[0\]' $(MEASURE_WORK)/budgets_tight.sdc
 	if $(call measure_run,scripts/flat_timing.tcl,$(call measure_env,SS,func) SDC=$(MEASURE_WORK)/budgets_tight.sdc \
 	  HANDOFF_SDC=$(MEASURE_WORK)/budgets_tight.sdc REPORT=$(MEASURE_WORK)/budgets_tight.rpt,$(MEASURE_WORK)/budgets_tight.log); then \
 	  echo "selftest: flat timing passed a negative slack"; exit 1; fi
 	grep '^FAIL setup slack .*, 1 endpoints below 0 ps, worst from .* to mac0_data\[0\]$$' $(MEASURE_WORK)/budgets_tight.rpt
 	grep '^FAIL hold slack .*, 1 endpoints below 0 ps, worst from .* to cw0_data\[0\]$$' $(MEASURE_WORK)/budgets_tight.rpt
 	echo "selftest: flat timing failed the setup miss at mac0_data[0] and the hold miss at cw0_data[0]"
-	grep '^FAIL 1 clocks off the hand-off reference pins, first core_clk counts from .* where the hand-off constraints name ' \
+	grep '^FAIL 1 clocks off the stated latency, first core_clk states .* ps, but the flat mean over ' \
 	  $(MEASURE_WORK)/budgets_tight.rpt
-	echo "selftest: flat timing failed the core_clk delays that name ring_clk's reference pin"
+	echo "selftest: flat timing failed the core_clk latency stated 10 ps late"
 	if $(call measure_run,scripts/flat_timing.tcl,$(call measure_env,FF,shift) SDC=constraints/ludhiana_rxa.shift.sdc \
 	  REPORT=$(MEASURE_WORK)/source_shift.rpt,$(MEASURE_WORK)/source_shift.log); then \
-	  echo "selftest: flat timing passed port budgets off the hand-off reference pin"; exit 1; fi
-	grep '^FAIL 1 clocks off the hand-off reference pins, first scan_clk counts from ' $(MEASURE_WORK)/source_shift.rpt
-	echo "selftest: flat timing failed the port budgets off the hand-off reference pin"
+	  echo "selftest: flat timing passed port budgets from a reference pin"; exit 1; fi
+	grep '^FAIL 1 clocks off the stated latency, first scan_clk has port delays from .*, not from its port' $(MEASURE_WORK)/source_shift.rpt
+	echo "selftest: flat timing failed the port budgets from a reference pin"
