@@ -195,50 +195,60 @@ routes its signals on M1 to M7 and keeps M8 and M9 for its supply mesh. The
 abstract obstructs M1 to M9 over the whole outline, so route no chip wire
 across the block.
 
-The budgets of each clock count from one reference pin, the clock pin of
-the top-level register whose largest distance from the mean clock arrival of
-the top's own registers, taken over SS, TT and FF, is smallest. Partitions
-and memories are left out of that mean. The hand-off constraints of each
-mode (``build/handoff/ludhiana_rxa/sdc/``) name the pin in every port delay
-and give, at their head, its arrival at each corner (the mean of early and
-late) beside the mean that it stands for. At a corner, an input budget
-counts from the clock edge at the port plus the pin's arrival there, and an
-output's required time counts back from the same point. The receive clocks
-reach no top-level register, so the ``rx_data<k>`` and ``rx_rst_n<k>``
-budgets count from the clock edge at the pin.
+The budgets of each clock count from its mean arrival at the top's own
+registers and memories, with the partitions left out, as the sign-off
+procedures count it. Because that mean moves with the corner, the hand-off
+constraints (``build/handoff/ludhiana_rxa/sdc/``) hold one file for each
+mode and corner, ``ludhiana_rxa.<mode>.<corner>.sdc``. Each port delay in
+them counts from the clock edge at the clock's port, with the mean latency
+of that corner added to an input delay and taken from an output delay. No
+delay names a pin, so no clock gate stands in the path of a reference in
+either mode, and the head of each file states the latency that it holds.
+Time each corner with its own file. The receive clocks reach no top-level
+register, so the ``rx_data<k>`` and ``rx_rst_n<k>`` budgets count from the
+clock edge at the pin. The partition's own files
+(``build/handoff/rxa_lane/sdc/``) are built the same way.
 
-.. list-table:: Reference of the port budgets, release 1.1 (ps after the clock pin)
+.. list-table:: Mean latency that the port delays hold, ps after the clock pin (commit ``2a91261`` layout)
    :header-rows: 1
 
    * - Mode
      - Clock
-     - Reference pin
-     - SS (mean)
-     - TT (mean)
-     - FF (mean)
+     - SS
+     - TT
+     - FF
+     - Registers and memories
    * - func
      - ``core_clk``
-     - ``u_port1.u_deskew.band_marker[2]$_DFF_P_/CLK``
-     - 371.1 (363.4)
-     - 275.0 (275.4)
-     - 222.1 (227.7)
+     - 363.5
+     - 275.4
+     - 227.7
+     - 4,501
    * - func
      - ``ring_clk``
-     - ``u_port0.u_node.ring_out_data[12]$_DFF_P_/CLK``
-     - 302.5 (302.4)
-     - 244.5 (244.6)
-     - 215.1 (215.2)
+     - 302.4
+     - 244.6
+     - 215.2
+     - 262
    * - shift
      - ``scan_clk``
-     - ``u_port0.u_deskew.read_data[185]$_DFF_P_/CLK``
-     - 353.2 (360.1)
-     - 270.6 (273.7)
-     - 226.6 (227.0)
+     - 360.1
+     - 273.7
+     - 227.0
+     - 4,763
 
-Note that the shift reference register stands behind a regional gate. A
-timer that passes no rising edge through a clock gate whose SE pin is held
-at 1, as OpenSTA does, gives that pin no arrival and times none of the shift
-budgets. Time them from the figures in that case.
+``make handoff-ports`` reads each mode's file at SS and at FF on the routed
+layout and fails if a port with a delay is left untimed. All 2,296 ports
+with a delay in each mode are timed (``scan_en``, held by case analysis,
+aside). In the func mode the ten reset inputs are timed at setup alone,
+under the constraints' hold false path, and in the shift mode the eight
+``rx_rst_n<k>`` at setup alone, because they reach only partition pins whose
+timing view has no hold check. The partition's 239 constrained ports are all
+timed at setup and hold. A timer that passes no rising edge through a clock
+gate whose SE pin is held at 1, as OpenSTA 3.1.0 does, leaves the registers
+behind the regional gates unclocked in the shift mode and so times only 642
+of the shift budgets at SS. In that timer, hold SE at 1 on the scan flops
+instead of on ``scan_en``, as ``make flat-timing`` does.
 
 With your registers clocked at the block's mean arrival, an input with
 320 ps outside must be stable at the pin within 320 ps of that edge and must
@@ -293,8 +303,9 @@ follows (run S2):
      - ``u_lane1/scan_out[4]`` to ``scan_out[10]``
 
 Flat timing of both levels (``make flat-timing``) reads the hand-off
-constraints of each mode and times every budget against the reference
-figures above, so it times exactly what the chip is given:
+constraints of each mode at SS and FF, checks that each stated latency is
+within 1 ps of the flat mean of the top's registers and memories (they
+agree to 0.1 ps), and so times exactly what the chip is given:
 
 .. list-table::
    :header-rows: 1
@@ -308,9 +319,12 @@ figures above, so it times exactly what the chip is given:
      - +6.2
      - +5.3
    * - shift
-     - +5708.5
+     - +5701.6
      - +6.2
-     - +6.4
+     - +6.0
+
+The shift hold at FF is at ``scan_out[4]``, whose budget now counts from the
+mean (227.0 ps) rather than from the 1.1 reference register (226.6 ps).
 
 Clocks
 ------
@@ -384,8 +398,9 @@ specification, section Capture and FIFO).
 The limit on insertion is 646 ps at SS. Your clock tree must treat the
 ``core_clk`` pin as a macro clock pin with this insertion delay, and not as
 a register. The chip registers that exchange ``cb``, ``cw`` and ``mac`` data
-with the block must be clocked at the block's mean arrival (the reference
-register above), counted from the edge at the ``core_clk`` pin. A tree that
+with the block must be clocked at the block's mean arrival (the latency
+stated in the hand-off constraints), counted from the edge at the
+``core_clk`` pin. A tree that
 balances the pin itself against the chip registers leaves the block late by
 that mean, which the outputs then lose from setup and the inputs from hold.
 
