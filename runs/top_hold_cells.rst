@@ -113,8 +113,13 @@ final grid, which the routing stage builds again, now places its 2 um M8
 straps 1 um apart, the kit's spacing for wide straps, every 6 um instead
 of 7.2. M8 carries no signals, so no track is lost, the bumps keep their
 50 um pitch, and the placement's grid is unchanged. The worst VDD point is
-the same memory, at 1.89% (13.2 mV), which leaves 0.36% of margin; VSS
-reads 1.67% at ``u_port0.u_deskew.u_sram3`` (run S2).
+the same memory, at 1.902% (13.31 mV), which leaves 0.35% of margin; VSS
+reads 1.70% at ``u_port0.u_deskew.u_sram3`` (whole runs S2 and S3, equal
+to the last digit). The partial run ``--only ir`` on H3's layout had read
+1.89% and 1.67%: the per-cell power in its drop script summed to 120.2 mW
+against 221.1 mW in the whole runs' scripts, with the same activity run.
+Where the partial run's power fell short was not traced, so only whole
+runs give the drop.
 
 What remains
 ------------
@@ -210,4 +215,4 @@ its models of the memories and partitions (194.3 mW in both runs).
      - 2.18% / 1.77%
      -
      -
-     - 1.89% / 1.67%
+     - 1.902% / 1.70% (S2)
