@@ -118,8 +118,10 @@ reads 1.70% at ``u_port0.u_deskew.u_sram3`` (whole runs S2 and S3, equal
 to the last digit). The partial run ``--only ir`` on H3's layout had read
 1.89% and 1.67%: the per-cell power in its drop script summed to 120.2 mW
 against 221.1 mW in the whole runs' scripts, with the same activity run.
-Where the partial run's power fell short was not traced, so only whole
-runs give the drop.
+The 100.9 mW between them is the partitions' power, which the top takes
+from the partition's own run, as the first recorded top run of S2 also
+showed (``release.rst``). Only whole runs, made after the partition's,
+give the drop.
 
 What remains
 ------------
