@@ -245,4 +245,5 @@ Areas are standard-cell area, without the SRAMs and partitions.
      - release.rst
 
 Test runs that decided something are recorded beside these: ``mutants.rst``
-(M1).
+(M1) and ``handoff_reference.rst`` (HC1, the hand-off constraints on the S2
+layouts).
