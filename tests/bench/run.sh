@@ -36,7 +36,7 @@ echo "model check: a wrong vector is caught"
 # Build the bench as the sign-off build does
 sources=(rtl/rxa_pkg.sv)
 for file in rtl/*.sv; do [ "$file" = rtl/rxa_pkg.sv ] || sources+=("$file"); done
-sources+=(tb/models/*.sv model/*.sv tb/*.sv)
+sources+=(tb/models/*.sv model/rxa_model_pkg.sv model/rxa_lane_model_pkg.sv tb/*.sv)
 echo "bench: building ${#sources[@]} files"
 start=$(date +%s)
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
