@@ -34,16 +34,22 @@ grep -q "^MODEL FAIL" "$build/model_fault.log" || { echo "bench: the model check
 echo "model check: a wrong vector is caught"
 
 # Build the bench as the sign-off build does
+# The bench files come from the design file, and the functions are split
+# as there: one large function per module ran the runs at half the speed,
+# which the time budget below would then count.
 sources=(rtl/rxa_pkg.sv)
 for file in rtl/*.sv; do [ "$file" = rtl/rxa_pkg.sv ] || sources+=("$file"); done
-sources+=(tb/models/*.sv model/rxa_model_pkg.sv)
-for file in model/*.sv; do [ "$file" = model/rxa_model_pkg.sv ] || sources+=("$file"); done
-sources+=(tb/*.sv)
+sources+=(tb/models/*.sv)
+while IFS= read -r file; do sources+=("$file"); done < <(python3 -c '
+import json
+for name in json.load(open("designs/ludhiana_rxa.json"))["bench"]["files"]:
+    print(name)')
 echo "bench: building ${#sources[@]} files"
 start=$(date +%s)
-verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
-  -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --top-module ludhiana_rxa_tb \
-  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --Mdir "$build/obj" -o bench -j "$threads" "${sources[@]}" \
+verilator --cc --main --exe --build --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --top-module ludhiana_rxa_tb \
+  --output-groups 4 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+  --Mdir "$build/obj" -o bench -j "$threads" "${sources[@]}" \
   > "$build/build.log" 2>&1 || { grep -m5 "%Error" "$build/build.log"; echo "bench: build failed"; exit 1; }
 echo "bench: built in $(( $(date +%s) - start )) s"
 
