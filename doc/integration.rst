@@ -9,8 +9,10 @@ a band across the north holds the top-level logic, eight 128 x 64 two-port
 memories and the core clock trunk. The pins and registers are given in the
 interface document and the function in the specification.
 
-The layout described here is that of release 1.1, commit ``2a91261``,
-signed off at both levels in run S2 (runs table). The partition's layout is that of run P4,
+The layout described here is that of releases 1.1 and 1.2, built at
+commit ``2a91261`` and again unchanged at ``5c8626e``, signed off at both
+levels in runs S2 and S4 (runs table). Release 1.2 changes the hand-off
+constraints only. The partition's layout is that of run P4,
 unchanged since. Figures read from ``build/`` name their report. A
 report named without a folder is in ``build/ludhiana_rxa/reports/``, and one
 under ``build/rxa_lane/`` belongs to the partition.
