@@ -149,8 +149,11 @@ S4 is the recorded run of both levels (``runs/release.rst``), whose mutant
 check reports the share that the design's own bench catches alone. The
 draw is that of S3, since the RTL is unchanged. Two of the top's mutants (2 and 109,
 in port deskew) failed the ``locktime`` run in S3 and hang it in S4; a
-hang counts as caught. The partition's mutant 12, a hang in S3, now fails
-the ``workload`` run.
+hang counts as caught. The partition's mutant 12 hung the ``workload`` run in S3
+and S5 and failed it in S4. Which of the two a mutant gives varies from
+run to run; both count as caught.
+
+The release run S5 gave the same counts at both levels as S4.
 
 No run was added: the bench keeps eleven runs, 29.2 s of simulation in the
 sign-off command's own build (26 s at 1.1).

@@ -1,3 +1,63 @@
+S4 and S5: release 1.2
+======================
+
+Release 1.2 keeps the layouts and RTL of 1.1. It adds top-level bench tests
+for the survivors of release 1.1 (``mutants.rst``, M2) and writes the
+hand-off constraints of each mode and corner from the clock ports
+(``handoff_reference.rst``, HC1).
+
+Run S4 recorded both levels with ``make signoff SIGNOFF_FLAGS=--record`` in
+the working checkout, started at commit ``074a0ea`` on the layouts of S2,
+which no stage rebuilt. The one commit made during the run changed
+``tests/bench/run.sh``, which sign-off does not read. It took 52 min 15 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - rxa_lane
+     - ludhiana_rxa
+   * - ``--record``
+     - SIGNOFF PASS, 27 checks
+     - SIGNOFF PASS, 29 checks
+
+Its figures equal those of S2 in every column of ``runs/signoff.csv``,
+which it wrote again unchanged: setup +21.2 and +5.7 ps, hold +8.9 and
++2.0 ps, 221.1 mW at the top. The bench's eleven runs took 31.0 s of wall
+time in the top's run (29.2 s in a partial run before it, 26 s at 1.1). Static drop at the top read 1.902% VDD (13.31 mV)
+and 1.70% VSS, as in S2 and S3, to the last digit. In the same run
+``make handoff-ports``, ``make flat-timing`` and ``make clock-figures``
+passed, with the figures of ``handoff_reference.rst``.
+
+Release 1.2 is built from commit ``5c8626e``, whose later commits change
+only documents and records. A fresh clone of that commit, with ``build/``
+an empty folder, ran::
+
+  make signoff SIGNOFF_FLAGS=--release
+
+It built both levels from their sources to GDS and hand-off views, wrote
+the hand-off constraints and timed every constrained port with them in
+5 min 18 s, ran the sign-off command on each level in turn and then the
+project's scripts, and ended with status 0 after 60 min 14 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - rxa_lane
+     - ludhiana_rxa
+   * - ``--release``
+     - SIGNOFF PASS, 28 checks with the record compared, 20 min 25 s
+     - SIGNOFF PASS, 30 checks with the record compared, 33 min 53 s
+
+Its routed DEF files and netlists at both levels are byte for byte those of
+S4 (and so of S2, H3 and P4). The mutant check, with the design's own bench
+alone, caught 30 of 30 and 20 of 20 of the partition's mutants and 29 of 30
+and 20 of 20 of the top's, with mutant 30 the only survivor. Flat timing,
+the clock figures, the trunk report, ``make handoff-check`` and ``make
+handoff-ports`` passed. A clean-checkout run of the CI entry at the same
+commit, with an empty HOME, went alongside it and passed in 27 min 27 s.
+
 S2 and S3: release 1.1
 ======================
 

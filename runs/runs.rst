@@ -243,6 +243,28 @@ Areas are standard-cell area, without the SRAMs and partitions.
      - 0 (router); DRC deck clean
      - 2,416 (rxa_lane), 3,982 (ludhiana_rxa)
      - release.rst
+   * - S4
+     - both
+     - recorded sign-off runs at 074a0ea, the 1.2 bench and hand-off
+     - S2's layout files, not rebuilt
+     - +21.2 (rxa_lane), +5.7 (ludhiana_rxa)
+     - 0
+     - +8.9, +2.0
+     - 0
+     - 0 (router); DRC deck clean
+     - 2,416 (rxa_lane), 3,982 (ludhiana_rxa)
+     - release.rst, mutants.rst
+   * - S5
+     - both
+     - built from an empty build/ at 5c8626e by make signoff, release runs
+     - as S4, byte for byte
+     - +21.2 (rxa_lane), +5.7 (ludhiana_rxa)
+     - 0
+     - +8.9, +2.0
+     - 0
+     - 0 (router); DRC deck clean
+     - 2,416 (rxa_lane), 3,982 (ludhiana_rxa)
+     - release.rst
 
 Test runs that decided something are recorded beside these: ``mutants.rst``
 (M1) and ``handoff_reference.rst`` (HC1, the hand-off constraints on the S2
