@@ -1,0 +1,50 @@
+# SKEW change: an ECO on the routed top of release 1.2
+
+# Patched sources
+# rtl/, model/ and tb/ stay those of release 1.2; the change stands in
+# eco/skew.patch and is applied to a copy.
+ECO := build/ludhiana_rxa_eco
+ECO_REPORTS := $(ECO)/reports
+ECO_SRC := build/eco/src
+ECO_PATCH := eco/skew.patch
+ECO_SOURCES := $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/models/*.sv)
+
+.PHONY: eco-src eco-synth
+eco-src: $(ECO_SRC)/applied
+
+$(ECO_SRC)/stamps/src: FORCE $(ECO_SOURCES) $(ECO_PATCH)
+	$(call stamp,$@,$(filter-out FORCE,$^),)
+
+$(ECO_SRC)/applied: $(ECO_SRC)/stamps/src
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/model $(ECO_SRC)/tb
+	mkdir -p $(ECO_SRC)
+	cp -r rtl model tb $(ECO_SRC)/
+	patch -d $(ECO_SRC) -p1 --fuzz=0 --no-backup-if-mismatch < $(ECO_PATCH)
+	touch $@
+
+# Synthesis of the changed top
+# The settings are the release's, so that the registers keep their names and
+# the unchanged logic its function.
+ECO_RTL = $(shell $(PYTHON) scripts/rtl_files.py ludhiana_rxa --rtl $(ECO_SRC)/rtl --blackbox rxa_lane)
+ECO_SYNTH_ENV = SYNTH_TOP=ludhiana_rxa SYNTH_RTL="$(ECO_RTL)" SYNTH_BLACKBOXES=rxa_lane \
+  SYNTH_SDC=$(TOP_SDC) SYNTH_SDC_DIR=$(SIGNOFF_SDC_DIR) \
+  SYNTH_LIBS="$(LIBS_SS) $(SRAM_LIB) $(LANE_VIEWS)/rxa_lane_SS.lib" \
+  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+  SYNTH_NETLIST=$(ECO)/1_synth.v SYNTH_STAGES=$(ECO)/synth_stages \
+  SYNTH_REPORTS=$(ECO_REPORTS)
+
+eco-synth: $(ECO)/1_synth.v $(ECO_REPORTS)/cell_count.rpt
+
+$(ECO)/stamps/synth: FORCE $(ECO_SRC)/applied $(TOP_SDC_FILES) $(LANE_VIEWS)/rxa_lane_SS.lib tools/synth.tcl
+	$(call stamp,$@,$(filter-out FORCE,$^) $(ECO_RTL),$(ECO_SYNTH_ENV))
+
+$(ECO)/1_synth.v: $(ECO)/stamps/synth
+	@mkdir -p $(ECO)/logs $(ECO_REPORTS)
+	rm -rf $(ECO)/synth_stages
+	$(call synthesize,$(TOP_THREADS),$(ECO_SYNTH_ENV),$(ECO)/logs/1_synth.log)
+
+$(ECO)/stamps/count: FORCE $(ECO)/1_synth.v scripts/count_cells.py
+	$(call stamp,$@,$(filter-out FORCE,$^),$(LIBS_SS))
+
+$(ECO_REPORTS)/cell_count.rpt: $(ECO)/stamps/count
+	$(PYTHON) scripts/count_cells.py --level ludhiana_rxa --netlist $(ECO)/1_synth.v --libs "$(LIBS_SS)" --out $@
