@@ -187,7 +187,82 @@ reason = "Port status and gate state snapshots, held still until the synchronize
 [frozen]
 start = "build/ludhiana_rxa/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
+except = [
+  # the new SKEW flops
+  "u_port0.u_deskew.skew[0]$_SDFFE_PP0P_", "u_port0.u_deskew.skew[1]$_SDFFE_PP0P_",
+  "u_port0.u_deskew.skew[2]$_SDFFE_PP0P_", "u_port0.u_deskew.skew[3]$_SDFFE_PP0P_",
+  "u_port0.u_deskew.skew[4]$_SDFFE_PP0P_", "u_port0.u_deskew.skew[5]$_SDFFE_PP0P_",
+  "u_port0.u_deskew.skew[6]$_SDFFE_PP0P_", "u_port0.u_deskew.skew_max[0]$_SDFFE_PP0P_",
+  "u_port0.u_deskew.skew_max[1]$_SDFFE_PP0P_", "u_port0.u_deskew.skew_max[2]$_SDFFE_PP0P_",
+  "u_port0.u_deskew.skew_max[3]$_SDFFE_PP0P_", "u_port0.u_deskew.skew_max[4]$_SDFFE_PP0P_",
+  "u_port0.u_deskew.skew_max[5]$_SDFFE_PP0P_", "u_port0.u_deskew.skew_max[6]$_SDFFE_PP0P_",
+  "u_port0.u_deskew.skew_pending$_SDFF_PP0_", "u_port0.u_deskew.skew_taken[0]$_DFFE_PP_",
+  "u_port0.u_deskew.skew_taken[1]$_DFFE_PP_", "u_port0.u_deskew.skew_taken[2]$_DFFE_PP_",
+  "u_port0.u_deskew.skew_taken[3]$_DFFE_PP_", "u_port0.u_deskew.skew_taken[4]$_DFFE_PP_",
+  "u_port0.u_deskew.skew_taken[5]$_DFFE_PP_", "u_port0.u_deskew.skew_taken[6]$_DFFE_PP_",
+  "u_port0.u_status_sync.ring_shadow[41]$_DFFE_PP_",
+  "u_port0.u_status_sync.ring_shadow[42]$_DFFE_PP_",
+  "u_port0.u_status_sync.ring_shadow[43]$_DFFE_PP_",
+  "u_port0.u_status_sync.ring_shadow[44]$_DFFE_PP_",
+  "u_port0.u_status_sync.ring_shadow[45]$_DFFE_PP_",
+  "u_port0.u_status_sync.ring_shadow[46]$_DFFE_PP_",
+  "u_port0.u_status_sync.ring_shadow[47]$_DFFE_PP_",
+  "u_port0.u_status_sync.ring_shadow[48]$_DFFE_PP_",
+  "u_port0.u_status_sync.ring_shadow[49]$_DFFE_PP_",
+  "u_port0.u_status_sync.ring_shadow[50]$_DFFE_PP_",
+  "u_port0.u_status_sync.ring_shadow[51]$_DFFE_PP_",
+  "u_port0.u_status_sync.ring_shadow[52]$_DFFE_PP_",
+  "u_port0.u_status_sync.ring_shadow[53]$_DFFE_PP_",
+  "u_port0.u_status_sync.ring_shadow[54]$_DFFE_PP_",
+  "u_port0.u_status_sync.snapshot[41]$_DFFE_PP_", "u_port0.u_status_sync.snapshot[42]$_DFFE_PP_",
+  "u_port0.u_status_sync.snapshot[43]$_DFFE_PP_", "u_port0.u_status_sync.snapshot[44]$_DFFE_PP_",
+  "u_port0.u_status_sync.snapshot[45]$_DFFE_PP_", "u_port0.u_status_sync.snapshot[46]$_DFFE_PP_",
+  "u_port0.u_status_sync.snapshot[47]$_DFFE_PP_", "u_port0.u_status_sync.snapshot[48]$_DFFE_PP_",
+  "u_port0.u_status_sync.snapshot[49]$_DFFE_PP_", "u_port0.u_status_sync.snapshot[50]$_DFFE_PP_",
+  "u_port0.u_status_sync.snapshot[51]$_DFFE_PP_", "u_port0.u_status_sync.snapshot[52]$_DFFE_PP_",
+  "u_port0.u_status_sync.snapshot[53]$_DFFE_PP_", "u_port0.u_status_sync.snapshot[54]$_DFFE_PP_",
+  "u_port1.u_deskew.skew[0]$_SDFFE_PP0P_", "u_port1.u_deskew.skew[1]$_SDFFE_PP0P_",
+  "u_port1.u_deskew.skew[2]$_SDFFE_PP0P_", "u_port1.u_deskew.skew[3]$_SDFFE_PP0P_",
+  "u_port1.u_deskew.skew[4]$_SDFFE_PP0P_", "u_port1.u_deskew.skew[5]$_SDFFE_PP0P_",
+  "u_port1.u_deskew.skew[6]$_SDFFE_PP0P_", "u_port1.u_deskew.skew_max[0]$_SDFFE_PP0P_",
+  "u_port1.u_deskew.skew_max[1]$_SDFFE_PP0P_", "u_port1.u_deskew.skew_max[2]$_SDFFE_PP0P_",
+  "u_port1.u_deskew.skew_max[3]$_SDFFE_PP0P_", "u_port1.u_deskew.skew_max[4]$_SDFFE_PP0P_",
+  "u_port1.u_deskew.skew_max[5]$_SDFFE_PP0P_", "u_port1.u_deskew.skew_max[6]$_SDFFE_PP0P_",
+  "u_port1.u_deskew.skew_pending$_SDFF_PP0_", "u_port1.u_deskew.skew_taken[0]$_DFFE_PP_",
+  "u_port1.u_deskew.skew_taken[1]$_DFFE_PP_", "u_port1.u_deskew.skew_taken[2]$_DFFE_PP_",
+  "u_port1.u_deskew.skew_taken[3]$_DFFE_PP_", "u_port1.u_deskew.skew_taken[4]$_DFFE_PP_",
+  "u_port1.u_deskew.skew_taken[5]$_DFFE_PP_", "u_port1.u_deskew.skew_taken[6]$_DFFE_PP_",
+  "u_port1.u_status_sync.ring_shadow[41]$_DFFE_PP_",
+  "u_port1.u_status_sync.ring_shadow[42]$_DFFE_PP_",
+  "u_port1.u_status_sync.ring_shadow[43]$_DFFE_PP_",
+  "u_port1.u_status_sync.ring_shadow[44]$_DFFE_PP_",
+  "u_port1.u_status_sync.ring_shadow[45]$_DFFE_PP_",
+  "u_port1.u_status_sync.ring_shadow[46]$_DFFE_PP_",
+  "u_port1.u_status_sync.ring_shadow[47]$_DFFE_PP_",
+  "u_port1.u_status_sync.ring_shadow[48]$_DFFE_PP_",
+  "u_port1.u_status_sync.ring_shadow[49]$_DFFE_PP_",
+  "u_port1.u_status_sync.ring_shadow[50]$_DFFE_PP_",
+  "u_port1.u_status_sync.ring_shadow[51]$_DFFE_PP_",
+  "u_port1.u_status_sync.ring_shadow[52]$_DFFE_PP_",
+  "u_port1.u_status_sync.ring_shadow[53]$_DFFE_PP_",
+  "u_port1.u_status_sync.ring_shadow[54]$_DFFE_PP_",
+  "u_port1.u_status_sync.snapshot[41]$_DFFE_PP_", "u_port1.u_status_sync.snapshot[42]$_DFFE_PP_",
+  "u_port1.u_status_sync.snapshot[43]$_DFFE_PP_", "u_port1.u_status_sync.snapshot[44]$_DFFE_PP_",
+  "u_port1.u_status_sync.snapshot[45]$_DFFE_PP_", "u_port1.u_status_sync.snapshot[46]$_DFFE_PP_",
+  "u_port1.u_status_sync.snapshot[47]$_DFFE_PP_", "u_port1.u_status_sync.snapshot[48]$_DFFE_PP_",
+  "u_port1.u_status_sync.snapshot[49]$_DFFE_PP_", "u_port1.u_status_sync.snapshot[50]$_DFFE_PP_",
+  "u_port1.u_status_sync.snapshot[51]$_DFFE_PP_", "u_port1.u_status_sync.snapshot[52]$_DFFE_PP_",
+  "u_port1.u_status_sync.snapshot[53]$_DFFE_PP_", "u_port1.u_status_sync.snapshot[54]$_DFFE_PP_",
+  # the old ring read logic of the changed registers, which drives nothing once they take their new cones
+  "_19065_", "_19066_", "_19067_", "_19068_", "_19069_", "_19070_", "_19071_", "_19072_",
+  "_19073_", "_19074_", "_19075_", "_19076_", "_19077_", "_19078_", "_19079_", "_19080_",
+  "_19081_", "_19082_", "_19083_", "_19084_", "_19088_", "_19089_", "_19090_", "_19091_",
+  "_19092_", "_19093_", "_19094_", "_19095_", "_19096_", "_19097_", "_19098_", "_19099_",
+  "_19100_", "_19101_", "_19102_", "_19103_", "_19279_", "_19280_", "_19283_", "_19287_",
+  "_19288_", "_19292_", "_19293_", "_19297_", "_19298_", "_19302_", "_19303_", "_19307_",
+  "_19308_", "_19317_", "_19318_", "_19322_", "_19323_", "_19326_", "_19329_", "_19332_",
+  "_19335_", "_19338_",
+]
 reason = "The SKEW registers are new flops hung on existing leaf nets of their clocks, and the cells removed are the old read logic that the new ring read registers no longer use."
 
 # ECO targets

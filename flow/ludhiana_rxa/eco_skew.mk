@@ -48,3 +48,31 @@ $(ECO)/stamps/count: FORCE $(ECO)/1_synth.v scripts/count_cells.py
 
 $(ECO_REPORTS)/cell_count.rpt: $(ECO)/stamps/count
 	$(PYTHON) scripts/count_cells.py --level ludhiana_rxa --netlist $(ECO)/1_synth.v --libs "$(LIBS_SS)" --out $@
+
+# Patch of the routed top
+# The changed synthesis is compared with the routed netlist of release 1.2
+# register by register, and the changed registers' cones are written as a
+# patch for the layout.
+ECO_LEFS = $(CELL_LEFS) $(SRAM_LEF) $(LANE_VIEWS)/rxa_lane.lef
+
+$(ECO)/stamps/patch: FORCE $(ECO)/1_synth.v $(TOP)/6_final.v $(LANE_VIEWS)/rxa_lane.lef scripts/eco_cones.py
+	$(call stamp,$@,$(filter-out FORCE,$^),$(LIBS_SS) $(CELL_LEFS) $(SRAM_LEF))
+
+$(ECO)/eco_patch.tcl $(ECO_REPORTS)/eco_registers.rpt &: $(ECO)/stamps/patch
+	@mkdir -p $(ECO_REPORTS)
+	$(PYTHON) scripts/eco_cones.py --new $(ECO)/1_synth.v --routed $(TOP)/6_final.v --lefs "$(ECO_LEFS)" \
+	  --libs "$(LIBS_SS)" --tcl $(ECO)/eco_patch.tcl --report $(ECO_REPORTS)/eco_registers.rpt
+
+# Placement of the patch
+# Every release cell stays locked where it stands; the touched nets lose
+# their wires.
+ECO_LAYOUT_ENV := BUILD_DIR=$(ECO) REPORTS_DIR=$(ECO_REPORTS) START_DB=$(TOP)/6_final.odb ECO_PATCH=$(ECO)/eco_patch.tcl
+
+.PHONY: eco-place
+eco-place: $(ECO)/5_eco_place.odb
+
+$(ECO)/stamps/place: FORCE $(TOP)/6_final.odb $(ECO)/eco_patch.tcl flow/ludhiana_rxa/settings.tcl flow/ludhiana_rxa/eco_place.tcl
+	$(call stamp,$@,$(filter-out FORCE,$^),$(ECO_LAYOUT_ENV) $(TOP_THREADS) $(KIT_SETTINGS))
+
+$(ECO)/5_eco_place.odb $(ECO)/5_eco_place.def $(ECO)/eco_nets.txt &: $(ECO)/stamps/place
+	$(call layout,flow/ludhiana_rxa/eco_place.tcl,$(TOP_THREADS),$(ECO_LAYOUT_ENV),$(ECO)/logs/5_eco_place.log)

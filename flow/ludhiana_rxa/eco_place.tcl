@@ -1,0 +1,539 @@
+# SKEW ECO: patch and placement on the routed top
+
+source [file join [file dirname [info script]] settings.tcl]
+set build $::env(BUILD_DIR)
+set reports $::env(REPORTS_DIR)
+file mkdir $reports
+
+read_db $::env(START_DB)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+source $::env(ECO_PATCH)
+
+# Note where every cell stands
+set start_places [dict create]
+foreach inst [$block getInsts] {
+  dict set start_places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+puts "eco: [dict size $start_places] cells at the start"
+
+# Centre of an instance in um
+proc eco_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+
+proc eco_distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Nets that carry the same value as a net through buffers
+# A cut net of the patch may be taken from any of them; the one nearest the
+# new cell keeps its wire short, as on the reset and ring buses.
+proc eco_equivalents {net} {
+  set found [list $net]
+  set pending [list $net]
+  while {[llength $pending] > 0 && [llength $found] < 4000} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set next [[$inst findITerm Y] getNet]
+      if {$next ne "NULL" && [lsearch -exact $found $next] < 0} {
+        lappend found $next
+        lappend pending $next
+      }
+    }
+  }
+  return $found
+}
+
+# Pins of a net as points in um
+proc eco_points {net} {
+  set points {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] \
+      [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}] $net]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] \
+      [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}] $net]
+  }
+  return $points
+}
+
+# Resolve a net reference of the patch
+# A cut net is a list of points on all its equivalent nets; a new net is
+# created once.
+set new_nets [dict create]
+set cut_points [dict create]
+proc eco_reference {reference} {
+  lassign $reference kind name pin
+  switch $kind {
+    new {
+      if {![dict exists $::new_nets $name]} {
+        dict set ::new_nets $name [odb::dbNet_create $::block $name]
+      }
+      return [list new $name]
+    }
+    pin {
+      set inst [$::block findInst $name]
+      if {$inst eq "NULL"} {
+        error "eco: no cell $name in the layout"
+      }
+      set net [[$inst findITerm $pin] getNet]
+    }
+    port {
+      set net [[$::block findBTerm $name] getNet]
+    }
+  }
+  if {$net eq "NULL"} {
+    error "eco: $reference has no net in the layout"
+  }
+  set key [$net getName]
+  if {![dict exists $::cut_points $key]} {
+    set points {}
+    foreach equivalent [eco_equivalents $net] {
+      lappend points {*}[eco_points $equivalent]
+    }
+    dict set ::cut_points $key $points
+  }
+  return [list cut $key]
+}
+
+# Nearest point of a cut net to a place
+proc eco_nearest {key place} {
+  set best {}
+  set best_distance 1e12
+  foreach point [dict get $::cut_points $key] {
+    set distance [eco_distance $point $place]
+    if {$distance < $best_distance} {
+      set best $point
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Create the cone cells and the new flops
+# New flops become scan flops of their own size and flavour, as the flow's
+# scan swap makes them.
+set cells [dict create]
+foreach cell $eco_cells {
+  lassign $cell name master connections
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  if {$inst eq "NULL"} {
+    error "eco: can't create $name of $master"
+  }
+  set pins {}
+  foreach connection $connections {
+    lassign $connection pin kind net_name port_pin
+    lappend pins [list $pin [eco_reference [lrange $connection 1 end]]]
+  }
+  dict set cells $name [list $inst $pins]
+}
+set flops [dict create]
+foreach register $eco_registers {
+  lassign $register name master data output clock siblings
+  if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_([A-Z]+)$} $master -> size flavour]} {
+    error "eco: $name is a $master, which has no scan twin here"
+  }
+  set inst [odb::dbInst_create $block [$db findMaster SDFHx${size}_ASAP7_75t_$flavour] $name]
+  set pins [list [list D [eco_reference $data]] [list QN [eco_reference $output]]]
+  dict set cells $name [list $inst $pins]
+  dict set flops $name [list $inst $clock $siblings]
+}
+puts "eco: created [dict size $cells] cells, [dict size $flops] of them flops, and [dict size $new_nets] nets"
+
+# Pins that the patch reconnects
+set reconnect_places [dict create]
+foreach entry $eco_reconnect {
+  lassign $entry name pin reference
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no register $name in the layout"
+  }
+  set key [lindex [eco_reference $reference] 1]
+  dict lappend reconnect_places $key [eco_centre $inst]
+}
+
+# Estimate each new cell's place from its neighbours
+# Each cell moves to the mean of the cells on its nets, the nearest point of
+# each cut net and the registers that it feeds. After a first settling each
+# new flop takes the place of the nearest release flop on its clock, whose
+# leaf net it then shares.
+set places [dict create]
+set start_points {}
+dict for {name entry} $cells {
+  foreach pin [lindex $entry 1] {
+    lassign [lindex $pin 1] kind key
+    if {$kind eq "cut"} {
+      lappend start_points [lindex [dict get $cut_points $key] 0]
+    }
+  }
+}
+set start_x [expr {[tcl::mathop::+ {*}[lmap point $start_points {lindex $point 0}]] / [llength $start_points]}]
+set start_y [expr {[tcl::mathop::+ {*}[lmap point $start_points {lindex $point 1}]] / [llength $start_points]}]
+dict for {name entry} $cells {
+  dict set places $name [list $start_x $start_y]
+}
+set net_cells [dict create]
+dict for {name entry} $cells {
+  foreach pin [lindex $entry 1] {
+    lassign [lindex $pin 1] kind key
+    if {$kind eq "new"} {
+      dict lappend net_cells $key $name
+    }
+  }
+}
+set fixed_flops [dict create]
+set leaf_of [dict create]
+for {set round 0} {$round < 60} {incr round} {
+  if {$round == 20} {
+    dict for {name entry} $flops {
+      lassign $entry inst clock siblings
+      set best {}
+      set best_distance 1e12
+      foreach sibling_name $siblings {
+        set sibling [$block findInst $sibling_name]
+        if {$sibling eq "NULL"} {
+          continue
+        }
+        set distance [eco_distance [eco_centre $sibling] [dict get $places $name]]
+        if {$distance < $best_distance} {
+          set best $sibling
+          set best_distance $distance
+        }
+      }
+      if {$best eq {}} {
+        error "eco: no release flop shares the clock of $name"
+      }
+      dict set leaf_of $name $best
+      dict set places $name [eco_centre $best]
+      dict set fixed_flops $name 1
+    }
+  }
+  set moved [dict create]
+  dict for {name entry} $cells {
+    if {[dict exists $fixed_flops $name]} {
+      continue
+    }
+    set here [dict get $places $name]
+    set xs {}
+    set ys {}
+    foreach pin [lindex $entry 1] {
+      lassign [lindex $pin 1] kind key
+      if {$kind eq "cut"} {
+        lassign [eco_nearest $key $here] x y
+        lappend xs $x
+        lappend ys $y
+        continue
+      }
+      foreach other [dict get $net_cells $key] {
+        if {$other ne $name} {
+          lassign [dict get $places $other] x y
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+      if {[dict exists $reconnect_places $key]} {
+        foreach point [dict get $reconnect_places $key] {
+          lappend xs [lindex $point 0]
+          lappend ys [lindex $point 1]
+        }
+      }
+    }
+    if {[llength $xs] > 0} {
+      dict set moved $name [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+        [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    }
+  }
+  set places [dict merge $places $moved]
+}
+
+# Connect every pin
+# A cut net is joined where it passes nearest the cell.
+set touched [dict create]
+proc eco_connect {iterm net} {
+  $iterm connect $net
+  dict set ::touched [$net getName] 1
+}
+dict for {name entry} $cells {
+  lassign $entry inst pins
+  set here [dict get $places $name]
+  foreach pin $pins {
+    lassign $pin pin_name reference
+    lassign $reference kind key
+    if {$kind eq "new"} {
+      set net [dict get $new_nets $key]
+    } else {
+      set net [lindex [eco_nearest $key $here] 2]
+    }
+    eco_connect [$inst findITerm $pin_name] $net
+  }
+}
+
+# Clock and scan-enable the new flops from their neighbour's nets
+dict for {name entry} $flops {
+  lassign $entry inst clock siblings
+  set sibling [dict get $leaf_of $name]
+  eco_connect [$inst findITerm CLK] [[$sibling findITerm CLK] getNet]
+  eco_connect [$inst findITerm SE] [[$sibling findITerm SE] getNet]
+}
+
+# Reconnect the changed registers
+set released {}
+foreach entry $eco_reconnect {
+  lassign $entry name pin reference
+  set inst [$block findInst $name]
+  set iterm [$inst findITerm $pin]
+  set old [$iterm getNet]
+  $iterm disconnect
+  dict set touched [$old getName] 1
+  lappend released $old
+  lassign [eco_reference $reference] kind key
+  eco_connect $iterm [dict get $new_nets $key]
+}
+
+# Scan input net of a flop's successor in its chain
+# The chain runs from each flop's QN, through hold buffers at most, to the
+# next flop's SI.
+proc eco_next_in_chain {net} {
+  foreach equivalent [eco_equivalents $net] {
+    foreach iterm [$equivalent getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+        return $iterm
+      }
+    }
+  }
+  return {}
+}
+
+# Stitch each new flop into its neighbour's chain, right after it
+# The neighbour's clock is the new flop's, so each chain keeps one clock.
+set chain_tail [dict create]
+dict for {name entry} $flops {
+  lassign $entry inst clock siblings
+  set sibling [dict get $leaf_of $name]
+  set previous [expr {[dict exists $chain_tail [$sibling getName]] ? [dict get $chain_tail [$sibling getName]] : $sibling}]
+  set next [eco_next_in_chain [[$previous findITerm QN] getNet]]
+  if {$next eq {}} {
+    error "eco: [$previous getName] ends its chain; $name needs another neighbour"
+  }
+  set scan_net [$next getNet]
+  $next disconnect
+  dict set touched [$scan_net getName] 1
+  eco_connect $next [[$inst findITerm QN] getNet]
+  eco_connect [$inst findITerm SI] $scan_net
+  dict set chain_tail [$sibling getName] $inst
+  puts "eco: $name clocked from [[[$inst findITerm CLK] getNet] getName], scan after [$previous getName]"
+}
+
+# Remove the cells that no longer drive anything
+# Only the fan-in of the released register inputs is swept; clock cells,
+# flops and macros stay.
+set removed {}
+set pending $released
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  if {[llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set loads 0
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads > 0} {
+    continue
+  }
+  if {$driver eq {}} {
+    dict unset touched [$net getName]
+    odb::dbNet_destroy $net
+    continue
+  }
+  set master [[$driver getMaster] getName]
+  if {[regexp {^(SDFH|DFF|ICG|DHL|DLL|TAP|FILLER|DECAP)} $master] || [[$driver getMaster] isBlock]} {
+    continue
+  }
+  set live 0
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {
+      set live 1
+    }
+  }
+  if {$live} {
+    continue
+  }
+  foreach iterm [$driver getITerms] {
+    set input [$iterm getNet]
+    if {[$iterm isInputSignal] && $input ne "NULL"} {
+      dict set touched [$input getName] 1
+      lappend pending $input
+    }
+  }
+  lappend removed [list [$driver getName] $master]
+  odb::dbInst_destroy $driver
+  dict unset touched [$net getName]
+  odb::dbNet_destroy $net
+}
+puts "eco: removed [llength $removed] cells that drove nothing"
+
+# Clear room around the new cells
+# Fill within a few rows and microns of each new cell is taken out, and put
+# back after legalization wherever no new cell landed.
+set window_x 12.0
+set window_y 2.2
+set fill_taken [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(FILLER|DECAP)} $master]} {
+    continue
+  }
+  lassign [eco_centre $inst] x y
+  foreach {name place} $places {
+    if {abs([lindex $place 0] - $x) < $window_x && abs([lindex $place 1] - $y) < $window_y} {
+      dict set fill_taken [$inst getName] [list $master {*}[$inst getLocation] [$inst getOrient]]
+      odb::dbInst_destroy $inst
+      break
+    }
+  }
+}
+puts "eco: took out [dict size $fill_taken] fill cells"
+
+# Legalize the new cells with every other cell locked
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $cells [$inst getName]]} {
+    continue
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+dict for {name entry} $cells {
+  set inst [lindex $entry 0]
+  lassign [dict get $places $name] x y
+  $inst setLocation [expr {round($x * $dbu - [[$inst getMaster] getWidth] / 2)}] \
+    [expr {round($y * $dbu - [[$inst getMaster] getHeight] / 2)}]
+  $inst setPlacementStatus PLACED
+}
+detailed_placement -max_displacement {60 6}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Put the fill back where it fits
+set new_boxes [dict create]
+dict for {name entry} $cells {
+  set box [[lindex $entry 0] getBBox]
+  dict lappend new_boxes [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set fill_removed {}
+set fill_kept 0
+dict for {name entry} $fill_taken {
+  lassign $entry master x y orient
+  set width [[$db findMaster $master] getWidth]
+  set overlap 0
+  if {[dict exists $new_boxes $y]} {
+    foreach span [dict get $new_boxes $y] {
+      if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+        set overlap 1
+        break
+      }
+    }
+  }
+  if {$overlap} {
+    lappend fill_removed $name
+    continue
+  }
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr fill_kept
+}
+puts "eco: put back $fill_kept fill cells, [llength $fill_removed] gave way to new cells"
+
+# Fill the gaps that are left
+set fillers {}
+foreach flavour {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$flavour
+  }
+}
+filler_placement -prefix ECOFILL_ $fillers
+check_placement
+global_connect
+
+# Count what changed
+set moved 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_places $name]} {
+    continue
+  }
+  lassign [dict get $start_places $name] location master
+  if {$location ne [$inst getLocation]} {
+    incr moved
+  }
+  if {$master ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+}
+set channel [open $reports/eco_place.rpt w]
+puts $channel "cells_created [dict size $cells]"
+puts $channel "flops_created [dict size $flops]"
+puts $channel "cells_removed [llength $removed]"
+puts $channel "fill_removed [llength $fill_removed]"
+puts $channel "cells_moved $moved"
+puts $channel "cells_resized $resized"
+puts $channel "nets_touched [dict size $touched]"
+foreach entry $removed {
+  puts $channel "removed [lindex $entry 0] [lindex $entry 1]"
+}
+foreach name $fill_removed {
+  puts $channel "fill_removed $name"
+}
+dict for {name entry} $flops {
+  puts $channel "flop $name [[[[lindex $entry 0] findITerm CLK] getNet] getName]"
+}
+close $channel
+set channel [open $build/eco_nets.txt w]
+foreach name [lsort [dict keys $touched]] {
+  puts $channel $name
+}
+close $channel
+puts "eco: $moved release cells moved, $resized resized, [dict size $touched] nets to route"
+if {$moved > 0} {
+  puts "eco: release cells moved"
+  exit 1
+}
+
+# Take the wires off the touched nets and save the placed patch
+dict for {name flag} $touched {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+write_db $build/5_eco_place.odb
+write_def $build/5_eco_place.def
+puts "eco: wrote $build/5_eco_place.odb"
