@@ -13,47 +13,65 @@
  );
  
    localparam int ADDRESS_BITS = 7;
-@@ -256,6 +260,50 @@
+@@ -256,6 +260,68 @@
        end
      end
    end
 +
 +  // Measure the lane skew as the port aligns
-+  // The skew is taken from the pointers of the aligning cycle and published
-+  // one cycle later together with its maximum, so that a status snapshot
-+  // never holds a last skew above the largest.
-+  logic [ADDRESS_BITS-1:0] pointer_high;
-+  logic [ADDRESS_BITS-1:0] pointer_low;
-+  logic [6:0]              skew_taken;
-+  logic                    skew_pending;
++  // The pointers are copied every cycle, so the copy holds those of the
++  // aligning cycle one cycle later, when their highest and lowest are taken.
++  // This keeps the comparisons off the alignment decision. The last skew and
++  // the largest are published together, so that a status snapshot never
++  // holds a last skew above the largest.
++  logic [3:0][ADDRESS_BITS-1:0] skew_pointer;
++  logic [ADDRESS_BITS-1:0]      pointer_high;
++  logic [ADDRESS_BITS-1:0]      pointer_low;
++  logic [ADDRESS_BITS-1:0]      skew_high;
++  logic [ADDRESS_BITS-1:0]      skew_low;
++  logic [6:0]                   skew_taken;
++  logic [2:0]                   skew_stage;
++  logic [ADDRESS_BITS-1:0]      high_01;
++  logic [ADDRESS_BITS-1:0]      high_23;
++  logic [ADDRESS_BITS-1:0]      low_01;
++  logic [ADDRESS_BITS-1:0]      low_23;
 +
-+  always_comb begin
-+    pointer_high = write_pointer[0][ADDRESS_BITS-1:0];
-+    pointer_low = write_pointer[0][ADDRESS_BITS-1:0];
-+    for (int j = 1; j < 4; j++) begin
-+      if (write_pointer[j][ADDRESS_BITS-1:0] > pointer_high) begin
-+        pointer_high = write_pointer[j][ADDRESS_BITS-1:0];
-+      end
-+      if (write_pointer[j][ADDRESS_BITS-1:0] < pointer_low) begin
-+        pointer_low = write_pointer[j][ADDRESS_BITS-1:0];
-+      end
++  always_ff @(posedge clk) begin
++    for (int j = 0; j < 4; j++) begin
++      skew_pointer[j] <= write_pointer[j][ADDRESS_BITS-1:0];
 +    end
 +  end
 +
++  // Compare in pairs, then the pairs' results
++  assign high_01 = skew_pointer[0] > skew_pointer[1] ? skew_pointer[0] : skew_pointer[1];
++  assign high_23 = skew_pointer[2] > skew_pointer[3] ? skew_pointer[2] : skew_pointer[3];
++  assign low_01 = skew_pointer[0] < skew_pointer[1] ? skew_pointer[0] : skew_pointer[1];
++  assign low_23 = skew_pointer[2] < skew_pointer[3] ? skew_pointer[2] : skew_pointer[3];
++  assign pointer_high = high_01 > high_23 ? high_01 : high_23;
++  assign pointer_low = low_01 < low_23 ? low_01 : low_23;
++
 +  always_ff @(posedge clk) begin
-+    if (become_aligned) begin
-+      skew_taken <= pointer_high - pointer_low;
++    if (skew_stage[0]) begin
++      skew_high <= pointer_high;
++      skew_low <= pointer_low;
 +    end
++  end
++
++  // Follow the highest and lowest every cycle
++  // They change only after an alignment, so the difference has settled by
++  // the cycle in which it is published.
++  always_ff @(posedge clk) begin
++    skew_taken <= skew_high - skew_low;
 +  end
 +
 +  always_ff @(posedge clk) begin
 +    if (!reset_n) begin
-+      skew_pending <= 1'b0;
++      skew_stage <= '0;
 +      skew <= '0;
 +      skew_max <= '0;
 +    end else begin
-+      skew_pending <= become_aligned;
-+      if (skew_pending) begin
++      skew_stage <= {skew_stage[1:0], become_aligned};
++      if (skew_stage[2]) begin
 +        skew <= skew_taken;
 +        if (skew_taken > skew_max) begin
 +          skew_max <= skew_taken;

@@ -1,10 +1,21 @@
 # SKEW ECO: patch and placement on the routed top
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] .. common timing.tcl]
 set build $::env(BUILD_DIR)
 set reports $::env(REPORTS_DIR)
 file mkdir $reports
 
+# Read the routed release at both corners
+set corner_libs [dict create \
+  SS [concat $::env(LIBS_SS) $::env(SRAM_LIB) $::env(LANE_LIB_SS)] \
+  FF [concat $::env(LIBS_FF) $::env(SRAM_LIB) $::env(LANE_LIB_FF)]]
+define_corners SS FF
+dict for {corner libs} $corner_libs {
+  foreach lib $libs {
+    read_liberty -corner $corner $lib
+  }
+}
 read_db $::env(START_DB)
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -167,25 +178,12 @@ foreach entry $eco_reconnect {
 }
 
 # Estimate each new cell's place from its neighbours
-# Each cell moves to the mean of the cells on its nets, the nearest point of
-# each cut net and the registers that it feeds. After a first settling each
-# new flop takes the place of the nearest release flop on its clock, whose
-# leaf net it then shares.
-set places [dict create]
-set start_points {}
-dict for {name entry} $cells {
-  foreach pin [lindex $entry 1] {
-    lassign [lindex $pin 1] kind key
-    if {$kind eq "cut"} {
-      lappend start_points [lindex [dict get $cut_points $key] 0]
-    }
-  }
-}
-set start_x [expr {[tcl::mathop::+ {*}[lmap point $start_points {lindex $point 0}]] / [llength $start_points]}]
-set start_y [expr {[tcl::mathop::+ {*}[lmap point $start_points {lindex $point 1}]] / [llength $start_points]}]
-dict for {name entry} $cells {
-  dict set places $name [list $start_x $start_y]
-}
+# Each cell moves to the weighted mean of the cells on its nets, the nearest
+# point of each cut net and the registers that it feeds; fixed points weigh
+# four times a neighbour, so that a cluster of new cells settles by its
+# anchors. A cell starts at the mean of its anchors on nets of few pins. Once
+# settled, each new flop takes the place of the nearest release flop on its
+# clock, whose leaf net it then shares, and the logic settles again.
 set net_cells [dict create]
 dict for {name entry} $cells {
   foreach pin [lindex $entry 1] {
@@ -195,10 +193,45 @@ dict for {name entry} $cells {
     }
   }
 }
+set places [dict create]
+set all_x {}
+set all_y {}
+dict for {name entry} $cells {
+  set xs {}
+  set ys {}
+  foreach pin [lindex $entry 1] {
+    lassign [lindex $pin 1] kind key
+    if {$kind eq "cut" && [llength [dict get $cut_points $key]] <= 24} {
+      foreach point [dict get $cut_points $key] {
+        lappend xs [lindex $point 0]
+        lappend ys [lindex $point 1]
+      }
+    } elseif {$kind eq "new" && [dict exists $reconnect_places $key]} {
+      foreach point [dict get $reconnect_places $key] {
+        lappend xs [lindex $point 0]
+        lappend ys [lindex $point 1]
+      }
+    }
+  }
+  if {[llength $xs] > 0} {
+    set place [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    dict set places $name $place
+    lappend all_x [lindex $place 0]
+    lappend all_y [lindex $place 1]
+  }
+}
+set start_x [expr {[tcl::mathop::+ {*}$all_x] / [llength $all_x]}]
+set start_y [expr {[tcl::mathop::+ {*}$all_y] / [llength $all_y]}]
+dict for {name entry} $cells {
+  if {![dict exists $places $name]} {
+    dict set places $name [list $start_x $start_y]
+  }
+}
 set fixed_flops [dict create]
 set leaf_of [dict create]
-for {set round 0} {$round < 60} {incr round} {
-  if {$round == 20} {
+set anchor_weight 4.0
+for {set round 0} {$round < 160} {incr round} {
+  if {$round == 100} {
     dict for {name entry} $flops {
       lassign $entry inst clock siblings
       set best {}
@@ -228,33 +261,36 @@ for {set round 0} {$round < 60} {incr round} {
       continue
     }
     set here [dict get $places $name]
-    set xs {}
-    set ys {}
+    set sum_x 0.0
+    set sum_y 0.0
+    set weight 0.0
     foreach pin [lindex $entry 1] {
       lassign [lindex $pin 1] kind key
       if {$kind eq "cut"} {
         lassign [eco_nearest $key $here] x y
-        lappend xs $x
-        lappend ys $y
+        set sum_x [expr {$sum_x + $anchor_weight * $x}]
+        set sum_y [expr {$sum_y + $anchor_weight * $y}]
+        set weight [expr {$weight + $anchor_weight}]
         continue
       }
       foreach other [dict get $net_cells $key] {
         if {$other ne $name} {
           lassign [dict get $places $other] x y
-          lappend xs $x
-          lappend ys $y
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+          set weight [expr {$weight + 1.0}]
         }
       }
       if {[dict exists $reconnect_places $key]} {
         foreach point [dict get $reconnect_places $key] {
-          lappend xs [lindex $point 0]
-          lappend ys [lindex $point 1]
+          set sum_x [expr {$sum_x + $anchor_weight * [lindex $point 0]}]
+          set sum_y [expr {$sum_y + $anchor_weight * [lindex $point 1]}]
+          set weight [expr {$weight + $anchor_weight}]
         }
       }
     }
-    if {[llength $xs] > 0} {
-      dict set moved $name [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
-        [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    if {$weight > 0} {
+      dict set moved $name [list [expr {$sum_x / $weight}] [expr {$sum_y / $weight}]]
     }
   }
   set places [dict merge $places $moved]
@@ -396,8 +432,8 @@ puts "eco: removed [llength $removed] cells that drove nothing"
 # Clear room around the new cells
 # Fill within a few rows and microns of each new cell is taken out, and put
 # back after legalization wherever no new cell landed.
-set window_x 12.0
-set window_y 2.2
+set window_x 25.0
+set window_y 5.0
 set fill_taken [dict create]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -434,10 +470,75 @@ dict for {name entry} $cells {
   $inst setPlacementStatus PLACED
 }
 detailed_placement -max_displacement {60 6}
+check_placement
+
+# Repair the new paths alone
+# Every release cell and every net that the patch left alone is held, so
+# that sizing and buffering act only on new cells and on nets that gained or
+# lost pins. The wires are estimated from the placement here; the routed
+# wires are checked after routing.
+set ::clock_tree_built 1
+read_sdc -mode func $::env(SDC)
+set_propagated_clock [all_clocks]
+add_shift_mode $::env(SHIFT_SDC) $corner_libs
+set_dont_use $::env(DONT_USE)
+top_set_wire_values
+set_routing_layers -signal $top_signal_layers -clock M6-M7
 foreach inst $locked {
+  $inst setDoNotTouch 1
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {![dict exists $touched [$net getName]] && ![dict exists $new_nets [$net getName]]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+estimate_parasitics -placement
+foreach scene {SS FF} {
+  lassign [corner_slack $scene max] worst total
+  puts [format "eco: setup at %s before repair, worst %.1f ps, total %.1f ps" $scene $worst $total]
+}
+repair_design
+repair_timing -setup -setup_margin 20 -skip_pin_swap
+foreach scene {SS FF} {
+  lassign [corner_slack $scene max] worst total
+  puts [format "eco: setup at %s after repair, worst %.1f ps, total %.1f ps" $scene $worst $total]
+}
+set new_flops [get_cells [lmap name [dict keys $flops] {string map {\\ {}} $name}]]
+set new_ends [concat $new_flops [get_cells [lmap entry $eco_reconnect {string map {\\ {}} [lindex $entry 0]}]]]
+report_checks -path_delay max -scenes SS -to $new_ends -group_path_count 10 -fields {slew capacitance fanout} \
+  -digits 1 > $reports/eco_place_setup_SS.rpt
+foreach scene {SS FF} {
+  set worst 1e6
+  foreach path [find_timing_paths -path_delay max -scenes $scene -to $new_ends -group_path_count 1] {
+    set worst [expr {min($worst, [$path slack] * 1e12)}]
+  }
+  puts [format "eco: setup at %s into the new and changed registers, worst %.1f ps" $scene $worst]
+}
+detailed_placement -max_displacement {60 6}
+check_placement
+foreach inst $locked {
+  $inst setDoNotTouch 0
   $inst setPlacementStatus PLACED
 }
-check_placement
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+
+# Note the cells and nets that repair added
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_places $name] && ![dict exists $cells $name]} {
+    dict set cells $name [list $inst {}]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+}
 
 # Put the fill back where it fits
 set new_boxes [dict create]

@@ -66,12 +66,15 @@ $(ECO)/eco_patch.tcl $(ECO_REPORTS)/eco_registers.rpt &: $(ECO)/stamps/patch
 # Placement of the patch
 # Every release cell stays locked where it stands; the touched nets lose
 # their wires.
-ECO_LAYOUT_ENV := BUILD_DIR=$(ECO) REPORTS_DIR=$(ECO_REPORTS) START_DB=$(TOP)/6_final.odb ECO_PATCH=$(ECO)/eco_patch.tcl
+ECO_LAYOUT_ENV := BUILD_DIR=$(ECO) REPORTS_DIR=$(ECO_REPORTS) START_DB=$(TOP)/6_final.odb ECO_PATCH=$(ECO)/eco_patch.tcl \
+  SDC=$(TOP_SDC) SHIFT_SDC=constraints/ludhiana_rxa.shift.sdc SDC_FREE_SCAN_ENABLE=1 \
+  LANE_LIB_SS=$(LANE_VIEWS)/rxa_lane_SS.lib LANE_LIB_FF=$(LANE_VIEWS)/rxa_lane_FF.lib
 
 .PHONY: eco-place
 eco-place: $(ECO)/5_eco_place.odb
 
-$(ECO)/stamps/place: FORCE $(TOP)/6_final.odb $(ECO)/eco_patch.tcl flow/ludhiana_rxa/settings.tcl flow/ludhiana_rxa/eco_place.tcl
+$(ECO)/stamps/place: FORCE $(TOP)/6_final.odb $(ECO)/eco_patch.tcl $(LANE_VIEWS)/rxa_lane_SS.lib $(LANE_VIEWS)/rxa_lane_FF.lib \
+  $(TOP_SDC_FILES) flow/common/timing.tcl flow/ludhiana_rxa/settings.tcl flow/ludhiana_rxa/eco_place.tcl
 	$(call stamp,$@,$(filter-out FORCE,$^),$(ECO_LAYOUT_ENV) $(TOP_THREADS) $(KIT_SETTINGS))
 
 $(ECO)/5_eco_place.odb $(ECO)/5_eco_place.def $(ECO)/eco_nets.txt &: $(ECO)/stamps/place
