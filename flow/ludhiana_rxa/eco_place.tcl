@@ -505,6 +505,12 @@ foreach scene {SS FF} {
   lassign [corner_slack $scene max] worst total
   puts [format "eco: setup at %s after repair, worst %.1f ps, total %.1f ps" $scene $worst $total]
 }
+top_read_constraints
+top_repair_hold 8
+foreach scene {FF SS shift_FF shift_SS} {
+  lassign [corner_slack $scene min] worst total
+  puts [format "eco: hold at %s after repair, worst %.1f ps, total %.1f ps" $scene $worst $total]
+}
 set new_flops [get_cells [lmap name [dict keys $flops] {string map {\\ {}} $name}]]
 set new_ends [concat $new_flops [get_cells [lmap entry $eco_reconnect {string map {\\ {}} [lindex $entry 0]}]]]
 report_checks -path_delay max -scenes SS -to $new_ends -group_path_count 10 -fields {slew capacitance fanout} \
@@ -515,6 +521,13 @@ foreach scene {SS FF} {
     set worst [expr {min($worst, [$path slack] * 1e12)}]
   }
   puts [format "eco: setup at %s into the new and changed registers, worst %.1f ps" $scene $worst]
+}
+foreach scene {FF SS shift_FF shift_SS} {
+  set worst 1e6
+  foreach path [find_timing_paths -path_delay min -scenes $scene -to $new_ends -group_path_count 1] {
+    set worst [expr {min($worst, [$path slack] * 1e12)}]
+  }
+  puts [format "eco: hold at %s into the new and changed registers, worst %.1f ps" $scene $worst]
 }
 detailed_placement -max_displacement {60 6}
 check_placement
