@@ -214,6 +214,7 @@ lane-selftest: $(LANE)/4_place.def $(LANE)/1_synth.v scripts/scan_faults.tcl
 include flow/rxa_lane/finish.mk
 -include flow/ludhiana_rxa/top.mk
 -include flow/ludhiana_rxa/finish.mk
+-include flow/ludhiana_rxa/eco_route.mk
 
 # Scan shift and reset runs
 # scan-sim shifts a pattern through every chain of both placed netlists, and
