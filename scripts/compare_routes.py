@@ -6,6 +6,8 @@ import collections
 import pathlib
 import sys
 
+# Leave no bytecode of the shared DEF reader in the checkout
+sys.dont_write_bytecode = True
 from def_nets import DefError, read_list, read_nets, split_entry, wire_elements
 
 # A net's state in the second file against the first
