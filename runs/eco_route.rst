@@ -113,7 +113,7 @@ then stops on its markers.
      - 0
    * - Time at 6 threads, whole session
      - 42 to 48 s (detailed route 39 s)
-     - 22 to 27 s (detailed route 5 s)
+     - 22 to 38 s over four runs (detailed route 5 s)
 
 Two runs from the same DEF gave the same output byte for byte. A run from
 the case's .odb also passed, but routed 161 of the 547 nets differently.
