@@ -215,6 +215,7 @@ include flow/rxa_lane/finish.mk
 -include flow/ludhiana_rxa/top.mk
 -include flow/ludhiana_rxa/finish.mk
 -include flow/ludhiana_rxa/eco_skew.mk
+-include flow/ludhiana_rxa/eco_route.mk
 
 # Scan shift and reset runs
 # scan-sim shifts a pattern through every chain of both placed netlists, and
