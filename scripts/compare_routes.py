@@ -65,6 +65,8 @@ def main():
     parser.add_argument("--watch", type=pathlib.Path,
                         help="nets to count apart, such as the clock trunk, one a line")
     parser.add_argument("--report", type=pathlib.Path, help="table of every net and its state")
+    parser.add_argument("--gone", type=pathlib.Path,
+                        help="nets that the change removed, one a line; each must be absent from the second file")
     args = parser.parse_args()
 
     try:
@@ -74,6 +76,8 @@ def main():
         print(f"compare_routes: FAIL cannot read the files: {error}")
         return 1
     routed = set(read_list(args.routed)) if args.routed else set()
+    gone = set(read_list(args.gone)) if args.gone else set()
+    routed |= gone
     print(f"compare_routes: {len(nets_before.entries)} nets and {len(special_before.entries)} special nets "
           f"in {args.before}, {len(nets_after.entries)} and {len(special_after.entries)} in {args.after}, "
           f"{len(routed)} listed to route")
@@ -95,7 +99,10 @@ def main():
         if held and (state in CHANGES or (args.exact and state == REORDERED)):
             failures.append(f"held net {name} {state}")
     unrouted = []
-    for name in sorted(routed):
+    for name in sorted(gone):
+        if name in nets_after.entries:
+            failures.append(f"removed net {name} is still in {args.after}")
+    for name in sorted(routed - gone):
         entry = nets_after.entries.get(name)
         if entry is None:
             failures.append(f"listed net {name} missing from {args.after}")

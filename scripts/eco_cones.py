@@ -472,9 +472,6 @@ def main():
                               and new_kinds[other] == "register")
             if not siblings:
                 raise SystemExit(f"eco_cones: {instance} shares its clock with no register of the release")
-            parent = instance.rsplit(".", 1)[0] + "."
-            near = [other for other in siblings if other.startswith(parent)]
-            siblings = near or siblings
             out.write(f"  {{{tcl_word(db_name(instance))} {master} {{{net_word(pins['D'])}}} "
                       f"{{new {tcl_word(args.prefix + 'q_' + str(number))}}} {tcl_word(db_name(clock_source))} "
                       f"{{{' '.join(tcl_word(db_name(s)) for s in siblings)}}}}}\n")

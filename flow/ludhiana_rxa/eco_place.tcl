@@ -28,6 +28,13 @@ foreach inst [$block getInsts] {
   dict set start_places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 puts "eco: [dict size $start_places] cells at the start"
+set channel [open $build/eco_clock_nets.txt w]
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    puts $channel [$net getName]
+  }
+}
+close $channel
 
 # Centre of an instance in um
 proc eco_centre {inst} {
@@ -80,6 +87,20 @@ proc eco_points {net} {
       [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}] $net]
   }
   return $points
+}
+
+# Scan input net of a flop's successor in its chain
+# The chain runs from each flop's QN, through hold buffers at most, to the
+# next flop's SI.
+proc eco_next_in_chain {net} {
+  foreach equivalent [eco_equivalents $net] {
+    foreach iterm [$equivalent getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+        return $iterm
+      }
+    }
+  }
+  return {}
 }
 
 # Resolve a net reference of the patch
@@ -227,29 +248,42 @@ dict for {name entry} $cells {
     dict set places $name [list $start_x $start_y]
   }
 }
+# A leaf net takes a few new flops at most, so that its slew and the tree's
+# balance stay near the release's.
 set fixed_flops [dict create]
 set leaf_of [dict create]
+set leaf_loads [dict create]
+set leaf_limit 4
 set anchor_weight 4.0
 for {set round 0} {$round < 160} {incr round} {
   if {$round == 100} {
     dict for {name entry} $flops {
       lassign $entry inst clock siblings
-      set best {}
-      set best_distance 1e12
+      set ranked {}
       foreach sibling_name $siblings {
         set sibling [$block findInst $sibling_name]
-        if {$sibling eq "NULL"} {
+        if {$sibling eq "NULL" || ![string match SDFH* [[$sibling getMaster] getName]]} {
           continue
         }
-        set distance [eco_distance [eco_centre $sibling] [dict get $places $name]]
-        if {$distance < $best_distance} {
-          set best $sibling
-          set best_distance $distance
+        lappend ranked [list [eco_distance [eco_centre $sibling] [dict get $places $name]] $sibling]
+      }
+      set best {}
+      foreach candidate [lsort -real -index 0 $ranked] {
+        set sibling [lindex $candidate 1]
+        set leaf [[[$sibling findITerm CLK] getNet] getName]
+        if {[dict exists $leaf_loads $leaf] && [dict get $leaf_loads $leaf] >= $leaf_limit} {
+          continue
         }
+        if {[eco_next_in_chain [[$sibling findITerm QN] getNet]] eq {}} {
+          continue
+        }
+        set best $sibling
+        break
       }
       if {$best eq {}} {
-        error "eco: no release flop shares the clock of $name"
+        error "eco: no release flop with room on its leaf net shares the clock of $name"
       }
+      dict incr leaf_loads [[[$best findITerm CLK] getNet] getName]
       dict set leaf_of $name $best
       dict set places $name [eco_centre $best]
       dict set fixed_flops $name 1
@@ -340,23 +374,10 @@ foreach entry $eco_reconnect {
   eco_connect $iterm [dict get $new_nets $key]
 }
 
-# Scan input net of a flop's successor in its chain
-# The chain runs from each flop's QN, through hold buffers at most, to the
-# next flop's SI.
-proc eco_next_in_chain {net} {
-  foreach equivalent [eco_equivalents $net] {
-    foreach iterm [$equivalent getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-        return $iterm
-      }
-    }
-  }
-  return {}
-}
-
 # Stitch each new flop into its neighbour's chain, right after it
 # The neighbour's clock is the new flop's, so each chain keeps one clock.
 set chain_tail [dict create]
+set chain_next [dict create]
 dict for {name entry} $flops {
   lassign $entry inst clock siblings
   set sibling [dict get $leaf_of $name]
@@ -366,6 +387,7 @@ dict for {name entry} $flops {
     error "eco: [$previous getName] ends its chain; $name needs another neighbour"
   }
   set scan_net [$next getNet]
+  dict set chain_next [[$next getInst] getName] 1
   $next disconnect
   dict set touched [$scan_net getName] 1
   eco_connect $next [[$inst findITerm QN] getNet]
@@ -378,6 +400,7 @@ dict for {name entry} $flops {
 # Only the fan-in of the released register inputs is swept; clock cells,
 # flops and macros stay.
 set removed {}
+set removed_nets {}
 set pending $released
 while {[llength $pending] > 0} {
   set net [lindex $pending 0]
@@ -399,6 +422,7 @@ while {[llength $pending] > 0} {
   }
   if {$driver eq {}} {
     dict unset touched [$net getName]
+    lappend removed_nets [$net getName]
     odb::dbNet_destroy $net
     continue
   }
@@ -423,6 +447,7 @@ while {[llength $pending] > 0} {
     }
   }
   lappend removed [list [$driver getName] $master]
+  lappend removed_nets [$net getName]
   odb::dbInst_destroy $driver
   dict unset touched [$net getName]
   odb::dbNet_destroy $net
@@ -495,6 +520,33 @@ foreach net [$block getNets] {
   }
 }
 estimate_parasitics -placement
+
+# Leave the release's own endpoints out of the repairs
+# Placement estimates of the release's routed nets read setup and hold
+# misses that its extracted wires do not have, and repairs then put hold
+# cells in front of release pins. The repairs here see only the new and the
+# changed registers; paths that end at release registers are checked on the
+# extracted wires after routing. The false paths live in this session only.
+set reconnected [dict create]
+foreach entry $eco_reconnect {
+  dict set reconnected [lindex $entry 0] 1
+}
+set release_ends {}
+foreach inst $locked {
+  set master [$inst getMaster]
+  if {[dict exists $reconnected [$inst getName]] || [dict exists $chain_next [$inst getName]]} {
+    continue
+  }
+  if {[$master isBlock] || [regexp {^(SDFH|DFF|ICG)} [$master getName]]} {
+    lappend release_ends [string map {\\ {}} [$inst getName]]
+  }
+}
+foreach mode {func shift} {
+  set_mode $mode
+  set_false_path -to [get_cells $release_ends]
+  set_false_path -to [all_outputs]
+}
+set_mode func
 foreach scene {SS FF} {
   lassign [corner_slack $scene max] worst total
   puts [format "eco: setup at %s before repair, worst %.1f ps, total %.1f ps" $scene $worst $total]
@@ -505,7 +557,15 @@ foreach scene {SS FF} {
   lassign [corner_slack $scene max] worst total
   puts [format "eco: setup at %s after repair, worst %.1f ps, total %.1f ps" $scene $worst $total]
 }
-top_read_constraints
+# Repair hold on new nets alone
+# A hold cell on a touched release net would delay its release loads too,
+# as one on the core reset's buffer tree did, so those nets are held here.
+foreach net [$block getNets] {
+  if {![dict exists $new_nets [$net getName]] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
 top_repair_hold 8
 foreach scene {FF SS shift_FF shift_SS} {
   lassign [corner_slack $scene min] worst total
@@ -628,6 +688,16 @@ foreach name $fill_removed {
 }
 dict for {name entry} $flops {
   puts $channel "flop $name [[[[lindex $entry 0] findITerm CLK] getNet] getName]"
+}
+close $channel
+set channel [open $build/eco_removed_nets.txt w]
+foreach name $removed_nets {
+  puts $channel $name
+}
+close $channel
+set channel [open $build/eco_cells.txt w]
+dict for {name entry} $cells {
+  puts $channel $name
 }
 close $channel
 set channel [open $build/eco_nets.txt w]

@@ -109,8 +109,11 @@ proc load_and_hold {start listed released} {
 }
 
 # Route the free nets
+# The trunk and the upper trees are held, so the only clock nets routed are
+# leaf nets that gained a flop; they take the signal layers, as their wires
+# from the leaf buffers run low.
 proc route_free {reports round} {
-  set_routing_layers -signal $::top_signal_layers -clock M6-M7
+  set_routing_layers -signal $::top_signal_layers -clock $::top_signal_layers
   global_route -allow_congestion -congestion_report_file $reports/eco_route_congestion_$round.rpt
   set drc_report $reports/eco_route_drc_$round.rpt
   detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer $::top_top_layer \
@@ -169,6 +172,78 @@ puts "eco_route: the start has [regexp -all -line {^violation type:} $markers_te
   [llength $released] held nets in them"
 if {[llength $kept] > 0} {
   puts "eco_route: clock or rule nets in the way, never released: $kept"
+}
+
+# Release held nets over the new cells
+# A held wire or via on M1 or M2 over a new cell can shut in its pins, which stops
+# the router before it reports any marker (DRT-0073). Each held signal net
+# with such a shape over a cell named in ECO_NEW_CELLS is released.
+if {[info exists ::env(ECO_NEW_CELLS)] && $::env(ECO_NEW_CELLS) ne ""} {
+  set block [ord::get_db_block]
+  set grid 5000
+  set boxes [dict create]
+  foreach name [read_net_list $::env(ECO_NEW_CELLS)] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco_route: new cell $name is not in $start"
+    }
+    set box [$inst getBBox]
+    set entry [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    for {set gx [expr {[$box xMin] / $grid}]} {$gx <= [$box xMax] / $grid} {incr gx} {
+      for {set gy [expr {[$box yMin] / $grid}]} {$gy <= [$box yMax] / $grid} {incr gy} {
+        dict lappend boxes $gx,$gy $entry
+      }
+    }
+  }
+  set itr [odb::new_dbWireShapeItr]
+  set shape [odb::new_dbShape]
+  set over {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial] || [dict exists $listed_free [$net getName]]
+        || [$net getSigType] ne "SIGNAL" || [$net getNonDefaultRule] ne "NULL"} {
+      continue
+    }
+    set hit 0
+    $itr begin $wire
+    while {!$hit && [$itr next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layer [[$via getBottomLayer] getName]
+      } else {
+        set layer [[$shape getTechLayer] getName]
+      }
+      if {$layer ni {M1 M2}} {
+        continue
+      }
+      set x0 [$shape xMin]
+      set y0 [$shape yMin]
+      set x1 [$shape xMax]
+      set y1 [$shape yMax]
+      for {set gx [expr {$x0 / $grid}]} {!$hit && $gx <= $x1 / $grid} {incr gx} {
+        for {set gy [expr {$y0 / $grid}]} {!$hit && $gy <= $y1 / $grid} {incr gy} {
+          if {![dict exists $boxes $gx,$gy]} {
+            continue
+          }
+          foreach entry [dict get $boxes $gx,$gy] {
+            lassign $entry bx0 by0 bx1 by1
+            if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} {
+              set hit 1
+              break
+            }
+          }
+        }
+      }
+    }
+    if {$hit} {
+      lappend over [$net getName]
+    }
+  }
+  puts "eco_route: [llength $over] held nets run on M1 or M2 over new cells"
+  set released [lsort -unique [concat $released $over]]
 }
 if {!$release} {
   set released {}

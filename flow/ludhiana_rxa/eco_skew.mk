@@ -65,9 +65,11 @@ $(ECO)/eco_patch.tcl $(ECO_REPORTS)/eco_registers.rpt &: $(ECO)/stamps/patch
 
 # Placement of the patch
 # Every release cell stays locked where it stands; the touched nets lose
-# their wires.
+# their wires. Unlike the release's flow, the ECO times the functional mode
+# with scan_en held at 0, as sign-off does, and the scan paths in the shift
+# mode.
 ECO_LAYOUT_ENV := BUILD_DIR=$(ECO) REPORTS_DIR=$(ECO_REPORTS) START_DB=$(TOP)/6_final.odb ECO_PATCH=$(ECO)/eco_patch.tcl \
-  SDC=$(TOP_SDC) SHIFT_SDC=constraints/ludhiana_rxa.shift.sdc SDC_FREE_SCAN_ENABLE=1 \
+  SDC=$(TOP_SDC) SHIFT_SDC=constraints/ludhiana_rxa.shift.sdc \
   LANE_LIB_SS=$(LANE_VIEWS)/rxa_lane_SS.lib LANE_LIB_FF=$(LANE_VIEWS)/rxa_lane_FF.lib
 
 .PHONY: eco-place
@@ -77,5 +79,37 @@ $(ECO)/stamps/place: FORCE $(TOP)/6_final.odb $(ECO)/eco_patch.tcl $(LANE_VIEWS)
   $(TOP_SDC_FILES) flow/common/timing.tcl flow/ludhiana_rxa/settings.tcl flow/ludhiana_rxa/eco_place.tcl
 	$(call stamp,$@,$(filter-out FORCE,$^),$(ECO_LAYOUT_ENV) $(TOP_THREADS) $(KIT_SETTINGS))
 
-$(ECO)/5_eco_place.odb $(ECO)/5_eco_place.def $(ECO)/eco_nets.txt &: $(ECO)/stamps/place
+$(ECO)/5_eco_place.odb $(ECO)/5_eco_place.def $(ECO)/eco_nets.txt $(ECO)/eco_cells.txt \
+  $(ECO)/eco_removed_nets.txt $(ECO)/eco_clock_nets.txt &: $(ECO)/stamps/place
 	$(call layout,flow/ludhiana_rxa/eco_place.tcl,$(TOP_THREADS),$(ECO_LAYOUT_ENV),$(ECO)/logs/5_eco_place.log)
+
+# Routing of the patch
+# Only the touched nets are routed; every other net is held byte for byte.
+.PHONY: eco-route-skew eco-final
+eco-route-skew: $(ECO)/6_eco_route.def
+
+$(ECO)/stamps/route: FORCE $(ECO)/5_eco_place.def $(ECO)/eco_nets.txt $(ECO)/eco_cells.txt $(ECO_ROUTE_SCRIPTS) $(LANE_VIEWS)/rxa_lane.lef
+	$(call stamp,$@,$(filter-out FORCE,$^),$(TOP_THREADS) $(KIT_SETTINGS))
+
+$(ECO)/6_eco_route.def $(ECO)/6_eco_route.odb $(ECO_REPORTS)/eco_route_rerouted.rpt &: $(ECO)/stamps/route
+	$(call layout,flow/ludhiana_rxa/eco_route.tcl,$(ECO_ROUTE_THREADS),\
+	  $(call eco_route_env,$(ECO)/5_eco_place.def,$(ECO)/eco_nets.txt,$(ECO)) ECO_ROUTE_DEF=$(ECO)/6_eco_route.def \
+	  ECO_ROUTE_ODB=$(ECO)/6_eco_route.odb ECO_NEW_CELLS=$(ECO)/eco_cells.txt REPORTS_DIR=$(ECO_REPORTS) LANE_LEF=$(LANE_VIEWS)/rxa_lane.lef,$(ECO)/logs/6_eco_route.log)
+	$(PYTHON) scripts/compare_routes.py $(TOP)/6_final.def $(ECO)/6_eco_route.def --routed $(ECO_REPORTS)/eco_route_rerouted.rpt \
+	  --gone $(ECO)/eco_removed_nets.txt --watch $(ECO)/eco_clock_nets.txt --exact > $(ECO_REPORTS)/eco_route_release.rpt \
+	  || { grep -v '^  listed' $(ECO_REPORTS)/eco_route_release.rpt | tail -20; exit 1; }
+	grep -v '^  listed' $(ECO_REPORTS)/eco_route_release.rpt
+
+# Extraction, timing and the final layout
+# Setup and hold are checked on every path through a touched net.
+ECO_FINAL_ENV = $(ECO_LAYOUT_ENV) ECO_ROUTED_DB=$(ECO)/6_eco_route.odb ECO_ROUTED_DEF=$(ECO)/6_eco_route.def \
+  ECO_TOUCHED_LISTS="$(ECO)/eco_nets.txt $(ECO_REPORTS)/eco_route_rerouted.rpt"
+eco-final: $(ECO)/6_final.odb
+
+$(ECO)/stamps/eco: FORCE $(ECO)/6_eco_route.odb $(ECO)/6_eco_route.def $(ECO_REPORTS)/eco_route_rerouted.rpt \
+  $(LANE_VIEWS)/rxa_lane_SS.lib $(LANE_VIEWS)/rxa_lane_FF.lib $(TOP_SDC_FILES) flow/common/timing.tcl \
+  flow/ludhiana_rxa/settings.tcl flow/ludhiana_rxa/eco_final.tcl
+	$(call stamp,$@,$(filter-out FORCE,$^),$(ECO_FINAL_ENV) $(TOP_THREADS) $(KIT_SETTINGS))
+
+$(ECO)/6_final.odb $(ECO)/6_final.def $(ECO)/6_final.v $(ECO)/6_final.spef $(ECO_REPORTS)/final_timing.rpt &: $(ECO)/stamps/eco
+	$(call layout,flow/ludhiana_rxa/eco_final.tcl,$(TOP_THREADS),$(ECO_FINAL_ENV),$(ECO)/logs/6_eco_final.log)

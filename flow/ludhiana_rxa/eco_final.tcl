@@ -1,0 +1,148 @@
+# SKEW ECO: extraction, timing and the final layout
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] .. common timing.tcl]
+set build $::env(BUILD_DIR)
+set reports $::env(REPORTS_DIR)
+set clocks {core_clk ring_clk}
+
+# Read the routed patch at both corners
+set corner_libs [dict create \
+  SS [concat $::env(LIBS_SS) $::env(SRAM_LIB) $::env(LANE_LIB_SS)] \
+  FF [concat $::env(LIBS_FF) $::env(SRAM_LIB) $::env(LANE_LIB_FF)]]
+define_corners SS FF
+dict for {corner libs} $corner_libs {
+  foreach lib $libs {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(ECO_ROUTED_DB)
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc -mode func $::env(SDC)
+set_propagated_clock [all_clocks]
+add_shift_mode $::env(SHIFT_SDC) $corner_libs
+top_set_wire_values
+
+# Extract the wires
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build/6_final.spef
+read_spef $build/6_final.spef
+top_read_constraints
+
+# Nets that the ECO touched
+# Those whose pins changed and those that the router released.
+set touched {}
+foreach list [split $::env(ECO_TOUCHED_LISTS)] {
+  set channel [open $list]
+  foreach line [split [read $channel] "\n"] {
+    set name [lindex [string trim $line] 0]
+    if {$name ne "" && ![string match #* $name]} {
+      set net [$block findNet $name]
+      if {$net ne "NULL"} {
+        lappend touched [string map {\\ {}} $name]
+      }
+    }
+  }
+  close $channel
+}
+set touched [lsort -unique $touched]
+puts "eco: [llength $touched] nets touched"
+set touched_nets [get_nets $touched]
+
+# Worst slack through the touched nets in one scene, in ps
+proc touched_slack {side scene} {
+  set worst 1e6
+  set count 0
+  foreach path [find_timing_paths -path_delay $side -scenes $scene -through $::touched_nets \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    set worst [expr {min($worst, [$path slack] * 1e12)}]
+    incr count
+  }
+  return [list $worst $count]
+}
+
+# Repair setup on touched paths by threshold voltage alone
+# A cell of a failing path through a touched net takes its SLVT twin, which
+# has the same footprint and pins, so no cell moves and no wire changes.
+set swapped {}
+for {set round 0} {$round < 6} {incr round} {
+  set changed 0
+  foreach path [find_timing_paths -path_delay max -scenes SS -through $touched_nets -slack_max 0 \
+                  -group_path_count 1000 -endpoint_path_count 1] {
+    foreach point [$path points] {
+      set pin [$point pin]
+      if {![$pin is_driver]} {
+        continue
+      }
+      set inst [$pin instance]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set master [get_property $inst ref_name]
+      if {![regexp {^(.+)_ASAP7_75t_(R|L)$} $master -> cell flavour] || [string match ICG* $cell]} {
+        continue
+      }
+      set name [get_full_name $inst]
+      replace_cell $name ${cell}_ASAP7_75t_SL
+      lappend swapped [list $name $master]
+      incr changed
+    }
+  }
+  lassign [touched_slack max SS] worst count
+  puts [format "eco: swap round %d, %d cells to SLVT, setup at SS through touched nets %.1f ps" $round $changed $worst]
+  if {$changed == 0 || $worst >= 0} {
+    break
+  }
+}
+set channel [open $reports/eco_swapped.rpt w]
+foreach entry $swapped {
+  puts $channel [join $entry " "]
+}
+close $channel
+puts "eco: [llength $swapped] cells swapped to SLVT"
+
+# Report the paths through touched nets
+set failed 0
+set channel [open $reports/eco_paths.rpt w]
+foreach {check side scene} {setup max SS setup max FF setup max shift_SS hold min FF hold min SS
+                             hold min shift_FF hold min shift_SS} {
+  lassign [touched_slack $side $scene] worst count
+  set line [format "%s at %s through touched nets: %d endpoints, worst slack %.1f ps" $check $scene $count $worst]
+  puts $channel $line
+  puts "eco: $line"
+  if {$worst < 0} {
+    incr failed
+  }
+}
+close $channel
+report_checks -path_delay max -scenes SS -through $touched_nets -group_path_count 10 \
+  -fields {slew capacitance fanout} -digits 1 > $reports/eco_setup_SS.rpt
+report_checks -path_delay min -scenes FF -through $touched_nets -group_path_count 10 -digits 1 \
+  > $reports/eco_hold_FF.rpt
+report_checks -path_delay min -scenes shift_FF -through $touched_nets -group_path_count 10 -digits 1 \
+  > $reports/eco_hold_shift_FF.rpt
+
+# Report the final timing as the release's last stage does
+foreach corner {SS FF} {
+  report_clock_latency -scenes $corner -digits 1 > $reports/final_latency_$corner.rpt
+}
+report_checks -path_delay max -scenes SS -group_path_count 10 \
+  -fields {slew capacitance fanout} -digits 1 > $reports/final_setup_SS.rpt
+report_checks -path_delay min -scenes FF -group_path_count 10 -digits 1 > $reports/final_hold_FF.rpt
+report_checks -path_delay min -scenes shift_FF -group_path_count 10 -digits 1 > $reports/final_hold_shift_FF.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt
+write_timing_summary $reports/final_timing.rpt final $clocks
+
+# Save the final layout
+# The routed DEF is kept as the router stage spliced it, so that every held
+# net stays byte for byte that of the release.
+write_db $build/6_final.odb
+write_verilog -remove_cells {TAPCELL* DECAP* FILLER*} $build/6_final.v
+file copy -force $::env(ECO_ROUTED_DEF) $build/6_final.def
+puts "eco: wrote $build/6_final.odb"
+
+if {$failed > 0} {
+  puts "eco: $failed checks miss on paths through touched nets"
+  exit 1
+}
