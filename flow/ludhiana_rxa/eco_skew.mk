@@ -113,3 +113,49 @@ $(ECO)/stamps/eco: FORCE $(ECO)/6_eco_route.odb $(ECO)/6_eco_route.def $(ECO_REP
 
 $(ECO)/6_final.odb $(ECO)/6_final.def $(ECO)/6_final.v $(ECO)/6_final.spef $(ECO_REPORTS)/final_timing.rpt &: $(ECO)/stamps/eco
 	$(call layout,flow/ludhiana_rxa/eco_final.tcl,$(TOP_THREADS),$(ECO_FINAL_ENV),$(ECO)/logs/6_eco_final.log)
+
+# GDS
+# The partitions come from their own GDS of release 1.2, as for the top.
+$(ECO)/stamps/gds: FORCE $(ECO)/6_final.def $(LANE_VIEWS)/rxa_lane.gds $(LANE_VIEWS)/rxa_lane.lef flow/common/gds.py
+	$(call stamp,$@,$(filter-out FORCE,$^),$(KIT_SETTINGS) $(GDS_TECH) $(GDS_CELLS) $(SRAM_LEF))
+
+$(ECO)/6_final.gds: $(ECO)/stamps/gds
+	$(call merge_gds,$(ECO)/6_final.def,$@,$(TOP_GDS_CELLS),$(ECO)/logs/6_gds.log,fakeregfile_.*,$(SRAM_LEF) $(LANE_VIEWS)/rxa_lane.lef)
+
+# Hand-off views of the changed top
+# As for the release's top: each corner's Liberty in a session of its own.
+ECO_VIEWS := $(ECO)/views
+ECO_VIEW_FILES := $(addprefix $(ECO_VIEWS)/ludhiana_rxa,.gds .lef _SS.lib _TT.lib _FF.lib .v .spef .sdc)
+ECO_VIEWS_ENV := BUILD_DIR=$(ECO) REPORTS_DIR=$(ECO_REPORTS) SDC=$(TOP_SDC) SDC_TIMING_VIEWS=1 VIEWS_DIR=$(ECO_VIEWS)
+.PHONY: eco-views eco-finish
+eco-views: $(ECO_VIEW_FILES)
+eco-finish: eco-views $(ECO)/6_final.gds
+
+$(ECO)/stamps/views: FORCE $(ECO)/6_final.odb $(ECO)/6_final.spef $(LANE_VIEWS)/rxa_lane_SS.lib \
+  $(LANE_VIEWS)/rxa_lane_TT.lib $(LANE_VIEWS)/rxa_lane_FF.lib $(TOP_SDC_FILES) flow/ludhiana_rxa/views.tcl
+	$(call stamp,$@,$(filter-out FORCE,$^),$(ECO_VIEWS_ENV) $(TOP_THREADS) $(KIT_SETTINGS) $(LIBS_TT))
+
+$(ECO_VIEWS)/ludhiana_rxa.lef $(ECO_VIEWS)/ludhiana_rxa_SS.lib $(ECO_VIEWS)/ludhiana_rxa.sdc &: $(ECO)/stamps/views
+	$(call layout,flow/ludhiana_rxa/views.tcl,$(TOP_THREADS),$(ECO_VIEWS_ENV) CORNER=SS LIBS="$(LIBS_SS) $(SRAM_LIB) $(LANE_VIEWS)/rxa_lane_SS.lib",$(ECO)/logs/7_views_SS.log)
+
+$(ECO_VIEWS)/ludhiana_rxa_FF.lib: $(ECO)/stamps/views
+	$(call layout,flow/ludhiana_rxa/views.tcl,$(TOP_THREADS),$(ECO_VIEWS_ENV) CORNER=FF LIBS="$(LIBS_FF) $(SRAM_LIB) $(LANE_VIEWS)/rxa_lane_FF.lib",$(ECO)/logs/7_views_FF.log)
+
+$(ECO_VIEWS)/ludhiana_rxa_TT.lib: $(ECO)/stamps/views
+	$(call layout,flow/ludhiana_rxa/views.tcl,$(TOP_THREADS),$(ECO_VIEWS_ENV) CORNER=TT LIBS="$(LIBS_TT) $(SRAM_LIB) $(LANE_VIEWS)/rxa_lane_TT.lib",$(ECO)/logs/7_views_TT.log)
+
+$(ECO_VIEWS)/ludhiana_rxa.gds: $(ECO)/6_final.gds
+	@mkdir -p $(ECO_VIEWS)
+	cp $< $@
+
+$(ECO_VIEWS)/ludhiana_rxa.v: $(ECO)/6_final.v
+	@mkdir -p $(ECO_VIEWS)
+	cp $< $@
+
+$(ECO_VIEWS)/ludhiana_rxa.spef: $(ECO)/6_final.spef
+	@mkdir -p $(ECO_VIEWS)
+	cp $< $@
+
+# Top that the hand-off and the project's figures take
+# Release 1.3 hands off the changed top; SIGNED_TOP=$(TOP) gives release 1.2.
+SIGNED_TOP ?= $(ECO)
