@@ -378,6 +378,7 @@ foreach entry $eco_reconnect {
 # The neighbour's clock is the new flop's, so each chain keeps one clock.
 set chain_tail [dict create]
 set chain_next [dict create]
+set chain_inserts {}
 dict for {name entry} $flops {
   lassign $entry inst clock siblings
   set sibling [dict get $leaf_of $name]
@@ -393,6 +394,7 @@ dict for {name entry} $flops {
   eco_connect $next [[$inst findITerm QN] getNet]
   eco_connect [$inst findITerm SI] $scan_net
   dict set chain_tail [$sibling getName] $inst
+  lappend chain_inserts [list $name [$previous getName]]
   puts "eco: $name clocked from [[[$inst findITerm CLK] getNet] getName], scan after [$previous getName]"
 }
 
@@ -688,6 +690,9 @@ foreach name $fill_removed {
 }
 dict for {name entry} $flops {
   puts $channel "flop $name [[[[lindex $entry 0] findITerm CLK] getNet] getName]"
+}
+foreach entry $chain_inserts {
+  puts $channel "scan_insert [lindex $entry 0] [lindex $entry 1]"
 }
 close $channel
 set channel [open $build/eco_removed_nets.txt w]
