@@ -159,3 +159,16 @@ $(ECO_VIEWS)/ludhiana_rxa.spef: $(ECO)/6_final.spef
 # Top that the hand-off and the project's figures take
 # Release 1.3 hands off the changed top; SIGNED_TOP=$(TOP) gives release 1.2.
 SIGNED_TOP ?= $(ECO)
+
+# Picture of the changed top with the ECO's cells marked
+.PHONY: eco-picture
+eco-picture: $(ECO)/ludhiana_rxa_eco.png
+
+$(ECO)/ludhiana_rxa_eco.png $(ECO)/ludhiana_rxa_eco_zoom.png &: $(ECO)/6_final.def $(ECO)/eco_cells.txt \
+  $(LANE_VIEWS)/rxa_lane.lef flow/ludhiana_rxa/settings.tcl flow/ludhiana_rxa/eco_picture.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(ECO)/6_final.def ECO_CELLS=$(ECO)/eco_cells.txt \
+	  IMAGE_FILE=$(abspath $(ECO)/ludhiana_rxa_eco.png) IMAGE_ZOOM_FILE=$(abspath $(ECO)/ludhiana_rxa_eco_zoom.png) \
+	  IMAGE_WIDTH=1600 LANE_LEF=$(LANE_VIEWS)/rxa_lane.lef \
+	  $(OPENROAD) -gui -exit -no_init -no_splash -threads 4 flow/ludhiana_rxa/eco_picture.tcl \
+	  2>&1 | tee $(ECO)/logs/eco_picture.log
+	grep -q "^eco_picture: wrote" $(ECO)/logs/eco_picture.log
