@@ -134,6 +134,17 @@ report_checks -path_delay min -scenes shift_FF -group_path_count 10 -digits 1 > 
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt
 write_timing_summary $reports/final_timing.rpt final $clocks
 
+# Check every path of the design too
+# A leaf net that took new flops moves the clock of the release flops on it,
+# which the paths through touched nets do not show.
+foreach {side scene} {max SS max FF max shift_SS min FF min SS min shift_FF min shift_SS} {
+  lassign [corner_slack $scene $side] worst total
+  if {$worst < 0} {
+    puts [format "eco: %s at %s misses by %.1f ps over the whole design" $side $scene $worst]
+    incr failed
+  }
+}
+
 # Save the final layout
 # The routed DEF is kept as the router stage spliced it, so that every held
 # net stays byte for byte that of the release.

@@ -89,13 +89,23 @@ proc eco_points {net} {
   return $points
 }
 
-# Scan input net of a flop's successor in its chain
-# The chain runs from each flop's QN, through hold buffers at most, to the
-# next flop's SI.
-proc eco_next_in_chain {net} {
-  foreach equivalent [eco_equivalents $net] {
-    foreach iterm [$equivalent getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+# First pin of a flop's hop to its successor in its chain
+# The hop runs from the flop's QN, through buffers and hold cells at most, to
+# the next flop's SI. The pin returned is the one on the QN net: the SI
+# itself, or the input of the hop's first buffer.
+proc eco_chain_hop {net {depth 0}} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* $master]} {
+      return $iterm
+    }
+    if {$depth < 40 && [regexp {^(BUF|HB)} $master]} {
+      set next [[$inst findITerm Y] getNet]
+      if {$next ne "NULL" && [eco_chain_hop $next [expr {$depth + 1}]] ne {}} {
         return $iterm
       }
     }
@@ -274,7 +284,7 @@ for {set round 0} {$round < 160} {incr round} {
         if {[dict exists $leaf_loads $leaf] && [dict get $leaf_loads $leaf] >= $leaf_limit} {
           continue
         }
-        if {[eco_next_in_chain [[$sibling findITerm QN] getNet]] eq {}} {
+        if {[eco_chain_hop [[$sibling findITerm QN] getNet]] eq {}} {
           continue
         }
         set best $sibling
@@ -375,7 +385,9 @@ foreach entry $eco_reconnect {
 }
 
 # Stitch each new flop into its neighbour's chain, right after it
-# The neighbour's clock is the new flop's, so each chain keeps one clock.
+# The neighbour's clock is the new flop's, so each chain keeps one clock. The
+# new flop takes the neighbour's QN, and the neighbour's hop to its old
+# successor, buffers and all, now starts from the new flop's QN.
 set chain_tail [dict create]
 set chain_next [dict create]
 set chain_inserts {}
@@ -383,16 +395,18 @@ dict for {name entry} $flops {
   lassign $entry inst clock siblings
   set sibling [dict get $leaf_of $name]
   set previous [expr {[dict exists $chain_tail [$sibling getName]] ? [dict get $chain_tail [$sibling getName]] : $sibling}]
-  set next [eco_next_in_chain [[$previous findITerm QN] getNet]]
-  if {$next eq {}} {
+  set previous_net [[$previous findITerm QN] getNet]
+  set hop [eco_chain_hop $previous_net]
+  if {$hop eq {}} {
     error "eco: [$previous getName] ends its chain; $name needs another neighbour"
   }
-  set scan_net [$next getNet]
-  dict set chain_next [[$next getInst] getName] 1
-  $next disconnect
-  dict set touched [$scan_net getName] 1
-  eco_connect $next [[$inst findITerm QN] getNet]
-  eco_connect [$inst findITerm SI] $scan_net
+  if {[[$hop getMTerm] getName] eq "SI"} {
+    dict set chain_next [[$hop getInst] getName] 1
+  }
+  $hop disconnect
+  dict set touched [$previous_net getName] 1
+  eco_connect $hop [[$inst findITerm QN] getNet]
+  eco_connect [$inst findITerm SI] $previous_net
   dict set chain_tail [$sibling getName] $inst
   lappend chain_inserts [list $name [$previous getName]]
   puts "eco: $name clocked from [[[$inst findITerm CLK] getNet] getName], scan after [$previous getName]"
@@ -558,15 +572,6 @@ repair_timing -setup -setup_margin 20 -skip_pin_swap
 foreach scene {SS FF} {
   lassign [corner_slack $scene max] worst total
   puts [format "eco: setup at %s after repair, worst %.1f ps, total %.1f ps" $scene $worst $total]
-}
-# Repair hold on new nets alone
-# A hold cell on a touched release net would delay its release loads too,
-# as one on the core reset's buffer tree did, so those nets are held here.
-foreach net [$block getNets] {
-  if {![dict exists $new_nets [$net getName]] && ![$net isDoNotTouch]} {
-    $net setDoNotTouch 1
-    lappend held_nets $net
-  }
 }
 top_repair_hold 8
 foreach scene {FF SS shift_FF shift_SS} {

@@ -65,11 +65,11 @@ $(ECO)/eco_patch.tcl $(ECO_REPORTS)/eco_registers.rpt &: $(ECO)/stamps/patch
 
 # Placement of the patch
 # Every release cell stays locked where it stands; the touched nets lose
-# their wires. Unlike the release's flow, the ECO times the functional mode
-# with scan_en held at 0, as sign-off does, and the scan paths in the shift
-# mode.
+# their wires. As in the release's flow, scan_en is left free, so that the
+# repairs and checks also see the scan inputs' paths, which sign-off times
+# in the functional mode.
 ECO_LAYOUT_ENV := BUILD_DIR=$(ECO) REPORTS_DIR=$(ECO_REPORTS) START_DB=$(TOP)/6_final.odb ECO_PATCH=$(ECO)/eco_patch.tcl \
-  SDC=$(TOP_SDC) SHIFT_SDC=constraints/ludhiana_rxa.shift.sdc \
+  SDC=$(TOP_SDC) SHIFT_SDC=constraints/ludhiana_rxa.shift.sdc SDC_FREE_SCAN_ENABLE=1 \
   LANE_LIB_SS=$(LANE_VIEWS)/rxa_lane_SS.lib LANE_LIB_FF=$(LANE_VIEWS)/rxa_lane_FF.lib
 
 .PHONY: eco-place
