@@ -40,13 +40,17 @@ def net_state(before, after):
 
 
 def special_state(before, after):
+    # A supply net lists every cell that it feeds, so new cells change its
+    # connections; only its wiring, from the first option on, is compared.
     if before is None:
         return ADDED
     if after is None:
         return REMOVED
-    if before == after:
+    wiring_before = before[before.find(" + "):] if " + " in before else ""
+    wiring_after = after[after.find(" + "):] if " + " in after else ""
+    if wiring_before == wiring_after:
         return SAME
-    return REORDERED if before.split() == after.split() else REWIRED
+    return REORDERED if wiring_before.split() == wiring_after.split() else REWIRED
 
 
 def is_routed(entry):

@@ -130,6 +130,7 @@ foreach corner {SS FF} {
 report_checks -path_delay max -scenes SS -group_path_count 10 \
   -fields {slew capacitance fanout} -digits 1 > $reports/final_setup_SS.rpt
 report_checks -path_delay min -scenes FF -group_path_count 10 -digits 1 > $reports/final_hold_FF.rpt
+report_checks -path_delay min -scenes SS -group_path_count 10 -digits 1 > $reports/final_hold_SS.rpt
 report_checks -path_delay min -scenes shift_FF -group_path_count 10 -digits 1 > $reports/final_hold_shift_FF.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt
 write_timing_summary $reports/final_timing.rpt final $clocks

@@ -89,11 +89,39 @@ proc eco_points {net} {
   return $points
 }
 
+# Nets that feed only scan inputs, through buffers and hold cells
+proc eco_scan_only {net depth} {
+  set found 0
+  if {[llength [$net getBTerms]] > 0} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* $master]} {
+      incr found
+    } elseif {$depth < 40 && [regexp {^(BUF|HB)} $master]} {
+      set next [[$inst findITerm Y] getNet]
+      if {$next eq "NULL" || ![eco_scan_only $next [expr {$depth + 1}]]} {
+        return 0
+      }
+      incr found
+    } else {
+      return 0
+    }
+  }
+  return [expr {$found > 0}]
+}
+
 # First pin of a flop's hop to its successor in its chain
-# The hop runs from the flop's QN, through buffers and hold cells at most, to
-# the next flop's SI. The pin returned is the one on the QN net: the SI
-# itself, or the input of the hop's first buffer.
-proc eco_chain_hop {net {depth 0}} {
+# The hop runs from the flop's QN, through buffers and hold cells that feed
+# nothing else, to the next flop's SI. The pin returned is the one on the QN
+# net: the SI itself, or the input of the hop's first buffer. A flop whose
+# hop shares a buffer with functional loads has none.
+proc eco_chain_hop {net} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
@@ -103,9 +131,9 @@ proc eco_chain_hop {net {depth 0}} {
     if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* $master]} {
       return $iterm
     }
-    if {$depth < 40 && [regexp {^(BUF|HB)} $master]} {
+    if {[regexp {^(BUF|HB)} $master]} {
       set next [[$inst findITerm Y] getNet]
-      if {$next ne "NULL" && [eco_chain_hop $next [expr {$depth + 1}]] ne {}} {
+      if {$next ne "NULL" && [eco_scan_only $next 0]} {
         return $iterm
       }
     }

@@ -85,7 +85,7 @@ $(ECO)/5_eco_place.odb $(ECO)/5_eco_place.def $(ECO)/eco_nets.txt $(ECO)/eco_cel
 
 # Routing of the patch
 # Only the touched nets are routed; every other net is held byte for byte.
-.PHONY: eco-route-skew eco-final
+.PHONY: eco-route-skew
 eco-route-skew: $(ECO)/6_eco_route.def
 
 $(ECO)/stamps/route: FORCE $(ECO)/5_eco_place.def $(ECO)/eco_nets.txt $(ECO)/eco_cells.txt $(ECO_ROUTE_SCRIPTS) $(LANE_VIEWS)/rxa_lane.lef
@@ -100,13 +100,50 @@ $(ECO)/6_eco_route.def $(ECO)/6_eco_route.odb $(ECO_REPORTS)/eco_route_rerouted.
 	  || { grep -v '^  listed' $(ECO_REPORTS)/eco_route_release.rpt | tail -20; exit 1; }
 	grep -v '^  listed' $(ECO_REPORTS)/eco_route_release.rpt
 
+# Hold cells where the routed patch misses hold, and their routing
+# Release flops on a leaf net that took new flops see their clock move, and
+# only the extracted wires show the few ps that this costs. The nets of the
+# hold cells are routed as the patch was.
+ECO_HOLD_ENV = $(ECO_LAYOUT_ENV) ECO_ROUTED_DB=$(ECO)/6_eco_route.odb
+.PHONY: eco-hold
+eco-hold: $(ECO)/6_eco_route2.def
+
+$(ECO)/stamps/hold: FORCE $(ECO)/6_eco_route.odb $(LANE_VIEWS)/rxa_lane_SS.lib $(LANE_VIEWS)/rxa_lane_FF.lib \
+  $(TOP_SDC_FILES) flow/common/timing.tcl flow/ludhiana_rxa/settings.tcl flow/ludhiana_rxa/eco_hold.tcl
+	$(call stamp,$@,$(filter-out FORCE,$^),$(ECO_HOLD_ENV) $(TOP_THREADS) $(KIT_SETTINGS))
+
+$(ECO)/6_eco_hold.def $(ECO)/6_eco_hold.odb $(ECO)/eco_hold_nets.txt $(ECO)/eco_hold_cells.txt &: $(ECO)/stamps/hold
+	$(call layout,flow/ludhiana_rxa/eco_hold.tcl,$(TOP_THREADS),$(ECO_HOLD_ENV),$(ECO)/logs/6_eco_hold.log)
+
+$(ECO)/stamps/route2: FORCE $(ECO)/6_eco_hold.def $(ECO)/eco_hold_nets.txt $(ECO)/eco_hold_cells.txt $(ECO_ROUTE_SCRIPTS)
+	$(call stamp,$@,$(filter-out FORCE,$^),$(TOP_THREADS) $(KIT_SETTINGS))
+
+$(ECO)/6_eco_route2.def $(ECO)/6_eco_route2.odb $(ECO_REPORTS)/route2/eco_route_rerouted.rpt &: $(ECO)/stamps/route2
+	@mkdir -p $(ECO_REPORTS)/route2
+	if [ -s $(ECO)/eco_hold_nets.txt ]; then \
+	  $(call layout,flow/ludhiana_rxa/eco_route.tcl,$(ECO_ROUTE_THREADS),\
+	    $(call eco_route_env,$(ECO)/6_eco_hold.def,$(ECO)/eco_hold_nets.txt,$(ECO)) ECO_ROUTE_DEF=$(ECO)/6_eco_route2.def \
+	    ECO_ROUTE_ODB=$(ECO)/6_eco_route2.odb ECO_NEW_CELLS=$(ECO)/eco_hold_cells.txt REPORTS_DIR=$(ECO_REPORTS)/route2 \
+	    LANE_LEF=$(LANE_VIEWS)/rxa_lane.lef,$(ECO)/logs/6_eco_route2.log); \
+	else \
+	  echo "eco: no hold cells, the routed patch stands"; \
+	  cp $(ECO)/6_eco_route.def $(ECO)/6_eco_route2.def; cp $(ECO)/6_eco_route.odb $(ECO)/6_eco_route2.odb; \
+	  : > $(ECO_REPORTS)/route2/eco_route_rerouted.rpt; \
+	fi
+	cat $(ECO_REPORTS)/eco_route_rerouted.rpt $(ECO_REPORTS)/route2/eco_route_rerouted.rpt > $(ECO)/eco_rerouted.txt
+	$(PYTHON) scripts/compare_routes.py $(TOP)/6_final.def $(ECO)/6_eco_route2.def --routed $(ECO)/eco_rerouted.txt \
+	  --gone $(ECO)/eco_removed_nets.txt --watch $(ECO)/eco_clock_nets.txt --exact > $(ECO_REPORTS)/eco_route_release.rpt \
+	  || { grep -v '^  listed' $(ECO_REPORTS)/eco_route_release.rpt | tail -20; exit 1; }
+	grep -v '^  listed' $(ECO_REPORTS)/eco_route_release.rpt
+
 # Extraction, timing and the final layout
 # Setup and hold are checked on every path through a touched net.
-ECO_FINAL_ENV = $(ECO_LAYOUT_ENV) ECO_ROUTED_DB=$(ECO)/6_eco_route.odb ECO_ROUTED_DEF=$(ECO)/6_eco_route.def \
-  ECO_TOUCHED_LISTS="$(ECO)/eco_nets.txt $(ECO_REPORTS)/eco_route_rerouted.rpt"
+ECO_FINAL_ENV = $(ECO_LAYOUT_ENV) ECO_ROUTED_DB=$(ECO)/6_eco_route2.odb ECO_ROUTED_DEF=$(ECO)/6_eco_route2.def \
+  ECO_TOUCHED_LISTS="$(ECO)/eco_nets.txt $(ECO)/eco_hold_nets.txt $(ECO)/eco_rerouted.txt"
+.PHONY: eco-final
 eco-final: $(ECO)/6_final.odb
 
-$(ECO)/stamps/eco: FORCE $(ECO)/6_eco_route.odb $(ECO)/6_eco_route.def $(ECO_REPORTS)/eco_route_rerouted.rpt \
+$(ECO)/stamps/eco: FORCE $(ECO)/6_eco_route2.odb $(ECO)/6_eco_route2.def $(ECO_REPORTS)/route2/eco_route_rerouted.rpt \
   $(LANE_VIEWS)/rxa_lane_SS.lib $(LANE_VIEWS)/rxa_lane_FF.lib $(TOP_SDC_FILES) flow/common/timing.tcl \
   flow/ludhiana_rxa/settings.tcl flow/ludhiana_rxa/eco_final.tcl
 	$(call stamp,$@,$(filter-out FORCE,$^),$(ECO_FINAL_ENV) $(TOP_THREADS) $(KIT_SETTINGS))
