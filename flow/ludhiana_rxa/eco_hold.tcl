@@ -175,6 +175,11 @@ foreach flavour {R L SL} {
 }
 filler_placement -prefix ECOHOLDFILL_ $fillers
 check_placement
+
+# Join the supply pins of new cells and fill
+# The rules are given again, because a layout read from DEF carries none.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 puts "eco_hold: put back $fill_kept of [dict size $fill_taken] fill cells"
 

@@ -601,6 +601,17 @@ foreach scene {SS FF} {
   lassign [corner_slack $scene max] worst total
   puts [format "eco: setup at %s after repair, worst %.1f ps, total %.1f ps" $scene $worst $total]
 }
+# Repair hold on new nets alone
+# A hold cell on a touched release net delays the release loads that it
+# takes with it: one on the port enable's buffer tree took a release path
+# 45 ps below setup at sign-off. Hold misses at release ends are mended
+# after routing, on the extracted wires, by the hold stage.
+foreach net [$block getNets] {
+  if {![dict exists $new_nets [$net getName]] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
 top_repair_hold 8
 foreach scene {FF SS shift_FF shift_SS} {
   lassign [corner_slack $scene min] worst total
@@ -689,6 +700,11 @@ foreach flavour {R L SL} {
 }
 filler_placement -prefix ECOFILL_ $fillers
 check_placement
+
+# Join the supply pins of new cells and fill
+# The rules are given again, because a layout read from DEF carries none.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
 # Count what changed
