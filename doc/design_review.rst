@@ -151,3 +151,76 @@ target, and runs by their row in the runs table.
      - Run state clears whenever the drain counter reaches zero, whether or
        not the gate closes.
      - ``+test=lanes``: one lane dropped after two identical ordered sets; the count restarts
+
+Release 1.3 change
+------------------
+
+The SKEW register added in release 1.3 (specification, section "Lane skew")
+was read in the same way, and its rows are E1 to E6. The change is an ECO
+on the routed top of release 1.2, so the rows also cover how the changed top
+is built and signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Test or run
+   * - E1
+     - SKEW [6:0] was defined as 0 to 127 and tested at 127 and 128 words.
+       A restart sets a pointer to 1 and a lane is ready only below 128, so
+       [6:0] never reads 127, every skew set up on the line can read one
+       word off, and the interface promises only 120 words of skew.
+     - high
+     - [6:0] reads 0 to 126 with a tolerance of one word. The bench sets up
+       0 and 120 words and a skew that never aligns, which must leave SKEW
+       as it was, and checks [14:8] exactly against the largest [6:0] read.
+     - ``+test=skew``: skews of 0, 120 and two more values on both ports,
+       an abandoned attempt, lanes that never align, a disabled port and a
+       core reset
+   * - E2
+     - A variant configuration that kept the top's design file would prove
+       the changed netlist against the 1.2 RTL and run the bench, coverage
+       and mutants on the 1.2 design.
+     - high
+     - The changed top has its own design file, which names the patched
+       RTL, model and bench copies. Make and CI build these copies before
+       any run of it.
+     - sign-off of the changed top
+   * - E3
+     - A partition fault found by the seed regression would need new
+       partition views, while the partitions of 1.3 must be those of 1.2
+       byte for byte.
+     - medium
+     - The ECO belongs to the top alone. A partition fault stays open in
+       1.3 as a listed failing seed and becomes the next job. A top fault
+       joins the ECO.
+     - seed regression record
+   * - E4
+     - The design bench has eleven runs of the twelve allowed, in 29.2 s of
+       the 40 s budget. SKEW runs and new mutant tests could pass either
+       bound, and mutant 100 is a partition mutant.
+     - medium
+     - New cases go into one new run at most, or into phases of existing
+       runs, in the design files of both levels and within the budget.
+     - bench and mutant checks of sign-off at both levels
+   * - E5
+     - The router also moves neighbouring wires and the delay-matched
+       ``core_clk`` trunk. With +5.7 ps of setup and +2.0 ps of hold at
+       1.2, an old path through a moved or newly loaded net can fail while
+       repair is limited to new paths.
+     - high
+     - ECO nets are routed with every other net held, and the trunk wires
+       are compared with those of 1.2. Repair may act on any path through
+       a rerouted or newly loaded net.
+     - ECO record: nets rerouted, trunk comparison and slack of the touched
+       paths
+   * - E6
+     - New ``ring_clk`` flops placed in a port's chain would mix clocks in
+       one chain.
+     - low
+     - New flops join a chain of their own clock.
+     - scan shift through every chain of the changed netlist

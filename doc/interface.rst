@@ -340,6 +340,13 @@ Port node p (node 8 + p):
      - RO
      - [15:0] primitive sequences found (a run reaching three), saturating
      - 0
+   * - SKEW (added in release 1.3)
+     - 0x83 + 16p
+     - RO
+     - [6:0] lane skew of the last alignment in words, 0 to 126
+       (specification, section "Lane skew"); [14:8] the largest [6:0]
+       since the core reset
+     - 0
 
 Clock control node (node 10):
 

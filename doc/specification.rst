@@ -222,6 +222,30 @@ Each of these, except lock loss and disabling, counts in ALIGN_ERRORS.
 The write and the read of one address never fall in one cycle, because an
 address is read only after its write has completed.
 
+Lane skew
+~~~~~~~~~
+
+Added in release 1.3. Each port measures the lane skew of its alignments, so
+that you can qualify cables and backplanes against the deskew depth of
+141.7 ns. The skew is the write pointer of the lane that started first less
+that of the lane that started last, in words, in the cycle in which the port
+becomes aligned. A restart sets a pointer to 1 and a lane is ready only while
+its pointer is below 128, so the skew is 0 to 126 words.
+
+The port keeps the skew of its last alignment and the largest since the core
+reset in its SKEW register. Both take their new values together, one cycle
+after the port aligns, so a read never shows the last skew above the largest.
+They reset to 0 with the port's other status on a core reset, and otherwise
+only an alignment changes them. An abandoned attempt, lanes that never fit
+the deskew depth and a disabled port leave them as they were. They reach the
+ring with the port's other status, with the same read latency and the same
+behaviour around a core reset.
+
+Each lane crosses into the core domain at the phase of its own receive clock,
+so a skew read can differ by one word either way from the skew on the line,
+the time between the first and the last lane's marker in receive clock
+periods.
+
 Reorder and codeword output
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
