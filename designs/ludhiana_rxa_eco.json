@@ -136,7 +136,9 @@
       "build/eco/src/tb/bench_pkg.sv",
       "build/eco/src/tb/ludhiana_rxa_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "build/eco/src/tb"
+    ],
     "plusargs": [
       "+test=workload +seed=1",
       "+test=markers +seed=2",
