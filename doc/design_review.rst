@@ -224,3 +224,8 @@ is built and signed off.
      - low
      - New flops join a chain of their own clock.
      - scan shift through every chain of the changed netlist
+
+Of these, the ``skew`` run and the sign-off command's design, bench,
+coverage and mutant checks of the changed top have been run on the patched
+sources, and pass. The partition's checks, the seed regression, the ECO
+record and the scan run of the changed netlist have not been run.
