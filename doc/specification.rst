@@ -233,8 +233,10 @@ becomes aligned. A restart sets a pointer to 1 and a lane is ready only while
 its pointer is below 128, so the skew is 0 to 126 words.
 
 The port keeps the skew of its last alignment and the largest since the core
-reset in its SKEW register. Both take their new values together, one cycle
-after the port aligns, so a read never shows the last skew above the largest.
+reset in its SKEW register. The pointers of the aligning cycle are taken
+then, and both fields take their new values together three cycles later,
+so that the comparisons stay off the alignment decision and a read never
+shows the last skew above the largest.
 They reset to 0 with the port's other status on a core reset, and otherwise
 only an alignment changes them. An abandoned attempt, lanes that never fit
 the deskew depth and a disabled port leave them as they were. They reach the

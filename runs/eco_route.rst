@@ -1,5 +1,5 @@
-E1: routing an ECO with the other nets held
-===========================================
+RT1: routing an ECO with the other nets held
+============================================
 
 A functional ECO on the routed top adds cells and changes the pins of a few
 hundred nets. The hold ECO stage (``flow/ludhiana_rxa/eco.tcl``) routes such
@@ -11,7 +11,7 @@ they were.
 Test case
 ---------
 
-No functional ECO exists yet, so ``make eco-route-case`` builds a stand-in
+Before the SKEW ECO existed, ``make eco-route-case`` built a stand-in
 from the routed top of release 1.2 (``tests/cases/eco_route_case.tcl``). It
 inserts a BUFx2_ASAP7_75t_R after the driver of 150 signal nets of
 ``u_port0`` and ``u_port1``, and adds 50 SDFHx1_ASAP7_75t_R flops on 50
