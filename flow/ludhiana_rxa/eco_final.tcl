@@ -148,11 +148,30 @@ foreach {side scene} {max SS max FF max shift_SS min FF min SS min shift_FF min 
 
 # Save the final layout
 # The routed DEF is kept as the router stage spliced it, so that every held
-# net stays byte for byte that of the release.
+# net stays byte for byte that of the release; only the swapped cells'
+# masters change in its components.
 write_db $build/6_final.odb
 write_verilog -remove_cells {TAPCELL* DECAP* FILLER*} $build/6_final.v
-file copy -force $::env(ECO_ROUTED_DEF) $build/6_final.def
-puts "eco: wrote $build/6_final.odb"
+set channel [open $::env(ECO_ROUTED_DEF)]
+set text [read $channel]
+close $channel
+set swaps {}
+foreach entry $swapped {
+  lassign $entry name master
+  set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  if {$inst eq "NULL"} {
+    error "eco: no cell $name to swap in the DEF"
+  }
+  set line "\n    - [$inst getName] $master "
+  if {[string first $line $text] < 0} {
+    error "eco: $name is not a $master in $::env(ECO_ROUTED_DEF)"
+  }
+  lappend swaps $line "\n    - [$inst getName] [[$inst getMaster] getName] "
+}
+set channel [open $build/6_final.def w]
+puts -nonewline $channel [string map $swaps $text]
+close $channel
+puts "eco: wrote $build/6_final.odb and $build/6_final.def with [llength $swapped] cells swapped"
 
 if {$failed > 0} {
   puts "eco: $failed checks miss on paths through touched nets"
