@@ -9,19 +9,24 @@ a band across the north holds the top-level logic, eight 128 x 64 two-port
 memories and the core clock trunk. The pins and registers are given in the
 interface document and the function in the specification.
 
-The layout described here is that of releases 1.1 and 1.2, built at
-commit ``2a91261`` and again unchanged at ``5c8626e``, signed off at both
-levels in runs S2 and S4 (runs table). Release 1.2 changes the hand-off
-constraints only. The partition's layout is that of run P4,
-unchanged since. Figures read from ``build/`` name their report. A
-report named without a folder is in ``build/ludhiana_rxa/reports/``, and one
-under ``build/rxa_lane/`` belongs to the partition.
+The layout described here is that of release 1.3: the routed top of
+releases 1.1 and 1.2 (commit ``2a91261``, unchanged at ``5c8626e``) with the
+SKEW registers added by an ECO that moved no cell and held every net that it
+did not need (``runs/eco_skew.rst``). Pins, outline, placement and the
+clock trunk are those of 1.2, and so are the figures below that name the
+1.2 layout; those that changed are given for the changed top. The
+partition's layout is that of run P4, unchanged since. Figures read from
+``build/`` name their report. A report named without a folder is in
+``build/ludhiana_rxa_eco/reports/``, and one under ``build/rxa_lane/``
+belongs to the partition.
 
 Deliverables
 ------------
 
-``make top-finish`` writes the block's views into
-``build/ludhiana_rxa/views/``. The partition's views, from ``make
+``make eco-finish`` writes the block's views into
+``build/ludhiana_rxa_eco/views/``, and ``make handoff`` copies them into
+``build/handoff/ludhiana_rxa/``. Release 1.2's views are written by ``make
+top-finish`` into ``build/ludhiana_rxa/views/``. The partition's views, from ``make
 lane-finish``, are in ``build/rxa_lane/views/`` under the same names with
 ``rxa_lane`` in place of ``ludhiana_rxa``.
 
@@ -211,7 +216,7 @@ register, so the ``rx_data<k>`` and ``rx_rst_n<k>`` budgets count from the
 clock edge at the pin. The partition's own files
 (``build/handoff/rxa_lane/sdc/``) are built the same way.
 
-.. list-table:: Mean latency that the port delays hold, ps after the clock pin (commit ``2a91261`` layout)
+.. list-table:: Mean latency that the port delays hold, ps after the clock pin (release 1.3 layout)
    :header-rows: 1
 
    * - Mode
@@ -222,22 +227,22 @@ clock edge at the pin. The partition's own files
      - Registers and memories
    * - func
      - ``core_clk``
-     - 363.5
-     - 275.4
-     - 227.7
-     - 4,501
+     - 364.6
+     - 276.3
+     - 228.4
+     - 4,661
    * - func
      - ``ring_clk``
-     - 302.4
-     - 244.6
-     - 215.2
-     - 262
+     - 306.0
+     - 247.4
+     - 217.6
+     - 290
    * - shift
      - ``scan_clk``
-     - 360.1
-     - 273.7
-     - 227.0
-     - 4,763
+     - 361.2
+     - 274.6
+     - 227.8
+     - 4,951
 
 ``make handoff-ports`` reads each mode's file at SS and at FF on the routed
 layout and fails if a port with a delay is left untimed. All 2,296 ports
