@@ -266,6 +266,19 @@ Areas are standard-cell area, without the SRAMs and partitions.
      - 2,416 (rxa_lane), 3,982 (ludhiana_rxa)
      - release.rst
 
+   * - K9
+     - ludhiana_rxa (SKEW ECO)
+     - routed, on the routed 1.2 top, with a partial sign-off run
+     - 1,156 added, 58 removed, none moved
+     - +16.2 (sign-off)
+     - 0
+     - +0.9 (sign-off)
+     - 0
+     - 0 (router); DRC deck clean
+     - 4,141 (sign-off's cell area)
+     - eco_skew.rst
+
 Test runs that decided something are recorded beside these: ``mutants.rst``
-(M1) and ``handoff_reference.rst`` (HC1, the hand-off constraints on the S2
-layouts).
+(M1), ``handoff_reference.rst`` (HC1, the hand-off constraints on the S2
+layouts), ``eco_route.rst`` (RT1, routing an ECO with the other nets held)
+and ``eco_skew.rst`` (K0 to K8, the SKEW ECO's method).
