@@ -46,6 +46,7 @@ PYTHON := python3
 OPENROAD := openroad
 
 include tools/tools.mk
+include tools/regress.mk
 
 # Content stamps
 # $(call stamp,FILE,INPUTS,SETTINGS) hashes the contents of the inputs, the
