@@ -517,7 +517,7 @@
 +  endtask
 --- a/tb/ludhiana_rxa_tb.sv
 +++ b/tb/ludhiana_rxa_tb.sv
-@@ -687,7 +687,7 @@
+@@ -715,7 +715,7 @@
      logic [31:0] earlier;
      expect_register(8'h07, 32'hFFFF_FFFF, 0, "unused lane register");
      expect_register(8'h7F, 32'hFFFF_FFFF, 0, "unused lane register");
@@ -526,7 +526,7 @@
      expect_register(8'hA4, 32'hFFFF_FFFF, 0, "unused clock control register");
      ring_read(lane_address(3, REG_ID), earlier);
      ring_write(lane_address(3, REG_ID), ~earlier);
-@@ -2660,6 +2660,8 @@
+@@ -2709,6 +2709,8 @@
      check_port_aligned(1);
    endtask
  
@@ -535,7 +535,7 @@
    // Run selection
    initial begin
      errors = 0;
-@@ -2738,6 +2740,7 @@
+@@ -2787,6 +2789,7 @@
        "locktime": test_lock_time();
        "search": test_search();
        "config": test_config();
