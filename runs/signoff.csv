@@ -14,6 +14,21 @@ ludhiana_rxa,setup_slack_ns,0.005677
 ludhiana_rxa,synth_cells,13931
 ludhiana_rxa,timed_endpoints,24468
 ludhiana_rxa,wire_length_um,387339
+ludhiana_rxa_eco,bench_block_latency_cycles,4
+ludhiana_rxa_eco,bench_blocks_per_kcycle,1000
+ludhiana_rxa_eco,cell_area_um2,4141.19
+ludhiana_rxa_eco,core_area_um2,73283.7
+ludhiana_rxa_eco,die_area_um2,74313.7
+ludhiana_rxa_eco,excepted_endpoints,4769
+ludhiana_rxa_eco,exceptions,13
+ludhiana_rxa_eco,hold_slack_ns,0.000853
+ludhiana_rxa_eco,max_delays_ns,8.234
+ludhiana_rxa_eco,period_ns,0.709
+ludhiana_rxa_eco,power_mw,221.675
+ludhiana_rxa_eco,setup_slack_ns,0.016183
+ludhiana_rxa_eco,synth_cells,14709
+ludhiana_rxa_eco,timed_endpoints,25220
+ludhiana_rxa_eco,wire_length_um,405840
 rxa_lane,bench_block_latency_cycles,4
 rxa_lane,bench_blocks_per_kcycle,1000
 rxa_lane,cell_area_um2,2415.56
