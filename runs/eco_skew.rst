@@ -200,7 +200,11 @@ The figures of the stages on the final layout (run K9, at commit
 
 A partial run of the sign-off command on this layout (every layout and
 logic check; bench, coverage and mutants left to the whole runs) passed
-them all, and the frozen check gave:
+them all, and the recorded whole run S6 (``release.rst``) ended SIGNOFF PASS
+with 30 checks: setup +16.2 ps at SS and hold +0.9 ps at FF, both on
+release paths (hold from ``u_port0.transcode_data[1]`` to
+``u_port0.transit_data[1]``, whose flops sit on leaf nets that took new
+flops), static drop 1.902%, clock skew 75.3 ps. The frozen check gave:
 
 .. list-table::
    :header-rows: 1

@@ -1,3 +1,53 @@
+S6 and S7: release 1.3
+======================
+
+Release 1.3 adds the SKEW register by an ECO on the routed top of release
+1.2 (``eco_skew.rst``) and fixes the bench faults that the seed regression
+found (``regress.rst``). The partition is that of 1.2 byte for byte, and
+the changed top has its own sign-off configuration,
+``signoff/ludhiana_rxa_eco.toml``.
+
+Run S6 recorded the partition and the changed top with ``make signoff
+SIGNOFF_FLAGS=--record`` in the working checkout at commit ``434f63f``. Its
+layout stages were up to date from the ECO's last runs, so it went straight
+to the sign-off command. A clean-checkout CI run went alongside it, so its
+times are longer than a quiet machine's. It took 49 min 27 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - rxa_lane
+     - ludhiana_rxa_eco
+   * - ``--record``
+     - SIGNOFF PASS, 27 checks, 18 min
+     - SIGNOFF PASS, 30 checks, 31 min
+
+The partition's figures in ``runs/signoff.csv`` are unchanged; the changed
+top's are new: setup +16.2 ps and hold +0.9 ps, 221.7 mW, static drop
+1.902% (13.31 mV), 25,220 timed endpoints, and the frozen check passing
+with 1,156 cells added, 58 removed, 13 resized, none moved and 1,886 nets
+routed again. The design bench's twelve runs and both extra benches passed;
+the mutant check caught 30 of 30 and 20 of 20 with every bench. Flat timing
+(func setup +4.2 ps at SS, hold +3.8 ps at FF and +0.6 ps at SS; shift hold
++0.6 ps at SS and +5.2 ps at FF), the clock figures, the trunk report and
+``make handoff-ports`` (2,296 of 2,296 ports timed in each mode) passed on
+the changed top.
+
+The CI entry ran at the same commit from a clean clone with an empty HOME
+and passed in 38 min 54 s. Its routed DEF files equal those of the working
+build: the 1.2 top's (md5 ``423ec45a...``, that of run S5) and the changed
+top's (md5 ``c06587f3...``).
+
+A whole sign-off run of the 1.2 top with its own configuration
+(``signoff/ludhiana_rxa.toml``, the sign-off step of ``make signoff-1.2``),
+on the 1.2 top that the working checkout rebuilt at commit ``29b072c``,
+before the bench changes of the seed regression, ended SIGNOFF PASS with 30
+checks and the figures of S4 (setup +5.7 ps, hold +2.0 ps, static drop
+1.902%).
+
+S7, the release run from a clean checkout, is recorded below when it ends.
+
 S4 and S5: release 1.2
 ======================
 

@@ -278,6 +278,19 @@ Areas are standard-cell area, without the SRAMs and partitions.
      - 4,141 (sign-off's cell area)
      - eco_skew.rst
 
+   * - S6
+     - both
+     - recorded sign-off runs at 434f63f: the partition of 1.2 and the
+       changed top
+     - 15,267 (rxa_lane); 30,759 (ludhiana_rxa_eco)
+     - +21.2 (rxa_lane), +16.2 (ludhiana_rxa_eco)
+     - 0
+     - +8.9, +0.9
+     - 0
+     - 0 (router); DRC deck clean
+     - 2,416 (rxa_lane), 4,141 (ludhiana_rxa_eco)
+     - release.rst
+
 Test runs that decided something are recorded beside these: ``mutants.rst``
 (M1), ``handoff_reference.rst`` (HC1, the hand-off constraints on the S2
 layouts), ``eco_route.rst`` (RT1, routing an ECO with the other nets held)
