@@ -46,7 +46,38 @@ before the bench changes of the seed regression, ended SIGNOFF PASS with 30
 checks and the figures of S4 (setup +5.7 ps, hold +2.0 ps, static drop
 1.902%).
 
-S7, the release run from a clean checkout, is recorded below when it ends.
+Release 1.3 is built from commit ``feb9e53``, which commits the record of
+S6; the commits after it change only records and README. A fresh clone of
+it, with ``build/`` an empty folder, ran::
+
+  make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12
+
+The job count changes only how many of the sign-off command's tools run at
+once. The run built both levels from their sources to GDS, rebuilt the 1.2
+top and made the ECO on it, wrote the hand-off views and constraints and
+timed every constrained port in 6 min, ran the sign-off command on each
+level in turn and then the project's scripts, and ended with status 0 after
+38 min 44 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - rxa_lane
+     - ludhiana_rxa_eco
+   * - ``--release``
+     - SIGNOFF PASS, 28 checks with the record compared, 11 min 40 s
+     - SIGNOFF PASS, 31 checks with the record compared, 20 min 33 s
+
+Its routed DEF files, netlists and GDS equal those of S6 byte for byte:
+the partition's (as in 1.2), the 1.2 top's (that of S5) and the changed
+top's. The mutant check, with the design's own bench alone as a release
+counts it, caught 30 of 30 and 20 of 20 of the partition's mutants and 28
+of 30 and 20 of 20 of the changed top's; the survivors are mutants 22 and 28
+in the marker search of one lane copy, which the offset sweep's draw at its
+listed seed leaves unseen. Flat timing, the clock figures, the trunk report,
+``make handoff-check`` and ``make handoff-ports`` passed with the figures of
+S6.
 
 S4 and S5: release 1.2
 ======================

@@ -291,6 +291,18 @@ Areas are standard-cell area, without the SRAMs and partitions.
      - 2,416 (rxa_lane), 4,141 (ludhiana_rxa_eco)
      - release.rst
 
+   * - S7
+     - both
+     - built from an empty build/ at feb9e53 by make signoff, release runs
+     - as S6, byte for byte
+     - +21.2 (rxa_lane), +16.2 (ludhiana_rxa_eco)
+     - 0
+     - +8.9, +0.9
+     - 0
+     - 0 (router); DRC deck clean
+     - 2,416 (rxa_lane), 4,141 (ludhiana_rxa_eco)
+     - release.rst
+
 Test runs that decided something are recorded beside these: ``mutants.rst``
 (M1), ``handoff_reference.rst`` (HC1, the hand-off constraints on the S2
 layouts), ``eco_route.rst`` (RT1, routing an ECO with the other nets held)
