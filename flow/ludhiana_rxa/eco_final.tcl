@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] .. common timing.tcl]
+source [file join [file dirname [info script]] eco_moved.tcl]
 set build $::env(BUILD_DIR)
 set reports $::env(REPORTS_DIR)
 set clocks {core_clk ring_clk}
@@ -50,16 +51,30 @@ set touched [lsort -unique $touched]
 puts "eco: [llength $touched] nets touched"
 set touched_nets [get_nets $touched]
 
-# Worst slack through the touched nets in one scene, in ps
+# Flops on leaf nets that took new flops
+# Their clocks moved, so every path that starts or ends on one is touched.
+set moved_flops [get_cells [dict keys [eco_moved_flops $::env(ECO_PLACE_REPORT)]]]
+puts "eco: [llength $moved_flops] flops on leaf nets that took new flops"
+
+# Touched paths of one scene
+proc touched_paths {side scene args} {
+  set paths {}
+  foreach through [list [list -through $::touched_nets] [list -from $::moved_flops] [list -to $::moved_flops]] {
+    lappend paths {*}[find_timing_paths -path_delay $side -scenes $scene {*}$through \
+                        -group_path_count 100000 -endpoint_path_count 1 {*}$args]
+  }
+  return $paths
+}
+
+# Worst slack of the touched paths in one scene, in ps
 proc touched_slack {side scene} {
   set worst 1e6
-  set count 0
-  foreach path [find_timing_paths -path_delay $side -scenes $scene -through $::touched_nets \
-                  -group_path_count 100000 -endpoint_path_count 1] {
+  set ends [dict create]
+  foreach path [touched_paths $side $scene] {
     set worst [expr {min($worst, [$path slack] * 1e12)}]
-    incr count
+    dict set ends [get_full_name [$path pin]] 1
   }
-  return [list $worst $count]
+  return [list $worst [dict size $ends]]
 }
 
 # Repair setup on touched paths by threshold voltage alone
@@ -68,8 +83,7 @@ proc touched_slack {side scene} {
 set swapped {}
 for {set round 0} {$round < 6} {incr round} {
   set changed 0
-  foreach path [find_timing_paths -path_delay max -scenes SS -through $touched_nets -slack_max 0 \
-                  -group_path_count 1000 -endpoint_path_count 1] {
+  foreach path [touched_paths max SS -slack_max 0] {
     foreach point [$path points] {
       set pin [$point pin]
       if {![$pin is_driver]} {
@@ -90,7 +104,7 @@ for {set round 0} {$round < 6} {incr round} {
     }
   }
   lassign [touched_slack max SS] worst count
-  puts [format "eco: swap round %d, %d cells to SLVT, setup at SS through touched nets %.1f ps" $round $changed $worst]
+  puts [format "eco: swap round %d, %d cells to SLVT, setup at SS on touched paths %.1f ps" $round $changed $worst]
   if {$changed == 0 || $worst >= 0} {
     break
   }
@@ -108,7 +122,7 @@ set channel [open $reports/eco_paths.rpt w]
 foreach {check side scene} {setup max SS setup max FF setup max shift_SS hold min FF hold min SS
                              hold min shift_FF hold min shift_SS} {
   lassign [touched_slack $side $scene] worst count
-  set line [format "%s at %s through touched nets: %d endpoints, worst slack %.1f ps" $check $scene $count $worst]
+  set line [format "%s at %s on touched paths: %d endpoints, worst slack %.1f ps" $check $scene $count $worst]
   puts $channel $line
   puts "eco: $line"
   if {$worst < 0} {

@@ -2,9 +2,9 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] .. common timing.tcl]
+source [file join [file dirname [info script]] eco_moved.tcl]
 set build $::env(BUILD_DIR)
 set reports $::env(REPORTS_DIR)
-set margin 1.0
 set most_cells 4
 
 # Read the routed patch at both corners
@@ -49,27 +49,59 @@ proc pin_slack {pin side} {
   return $worst
 }
 
-# Find the hold misses of the whole design
-# A leaf net that took new flops moves the clock of the release flops on it,
-# which can take a release path below its hold margin. The extracted wires
-# are those of the routed patch.
+# Flops whose clocks the ECO moved
+# A leaf net that took new flops moves the clock of every flop on it, so
+# the paths that start or end on those flops are touched paths, although no
+# data net of theirs was rerouted. They are repaired to the touched margin,
+# which leaves sign-off, whose extraction reads a few ps less on the port
+# registers, above the release's hold figure.
+set touched_margin 8.0
+set moved_flops [eco_moved_flops $::env(ECO_PLACE_REPORT)]
+puts "eco_hold: [dict size $moved_flops] flops on leaf nets that took new flops"
+
+# Find the hold misses
+# Every endpoint below 0 ps, and every path that starts or ends on a moved
+# flop below the touched margin. Output ports count their budgets from the
+# mean register arrival, which the new flops moved, so they get the touched
+# margin too, with their cells on the port's own net.
 set ends [dict create]
-# Ports stand at the die's edge and keep their budgets, so a miss there is
-# only reported, and fails the final check.
-set ports {}
+set ports [dict create]
 foreach scene {FF SS shift_FF shift_SS} {
-  foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max 0 \
-                  -group_path_count 10000 -endpoint_path_count 1] {
+  foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max $touched_margin \
+                  -group_path_count 100000 -endpoint_path_count 1] {
     set pin [$path pin]
+    set slack [expr {[$path slack] * 1e12}]
     if {[get_property $pin is_port]} {
-      lappend ports [get_full_name $pin]
+      if {[get_property $pin direction] eq "output"} {
+        dict set ports [get_full_name $pin] 1
+      } elseif {$slack < 0} {
+        puts "eco_hold: input port [get_full_name $pin] misses hold by $slack ps"
+      }
+      continue
+    }
+    set start [$path startpoint]
+    set start_flop [expr {[get_property $start is_port] ? "" : [get_full_name [$start instance]]}]
+    set end_flop [get_full_name [$pin instance]]
+    if {$slack >= 0 && ![dict exists $moved_flops $end_flop] && ![dict exists $moved_flops $start_flop]} {
       continue
     }
     lassign [split [get_full_name $pin] /] inst_name pin_name
     dict set ends "[string map {[ \\[ ] \\]} $inst_name]/$pin_name" 1
   }
 }
-puts "eco_hold: [dict size $ends] ends miss hold, and [llength [lsort -unique $ports]] ports"
+puts "eco_hold: [dict size $ends] register ends and [dict size $ports] output ports below their margins"
+
+# Worst slack at one port over the scenes of one side, in ps
+proc port_slack {port side} {
+  set scenes [expr {$side eq "min" ? {FF SS shift_FF shift_SS} : {SS FF shift_SS}}]
+  set worst 1e6
+  foreach scene $scenes {
+    foreach path [find_timing_paths -path_delay $side -scenes $scene -to [get_ports $port]] {
+      set worst [expr {min($worst, [$path slack] * 1e12)}]
+    }
+  }
+  return $worst
+}
 
 # Put hold cells in front of each such end
 # Each cell goes beside the end, as long as setup keeps its margin there.
@@ -83,7 +115,7 @@ dict for {pin flag} $ends {
   while {$count < $most_cells} {
     set hold [pin_slack $pin min]
     set setup [pin_slack $pin max]
-    if {$hold >= $margin || $setup < $margin + 20.0} {
+    if {$hold >= $touched_margin || $setup < $touched_margin + 20.0} {
       break
     }
     lassign [split $pin /] inst_name pin_name
@@ -100,6 +132,34 @@ dict for {pin flag} $ends {
   }
   set line [format "%s hold %.1f ps before, %.1f ps after %d cells, setup %.1f ps" \
     $pin $before [pin_slack $pin min] $count [pin_slack $pin max]]
+  puts $channel $line
+  puts "eco_hold: $line"
+}
+
+# Put hold cells on the output ports' nets
+# Each cell goes at the driver's end of the port's net, as its only load,
+# as long as setup keeps its margin there.
+dict for {port flag} $ports {
+  set before [port_slack $port min]
+  set count 0
+  while {$count < $most_cells} {
+    if {[port_slack $port min] >= $touched_margin || [port_slack $port max] < $touched_margin + 20.0} {
+      break
+    }
+    set bterm [$block findBTerm $port]
+    set old_net [$bterm getNet]
+    dict set touched [$old_net getName] 1
+    set driver [lindex [$old_net getITerms] 0]
+    set box [$driver getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2 / $dbu}]]
+    set buffer [insert_buffer -net [get_nets [$old_net getName]] -buffer_cell $hold_cell -location $location \
+      -buffer_name eco_hold_ -net_name eco_hold_]
+    lappend added [get_full_name $buffer]
+    dict set touched [[$bterm getNet] getName] 1
+    incr count
+  }
+  set line [format "%s hold %.1f ps before, %.1f ps after %d cells, setup %.1f ps" \
+    $port $before [port_slack $port min] $count [port_slack $port max]]
   puts $channel $line
   puts "eco_hold: $line"
 }

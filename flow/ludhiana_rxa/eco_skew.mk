@@ -80,7 +80,7 @@ $(ECO)/stamps/place: FORCE $(TOP)/6_final.odb $(ECO)/eco_patch.tcl $(LANE_VIEWS)
 	$(call stamp,$@,$(filter-out FORCE,$^),$(ECO_LAYOUT_ENV) $(TOP_THREADS) $(KIT_SETTINGS))
 
 $(ECO)/5_eco_place.odb $(ECO)/5_eco_place.def $(ECO)/eco_nets.txt $(ECO)/eco_cells.txt \
-  $(ECO)/eco_removed_nets.txt $(ECO)/eco_clock_nets.txt &: $(ECO)/stamps/place
+  $(ECO)/eco_removed_nets.txt $(ECO)/eco_clock_nets.txt $(ECO_REPORTS)/eco_place.rpt &: $(ECO)/stamps/place
 	$(call layout,flow/ludhiana_rxa/eco_place.tcl,$(TOP_THREADS),$(ECO_LAYOUT_ENV),$(ECO)/logs/5_eco_place.log)
 
 # Routing of the patch
@@ -104,12 +104,13 @@ $(ECO)/6_eco_route.def $(ECO)/6_eco_route.odb $(ECO_REPORTS)/eco_route_rerouted.
 # Release flops on a leaf net that took new flops see their clock move, and
 # only the extracted wires show the few ps that this costs. The nets of the
 # hold cells are routed as the patch was.
-ECO_HOLD_ENV = $(ECO_LAYOUT_ENV) ECO_ROUTED_DB=$(ECO)/6_eco_route.odb
+ECO_HOLD_ENV = $(ECO_LAYOUT_ENV) ECO_ROUTED_DB=$(ECO)/6_eco_route.odb ECO_PLACE_REPORT=$(ECO_REPORTS)/eco_place.rpt
 .PHONY: eco-hold
 eco-hold: $(ECO)/6_eco_route2.def
 
-$(ECO)/stamps/hold: FORCE $(ECO)/6_eco_route.odb $(LANE_VIEWS)/rxa_lane_SS.lib $(LANE_VIEWS)/rxa_lane_FF.lib \
-  $(TOP_SDC_FILES) flow/common/timing.tcl flow/ludhiana_rxa/settings.tcl flow/ludhiana_rxa/eco_hold.tcl
+$(ECO)/stamps/hold: FORCE $(ECO)/6_eco_route.odb $(ECO_REPORTS)/eco_place.rpt $(LANE_VIEWS)/rxa_lane_SS.lib \
+  $(LANE_VIEWS)/rxa_lane_FF.lib $(TOP_SDC_FILES) flow/common/timing.tcl flow/ludhiana_rxa/settings.tcl \
+  flow/ludhiana_rxa/eco_moved.tcl flow/ludhiana_rxa/eco_hold.tcl
 	$(call stamp,$@,$(filter-out FORCE,$^),$(ECO_HOLD_ENV) $(TOP_THREADS) $(KIT_SETTINGS))
 
 $(ECO)/6_eco_hold.def $(ECO)/6_eco_hold.odb $(ECO)/eco_hold_nets.txt $(ECO)/eco_hold_cells.txt &: $(ECO)/stamps/hold
@@ -139,13 +140,14 @@ $(ECO)/6_eco_route2.def $(ECO)/6_eco_route2.odb $(ECO_REPORTS)/route2/eco_route_
 # Extraction, timing and the final layout
 # Setup and hold are checked on every path through a touched net.
 ECO_FINAL_ENV = $(ECO_LAYOUT_ENV) ECO_ROUTED_DB=$(ECO)/6_eco_route2.odb ECO_ROUTED_DEF=$(ECO)/6_eco_route2.def \
-  ECO_TOUCHED_LISTS="$(ECO)/eco_nets.txt $(ECO)/eco_hold_nets.txt $(ECO)/eco_rerouted.txt"
+  ECO_TOUCHED_LISTS="$(ECO)/eco_nets.txt $(ECO)/eco_hold_nets.txt $(ECO)/eco_rerouted.txt" \
+  ECO_PLACE_REPORT=$(ECO_REPORTS)/eco_place.rpt
 .PHONY: eco-final
 eco-final: $(ECO)/6_final.odb
 
 $(ECO)/stamps/eco: FORCE $(ECO)/6_eco_route2.odb $(ECO)/6_eco_route2.def $(ECO_REPORTS)/route2/eco_route_rerouted.rpt \
-  $(LANE_VIEWS)/rxa_lane_SS.lib $(LANE_VIEWS)/rxa_lane_FF.lib $(TOP_SDC_FILES) flow/common/timing.tcl \
-  flow/ludhiana_rxa/settings.tcl flow/ludhiana_rxa/eco_final.tcl
+  $(ECO_REPORTS)/eco_place.rpt $(LANE_VIEWS)/rxa_lane_SS.lib $(LANE_VIEWS)/rxa_lane_FF.lib $(TOP_SDC_FILES) \
+  flow/common/timing.tcl flow/ludhiana_rxa/settings.tcl flow/ludhiana_rxa/eco_moved.tcl flow/ludhiana_rxa/eco_final.tcl
 	$(call stamp,$@,$(filter-out FORCE,$^),$(ECO_FINAL_ENV) $(TOP_THREADS) $(KIT_SETTINGS))
 
 $(ECO)/6_final.odb $(ECO)/6_final.def $(ECO)/6_final.v $(ECO)/6_final.spef $(ECO_REPORTS)/final_timing.rpt &: $(ECO)/stamps/eco
