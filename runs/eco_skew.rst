@@ -242,3 +242,171 @@ came out as they were.
 The changed top, with the ECO's cells in red (``make eco-picture``); the
 second picture shows the band between the two ports' SRAMs, which holds
 them all.
+
+K10 and K11: hold on the paths of moved flops
+---------------------------------------------
+
+Each new flop hangs on the leaf net of a release flop of its clock, so the
+48 leaf nets that took new flops carry 1,506 flops (188 of them new) whose
+clock arrival moved by the added load. In K9 the hold stage counted a path
+as its own only where it missed hold, and the final stage judged only paths
+through touched nets. Sign-off then read +0.9 ps at FF from
+``u_port0.transcode_data[1]`` to ``u_port0.transit_data[1]`` (+2.0 ps at
+1.2), and flat timing +0.6 ps at SS into the SI of
+``u_port1.u_deskew.band_phase[2]`` (+6.2 ps at 1.2).
+
+Both stages now count every flop on such a leaf net as touched, and every
+path that starts or ends on one. The hold stage pads those paths with hold
+cells on new nets, every release cell locked, and the final stage swaps and
+reports on them as on paths through touched nets.
+
+K10 padded every such path to 8 ps in the stage's own timer (9 cells).
+Sign-off hold at FF in func came to +3.3 ps, but shift at FF read +3.7 ps
+from ``scan_in[52]`` to the SI of ``u_port0.input_data[2]``, a moved flop,
+against +5.4 ps at 1.2. The stage's timer read the same path at +11.8 ps:
+
+.. code-block:: text
+
+   sign-off  reference u_port1.u_deskew.read_data[50]/CLK  216.0 ps
+             input_data[2]/CLK                              254.8 ps   slack +3.7
+   stage     reference                                      213.2 ps
+             input_data[2]/CLK                              about 245  slack +11.8
+
+The input budget counts from a reference register near port 1's SRAMs,
+and sign-off's extraction clocks ``input_data[2]`` about 7 ps later
+against it than the stage's does, the spread between the two extractions
+on long trunk legs that the flow's output hold already allows for. K11
+gives paths from input ports to moved flops a margin of 16 ps, which took
+two more cells (``input_data[2]`` and ``[3]``).
+
+.. list-table:: Hold stage, run K11 (stage's own timer)
+   :header-rows: 1
+
+   * - End
+     - Before
+     - After
+     - Cells
+   * - ``u_port1.u_deskew.band_phase[2]/SI``
+     - +0.6 ps
+     - +25.8 ps
+     - 1
+   * - ``u_port0.transit_data[1]/D``
+     - +3.8 ps
+     - +15.9 ps
+     - 1
+   * - ``u_port0.transit_data[229]``, ``[227]``, ``[85]``, ``[86]``, ``[78]``
+     - +5.3 to +7.6 ps
+     - +17.5 to +20.0 ps
+     - 5
+   * - ``u_port1.u_primitive_check.primitive_count[6]`` and ``[1]``
+     - +7.1, +7.7 ps
+     - +18.9, +19.5 ps
+     - 2
+   * - ``u_port0.input_data[2]/SI`` and ``[3]``, from ``scan_in``
+     - +11.8, +13.6 ps
+     - +23.1, +25.4 ps
+     - 2
+   * - ``scan_out[4]`` and the seven other ``scan_out[6k+4]``
+     - +2.9 to +5.1 ps in shift at FF
+     - unchanged
+     - 0, func setup at SS only 20.3 to 24.5 ps
+
+The eleven hold cells were routed with 22 listed nets and the held nets
+released over them. The comparison with 1.2's DEF again finds every held
+net byte for byte, and of the 282 clock nets only the 48 leaf nets that
+took new flops differ, so the core_clk trunk's wires are those of 1.2.
+
+.. list-table:: Hold at the changed top (ps)
+   :header-rows: 1
+
+   * - Measure
+     - 1.2
+     - K9 (1.3)
+     - K10
+     - K11
+   * - Sign-off, func at FF
+     - +2.0
+     - +0.9
+     - +3.3
+     - +3.3 (``u_port1.transit_data[136]``, a release path)
+   * - Sign-off, func at SS
+     - +11.8
+     - +6.7
+     - +21.3
+     - +21.3
+   * - Sign-off, shift at FF
+     - +5.4
+     - +3.7
+     - +3.7
+     - +6.3 (``u_port0.transit_data[22]``)
+   * - Sign-off, shift at SS
+     - +11.8
+     - +6.7
+     - +21.3
+     - +21.3
+   * - Flat timing, func at FF
+     - +5.3
+     - +3.8
+     - +7.0
+     - +7.0
+   * - Flat timing, func at SS
+     - 
+     - +0.6
+     - +14.4
+     - +14.4
+   * - Flat timing, shift at SS
+     - +6.2
+     - +0.6
+     - +14.4
+     - +14.4
+   * - Flat timing, shift at FF
+     - +6.0
+     - +5.2
+     - +5.2
+     - +5.2 (``scan_out[4]``)
+
+Sign-off figures come from partial runs of the sign-off command on the K10
+and K11 layouts (frozen, electrical, parasitics, slack and corners, all
+passing), and for 1.2 from its whole run at ``29b072c``. Flat timing comes
+from ``make flat-timing``. Setup stays at +16.2 ps in sign-off and +4.2 ps
+at SS in flat timing, the 26 SLVT swaps are those of K9, and ``make
+eco-equiv`` passes.
+
+One figure stays below 1.2's. Flat shift hold at FF reads +5.2 ps at
+``scan_out[4]`` against +6.0 ps at 1.2. Its path is unchanged, from the
+partition's ``u_capture_fifo.write_gray[3]`` through the top's port net.
+The output budget counts from the mean scan_clk arrival at FF, which the
+188 new flops and the moved leaf nets took from 227.0 to 227.8 ps
+(``flat_shift_FF.rpt``, stated latencies), so the same path reads 0.8 ps
+less. A hold cell on the port's net would cost func setup at SS, which is
+20.3 to 24.5 ps at these eight ports in the stage's timer, about as much as
+the cell's own delay there, and the stage refuses it. Nothing else was
+unfrozen for it.
+
+.. list-table:: Frozen check
+   :header-rows: 1
+
+   * - Figure
+     - K9
+     - K11
+     - Target
+   * - cells_added
+     - 1,156
+     - 1,167
+     - at most 1,300
+   * - cells_removed
+     - 58
+     - 58
+     - the cells under ``except``
+   * - cells_resized
+     - 13
+     - 13
+     - release cells on touched paths only
+   * - cells_moved
+     - 0
+     - 0
+     - 0
+   * - nets_rerouted
+     - 1,886
+     - 1,908
+     - recorded

@@ -54,25 +54,29 @@ proc pin_slack {pin side} {
 # the paths that start or end on those flops are touched paths, although no
 # data net of theirs was rerouted. They are repaired to the touched margin,
 # which leaves sign-off, whose extraction reads a few ps less on the port
-# registers, above the release's hold figure.
-set touched_margin 8.0
+# registers, above the release's hold figure. Paths from input ports to
+# such flops get a wider margin, because their budgets count from a
+# reference register that sign-off's extraction clocks up to 8 ps closer
+# to the port 0 registers than this stage's does.
 set moved_flops [eco_moved_flops $::env(ECO_PLACE_REPORT)]
 puts "eco_hold: [dict size $moved_flops] flops on leaf nets that took new flops"
+set touched_margin 8.0
+set port_margin 16.0
 
 # Find the hold misses
 # Every endpoint below 0 ps, and every path that starts or ends on a moved
-# flop below the touched margin. Output ports count their budgets from the
+# flop below its margin. Output ports count their budgets from the
 # mean register arrival, which the new flops moved, so they get the touched
 # margin too, with their cells on the port's own net.
 set ends [dict create]
 set ports [dict create]
 foreach scene {FF SS shift_FF shift_SS} {
-  foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max $touched_margin \
+  foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max $port_margin \
                   -group_path_count 100000 -endpoint_path_count 1] {
     set pin [$path pin]
     set slack [expr {[$path slack] * 1e12}]
     if {[get_property $pin is_port]} {
-      if {[get_property $pin direction] eq "output"} {
+      if {[get_property $pin direction] eq "output" && $slack < $touched_margin} {
         dict set ports [get_full_name $pin] 1
       } elseif {$slack < 0} {
         puts "eco_hold: input port [get_full_name $pin] misses hold by $slack ps"
@@ -82,11 +86,22 @@ foreach scene {FF SS shift_FF shift_SS} {
     set start [$path startpoint]
     set start_flop [expr {[get_property $start is_port] ? "" : [get_full_name [$start instance]]}]
     set end_flop [get_full_name [$pin instance]]
-    if {$slack >= 0 && ![dict exists $moved_flops $end_flop] && ![dict exists $moved_flops $start_flop]} {
+    set moved [expr {[dict exists $moved_flops $end_flop] || [dict exists $moved_flops $start_flop]}]
+    if {$start_flop eq "" && [dict exists $moved_flops $end_flop]} {
+      set margin $port_margin
+    } elseif {$moved || $slack < 0} {
+      set margin $touched_margin
+    } else {
+      continue
+    }
+    if {$slack >= $margin} {
       continue
     }
     lassign [split [get_full_name $pin] /] inst_name pin_name
-    dict set ends "[string map {[ \\[ ] \\]} $inst_name]/$pin_name" 1
+    set end "[string map {[ \\[ ] \\]} $inst_name]/$pin_name"
+    if {![dict exists $ends $end] || [dict get $ends $end] < $margin} {
+      dict set ends $end $margin
+    }
   }
 }
 puts "eco_hold: [dict size $ends] register ends and [dict size $ports] output ports below their margins"
@@ -109,13 +124,13 @@ set added {}
 set touched [dict create]
 set hold_cell HB1xp67_ASAP7_75t_R
 set channel [open $reports/eco_hold.rpt w]
-dict for {pin flag} $ends {
+dict for {pin margin} $ends {
   set before [pin_slack $pin min]
   set count 0
   while {$count < $most_cells} {
     set hold [pin_slack $pin min]
     set setup [pin_slack $pin max]
-    if {$hold >= $touched_margin || $setup < $touched_margin + 20.0} {
+    if {$hold >= $margin || $setup < $margin + 20.0} {
       break
     }
     lassign [split $pin /] inst_name pin_name
