@@ -105,22 +105,25 @@ if {[llength $missing] || $partial > 0} {
 }
 puts "flat_timing: parasitics on every loaded net, [expr {$count - [llength $missing]}] drivers without loads left out"
 
-# Move scan_en's case value to the scan flops
-# With SE held at 1, the ICG's conditional fall arc from CLK to GCLK has a
-# when condition that is true, and OpenSTA then turns off the unconditional
-# CLK to GCLK arc, so no rising edge passes a regional gate. The value is put
-# on every scan flop's SE pin instead, and the gates' SE pins follow the free
+# Record the case values that the constraints set
+# The hand-off shift constraints hold SE at 1 on the top's own scan flops
+# rather than on the scan_en port, because with SE held at 1 the ICG's
+# conditional fall arc from CLK to GCLK has a when condition that is true,
+# and OpenSTA then turns off the unconditional CLK to GCLK arc, so no rising
+# edge would pass a regional gate. The gates' SE pins follow the free
 # scan_en.
-if {$mode eq "shift"} {
-  rename set_case_analysis port_case_analysis
-  proc set_case_analysis {value objects} {
-    if {[llength $objects] == 1 && [get_ports -quiet scan_en] eq $objects} {
-      port_case_analysis $value $::scan_enables
-      set ::scan_enable_value $value
-    } else {
-      port_case_analysis $value $objects
+set held_enables {}
+set scan_en_port [get_ports scan_en]
+rename set_case_analysis sdc_set_case_analysis
+proc set_case_analysis {value objects} {
+  foreach object $objects {
+    if {$object eq $::scan_en_port} {
+      set ::scan_en_value $value
+    } elseif {$value eq "1" && [get_property $object lib_pin_name] eq "SE"} {
+      dict set ::held_enables [get_full_name $object] 1
     }
   }
+  sdc_set_case_analysis $value $objects
 }
 
 # Read the stated latencies of the hand-off constraints
@@ -189,18 +192,41 @@ read_sdc $session_sdc
 set_propagated_clock [all_clocks]
 
 # Restore the constraint commands
-foreach command {set_input_delay set_output_delay} {
+foreach command {set_input_delay set_output_delay set_case_analysis} {
   rename $command {}
   rename sdc_$command $command
 }
+
+# Hold SE at 1 in every partition copy
+# The shift constraints must hold it on every scan flop of the top and
+# leave scan_en free. Each copy is one cell there, so its scan flops get the
+# same value here.
+set enable_faults {}
 if {$mode eq "shift"} {
-  rename set_case_analysis {}
-  rename port_case_analysis set_case_analysis
-  if {![info exists scan_enable_value] || $scan_enable_value ne "1"} {
-    puts "flat_timing: FAIL the shift constraints set no case value of 1 on scan_en"
-    exit 1
+  if {[info exists scan_en_value]} {
+    lappend enable_faults "the shift constraints hold scan_en at $scan_en_value on the port, not on the scan flops"
   }
-  puts "flat_timing: SE held at 1 on [llength $scan_enables] scan flops, scan_en free at $gate_enables clock gates"
+  set top_enables 0
+  set copy_enables {}
+  set loose {}
+  foreach pin $scan_enables {
+    set name [get_full_name $pin]
+    if {[llength [split $name /]] > 2} {
+      lappend copy_enables $pin
+    } elseif {[dict exists $held_enables $name]} {
+      incr top_enables
+    } else {
+      lappend loose $name
+    }
+  }
+  if {!$top_enables || [llength $loose]} {
+    lappend enable_faults "the shift constraints hold SE at 1 on $top_enables scan flops of the top, [llength $loose] left free, first [lindex $loose 0]"
+  }
+  foreach fault $enable_faults {
+    puts "flat_timing: FAIL $fault"
+  }
+  set_case_analysis 1 $copy_enables
+  puts "flat_timing: SE held at 1 on $top_enables scan flops by the constraints and on [llength $copy_enables] in the partition copies, scan_en free at $gate_enables clock gates"
 }
 if {![dict size $applied]} {
   puts "flat_timing: FAIL the constraints set no port delay"
@@ -397,9 +423,12 @@ if {[llength [get_clocks -quiet rx_clk*]]} {
   puts $report "Receive crossings bound to one core cycle in each copy, as in the partition's constraints"
 }
 if {$mode eq "shift"} {
-  puts $report "SE held at 1 on every one of [llength $scan_enables] scan flops instead of on the scan_en port;"
+  puts $report "SE held at 1 on every one of [llength $scan_enables] scan flops, $top_enables of the top by the constraints;"
   puts $report "the SE pins of the $gate_enables clock gates follow the free scan_en;"
   puts $report "no hold check into the D pin of a scan flop in any copy"
+  foreach fault $enable_faults {
+    puts $report "FAIL $fault"
+  }
 }
 puts $report "\n$clocked\n$gating\n$referenced_check\n$slack(setup)\n$slack(hold)\n"
 puts $report [format "%-6s %12s %12s %10s" check worst_ps tns_ps failing]
@@ -462,6 +491,6 @@ foreach side {max min} {
     -endpoint_path_count 1 -format full_clock_expanded -digits 1 >> $::env(REPORT)
 }
 puts "flat_timing: wrote $::env(REPORT)"
-set failures [expr {[llength $unclocked] + [llength $ungated] + [llength $strays] \
+set failures [expr {[llength $unclocked] + [llength $ungated] + [llength $strays] + [llength $enable_faults] \
   + [llength $failing(setup)] + [llength $failing(hold)]}]
 exit [expr {$failures > 0 || [string match FAIL* $slack(setup)] || [string match FAIL* $slack(hold)]}]

@@ -19,13 +19,15 @@ foreach extra [expr {[info exists ::env(EXTRA_SDC)] ? $::env(EXTRA_SDC) : ""}] {
 
 # List the constrained ports
 # Continued lines are joined first. A port held constant by case analysis
-# carries no timed path, and a port under a hold false path has no hold
-# check, so both are counted apart.
+# carries no timed path, nor does a port whose loads are all pins held by
+# it, and a port under a hold false path has no hold check, so these are
+# counted apart.
 set channel [open $sdc_file]
 set text [string map [list "\\\n" " "] [read $channel]]
 close $channel
 set constrained {}
 set held {}
+set held_pins {}
 set hold_waived {}
 foreach line [split $text "\n"] {
   if {[regexp {^set_false_path -hold +-from (.*)$} $line -> from] && ![string match *-to* $from]} {
@@ -38,6 +40,8 @@ foreach line [split $text "\n"] {
     dict set constrained $port $direction
   } elseif {[regexp {^set_case_analysis \S+ \[get_ports \{([^\}]+)\}\]$} $line -> port]} {
     dict set held $port 1
+  } elseif {[regexp {^set_case_analysis \S+ \[get_pins \{([^\}]+)\}\]$} $line -> pin]} {
+    dict set held_pins $pin 1
   } elseif {[regexp {^set_(input|output)_delay } $line]} {
     puts "handoff_ports: FAIL can't read the port of: $line"
     exit 1
@@ -55,8 +59,39 @@ if {![dict size $constrained]} {
 with_output_to_variable timing_update {
   report_worst_slack -max
 }
+
+# Tell whether every load that a port reaches is held by case analysis
+# A timer may stop its fanout at the driver of a held pin, so the loads of
+# each last pin are looked at too.
+proc reaches_held_pins {object} {
+  set ends [get_fanout -from $object -endpoints_only -flat]
+  if {![llength $ends]} {
+    return 0
+  }
+  foreach end $ends {
+    if {[dict exists $::held_pins [get_full_name $end]]} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $end]
+    if {![llength $net] || $net eq "NULL"} {
+      return 0
+    }
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {![llength $loads]} {
+      return 0
+    }
+    foreach load $loads {
+      if {![dict exists $::held_pins [get_full_name $load]]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
 set untimed {}
 set view_hold {}
+set held_loads {}
 set timed 0
 set worst(max) 1e30
 set worst(min) 1e30
@@ -85,6 +120,14 @@ dict for {port direction} $constrained {
       set where($check) $port
     }
   }
+
+  # Set apart an input whose loads are all held
+  if {[llength $missing] == [llength $checks] && $direction eq "input" && [dict size $held_pins]
+      && [reaches_held_pins $object]} {
+    dict set held_loads $port 1
+    continue
+  }
+
   # Accept a missing hold check that only a partition's view could hold
   if {$missing eq "hold"} {
     set ends [get_fanout -from $object -endpoints_only -flat]
@@ -101,12 +144,13 @@ dict for {port direction} $constrained {
     incr timed
   }
 }
-set counted [expr {[dict size $constrained] - [dict size $held]}]
+set counted [expr {[dict size $constrained] - [dict size $held] - [dict size $held_loads]}]
 
 # Write the report
 set report [open $::env(REPORT) w]
 puts $report "Port budgets of $level at $corner, timed with [file tail $sdc_file]"
 puts $report "[dict size $constrained] ports with a delay, [dict size $held] of them held constant by case analysis"
+puts $report "[dict size $held_loads] reach only pins held constant by case analysis: [join [dict keys $held_loads] {, }]"
 set waived [lsort -dictionary [lmap port [dict keys $hold_waived] { expr {[dict exists $constrained $port] ? $port : [continue]} }]]
 puts $report "[llength $waived] timed at setup alone, under the constraints' hold false path: [join $waived {, }]"
 puts $report "[dict size $view_hold] timed at setup alone, because they reach only partition pins whose timing view has no hold check:"

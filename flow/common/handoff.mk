@@ -35,7 +35,7 @@ HANDOFF_SDC_FILES_ludhiana_rxa := $(TOP_SDC_FILES) $(SIGNOFF_SDC_DIR)/sdc.tcl
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_LANE_LIBS_rxa_lane :=
 HANDOFF_LANE_LIBS_ludhiana_rxa := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LANE_BUILD)/views/rxa_lane_$(corner).lib)
-handoff_sdc_env = BUILD_DIR=$(HANDOFF_BUILD_$(1)) MODE=$(2) CORNER=$(3) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
+handoff_sdc_env = LEVEL=$(1) BUILD_DIR=$(HANDOFF_BUILD_$(1)) MODE=$(2) CORNER=$(3) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
   SDC=$(HANDOFF_SDC_$(1)_$(2)) HANDOFF_WORK=$(HANDOFF_WORK) SIGNOFF_SDC=$(SIGNOFF_SDC_DIR)/sdc.tcl \
   LIBS="$(LIBS_$(3)) $(if $(HANDOFF_LANE_LIBS_$(1)),$(SRAM_LIB) $(filter %_$(3).lib,$(HANDOFF_LANE_LIBS_$(1))))"
 
@@ -174,7 +174,8 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_manifest,$(level))))
 # $(call handoff_check,FOLDER) fails on a listed file that is missing, empty,
 # left out of the manifest or of the wrong kind, and on a file that is not
 # listed. A mode's constraints must be plain commands with the port drivers
-# and the mode's scan_en value.
+# and the mode's scan_en value, which the shift mode holds on the scan flops'
+# SE pins.
 define handoff_check
 set +e; failures=0; \
 fail() { echo "handoff-check: FAIL $$1: $$2"; failures=$$((failures + 1)); }; \
@@ -200,7 +201,8 @@ check_level() { \
         grep -qE "^# [a-z_0-9]+ +$$corner +-?[0-9.]+ +[0-9]+$$" $$path || fail $$path "no latency stated at $$corner"; \
         case $$file in \
           *.func.*.sdc) has $$path "set_case_analysis 0 [get_ports {scan_en}]";; \
-          *.shift.*.sdc) has $$path "set_case_analysis 1 [get_ports {scan_en}]";; \
+          *.shift.*.sdc) has $$path "set_case_analysis 1 [get_pins {"; \
+            ! grep -q 'set_case_analysis .*get_ports {scan_en}' $$path || fail $$path "scan_en held on the port, not on the scan flops";; \
         esac;; \
     esac; \
   done; \
@@ -220,10 +222,13 @@ handoff-check: $(HANDOFF_MANIFESTS)
 
 # Check on bad inputs
 # The check must fail on a copy of the hand-off with the partition's TT
-# model emptied and the top's func constraints at SS replaced by those of
-# the timing models, which lack the port drivers, the stated latencies and
-# the head. The port check must fail on the top's func constraints at SS
-# with false paths from cb0_data[0] and to mac1_data[3]. The constraint
+# model emptied, the top's func constraints at SS replaced by those of the
+# timing models, which lack the port drivers, the stated latencies and the
+# head, and the top's shift constraints at SS with scan_en held on the port
+# instead of on the scan flops. The port check must fail on the top's func
+# constraints at SS with false paths from cb0_data[0] and to mac1_data[3].
+# The constraint session must fail the func constraints given as the shift
+# mode, which hold scan_en at 0. The constraint
 # sessions must fail at TT on the top's func constraints with the sign-off
 # procedures' mean taken 1 ps late, and with one port delay continued on a
 # second line ahead of its reference pin, which the rewrite would miss.
@@ -236,6 +241,9 @@ handoff-selftest: $(HANDOFF_MANIFESTS) tests/cases/handoff_port_false_paths.sdc
 	touch $(HANDOFF_SELFTEST)/rxa_lane/lib/rxa_lane_TT.lib
 	rm $(HANDOFF_SELFTEST)/ludhiana_rxa/sdc/ludhiana_rxa.func.SS.sdc
 	cp $(HANDOFF)/ludhiana_rxa/sdc/ludhiana_rxa.views.sdc $(HANDOFF_SELFTEST)/ludhiana_rxa/sdc/ludhiana_rxa.func.SS.sdc
+	rm $(HANDOFF_SELFTEST)/ludhiana_rxa/sdc/ludhiana_rxa.shift.SS.sdc
+	awk '/^set_case_analysis 1 \[get_pins \{.*\/SE\}\]$$/ { if (!moved++) print "set_case_analysis 1 [get_ports {scan_en}]"; next } \
+	  { print } END { exit !moved }' $(HANDOFF)/ludhiana_rxa/sdc/ludhiana_rxa.shift.SS.sdc > $(HANDOFF_SELFTEST)/ludhiana_rxa/sdc/ludhiana_rxa.shift.SS.sdc
 	@if ( $(call handoff_check,$(HANDOFF_SELFTEST)) ) > $(HANDOFF_SELFTEST)/check.log; then \
 	  cat $(HANDOFF_SELFTEST)/check.log; echo "selftest: the hand-off check passed a broken copy"; exit 1; fi
 	cat $(HANDOFF_SELFTEST)/check.log
@@ -246,6 +254,15 @@ handoff-selftest: $(HANDOFF_MANIFESTS) tests/cases/handoff_port_false_paths.sdc
 	grep -q "FAIL $(HANDOFF_SELFTEST)/ludhiana_rxa/sdc/ludhiana_rxa.func.SS.sdc: no latency stated at SS" $(HANDOFF_SELFTEST)/check.log
 	grep -q "FAIL $(HANDOFF_SELFTEST)/ludhiana_rxa/sdc/ludhiana_rxa.func.SS.sdc: no # Reference of the port budgets" $(HANDOFF_SELFTEST)/check.log
 	echo "selftest: the hand-off check failed the constraints without their stated latencies"
+	grep -q "FAIL $(HANDOFF_SELFTEST)/ludhiana_rxa/sdc/ludhiana_rxa.shift.SS.sdc: scan_en held on the port, not on the scan flops" $(HANDOFF_SELFTEST)/check.log
+	grep -q "FAIL $(HANDOFF_SELFTEST)/ludhiana_rxa/sdc/ludhiana_rxa.shift.SS.sdc: no set_case_analysis 1 \[get_pins {" $(HANDOFF_SELFTEST)/check.log
+	echo "selftest: the hand-off check failed the shift constraints with scan_en held on the port"
+	if $(call layout,flow/common/handoff_sdc.tcl,$(HANDOFF_THREADS),$(call handoff_sdc_env,ludhiana_rxa,shift,SS) \
+	  SDC=$(HANDOFF_SDC_ludhiana_rxa_func) HANDOFF_WORK=$(HANDOFF_SELFTEST)/work HANDOFF_SDC=$(HANDOFF_SELFTEST)/shift_free.sdc,\
+	  $(HANDOFF_SELFTEST)/shift_free.log); then \
+	  echo "selftest: the constraint session passed shift constraints without scan_en held"; exit 1; fi
+	grep -q '^handoff: FAIL the shift constraints hold no case value of 1 on scan_en' $(HANDOFF_SELFTEST)/shift_free.log
+	echo "selftest: the constraint session failed shift constraints without scan_en held"
 	if $(call layout,scripts/handoff_ports.tcl,$(HANDOFF_THREADS),$(call handoff_ports_env,ludhiana_rxa,func,SS) \
 	  EXTRA_SDC=tests/cases/handoff_port_false_paths.sdc REPORT=$(HANDOFF_SELFTEST)/ports.rpt,$(HANDOFF_SELFTEST)/ports.log); then \
 	  echo "selftest: the port check passed two ports under false paths"; exit 1; fi

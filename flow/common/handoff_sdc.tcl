@@ -4,7 +4,7 @@ set build $::env(BUILD_DIR)
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set corners $::env(HANDOFF_CORNERS)
-set level [file tail $build]
+set level $::env(LEVEL)
 set work $::env(HANDOFF_WORK)
 set written [file join $work $level.$mode.sdc]
 puts "handoff: $mode constraints of $level at $corner"
@@ -22,6 +22,55 @@ read_db $build/6_final.odb
 read_spef $build/6_final.spef
 set ::clock_tree_built 1
 
+# Move scan_en's case value to the scan flops
+# An ICG cell whose SE is held at 1 passes no rising edge in OpenSTA, which
+# then clocks no register behind a regional gate. The shift constraints hold
+# SE at 1 on every scan flop instead and leave scan_en free, so that the
+# gates pass the clock in every timer. scan_en may reach nothing but scan
+# flop SE pins, clock gate SE pins and partition pins, or the move would
+# free a data path.
+proc move_scan_enable {written} {
+  set channel [open $written]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line {^set_case_analysis 1 \[get_ports \{scan_en\}\]$} $text]} {
+    puts "handoff: FAIL the shift constraints hold no case value of 1 on scan_en"
+    exit 1
+  }
+  set scan_flops [get_cells -hierarchical * -filter "ref_name =~ SDF*"]
+  set enables [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+  if {![llength $enables] || [llength $enables] != [llength $scan_flops]} {
+    puts "handoff: FAIL [llength $enables] SE pins on [llength $scan_flops] scan flops"
+    exit 1
+  }
+  set held {}
+  foreach pin $enables {
+    dict set held [get_full_name $pin] 1
+  }
+  unset_case_analysis [get_ports scan_en]
+  set gates 0
+  set partitions 0
+  set other {}
+  foreach pin [get_fanout -from [get_ports scan_en] -flat -endpoints_only] {
+    set cell [get_cells -of_objects $pin]
+    if {[dict exists $held [get_full_name $pin]]} {
+      continue
+    } elseif {[get_property $pin lib_pin_name] eq "SE" && [string match ICG* [get_property $cell ref_name]]} {
+      incr gates
+    } elseif {[get_property $cell is_macro] && [get_property $cell ref_name] eq "rxa_lane"} {
+      incr partitions
+    } else {
+      lappend other [get_full_name $pin]
+    }
+  }
+  if {[llength $other]} {
+    puts "handoff: FAIL scan_en reaches [llength $other] pins other than scan flop, clock gate and partition enables, first [lindex $other 0]"
+    exit 1
+  }
+  set_case_analysis 1 $enables
+  puts "handoff: SE held at 1 on [llength $enables] scan flops, scan_en free at $gates clock gates and $partitions partition pins"
+}
+
 # Write the resolved constraints at the first corner
 # The other corners read the written constraints back, so that every
 # corner's file holds the same commands.
@@ -30,6 +79,10 @@ if {$corner eq [lindex $corners 0]} {
   read_sdc $::env(SDC)
   set_propagated_clock [all_clocks]
   write_sdc $written
+  if {$mode eq "shift"} {
+    move_scan_enable $written
+    write_sdc $written
+  }
   puts "handoff: wrote $written"
 } elseif {![file readable $written]} {
   puts "handoff: FAIL no constraints written at [lindex $corners 0]: $written"
@@ -148,6 +201,11 @@ puts $out "# arrival of the rising edge, in ps, over the registers and memories 
 puts $out "# $level, hardened partitions left out, on the routed layout and its"
 puts $out "# parasitics, and equals the sign-off procedures' own. A clock not listed"
 puts $out "# counts from its edge alone."
+if {$mode eq "shift"} {
+  puts $out "# SE is held at 1 on each scan flop rather than on scan_en, because a timer"
+  puts $out "# that passes no rising edge through a clock gate whose SE is held at 1"
+  puts $out "# would leave every register behind the gate unclocked."
+}
 puts $out "#"
 puts $out [format "# %-10s %-6s %10s %9s" clock corner latency_ps registers]
 dict for {clock value} $latency {

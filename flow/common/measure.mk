@@ -36,9 +36,10 @@ measure_run = $(call layout,$(1),$(MEASURE_THREADS),$(2),$(3)) \
 # SE pin is held at 1, because the ICG's fall arc from CLK to GCLK is then
 # under a true when condition, (ENA)+(!ENA*SE), and it turns off the
 # unconditional CLK to GCLK arc beside it. The place-and-route tool keeps
-# that arc. The session holds SE at 1 on the scan flops rather than on the
-# scan_en port, and leaves the gates' SE pins to the free scan_en, so that
-# both timers read the same constraints alike.
+# that arc. The hand-off shift constraints hold SE at 1 on the top's scan
+# flops rather than on the scan_en port, and the session holds it on the
+# scan flops of each partition copy too, so that the gates' SE pins follow
+# the free scan_en and both timers read the same constraints alike.
 FLAT_TIMING := $(foreach run,func_SS func_FF shift_SS shift_FF,$(MEASURE_REPORTS)/flat_$(run).rpt)
 flat-timing: $(FLAT_TIMING)
 	@if grep -H '^FAIL' $^; then echo "flat-timing: negative slack, untimed registers or gate enables, or budgets off the stated latencies"; exit 1; fi
@@ -77,7 +78,8 @@ $(MEASURE_REPORTS)/clock_figures_%.rpt: $(MEASURE_INPUTS) $$(call measure_sdc,fu
 # at SS in which mac0_data[0] keeps 700 of the 709 ps outside, cw0_data[0]
 # must hold 1 ns past the edge, and core_clk's latency is stated 10 ps late.
 # It must also fail the shift constraints of the source, whose port delays
-# name a reference pin.
+# name a reference pin, and the hand-off shift constraints with SE left free
+# on one of the top's scan flops.
 MEASURE_CASES := tests/cases/measure_shift_gate_closed.sdc tests/cases/measure_gate_enable_false.sdc
 measure-selftest: $(MEASURE_INPUTS) $(MEASURE_CASES) $$(call measure_sdc,func,SS) $$(call measure_sdc,shift,SS) \
   scripts/flat_timing.tcl scripts/clock_figures.tcl
@@ -121,7 +123,7 @@ measure-selftest: $(MEASURE_INPUTS) $(MEASURE_CASES) $$(call measure_sdc,func,SS
 	if $(call measure_run,scripts/flat_timing.tcl,$(call measure_env,SS,shift) SDC=$(call measure_sdc,func,SS) \
 	  HANDOFF_SDC=$(call measure_sdc,func,SS) REPORT=$(MEASURE_WORK)/func_as_shift.rpt,$(MEASURE_WORK)/func_as_shift.log); then \
 	  echo "selftest: flat timing passed shift mode with scan_en at 0"; exit 1; fi
-	grep -q 'FAIL the shift constraints set no case value of 1 on scan_en' $(MEASURE_WORK)/func_as_shift.log
+	grep -q 'FAIL the shift constraints hold scan_en at 0 on the port, not on the scan flops' $(MEASURE_WORK)/func_as_shift.log
 	echo "selftest: flat timing failed shift mode with scan_en at 0"
 	cat $(call measure_sdc,func,SS) tests/cases/measure_gate_enable_false.sdc > $(MEASURE_WORK)/gate_enable_false.sdc
 	if $(call measure_run,scripts/flat_timing.tcl,$(call measure_env,SS,func) SDC=$(MEASURE_WORK)/gate_enable_false.sdc \
@@ -157,3 +159,10 @@ measure-selftest: $(MEASURE_INPUTS) $(MEASURE_CASES) $$(call measure_sdc,func,SS
 	  echo "selftest: flat timing passed port budgets from a reference pin"; exit 1; fi
 	grep '^FAIL 1 clocks off the stated latency, first scan_clk has port delays from .*, not from its port' $(MEASURE_WORK)/source_shift.rpt
 	echo "selftest: flat timing failed the port budgets from a reference pin"
+	awk '/^set_case_analysis 1 \[get_pins \{.*\/SE\}\]$$/ && !cut { cut = 1; next } { print } END { exit !cut }' \
+	  $(call measure_sdc,shift,SS) > $(MEASURE_WORK)/shift_enable_free.sdc
+	if $(call measure_run,scripts/flat_timing.tcl,$(call measure_env,SS,shift) SDC=$(MEASURE_WORK)/shift_enable_free.sdc \
+	  HANDOFF_SDC=$(MEASURE_WORK)/shift_enable_free.sdc REPORT=$(MEASURE_WORK)/enable_free.rpt,$(MEASURE_WORK)/enable_free.log); then \
+	  echo "selftest: flat timing passed a scan flop with SE left free"; exit 1; fi
+	grep '^FAIL the shift constraints hold SE at 1 on [0-9]* scan flops of the top, 1 left free, first ' $(MEASURE_WORK)/enable_free.rpt
+	echo "selftest: flat timing failed the scan flop with SE left free"
