@@ -44,6 +44,7 @@ LANE_THREADS := 6
 CHECK_THREADS := 4
 PYTHON := python3
 OPENROAD := openroad
+STA := sta
 
 include tools/tools.mk
 include tools/regress.mk

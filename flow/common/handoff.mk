@@ -224,14 +224,16 @@ handoff-check: $(HANDOFF_MANIFESTS)
 # The check must fail on a copy of the hand-off with the partition's TT
 # model emptied, the top's func constraints at SS replaced by those of the
 # timing models, which lack the port drivers, the stated latencies and the
-# head, and the top's shift constraints at SS with scan_en held on the port
-# instead of on the scan flops. The port check must fail on the top's func
-# constraints at SS with false paths from cb0_data[0] and to mac1_data[3].
-# The constraint session must fail the func constraints given as the shift
-# mode, which hold scan_en at 0. The constraint
-# sessions must fail at TT on the top's func constraints with the sign-off
-# procedures' mean taken 1 ps late, and with one port delay continued on a
-# second line ahead of its reference pin, which the rewrite would miss.
+# head, and the top's shift constraints at SS with scan_en held on the
+# port instead of on the scan flops. OpenSTA must leave ports of those
+# shift constraints untimed, where the place-and-route tool times them
+# all. The port check must fail on the top's func constraints at SS with
+# false paths from cb0_data[0] and to mac1_data[3]. The constraint session
+# must fail the func constraints given as the shift mode, which hold
+# scan_en at 0. The constraint sessions must fail at TT on the top's func
+# constraints with the sign-off procedures' mean taken 1 ps late, and with
+# one port delay continued on a second line ahead of its reference pin,
+# which the rewrite would miss.
 HANDOFF_SELFTEST_ENV = $(call handoff_sdc_env,ludhiana_rxa,func,TT) HANDOFF_WORK=$(HANDOFF_SELFTEST)/work
 handoff-selftest: $(HANDOFF_MANIFESTS) tests/cases/handoff_port_false_paths.sdc
 	rm -rf $(HANDOFF_SELFTEST)
@@ -257,6 +259,17 @@ handoff-selftest: $(HANDOFF_MANIFESTS) tests/cases/handoff_port_false_paths.sdc
 	grep -q "FAIL $(HANDOFF_SELFTEST)/ludhiana_rxa/sdc/ludhiana_rxa.shift.SS.sdc: scan_en held on the port, not on the scan flops" $(HANDOFF_SELFTEST)/check.log
 	grep -q "FAIL $(HANDOFF_SELFTEST)/ludhiana_rxa/sdc/ludhiana_rxa.shift.SS.sdc: no set_case_analysis 1 \[get_pins {" $(HANDOFF_SELFTEST)/check.log
 	echo "selftest: the hand-off check failed the shift constraints with scan_en held on the port"
+	$(call layout,scripts/handoff_ports.tcl,$(HANDOFF_THREADS),$(call handoff_ports_env,ludhiana_rxa,shift,SS) \
+	  HANDOFF_SDC=$(HANDOFF_SELFTEST)/ludhiana_rxa/sdc/ludhiana_rxa.shift.SS.sdc REPORT=$(HANDOFF_SELFTEST)/port_held.rpt,$(HANDOFF_SELFTEST)/port_held.log) \
+	  | grep '^handoff_ports:'
+	grep -q '^PASS 2296 of 2296 constrained ports timed' $(HANDOFF_SELFTEST)/port_held.rpt
+	echo "selftest: the place-and-route tool times every port with scan_en held on the port"
+	if $(call opensta,scripts/handoff_ports.tcl,$(HANDOFF_THREADS),$(call handoff_sta_env,ludhiana_rxa,shift,SS) \
+	  HANDOFF_SDC=$(HANDOFF_SELFTEST)/ludhiana_rxa/sdc/ludhiana_rxa.shift.SS.sdc REPORT=$(HANDOFF_SELFTEST)/port_held.sta.rpt,$(HANDOFF_SELFTEST)/port_held.sta.log) \
+	  | grep '^handoff_ports:'; then \
+	  echo "selftest: the port check passed scan_en held on the port in OpenSTA"; exit 1; fi
+	grep '^FAIL [0-9]* of 2296 constrained ports untimed, first ' $(HANDOFF_SELFTEST)/port_held.sta.rpt
+	echo "selftest: the port check failed scan_en held on the port in OpenSTA"
 	if $(call layout,flow/common/handoff_sdc.tcl,$(HANDOFF_THREADS),$(call handoff_sdc_env,ludhiana_rxa,shift,SS) \
 	  SDC=$(HANDOFF_SDC_ludhiana_rxa_func) HANDOFF_WORK=$(HANDOFF_SELFTEST)/work HANDOFF_SDC=$(HANDOFF_SELFTEST)/shift_free.sdc,\
 	  $(HANDOFF_SELFTEST)/shift_free.log); then \
@@ -287,19 +300,48 @@ handoff-selftest: $(HANDOFF_MANIFESTS) tests/cases/handoff_port_false_paths.sdc
 
 # Port budgets timed with the hand-off constraints
 # Each level's constraints of each mode are read at SS and FF on the routed
-# layout, and every port with a delay must be timed at setup and hold.
+# layout, and every port with a delay must be timed at setup and hold. The
+# place-and-route tool reads its database, and OpenSTA reads the hand-off
+# netlist, parasitics and timing views, then compares its worst slacks with
+# the first timer's.
 HANDOFF_REPORTS := $(HANDOFF)/reports
 HANDOFF_PORT_CORNERS := SS FF
 handoff_ports_env = LEVEL=$(1) CORNER=$(3) BUILD_DIR=$(HANDOFF_BUILD_$(1)) HANDOFF_SDC=$(call handoff_sdc_file,$(1),$(2),$(3)) \
-  LIBS="$(LIBS_$(3)) $(if $(HANDOFF_LANE_LIBS_$(1)),$(SRAM_LIB) $(filter %_$(3).lib,$(HANDOFF_LANE_LIBS_$(1))))"
-HANDOFF_PORT_REPORTS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
-  $(foreach corner,$(HANDOFF_PORT_CORNERS),$(HANDOFF_REPORTS)/$(level).$(mode).$(corner).ports.rpt)))
+  LIBS="$(LIBS_$(3)) $(if $(HANDOFF_LANE_LIBS_$(1)),$(SRAM_LIB) $(filter %_$(3).lib,$(HANDOFF_LANE_LIBS_$(1))))" \
+  TIMER="the place-and-route tool"
+HANDOFF_STA_LIBS_rxa_lane :=
+HANDOFF_STA_LIBS_ludhiana_rxa = $(SRAM_LIB) $(HANDOFF)/rxa_lane/lib/rxa_lane_$(1).lib
+handoff_sta_env = LEVEL=$(1) CORNER=$(3) HANDOFF_SDC=$(call handoff_sdc_file,$(1),$(2),$(3)) \
+  NETLIST=$(HANDOFF)/$(1)/netlist/$(1).v SPEF=$(HANDOFF)/$(1)/spef/$(1).spef \
+  LIBS="$(LIBS_$(3)) $(call HANDOFF_STA_LIBS_$(1),$(3))" TIMER=OpenSTA
+HANDOFF_PORT_RUNS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
+  $(foreach corner,$(HANDOFF_PORT_CORNERS),$(level).$(mode).$(corner))))
+HANDOFF_PORT_REPORTS := $(foreach run,$(HANDOFF_PORT_RUNS),$(HANDOFF_REPORTS)/$(run).ports.rpt)
+HANDOFF_STA_REPORTS := $(foreach run,$(HANDOFF_PORT_RUNS),$(HANDOFF_REPORTS)/$(run).sta.ports.rpt)
+HANDOFF_TIMERS := $(HANDOFF_REPORTS)/timers.rpt
+
+# $(call opensta,SCRIPT,THREADS,ENVIRONMENT,LOG) runs a script in OpenSTA.
+opensta = mkdir -p $(dir $(4)) && env THREADS=$(2) $(3) $(STA) -exit -no_init -no_splash -threads $(2) $(1) 2>&1 | tee $(4)
 
 .PHONY: handoff-ports
-handoff-ports: $(HANDOFF_PORT_REPORTS)
-	@grep -H '^PASS\|^FAIL' $^
-	@if grep -q '^FAIL' $^; then echo "handoff-ports: constrained ports left untimed"; exit 1; fi
-	@echo "handoff-ports: every constrained port of both modes timed"
+handoff-ports: $(HANDOFF_TIMERS)
+	@cat $<
+	@if grep -q '^FAIL' $(HANDOFF_TIMERS) $(HANDOFF_PORT_REPORTS) $(HANDOFF_STA_REPORTS); then \
+	  echo "handoff-ports: constrained ports left untimed"; exit 1; fi
+	@echo "handoff-ports: every constrained port of both modes timed by both timers"
+
+# Table of both timers
+# Each run's verdicts, worst slacks and differences over 1 ps, with their
+# causes, in one file.
+$(HANDOFF_TIMERS): $(HANDOFF_PORT_REPORTS) $(HANDOFF_STA_REPORTS)
+	@{ echo "Port budgets timed by two timers, from make handoff-ports at commit $$(git rev-parse --short=12 HEAD)"; \
+	  for run in $(HANDOFF_PORT_RUNS); do \
+	    echo; echo "== $$run"; \
+	    grep -H '^PASS\|^FAIL' $(HANDOFF_REPORTS)/$$run.ports.rpt $(HANDOFF_REPORTS)/$$run.sta.ports.rpt \
+	      | sed 's|^$(HANDOFF_REPORTS)/||'; \
+	    grep '^compare \|^DIFFERENCE ' $(HANDOFF_REPORTS)/$$run.sta.ports.rpt || echo "FAIL no comparison in $$run.sta.ports.rpt"; \
+	  done; } > $@.new
+	@mv $@.new $@
 
 define handoff_ports
 $(HANDOFF_REPORTS)/$(1).$(2).$(3).ports.rpt: $(call handoff_sdc_file,$(1),$(2),$(3)) $(HANDOFF_BUILD_$(1))/6_final.odb \
@@ -308,6 +350,13 @@ $(HANDOFF_REPORTS)/$(1).$(2).$(3).ports.rpt: $(call handoff_sdc_file,$(1),$(2),$
 	rm -f $$@
 	$$(call layout,scripts/handoff_ports.tcl,$(HANDOFF_THREADS),$(call handoff_ports_env,$(1),$(2),$(3)) REPORT=$$@,$(HANDOFF)/logs/$(1).$(2).$(3).ports.log) \
 	  || grep -q '^FAIL' $$@
+
+$(HANDOFF_REPORTS)/$(1).$(2).$(3).sta.ports.rpt: $(HANDOFF_REPORTS)/$(1).$(2).$(3).ports.rpt $(HANDOFF_MANIFESTS) \
+  scripts/handoff_ports.tcl
+	rm -f $$@
+	$$(call opensta,scripts/handoff_ports.tcl,$(HANDOFF_THREADS),$(call handoff_sta_env,$(1),$(2),$(3)) \
+	  COMPARE=$(HANDOFF_REPORTS)/$(1).$(2).$(3).ports.rpt REPORT=$$@,$(HANDOFF)/logs/$(1).$(2).$(3).sta.ports.log) \
+	  | grep -v '^Warning' || grep -q '^FAIL' $$@
 endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_PORT_CORNERS),\
