@@ -244,18 +244,60 @@ clock edge at the pin. The partition's own files
      - 227.8
      - 4,951
 
+The shift files hold SE at 1 on the SE pin of every scan flop of the level
+(4,939 at the top, 3,112 in the partition) rather than on ``scan_en``, and
+leave ``scan_en`` free. A timer that passes no rising edge through a clock
+gate whose SE pin is held at 1, as OpenSTA 3.1.0 does, would otherwise leave
+every register behind the ten regional gates unclocked. With ``scan_en``
+free, the gates pass the clock in every timer, and two more checks are timed
+in the shift mode:
+
+* The ``scan_en`` budget, 3,000 ps outside as for every tester input, is
+  timed into the SE pins of the regional gates and the ``scan_en`` pins of
+  the partitions. This is the timing of ``scan_en`` when your tester
+  switches it between shift and capture. The paths from ``scan_en`` to the
+  scan flops are timed in neither mode's file. The layout flow bounded them
+  to 7 ns from the pin. Inside the partition ``scan_en`` reaches only the
+  held SE pins, so its shift budget has no timed path there.
+* The gates' ENA checks are timed as well, although SE holds every gate
+  open while the chains shift. They hold with more than 400 ps of hold and
+  9 ns of setup at SS. Treat them as margin rather than as a requirement.
+
 ``make handoff-ports`` reads each mode's file at SS and at FF on the routed
-layout and fails if a port with a delay is left untimed. All 2,296 ports
-with a delay in each mode are timed (``scan_en``, held by case analysis,
-aside). In the func mode the ten reset inputs are timed at setup alone,
-under the constraints' hold false path, and in the shift mode the eight
-``rx_rst_n<k>`` at setup alone, because they reach only partition pins whose
-timing view has no hold check. The partition's 239 constrained ports are all
-timed at setup and hold. A timer that passes no rising edge through a clock
-gate whose SE pin is held at 1, as OpenSTA 3.1.0 does, leaves the registers
-behind the regional gates unclocked in the shift mode and so times only 642
-of the shift budgets at SS. In that timer, hold SE at 1 on the scan flops
-instead of on ``scan_en``, as ``make flat-timing`` does.
+layout in the place-and-route tool, and in OpenSTA with the hand-off
+netlist, parasitics and timing views. It fails if either timer leaves a port
+with a delay untimed, and writes the two timers' worst slacks side by side.
+Both timers time every budget (run HC2):
+
+.. list-table:: Ports timed at SS and FF, the same in both timers
+   :header-rows: 1
+
+   * - Level, mode
+     - Ports with a delay
+     - Timed
+     - At setup alone
+   * - ludhiana_rxa, func
+     - 2,297
+     - 2,296, with ``scan_en`` held at 0
+     - 10 resets, under the constraints' hold false path
+   * - ludhiana_rxa, shift
+     - 2,297
+     - 2,297
+     - 8 ``rx_rst_n<k>``, which reach only partition pins whose timing view
+       has no hold check
+   * - rxa_lane, func
+     - 240
+     - 239, with ``scan_en`` held at 0
+     - 3 resets, under the constraints' hold false path
+   * - rxa_lane, shift
+     - 240
+     - 239, with ``scan_en`` reaching only held SE pins
+     - none
+
+The worst setup and hold slack of the two timers agree within 0.6 ps at
+both levels in both modes at SS and FF, except the partition's shift setup
+at SS. There OpenSTA reads 1.5 ps more on a path with more than 6 ns of
+slack, because it gives one driver a faster output slew on its routed load.
 
 With your registers clocked at the block's mean arrival, an input with
 320 ps outside must be stable at the pin within 320 ps of that edge and must
@@ -596,7 +638,9 @@ output has 3 ns outside on each side, counted from the mean arrival of the
 scan clock. Hold from registers into the D inputs of scan flops is not
 checked in this mode, because with ``scan_en`` at 1 every scan flop takes
 SI. In functional operation ``scan_en`` must be 0. Change it only between
-shift sequences, because the constraints of both modes hold it constant.
+shift sequences, because the functional constraints hold it at 0 and the
+shift constraints hold the scan flops' SE pins at 1, so its paths to the
+scan flops are timed in neither mode.
 
 The kit's scan flip-flop (SDFH) has only an inverted output, so a chain
 inverts at every stage. Your pattern tool must take the polarity of each bit

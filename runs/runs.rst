@@ -305,5 +305,6 @@ Areas are standard-cell area, without the SRAMs and partitions.
 
 Test runs that decided something are recorded beside these: ``mutants.rst``
 (M1), ``handoff_reference.rst`` (HC1, the hand-off constraints on the S2
-layouts), ``eco_route.rst`` (RT1, routing an ECO with the other nets held)
-and ``eco_skew.rst`` (K0 to K8, the SKEW ECO's method).
+layouts, and HC2, the shift constraints timed by both timers),
+``eco_route.rst`` (RT1, routing an ECO with the other nets held) and
+``eco_skew.rst`` (K0 to K8, the SKEW ECO's method).
