@@ -374,7 +374,7 @@ and +5.2 ps at FF).
 
 With three threads, ``make handoff-ports`` took 141 s on the changed top
 and 130 s on the 1.2 top, of which each OpenSTA session took 10 to 15 s and
-each place-and-route session about 2 s. The hand-off selftest took 24 s,
+each place-and-route session under 2 s. The hand-off selftest took 24 s,
 the flat timing selftest 38 s and flat timing of the changed top 20 s.
 
 Not checked: ``make handoff-ports`` times SS and FF, so the TT files are
