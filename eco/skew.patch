@@ -526,7 +526,7 @@
      expect_register(8'hA4, 32'hFFFF_FFFF, 0, "unused clock control register");
      ring_read(lane_address(3, REG_ID), earlier);
      ring_write(lane_address(3, REG_ID), ~earlier);
-@@ -2725,6 +2725,8 @@
+@@ -2748,6 +2748,8 @@
      check_port_aligned(1);
    endtask
  
@@ -535,7 +535,7 @@
    // Run selection
    initial begin
      errors = 0;
-@@ -2803,6 +2805,7 @@
+@@ -2826,6 +2828,7 @@
        "locktime": test_lock_time();
        "search": test_search();
        "config": test_config();
