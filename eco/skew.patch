@@ -517,7 +517,7 @@
 +  endtask
 --- a/tb/ludhiana_rxa_tb.sv
 +++ b/tb/ludhiana_rxa_tb.sv
-@@ -715,7 +715,7 @@
+@@ -747,7 +747,7 @@
      logic [31:0] earlier;
      expect_register(8'h07, 32'hFFFF_FFFF, 0, "unused lane register");
      expect_register(8'h7F, 32'hFFFF_FFFF, 0, "unused lane register");
@@ -526,7 +526,7 @@
      expect_register(8'hA4, 32'hFFFF_FFFF, 0, "unused clock control register");
      ring_read(lane_address(3, REG_ID), earlier);
      ring_write(lane_address(3, REG_ID), ~earlier);
-@@ -2748,6 +2748,8 @@
+@@ -2785,6 +2785,8 @@
      check_port_aligned(1);
    endtask
  
@@ -535,7 +535,7 @@
    // Run selection
    initial begin
      errors = 0;
-@@ -2826,6 +2828,7 @@
+@@ -2863,6 +2865,7 @@
        "locktime": test_lock_time();
        "search": test_search();
        "config": test_config();
