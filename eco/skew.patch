@@ -227,7 +227,7 @@
      case (code)
 --- a/tb/ludhiana_rxa_skew.svh
 +++ b/tb/ludhiana_rxa_skew.svh
-@@ -0,0 +1,287 @@
+@@ -0,0 +1,298 @@
 +// SKEW register tests
 +
 +  localparam logic [3:0] REG_SKEW = 4'h3;
@@ -391,6 +391,13 @@
 +    longint landed = core_cycle + longint'(30.0 * RING_PERIOD_NS / core_period_ns);
 +    real issue_ns;
 +    note("ports disabled, and their lanes moved meanwhile");
++
++    // Drain the decoders first. The disable clears the primitive runs at a
++    // cycle that the ring crossing leaves open, so no block may be in flight.
++    for (int p = 0; p < 2; p++) decoders[p].paused = 1;
++    for (int p = 0; p < 2; p++) while (!decoders[p].idle()) wait_core(1);
++    wait_core(8);
++    landed = core_cycle + longint'(30.0 * RING_PERIOD_NS / core_period_ns);
 +    for (int p = 0; p < 2; p++) begin
 +      allow_realign(p);
 +      port_off_cycle[p] = landed;
@@ -398,6 +405,10 @@
 +    port_enable = 2'b00;
 +    ring_write(ADDR_PORT_ENABLE, port_enable);
 +    wait_ring(60);
++    for (int p = 0; p < 2; p++) begin
++      mac_check[p].runs.clear();
++      decoders[p].paused = 0;
++    end
 +    expect_register(ADDR_GATE_STATUS, 32'h300, 0, "port gates with both ports disabled");
 +    for (int p = 0; p < 2; p++) expect_skew_held(p, "with the port disabled");
 +    fork
@@ -517,7 +528,7 @@
 +  endtask
 --- a/tb/ludhiana_rxa_tb.sv
 +++ b/tb/ludhiana_rxa_tb.sv
-@@ -747,7 +747,7 @@
+@@ -786,7 +786,7 @@
      logic [31:0] earlier;
      expect_register(8'h07, 32'hFFFF_FFFF, 0, "unused lane register");
      expect_register(8'h7F, 32'hFFFF_FFFF, 0, "unused lane register");
@@ -526,7 +537,7 @@
      expect_register(8'hA4, 32'hFFFF_FFFF, 0, "unused clock control register");
      ring_read(lane_address(3, REG_ID), earlier);
      ring_write(lane_address(3, REG_ID), ~earlier);
-@@ -2785,6 +2785,8 @@
+@@ -2830,6 +2830,8 @@
      check_port_aligned(1);
    endtask
  
@@ -535,7 +546,7 @@
    // Run selection
    initial begin
      errors = 0;
-@@ -2863,6 +2865,7 @@
+@@ -2908,6 +2910,7 @@
        "locktime": test_lock_time();
        "search": test_search();
        "config": test_config();
