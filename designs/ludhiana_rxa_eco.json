@@ -130,6 +130,7 @@
   ],
   "bench": {
     "top": "ludhiana_rxa_tb",
+    "seconds": 33,
     "files": [
       "build/eco/src/model/rxa_model_pkg.sv",
       "build/eco/src/model/rxa_lane_model_pkg.sv",

@@ -50,6 +50,7 @@
   ],
   "bench": {
     "top": "ludhiana_rxa_tb",
+    "seconds": 26,
     "files": [
       "rtl/clock_gate.sv",
       "rtl/ludhiana_rxa.sv",

@@ -184,3 +184,108 @@ Weaknesses seen while writing these tests, left as they are:
   setting another. The new test draws the index first; the bench's older
   ``pattern_errors`` and ``random_errors`` still use the construct, which
   still ends with the right error count but may loop longer.
+
+M3: every compare unit at every seed (release 1.4)
+==================================================
+
+At release 1.3 the top-level bench alone left two mutants of the changed
+top alive at its listed seeds (run S7):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Why no run saw it
+   * - 22
+     - bit 3 of ``first ^ second`` stuck at 0 in the last carry-save
+       stage of ``u_lane6``'s compare unit 31
+     - the count comes out 8 low, so a near-marker at offset 31 with 9 to
+       16 errors at a threshold of 8 to 15 matches; the border misses
+       reached offset 31 of lane 6 only when the draw of offsets gave it
+       to that lane, one seed in eight
+   * - 28
+     - pattern bit 42 stuck at 0 in ``u_lane1``'s compare unit 52
+     - an error on bit 42 goes uncounted, which shows only on a miss at
+       offset 52 of lane 1 with an error on that bit; the sweep's
+       near-markers were drawn at random
+
+Both are faults of one compare unit in one lane copy, so a test catches
+them at every seed only if every unit of every lane meets a set of border
+vectors that tells every partial sum of the count apart (specification,
+section Marker search, and the CONFIG threshold of the interface
+document). The ``search`` run now does this:
+
+* The misses of the border vectors (28 vectors at 12 thresholds, one
+  error or more over the threshold) go to all 64 offsets of every lane.
+  Each costs three windows of the hunt. The candidates stay at the eight
+  offsets a lane draws, because each costs a marker period.
+* The offset sweep takes its threshold and the errors of its candidate
+  and confirming marker from a fixed table: threshold 0 with clean
+  markers, or threshold 4 with masks ``0x000000cc0000`` and
+  ``0x2000d0000000``. Every lane is swept through all 64 offsets, so each
+  compare unit gets one of the two pairs.
+
+The vectors were chosen on a bit-level model of one compare unit (chunk
+counts, the five carry-save stages and the compare), with each bit of
+each operator inverted or stuck, 1,404 faults in all. In this model 163
+of them change no result for any vector tried, the 28 misses find 815,
+and either sweep pair finds all the rest but 5, stuck bits of the last
+carry-save stage that show only on a match at a threshold of 16 or more.
+Three of those 5 are found by the border candidates, so only at the
+eight offsets a lane draws. The last two (bit 3 of two carry terms of
+the last stage stuck at 0) are found by no vector of the bench. The
+model is a scratch script and is not committed.
+
+Results
+-------
+
+These are scratch measurements, not a project check: the 1.3 release
+run's mutant benches (all mutants behind ``+signoff_mutant``) were
+rebuilt with the bench of commit ``24bf55f`` and run with the simulator
+directly. A mutant counts as caught when a run fails or runs over 90 s.
+
+.. list-table:: Mutants 22 and 28, changed top
+   :header-rows: 1
+
+   * - Mutant
+     - Run
+     - Seeds 1 to 96
+   * - 22
+     - ``search``
+     - caught at 96 of 96 (STATUS after the misses at threshold 9 shows
+       a candidate at offset 31)
+   * - 28
+     - ``search``
+     - caught at 96 of 96 (a near-marker of the sweep, or a miss, becomes
+       a candidate at offset 52)
+   * - none
+     - each of the twelve runs
+     - 96 of 96 pass in every run
+
+.. list-table:: Mutants caught by the top-level bench alone, at the listed seeds
+   :header-rows: 1
+
+   * - Level
+     - All, S7 (1.3)
+     - Control, S7 (1.3)
+     - All, 1.4 bench
+     - Control, 1.4 bench
+   * - rxa_lane
+     - 30 of 30
+     - 20 of 20
+     - 30 of 30
+     - 20 of 20
+   * - ludhiana_rxa_eco
+     - 28 of 30
+     - 20 of 20
+     - 30 of 30
+     - 20 of 20
+
+Mutant 25 of the changed top and 105 of the partition were proved
+equivalent in S7 and are left out of the counts. Top mutant 30 is caught
+only by the ``skew`` run of the changed top, as before.
+
+Not run: the sign-off command's own mutant check (no new draw), the seeds
+of the runs with ``+verilator+rand+reset+2`` other than the listed ones,
+the extra benches, and the 1.2 top.

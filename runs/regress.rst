@@ -115,3 +115,136 @@ survived the changed draws of the offset sweep at the listed seed, so the
 top-level bench alone caught 27 of 30 and 20 of 20 (the bar is 26 and 14).
 A later bench change that places near-markers on every pattern bit
 (mutant 28 caught at 31 of 32 seeds) is not in release 1.3.
+
+Bench time (1.4)
+----------------
+
+At release 1.3 the sign-off command's bench check counted 30.7 s of CPU
+time for the twelve runs of the changed top on a quiet machine and 47 s on
+a loaded one, against its budget of 40 s. Most of a run is traffic that
+the bench simulates while it waits: the status and counter checks read
+the lane registers one ring read at a time, with a wait of 20 ring cycles
+before each lane's counters, so a check of all eight lanes held about
+3 us of traffic, and the start of every run read the ring defaults and
+IDs the same way.
+
+The bench now issues these reads back to back after a single wait for
+the shadow refresh (commits ``2ff22f0`` and ``24bf55f``), and the standard
+run holds the receive clocks of lanes 4 to 7, which it disables before
+its hunt of 1024 groups. Every register that was read is still read and
+compared, and no run or phase was removed. The misses at every offset
+(mutant runs, section M3) add about 4 us to the search run.
+
+.. list-table:: Simulated time and CPU time of each run of the changed top
+   :header-rows: 1
+
+   * - Run
+     - Simulated, before (``c222b07``)
+     - Simulated, ``24bf55f``
+     - CPU, ``24bf55f``, one run at a time
+     - CPU, ``24bf55f``, sign-off command
+   * - workload, seed 1
+     - 12 us
+     - 6 us
+     - 0.70 s
+     - 0.52 s
+   * - markers, seed 2
+     - 21 us
+     - 15 us
+     - 2.12 s
+     - 1.94 s
+   * - lanes, seed 3
+     - 17 us
+     - 13 us
+     - 1.73 s
+     - 1.87 s
+   * - resets, seed 4
+     - 45 us
+     - 27 us
+     - 2.42 s
+     - 3.61 s
+   * - rxreset, seed 5
+     - 22 us
+     - 14 us
+     - 1.69 s
+     - 1.91 s
+   * - standard, seed 6
+     - 99 us
+     - 98 us
+     - 3.54 s
+     - 4.52 s
+   * - locktime, seed 7
+     - 10 us
+     - 4 us
+     - 0.54 s
+     - 0.52 s
+   * - rxreset, seed 8, random reset
+     - 22 us
+     - 14 us
+     - 1.99 s
+     - 1.87 s
+   * - workload, seed 9, random reset
+     - 13 us
+     - 6 us
+     - 0.71 s
+     - 0.86 s
+   * - search, seed 10
+     - 82 us
+     - 73 us
+     - 8.17 s
+     - 10.68 s
+   * - config, seed 11
+     - 31 us
+     - 19 us
+     - 1.97 s
+     - 1.89 s
+   * - skew, seed 12
+     - 13 us
+     - 12 us
+     - 1.52 s
+     - 2.16 s
+   * - All twelve
+     - 387 us
+     - 301 us
+     - 27.1 s
+     - 32.3 s
+
+Simulated time does not depend on the machine's load. The commit before
+the change, ``c222b07``, already holds the misses at every offset; at
+``a556db7`` the search run took 77 us. The CPU times are from the sign-off
+command's own build of the bench: ``signoff run
+signoff/ludhiana_rxa_eco.toml --only bench -j 5`` (its figure
+``rtl_simulation_s``, five runs at a time), and the same build's runs
+started again one at a time from their ``.log.cmd`` files.
+
+.. list-table:: Sign-off bench figure at ``24bf55f`` and the machine's load
+   :header-rows: 1
+
+   * - Configuration
+     - Runs
+     - ``rtl_simulation_s``
+     - Load average (1, 5, 15 min) at start and end
+   * - ``ludhiana_rxa_eco``
+     - 12
+     - 32.3 s
+     - 5.8, 6.1, 8.9 and 8.7, 7.1, 8.8
+   * - ``ludhiana_rxa_eco``, one run at a time
+     - 12
+     - 27.1 s
+     - 8.1, 8.0, 8.4 and 7.7, 7.9, 8.4
+   * - ``ludhiana_rxa``
+     - 11
+     - 29.8 s
+     - 7.7, 7.7, 8.7 and 8.7, 8.0, 8.6
+   * - ``rxa_lane``
+     - 11
+     - 25.2 s
+     - 8.7, 8.0, 8.6 and 9.0, 8.1, 8.5
+
+The machine was not quiet during any of these measurements: other work
+kept the load average near 8 on its 15 cores, and the search run, the
+longest, is the one that slows most under load (8.2 s to 12.2 s in the
+command's builds above). The 32 s goal for a quiet machine is therefore not shown by
+a quiet measurement. The bench ``seconds`` of each design file is set
+from the command's figure above, rounded up: 33 for the changed top, 30
+for ``ludhiana_rxa`` and 26 for ``rxa_lane``.
