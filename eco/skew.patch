@@ -537,7 +537,7 @@
      expect_register(8'hA4, 32'hFFFF_FFFF, 0, "unused clock control register");
      ring_read(lane_address(3, REG_ID), earlier);
      ring_write(lane_address(3, REG_ID), ~earlier);
-@@ -2830,6 +2830,8 @@
+@@ -2832,6 +2832,8 @@
      check_port_aligned(1);
    endtask
  
@@ -546,7 +546,7 @@
    // Run selection
    initial begin
      errors = 0;
-@@ -2908,6 +2910,7 @@
+@@ -2910,6 +2912,7 @@
        "locktime": test_lock_time();
        "search": test_search();
        "config": test_config();

@@ -216,7 +216,7 @@ vectors that tells every partial sum of the count apart (specification,
 section Marker search, and the CONFIG threshold of the interface
 document). The ``search`` run now does this:
 
-* The misses of the border vectors (28 vectors at 12 thresholds, one
+* The misses of the border vectors (30 vectors at 12 thresholds, one
   error or more over the threshold) go to all 64 offsets of every lane.
   Each costs three windows of the hunt. The candidates stay at the eight
   offsets a lane draws, because each costs a marker period.
@@ -229,13 +229,15 @@ document). The ``search`` run now does this:
 The vectors were chosen on a bit-level model of one compare unit (chunk
 counts, the five carry-save stages and the compare), with each bit of
 each operator inverted or stuck, 1,404 faults in all. In this model 163
-of them change no result for any vector tried, the 28 misses find 815,
-and either sweep pair finds all the rest but 5, stuck bits of the last
-carry-save stage that show only on a match at a threshold of 16 or more.
-Three of those 5 are found by the border candidates, so only at the
-eight offsets a lane draws. The last two (bit 3 of two carry terms of
-the last stage stuck at 0) are found by no vector of the bench. The
-model is a scratch script and is not committed.
+of them change no result for any vector tried. The 28 misses of 1.3 find
+815 of the others, and two misses added at threshold 17 (masks
+``0x80d3f1047811`` and ``0x34982ca108ea``) find bit 3 of two carry terms
+of the last carry-save stage stuck at 0, which no vector of 1.3 found.
+Either sweep pair then finds all the rest but 3: bits 3 to 5 of the last
+stage's sum stuck at 1, which show only on a match at a threshold of 8
+or more. The border candidates find those 3, so only at the eight
+offsets a lane draws. The model is a scratch script and is not
+committed.
 
 Results
 -------
@@ -260,7 +262,7 @@ directly. A mutant counts as caught when a run fails or runs over 90 s.
      - caught at 96 of 96 (a near-marker of the sweep, or a miss, becomes
        a candidate at offset 52)
    * - none
-     - each of the twelve runs
+     - each of the twelve runs, the two with a random reset included
      - 96 of 96 pass in every run
 
 .. list-table:: Mutants caught by the top-level bench alone, at the listed seeds
@@ -286,6 +288,7 @@ Mutant 25 of the changed top and 105 of the partition were proved
 equivalent in S7 and are left out of the counts. Top mutant 30 is caught
 only by the ``skew`` run of the changed top, as before.
 
-Not run: the sign-off command's own mutant check (no new draw), the seeds
-of the runs with ``+verilator+rand+reset+2`` other than the listed ones,
-the extra benches, and the 1.2 top.
+Not run: the sign-off command's own mutant check (no new draw), seeds
+other than the listed ones for the mutants other than 22 and 28, the
+extra benches, and the 1.2 top. The partition's mutant bench ran only at
+the listed seeds.
