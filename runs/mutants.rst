@@ -244,8 +244,11 @@ Results
 
 These are scratch measurements, not a project check: the 1.3 release
 run's mutant benches (all mutants behind ``+signoff_mutant``) were
-rebuilt with the bench of commit ``24bf55f`` and run with the simulator
+rebuilt with the bench of commit ``0ea99bc`` and run with the simulator
 directly. A mutant counts as caught when a run fails or runs over 90 s.
+The runs with no mutant at seeds 1 to 96 other than ``search`` are from
+the bench of ``24bf55f``, which behaves as ``0ea99bc`` but for the two
+added misses of the search run.
 
 .. list-table:: Mutants 22 and 28, changed top
    :header-rows: 1

@@ -128,7 +128,7 @@ before each lane's counters, so a check of all eight lanes held about
 3 us of traffic, and the start of every run read the ring defaults and
 IDs the same way.
 
-The bench now issues these reads back to back after a single wait for
+The bench now sends these reads back to back after a single wait for
 the shadow refresh (commits ``2ff22f0`` and ``24bf55f``), and the standard
 run holds the receive clocks of lanes 4 to 7, which it disables before
 its hunt of 1024 groups. Every register that was read is still read and
