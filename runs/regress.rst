@@ -240,11 +240,21 @@ started again one at a time from their ``.log.cmd`` files.
      - 11
      - 25.2 s
      - 8.7, 8.0, 8.6 and 9.0, 8.1, 8.5
+   * - ``ludhiana_rxa_eco`` at ``0ea99bc``
+     - 12
+     - 30.4 s
+     - 6.3, 7.3, 7.0 and 4.4, 6.0, 6.6
+   * - ``ludhiana_rxa_eco`` at ``0ea99bc``, one run at a time
+     - 12
+     - 23.7 s
+     - 4.4, 6.0, 6.6 and 3.6, 5.7, 6.4
 
 The machine was not quiet during any of these measurements: other work
 kept the load average near 8 on its 15 cores, and the search run, the
 longest, is the one that slows most under load (8.2 s to 12.2 s in the
 command's builds above). The 32 s goal for a quiet machine is therefore not shown by
-a quiet measurement. The bench ``seconds`` of each design file is set
-from the command's figure above, rounded up: 33 for the changed top, 30
-for ``ludhiana_rxa`` and 26 for ``rxa_lane``.
+a quiet measurement. Commit ``0ea99bc`` adds two misses to the search
+run (0.3 us); its figures were taken at a lower load. The bench
+``seconds`` of each design file is set from the command's last figure
+above, rounded up: 31 for the changed top, 30 for ``ludhiana_rxa`` and
+26 for ``rxa_lane``.
