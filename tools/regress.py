@@ -16,9 +16,17 @@ import sys
 import time
 import tomllib
 
-# Benches: the design bench and each level's extra bench
-LEVELS = ["ludhiana_rxa", "rxa_lane"]
+# Benches
+# Each sign-off configuration gives its design bench, its extra benches or
+# both. The changed top's bench runs on the patched copies, so it takes a
+# name of its own beside the release top's bench of the same module.
+CONFIGS = [
+    {"level": "ludhiana_rxa", "design_bench": True, "extra_benches": True, "suffix": ""},
+    {"level": "ludhiana_rxa_eco", "design_bench": True, "extra_benches": False, "suffix": "@eco"},
+    {"level": "rxa_lane", "design_bench": False, "extra_benches": True, "suffix": ""},
+]
 MODELS = "tb/models/*.sv"
+ECO_RTL = "build/eco/src/rtl/"
 
 # Build as the sign-off command does
 VERILATOR = ["verilator", "--cc", "--main", "--exe", "--build", "--timing", "--timescale", "1ns/1ps",
@@ -35,53 +43,73 @@ def run_name(plusargs):
     return ",".join(arg.lstrip("+") for arg in plusargs)
 
 
-def with_rtl(files, rtl_dir):
-    return [str(rtl_dir / name[len("rtl/"):]) if name.startswith("rtl/") else name for name in files]
+def with_rtl(files, swaps):
+    moved = []
+    for name in files:
+        for prefix, folder in swaps:
+            if name.startswith(prefix):
+                name = str(folder / name[len(prefix):])
+                break
+        moved.append(name)
+    return moved
 
 
-def read_benches(root, rtl_dir):
-    """Each bench with its sources, top, period and plusargs entries."""
+def read_benches(root, swaps):
+    """Each bench with its sources, include folders, top, period and plusargs
+    entries."""
     benches = []
     models = sorted(str(path.relative_to(root)) for path in root.glob(MODELS))
-    for level in LEVELS:
-        config = tomllib.loads((root / f"signoff/{level}.toml").read_text())
+    for item in CONFIGS:
+        config = tomllib.loads((root / f"signoff/{item['level']}.toml").read_text())
         design = json.loads((root / config["design"]).read_text())
-        rtl = with_rtl(design["files"], rtl_dir)
+        rtl = with_rtl(design["files"], swaps)
         period = design["clocks"][0]["period_ns"]
-        if level == LEVELS[0]:
-            bench = design["bench"]
-            benches.append({"top": bench["top"], "sources": rtl + models + bench["files"], "period": period,
+        listed = []
+        if item["design_bench"]:
+            listed.append(design["bench"])
+        if item["extra_benches"]:
+            listed += config.get("extra_bench", [])
+        for bench in listed:
+            benches.append({"name": bench["top"] + item["suffix"], "top": bench["top"],
+                            "sources": rtl + models + bench["files"],
+                            "inc": design.get("inc", []) + bench.get("inc", []), "period": period,
                             "entries": bench["plusargs"]})
-        for extra in config.get("extra_bench", []):
-            benches.append({"top": extra["top"], "sources": rtl + models + extra["files"], "period": period,
-                            "entries": extra["plusargs"]})
     return benches
 
 
-def build(root, bench, out, jobs):
+def build(root, bench, builds, jobs):
     """Build a bench once; a rebuild only follows a change of its sources."""
-    work = out / "build" / bench["top"]
+    work = builds / bench["name"]
     binary = work / "obj" / "bench"
+    missing = [name for name in bench["sources"] + bench["inc"] if not (root / name).exists()]
+    if missing:
+        print(f"regress: {bench['name']} names {len(missing)} missing files, first {missing[0]}", flush=True)
+        return None
     command = VERILATOR + ["--top-module", bench["top"], "--Mdir", str(work / "obj"), "-o", "bench",
-                           "-j", str(jobs)] + bench["sources"]
+                           "-j", str(jobs)] + [f"+incdir+{name}" for name in bench["inc"]] + bench["sources"]
+
+    # Hash the included files too, since a change there must rebuild
     digest = hashlib.sha256(" ".join(command).encode())
     for name in bench["sources"]:
         digest.update((root / name).read_bytes())
+    for folder in bench["inc"]:
+        for path in sorted((root / folder).glob("*.sv*")):
+            digest.update(path.name.encode() + path.read_bytes())
     stamp = work / "stamp"
     if binary.is_file() and stamp.is_file() and stamp.read_text() == digest.hexdigest():
-        print(f"regress: {bench['top']} is built", flush=True)
+        print(f"regress: {bench['name']} is built", flush=True)
         return binary
     work.mkdir(parents=True, exist_ok=True)
-    print(f"regress: building {bench['top']} from {len(bench['sources'])} files", flush=True)
+    print(f"regress: building {bench['name']} from {len(bench['sources'])} files", flush=True)
     start = time.monotonic()
     (work / "build.cmd").write_text(shlex.join(command) + "\n")
     with open(work / "build.log", "w") as log:
         status = subprocess.run(command, cwd=root, stdout=log, stderr=subprocess.STDOUT).returncode
     if status != 0 or not binary.is_file():
-        print(f"regress: {bench['top']} does not build, see {work / 'build.log'}", flush=True)
+        print(f"regress: {bench['name']} does not build, see {work / 'build.log'}", flush=True)
         return None
     stamp.write_text(digest.hexdigest())
-    print(f"regress: {bench['top']} built in {time.monotonic() - start:.0f} s", flush=True)
+    print(f"regress: {bench['name']} built in {time.monotonic() - start:.0f} s", flush=True)
     return binary
 
 
@@ -92,6 +120,8 @@ def plan_runs(bench, seeds, first_seed):
     blocks = {}
     for entry in bench["entries"]:
         plusargs = entry.split()
+        if not any(SEED_ARG.match(arg) for arg in plusargs):
+            plusargs.append("+seed=1")
         others = [arg for arg in plusargs if not SEED_ARG.match(arg)]
         key = " ".join(others)
         block = blocks.get(key, 0)
@@ -102,7 +132,7 @@ def plan_runs(bench, seeds, first_seed):
             arguments = [f"+verilator+seed+{simulator_seed}"]
             arguments += [f"+seed={seed}" if SEED_ARG.match(arg) else arg for arg in plusargs]
             arguments.append(f"+period_ns={bench['period']}")
-            runs.append({"bench": bench["top"], "run": run_name(plusargs), "seed": seed, "arguments": arguments})
+            runs.append({"bench": bench["name"], "run": run_name(plusargs), "seed": seed, "arguments": arguments})
     return runs
 
 
@@ -163,14 +193,14 @@ def summarize(results, benches):
     for bench in benches:
         names = []
         for result in results:
-            if result["bench"] == bench["top"] and result["run"] not in names:
+            if result["bench"] == bench["name"] and result["run"] not in names:
                 names.append(result["run"])
         for name in names:
-            rows = [r for r in results if r["bench"] == bench["top"] and r["run"] == name]
+            rows = [r for r in results if r["bench"] == bench["name"] and r["run"] == name]
             passed = sum(r["result"] == "PASS" for r in rows)
             missed = " ".join(f"{r['seed']}{'' if r['result'] == 'FAIL' else ' (hung)'}"
                               for r in rows if r["result"] != "PASS")
-            lines.append(f"{bench['top']:<24} {name:<46} {passed:>3} of {len(rows):<3} {missed}")
+            lines.append(f"{bench['name']:<24} {name:<46} {passed:>3} of {len(rows):<3} {missed}")
     failed = sum(r["result"] == "FAIL" for r in results)
     hung = sum(r["result"] == "HUNG" for r in results)
     passed = len(results) - failed - hung
@@ -181,37 +211,45 @@ def summarize(results, benches):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--jobs", type=int, default=8)
-    parser.add_argument("--seeds", type=int, default=32)
+    parser.add_argument("--seeds", type=int, default=96)
     parser.add_argument("--first-seed", type=int, default=1)
     parser.add_argument("--timeout", type=float, default=300.0, help="seconds of wall time for one run")
     parser.add_argument("--rtl", type=pathlib.Path, default=pathlib.Path("rtl"), help="folder of the RTL files")
+    parser.add_argument("--eco-rtl", type=pathlib.Path, default=pathlib.Path(ECO_RTL),
+                        help="folder of the changed top's RTL files")
     parser.add_argument("--only", action="append", default=[], help="bench top, or bench:run name prefix")
     parser.add_argument("--out", type=pathlib.Path, default=pathlib.Path("build/regress"))
+    parser.add_argument("--builds", type=pathlib.Path, help="folder of the bench builds, by default under --out")
     args = parser.parse_args()
     root = pathlib.Path(__file__).resolve().parent.parent
 
     # Build each bench once
-    benches = read_benches(root, args.rtl)
+    benches = read_benches(root, [("rtl/", args.rtl), (ECO_RTL, args.eco_rtl)])
     if args.only:
-        benches = [b for b in benches if any(item.split(":")[0] == b["top"] for item in args.only)]
+        benches = [b for b in benches if any(item.split(":")[0] == b["name"] for item in args.only)]
     if not benches:
         print("regress: no bench selected")
         return 1
     out = args.out if args.out.is_absolute() else root / args.out
     out.mkdir(parents=True, exist_ok=True)
+    builds = args.builds or out / "build"
+    builds = builds if builds.is_absolute() else root / builds
     binaries = {}
     for bench in benches:
-        binaries[bench["top"]] = build(root, bench, out, args.jobs)
-        if binaries[bench["top"]] is None:
+        binaries[bench["name"]] = build(root, bench, builds, args.jobs)
+        if binaries[bench["name"]] is None:
             return 1
 
     # Plan the runs
     runs = []
     for bench in benches:
         for run in plan_runs(bench, args.seeds, args.first_seed):
-            wanted = [item.split(":", 1)[1] for item in args.only if item.startswith(bench["top"] + ":")]
+            wanted = [item.split(":", 1)[1] for item in args.only if item.startswith(bench["name"] + ":")]
             if not wanted or any(run["run"].startswith(prefix) for prefix in wanted):
                 runs.append(run)
+    if not runs:
+        print("regress: no run selected")
+        return 1
     logs = out / "logs"
     print(f"regress: {len(runs)} runs, {args.jobs} at a time, {args.timeout:g} s each at most", flush=True)
 
