@@ -29,8 +29,11 @@ SELFTEST_RUNS := --only ludhiana_rxa_tb:test=markers --only ludhiana_rxa_tb@eco:
 HANG_RUN := ludhiana_rxa_tb:test=search
 HANG_TIMEOUT := 0.5
 
+# The bench builds under $(SELFTEST_OUT) are kept, since each rebuilds on
+# any change of its sources.
 regress-selftest: eco-src
-	rm -rf $(SELFTEST_OUT)
+	rm -rf $(SELFTEST_OUT)/rtl $(SELFTEST_OUT)/eco_rtl $(SELFTEST_OUT)/fault/logs $(SELFTEST_OUT)/hang
+	rm -f $(SELFTEST_OUT)/fault/regress.tsv
 	mkdir -p $(SELFTEST_OUT)/rtl $(SELFTEST_OUT)/eco_rtl
 	cp rtl/*.sv $(SELFTEST_OUT)/rtl/
 	cp $(ECO_SRC)/rtl/*.sv $(SELFTEST_OUT)/eco_rtl/
