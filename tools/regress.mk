@@ -23,7 +23,7 @@ SELFTEST_BENCHES := ludhiana_rxa_tb ludhiana_rxa_tb@eco ludhiana_rxa_lanes_tb rx
 SELFTEST_RUNS := --only ludhiana_rxa_tb:test=markers --only ludhiana_rxa_tb@eco:test=markers \
   --only ludhiana_rxa_lanes_tb:test=lanes --only rxa_lane_tb:test=lock,seed=3
 
-# The hang check runs the longest run (search, about 5 s) on the good build
+# The hang check runs the longest run (search, 5 to 13 s) on the good build
 # with a timeout far below its length, so only the timeout can stop it.
 # It shares the regression's builds to avoid a second build of the bench.
 HANG_RUN := ludhiana_rxa_tb:test=search
