@@ -1,3 +1,181 @@
+RG2: four benches at 96 seeds
+=============================
+
+At release 1.4 ``make regress`` runs every plusargs entry of four benches at
+96 seeds. The changed top of release 1.3 has its own bench run, on the
+copies that ``make eco-src`` patches, beside the release top's. You start
+it with ``make regress REGRESS_JOBS=6`` and read the results in
+``build/regress/summary.txt`` and ``build/regress/regress.tsv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Design and sources
+     - Entries
+     - Runs
+   * - ``ludhiana_rxa_tb``
+     - release top, ``rtl/`` (design bench of both levels)
+     - 11
+     - 1,056
+   * - ``ludhiana_rxa_tb@eco``
+     - changed top, ``build/eco/src`` with its include folder (design bench
+       of the changed top's configuration)
+     - 12, the skew run included
+     - 1,152
+   * - ``ludhiana_rxa_lanes_tb``
+     - release top, ``rtl/`` (extra bench of the top)
+     - 5
+     - 480
+   * - ``rxa_lane_tb``
+     - partition, ``rtl/`` (extra bench of the partition)
+     - 5
+     - 480
+
+That is 3,168 runs. Each entry's ``+seed`` is replaced by seeds 1 to 96,
+and the two entries with ``+verilator+rand+reset+2`` take the simulator's
+seed from the same number. The partition's two ``lock`` entries differ
+only in their seed, so the second one takes seeds 97 to 192. The runs
+recorded here went six at a time (``REGRESS_JOBS=6`` on the command line,
+where the committed default is 8), and a run still going after 300 s is
+stopped and counted as hung. The extra bench of the changed top's configuration
+(the lane bench on the patched copies) is not part of the regression.
+
+``make regress-selftest`` plants the inverted STATUS lock bit of RG1 in
+copies of both the release RTL and the patched RTL, and each of the four
+benches must fail both seeds of one run. It then runs the longest run
+(``search`` of the release top, 5 to 13 s) on the good build with a 0.5 s
+timeout and requires the regression to fail with that run classed HUNG.
+The hang check of RG1 reused the faulty build with the markers run, which
+could end as FAIL before its timeout.
+
+The selftest passed at ``4b28c73`` in 10 min 48 s, the four faulty builds
+included. The first failing lines of its faulty runs were:
+
+.. code-block:: text
+
+   ludhiana_rxa_tb        markers  seed 1  lane 0 STATUS 0000036c, expected 0000036d (lock, lane 3, offset 54)
+   ludhiana_rxa_tb@eco    markers  seed 2  lane 0 STATUS 000000d4, expected 000000d5 (lock, lane 1, offset 13)
+   ludhiana_rxa_lanes_tb  lanes    seed 1  lane 3 STATUS reads 00000003, expected 00000002 (words 263 to 374)
+   rxa_lane_tb            lock     seed 2  STATUS reads 00000003, expected 00000002 (words 249 to 360)
+   ludhiana_rxa_tb        search   seed 1  HUNG, no end within 0.5 s
+
+With timeouts classed FAIL in ``tools/regress.py`` the selftest failed, as
+it must: "a run stopped by its timeout was classed '1 FAIL', not '1 HUNG'".
+
+Before and after
+----------------
+
+The first run used the bench of release 1.3. Each later change of the
+bench was merged into the regression's branch and the whole regression run
+again. The commit in parentheses is the commit that ran.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - 1.3 bench (``61c4316``)
+     - Bench at ``2ff22f0`` (``69f6b9e``)
+     - Bench at ``0ea99bc`` (``81f88e7``)
+   * - ``ludhiana_rxa_tb``
+     - 1,055 of 1,056
+     - 1,055 of 1,056
+     - 1,056 of 1,056
+   * - ``ludhiana_rxa_tb@eco``
+     - 1,150 of 1,152
+     - 1,150 of 1,152
+     - 1,152 of 1,152
+   * - ``ludhiana_rxa_lanes_tb``
+     - 478 of 480
+     - 480 of 480
+     - 480 of 480
+   * - ``rxa_lane_tb``
+     - 480 of 480
+     - 480 of 480
+     - 480 of 480
+   * - All
+     - 3,163 of 3,168, 5 failing, none hung
+     - 3,165 of 3,168, 3 failing, none hung
+     - 3,168 of 3,168, none hung
+   * - Wall time, builds included
+     - 30 min 12 s, builds 520 s
+     - 26 min 14 s, builds 550 s
+     - 29 min 59 s, builds 558 s
+
+The bench at ``24bf55f`` (run at ``18ce769``) passed all 3,168 runs in 28
+min 33 s, builds 511 s. The bench of ``ab10328`` differs from it only in the
+design files' bench time, which the regression does not read. Its run (at
+``5fe1e9c``) was stopped after 1,050 runs, none failing, when ``0ea99bc``
+changed the search run. The two bench commits merged after the last run
+(``e66c930``, ``bf888e0``) change only run records and the changed top's
+bench time, so the last run stands for them. The machine was shared, with a
+load average between 8 and 14 during the runs, so the wall times are only a
+guide. The longest run is ``search`` of either top, up to 12.8 s at
+``18ce769`` and 12.1 s at ``81f88e7``, far inside the 300 s timeout.
+
+Failing seeds and their causes
+------------------------------
+
+Every failing seed came from the bench. None points at the design of
+either top, and none is inside the partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench, run and seed
+     - First failing line
+     - Cause
+     - Fix
+   * - ``ludhiana_rxa_tb`` and ``ludhiana_rxa_tb@eco`` config, seed 52
+     - lane 7 STATUS after a ring reset across the candidate reads
+       000001ea, expected 000005e4
+     - The read shows hunt after a candidate at offset 30 with lane number
+       2, where lane 7 carries number 1. The hunt at threshold 12 took
+       another window ahead of the marker with its ten errors, and the
+       confirming marker refused it. The bench had not checked that its
+       marker was the first window to match.
+     - ``88822c9``
+   * - ``ludhiana_rxa_lanes_tb`` search, offsets 48 to 63, seeds 54 and 60
+     - lane 0: no filler word fits at word 31610 (slip 57, threshold 22);
+       lane 3 at word 26888 (slip 59, threshold 22)
+     - After an rx reset at a hunt threshold of 22 the stimulus judged
+       windows holding words sent during the reset, which the read side
+       never takes. One of them could already match at 22, and no later
+       filler word could then make its window a miss.
+     - ``88822c9``
+   * - ``ludhiana_rxa_tb@eco`` skew, seed 53
+     - port 1: mac prim bit 0 is 0 in cycle 13161, expected 1 (run of 5)
+     - The ports were disabled with blocks in flight. The design clears its
+       primitive runs on the disable (specification, section Primitive
+       check), but the bench's model kept the run going.
+     - ``24bf55f``, in the bench part of the SKEW patch
+   * - ``ludhiana_rxa_tb`` and ``ludhiana_rxa_tb@eco`` search, seed 22
+       (bench at ``2ff22f0`` only)
+     - lane 2: border vector 14 does not fit at offset 0
+     - With misses at every offset, a miss at offset 0 shifted by one bit
+       into the window before still matched for every lane number that it
+       was allowed, because it also avoided the last candidate's number. The
+       lane then took a candidate from it, and two later STATUS reads
+       failed as well.
+     - ``24bf55f``
+
+The causes were read from the logs, the STATUS values that they print and
+the specification; no waveform was taken. At ``81f88e7`` every seed of
+every run passes, so no failing seed is left listed.
+
+What the regression does not cover
+----------------------------------
+
+* The extra bench of the changed top's configuration, the lane bench on
+  the patched copies, is not run. It differs from
+  ``ludhiana_rxa_lanes_tb`` only in the patched RTL of the ports and the
+  patched reference model.
+* Entries without ``+verilator+rand+reset+2`` keep the simulator's seed at
+  1, as the sign-off command runs them, so their random start values are
+  the same at every seed. Only the bench's own draws change.
+* The netlists are not simulated. The sign-off command's gate runs cover
+  the listed seeds only.
+
 RG1: the benches at every seed
 ==============================
 
