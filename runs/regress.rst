@@ -50,7 +50,10 @@ The hang check of RG1 reused the faulty build with the markers run, which
 could end as FAIL before its timeout.
 
 The selftest passed at ``4b28c73`` in 10 min 48 s, the four faulty builds
-included. The first failing lines of its faulty runs were:
+included, and again at ``0c71ddf``, with the bench of ``0ea99bc``, in
+5 min 8 s. The build stamp holds the job count, so the good build of the
+top was made again there after a one-job call of the script. The first
+failing lines of its faulty runs at ``4b28c73`` were:
 
 .. code-block:: text
 
