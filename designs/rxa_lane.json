@@ -50,7 +50,7 @@
   ],
   "bench": {
     "top": "ludhiana_rxa_tb",
-    "seconds": 26,
+    "seconds": 30,
     "files": [
       "rtl/clock_gate.sv",
       "rtl/ludhiana_rxa.sv",

@@ -433,9 +433,38 @@ started again one at a time from their ``.log.cmd`` files.
 The machine was not quiet during any of these measurements: other work
 kept the load average near 8 on its 15 cores, and the search run, the
 longest, is the one that slows most under load (8.2 s to 12.2 s in the
-command's builds above). The 32 s goal for a quiet machine is therefore not shown by
-a quiet measurement. Commit ``0ea99bc`` adds two misses to the search
-run (0.3 us); its figures were taken at a lower load. The bench
-``seconds`` of each design file is set from the command's last figure
-above, rounded up: 31 for the changed top, 30 for ``ludhiana_rxa`` and
-26 for ``rxa_lane``.
+command's builds above). Commit ``0ea99bc`` adds two misses to the search
+run (0.3 us).
+
+The bench of ``0ea99bc`` was then measured on a quiet machine, with
+nothing else running: ``signoff run CONFIG --only bench -j 4`` for each
+configuration in turn, at commit ``7e7c61f``, whose bench files are those
+of ``0ea99bc``. The load average was 1.3 when the first run began and
+below 3 throughout, the command's own bench builds included.
+
+.. list-table:: Sign-off bench figure on a quiet machine, bench of ``0ea99bc``
+   :header-rows: 1
+
+   * - Configuration
+     - Runs
+     - ``rtl_simulation_s``
+     - Longest runs
+   * - ``ludhiana_rxa_eco``
+     - 12
+     - 30.4 s
+     - search 9.6 s, standard 6.0 s, resets 3.2 s
+   * - ``ludhiana_rxa``
+     - 11
+     - 27.5 s
+     - search 10.3 s, resets 3.7 s, standard 3.4 s
+   * - ``rxa_lane``
+     - 11
+     - 29.4 s
+     - search 10.6 s, standard 4.7 s, resets 4.0 s
+
+The twelve runs of the changed top and the eleven of 1.2 are within the
+32 s goal on the quiet machine. The same run varies by up to 2.6 s
+between the three builds (standard, 3.4 s to 6.0 s), although the bench
+and seed are the same. The bench ``seconds`` of each design file is set
+from these figures, rounded up: 31 for the changed top, 28 for
+``ludhiana_rxa`` and 30 for ``rxa_lane``.
