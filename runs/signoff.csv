@@ -9,7 +9,7 @@ ludhiana_rxa,exceptions,13
 ludhiana_rxa,hold_slack_ns,0.001951
 ludhiana_rxa,max_delays_ns,8.234
 ludhiana_rxa,period_ns,0.709
-ludhiana_rxa,power_mw,221.11
+ludhiana_rxa,power_mw,218.024
 ludhiana_rxa,setup_slack_ns,0.005677
 ludhiana_rxa,synth_cells,13931
 ludhiana_rxa,timed_endpoints,24468
