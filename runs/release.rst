@@ -1,3 +1,100 @@
+S8 to S10: release 1.4
+======================
+
+Release 1.4 keeps the RTL, the RTL of the SKEW patch and the partition's
+layout. It changes the top-level bench (``mutants.rst``, M3, and
+``regress.rst``, Bench time), the seed regression (RG2), the hand-off shift
+constraints (``handoff_reference.rst``, HC2) and the ECO's hold stage,
+which now pads the paths of the flops whose clocks the ECO moved
+(``eco_skew.rst``, K10 and K11).
+
+Run S8 recorded the partition and the changed top with ``make signoff
+SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8`` in the working checkout at commit
+``fa2b219``. Its layout stages were up to date from K11, so it went to the
+hand-off steps and the sign-off command. A clean-checkout CI run went
+alongside it. It took 48 min 12 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - rxa_lane
+     - ludhiana_rxa_eco
+   * - ``--record``
+     - SIGNOFF PASS, 27 checks
+     - SIGNOFF PASS, 30 checks
+
+The partition's recorded figures are those of 1.3 but for power (12.60 mW,
+from the 1.4 workload run's activity). The changed top's are setup +16.2 ps
+and hold +3.3 ps (func at FF; shift +6.3 ps at FF), 218.6 mW, static drop
+1.861% (13.03 mV), 25,220 timed endpoints, and the frozen check passing
+with 1,167 cells added, 58 removed, 13 resized, none moved and 1,908 nets
+routed again. The mutant check caught 30 of 30 and 20 of 20 at both levels
+with the design's own bench alone. Flat timing (func setup +4.2 ps at SS,
+hold +7.0 ps at FF and +14.4 ps at SS; shift hold +14.4 ps at SS and
++5.2 ps at FF), the clock figures, the trunk report and ``make
+handoff-ports`` with both timers passed on the changed top.
+
+Run S9 gave the 1.2 top one whole run with the 1.4 bench: ``make signoff-1.2
+SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8`` in the working checkout at commit
+``7e79788``, which ran the 1.2 top's hand-off check and both timers'
+port check, the sign-off command on the partition and on the 1.2 top
+(``signoff/ludhiana_rxa.toml``), flat timing and the clock figures. It
+ended with status 0 after 44 min 28 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - rxa_lane
+     - ludhiana_rxa (1.2)
+   * - ``--record``
+     - SIGNOFF PASS, 27 checks
+     - SIGNOFF PASS, 29 checks
+
+The 1.2 top's figures are those of S4 (setup +5.7 ps, hold +2.0 ps, static
+drop 1.861% with the new activity) but for power, 218.0 mW from the 1.4
+workload run, which ``runs/signoff.csv`` now records. Its mutant check
+caught 29 of 30 and 20 of 20 with the design's bench alone; the survivor is
+mutant 30, which no bench of the 1.2 top catches (README, Open). Flat
+timing read func setup +6.0 ps at SS and hold +5.3 ps at FF, shift hold
++6.2 ps at SS and +6.0 ps at FF, as at 1.2.
+
+The CI entry ran at commit ``fa2b219`` from a clean clone with an empty
+HOME, alongside S8, and passed in 43 min 33 s. Its routed DEF files equal
+those of the working build: the partition's, the 1.2 top's (md5
+``423ec45a...``, that of S5) and the changed top's (md5 ``dd0d9e37...``).
+
+Release 1.4 is built from commit ``7e79788``, which commits the record of
+S8; the commits after it change only records, README and the 1.2 top's rows
+of ``runs/signoff.csv``. A fresh clone of it, with ``build/`` an empty
+folder, ran::
+
+  make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12
+
+The run built both levels from their sources to GDS, rebuilt the 1.2 top,
+made the ECO on it, wrote the hand-off views and constraints and timed
+every constrained port with both timers, ran the sign-off command on each
+level in turn and then the project's scripts, and ended with status 0
+after 39 min 11 s. Part of its build ran beside the last minutes of S9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - rxa_lane
+     - ludhiana_rxa_eco
+   * - ``--release``
+     - SIGNOFF PASS, 28 checks with the record compared
+     - SIGNOFF PASS, 31 checks with the record compared
+
+Its routed DEF files, netlists and GDS equal those of S8 byte for byte. The
+mutant check, with the design's own bench alone as a release counts it,
+caught 30 of 30 and 20 of 20 at both levels, and the bench check counted
+22.1 s (``rxa_lane``) and 21.5 s (the changed top's twelve runs). Flat
+timing, the clock figures, the trunk report, ``make handoff-check`` and
+``make handoff-ports`` passed with the figures of S8.
+
 S6 and S7: release 1.3
 ======================
 

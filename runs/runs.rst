@@ -303,8 +303,61 @@ Areas are standard-cell area, without the SRAMs and partitions.
      - 2,416 (rxa_lane), 4,141 (ludhiana_rxa_eco)
      - release.rst
 
+   * - K11
+     - ludhiana_rxa (SKEW ECO)
+     - routed, hold on the paths of moved flops, with partial sign-off runs
+       (K10 before it)
+     - 1,167 added, 58 removed, none moved
+     - +16.2 (sign-off)
+     - 0
+     - +3.3 (sign-off)
+     - 0
+     - 0 (router); DRC deck clean
+     - 4,142 (sign-off's cell area)
+     - eco_skew.rst
+
+   * - S8
+     - both
+     - recorded sign-off runs at fa2b219: the partition of 1.2 and the
+       changed top of K11, with the 1.4 bench
+     - 15,267 (rxa_lane); 30,770 (ludhiana_rxa_eco)
+     - +21.2 (rxa_lane), +16.2 (ludhiana_rxa_eco)
+     - 0
+     - +8.9, +3.3
+     - 0
+     - 0 (router); DRC deck clean
+     - 2,416 (rxa_lane), 4,142 (ludhiana_rxa_eco)
+     - release.rst
+
+   * - S9
+     - both
+     - recorded sign-off runs at 7e79788 by make signoff-1.2: the partition
+       and the 1.2 top, with the 1.4 bench
+     - 15,267 (rxa_lane); 29,661 (ludhiana_rxa)
+     - +21.2 (rxa_lane), +5.7 (ludhiana_rxa)
+     - 0
+     - +8.9, +2.0
+     - 0
+     - 0 (router); DRC deck clean
+     - 2,416 (rxa_lane), 3,982 (ludhiana_rxa)
+     - release.rst
+
+   * - S10
+     - both
+     - built from an empty build/ at 7e79788 by make signoff, release runs
+     - as S8, byte for byte
+     - +21.2 (rxa_lane), +16.2 (ludhiana_rxa_eco)
+     - 0
+     - +8.9, +3.3
+     - 0
+     - 0 (router); DRC deck clean
+     - 2,416 (rxa_lane), 4,142 (ludhiana_rxa_eco)
+     - release.rst
+
 Test runs that decided something are recorded beside these: ``mutants.rst``
 (M1), ``handoff_reference.rst`` (HC1, the hand-off constraints on the S2
 layouts, and HC2, the shift constraints timed by both timers),
-``eco_route.rst`` (RT1, routing an ECO with the other nets held) and
-``eco_skew.rst`` (K0 to K8, the SKEW ECO's method).
+``eco_route.rst`` (RT1, routing an ECO with the other nets held),
+``eco_skew.rst`` (K0 to K8, the SKEW ECO's method, and K10, the first try
+at the hold of moved flops) and ``regress.rst`` (RG1 and RG2, the seed
+regressions).
