@@ -258,7 +258,7 @@ early: $(LANE)/4_place.def $(TOP)/4_place.def $(LANE_VIEWS)/rxa_lane_TT.lib
 
 # Routed layout checks
 # Every net of two or more pins must have wires, and every negative slack of
-# the flow's final timing must stand in signoff/pending.
+# the flow's final timing must stand in tb/pending.
 ROUTED_LEFS_lane :=
 ROUTED_LEFS_top = $(SRAM_LEF) $(LANE_VIEWS)/rxa_lane.lef
 .PHONY: check-routed check-slack routed-selftest
@@ -271,10 +271,10 @@ check-routed: $(LANE)/6_final.def $(TOP)/6_final.def $(ECO)/6_final.def scripts/
 	  CHECK_LEFS="$(ROUTED_LEFS_top)" CHECK_DEF=$(ECO)/6_final.def,$(ECO)/logs/check_routed.log)
 
 check-slack: $(LANE_REPORTS)/route_timing.rpt $(TOP_REPORTS)/final_timing.rpt $(ECO_REPORTS)/final_timing.rpt \
-  scripts/check_slack.py signoff/pending
-	$(PYTHON) scripts/check_slack.py --level rxa_lane --summary $(LANE_REPORTS)/route_timing.rpt --pending signoff/pending
-	$(PYTHON) scripts/check_slack.py --level ludhiana_rxa --summary $(TOP_REPORTS)/final_timing.rpt --pending signoff/pending
-	$(PYTHON) scripts/check_slack.py --level ludhiana_rxa_eco --summary $(ECO_REPORTS)/final_timing.rpt --pending signoff/pending
+  scripts/check_slack.py tb/pending
+	$(PYTHON) scripts/check_slack.py --level rxa_lane --summary $(LANE_REPORTS)/route_timing.rpt --pending tb/pending
+	$(PYTHON) scripts/check_slack.py --level ludhiana_rxa --summary $(TOP_REPORTS)/final_timing.rpt --pending tb/pending
+	$(PYTHON) scripts/check_slack.py --level ludhiana_rxa_eco --summary $(ECO_REPORTS)/final_timing.rpt --pending tb/pending
 
 # Checks on bad inputs
 # The net check must fail on the partition's layout with the wires of one
