@@ -130,14 +130,16 @@
   ],
   "bench": {
     "top": "ludhiana_rxa_tb",
-    "seconds": 28,
+    "seconds": 31,
     "files": [
       "model/rxa_model_pkg.sv",
       "model/rxa_lane_model_pkg.sv",
       "tb/bench_pkg.sv",
       "tb/ludhiana_rxa_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "plusargs": [
       "+test=workload +seed=1",
       "+test=markers +seed=2",
@@ -149,7 +151,8 @@
       "+test=rxreset +seed=8 +verilator+rand+reset+2",
       "+test=workload +seed=9 +verilator+rand+reset+2",
       "+test=search +seed=10",
-      "+test=config +seed=11"
+      "+test=config +seed=11",
+      "+test=skew +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

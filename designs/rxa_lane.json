@@ -50,7 +50,7 @@
   ],
   "bench": {
     "top": "ludhiana_rxa_tb",
-    "seconds": 30,
+    "seconds": 31,
     "files": [
       "rtl/clock_gate.sv",
       "rtl/ludhiana_rxa.sv",
@@ -67,7 +67,9 @@
       "tb/bench_pkg.sv",
       "tb/ludhiana_rxa_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "instance": "dut.u_lane0",
     "plusargs": [
       "+test=workload +seed=1",
@@ -80,7 +82,8 @@
       "+test=rxreset +seed=8 +verilator+rand+reset+2",
       "+test=workload +seed=9 +verilator+rand+reset+2",
       "+test=search +seed=10",
-      "+test=config +seed=11"
+      "+test=config +seed=11",
+      "+test=skew +seed=12"
     ]
   },
   "spec": "doc/specification.rst",
