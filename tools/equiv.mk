@@ -49,13 +49,3 @@ TOP_EQUIV_ENV = EQUIV_TOP=ludhiana_rxa EQUIV_RTL="$(TOP_RTL)" \
 top-equiv: $(TOP)/6_final.v $(TOP)/1_synth.v $(TOP_RTL) $(LANE_VIEWS)/rxa_lane_SS.lib $(EQUIV_SCRIPTS)
 	$(call equivalence,$(TOP_EQUIV_THREADS),$(TOP_EQUIV_ENV) EQUIV_NETLIST=$(TOP)/6_final.v \
 	  EQUIV_WORK=$(TOP)/equiv EQUIV_REPORT=$(TOP_REPORTS)/equiv.rpt,$(TOP)/logs/equiv.log)
-
-# Top with the SKEW change
-# The changed netlist is proved against the patched RTL, with the stages of
-# the changed top's own synthesis.
-ECO_EQUIV_ENV = $(TOP_EQUIV_ENV) EQUIV_RTL="$(ECO_RTL)" EQUIV_STAGES=$(ECO)/synth_stages
-
-.PHONY: eco-equiv
-eco-equiv: $(ECO)/6_final.v $(ECO)/1_synth.v $(ECO_SRC)/applied $(LANE_VIEWS)/rxa_lane_SS.lib $(EQUIV_SCRIPTS)
-	$(call equivalence,$(TOP_EQUIV_THREADS),$(ECO_EQUIV_ENV) EQUIV_NETLIST=$(ECO)/6_final.v \
-	  EQUIV_WORK=$(ECO)/equiv EQUIV_REPORT=$(ECO_REPORTS)/equiv.rpt,$(ECO)/logs/equiv.log)

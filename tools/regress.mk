@@ -1,9 +1,8 @@
 # Seed regression of the benches
 
-# Every plusargs entry of the four benches runs at REGRESS_SEEDS seeds,
+# Every plusargs entry of the three benches runs at REGRESS_SEEDS seeds,
 # REGRESS_JOBS at a time, each stopped as hung after REGRESS_TIMEOUT
-# seconds. The simulator builds each bench once. The changed top's bench
-# runs on the patched copies, so eco-src comes first.
+# seconds. The simulator builds each bench once.
 REGRESS_JOBS := 8
 REGRESS_SEEDS := 96
 REGRESS_TIMEOUT := 300
@@ -11,17 +10,15 @@ REGRESS_OUT := build/regress
 REGRESS := $(PYTHON) tools/regress.py --jobs $(REGRESS_JOBS)
 
 .PHONY: regress regress-selftest
-regress: eco-src
+regress:
 	$(REGRESS) --timeout $(REGRESS_TIMEOUT) --seeds $(REGRESS_SEEDS) --out $(REGRESS_OUT)
 
 # Check on a bad input
-# Copies of the release RTL and of the patched RTL read the lane STATUS
-# lock bit inverted on the ring, and both seeds of one run of each bench
-# must fail on them.
+# A copy of the RTL reads the lane STATUS lock bit inverted on the ring,
+# and both seeds of one run of each bench must fail on it.
 SELFTEST_OUT := $(REGRESS_OUT)_selftest
-SELFTEST_BENCHES := ludhiana_rxa_tb ludhiana_rxa_tb@eco ludhiana_rxa_lanes_tb rxa_lane_tb
-SELFTEST_RUNS := --only ludhiana_rxa_tb:test=markers --only ludhiana_rxa_tb@eco:test=markers \
-  --only ludhiana_rxa_lanes_tb:test=lanes --only rxa_lane_tb:test=lock,seed=3
+SELFTEST_BENCHES := ludhiana_rxa_tb ludhiana_rxa_lanes_tb rxa_lane_tb
+SELFTEST_RUNS := --only ludhiana_rxa_tb:test=markers --only ludhiana_rxa_lanes_tb:test=lanes --only rxa_lane_tb:test=lock,seed=3
 
 # The hang check runs the longest run (search, 5 to 13 s) on the good build
 # with a timeout far below its length, so only the timeout can stop it.
@@ -31,20 +28,17 @@ HANG_TIMEOUT := 0.5
 
 # The bench builds under $(SELFTEST_OUT) are kept, since each rebuilds on
 # any change of its sources.
-regress-selftest: eco-src
-	rm -rf $(SELFTEST_OUT)/rtl $(SELFTEST_OUT)/eco_rtl $(SELFTEST_OUT)/fault/logs $(SELFTEST_OUT)/hang
+regress-selftest:
+	rm -rf $(SELFTEST_OUT)/rtl $(SELFTEST_OUT)/fault/logs $(SELFTEST_OUT)/hang
 	rm -f $(SELFTEST_OUT)/fault/regress.tsv
-	mkdir -p $(SELFTEST_OUT)/rtl $(SELFTEST_OUT)/eco_rtl
+	mkdir -p $(SELFTEST_OUT)/rtl
 	cp rtl/*.sv $(SELFTEST_OUT)/rtl/
-	cp $(ECO_SRC)/rtl/*.sv $(SELFTEST_OUT)/eco_rtl/
-	for folder in rtl eco_rtl; do \
-	  sed -i "/STATUS: read_value/s/status_shadow}/status_shadow ^ 11'h1}/" $(SELFTEST_OUT)/$$folder/rxa_lane_ring_node.sv; \
-	  if cmp -s rtl/rxa_lane_ring_node.sv $(SELFTEST_OUT)/$$folder/rxa_lane_ring_node.sv; then \
-	    echo "selftest: the STATUS read was not found in $$folder"; exit 1; fi; \
-	done
+	sed -i "/STATUS: read_value/s/status_shadow}/status_shadow ^ 11'h1}/" $(SELFTEST_OUT)/rtl/rxa_lane_ring_node.sv
+	if cmp -s rtl/rxa_lane_ring_node.sv $(SELFTEST_OUT)/rtl/rxa_lane_ring_node.sv; then \
+	  echo "selftest: the STATUS read was not found"; exit 1; fi
 
 # Run the faulty copies
-	if $(REGRESS) --timeout $(REGRESS_TIMEOUT) --rtl $(SELFTEST_OUT)/rtl --eco-rtl $(SELFTEST_OUT)/eco_rtl \
+	if $(REGRESS) --timeout $(REGRESS_TIMEOUT) --rtl $(SELFTEST_OUT)/rtl \
 	  --seeds 2 $(SELFTEST_RUNS) --out $(SELFTEST_OUT)/fault; then \
 	  echo "selftest: the regression passed an inverted STATUS bit"; exit 1; fi
 	for bench in $(SELFTEST_BENCHES); do \

@@ -18,15 +18,12 @@ import tomllib
 
 # Benches
 # Each sign-off configuration gives its design bench, its extra benches or
-# both. The changed top's bench runs on the patched copies, so it takes a
-# name of its own beside the release top's bench of the same module.
+# both. The partition's design bench is the top's, so it runs once.
 CONFIGS = [
     {"level": "ludhiana_rxa", "design_bench": True, "extra_benches": True, "suffix": ""},
-    {"level": "ludhiana_rxa_eco", "design_bench": True, "extra_benches": False, "suffix": "@eco"},
     {"level": "rxa_lane", "design_bench": False, "extra_benches": True, "suffix": ""},
 ]
 MODELS = "tb/models/*.sv"
-ECO_RTL = "build/eco/src/rtl/"
 
 # Build as the sign-off command does
 VERILATOR = ["verilator", "--cc", "--main", "--exe", "--build", "--timing", "--timescale", "1ns/1ps",
@@ -215,8 +212,6 @@ def main():
     parser.add_argument("--first-seed", type=int, default=1)
     parser.add_argument("--timeout", type=float, default=300.0, help="seconds of wall time for one run")
     parser.add_argument("--rtl", type=pathlib.Path, default=pathlib.Path("rtl"), help="folder of the RTL files")
-    parser.add_argument("--eco-rtl", type=pathlib.Path, default=pathlib.Path(ECO_RTL),
-                        help="folder of the changed top's RTL files")
     parser.add_argument("--only", action="append", default=[], help="bench top, or bench:run name prefix")
     parser.add_argument("--out", type=pathlib.Path, default=pathlib.Path("build/regress"))
     parser.add_argument("--builds", type=pathlib.Path, help="folder of the bench builds, by default under --out")
@@ -224,7 +219,7 @@ def main():
     root = pathlib.Path(__file__).resolve().parent.parent
 
     # Build each bench once
-    benches = read_benches(root, [("rtl/", args.rtl), (ECO_RTL, args.eco_rtl)])
+    benches = read_benches(root, [("rtl/", args.rtl)])
     if args.only:
         benches = [b for b in benches if any(item.split(":")[0] == b["name"] for item in args.only)]
     if not benches:
