@@ -216,7 +216,6 @@ lane-selftest: $(LANE)/4_place.def $(LANE)/1_synth.v scripts/scan_faults.tcl
 include flow/rxa_lane/finish.mk
 -include flow/ludhiana_rxa/top.mk
 -include flow/ludhiana_rxa/finish.mk
--include flow/ludhiana_rxa/eco_skew.mk
 -include flow/ludhiana_rxa/eco_route.mk
 
 # Scan shift and reset runs
@@ -230,27 +229,18 @@ scan-sim: $(LANE)/4_place.v $(TOP)/4_place.v tests/scan/run.py
 reset-sim:
 	tests/reset/run.sh
 
-# The changed top's routed netlist, with the ECO's flops in the top's chains
-.PHONY: scan-sim-eco
-scan-sim-eco: $(LANE)/4_place.v $(TOP)/4_place.v $(ECO)/6_final.v tests/scan/run.py
-	$(PYTHON) tests/scan/run.py --eco
-
 # Sign-off command runs
 # Each run gets its own folder, because a run empties its folder first.
 SIGNOFF_OUT := build/signoff_runs
 SIGNOFF_JOBS := 6
 .PHONY: bench mutants early ci
-# The changed top's design file names the patched copies, which are built
-# before any run of its configuration.
-bench: eco-src
+bench:
 	signoff run signoff/rxa_lane.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/rxa_lane_bench -j $(SIGNOFF_JOBS)
 	signoff run signoff/ludhiana_rxa.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/ludhiana_rxa_bench -j $(SIGNOFF_JOBS)
-	signoff run signoff/ludhiana_rxa_eco.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/ludhiana_rxa_eco_bench -j $(SIGNOFF_JOBS)
 
-mutants: eco-src
+mutants:
 	signoff run signoff/rxa_lane.toml --only mutants --out $(SIGNOFF_OUT)/rxa_lane_mutants -j $(SIGNOFF_JOBS)
 	signoff run signoff/ludhiana_rxa.toml --only mutants --out $(SIGNOFF_OUT)/ludhiana_rxa_mutants -j $(SIGNOFF_JOBS)
-	signoff run signoff/ludhiana_rxa_eco.toml --only mutants --out $(SIGNOFF_OUT)/ludhiana_rxa_eco_mutants -j $(SIGNOFF_JOBS)
 
 early: $(LANE)/4_place.def $(TOP)/4_place.def $(LANE_VIEWS)/rxa_lane_TT.lib
 	signoff run signoff/rxa_lane.toml --early $(LANE)/4_place.def --out $(SIGNOFF_OUT)/rxa_lane_early -j $(SIGNOFF_JOBS)
@@ -262,19 +252,16 @@ early: $(LANE)/4_place.def $(TOP)/4_place.def $(LANE_VIEWS)/rxa_lane_TT.lib
 ROUTED_LEFS_lane :=
 ROUTED_LEFS_top = $(SRAM_LEF) $(LANE_VIEWS)/rxa_lane.lef
 .PHONY: check-routed check-slack routed-selftest
-check-routed: $(LANE)/6_final.def $(TOP)/6_final.def $(ECO)/6_final.def scripts/check_routed.tcl
+check-routed: $(LANE)/6_final.def $(TOP)/6_final.def scripts/check_routed.tcl
 	$(call layout,scripts/check_routed.tcl,$(CHECK_THREADS),\
 	  CHECK_LEFS="$(ROUTED_LEFS_lane)" CHECK_DEF=$(LANE)/6_final.def,$(LANE)/logs/check_routed.log)
 	$(call layout,scripts/check_routed.tcl,$(CHECK_THREADS),\
 	  CHECK_LEFS="$(ROUTED_LEFS_top)" CHECK_DEF=$(TOP)/6_final.def,$(TOP)/logs/check_routed.log)
-	$(call layout,scripts/check_routed.tcl,$(CHECK_THREADS),\
-	  CHECK_LEFS="$(ROUTED_LEFS_top)" CHECK_DEF=$(ECO)/6_final.def,$(ECO)/logs/check_routed.log)
 
-check-slack: $(LANE_REPORTS)/route_timing.rpt $(TOP_REPORTS)/final_timing.rpt $(ECO_REPORTS)/final_timing.rpt \
+check-slack: $(LANE_REPORTS)/route_timing.rpt $(TOP_REPORTS)/final_timing.rpt \
   scripts/check_slack.py tb/pending
 	$(PYTHON) scripts/check_slack.py --level rxa_lane --summary $(LANE_REPORTS)/route_timing.rpt --pending tb/pending
 	$(PYTHON) scripts/check_slack.py --level ludhiana_rxa --summary $(TOP_REPORTS)/final_timing.rpt --pending tb/pending
-	$(PYTHON) scripts/check_slack.py --level ludhiana_rxa_eco --summary $(ECO_REPORTS)/final_timing.rpt --pending tb/pending
 
 # Checks on bad inputs
 # The net check must fail on the partition's layout with the wires of one
@@ -292,41 +279,32 @@ routed-selftest: $(LANE)/6_final.def scripts/check_routed.tcl scripts/check_slac
 	  echo "selftest: the slack gate passed an unlisted hold miss"; exit 1; fi
 	grep -q "^check_slack: FAIL 1 negative" $(LANE)/logs/selftest_slack.log
 	echo "selftest: the slack gate failed the unlisted hold miss"
+	if $(PYTHON) scripts/check_slack.py --level ludhiana_rxa --summary tests/cases/slack_hold_miss.rpt \
+	  --pending tb/pending > $(LANE)/logs/selftest_slack_any.log; then \
+	  echo "selftest: the slack gate took the open list's bare row for the hold miss"; exit 1; fi
+	grep -q "^check_slack: FAIL 1 negative" $(LANE)/logs/selftest_slack_any.log
+	echo "selftest: the slack gate failed the hold miss against the open list's bare row"
 
 # Continuous integration: bench, both levels through detailed routing at full
-# size with their equivalence proofs, the changed top's ECO through routing
-# with its proof, early sign-off on the placed layouts,
+# size with their equivalence proofs, early sign-off on the placed layouts,
 # floorplan, net and slack checks, the scan shift and reset runs, then
 # mutants.
-ci: bench lane lane-finish lane-equiv top top-finish top-equiv eco-finish eco-equiv check-routed check-slack \
-  routed-selftest gated-share early scan-sim scan-sim-eco reset-sim mutants
+ci: bench lane lane-finish lane-equiv top top-finish top-equiv check-routed check-slack \
+  routed-selftest gated-share early scan-sim reset-sim mutants
 
 # Sign-off
 # Every level is built from its sources to GDS and its hand-off views, the
 # sign-off command runs whole on each level in turn, and the project's own
 # figures are measured. Every step runs, and the target fails at the end if
 # any of them failed. SIGNOFF_FLAGS passes --release or --record on.
-# The top signed off is release 1.3's: the SKEW change as an ECO on the
-# routed top of release 1.2, which is rebuilt first as its start. make
-# signoff-1.2 signs off release 1.2's top as it was, with its hand-off in a
-# folder of its own.
 SIGNOFF_FLAGS :=
-.PHONY: signoff signoff-1.2
-signoff: lane lane-finish lane-equiv top top-finish top-equiv eco-finish eco-equiv check-routed check-slack \
-  gated-share scan-sim-eco handoff-check handoff-ports
+.PHONY: signoff
+signoff: lane lane-finish lane-equiv top top-finish top-equiv check-routed check-slack \
+  gated-share scan-sim handoff-check handoff-ports
 	status=0; \
-	signoff run signoff/rxa_lane.toml --out $(SIGNOFF_OUT)/rxa_lane -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/ludhiana_rxa_eco.toml --out $(SIGNOFF_OUT)/ludhiana_rxa_eco -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) flat-timing clock-figures trunk-report || status=1; \
-	if [ $$status -ne 0 ]; then echo "signoff: a step failed, see above"; fi; \
-	exit $$status
-
-signoff-1.2: lane lane-finish lane-equiv top top-finish top-equiv check-routed check-slack gated-share
-	status=0; \
-	$(MAKE) SIGNED_TOP=$(TOP) HANDOFF=build/handoff_1.2 handoff-check handoff-ports || status=1; \
 	signoff run signoff/rxa_lane.toml --out $(SIGNOFF_OUT)/rxa_lane -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/ludhiana_rxa.toml --out $(SIGNOFF_OUT)/ludhiana_rxa -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) SIGNED_TOP=$(TOP) HANDOFF=build/handoff_1.2 flat-timing clock-figures || status=1; \
+	$(MAKE) flat-timing clock-figures trunk-report || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a step failed, see above"; fi; \
 	exit $$status
 

@@ -13,10 +13,12 @@ EXPECTED_LINES = 7
 
 
 def pending_keys(path):
+    # Keep the sign-off keys alone. A key without a colon (such as the bare
+    # "*" that the lock allows) is the project's own row and lists no miss.
     keys = []
     for line in path.read_text().splitlines():
         fields = line.split()
-        if fields and not line.startswith("#"):
+        if fields and not line.startswith("#") and ":" in fields[0]:
             keys.append(fields[0])
     return keys
 

@@ -7,16 +7,16 @@
 # The ports are then timed against exactly the figures that the chip is
 # given.
 MEASURE_THREADS := 4
-MEASURE_REPORTS := $(SIGNED_TOP)/reports
-MEASURE_LOGS := $(SIGNED_TOP)/logs
-MEASURE_WORK := $(SIGNED_TOP)/measure_selftest
-MEASURE_INPUTS := $(SIGNED_TOP)/6_final.v $(SIGNED_TOP)/6_final.spef $(LANE)/6_final.v $(LANE)/6_final.spef
+MEASURE_REPORTS := $(TOP)/reports
+MEASURE_LOGS := $(TOP)/logs
+MEASURE_WORK := $(TOP)/measure_selftest
+MEASURE_INPUTS := $(TOP)/6_final.v $(TOP)/6_final.spef $(LANE)/6_final.v $(LANE)/6_final.spef
 measure_sdc = $(HANDOFF)/ludhiana_rxa/sdc/ludhiana_rxa.$(1).$(2).sdc
 
 # $(call measure_env,CORNER,MODE) gives the session's environment.
 measure_env = CORNER=$(1) MODE=$(2) LIBS="$(LIBS_$(1)) $(SRAM_LIB)" \
-  TOP_NETLIST=$(SIGNED_TOP)/6_final.v LANE_NETLIST=$(LANE)/6_final.v \
-  TOP_SPEF=$(SIGNED_TOP)/6_final.spef LANE_SPEF=$(LANE)/6_final.spef \
+  TOP_NETLIST=$(TOP)/6_final.v LANE_NETLIST=$(LANE)/6_final.v \
+  TOP_SPEF=$(TOP)/6_final.spef LANE_SPEF=$(LANE)/6_final.spef \
   SDC=$(call measure_sdc,$(2),$(1)) HANDOFF_SDC=$(call measure_sdc,$(2),$(1))
 
 # $(call measure_run,SCRIPT,ENVIRONMENT,LOG) runs a script and shows its
@@ -99,7 +99,7 @@ measure-selftest: $(MEASURE_INPUTS) $(MEASURE_CASES) $$(call measure_sdc,func,SS
 	  echo "selftest: flat timing passed a net without parasitics"; exit 1; fi
 	grep -q 'FAIL 8 loaded drivers unannotated' $(MEASURE_WORK)/cut.log
 	echo "selftest: flat timing failed the net without parasitics"
-	sed -E "s/(rxa_lane u_lane3 \(\.core_clk\()[A-Za-z0-9_]+/\11'b0/" $(SIGNED_TOP)/6_final.v > $(MEASURE_WORK)/top_tied.v
+	sed -E "s/(rxa_lane u_lane3 \(\.core_clk\()[A-Za-z0-9_]+/\11'b0/" $(TOP)/6_final.v > $(MEASURE_WORK)/top_tied.v
 	grep -q "u_lane3 (.core_clk(1'b0)" $(MEASURE_WORK)/top_tied.v
 	if $(call measure_run,scripts/flat_timing.tcl,$(call measure_env,SS,func) TOP_NETLIST=$(MEASURE_WORK)/top_tied.v \
 	  REPORT=$(MEASURE_WORK)/tied.rpt,$(MEASURE_WORK)/tied.log); then \
@@ -132,7 +132,7 @@ measure-selftest: $(MEASURE_INPUTS) $(MEASURE_CASES) $$(call measure_sdc,func,SS
 	grep -q '^FAIL 2 of [0-9]* clock gate enable checks untimed, first u_cg_port1.u_icg/ENA' $(MEASURE_WORK)/enable_false.rpt
 	grep -q '^PASS every one of .* register clock pins sees a rising clock edge' $(MEASURE_WORK)/enable_false.rpt
 	echo "selftest: flat timing failed the gate enable without checks"
-	sed -E 's/(\\u_cg_port1\.u_icg +\(\.ENA\()[A-Za-z0-9_]+/\1scan_en/' $(SIGNED_TOP)/6_final.v > $(MEASURE_WORK)/top_enable.v
+	sed -E 's/(\\u_cg_port1\.u_icg +\(\.ENA\()[A-Za-z0-9_]+/\1scan_en/' $(TOP)/6_final.v > $(MEASURE_WORK)/top_enable.v
 	grep -q 'u_cg_port1.u_icg  (.ENA(scan_en)' $(MEASURE_WORK)/top_enable.v
 	if $(call measure_run,scripts/flat_timing.tcl,$(call measure_env,SS,shift) TOP_NETLIST=$(MEASURE_WORK)/top_enable.v \
 	  REPORT=$(MEASURE_WORK)/enable_shift.rpt,$(MEASURE_WORK)/enable_shift.log); then \

@@ -83,18 +83,13 @@ def simulate(work, top, sources, lengths):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", default="build", help="build folder")
-    parser.add_argument("--eco", action="store_true",
-                        help="shift the changed top's routed netlist, with the ECO's flops in its chains")
     args = parser.parse_args()
     build = (ROOT / args.build).resolve()
-    work = build / ("work_scan_eco" if args.eco else "work_scan")
+    work = build / "work_scan"
     lane_report = build / "rxa_lane" / "reports" / "scan_chains.rpt"
     top_report = build / "ludhiana_rxa" / "reports" / "scan_chains.rpt"
     top_source = build / "ludhiana_rxa" / "4_place.v"
-    eco_report = build / "ludhiana_rxa_eco" / "reports" / "eco_place.rpt"
-    if args.eco:
-        top_source = build / "ludhiana_rxa_eco" / "6_final.v"
-    for path in (lane_report, top_report, build / "rxa_lane" / "4_place.v", top_source) + ((eco_report,) if args.eco else ()):
+    for path in (lane_report, top_report, build / "rxa_lane" / "4_place.v", top_source):
         if not path.exists():
             sys.exit(f"scan: {path} is missing; place both levels first")
     models = kit_models()
@@ -113,27 +108,6 @@ def main():
     if sorted(top_lengths) != list(range(TOP_CHAINS)):
         sys.exit(f"scan: {top_report} lists chains {sorted(top_lengths)}")
 
-    # Lengthen the chains by the flops that the ECO stitched in
-    # Each new flop follows a flop of the release, or one placed before it.
-    if args.eco:
-        chain_of = {}
-        for chain in range(8 * LANE_CHAINS, TOP_CHAINS):
-            for flop in chain_flops(top_report, chain):
-                chain_of[flop.replace("\\", "")] = chain
-        inserted = 0
-        for line in eco_report.read_text().splitlines():
-            words = line.split()
-            if words and words[0] == "scan_insert":
-                new, previous = (word.replace("\\", "") for word in words[1:3])
-                if previous not in chain_of:
-                    sys.exit(f"scan: {previous}, ahead of {new}, is in no chain")
-                chain_of[new] = chain_of[previous]
-                top_lengths[chain_of[new]] += 1
-                inserted += 1
-        if inserted == 0:
-            sys.exit(f"scan: {eco_report} lists no flop stitched in")
-        print(f"scan: {inserted} flops of the ECO in the top's chains", flush=True)
-
     # Prepare the netlists
     work.mkdir(parents=True, exist_ok=True)
     lane_netlist = work / "rxa_lane.v"
@@ -147,8 +121,6 @@ def main():
     # Shift through each level
     runs = [("rxa_lane", "rxa_lane_scan_tb", lane_sources, lane_lengths),
             ("ludhiana_rxa", "ludhiana_rxa_scan_tb", top_sources, top_lengths)]
-    if args.eco:
-        runs = runs[1:]
     for level, top, sources, lengths in runs:
         print(f"scan: shifting {len(lengths)} chains of {level}", flush=True)
         ok, chains, seconds, log = simulate(work / level, top, sources, lengths)
