@@ -225,7 +225,8 @@ address is read only after its write has completed.
 Lane skew
 ~~~~~~~~~
 
-Added in release 1.3. Each port measures the lane skew of its alignments, so
+Added in release 1.3 by ECO, and part of the RTL since revision 2.0. Each
+port measures the lane skew of its alignments, so
 that you can qualify cables and backplanes against the deskew depth of
 141.7 ns. The skew is the write pointer of the lane that started first less
 that of the lane that started last, in words, in the cycle in which the port
