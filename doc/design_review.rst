@@ -229,3 +229,86 @@ Of these, the ``skew`` run and the sign-off command's design, bench,
 coverage and mutant checks of the changed top have been run on the patched
 sources, and pass. The partition's checks, the seed regression, the ECO
 record and the scan run of the changed netlist have not been run.
+
+Revision 2.0 plan
+-----------------
+
+The plan of revision 2.0 (SKEW in the RTL, the marker search idle outside
+the hunt, hold recovery at the cb inputs and the memory write data, and
+spare cells at both levels) was read in the same way, with the
+specification, RTL, records and scripts of release 1.4. Its rows are G1 to
+G5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Test or run
+   * - G1
+     - ``result_valid`` also drives the lock machine's position count and
+       every output word. With the search enable carried in it, the count
+       stops after the confirming marker. With a 255-word period the lane
+       then sends one word a period, the next marker is never judged, and
+       throughput is 0.
+     - high
+     - ``result_valid`` stays the window valid of every window. A separate
+       ``searched`` bit qualifies ``found``, ``found_offset``,
+       ``found_lane`` and ``target_match``, and an assertion checks that
+       every result at the marker position in CONFIRM or LOCK was searched.
+     - design bench (workload throughput, ``markers``, ``locktime``) with
+       the assertion live in every run
+   * - G2
+     - One clock gate enabled at the search's input moves stages 2 and 3
+       only when a later window enters. In HUNT a result then meets another
+       window's aligned word, in LOCK the marker's match arrives two periods
+       late and confirmation fails forever, and after a reset with the gate
+       shut the valid pipe's stale state makes a false candidate.
+     - high
+     - One gate per stage, each enabled by the enable as it reaches that
+       stage. The valid flops stay on the lane clock, the gates open during
+       the lane's core reset, and the window bits are isolated instead of
+       registered, since 191 more flops would put the fixed outline at
+       63.1%.
+     - design bench (``resets``, ``rxreset``, ``lanes``, ``locktime``);
+       seed regression at 96 seeds (RG3)
+   * - G3
+     - After a loss, windows already in the pipe when the lane returns to
+       the hunt were not searched. An 8-bit slip that 1.4 relocks one
+       period after the loss then relocks two periods after it, so lock,
+       STATUS and LOCK_COUNT differ from the model. A failed confirmation
+       does the same.
+     - medium
+     - In CONFIRM and LOCK the enable stays 1 from the marker window until
+       its judgement is registered (at most four windows a period), with
+       the group then in force, from the lock machine's one position count.
+     - design bench (``markers``, ``search``, loss and relock); seed
+       regression (RG3)
+   * - G4
+     - Clock tree delays grow about 1.6 times from FF to SS. An advance of
+       the cb input registers that covers the 23 ps FF hold deficit is more
+       than 35.45 ps early at SS, outside the port register limit, and
+       takes the same time from cb setup at SS, where 1.2's worst path was
+       a cb input.
+     - medium
+     - The advance is chosen at SS within 30 ps of the mean, the registers
+       sit near their pins, hold cells stay only on bits still short at FF,
+       and the ``input_data`` fan-out is timed for hold at FF first. The
+       goal is at most 1,000 hold cells at the top with no class above
+       1.4's, not none on cb.
+     - sign-off port registers and setup at SS; hold cells by class (H4)
+   * - G5
+     - Spare flops with a tied-low clock are unclocked register pins, which
+       sign-off's constraint check and CI both fail. With SE tied and no
+       chain, the floorplan check's scan items fail, and the kit has no
+       two-input multiplexer for the listed group.
+     - medium
+     - Spare flops are clocked from the nearest gated core_clk leaf, take
+       SE from ``scan_en`` and a tied D, and stand at the end of the
+       nearest core_clk chain. The multiplexer is replaced by AO22 and an
+       inverter.
+     - sign-off constraint and timing checks, the scan shift run and the
+       floorplan check at both levels
