@@ -301,6 +301,32 @@ routed-selftest: $(LANE)/6_final.def scripts/check_routed.tcl scripts/check_slac
 ci: bench lane lane-finish lane-equiv top top-finish top-equiv eco-finish eco-equiv check-routed check-slack \
   routed-selftest gated-share early scan-sim scan-sim-eco reset-sim mutants
 
+# Power by unit
+# The split reads a sign-off run's per-instance power and the routed netlist
+# of the same layout. POWER_RUN and POWER_NETLIST point it at another run,
+# such as a release build's.
+POWER_RUN := $(SIGNOFF_OUT)/rxa_lane
+POWER_NETLIST := $(LANE)/6_final.v
+POWER_SPLIT = $(PYTHON) scripts/power_by_unit.py $(1) $(POWER_NETLIST) $(foreach lef,$(CELL_LEFS),--lef $(lef))
+.PHONY: power-split power-selftest
+power-split: scripts/power_by_unit.py
+	mkdir -p build/power
+	$(call POWER_SPLIT,$(POWER_RUN)/power/instances.tsv) --report $(POWER_RUN)/report.json \
+	  --csv build/power/power_by_unit.csv | tee build/power/power_by_unit.log
+
+power-selftest: scripts/power_by_unit.py tests/cases/power_unknown_instance.tsv tests/cases/power_report_mismatch.json
+	mkdir -p build/power
+	cat $(POWER_RUN)/power/instances.tsv tests/cases/power_unknown_instance.tsv > build/power/selftest_instances.tsv
+	if $(call POWER_SPLIT,build/power/selftest_instances.tsv) > build/power/selftest_unknown.log 2>&1; then \
+	  echo "selftest: the power split passed an instance that is not in the netlist"; exit 1; fi
+	grep -q "is not in the netlist and cannot be attributed" build/power/selftest_unknown.log
+	echo "selftest: the power split failed the unknown instance"
+	if $(call POWER_SPLIT,$(POWER_RUN)/power/instances.tsv) --report tests/cases/power_report_mismatch.json \
+	  > build/power/selftest_mismatch.log 2>&1; then \
+	  echo "selftest: the power split passed a total that differs from the report"; exit 1; fi
+	grep -q "differs from the report's power_mw" build/power/selftest_mismatch.log
+	echo "selftest: the power split failed the total that differs from the report"
+
 # Sign-off
 # Every level is built from its sources to GDS and its hand-off views, the
 # sign-off command runs whole on each level in turn, and the project's own
