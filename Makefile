@@ -308,7 +308,7 @@ ci: bench lane lane-finish lane-equiv top top-finish top-equiv eco-finish eco-eq
 POWER_RUN := $(SIGNOFF_OUT)/rxa_lane
 POWER_NETLIST := $(LANE)/6_final.v
 POWER_SPLIT = $(PYTHON) scripts/power_by_unit.py $(1) $(POWER_NETLIST) $(foreach lef,$(CELL_LEFS),--lef $(lef))
-.PHONY: power-split power-selftest
+.PHONY: power-split power-selftest hunt-share
 power-split: scripts/power_by_unit.py
 	mkdir -p build/power
 	$(call POWER_SPLIT,$(POWER_RUN)/power/instances.tsv) --report $(POWER_RUN)/report.json \
@@ -326,6 +326,9 @@ power-selftest: scripts/power_by_unit.py tests/cases/power_unknown_instance.tsv 
 	  echo "selftest: the power split passed a total that differs from the report"; exit 1; fi
 	grep -q "differs from the report's power_mw" build/power/selftest_mismatch.log
 	echo "selftest: the power split failed the total that differs from the report"
+
+hunt-share: tests/power/run.sh tests/power/hunt_share.sv
+	tests/power/run.sh
 
 # Sign-off
 # Every level is built from its sources to GDS and its hand-off views, the
