@@ -170,6 +170,42 @@ that holds the lane's offset is tested within the first 64 / SEARCH_OFFSETS
 reached at the second marker, one period after the first; at 16 it takes up
 to four periods.
 
+Power goals
+~~~~~~~~~~~
+
+The marker search does useful work only in HUNT, yet it draws most of the
+partition's power. The power goals of the partition and the top are set
+on the saving from stopping the search outside the hunt. They apply to the
+power that sign-off reports at TT on the workload run
+(``+test=workload +seed=1``) of the top-level testbench, for lane 0 and
+over the whole run.
+
+At release 1.4 the partition draws 12.60 mW on that run, and the marker
+search 7.02 mW of it, counting the flat logic and buffers that feed its
+registers. Lane 0 spends 93.08% of its core clock cycles outside the hunt
+from the end of reset (92.80% over the whole run). Outside the hunt the
+search therefore draws 7.02 x 0.9308 = 6.54 mW. The partition's goal
+counts on 80% of that, because stopping the search leaves its leakage and
+the logic that stops it, and it is rounded down to 0.01 mW. The top counts
+each lane with the power of the lane's own run, so it gains eight times
+the partition's saving.
+
+.. list-table:: Power goals (``power_mw``, TT, workload run)
+   :header-rows: 1
+
+   * - Level
+     - Release 1.4
+     - Saving
+     - Goal
+   * - ``rxa_lane``
+     - 12.60 mW
+     - 12.60 - 7.37 = 5.23 mW, at least 0.8 x 6.54 mW
+     - 7.37 mW
+   * - ``ludhiana_rxa``
+     - 218.6 mW
+     - 8 x 5.23 = 41.84 mW
+     - 176.76 mW
+
 Counters and ring node
 ~~~~~~~~~~~~~~~~~~~~~~
 

@@ -180,3 +180,11 @@ reason = "Ring configuration registers of the clock node, copied into core_clk a
 scheme = "qualified"
 from = ["*.snapshot"]
 reason = "Port status and gate state snapshots, held still until the synchronized request toggle lets ring_clk copy them."
+
+# Power goal
+# Release 1.4's 218.6 mW less eight times the partition's saving, since each
+# lane counts at the top with the power of its own run. The specification
+# derives it (section Power goals).
+[[goal]]
+figure = "power_mw"
+max = 176.76

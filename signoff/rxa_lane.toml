@@ -112,3 +112,11 @@ reason = "Ring configuration registers, copied into core_clk after the synchroni
 scheme = "qualified"
 from = ["*.snapshot"]
 reason = "Status snapshots, held still until the synchronized request toggle lets ring_clk copy them."
+
+# Power goal
+# The workload's power at TT, 12.60 mW at release 1.4, less four fifths of
+# what the marker search draws outside the hunt. The specification derives
+# it (section Power goals).
+[[goal]]
+figure = "power_mw"
+max = 7.37
