@@ -17,6 +17,7 @@ UNITS = [
     ("counters", r"u_counters\."),
     ("ring node", r"u_ring_node\."),
     ("reset synchronizers", r"u_\w+_reset_sync\."),
+    ("spare cells", r"spare_"),
 ]
 CLOCK_TREE = "clock tree"
 PHYSICAL = "fill, decap and tap"
