@@ -118,7 +118,7 @@ $(LANE)/3_pdn.odb $(LANE)/3_pdn.def &: $(LANE)/stamps/pdn
 	$(call layout,flow/rxa_lane/pdn.tcl,$(LANE_THREADS),$(LANE_LAYOUT_ENV),$(LANE)/logs/3_pdn.log)
 
 # Placement
-$(LANE)/stamps/place: FORCE $(LANE)/3_pdn.odb $(LANE_SDC_FILES) $(LANE_FLOW) flow/rxa_lane/place.tcl
+$(LANE)/stamps/place: FORCE $(LANE)/3_pdn.odb $(LANE_SDC_FILES) $(LANE_FLOW) flow/rxa_lane/place.tcl flow/common/spares.tcl
 	$(call stamp,$@,$(filter-out FORCE,$^),$(LANE_LAYOUT_ENV) $(LANE_THREADS) $(KIT_SETTINGS))
 
 $(LANE)/4_place.odb $(LANE)/4_place.def $(LANE)/4_place.v &: $(LANE)/stamps/place
@@ -148,7 +148,7 @@ $(LANE)/stamps/image: FORCE $(LANE)/4_place.def flow/rxa_lane/image.tcl
 $(LANE)/rxa_lane_place.png: $(LANE)/stamps/image
 	@mkdir -p $(LANE)/logs
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(LANE)/4_place.def IMAGE_FILE=$(abspath $@) \
-	  $(OPENROAD) -exit -no_init -no_splash flow/rxa_lane/image.tcl 2>&1 | tee $(LANE)/logs/image.log
+	  $(OPENROAD) -gui -exit -no_init -no_splash flow/rxa_lane/image.tcl 2>&1 | tee $(LANE)/logs/image.log
 
 # Floorplan check
 # $(call lane_check_env,DEF,REPORT) gives the check's environment.
@@ -172,10 +172,12 @@ lane-early: $(LANE)/4_place.def
 # Checks on bad inputs
 # Each check must fail on a copy of the lane's results with one fault: the
 # core clock pin moved to M4, every cell of the netlist made SLVT, and the
-# scan faults of scripts/scan_faults.tcl, each listed with the checks that
-# it must fail.
+# scan and spare faults of scripts/scan_faults.tcl, each listed with the
+# checks that it must fail.
 LANE_SCAN_FAULTS := break:scan_chains,scan_chain_members join:scan_chain_length \
-  clock:scan_chain_clocks sync_end:scan_chain_ends flat_enable:scan_enable_tree
+  clock:scan_chain_clocks sync_end:scan_chain_ends flat_enable:scan_enable_tree \
+  spare_group:spare_groups spare_loose:spare_spacing,spare_fixed,spare_ties \
+  spare_clock:spare_clocks spare_order:spare_chain_ends
 
 .PHONY: lane-selftest
 lane-selftest: $(LANE)/4_place.def $(LANE)/1_synth.v scripts/scan_faults.tcl

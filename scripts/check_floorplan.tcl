@@ -218,6 +218,7 @@ if {![info exists scan_chain_map]} {
   finish
 }
 set owners [dict create]
+set chain_members [dict create]
 set broken {}
 set lengths {}
 set mixed {}
@@ -240,6 +241,7 @@ dict for {clock chains} $scan_chain_map {
       lappend broken "$chain ([llength $members] flops back to [driver_name $source])"
     }
     lappend lengths $chain [llength $members]
+    dict set chain_members $chain $members
     foreach inst $members {
       dict lappend owners [$inst getName] $chain
     }
@@ -296,4 +298,185 @@ check scan_chain_clocks [expr {[llength $mixed] == 0}] \
   "[llength $mixed] chains with flops of another clock [some $mixed]"
 check scan_chain_ends [expr {[llength $sync_ends] == 0}] \
   "[llength $sync_ends] chains end on a synchronizer's first stage [some $sync_ends]"
+
+# Whether a clock net is fed through a clock gate
+proc clock_gated {net} {
+  for {set depth 0} {$depth < 64 && $net ne {} && $net ne "NULL"} {incr depth} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq {}} {
+      return 0
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return 1
+    }
+    if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return 0
+}
+
+proc net_name {net} {
+  return [expr {$net eq {} || $net eq "NULL" ? {} : [$net getName]}]
+}
+
+# Check the spare groups
+# Each level gives its grid and the area that the grid divides. Group k
+# stands in box k, counted by rows from the south-west corner.
+if {![info exists spare_grid]} {
+  check spare_groups false "no spare grid for $level"
+  finish
+}
+set groups [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_([0-9]+)_(.+)$} [$inst getName] -> group name]} {
+    dict lappend groups $group [list $name [[$inst getMaster] getName] $inst]
+  }
+}
+set kit {}
+set kit_ties [dict create]
+foreach {name master tie} $plan_spare_kit {
+  lappend kit [list $name $master]
+  dict set kit_ties $name $tie
+}
+set kit [lsort $kit]
+lassign $spare_grid columns rows
+set expected [expr {$columns * $rows}]
+set missing {}
+set incomplete {}
+for {set group 0} {$group < $expected} {incr group} {
+  if {![dict exists $groups $group]} {
+    lappend missing $group
+  } elseif {[lsort [lmap cell [dict get $groups $group] {lrange $cell 0 1}]] ne $kit} {
+    lappend incomplete $group
+  }
+}
+set extra [lmap group [dict keys $groups] {expr {$group >= $expected ? $group : [continue]}}]
+check spare_groups [expr {[llength $missing] == 0 && [llength $incomplete] == 0 && [llength $extra] == 0}] \
+  "[dict size $groups] groups of [llength $kit] cells, $expected planned ($columns by $rows), [llength $missing] missing,\
+ [llength $incomplete] incomplete, [llength $extra] beyond the grid [some [concat $missing $incomplete $extra]]"
+
+# Check where the groups stand
+lassign $spare_area left bottom right top
+set box_width [expr {($right - $left) / $columns}]
+set box_height [expr {($top - $bottom) / $rows}]
+set centres [dict create]
+set astray {}
+set loose_cells {}
+dict for {group cells} $groups {
+  set x 0.0
+  set y 0.0
+  foreach cell $cells {
+    set inst [lindex $cell 2]
+    set box [$inst getBBox]
+    set x [expr {$x + [um [expr {([$box xMin] + [$box xMax]) / 2.0}]] / [llength $cells]}]
+    set y [expr {$y + [um [expr {([$box yMin] + [$box yMax]) / 2.0}]] / [llength $cells]}]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      lappend loose_cells [$inst getName]
+    }
+  }
+  dict set centres $group [list $x $y]
+  set column [expr {$group % $columns}]
+  set row [expr {$group / $columns}]
+  if {$x < $left + $column * $box_width || $x > $left + ($column + 1) * $box_width
+      || $y < $bottom + $row * $box_height || $y > $bottom + ($row + 1) * $box_height} {
+    lappend astray $group
+  }
+}
+set nearest {}
+dict for {group centre} $centres {
+  set closest {}
+  dict for {other place} $centres {
+    if {$other != $group} {
+      set distance [expr {hypot([lindex $place 0] - [lindex $centre 0], [lindex $place 1] - [lindex $centre 1])}]
+      set closest [expr {$closest eq {} ? $distance : min($closest, $distance)}]
+    }
+  }
+  if {$closest ne {}} {
+    lappend nearest $closest
+  }
+}
+set spacing [expr {[llength $nearest] ? [format "%.1f to %.1f um" [tcl::mathfunc::min {*}$nearest] \
+  [tcl::mathfunc::max {*}$nearest]] : "none"}]
+check spare_spacing [expr {[dict size $centres] > 0 && [llength $astray] == 0}] \
+  [format "nearest neighbours %s apart, boxes of %.1f x %.1f um, %d groups outside their box %s" \
+    $spacing $box_width $box_height [llength $astray] [some $astray]]
+check spare_fixed [expr {[dict size $groups] > 0 && [llength $loose_cells] == 0}] \
+  "[llength $loose_cells] spare cells not fixed [some $loose_cells]"
+
+# Check the ties and open outputs
+# Every input but a flop's clock, scan input and scan enable must be on its
+# group's own tie net of the kit's level, and no gate output may drive a pin.
+set untied {}
+set driving {}
+dict for {group cells} $groups {
+  set ties [dict create]
+  foreach cell $cells {
+    lassign $cell name master inst
+    if {[string match TIEHI* $master]} {
+      dict set ties high [net_name [[$inst findITerm H] getNet]]
+    } elseif {[string match TIELO* $master]} {
+      dict set ties low [net_name [[$inst findITerm L] getNet]]
+    }
+  }
+  foreach cell $cells {
+    lassign $cell name master inst
+    if {![dict exists $kit_ties $name] || [dict get $kit_ties $name] eq {}} {
+      continue
+    }
+    set tie [dict get $kit_ties $name]
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && $pin ni {CLK SE SI}} {
+        if {![dict exists $ties $tie] || [dict get $ties $tie] eq {} || [net_name $net] ne [dict get $ties $tie]} {
+          lappend untied "[$inst getName]/$pin"
+        }
+      } elseif {[$iterm isOutputSignal] && ![string match SDF* $master] && $net ne "NULL"
+                && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+        lappend driving [$inst getName]
+      }
+    }
+  }
+}
+check spare_ties [expr {[dict size $groups] > 0 && [llength $untied] == 0 && [llength $driving] == 0}] \
+  "[llength $untied] inputs off their group's tie net, [llength $driving] gates driving pins [some [concat $untied $driving]]"
+
+# Check the spare flops' clocks and places in the chains
+# A spare flop runs on core_clk, behind a regional gate where the level has
+# them, and every chain's spare flops come after its functional ones.
+set spare_flops {}
+set unclocked {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+    lappend spare_flops [$inst getName]
+    set net [[$inst findITerm CLK] getNet]
+    if {[clock_port $net] ne "core_clk" || ($spare_gated && ![clock_gated $net])} {
+      lappend unclocked [$inst getName]
+    }
+  }
+}
+check spare_clocks [expr {[llength $spare_flops] > 0 && [llength $unclocked] == 0}] \
+  "[llength $spare_flops] spare flops, [llength $unclocked] not on a[expr {$spare_gated ? { gated} : {}}] core_clk net [some $unclocked]"
+set early {}
+dict for {chain members} $chain_members {
+  set functional 0
+  foreach inst $members {
+    if {![string match spare_* [$inst getName]]} {
+      set functional 1
+    } elseif {$functional} {
+      lappend early [$inst getName]
+    }
+  }
+}
+check spare_chain_ends [expr {[llength $spare_flops] > 0 && [llength $early] == 0}] \
+  "[llength $early] spare flops ahead of a functional flop in their chain [some $early]"
 finish

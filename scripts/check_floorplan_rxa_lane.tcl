@@ -235,3 +235,8 @@ check scan_flops [expr {$scan > 0 && [llength $plain] == 0}] \
 
 # Chains for the common checks
 set scan_chain_map $lane_scan_chains
+
+# Spare groups for the common checks
+set spare_grid $lane_spare_grid
+set spare_area $core_box
+set spare_gated 0

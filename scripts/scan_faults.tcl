@@ -74,6 +74,62 @@ switch $fault {
       }
     }
   }
+  spare_group {
+    # Take out spare group 5, closing the chains around its flops
+    foreach inst [$block getInsts] {
+      if {![string match spare_5_* [$inst getName]]} {
+        continue
+      }
+      if {[string match SDFH* [[$inst getMaster] getName]]} {
+        set input [[$inst findITerm SI] getNet]
+        foreach iterm [[output_net $inst] getITerms] {
+          if {[$iterm getInst] ne $inst} {
+            move $iterm $input
+          }
+        }
+      }
+      odb::dbInst_destroy $inst
+    }
+    foreach net [$block getNets] {
+      if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+  spare_loose {
+    # Free spare group 0, move it half the die east and untie one input
+    set shift [expr {[[$block getDieArea] xMax] / 2}]
+    foreach inst [$block getInsts] {
+      if {[string match spare_0_* [$inst getName]]} {
+        lassign [$inst getLocation] x y
+        $inst setPlacementStatus PLACED
+        $inst setLocation [expr {$x + $shift}] $y
+      }
+    }
+    [[$block findInst spare_0_nand2_0] findITerm A] disconnect
+  }
+  spare_clock {
+    # Clock one spare flop from ring_clk
+    move [[$block findInst spare_0_flop_0] findITerm CLK] [[$block findBTerm ring_clk] getNet]
+  }
+  spare_order {
+    # Swap chain 0's first spare flop with the functional flop before it
+    set flops [dict get $chains 0]
+    set index [lsearch -glob [lmap inst $flops {$inst getName}] spare_*]
+    set functional [lindex $flops [expr {$index - 1}]]
+    set spare [lindex $flops $index]
+    set before [[$functional findITerm SI] getNet]
+    set between [output_net $functional]
+    set after [output_net $spare]
+    set loads [$after getITerms]
+    move [$spare findITerm SI] $before
+    move [$functional findITerm SI] $after
+    foreach iterm $loads {
+      if {[$iterm getInst] ne $spare} {
+        move $iterm $between
+      }
+    }
+  }
   lane_ports {
     # Feed lane 0's first chain from the port of its second
     move [[$block findInst u_lane0] findITerm "scan_in\[0\]"] [[$block findBTerm "scan_in\[1\]"] getNet]

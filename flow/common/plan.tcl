@@ -23,3 +23,26 @@ proc plan_slot {cell_area margin_x margin_y} {
 
 # Longest scan chain in flops
 set plan_scan_length 1000
+
+# Spare cell group
+# Each cell of a group by its name in the group, its master and the tie cell
+# that holds its inputs. The AO22 and its inverter stand in for a two-input
+# multiplexer, which the kit lacks. The flops take D from the group's tie
+# cell and SI from their chain.
+set plan_spare_kit {
+  nand2_0  NAND2x1_ASAP7_75t_R  low
+  nand2_1  NAND2x1_ASAP7_75t_R  low
+  nor2_0   NOR2x1_ASAP7_75t_R   high
+  nor2_1   NOR2x1_ASAP7_75t_R   high
+  inv_0    INVx1_ASAP7_75t_R    low
+  inv_1    INVx1_ASAP7_75t_R    low
+  xor2     XOR2x1_ASAP7_75t_R   low
+  ao22     AO22x1_ASAP7_75t_R   low
+  ao22_inv INVx1_ASAP7_75t_R    low
+  aoi22    AOI22x1_ASAP7_75t_R  low
+  oai22    OAI22x1_ASAP7_75t_R  high
+  tiehi    TIEHIx1_ASAP7_75t_R  {}
+  tielo    TIELOx1_ASAP7_75t_R  {}
+  flop_0   SDFHx1_ASAP7_75t_R   low
+  flop_1   SDFHx1_ASAP7_75t_R   low
+}

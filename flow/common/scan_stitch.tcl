@@ -194,7 +194,9 @@ proc scan_distance {a b} {
 }
 
 # Find the scan flops and their clocks
+# Spare flops are set aside to end the chains.
 set scan_flops [dict create]
+set scan_spares [dict create]
 foreach scan_inst [$scan_block getInsts] {
   if {![string match SDFH* [[$scan_inst getMaster] getName]]} {
     continue
@@ -203,7 +205,12 @@ foreach scan_inst [$scan_block getInsts] {
   if {![dict exists $scan_chains $scan_clock]} {
     error "scan: [$scan_inst getName] is clocked from '$scan_clock', which has no chain"
   }
-  dict lappend scan_flops $scan_clock [list $scan_inst {*}[scan_centre [$scan_inst getBBox]]]
+  set scan_flop [list $scan_inst {*}[scan_centre [$scan_inst getBBox]]]
+  if {[string match spare_* [$scan_inst getName]]} {
+    dict lappend scan_spares $scan_clock $scan_flop
+  } else {
+    dict lappend scan_flops $scan_clock $scan_flop
+  }
 }
 
 # Order each clock's chains
@@ -246,6 +253,49 @@ dict for {scan_clock scan_group} $scan_chains {
       set scan_sequence [lreverse $scan_sequence]
     }
     dict set scan_orders $scan_chain [list $scan_clock [list $scan_head {*}$scan_sequence $scan_tail]]
+  }
+}
+
+# Append the spare flops
+# Each chain first takes the spare flop nearest its scan_out pin as its new
+# end, so that the port path stays short. Every other spare flop joins the
+# chain that holds the flop nearest it, and a chain's spares run from its
+# old end from one to the next nearest.
+proc scan_any {flop} {
+  return 1
+}
+
+dict for {scan_clock scan_pool} $scan_spares {
+  set scan_group [dict get $scan_chains $scan_clock]
+  set scan_added [dict create]
+  foreach scan_chain $scan_group {
+    if {[llength $scan_pool] > 0} {
+      dict set scan_added $scan_chain end [scan_take scan_pool \
+        [scan_centre [[$scan_block findBTerm scan_out\[$scan_chain\]] getBBox]] scan_any]
+      dict set scan_added $scan_chain rest {}
+    }
+  }
+  foreach scan_spare $scan_pool {
+    set scan_best {}
+    foreach scan_chain $scan_group {
+      foreach scan_flop [lindex [dict get $scan_orders $scan_chain] 1] {
+        set scan_gap [scan_distance $scan_spare $scan_flop]
+        if {$scan_best eq {} || $scan_gap < $scan_best_gap} {
+          set scan_best $scan_chain
+          set scan_best_gap $scan_gap
+        }
+      }
+    }
+    dict set scan_added $scan_best rest [concat [dict get $scan_added $scan_best rest] [list $scan_spare]]
+  }
+  dict for {scan_chain scan_spare_set} $scan_added {
+    lassign [dict get $scan_orders $scan_chain] scan_clock scan_sequence
+    set scan_rest [dict get $scan_spare_set rest]
+    while {[llength $scan_rest] > 0} {
+      lappend scan_sequence [scan_take scan_rest [lrange [lindex $scan_sequence end] 1 2] scan_any]
+    }
+    lappend scan_sequence [dict get $scan_spare_set end]
+    dict set scan_orders $scan_chain [list $scan_clock $scan_sequence]
   }
 }
 

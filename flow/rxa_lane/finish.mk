@@ -108,4 +108,4 @@ lane-final-image: $(LANE)/rxa_lane_final.png
 $(LANE)/rxa_lane_final.png: $(LANE)/6_final.def flow/rxa_lane/image.tcl
 	@mkdir -p $(LANE)/logs
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(LANE)/6_final.def IMAGE_FILE=$(abspath $@) \
-	  $(OPENROAD) -exit -no_init -no_splash flow/rxa_lane/image.tcl 2>&1 | tee $(LANE)/logs/final_image.log
+	  $(OPENROAD) -gui -exit -no_init -no_splash flow/rxa_lane/image.tcl 2>&1 | tee $(LANE)/logs/final_image.log

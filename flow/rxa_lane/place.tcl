@@ -22,6 +22,19 @@ buffer_ports -inputs -outputs
 # Place the cells
 global_placement -timing_driven -density 0.70
 
+# Add the spare groups
+# They go in after global placement, so that the outline and the functional
+# cells' places follow from the functional cells alone. They stand fixed, and
+# legalization moves the functional cells off them. Their flops take the
+# core clock and join the core_clk chains.
+set core [[ord::get_db_block] getCoreArea]
+set spare_grid $lane_spare_grid
+set spare_area [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {
+  expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}]
+set spare_clock_nets {core_clk}
+source flow/common/spares.tcl
+
 # Stitch the scan chains by location
 set scan_chains $lane_scan_chains
 source flow/common/scan_stitch.tcl

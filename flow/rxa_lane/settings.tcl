@@ -20,6 +20,9 @@ set lane_north_pins {core_clk ring_clk core_rst_n ring_rst_n lane_id* scan_* lan
 # Scan chains by clock
 set lane_scan_chains {core_clk {0 1 2 3} rx_clk {4} ring_clk {5}}
 
+# Spare groups, columns by rows over the core
+set lane_spare_grid {4 3}
+
 # Routing and supply
 # M1 holds only cell pins and rails, so signals start on M2.
 set lane_signal_layers M2-M6
