@@ -515,3 +515,8 @@ check lane_scan_ports [expr {$joined == 48 && [llength $astray] == 0}] \
 
 # Chains for the common checks
 set scan_chain_map $top_scan_chains
+
+# Spare groups for the common checks
+set spare_grid $top_spare_grid
+set spare_area [top_spare_area]
+set spare_gated 1

@@ -102,4 +102,4 @@ top-final-image: $(TOP)/ludhiana_rxa_final.png
 $(TOP)/ludhiana_rxa_final.png: $(TOP)/6_final.def $(LANE_VIEWS)/rxa_lane.lef flow/ludhiana_rxa/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(TOP)/6_final.def IMAGE_FILE=$(abspath $@) IMAGE_WIDTH=2400 \
 	  LANE_LEF=$(LANE_VIEWS)/rxa_lane.lef \
-	  $(OPENROAD) -exit -no_init -no_splash flow/ludhiana_rxa/image.tcl 2>&1 | tee $(TOP)/logs/final_image.log
+	  $(OPENROAD) -gui -exit -no_init -no_splash flow/ludhiana_rxa/image.tcl 2>&1 | tee $(TOP)/logs/final_image.log

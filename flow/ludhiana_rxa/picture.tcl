@@ -57,9 +57,9 @@ if {!$segments} {
 }
 puts "picture: $segments trunk segments widened"
 
-# Highlight the trunk, blocks and standard cells
-# The groups take the viewer's fixed colours: 1 yellow, 3 magenta, 4 red and
-# 7 blue.
+# Highlight the trunk, blocks, spare groups and standard cells
+# The groups take the viewer's fixed colours: 0 green, 1 yellow, 3 magenta,
+# 4 red and 7 blue.
 gui::highlight_net picture_trunk 4
 foreach name $trunk_cells {
   gui::highlight_inst $name 4
@@ -72,6 +72,8 @@ foreach inst [$block getInsts] {
   } elseif {[$master getName] eq $top_sram_master} {
     gui::highlight_inst [$inst getName] 3
     lappend memories $inst
+  } elseif {[string match spare_* [$inst getName]]} {
+    gui::highlight_inst [$inst getName] 0
   } elseif {[$master getType] eq "CORE" && [$inst getName] ni $trunk_cells} {
     gui::highlight_inst [$inst getName] 7
   }
@@ -112,9 +114,9 @@ dict for {port boxes} $groups {
 set key_y -5.0
 set key_x 4.0
 foreach {colour text} {red "core_clk trunk, wires widened" yellow "rxa_lane partitions"
-                        magenta "fakeregfile_128x64 SRAMs" "#7878ff" "standard cells"} {
+                        magenta "fakeregfile_128x64 SRAMs" green "spare groups" "#7878ff" "standard cells"} {
   add_label -position [list $key_x $key_y] -anchor "left center" -color $colour -size 14 $text
-  set key_x [expr {$key_x + $die_width / 4.0}]
+  set key_x [expr {$key_x + $die_width / 5.0}]
 }
 
 # Draw the die

@@ -15,6 +15,20 @@ file mkdir $reports
 # Spread the cells
 global_placement -timing_driven -density $top_density
 
+# Add the spare groups
+# They go in after global placement and stand fixed, as in the partition.
+# Their flops take the clock net of the nearest register behind a regional
+# gate, which is a port gate's: a lane gate's net ends on its partition pin,
+# and the tree stage builds no tree below it.
+set spare_grid $top_spare_grid
+set spare_area [top_spare_area]
+set spare_clock_nets {}
+foreach gate $top_gate_order {
+  set gate_cell [[ord::get_db_block] findInst $gate.u_icg]
+  lappend spare_clock_nets [[[$gate_cell findITerm GCLK] getNet] getName]
+}
+source [file join [file dirname [info script]] .. common spares.tcl]
+
 # Stitch the top's own scan chains by location
 set scan_chains $top_scan_chains
 source [file join [file dirname [info script]] .. common scan_stitch.tcl]

@@ -69,6 +69,26 @@ proc top_own_scan_ports {} {
   return $names
 }
 
+# Spare groups
+# Two rows of groups run the length of the north band, over the port logic,
+# the transit path and the ring nodes. The band starts at the partitions'
+# halo and ends at the top of the core.
+set top_spare_grid {12 2}
+
+proc top_spare_area {} {
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set core [$block getCoreArea]
+  set bottom [$core yMin]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "rxa_lane"} {
+      set bottom [expr {max($bottom, [[$inst getBBox] yMax])}]
+    }
+  }
+  return [list [expr {[$core xMin] / $dbu}] [expr {$bottom / $dbu + $::top_halo}] \
+    [expr {[$core xMax] / $dbu}] [expr {[$core yMax] / $dbu}]]
+}
+
 # Routing and supply
 set top_signal_layers M2-M7
 set top_clock_layers M4-M7

@@ -65,7 +65,7 @@ $(TOP)/3_pdn.odb $(TOP)/3_pdn.def &: $(TOP)/stamps/pdn
 	$(call layout,flow/ludhiana_rxa/pdn.tcl,$(TOP_THREADS),$(TOP_LAYOUT_ENV),$(TOP)/logs/3_pdn.log)
 
 # Placement
-$(TOP)/stamps/place: FORCE $(TOP)/3_pdn.odb $(LANE_ABSTRACT) $(TOP_SDC_FILES) $(TOP_FLOW) flow/ludhiana_rxa/place.tcl
+$(TOP)/stamps/place: FORCE $(TOP)/3_pdn.odb $(LANE_ABSTRACT) $(TOP_SDC_FILES) $(TOP_FLOW) flow/ludhiana_rxa/place.tcl flow/common/spares.tcl
 	$(call stamp,$@,$(filter-out FORCE,$^),$(TOP_LAYOUT_ENV) $(TOP_THREADS) $(DONT_USE))
 
 $(TOP)/4_place.odb $(TOP)/4_place.def $(TOP)/4_place.v &: $(TOP)/stamps/place
@@ -78,7 +78,7 @@ $(TOP)/stamps/image: FORCE $(TOP)/4_place.def $(LANE_VIEWS)/rxa_lane.lef flow/lu
 $(TOP)/ludhiana_rxa_place.png: $(TOP)/stamps/image
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(TOP)/4_place.def IMAGE_FILE=$@ IMAGE_WIDTH=2400 \
 	  LANE_LEF=$(LANE_VIEWS)/rxa_lane.lef \
-	  $(OPENROAD) -exit -no_init -no_splash flow/ludhiana_rxa/image.tcl 2>&1 | tee $(TOP)/logs/image.log
+	  $(OPENROAD) -gui -exit -no_init -no_splash flow/ludhiana_rxa/image.tcl 2>&1 | tee $(TOP)/logs/image.log
 
 # Floorplan check
 # $(call top_check_env,DEF,REPORT) gives the check's environment.
@@ -90,13 +90,13 @@ $(TOP)/stamps/check: FORCE $(TOP)/4_place.def $(LANE_VIEWS)/rxa_lane.lef $(TOP_F
 $(TOP_REPORTS)/check_floorplan.rpt: $(TOP)/stamps/check
 	$(call layout,scripts/check_floorplan.tcl,$(CHECK_THREADS),$(call top_check_env,$(TOP)/4_place.def,$@),$(TOP)/logs/check_floorplan.log)
 
-# Check on a bad input
+# Checks on bad inputs
 # The lane port check must fail when lane 0's first chain is fed from the
-# port of its second.
+# port of its second, and the spare count when one spare group is taken out.
 .PHONY: top-selftest
 top-selftest: $(TOP)/4_place.def scripts/scan_faults.tcl
 	@mkdir -p $(TOP)/logs $(TOP_REPORTS)
-	rm -f $(TOP_REPORTS)/selftest_lane_ports.rpt
+	rm -f $(TOP_REPORTS)/selftest_lane_ports.rpt $(TOP_REPORTS)/selftest_spare_group.rpt
 	$(call layout,scripts/scan_faults.tcl,$(CHECK_THREADS),\
 	  FAULT=lane_ports CHECK_DEF=$(TOP)/4_place.def FAULT_DEF=$(TOP)/selftest_lane_ports.def \
 	  SCAN_CHAINS=$(TOP_REPORTS)/scan_chains.rpt CHECK_LEFS="$(SRAM_LEF) $(LANE_VIEWS)/rxa_lane.lef",\
@@ -107,6 +107,16 @@ top-selftest: $(TOP)/4_place.def scripts/scan_faults.tcl
 	  echo "selftest: the floorplan check passed a lane chain on the wrong port"; exit 1; fi
 	grep -q "^FAIL lane_scan_ports:" $(TOP_REPORTS)/selftest_lane_ports.rpt
 	echo "selftest: lane_scan_ports failed the lane chain on the wrong port"
+	$(call layout,scripts/scan_faults.tcl,$(CHECK_THREADS),\
+	  FAULT=spare_group CHECK_DEF=$(TOP)/4_place.def FAULT_DEF=$(TOP)/selftest_spare_group.def \
+	  SCAN_CHAINS=$(TOP_REPORTS)/scan_chains.rpt CHECK_LEFS="$(SRAM_LEF) $(LANE_VIEWS)/rxa_lane.lef",\
+	  $(TOP)/logs/selftest_fault_spare_group.log) > /dev/null
+	if $(call layout,scripts/check_floorplan.tcl,$(CHECK_THREADS),\
+	  $(call top_check_env,$(TOP)/selftest_spare_group.def,$(TOP_REPORTS)/selftest_spare_group.rpt),\
+	  $(TOP)/logs/selftest_spare_group.log) > /dev/null; then \
+	  echo "selftest: the floorplan check passed a missing spare group"; exit 1; fi
+	grep -q "^FAIL spare_groups:" $(TOP_REPORTS)/selftest_spare_group.rpt
+	echo "selftest: spare_groups failed the missing spare group"
 
 # Gated share
 # The partition's core_clk flops are counted on its own layout, then each
