@@ -152,6 +152,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Scan flops replace the plain ones after the floorplan, and the top's own chains are stitched by placement, so the synthesized netlist has no scan."
 
+# Spare cells
+# The spare groups need no [[allow]] entry. Their gates drive no pin and their
+# flops feed only the scan chain, so structure finds no constant output or
+# unread input in them, and an entry that matches no finding fails.
+
 # Crossings
 [[crossing]]
 scheme = "other"

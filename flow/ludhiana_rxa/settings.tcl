@@ -72,7 +72,9 @@ proc top_own_scan_ports {} {
 # Spare groups
 # Two rows of groups run the length of the north band, over the port logic,
 # the transit path and the ring nodes. The band starts at the partitions'
-# halo and ends at the top of the core.
+# halo and ends at the top of the core. It stops short of the MAC output
+# registers at the east edge, whose rows are the fullest of the band and
+# whose buses turn down past lane 7 to their pins.
 set top_spare_grid {12 2}
 
 proc top_spare_area {} {
@@ -86,7 +88,7 @@ proc top_spare_area {} {
     }
   }
   return [list [expr {[$core xMin] / $dbu}] [expr {$bottom / $dbu + $::top_halo}] \
-    [expr {[$core xMax] / $dbu}] [expr {[$core yMax] / $dbu}]]
+    [expr {[$core xMax] / $dbu - 2 * $::top_guide_width}] [expr {[$core yMax] / $dbu}]]
 }
 
 # Routing and supply
