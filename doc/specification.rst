@@ -667,3 +667,159 @@ and partitions stand up to 25 um from the nearest bump. The 3% static drop
 is shared as 0.75% for a partition and 2.25% for the top, with each SRAM
 taken at 4 mW. The analysis assumes bumps in two rows, at y = 25 and 75 um,
 each with a 16 um pad over three M9 straps of its rail.
+
+Spare cells
+-----------
+
+Both levels carry groups of spare cells, so that you can make small logic
+changes in metal alone. Every group holds the same fifteen RVT cells, each in
+the smallest drive that the don't-use list allows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In a group
+     - Inputs
+   * - NAND2x1
+     - 2
+     - tie-low
+   * - NOR2x1
+     - 2
+     - tie-high
+   * - INVx1
+     - 2
+     - tie-low
+   * - XOR2x1
+     - 1
+     - tie-low
+   * - AO22x1 and INVx1
+     - 1 each
+     - tie-low
+   * - AOI22x1
+     - 1
+     - tie-low
+   * - OAI22x1
+     - 1
+     - tie-high
+   * - SDFHx1
+     - 2
+     - D tie-low, clock and SE as below
+   * - TIEHIx1 and TIELOx1
+     - 1 each
+     -
+
+The AO22 with an inverter on its select is the two-input multiplexer that the
+kit lacks. Gate outputs are left open. Cells are named
+``spare_<group>_<cell>``, for example ``spare_5_nor2_1`` or
+``spare_5_flop_0``, and each group's tie nets ``spare_<group>_high`` and
+``spare_<group>_low``. The gates and ties are held from repair. The
+flip-flops are not, because the tree builder must connect their clock pins.
+
+Each spare flip-flop is a working register. Its clock comes from the nearest
+gated ``core_clk`` leaf: the core clock net in the partition, and at the top
+the leaf of the port tree (``u_cg_port0`` or ``u_cg_port1``) that clocks the
+nearest register. The lane gates are not used, because their nets end at the
+partition pins. SE comes from ``scan_en`` and D from the group's tie-low
+cell. Every spare flip-flop stands at the end of a ``core_clk`` scan chain:
+each chain ends on the spare flip-flop nearest its ``scan_out`` pin, and the
+other spare flip-flops join the chain that holds the register nearest them.
+Timing therefore sees no unclocked pin, and a scan shift passes through
+every spare flip-flop.
+
+Places
+~~~~~~
+
+The groups are spread over a grid of boxes, one group in the middle of each
+box, with the gates and ties in one row and the flip-flops in the row above
+(4.3 um across). At the top the grid covers the north band, along the port
+logic, the transit path and the ring nodes. Where a box's middle falls on
+the memories, its group stands in the free rows above or below them. The
+band's grid stops 48 um short of the east edge, because the MAC output
+registers fill the rows there. A first layout with groups among them left
+32 gcell edges overflowing at global routing in the strip east of lane 7.
+The same top without spare groups, and with the shortened grid, routed
+globally without overflow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Grid
+     - Box
+     - Nearest groups
+     - Spare cells
+   * - ``rxa_lane``
+     - 12
+     - 4 x 3 over the core
+     - 20.4 x 15.1 um
+     - 15.1 um
+     - 180, 1.2% of 14,864 placed cells
+   * - ``ludhiana_rxa``
+     - 24
+     - 12 x 2 over the band, x = 1.1 to 711.2 um, y = 50.7 to 97.2 um
+     - 59.2 x 23.3 um
+     - 23.2 to 36.2 um
+     - 360, 1.4% of 26,288 placed cells
+
+The groups are added right after global placement and stand fixed, so the
+functional cells alone decide the outline and their own places, and
+legalization moves them off the groups. The floorplan check
+(``make lane-check``, ``make top-check``) fails unless every box holds its
+group with exactly the cells above, fixed, inside the box, with its inputs on
+its own tie nets, no gate output driving a pin, and its flip-flops on a gated
+``core_clk`` net and after every functional register of their chain.
+
+.. image:: ../runs/rxa_lane_place.png
+   :width: 100%
+
+.. image:: ../runs/ludhiana_rxa_place.png
+   :width: 100%
+
+The placed partition with its groups in yellow, and the placed top with its
+groups labelled.
+
+Partition utilization
+~~~~~~~~~~~~~~~~~~~~~
+
+The partition's outline still comes from its die-area goal, the functional
+cells at 62% (section Floorplan). Because the outline is rounded up to the
+placement grid, the functional cells take 61.2% of the 3,704 um2 core at the
+start. The spare cells add 22.7 um2, so the start utilization with them is
+61.8%, and after placement, with port buffers and repair, 64.5% (the
+floorplan check allows 62% to 72%). The marker search will gain isolation
+gates and three clock gates in a separate change. Their area comes on top of
+these figures.
+
+Changes the spares can carry
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Spare cells
+     - How
+   * - A register default
+     - NAND2 and inverter, or NOR2 and inverter
+     - The gate that forces the register's D during reset is replaced by one
+       of the opposite sense, for example the AND of the next value and the
+       released reset by a NAND2 of the inverted next value and the released
+       reset, so that the register loads 1 in reset instead of 0.
+   * - A gate in a control path
+     - NAND2, NOR2, AOI22, OAI22, or AO22 and inverter
+     - A qualifying term is added to an enable or a state transition, or the
+       AO22 with its inverter selects between two sources.
+   * - A status bit
+     - SDFHx1 and a gate
+     - A spare flip-flop registers a new condition in the ``core_clk``
+       domain, and a spare gate merges it into a status path that already
+       crosses to ``ring_clk``.
+
+The spare flip-flops run on ``core_clk`` only, so a change in an ``rx_clk``
+or ``ring_clk`` domain can use the gates but not the flip-flops. A spare
+flip-flop has no reset of its own; it takes one through a spare gate in front
+of D. Once a change wires in a spare cell, its inputs leave the tie nets and
+its output drives a pin, so the floorplan check's spare_ties item will fail
+for that group until the check is told of the change.
