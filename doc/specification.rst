@@ -821,5 +821,6 @@ The spare flip-flops run on ``core_clk`` only, so a change in an ``rx_clk``
 or ``ring_clk`` domain can use the gates but not the flip-flops. A spare
 flip-flop has no reset of its own; it takes one through a spare gate in front
 of D. Once a change wires in a spare cell, its inputs leave the tie nets and
-its output drives a pin, so the floorplan check's spare_ties item will fail
-for that group until the check is told of the change.
+its output drives a pin, so a layout with such a change fails the floorplan
+check's spare_ties item for that group. The check judges the layouts that the
+flow builds, before any metal change.
