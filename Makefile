@@ -184,7 +184,8 @@ lane-selftest: $(LANE)/4_place.def $(LANE)/1_synth.v scripts/scan_faults.tcl
 	@mkdir -p $(LANE)/logs $(LANE_REPORTS)
 	rm -f $(LANE_REPORTS)/selftest_*.rpt
 	sed -e '/^ *- core_clk /,/;/s/LAYER M5/LAYER M4/' \
-	  -e 's/( u_capture_fifo\.capture_valid\$$_DFF_P_ SE )//' $(LANE)/4_place.def > $(LANE)/selftest_place.def
+	  -e 's/( u_capture_fifo\.capture_valid\$$_DFF_P_ SE )//' \
+	  -e 's/^DIEAREA ( 0 0 ) ( \([0-9]*\) \([0-9]*\) )/DIEAREA ( 0 0 ) ( \1 48060 )/' $(LANE)/4_place.def > $(LANE)/selftest_place.def
 	if $(call layout,scripts/check_floorplan.tcl,$(CHECK_THREADS),\
 	  $(call lane_check_env,$(LANE)/selftest_place.def,$(LANE_REPORTS)/selftest_floorplan.rpt),\
 	  $(LANE)/logs/selftest_floorplan.log) > /dev/null; then \
@@ -193,6 +194,8 @@ lane-selftest: $(LANE)/4_place.def $(LANE)/1_synth.v scripts/scan_faults.tcl
 	echo "selftest: the floorplan check failed the moved pin"
 	grep -q "^FAIL scan_enable" $(LANE_REPORTS)/selftest_floorplan.rpt
 	echo "selftest: the floorplan check failed the scan flop cut off scan_en"
+	grep -q "^FAIL outline" $(LANE_REPORTS)/selftest_floorplan.rpt
+	echo "selftest: the floorplan check failed the die two rows taller"
 	sed -E 's/_ASAP7_75t_(R|L) /_ASAP7_75t_SL /' $(LANE)/1_synth.v > $(LANE)/selftest_synth.v
 	if $(PYTHON) scripts/count_cells.py --level rxa_lane --netlist $(LANE)/selftest_synth.v --libs "$(LIBS_SS)" \
 	  > $(LANE)/logs/selftest_count.log; then \

@@ -16,7 +16,9 @@ set core_area [expr {([lindex $core_box 2] - [lindex $core_box 0]) * ([lindex $c
 
 # Check the plan settings
 check utilization_setting [near $plan_utilization 0.62 1e-9] \
-  "the flow starts at $plan_utilization of the core, the target is 0.62"
+  "the strip is planned at $plan_utilization of the core, the target is 0.62"
+check outline [expr {[near $die_width $lane_die_width 0.001] && [near $die_height $lane_die_height 0.001]}] \
+  [format "die %.3f x %.3f um, the fixed outline is %.3f x %.3f um" $die_width $die_height $lane_die_width $lane_die_height]
 check channel_setting [expr {$plan_channel <= 12.0}] \
   "channel of $plan_channel um, at most 12 um"
 
@@ -29,8 +31,9 @@ check die_slot [near $slot_across $slot_up [expr {$lane_width_step + $lane_heigh
   [format "die %.3f x %.3f um gives slots of %.3f and %.3f um" $die_width $die_height $slot_across $slot_up]
 
 # Check the utilization
-# The flow starts at 62% and placement adds port buffers, tie cells and
-# repair. Above 72% the clock tree and hold buffers will not fit.
+# The outline was sized at 62% for the cells of release 1.4, and placement
+# adds port buffers, tie cells, spares and repair. Above 72% the clock tree
+# and hold buffers will not fit.
 set cell_area 0.0
 set macros {}
 set unplaced 0

@@ -44,10 +44,10 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
-# Size the die from the strip
-set slot [plan_slot $cell_area $lane_margin_x $lane_margin_y]
-set die_width [expr {ceil(($slot - $plan_channel) / $lane_width_step) * $lane_width_step}]
-set die_height [expr {ceil(($slot - $plan_band) / $lane_height_step) * $lane_height_step}]
+# Take the fixed outline
+set slot [expr {$lane_die_width + $plan_channel}]
+set die_width $lane_die_width
+set die_height $lane_die_height
 set core [list $lane_margin_x $lane_margin_y \
   [expr {$die_width - $lane_margin_x}] [expr {$die_height - $lane_margin_y}]]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area $core -site $lane_site

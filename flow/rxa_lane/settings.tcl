@@ -9,6 +9,13 @@ set lane_width_step 0.432
 set lane_height_step 0.54
 set lane_site asap7sc7p5t
 
+# Outline
+# The die of release 1.4, whose cells filled 61.2% of its core. The die-area
+# goal and the top's floorplan and trunk are drawn around it, so it stays
+# fixed while the cells grow.
+set lane_die_width 83.808
+set lane_die_height 46.980
+
 # Pins
 set lane_pin_layer_vertical M5
 set lane_pin_layers_horizontal {M4 M6}
