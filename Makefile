@@ -256,6 +256,39 @@ early: $(LANE)/4_place.def $(TOP)/4_place.def $(LANE_VIEWS)/rxa_lane_TT.lib
 	signoff run signoff/rxa_lane.toml --early $(LANE)/4_place.def --out $(SIGNOFF_OUT)/rxa_lane_early -j $(SIGNOFF_JOBS)
 	signoff run signoff/ludhiana_rxa.toml --early $(TOP)/4_place.def --out $(SIGNOFF_OUT)/ludhiana_rxa_early -j $(SIGNOFF_JOBS)
 
+# Hold cells by class
+# Each hold cell is traced forward through buffers to the cells that it
+# feeds. HOLD_DEF names another routed top, and HOLD_ECO_CELLS the cell
+# lists of its ECO, whose hold repair names its cells as the flow's does.
+# The routed top is no prerequisite, so this never starts the layout.
+HOLD_DEF ?= $(TOP)/6_final.def
+HOLD_ECO_CELLS ?=
+HOLD_REPORT ?= $(TOP_REPORTS)/hold_cells.rpt
+.PHONY: hold-cells hold-cells-selftest
+hold-cells:
+	@mkdir -p $(dir $(HOLD_REPORT))
+	$(PYTHON) scripts/hold_cells.py --def $(HOLD_DEF) $(addprefix --eco-cells ,$(HOLD_ECO_CELLS)) --out $(HOLD_REPORT)
+
+# Check on bad inputs
+# The count must give the case's classes, and fail on a missing layout and
+# on a hold cell that is no buffer or delay cell.
+HOLD_SELFTEST := build/hold_selftest
+hold-cells-selftest: scripts/hold_cells.py tests/cases/hold_cells.def
+	@mkdir -p $(HOLD_SELFTEST)
+	$(PYTHON) scripts/hold_cells.py --def tests/cases/hold_cells.def --expect cb=1 --expect write_data=2 \
+	  --expect band_data=1 --expect transit_data=1 --expect outputs=1 --expect mac_data=1 --expect eco=1 \
+	  --expect rest=2 --expect all=10 > $(HOLD_SELFTEST)/case.log
+	echo "selftest: the hold count gave the case's classes"
+	if $(PYTHON) scripts/hold_cells.py --def $(HOLD_SELFTEST)/missing.def > $(HOLD_SELFTEST)/missing.log; then \
+	  echo "selftest: the hold count passed a missing layout"; exit 1; fi
+	grep -q "^hold_cells: FAIL cannot read" $(HOLD_SELFTEST)/missing.log
+	echo "selftest: the hold count failed the missing layout"
+	sed 's/- hold5 HB1xp67_ASAP7_75t_R/- hold5 AND2x2_ASAP7_75t_R/' tests/cases/hold_cells.def > $(HOLD_SELFTEST)/planted.def
+	if $(PYTHON) scripts/hold_cells.py --def $(HOLD_SELFTEST)/planted.def > $(HOLD_SELFTEST)/planted.log; then \
+	  echo "selftest: the hold count passed a hold cell that is no buffer"; exit 1; fi
+	grep -q "^hold_cells: FAIL 1 cells with hold cell names are no buffer" $(HOLD_SELFTEST)/planted.log
+	echo "selftest: the hold count failed the hold cell that is no buffer"
+
 # Routed layout checks
 # Every net of two or more pins must have wires, and every negative slack of
 # the flow's final timing must stand in tb/pending.
