@@ -134,9 +134,69 @@ foreach {gate inst} $gates {
   build_leg lane$lane [list $pin] [inst_x $gate.u_icg] [lindex [centre $pin] 0]
 }
 
+proc input_register {name port} {
+  foreach pattern $::top_input_registers {
+    if {[string match u_port$port.$pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Place the cb input registers by their pins
+# Placement left about 30 of port 0's up to 200 um east of their pins, at
+# the transcode logic, and that wire took the setup that their early clock
+# below needs. Each register farther than the reach from the buffer at its
+# pin moves beside that buffer, and the repeaters between them come out.
+# The long wire then lies behind the register, on paths to which the early
+# clock gives time.
+set input_reach 40.0
+set input_moved 0
+set input_repeaters {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^u_port([01])\.} $name -> port] || ![input_register $name $port]} {
+    continue
+  }
+  set data [$inst findITerm D]
+  if {$data eq "NULL"} {
+    continue
+  }
+  set net [$data getNet]
+  set chain {}
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [llength [$net getITerms]] != 2
+        || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set chain {}
+      break
+    }
+    lappend chain [$driver getInst]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  if {[llength $chain] == 0} {
+    continue
+  }
+  set anchor [lindex $chain end]
+  lassign [centre [$anchor findITerm Y]] anchor_x anchor_y
+  lassign [centre $data] data_x data_y
+  if {abs($anchor_x - $data_x) + abs($anchor_y - $data_y) <= $input_reach} {
+    continue
+  }
+  lappend input_repeaters {*}[lmap buffer [lrange $chain 0 end-1] {$buffer getName}]
+  lassign [$anchor getLocation] x y
+  $inst setLocation $x $y
+  incr input_moved
+}
+if {[llength $input_repeaters] > 0} {
+  remove_buffers $input_repeaters
+}
+puts "cts: $input_moved cb input registers moved to their pins, [llength $input_repeaters] repeaters removed"
+
 # Build the port legs
 # Each port has a leg to its memories and one to its registers at the east
-# edge, and each register takes the nearer one. The memories' clock pins
+# edge, and each register takes the nearer one. The cb input registers get
+# a leg of their own, which is padded apart below. The memories' clock pins
 # come off the net for now and join the register tree once it is built.
 set east_x [expr {$die_width - $top_core_margin_x - $top_guide_width / 2}]
 set sram_pins {}
@@ -145,6 +205,7 @@ foreach port {0 1} {
   set sram_x [expr {(4 * $port + 2) * $slot}]
   set near {}
   set far {}
+  set inputs {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
@@ -152,6 +213,10 @@ foreach port {0 1} {
     if {[[[$iterm getInst] getMaster] isBlock]} {
       dict lappend sram_pins $port $iterm
       $iterm disconnect
+      continue
+    }
+    if {[input_register [[$iterm getInst] getName] $port]} {
+      lappend inputs $iterm
       continue
     }
     set x [lindex [centre $iterm] 0]
@@ -164,6 +229,8 @@ foreach port {0 1} {
   set gate_x [inst_x u_cg_port$port.u_icg]
   build_leg port${port}_sram $near $gate_x $sram_x
   build_leg port${port}_east $far $gate_x $east_x
+  set input_x [expr {[tcl::mathop::+ {*}[lmap iterm $inputs {lindex [centre $iterm] 0}]] / [llength $inputs]}]
+  build_leg port${port}_input $inputs $gate_x $input_x
 }
 
 # Legalize the trunk
@@ -200,7 +267,7 @@ puts "cts: [llength [lsort -unique $trunk_nets]] trunk nets at double width and 
 # ring_clk gets its own. The lane legs end at their partitions' pins.
 set_wire_rc -clock -layer $clock_wires
 set tree_nets [list ring_clk]
-foreach name {free port0_sram port0_east port1_sram port1_east} {
+foreach name {free port0_sram port0_east port0_input port1_sram port1_east port1_input} {
   lappend tree_nets [[leg_end $name] getName]
 }
 estimate_parasitics -placement
@@ -219,6 +286,7 @@ clock_tree_synthesis -clk_nets $tree_nets -root_buf $trunk_cell \
 # with the memory's 50 ps of hold time cost two hold cells a data bit
 # (run H2).
 set sram_clock_buffers {}
+set sram_buffers [dict create]
 dict for {port pins} $sram_pins {
   set registers [dict get $legs port${port}_sram sinks]
   foreach pin $pins {
@@ -241,6 +309,7 @@ dict for {port pins} $sram_pins {
     set buffer [insert_buffer -load_pins [list [pin_name $pin]] -buffer_cell BUFx4f_ASAP7_75t_SL \
       -location [list $pin_x $pin_y] -buffer_name sram_clock_ -net_name sram_clock_]
     lappend sram_clock_buffers [get_full_name $buffer]
+    dict lappend sram_buffers [[$pin getInst] getName] [get_full_name $buffer]
     puts [format "cts: %s on %s through %s, %.1f um from %s" [pin_name $pin] [$branch getName] \
       [get_full_name $buffer] $best [pin_name $nearest]]
   }
@@ -253,23 +322,84 @@ set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
 
-# Mean clock arrival at a leg's sinks, in ps
+# Hang each memory's clock higher up its tree
+# The memories hold every input 50 ps past their clock. Hung in front of
+# the nearest register's leaf, they were clocked about 12 ps after their
+# write registers at FF and took 474 hold cells on the write data (run H3).
+# Each memory's two clock buffers climb the register tree from there, one
+# net at a time up to the leg's end, until every input of the memory meets
+# hold at FF with the margin, which leaves room for routing. A step that
+# leaves setup at SS under its margin is taken back. The legs are padded
+# after this, because the buffers load the nets that they climb to.
+set sram_hold_margin 15.0
+set sram_setup_margin 50.0
+proc sram_slack {memory} {
+  set pins [get_pins -of_objects [get_cells $memory] -filter "direction == input"]
+  set hold 1e6
+  foreach path [find_timing_paths -path_delay min -scenes FF -to $pins -group_path_count 1] {
+    set hold [expr {min($hold, [$path slack] * 1e12)}]
+  }
+  set setup 1e6
+  foreach path [find_timing_paths -path_delay max -scenes SS -to $pins -group_path_count 1] {
+    set setup [expr {min($setup, [$path slack] * 1e12)}]
+  }
+  return [list $hold $setup]
+}
+
+proc hang_sram_buffers {buffers net} {
+  foreach buffer $buffers {
+    set input [[$::block findInst $buffer] findITerm A]
+    $input disconnect
+    $input connect $net
+  }
+  estimate_parasitics -placement
+}
+
+dict for {memory buffers} $sram_buffers {
+  lassign [sram_slack $memory] hold setup
+  set start_hold $hold
+  set steps 0
+  while {$hold < $sram_hold_margin} {
+    set net [[[$block findInst [lindex $buffers 0]] findITerm A] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+      break
+    }
+    hang_sram_buffers $buffers [[[$driver getInst] findITerm A] getNet]
+    lassign [sram_slack $memory] next_hold next_setup
+    if {$next_setup < $sram_setup_margin} {
+      hang_sram_buffers $buffers $net
+      break
+    }
+    set hold $next_hold
+    set setup $next_setup
+    incr steps
+  }
+  set net [[[$block findInst [lindex $buffers 0]] findITerm A] getNet]
+  puts [format "cts: %s clocked from %s, %d nets up, hold at FF %.1f ps (was %.1f), setup at SS %.1f ps" \
+    $memory [$net getName] $steps $hold $start_hold $setup]
+}
+
+# Mean clock arrival at a pin and at a leg's sinks, in ps
 # A lane's partition adds its own tree, and a sample of at most 200 sinks
 # stands for a long leg.
+proc pin_arrival {pin corner} {
+  with_output_to_variable text {
+    report_arrival -scene $corner -digits 3 $pin
+  }
+  if {![regexp {\(core_clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+    error "cts: no core_clk arrival at $pin"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
 proc leg_arrival {name corner} {
   set sinks [dict get $::legs $name sinks]
   set step [expr {max(1, [llength $sinks] / 200)}]
   set total 0.0
   set count 0
   for {set index 0} {$index < [llength $sinks]} {incr index $step} {
-    set pin [pin_name [lindex $sinks $index]]
-    with_output_to_variable text {
-      report_arrival -scene $corner -digits 3 $pin
-    }
-    if {![regexp {\(core_clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
-      error "cts: no core_clk arrival at $pin"
-    }
-    set total [expr {$total + ($early + $late) / 2.0}]
+    set total [expr {$total + [pin_arrival [pin_name [lindex $sinks $index]] $corner]}]
     incr count
   }
   set arrival [expr {$total / $count}]
@@ -292,14 +422,19 @@ proc leg_error {name targets} {
   return $error
 }
 
+proc add_pad {name cell} {
+  set first [lindex [concat [dict get $::legs $name pads] [dict get $::legs $name buffers]] 0]
+  set pad [get_full_name [insert_buffer -load_pins [list $first/A] -buffer_cell $cell \
+    -location [centre [[$::block findInst $first] findITerm A]] \
+    -buffer_name ${name}_pad_ -net_name ${name}_pad_]]
+  dict set ::legs $name pads [linsert [dict get $::legs $name pads] 0 $pad]
+  return $pad
+}
+
 proc pad_leg {name targets} {
   set error [leg_error $name $targets]
   while {$error > $::match_tolerance && [llength [dict get $::legs $name pads]] < $::pad_limit} {
-    set first [lindex [concat [dict get $::legs $name pads] [dict get $::legs $name buffers]] 0]
-    set pad [get_full_name [insert_buffer -load_pins [list $first/A] -buffer_cell $::pad_cell \
-      -location [centre [[$::block findInst $first] findITerm A]] \
-      -buffer_name ${name}_pad_ -net_name ${name}_pad_]]
-    dict set ::legs $name pads [linsert [dict get $::legs $name pads] 0 $pad]
+    set pad [add_pad $name $::pad_cell]
     set padded [leg_error $name $targets]
     if {$padded >= $error} {
       remove_buffers [list $pad]
@@ -312,18 +447,163 @@ proc pad_leg {name targets} {
 }
 
 set targets [dict create]
+set matched [lsearch -all -inline -not [dict keys $legs] port*_input]
 foreach corner {SS FF} {
-  set arrivals {}
-  dict for {name leg} $legs {
-    lappend arrivals [leg_arrival $name $corner]
-  }
+  set arrivals [lmap name $matched {leg_arrival $name $corner}]
   dict set targets $corner [tcl::mathfunc::max {*}$arrivals]
   puts [format "cts: legs arrive from %.1f to %.1f ps at %s before padding" \
     [tcl::mathfunc::min {*}$arrivals] [dict get $targets $corner] $corner]
 }
-dict for {name leg} $legs {
+foreach name $matched {
   puts [format "cts: leg %s within %.1f ps of the latest" $name [pad_leg $name $targets]]
 }
+
+# Clock the cb input registers early
+# Their 0 ns minimum budget counts from the reference register's early
+# arrival, about 23 ps before the mean at FF, so every input bit missed hold
+# at FF. Tree delays grow about 1.6 times from FF to SS: an advance that
+# covered the FF deficit would put the registers more than the port register
+# limit of 35.45 ps ahead of the mean at SS, and take as much from their
+# setup there. Their leg is therefore padded at SS to the earliest arrival
+# that keeps each of them within 30 ps of the mean, and hold repair keeps
+# cells only on the bits still short at FF. The mean is sign-off's: the
+# top's own rising-edge core_clk registers, without memories, partitions and
+# clock gates.
+set input_limit 30.0
+estimate_parasitics -placement
+set mean_pins [dict create other {} 0 {} 1 {}]
+foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
+  set cell [$pin instance]
+  if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} {
+    continue
+  }
+  set name [get_full_name $cell]
+  set group other
+  if {[regexp {^u_port([01])\.} $name -> port] && [input_register $name $port]} {
+    set group $port
+  }
+  dict lappend mean_pins $group [get_full_name $pin]
+}
+set other_total [dict create]
+foreach corner {SS FF} {
+  dict set other_total $corner [tcl::mathop::+ {*}[lmap pin [dict get $mean_pins other] {pin_arrival $pin $corner}]]
+}
+
+# Mean arrival of the top's registers, and each port's earliest and latest
+# input register, in ps
+proc input_spread {corner} {
+  set total [dict get $::other_total $corner]
+  set count [llength [dict get $::mean_pins other]]
+  set spread [dict create]
+  foreach port {0 1} {
+    set arrivals [lmap pin [dict get $::mean_pins $port] {pin_arrival $pin $corner}]
+    set total [expr {$total + [tcl::mathop::+ {*}$arrivals]}]
+    incr count [llength $arrivals]
+    dict set spread $port [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  }
+  return [list [expr {$total / $count}] $spread]
+}
+
+# Pad the input legs
+# RVT pads slow down about 2.3 times from FF to SS, against 1.6 for the
+# tree, so they take the advance off at SS faster than at FF, and they go
+# in while the registers stand more than one of them ahead of the window.
+# SLVT pads, which scale about 1.5 times, close the rest in smaller steps.
+set input_coarse_pad BUFx2_ASAP7_75t_R
+set input_fine_pad BUFx2_ASAP7_75t_SL
+proc input_shortfall {port corner} {
+  lassign [input_spread $corner] mean spread
+  return [expr {$mean - $::input_limit - [lindex [dict get $spread $port] 0]}]
+}
+
+# Each pad also moves the mean, so both ports take a pad a round until
+# neither needs one.
+set steps [dict create 0 30.0 1 30.0]
+for {set round 0} {$round < $pad_limit} {incr round} {
+  set padded 0
+  foreach port {0 1} {
+    set short [input_shortfall $port SS]
+    if {$short > [dict get $steps $port]} {
+      add_pad port${port}_input $input_coarse_pad
+      estimate_parasitics -placement
+      dict set steps $port [expr {$short - [input_shortfall $port SS]}]
+      set padded 1
+    } elseif {$short > 0 || [input_shortfall $port FF] > 0} {
+      add_pad port${port}_input $input_fine_pad
+      estimate_parasitics -placement
+      set padded 1
+    }
+  }
+  if {!$padded} {
+    break
+  }
+}
+
+# Time the fan-out of the input registers for hold at FF
+# The early clock takes as much from hold on the paths that these registers
+# launch. While a functional one of them misses the tree stage's hold margin
+# at FF, a pad more goes in, up to the mean. Scan hops to other registers are
+# left to hold repair.
+set input_margin 5.0
+proc fanout_hold {port} {
+  set cells [get_cells -of_objects [get_pins [dict get $::mean_pins $port]]]
+  set worst 1e6
+  set hops 0
+  foreach path [find_timing_paths -path_delay min -scenes FF -from $cells -slack_max $::input_margin \
+                  -group_path_count 10000 -endpoint_path_count 1] {
+    if {[string match */SI [get_full_name [$path endpoint]]]} {
+      incr hops
+      continue
+    }
+    set worst [expr {min($worst, [$path slack] * 1e12)}]
+  }
+  return [list $worst $hops]
+}
+
+foreach port {0 1} {
+  while {[llength [dict get $legs port${port}_input pads]] < $pad_limit} {
+    lassign [fanout_hold $port] worst hops
+    lassign [input_spread SS] mean spread
+    if {$worst >= $input_margin || [lindex [dict get $spread $port] 1] >= $mean} {
+      break
+    }
+    puts [format "cts: port %d input fan-out hold %.1f ps at FF, one pad more" $port $worst]
+    add_pad port${port}_input $input_fine_pad
+    estimate_parasitics -placement
+  }
+}
+
+# Report the input registers' clock
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set inputs_report [open $reports/cts_inputs.rpt w]
+puts $inputs_report [format "%-5s %5s %-20s %-20s %12s %14s %12s %12s" port pads \
+  "SS_to_mean_ps" "FF_to_mean_ps" fanout_FF_ps "scan_hops_FF" bits_short setup_SS_ps]
+foreach port {0 1} {
+  set columns {}
+  foreach corner {SS FF} {
+    lassign [input_spread $corner] mean spread
+    lassign [dict get $spread $port] earliest latest
+    lappend columns [format "%.1f to %.1f" [expr {$earliest - $mean}] [expr {$latest - $mean}]]
+  }
+  lassign [fanout_hold $port] worst hops
+  set data [get_pins -of_objects [get_cells -of_objects [get_pins [dict get $mean_pins $port]]] -filter "lib_pin_name == D"]
+  set short 0
+  foreach path [find_timing_paths -path_delay min -scenes FF -to $data -slack_max 0 -group_path_count 10000 \
+                  -endpoint_path_count 1] {
+    incr short
+  }
+  set setup 1e6
+  foreach path [find_timing_paths -path_delay max -scenes SS -to $data -group_path_count 1] {
+    set setup [expr {min($setup, [$path slack] * 1e12)}]
+  }
+  set line [format "%-5d %5d %-20s %-20s %12.1f %14d %12d %12.1f" $port \
+    [llength [dict get $legs port${port}_input pads]] {*}$columns $worst $hops $short $setup]
+  puts $inputs_report $line
+  puts "cts: inputs $line"
+}
+close $inputs_report
 
 # Hold the trunk as built
 # Later repairs would otherwise size or remove its buffers and pads.

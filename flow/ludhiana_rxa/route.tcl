@@ -242,12 +242,51 @@ proc leg_front {leg} {
   return [dict values $driven]
 }
 
+# Keep the cb input registers inside the port register limit
+# The tree stage clocks them up to 30 ps ahead of the top's mean at SS, so
+# their legs are left out of the matching above. Where the global routes
+# put a leg's earliest register further ahead at SS or FF, SLVT pads go in
+# front of its first cell, each taken at its delay on the tree stage's
+# wires.
+proc hold_input_legs {legs limit} {
+  set pad_cell BUFx2_ASAP7_75t_SL
+  set pad_delay {SS 13.8 FF 9.4}
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  foreach leg $legs {
+    set registers [leg_registers $leg]
+    set needed 0
+    foreach scene {SS FF} {
+      set mean [mean_clock_arrival core_clk $scene]
+      set earliest [tcl::mathfunc::min {*}[lmap pin $registers {mid_arrival $pin $scene}]]
+      dict set ahead $scene [expr {$mean - $earliest}]
+      set short [expr {$mean - $limit - $earliest}]
+      set needed [expr {max($needed, int(ceil($short / [dict get $pad_delay $scene])))}]
+    }
+    puts [format "route: leg %s, earliest of %d registers %.1f ps ahead of the mean at SS and %.1f at FF, +%d pads" \
+      $leg [llength $registers] [dict get $ahead SS] [dict get $ahead FF] $needed]
+    for {set index 0} {$index < $needed} {incr index} {
+      set first [lindex [leg_front $leg] 0]
+      set input [get_nets -of_objects [get_pins [$first getName]/A]]
+      unset_dont_touch $input
+      unset_dont_touch [get_cells [$first getName]]
+      set box [[$first findITerm A] getBBox]
+      set location [list [expr {([$box xMin] + [$box xMax]) / 2 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2 / $dbu}]]
+      set added [insert_buffer -load_pins [list [$first getName]/A] -buffer_cell $pad_cell \
+        -location $location -buffer_name ${leg}_pad_ -net_name ${leg}_pad_]
+      set_dont_touch [get_cells [list [get_full_name $added] [$first getName]]]
+      set_dont_touch [get_nets -of_objects [get_pins [list [get_full_name $added]/A [$first getName]/A]]]
+    }
+  }
+}
+
 # Repair timing on the global routes
 # The trunk's cells are held, so repairs work around it.
 estimate_parasitics -global_routing
 read_constraints
 global_route -start_incremental
 match_legs {free port0_sram port0_east port1_sram port1_east}
+hold_input_legs {port0_input port1_input} 30.0
 global_route -end_incremental
 estimate_parasitics -global_routing
 read_constraints

@@ -39,6 +39,7 @@ set top_gate_reach 20.0
 # the east edge, and its MAC output registers at the east edge, so that the
 # two legs of the path east are equal.
 set top_transit_registers {transit_data* transit_valid*}
+set top_input_registers {input_data* input_marker* input_valid*}
 set top_output_registers {mac_data* mac_valid* mac_prim*}
 set top_guide_width 24.0
 
