@@ -195,9 +195,11 @@ puts "cts: $input_moved cb input registers moved to their pins, [llength $input_
 
 # Build the port legs
 # Each port has a leg to its memories and one to its registers at the east
-# edge, and each register takes the nearer one. The cb input registers get
-# a leg of their own, which is padded apart below. The memories' clock pins
-# come off the net for now and join the register tree once it is built.
+# edge, and each register takes the nearer one. The cb input registers and
+# the memories' write registers each get a tree of their own behind one tap
+# buffer, which later moves onto the end of the memory leg, so that they
+# are clocked early (below). The memories' clock pins come off the net for
+# now and join the register tree once it is built.
 set east_x [expr {$die_width - $top_core_margin_x - $top_guide_width / 2}]
 set sram_pins {}
 foreach port {0 1} {
@@ -206,6 +208,7 @@ foreach port {0 1} {
   set near {}
   set far {}
   set inputs {}
+  set bands {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
@@ -219,6 +222,10 @@ foreach port {0 1} {
       lappend inputs $iterm
       continue
     }
+    if {[string match u_port$port.u_deskew.band_data* [[$iterm getInst] getName]]} {
+      lappend bands $iterm
+      continue
+    }
     set x [lindex [centre $iterm] 0]
     if {abs($x - $sram_x) <= abs($x - $east_x)} {
       lappend near $iterm
@@ -229,8 +236,13 @@ foreach port {0 1} {
   set gate_x [inst_x u_cg_port$port.u_icg]
   build_leg port${port}_sram $near $gate_x $sram_x
   build_leg port${port}_east $far $gate_x $east_x
-  set input_x [expr {[tcl::mathop::+ {*}[lmap iterm $inputs {lindex [centre $iterm] 0}]] / [llength $inputs]}]
-  build_leg port${port}_input $inputs $gate_x $input_x
+  foreach {name sinks} [list input $inputs band $bands] {
+    set tap_x [expr {[tcl::mathop::+ {*}[lmap iterm $sinks {lindex [centre $iterm] 0}]] / [llength $sinks]}]
+    set tap [insert_buffer -load_pins [lmap iterm $sinks {pin_name $iterm}] -buffer_cell $trunk_cell \
+      -location [list $tap_x $trunk_y] -buffer_name port${port}_${name}_stage_ -net_name port${port}_${name}_stage_]
+    dict set legs port${port}_$name [dict create buffers [list [get_full_name $tap]] pads {} sinks $sinks]
+    puts [format "cts: leg port%d_%s, a tap at %.1f um for %d registers" $port $name $tap_x [llength $sinks]]
+  }
 }
 
 # Legalize the trunk
@@ -267,13 +279,26 @@ puts "cts: [llength [lsort -unique $trunk_nets]] trunk nets at double width and 
 # ring_clk gets its own. The lane legs end at their partitions' pins.
 set_wire_rc -clock -layer $clock_wires
 set tree_nets [list ring_clk]
-foreach name {free port0_sram port0_east port0_input port1_sram port1_east port1_input} {
+foreach name {free port0_sram port0_east port0_input port0_band port1_sram port1_east port1_input port1_band} {
   lappend tree_nets [[leg_end $name] getName]
 }
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets $tree_nets -root_buf $trunk_cell \
   -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
   -max_skew 30 -sink_clustering_size 32 -sink_clustering_max_diameter 30
+
+# Tap the input and write register trees off their memory leg
+# Their trees are smaller than the memory leg's, so they arrive about 25 ps
+# early at SS. The reference register of the port budgets mostly stands on
+# a memory leg, and the inputs then share its clock path up to the leg's
+# end, whose early and late arrivals cancel in their hold checks.
+foreach port {0 1} {
+  foreach name {input band} {
+    set input [[$block findInst [lindex [dict get $legs port${port}_$name buffers] 0]] findITerm A]
+    $input disconnect
+    $input connect [leg_end port${port}_sram]
+  }
+}
 
 # Hang the memories on their port's register tree
 # Each clock pin joins the tree of the nearest register on the memory leg,
@@ -321,6 +346,104 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
+
+proc pin_arrival {pin corner} {
+  with_output_to_variable text {
+    report_arrival -scene $corner -digits 3 $pin
+  }
+  if {![regexp {\(core_clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+    error "cts: no core_clk arrival at $pin"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# Group the registers that set the mean
+# The mean is sign-off's: the top's own rising-edge core_clk registers,
+# without memories, partitions and clock gates. The tapped trees move it,
+# and the others are measured once after each padding.
+set mean_pins [dict create other {} input0 {} input1 {} band0 {} band1 {}]
+foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
+  set cell [$pin instance]
+  if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} {
+    continue
+  }
+  set name [get_full_name $cell]
+  set group other
+  if {[regexp {^u_port([01])\.} $name -> port]} {
+    if {[input_register $name $port]} {
+      set group input$port
+    } elseif {[string match u_port$port.u_deskew.band_data* $name]} {
+      set group band$port
+    }
+  }
+  dict lappend mean_pins $group [get_full_name $pin]
+}
+
+proc measure_others {} {
+  foreach corner {SS FF} {
+    dict set ::other_total $corner [tcl::mathop::+ {*}[lmap pin [dict get $::mean_pins other] {pin_arrival $pin $corner}]]
+  }
+}
+
+# Mean arrival of the top's registers, and each tapped group's earliest,
+# average and latest, in ps
+proc group_spread {corner} {
+  set total [dict get $::other_total $corner]
+  set count [llength [dict get $::mean_pins other]]
+  set spread [dict create]
+  foreach group {input0 input1 band0 band1} {
+    set arrivals [lmap pin [dict get $::mean_pins $group] {pin_arrival $pin $corner}]
+    set sum [tcl::mathop::+ {*}$arrivals]
+    set total [expr {$total + $sum}]
+    incr count [llength $arrivals]
+    dict set spread $group [list [tcl::mathfunc::min {*}$arrivals] [expr {$sum / [llength $arrivals]}] \
+      [tcl::mathfunc::max {*}$arrivals]]
+  }
+  return [list [expr {$total / $count}] $spread]
+}
+
+# How far a tapped group stands ahead of its window, in ps
+# The cb inputs' 0 ns minimum budget counts from the reference register's
+# early arrival, about 23 ps before the mean at FF, so every input bit
+# missed hold at FF. Tree delays grow about 1.6 times from FF to SS, and an
+# advance that covered the FF deficit would put the input registers beyond
+# the port register limit of 35.45 ps at SS and take as much from their
+# setup there. Their earliest is therefore kept within 30 ps of the mean at
+# SS and FF, and hold repair keeps cells only on the bits still short. The
+# write registers are no port registers, and their average is held 15 ps
+# ahead of the mean at FF, where the partitions' outputs missed hold.
+set input_limit 30.0
+set band_advance 15.0
+set tap_corner [dict create input SS band FF]
+proc tap_shortfall {port name corner} {
+  lassign [group_spread $corner] mean spread
+  lassign [dict get $spread $name$port] earliest average
+  if {$name eq "input"} {
+    return [expr {$mean - $::input_limit - $earliest}]
+  }
+  return [expr {$mean - $::band_advance - $average}]
+}
+
+# Choose the taps
+# Each tree takes the latest stage of its memory leg from which it still
+# arrives ahead of its window, so that padding can bring it back.
+measure_others
+foreach port {0 1} {
+  foreach name {input band} {
+    set input [[$block findInst [lindex [dict get $legs port${port}_$name buffers] 0]] findITerm A]
+    set corner [dict get $tap_corner $name]
+    foreach stage [lreverse [dict get $legs port${port}_sram buffers]] {
+      $input disconnect
+      $input connect [[[$block findInst $stage] findITerm Y] getNet]
+      estimate_parasitics -placement
+      set short [tap_shortfall $port $name $corner]
+      if {$short >= 0} {
+        break
+      }
+    }
+    puts [format "cts: port%d_%s taps %s, %.1f ps ahead of its window at %s" $port $name $stage $short $corner]
+  }
+}
 
 # Hang each memory's clock higher up its tree
 # The memories hold every input 50 ps past their clock. Hung in front of
@@ -380,19 +503,9 @@ dict for {memory buffers} $sram_buffers {
     $memory [$net getName] $steps $hold $start_hold $setup]
 }
 
-# Mean clock arrival at a pin and at a leg's sinks, in ps
+# Mean clock arrival at a leg's sinks, in ps
 # A lane's partition adds its own tree, and a sample of at most 200 sinks
 # stands for a long leg.
-proc pin_arrival {pin corner} {
-  with_output_to_variable text {
-    report_arrival -scene $corner -digits 3 $pin
-  }
-  if {![regexp {\(core_clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
-    error "cts: no core_clk arrival at $pin"
-  }
-  return [expr {($early + $late) / 2.0}]
-}
-
 proc leg_arrival {name corner} {
   set sinks [dict get $::legs $name sinks]
   set step [expr {max(1, [llength $sinks] / 200)}]
@@ -447,7 +560,7 @@ proc pad_leg {name targets} {
 }
 
 set targets [dict create]
-set matched [lsearch -all -inline -not [dict keys $legs] port*_input]
+set matched [lsearch -all -inline -not -regexp [dict keys $legs] {^port[01]_(input|band)$}]
 foreach corner {SS FF} {
   set arrivals [lmap name $matched {leg_arrival $name $corner}]
   dict set targets $corner [tcl::mathfunc::max {*}$arrivals]
@@ -458,80 +571,34 @@ foreach name $matched {
   puts [format "cts: leg %s within %.1f ps of the latest" $name [pad_leg $name $targets]]
 }
 
-# Clock the cb input registers early
-# Their 0 ns minimum budget counts from the reference register's early
-# arrival, about 23 ps before the mean at FF, so every input bit missed hold
-# at FF. Tree delays grow about 1.6 times from FF to SS: an advance that
-# covered the FF deficit would put the registers more than the port register
-# limit of 35.45 ps ahead of the mean at SS, and take as much from their
-# setup there. Their leg is therefore padded at SS to the earliest arrival
-# that keeps each of them within 30 ps of the mean, and hold repair keeps
-# cells only on the bits still short at FF. The mean is sign-off's: the
-# top's own rising-edge core_clk registers, without memories, partitions and
-# clock gates.
-set input_limit 30.0
-estimate_parasitics -placement
-set mean_pins [dict create other {} 0 {} 1 {}]
-foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
-  set cell [$pin instance]
-  if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} {
-    continue
-  }
-  set name [get_full_name $cell]
-  set group other
-  if {[regexp {^u_port([01])\.} $name -> port] && [input_register $name $port]} {
-    set group $port
-  }
-  dict lappend mean_pins $group [get_full_name $pin]
-}
-set other_total [dict create]
-foreach corner {SS FF} {
-  dict set other_total $corner [tcl::mathop::+ {*}[lmap pin [dict get $mean_pins other] {pin_arrival $pin $corner}]]
-}
-
-# Mean arrival of the top's registers, and each port's earliest and latest
-# input register, in ps
-proc input_spread {corner} {
-  set total [dict get $::other_total $corner]
-  set count [llength [dict get $::mean_pins other]]
-  set spread [dict create]
-  foreach port {0 1} {
-    set arrivals [lmap pin [dict get $::mean_pins $port] {pin_arrival $pin $corner}]
-    set total [expr {$total + [tcl::mathop::+ {*}$arrivals]}]
-    incr count [llength $arrivals]
-    dict set spread $port [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
-  }
-  return [list [expr {$total / $count}] $spread]
-}
-
-# Pad the input legs
+# Pad the taps
 # RVT pads slow down about 2.3 times from FF to SS, against 1.6 for the
-# tree, so they take the advance off at SS faster than at FF, and they go
-# in while the registers stand more than one of them ahead of the window.
-# SLVT pads, which scale about 1.5 times, close the rest in smaller steps.
-set input_coarse_pad BUFx2_ASAP7_75t_R
-set input_fine_pad BUFx2_ASAP7_75t_SL
-proc input_shortfall {port corner} {
-  lassign [input_spread $corner] mean spread
-  return [expr {$mean - $::input_limit - [lindex [dict get $spread $port] 0]}]
-}
-
-# Each pad also moves the mean, so both ports take a pad a round until
-# neither needs one.
-set steps [dict create 0 30.0 1 30.0]
+# tree, so they take an advance off at SS faster than at FF. They go in
+# while a tree stands more than one of them ahead of its window, and SLVT
+# pads, which scale about 1.5 times, close the rest in smaller steps. Each
+# pad also moves the mean, so every tap takes a pad a round until none
+# needs one.
+measure_others
+set coarse_pad BUFx2_ASAP7_75t_R
+set fine_pad BUFx2_ASAP7_75t_SL
+set steps [dict create]
 for {set round 0} {$round < $pad_limit} {incr round} {
   set padded 0
   foreach port {0 1} {
-    set short [input_shortfall $port SS]
-    if {$short > [dict get $steps $port]} {
-      add_pad port${port}_input $input_coarse_pad
-      estimate_parasitics -placement
-      dict set steps $port [expr {$short - [input_shortfall $port SS]}]
-      set padded 1
-    } elseif {$short > 0 || [input_shortfall $port FF] > 0} {
-      add_pad port${port}_input $input_fine_pad
-      estimate_parasitics -placement
-      set padded 1
+    foreach name {input band} {
+      set corner [dict get $tap_corner $name]
+      set short [tap_shortfall $port $name $corner]
+      set step [expr {[dict exists $steps $port$name] ? [dict get $steps $port$name] : 25.0}]
+      if {$short > $step} {
+        add_pad port${port}_$name $coarse_pad
+        estimate_parasitics -placement
+        dict set steps $port$name [expr {$short - [tap_shortfall $port $name $corner]}]
+        set padded 1
+      } elseif {$short > 0 || [tap_shortfall $port $name FF] > 0} {
+        add_pad port${port}_$name $fine_pad
+        estimate_parasitics -placement
+        set padded 1
+      }
     }
   }
   if {!$padded} {
@@ -546,7 +613,7 @@ for {set round 0} {$round < $pad_limit} {incr round} {
 # left to hold repair.
 set input_margin 5.0
 proc fanout_hold {port} {
-  set cells [get_cells -of_objects [get_pins [dict get $::mean_pins $port]]]
+  set cells [get_cells -of_objects [get_pins [dict get $::mean_pins input$port]]]
   set worst 1e6
   set hops 0
   foreach path [find_timing_paths -path_delay min -scenes FF -from $cells -slack_max $::input_margin \
@@ -563,14 +630,39 @@ proc fanout_hold {port} {
 foreach port {0 1} {
   while {[llength [dict get $legs port${port}_input pads]] < $pad_limit} {
     lassign [fanout_hold $port] worst hops
-    lassign [input_spread SS] mean spread
-    if {$worst >= $input_margin || [lindex [dict get $spread $port] 1] >= $mean} {
+    if {$worst >= $input_margin || [tap_shortfall $port input SS] < -$input_limit} {
       break
     }
     puts [format "cts: port %d input fan-out hold %.1f ps at FF, one pad more" $port $worst]
-    add_pad port${port}_input $input_fine_pad
+    add_pad port${port}_input $fine_pad
     estimate_parasitics -placement
   }
+}
+
+# Keep setup into the write registers
+# The write registers' early clock gives hold time on the paths from the
+# partitions' outputs, which took hold cells at FF, and takes as much setup.
+# While a write register misses the margin at SS, a pad goes in front of
+# its tap.
+set band_margin 20.0
+proc band_slack {port side scene} {
+  set data [get_pins -of_objects [get_cells u_port$port.u_deskew.band_data*] -filter "lib_pin_name == D"]
+  set worst 1e6
+  foreach path [find_timing_paths -path_delay $side -scenes $scene -to $data -group_path_count 1] {
+    set worst [expr {min($worst, [$path slack] * 1e12)}]
+  }
+  return $worst
+}
+
+foreach port {0 1} {
+  while {[band_slack $port max SS] < $band_margin && [llength [dict get $legs port${port}_band pads]] < $pad_limit} {
+    add_pad port${port}_band $fine_pad
+    estimate_parasitics -placement
+  }
+  lassign [group_spread FF] mean spread
+  puts [format "cts: port %d write registers %.1f ps from the mean at FF, %d pads, setup %.1f ps at SS, hold %.1f ps at FF" \
+    $port [expr {[lindex [dict get $spread band$port] 1] - $mean}] \
+    [llength [dict get $legs port${port}_band pads]] [band_slack $port max SS] [band_slack $port min FF]]
 }
 
 # Report the input registers' clock
@@ -583,12 +675,12 @@ puts $inputs_report [format "%-5s %5s %-20s %-20s %12s %14s %12s %12s" port pads
 foreach port {0 1} {
   set columns {}
   foreach corner {SS FF} {
-    lassign [input_spread $corner] mean spread
-    lassign [dict get $spread $port] earliest latest
+    lassign [group_spread $corner] mean spread
+    lassign [dict get $spread input$port] earliest average latest
     lappend columns [format "%.1f to %.1f" [expr {$earliest - $mean}] [expr {$latest - $mean}]]
   }
   lassign [fanout_hold $port] worst hops
-  set data [get_pins -of_objects [get_cells -of_objects [get_pins [dict get $mean_pins $port]]] -filter "lib_pin_name == D"]
+  set data [get_pins -of_objects [get_cells -of_objects [get_pins [dict get $mean_pins input$port]]] -filter "lib_pin_name == D"]
   set short 0
   foreach path [find_timing_paths -path_delay min -scenes FF -to $data -slack_max 0 -group_path_count 10000 \
                   -endpoint_path_count 1] {

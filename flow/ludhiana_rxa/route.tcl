@@ -98,6 +98,8 @@ proc leg_cells {leg kind} {
   return $cells
 }
 
+# A memory leg's registers leave out the input and write register trees
+# tapped off its end, which are clocked early on purpose.
 proc leg_registers {leg} {
   set last ""
   foreach inst [leg_cells $leg stage] {
@@ -117,6 +119,9 @@ proc leg_registers {leg} {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       if {[string match BUF* $master] && [[$iterm getMTerm] getName] eq "A"} {
+        if {[regexp {^port[01]_(input|band)_} [$inst getName]]} {
+          continue
+        }
         lappend nets [[$inst findITerm Y] getNet]
       } elseif {[string match *DF* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
         lappend registers "[$inst getName]/CLK"
