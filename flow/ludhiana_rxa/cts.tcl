@@ -288,10 +288,8 @@ clock_tree_synthesis -clk_nets $tree_nets -root_buf $trunk_cell \
   -max_skew 30 -sink_clustering_size 32 -sink_clustering_max_diameter 30
 
 # Tap the input and write register trees off their memory leg
-# Their trees are smaller than the memory leg's, so they arrive about 25 ps
-# early at SS. The reference register of the port budgets mostly stands on
-# a memory leg, and the inputs then share its clock path up to the leg's
-# end, whose early and late arrivals cancel in their hold checks.
+# Each tap starts at the leg's end and moves up the leg below, once the
+# tree can be timed.
 foreach port {0 1} {
   foreach name {input band} {
     set input [[$block findInst [lindex [dict get $legs port${port}_$name buffers] 0]] findITerm A]
