@@ -353,6 +353,17 @@ Areas are standard-cell area, without the SRAMs and partitions.
      - 0 (router); DRC deck clean
      - 2,416 (rxa_lane), 4,142 (ludhiana_rxa_eco)
      - release.rst
+   * - H4
+     - ludhiana_rxa
+     - routed from rtl/; sign-off timing only
+     - 929 hold cells, against 1,676 with 1.4's flow
+     - +20.5 (sign-off)
+     - 0
+     - +5.4
+     - 0
+     - 0 (router)
+     - not measured
+     - top_hold_cells.rst
 
 Test runs that decided something are recorded beside these: ``mutants.rst``
 (M1), ``handoff_reference.rst`` (HC1, the hand-off constraints on the S2

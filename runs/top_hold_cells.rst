@@ -1,4 +1,4 @@
-H1 to H3: hold cells at the top
+H1 to H4: hold cells at the top
 ===============================
 
 The routed top of release 1.0 (run S1) held 7,891 hold-repair cells
@@ -218,3 +218,215 @@ its models of the memories and partitions (194.3 mW in both runs).
      -
      -
      - 1.902% / 1.70% (S2)
+
+H4: cb inputs and memory write data at their cause
+--------------------------------------------------
+
+Counting
+~~~~~~~~
+
+``make hold-cells`` counts the hold cells of a routed top by the class of
+the ends that they feed (``scripts/hold_cells.py``). Hold cells are those
+that the place-and-route tool's hold repair names ``hold<n>`` and those of
+the ECO's hold stage (``eco_hold_<n>``). Each is traced forward through
+buffers and other hold cells to the first other cell, and a cell whose ends
+fall in more than one class counts in the rest. ``HOLD_DEF`` names another
+layout, and ``HOLD_ECO_CELLS`` the cell lists of its ECO. ``make
+hold-cells-selftest`` gives the classes of a small case in ``tests/cases``
+and fails on a missing layout and on a hold cell that is no buffer.
+
+On 1.2's routed top the count gives H3's figures class for class (1,490).
+On 1.4's changed top it gives 1,533, not the 1,501 of the plan. The ECO's
+placement stage repairs hold on its new nets with the flow's own repair,
+whose 32 cells (``hold20311`` to ``hold20342``) carry the flow's names and
+feed the new registers. With the ECO's cell list they count as the ECO's,
+which then holds 43 cells: 11 of the hold stage and 32 of the placement.
+
+Cause
+~~~~~
+
+The baseline is the top built from ``rtl/`` with 1.4's flow and no change
+to hold: 1,676 hold cells, 756 of them on the ``cb`` inputs and 483 on the
+memory write data.
+
+The ``cb`` inputs' 0 ns minimum budget counts from the reference register's
+early arrival, while the input register captures at its late arrival, after
+the 8 ps hold uncertainty and its hold time. Only an input buffer lies
+between pin and register, so every bit missed hold at FF. On H4's layout,
+whose input registers stood 13 to 17 ps ahead of the mean at FF at the tree
+stage, sign-off still reads this gap on ``u_port0.input_data[130]``:
+
+.. code-block:: text
+
+     221.5  u_port0.transcode_data[2]/CLK, reference register, early at FF
+     247.8  u_port0.input_data[130]/CLK, late at FF
+     260.1  required, with 8.0 ps uncertainty and 4.2 ps hold time
+     267.7  arrival through three repeaters (+7.6 ps)
+
+Port 0's input paths set the setup at SS: placement had left 30 of port 0's
+input registers up to 200 um east of their pins, beside the transcode logic,
+behind chains of up to eight repeaters.
+
+A memory holds its inputs 50 ps past its clock. Its clock buffer hung in
+front of the nearest register's leaf, and the memory was clocked about
+12 ps after its write registers (``band_data``) at FF (441 against 416 ps
+at SS, 285 against 274 ps at FF), so that each write data bit needed a hold
+cell.
+
+Fix
+~~~
+
+The tree stage (``flow/ludhiana_rxa/cts.tcl``) now does the following:
+
+* It moves each ``cb`` input register that stands more than 40 um from the
+  buffer at its pin beside that buffer, and removes the repeaters between
+  them (30 registers, 125 repeaters).
+* It gives the input registers and the write registers of each port a tree
+  of their own behind one tap buffer. The tap takes the latest stage of the
+  memory leg from which its tree still arrives ahead of its window, and
+  pads then bring the tree into the window. The input registers must stay
+  within 30 ps of the mean at SS and FF, 5.45 ps inside the port register
+  limit. The write registers, which are not port registers, are brought to
+  within 15 ps ahead of the mean at FF. RVT pads slow down about 2.3 times from FF to SS
+  and SLVT pads about 1.5 times, so RVT pads take most of an advance off and
+  SLVT pads close the rest.
+* Before the input taps are kept, their fan-out is timed for hold at FF,
+  and a pad more would go in while a functional path from them missed the
+  5 ps margin. None did. Seven scan hops to other registers missed it and
+  are left to hold repair.
+* Each memory's two clock buffers climb the memory leg's tree from the
+  net in front of the nearest register's leaf, one net at a time up to the
+  leg's end, until every input of the memory holds at FF with 15 ps, unless
+  setup at SS would fall under 50 ps.
+
+The routing stage leaves the tapped trees out of the leg matching and adds
+SLVT pads to an input tap whose earliest register stands more than 30 ps
+ahead of the mean on the global routes (none was needed).
+
+.. code-block:: text
+
+   cts: 30 cb input registers moved to their pins, 125 repeaters removed
+   cts: port0_input taps port0_sram_stage3_14490, 0.4 ps ahead of its window at SS
+   cts: port1_input taps port1_sram_stage4_14499, 6.4 ps ahead of its window at SS
+   cts: u_port0.u_deskew.u_sram3.u_mem clocked from port0_sram_stage4_14291, 3 nets up, hold at FF 29.2 ps (was -52.3), setup at SS 105.4 ps
+   cts: u_port0.u_deskew.u_sram0.u_mem clocked from clknet_0_port0_sram_stage4_14291, 2 nets up, hold at FF -24.2 ps (was -62.4), setup at SS 97.9 ps
+   cts: port 0 write registers -10.1 ps from the mean at FF, 2 pads, setup 266.8 ps at SS, hold 9.8 ps at FF
+   route: leg port0_input, earliest of 259 registers 14.8 ps ahead of the mean at SS and 13.8 at FF, +0 pads
+   route: leg port1_input, earliest of 259 registers 8.8 ps ahead of the mean at SS and 12.3 at FF, +0 pads
+
+Results
+~~~~~~~
+
+Both layouts were built with ``make top top-cts top-route top-eco``, and
+each count comes from ``make hold-cells`` on the routed top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold cells by the ends they feed
+     - 1.4
+     - Baseline
+     - H4
+   * - ``u_port<p>.input_data`` (from ``cb<p>``)
+     - 612
+     - 756
+     - 485
+   * - memory write data (``u_sram*.u_mem/wdata_in``)
+     - 474
+     - 483
+     - 22
+   * - ``u_port<p>.u_deskew.band_data``
+     - 84
+     - 80
+     - 9
+   * - ``u_port<p>.transit_data``
+     - 107
+     - 146
+     - 159
+   * - output ports ``mac*``, ``cw*``, ``scan_out``, ``ring_out*``
+     - 40
+     - 35
+     - 32
+   * - ``u_port<p>.mac_data``
+     - 33
+     - 17
+     - 16
+   * - the ECO's
+     - 43
+     - 0
+     - 0
+   * - the rest
+     - 140
+     - 159
+     - 206
+   * - all
+     - 1,533
+     - 1,676
+     - 929
+
+Sign-off figures come from ``signoff run signoff/ludhiana_rxa.toml --only
+timing`` on each routed top, each in its own output folder. Both passed
+every item of parasitics, electrical, slack, corners, clocks, constrained,
+exceptions and sdc.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Baseline
+     - H4
+   * - Sign-off setup at SS, worst (ps)
+     - +10.5
+     - +20.5
+   * - Sign-off setup at SS into the ``cb`` input registers, port 0 / 1 (ps)
+     - +77.4 / +99.7
+     - +96.8 / +85.8
+   * - Sign-off hold at FF, both modes (ps)
+     - +1.4
+     - +5.4
+   * - Port registers against the mean, SS / TT / FF (ps, limit 35.45)
+     - 35.0 / 18.7 / 17.0
+     - 25.7 / 14.5 / 14.6
+   * - Flow setup at SS after the ECO stage (ps)
+     - +11.2
+     - +20.1
+   * - Flow hold at FF, functional / shift (ps)
+     - +5.7 / -1.9
+     - +5.2 / +2.0
+
+The goal of at most 1,000 hold cells is met, and so are the ``cb`` and
+write data classes. Two classes stay above their 1.4 counts:
+
+* ``transit_data`` (159 against 107, and 146 in the baseline): the transit
+  registers take the east leg and their ``transcode_data`` registers the
+  memory leg. On the global routes port 0's east leg stood 14.1 ps before
+  the mean at SS and 21.0 ps after it at FF, its memory leg 6.5 and 6.8 ps
+  after it, so the east leg captures 14 ps late at FF. The east leg is
+  mostly wire, which does not scale between the corners, and RVT pads cannot
+  match it at both. In the baseline the east leg stood 25.1 ps before the
+  mean at SS and 12.7 ps after it at FF, the memory leg 2.8 ps before and
+  2.2 ps after.
+* The rest (206 against 140, and 159 in the baseline): 155 of them feed scan
+  inputs, against 81 in the baseline. The chains are stitched by location,
+  so a register of an early tree often shifts into one of the memory leg,
+  whose hold the shift mode times.
+
+The advance of the input registers came out smaller than the window allows
+(10 to 17 ps at SS and FF), because the taps are chosen before the other
+legs are padded, and padding can only take an advance off. 410 of the 518
+input bits were still short at FF before hold repair. The memory
+``u_port0.u_deskew.u_sram0`` could not climb to its leg's end without setup
+at SS under 50 ps and kept -24.2 ps of hold at FF, which its 22 write data
+cells mend.
+
+Two other forms were built through routing first. Input registers on a
+leg of their own from the regional gate gave 1,021 hold cells: the two
+extra double-width legs in the band moved port 0's east leg 17 ps later at
+FF on the global routes, and ``transit_data`` took 184. A tap on the leg's
+end alone, with the write registers on the memory leg, gave 1,040, of them
+203 on ``band_data``. The flow's text was changed after H4's run only in
+two variable names and comments.
+
+Not run: the whole sign-off of the top, ``make clock-figures`` and flat
+timing (both need the hand-off), the equivalence proof of the routed top,
+and a rerun from a clean build folder.
