@@ -134,10 +134,72 @@ foreach {gate inst} $gates {
   build_leg lane$lane [list $pin] [inst_x $gate.u_icg] [lindex [centre $pin] 0]
 }
 
+proc input_register {name port} {
+  foreach pattern $::top_input_registers {
+    if {[string match u_port$port.$pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Place the cb input registers by their pins
+# Placement left about 30 of port 0's up to 200 um east of their pins, at
+# the transcode logic, and that wire took the setup that their early clock
+# below needs. Each register farther than the reach from the buffer at its
+# pin moves beside that buffer, and the repeaters between them come out.
+# The long wire then lies behind the register, on paths to which the early
+# clock gives time.
+set input_reach 40.0
+set input_moved 0
+set input_repeaters {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^u_port([01])\.} $name -> port] || ![input_register $name $port]} {
+    continue
+  }
+  set data [$inst findITerm D]
+  if {$data eq "NULL"} {
+    continue
+  }
+  set net [$data getNet]
+  set chain {}
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [llength [$net getITerms]] != 2
+        || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set chain {}
+      break
+    }
+    lappend chain [$driver getInst]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  if {[llength $chain] == 0} {
+    continue
+  }
+  set anchor [lindex $chain end]
+  lassign [centre [$anchor findITerm Y]] anchor_x anchor_y
+  lassign [centre $data] data_x data_y
+  if {abs($anchor_x - $data_x) + abs($anchor_y - $data_y) <= $input_reach} {
+    continue
+  }
+  lappend input_repeaters {*}[lmap buffer [lrange $chain 0 end-1] {$buffer getName}]
+  lassign [$anchor getLocation] x y
+  $inst setLocation $x $y
+  incr input_moved
+}
+if {[llength $input_repeaters] > 0} {
+  remove_buffers $input_repeaters
+}
+puts "cts: $input_moved cb input registers moved to their pins, [llength $input_repeaters] repeaters removed"
+
 # Build the port legs
 # Each port has a leg to its memories and one to its registers at the east
-# edge, and each register takes the nearer one. The memories' clock pins
-# come off the net for now and join the register tree once it is built.
+# edge, and each register takes the nearer one. The cb input registers and
+# the memories' write registers each get a tree of their own behind one tap
+# buffer, which later moves onto the end of the memory leg, so that they
+# are clocked early (below). The memories' clock pins come off the net for
+# now and join the register tree once it is built.
 set east_x [expr {$die_width - $top_core_margin_x - $top_guide_width / 2}]
 set sram_pins {}
 foreach port {0 1} {
@@ -145,6 +207,8 @@ foreach port {0 1} {
   set sram_x [expr {(4 * $port + 2) * $slot}]
   set near {}
   set far {}
+  set inputs {}
+  set bands {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
@@ -152,6 +216,14 @@ foreach port {0 1} {
     if {[[[$iterm getInst] getMaster] isBlock]} {
       dict lappend sram_pins $port $iterm
       $iterm disconnect
+      continue
+    }
+    if {[input_register [[$iterm getInst] getName] $port]} {
+      lappend inputs $iterm
+      continue
+    }
+    if {[string match u_port$port.u_deskew.band_data* [[$iterm getInst] getName]]} {
+      lappend bands $iterm
       continue
     }
     set x [lindex [centre $iterm] 0]
@@ -164,6 +236,13 @@ foreach port {0 1} {
   set gate_x [inst_x u_cg_port$port.u_icg]
   build_leg port${port}_sram $near $gate_x $sram_x
   build_leg port${port}_east $far $gate_x $east_x
+  foreach {name sinks} [list input $inputs band $bands] {
+    set tap_x [expr {[tcl::mathop::+ {*}[lmap iterm $sinks {lindex [centre $iterm] 0}]] / [llength $sinks]}]
+    set tap [insert_buffer -load_pins [lmap iterm $sinks {pin_name $iterm}] -buffer_cell $trunk_cell \
+      -location [list $tap_x $trunk_y] -buffer_name port${port}_${name}_stage_ -net_name port${port}_${name}_stage_]
+    dict set legs port${port}_$name [dict create buffers [list [get_full_name $tap]] pads {} sinks $sinks]
+    puts [format "cts: leg port%d_%s, a tap at %.1f um for %d registers" $port $name $tap_x [llength $sinks]]
+  }
 }
 
 # Legalize the trunk
@@ -200,13 +279,24 @@ puts "cts: [llength [lsort -unique $trunk_nets]] trunk nets at double width and 
 # ring_clk gets its own. The lane legs end at their partitions' pins.
 set_wire_rc -clock -layer $clock_wires
 set tree_nets [list ring_clk]
-foreach name {free port0_sram port0_east port1_sram port1_east} {
+foreach name {free port0_sram port0_east port0_input port0_band port1_sram port1_east port1_input port1_band} {
   lappend tree_nets [[leg_end $name] getName]
 }
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets $tree_nets -root_buf $trunk_cell \
   -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
   -max_skew 30 -sink_clustering_size 32 -sink_clustering_max_diameter 30
+
+# Tap the input and write register trees off their memory leg
+# Each tap starts at the leg's end and moves up the leg below, once the
+# tree can be timed.
+foreach port {0 1} {
+  foreach name {input band} {
+    set input [[$block findInst [lindex [dict get $legs port${port}_$name buffers] 0]] findITerm A]
+    $input disconnect
+    $input connect [leg_end port${port}_sram]
+  }
+}
 
 # Hang the memories on their port's register tree
 # Each clock pin joins the tree of the nearest register on the memory leg,
@@ -219,6 +309,7 @@ clock_tree_synthesis -clk_nets $tree_nets -root_buf $trunk_cell \
 # with the memory's 50 ps of hold time cost two hold cells a data bit
 # (run H2).
 set sram_clock_buffers {}
+set sram_buffers [dict create]
 dict for {port pins} $sram_pins {
   set registers [dict get $legs port${port}_sram sinks]
   foreach pin $pins {
@@ -241,6 +332,7 @@ dict for {port pins} $sram_pins {
     set buffer [insert_buffer -load_pins [list [pin_name $pin]] -buffer_cell BUFx4f_ASAP7_75t_SL \
       -location [list $pin_x $pin_y] -buffer_name sram_clock_ -net_name sram_clock_]
     lappend sram_clock_buffers [get_full_name $buffer]
+    dict lappend sram_buffers [[$pin getInst] getName] [get_full_name $buffer]
     puts [format "cts: %s on %s through %s, %.1f um from %s" [pin_name $pin] [$branch getName] \
       [get_full_name $buffer] $best [pin_name $nearest]]
   }
@@ -253,6 +345,162 @@ set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
 
+proc pin_arrival {pin corner} {
+  with_output_to_variable text {
+    report_arrival -scene $corner -digits 3 $pin
+  }
+  if {![regexp {\(core_clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+    error "cts: no core_clk arrival at $pin"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# Group the registers that set the mean
+# The mean is sign-off's: the top's own rising-edge core_clk registers,
+# without memories, partitions and clock gates. The tapped trees move it,
+# and the others are measured once after each padding.
+set mean_pins [dict create other {} input0 {} input1 {} band0 {} band1 {}]
+foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
+  set cell [$pin instance]
+  if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} {
+    continue
+  }
+  set name [get_full_name $cell]
+  set group other
+  if {[regexp {^u_port([01])\.} $name -> port]} {
+    if {[input_register $name $port]} {
+      set group input$port
+    } elseif {[string match u_port$port.u_deskew.band_data* $name]} {
+      set group band$port
+    }
+  }
+  dict lappend mean_pins $group [get_full_name $pin]
+}
+
+proc measure_others {} {
+  foreach corner {SS FF} {
+    dict set ::other_total $corner [tcl::mathop::+ {*}[lmap pin [dict get $::mean_pins other] {pin_arrival $pin $corner}]]
+  }
+}
+
+# Mean arrival of the top's registers, and each tapped group's earliest,
+# average and latest, in ps
+proc group_spread {corner} {
+  set total [dict get $::other_total $corner]
+  set count [llength [dict get $::mean_pins other]]
+  set spread [dict create]
+  foreach group {input0 input1 band0 band1} {
+    set arrivals [lmap pin [dict get $::mean_pins $group] {pin_arrival $pin $corner}]
+    set sum [tcl::mathop::+ {*}$arrivals]
+    set total [expr {$total + $sum}]
+    incr count [llength $arrivals]
+    dict set spread $group [list [tcl::mathfunc::min {*}$arrivals] [expr {$sum / [llength $arrivals]}] \
+      [tcl::mathfunc::max {*}$arrivals]]
+  }
+  return [list [expr {$total / $count}] $spread]
+}
+
+# How far a tapped group stands ahead of its window, in ps
+# The cb inputs' 0 ns minimum budget counts from the reference register's
+# early arrival, about 23 ps before the mean at FF, so every input bit
+# missed hold at FF. Tree delays grow about 1.6 times from FF to SS, and an
+# advance that covered the FF deficit would put the input registers beyond
+# the port register limit of 35.45 ps at SS and take as much from their
+# setup there. Their earliest is therefore kept within 30 ps of the mean at
+# SS and FF, and hold repair keeps cells only on the bits still short. The
+# write registers are no port registers, and their average is held 15 ps
+# ahead of the mean at FF, where the partitions' outputs missed hold.
+set input_limit 30.0
+set band_advance 15.0
+set tap_corner [dict create input SS band FF]
+proc tap_shortfall {port name corner} {
+  lassign [group_spread $corner] mean spread
+  lassign [dict get $spread $name$port] earliest average
+  if {$name eq "input"} {
+    return [expr {$mean - $::input_limit - $earliest}]
+  }
+  return [expr {$mean - $::band_advance - $average}]
+}
+
+# Choose the taps
+# Each tree takes the latest stage of its memory leg from which it still
+# arrives ahead of its window, so that padding can bring it back.
+measure_others
+foreach port {0 1} {
+  foreach name {input band} {
+    set input [[$block findInst [lindex [dict get $legs port${port}_$name buffers] 0]] findITerm A]
+    set corner [dict get $tap_corner $name]
+    foreach stage [lreverse [dict get $legs port${port}_sram buffers]] {
+      $input disconnect
+      $input connect [[[$block findInst $stage] findITerm Y] getNet]
+      estimate_parasitics -placement
+      set short [tap_shortfall $port $name $corner]
+      if {$short >= 0} {
+        break
+      }
+    }
+    puts [format "cts: port%d_%s taps %s, %.1f ps ahead of its window at %s" $port $name $stage $short $corner]
+  }
+}
+
+# Hang each memory's clock higher up its tree
+# The memories hold every input 50 ps past their clock. Hung in front of
+# the nearest register's leaf, they were clocked about 12 ps after their
+# write registers at FF and took 474 hold cells on the write data (run H3).
+# Each memory's two clock buffers climb the register tree from there, one
+# net at a time up to the leg's end, until every input of the memory meets
+# hold at FF with the margin, which leaves room for routing. A step that
+# leaves setup at SS under its margin is taken back. The legs are padded
+# after this, because the buffers load the nets that they climb to.
+set sram_hold_margin 15.0
+set sram_setup_margin 50.0
+proc sram_slack {memory} {
+  set pins [get_pins -of_objects [get_cells $memory] -filter "direction == input"]
+  set hold 1e6
+  foreach path [find_timing_paths -path_delay min -scenes FF -to $pins -group_path_count 1] {
+    set hold [expr {min($hold, [$path slack] * 1e12)}]
+  }
+  set setup 1e6
+  foreach path [find_timing_paths -path_delay max -scenes SS -to $pins -group_path_count 1] {
+    set setup [expr {min($setup, [$path slack] * 1e12)}]
+  }
+  return [list $hold $setup]
+}
+
+proc hang_sram_buffers {buffers net} {
+  foreach buffer $buffers {
+    set input [[$::block findInst $buffer] findITerm A]
+    $input disconnect
+    $input connect $net
+  }
+  estimate_parasitics -placement
+}
+
+dict for {memory buffers} $sram_buffers {
+  lassign [sram_slack $memory] hold setup
+  set start_hold $hold
+  set steps 0
+  while {$hold < $sram_hold_margin} {
+    set net [[[$block findInst [lindex $buffers 0]] findITerm A] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+      break
+    }
+    hang_sram_buffers $buffers [[[$driver getInst] findITerm A] getNet]
+    lassign [sram_slack $memory] next_hold next_setup
+    if {$next_setup < $sram_setup_margin} {
+      hang_sram_buffers $buffers $net
+      break
+    }
+    set hold $next_hold
+    set setup $next_setup
+    incr steps
+  }
+  set net [[[$block findInst [lindex $buffers 0]] findITerm A] getNet]
+  puts [format "cts: %s clocked from %s, %d nets up, hold at FF %.1f ps (was %.1f), setup at SS %.1f ps" \
+    $memory [$net getName] $steps $hold $start_hold $setup]
+}
+
 # Mean clock arrival at a leg's sinks, in ps
 # A lane's partition adds its own tree, and a sample of at most 200 sinks
 # stands for a long leg.
@@ -262,14 +510,7 @@ proc leg_arrival {name corner} {
   set total 0.0
   set count 0
   for {set index 0} {$index < [llength $sinks]} {incr index $step} {
-    set pin [pin_name [lindex $sinks $index]]
-    with_output_to_variable text {
-      report_arrival -scene $corner -digits 3 $pin
-    }
-    if {![regexp {\(core_clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
-      error "cts: no core_clk arrival at $pin"
-    }
-    set total [expr {$total + ($early + $late) / 2.0}]
+    set total [expr {$total + [pin_arrival [pin_name [lindex $sinks $index]] $corner]}]
     incr count
   }
   set arrival [expr {$total / $count}]
@@ -292,14 +533,19 @@ proc leg_error {name targets} {
   return $error
 }
 
+proc add_pad {name cell} {
+  set first [lindex [concat [dict get $::legs $name pads] [dict get $::legs $name buffers]] 0]
+  set pad [get_full_name [insert_buffer -load_pins [list $first/A] -buffer_cell $cell \
+    -location [centre [[$::block findInst $first] findITerm A]] \
+    -buffer_name ${name}_pad_ -net_name ${name}_pad_]]
+  dict set ::legs $name pads [linsert [dict get $::legs $name pads] 0 $pad]
+  return $pad
+}
+
 proc pad_leg {name targets} {
   set error [leg_error $name $targets]
   while {$error > $::match_tolerance && [llength [dict get $::legs $name pads]] < $::pad_limit} {
-    set first [lindex [concat [dict get $::legs $name pads] [dict get $::legs $name buffers]] 0]
-    set pad [get_full_name [insert_buffer -load_pins [list $first/A] -buffer_cell $::pad_cell \
-      -location [centre [[$::block findInst $first] findITerm A]] \
-      -buffer_name ${name}_pad_ -net_name ${name}_pad_]]
-    dict set ::legs $name pads [linsert [dict get $::legs $name pads] 0 $pad]
+    set pad [add_pad $name $::pad_cell]
     set padded [leg_error $name $targets]
     if {$padded >= $error} {
       remove_buffers [list $pad]
@@ -312,18 +558,142 @@ proc pad_leg {name targets} {
 }
 
 set targets [dict create]
+set matched [lsearch -all -inline -not -regexp [dict keys $legs] {^port[01]_(input|band)$}]
 foreach corner {SS FF} {
-  set arrivals {}
-  dict for {name leg} $legs {
-    lappend arrivals [leg_arrival $name $corner]
-  }
+  set arrivals [lmap name $matched {leg_arrival $name $corner}]
   dict set targets $corner [tcl::mathfunc::max {*}$arrivals]
   puts [format "cts: legs arrive from %.1f to %.1f ps at %s before padding" \
     [tcl::mathfunc::min {*}$arrivals] [dict get $targets $corner] $corner]
 }
-dict for {name leg} $legs {
+foreach name $matched {
   puts [format "cts: leg %s within %.1f ps of the latest" $name [pad_leg $name $targets]]
 }
+
+# Pad the taps
+# RVT pads slow down about 2.3 times from FF to SS, against 1.6 for the
+# tree, so they take an advance off at SS faster than at FF. They go in
+# while a tree stands more than one of them ahead of its window, and SLVT
+# pads, which scale about 1.5 times, close the rest in smaller steps. Each
+# pad also moves the mean, so every tap takes a pad a round until none
+# needs one.
+measure_others
+set coarse_pad BUFx2_ASAP7_75t_R
+set fine_pad BUFx2_ASAP7_75t_SL
+set steps [dict create]
+for {set round 0} {$round < $pad_limit} {incr round} {
+  set padded 0
+  foreach port {0 1} {
+    foreach name {input band} {
+      set corner [dict get $tap_corner $name]
+      set short [tap_shortfall $port $name $corner]
+      set step [expr {[dict exists $steps $port$name] ? [dict get $steps $port$name] : 25.0}]
+      if {$short > $step} {
+        add_pad port${port}_$name $coarse_pad
+        estimate_parasitics -placement
+        dict set steps $port$name [expr {$short - [tap_shortfall $port $name $corner]}]
+        set padded 1
+      } elseif {$short > 0 || [tap_shortfall $port $name FF] > 0} {
+        add_pad port${port}_$name $fine_pad
+        estimate_parasitics -placement
+        set padded 1
+      }
+    }
+  }
+  if {!$padded} {
+    break
+  }
+}
+
+# Time the fan-out of the input registers for hold at FF
+# The early clock takes as much from hold on the paths that these registers
+# launch. While a functional one of them misses the tree stage's hold margin
+# at FF, a pad more goes in, up to the mean. Scan hops to other registers are
+# left to hold repair.
+set input_margin 5.0
+proc fanout_hold {port} {
+  set cells [get_cells -of_objects [get_pins [dict get $::mean_pins input$port]]]
+  set worst 1e6
+  set hops 0
+  foreach path [find_timing_paths -path_delay min -scenes FF -from $cells -slack_max $::input_margin \
+                  -group_path_count 10000 -endpoint_path_count 1] {
+    if {[string match */SI [get_full_name [$path endpoint]]]} {
+      incr hops
+      continue
+    }
+    set worst [expr {min($worst, [$path slack] * 1e12)}]
+  }
+  return [list $worst $hops]
+}
+
+foreach port {0 1} {
+  while {[llength [dict get $legs port${port}_input pads]] < $pad_limit} {
+    lassign [fanout_hold $port] worst hops
+    if {$worst >= $input_margin || [tap_shortfall $port input SS] < -$input_limit} {
+      break
+    }
+    puts [format "cts: port %d input fan-out hold %.1f ps at FF, one pad more" $port $worst]
+    add_pad port${port}_input $fine_pad
+    estimate_parasitics -placement
+  }
+}
+
+# Keep setup into the write registers
+# The write registers' early clock gives hold time on the paths from the
+# partitions' outputs, which took hold cells at FF, and takes as much setup.
+# While a write register misses the margin at SS, a pad goes in front of
+# its tap.
+set band_margin 20.0
+proc band_slack {port side scene} {
+  set data [get_pins -of_objects [get_cells u_port$port.u_deskew.band_data*] -filter "lib_pin_name == D"]
+  set worst 1e6
+  foreach path [find_timing_paths -path_delay $side -scenes $scene -to $data -group_path_count 1] {
+    set worst [expr {min($worst, [$path slack] * 1e12)}]
+  }
+  return $worst
+}
+
+foreach port {0 1} {
+  while {[band_slack $port max SS] < $band_margin && [llength [dict get $legs port${port}_band pads]] < $pad_limit} {
+    add_pad port${port}_band $fine_pad
+    estimate_parasitics -placement
+  }
+  lassign [group_spread FF] mean spread
+  puts [format "cts: port %d write registers %.1f ps from the mean at FF, %d pads, setup %.1f ps at SS, hold %.1f ps at FF" \
+    $port [expr {[lindex [dict get $spread band$port] 1] - $mean}] \
+    [llength [dict get $legs port${port}_band pads]] [band_slack $port max SS] [band_slack $port min FF]]
+}
+
+# Report the input registers' clock
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set inputs_report [open $reports/cts_inputs.rpt w]
+puts $inputs_report [format "%-5s %5s %-20s %-20s %12s %14s %12s %12s" port pads \
+  "SS_to_mean_ps" "FF_to_mean_ps" fanout_FF_ps "scan_hops_FF" bits_short setup_SS_ps]
+foreach port {0 1} {
+  set columns {}
+  foreach corner {SS FF} {
+    lassign [group_spread $corner] mean spread
+    lassign [dict get $spread input$port] earliest average latest
+    lappend columns [format "%.1f to %.1f" [expr {$earliest - $mean}] [expr {$latest - $mean}]]
+  }
+  lassign [fanout_hold $port] worst hops
+  set data [get_pins -of_objects [get_cells -of_objects [get_pins [dict get $mean_pins input$port]]] -filter "lib_pin_name == D"]
+  set short 0
+  foreach path [find_timing_paths -path_delay min -scenes FF -to $data -slack_max 0 -group_path_count 10000 \
+                  -endpoint_path_count 1] {
+    incr short
+  }
+  set setup 1e6
+  foreach path [find_timing_paths -path_delay max -scenes SS -to $data -group_path_count 1] {
+    set setup [expr {min($setup, [$path slack] * 1e12)}]
+  }
+  set line [format "%-5d %5d %-20s %-20s %12.1f %14d %12d %12.1f" $port \
+    [llength [dict get $legs port${port}_input pads]] {*}$columns $worst $hops $short $setup]
+  puts $inputs_report $line
+  puts "cts: inputs $line"
+}
+close $inputs_report
 
 # Hold the trunk as built
 # Later repairs would otherwise size or remove its buffers and pads.
