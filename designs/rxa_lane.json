@@ -2,6 +2,7 @@
   "top": "rxa_lane",
   "files": [
     "rtl/rxa_pkg.sv",
+    "rtl/clock_gate.sv",
     "rtl/rxa_capture_fifo.sv",
     "rtl/rxa_config_sync.sv",
     "rtl/rxa_lane.sv",
@@ -52,7 +53,6 @@
     "top": "ludhiana_rxa_tb",
     "seconds": 31,
     "files": [
-      "rtl/clock_gate.sv",
       "rtl/ludhiana_rxa.sv",
       "rtl/rxa_clock_control.sv",
       "rtl/rxa_clock_node.sv",
