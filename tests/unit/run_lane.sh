@@ -10,8 +10,11 @@ jobs=${JOBS:-2}
 mkdir -p "$build"
 
 rtl=rtl
+models=tb/models
 unit=tests/unit
+gate_sources=("$rtl/clock_gate.sv" "$models/ICGx2_ASAP7_75t_R.sv")
 lane_sources=(
+  "${gate_sources[@]}"
   "$rtl/sync_cell.sv" "$rtl/rxa_shadow_sync.sv" "$rtl/rxa_config_sync.sv"
   "$rtl/rxa_capture_fifo.sv" "$rtl/rxa_slip_window.sv" "$rtl/rxa_marker_search.sv"
   "$rtl/rxa_lock_machine.sv" "$rtl/rxa_lane_counters.sv" "$rtl/rxa_lane_ring_node.sv"
@@ -19,7 +22,7 @@ lane_sources=(
 )
 
 declare -A sources
-sources[rxa_marker_search_tb]="$rtl/rxa_marker_search.sv"
+sources[rxa_marker_search_tb]="${gate_sources[*]} $rtl/rxa_marker_search.sv"
 sources[rxa_lock_machine_tb]="$rtl/rxa_lock_machine.sv"
 sources[rxa_lane_tb]="${lane_sources[*]}"
 

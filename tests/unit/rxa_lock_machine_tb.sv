@@ -16,10 +16,13 @@ module rxa_lock_machine_tb;
   logic                         clk;
   logic                         reset_n;
   logic                         window_valid;
+  logic [1:0]                   windows_in_flight;
+  logic                         search_enable;
   logic [SEARCH_GROUP_BITS-1:0] search_group;
   logic [SEARCH_UNIT_BITS-1:0]  target_unit;
   logic [5:0]                   offset;
   logic                         result_valid;
+  logic                         result_searched;
   logic                         found;
   logic [5:0]                   found_offset;
   logic [1:0]                   found_lane;
@@ -50,6 +53,8 @@ module rxa_lock_machine_tb;
   int  matched_group;
   bit  counted_valid;
   bit  matched_valid;
+  bit  counted_searched;
+  bit  matched_searched;
 
   // Plan, filled in as the run goes
   int  lock_marker[$];
@@ -60,6 +65,8 @@ module rxa_lock_machine_tb;
 
   int  errors;
   int  outputs;
+  int  searched_outside;
+  int  periods_outside;
   int  entered_count;
   int  lost_count;
   int  error_count;
@@ -70,10 +77,13 @@ module rxa_lock_machine_tb;
     .marker_groups(16'(MARKER_GROUPS)),
     .loss_limit(4'(LOSS_LIMIT)),
     .window_valid(window_valid),
+    .windows_in_flight(windows_in_flight),
+    .search_enable(search_enable),
     .search_group(search_group),
     .target_unit(target_unit),
     .offset(offset),
     .result_valid(result_valid),
+    .result_searched(result_searched),
     .found(found),
     .found_offset(found_offset),
     .found_lane(found_lane),
@@ -151,40 +161,59 @@ module rxa_lock_machine_tb;
     return index == false_index && tested == FALSE_OFFSET;
   endfunction
 
+  // The stand-in searches only the windows that enter with the enable, and
+  // gives an empty result for the others
+  assign windows_in_flight = 2'(counted_valid) + 2'(matched_valid);
+
   always @(posedge clk) begin
     if (!reset_n) begin
       window_count <= 0;
       counted_valid <= 1'b0;
       matched_valid <= 1'b0;
       result_valid <= 1'b0;
+      counted_searched <= 1'b0;
+      matched_searched <= 1'b0;
+      result_searched <= 1'b0;
     end else begin
       if (window_valid) begin
         window_count <= window_count + 1;
       end
       counted_valid <= window_valid;
+      counted_searched <= window_valid && search_enable;
       counted_index <= window_count;
       counted_group <= int'(search_group);
       matched_valid <= counted_valid;
+      matched_searched <= counted_searched;
       matched_index <= counted_index;
       matched_group <= counted_group;
       result_valid <= matched_valid;
+      result_searched <= matched_searched;
       result_index <= matched_index;
       if (matched_valid) begin
         last_result <= matched_index;
       end
       found <= 1'b0;
       found_offset <= '0;
-      found_lane <= 2'(lane_at(matched_index));
+      found_lane <= matched_searched ? 2'(lane_at(matched_index)) : 2'd0;
       for (int unit = SEARCH_OFFSETS - 1; unit >= 0; unit--) begin
-        if (unit_matches(matched_index, matched_group, unit)) begin
+        if (matched_searched && unit_matches(matched_index, matched_group, unit)) begin
           found <= 1'b1;
           found_offset <= 6'(matched_group * SEARCH_OFFSETS + unit);
         end
       end
-      target_match <= unit_matches(matched_index, matched_group, int'(target_unit));
+      target_match <= matched_searched && unit_matches(matched_index, matched_group, int'(target_unit));
       aligned_word <= word_at(matched_index, int'(offset));
     end
     output_index <= result_index;
+  end
+
+  // Count the windows searched in confirm and lock, and the marker periods
+  // judged there
+  always @(posedge clk) begin
+    if (reset_n && !lane_hunt) begin
+      searched_outside += int'(window_valid && search_enable);
+      periods_outside += int'(dut.marker_seen);
+    end
   end
 
   // Check each output word against the plan as it is recorded
@@ -257,6 +286,8 @@ module rxa_lock_machine_tb;
 
     errors = 0;
     outputs = 0;
+    searched_outside = 0;
+    periods_outside = 0;
     entered_count = 0;
     lost_count = 0;
     error_count = 0;
@@ -335,6 +366,15 @@ module rxa_lock_machine_tb;
       errors++;
       $display("FAIL events: %0d locks, %0d losses, %0d bad markers, want 3, 2, 5",
                entered_count, lost_count, error_count);
+    end
+
+    // Expect at most four windows searched for each marker judged outside
+    // the hunt
+    $display("%0d windows searched over %0d marker periods in confirm and lock", searched_outside, periods_outside);
+    if (periods_outside == 0 || searched_outside > 4 * periods_outside) begin
+      errors++;
+      $display("FAIL %0d windows searched in confirm and lock, want at most %0d", searched_outside,
+               4 * periods_outside);
     end
 
     $display("%0d words handed out", outputs);

@@ -7,6 +7,7 @@ module rxa_marker_search_tb;
   localparam int WINDOWS = 20000;
 
   typedef struct {
+    bit       searched;
     bit       found;
     int       offset;
     int       lane;
@@ -16,12 +17,16 @@ module rxa_marker_search_tb;
 
   logic                         clk;
   logic                         reset_n;
+  logic                         scan_en;
   logic [5:0]                   threshold;
   logic [SEARCH_GROUP_BITS-1:0] group;
   logic [SEARCH_UNIT_BITS-1:0]  target_unit;
   logic [126:0]                 window;
   logic                         window_valid;
+  logic                         enable;
+  logic [1:0]                   windows_in_flight;
   logic                         result_valid;
+  logic                         searched;
   logic                         found;
   logic [5:0]                   found_offset;
   logic [1:0]                   found_lane;
@@ -34,17 +39,22 @@ module rxa_marker_search_tb;
   int      checks;
   int      found_count;
   int      several_count;
+  int      skipped_count;
   bit      corrupt;
 
   rxa_marker_search dut (
     .clk(clk),
     .reset_n(reset_n),
+    .scan_en(scan_en),
     .threshold(threshold),
     .group(group),
     .target_unit(target_unit),
     .window(window),
     .window_valid(window_valid),
+    .enable(enable),
+    .windows_in_flight(windows_in_flight),
     .result_valid(result_valid),
+    .searched(searched),
     .found(found),
     .found_offset(found_offset),
     .found_lane(found_lane),
@@ -63,6 +73,7 @@ module rxa_marker_search_tb;
     int          distance;
     bit          field_ok;
 
+    result.searched = 1'b1;
     result.found = 1'b0;
     result.offset = 0;
     result.lane = 0;
@@ -119,14 +130,35 @@ module rxa_marker_search_tb;
     return bits;
   endfunction
 
-  // Judge each window as the search takes it, then check its result
+  // Judge each window as the search takes it, then check its result. A
+  // window that enters while the search is idle must give an empty result.
   always @(posedge clk) begin
     cycle <= cycle + 1;
+    if (reset_n && windows_in_flight !== 2'(expected.size() - int'(result_valid === 1'b1))) begin
+      errors++;
+      $display("FAIL %0d windows in flight at cycle %0d, want %0d", windows_in_flight, cycle,
+               expected.size() - int'(result_valid === 1'b1));
+    end
     if (reset_n && window_valid) begin
-      expected.push_back(reference(window, int'(group), int'(threshold)));
+      result_t entry;
+      entry = reference(window, int'(group), int'(threshold));
+      entry.searched = enable;
+      expected.push_back(entry);
       entered.push_back(cycle);
     end
-    if (result_valid) begin
+    if (result_valid && expected.size() > 0 && !expected[0].searched) begin
+      void'(expected.pop_front());
+      void'(entered.pop_front());
+      checks++;
+      skipped_count++;
+      if (searched !== 1'b0 || found !== 1'b0 || found_offset !== '0 || found_lane !== '0 || target_match !== 1'b0) begin
+        errors++;
+        if (errors <= 5) begin
+          $display("FAIL idle window shows searched %b found %b offset %0d lane %0d target %b",
+                   searched, found, found_offset, found_lane, target_match);
+        end
+      end
+    end else if (result_valid) begin
       result_t want;
       bit      want_target;
       int      latency;
@@ -146,7 +178,7 @@ module rxa_marker_search_tb;
           errors++;
           $display("FAIL latency %0d, want %0d", latency, SEARCH_LATENCY);
         end
-        if (found !== want.found
+        if (searched !== 1'b1 || found !== want.found
             || (want.found && (found_offset !== 6'(want.offset) || found_lane !== 2'(want.lane)))
             || target_match !== want_target) begin
           errors++;
@@ -162,49 +194,62 @@ module rxa_marker_search_tb;
     end
   end
 
-  // Drive windows with gaps, changing the settings between bursts
+  // Drive windows with gaps, changing the settings between bursts. Inputs
+  // change on the falling edge, because the simulator takes a change made
+  // on the rising edge into the stages behind the clock gates.
   initial begin
     errors = 0;
     checks = 0;
     found_count = 0;
     several_count = 0;
+    skipped_count = 0;
     cycle = 0;
     corrupt = $test$plusargs("corrupt");
     reset_n = 1'b0;
+    scan_en = 1'b0;
+    enable = 1'b1;
     window_valid = 1'b0;
     window = '0;
     group = '0;
     threshold = 6'd4;
     target_unit = '0;
-    repeat (4) @(posedge clk);
+    repeat (4) @(negedge clk);
     reset_n <= 1'b1;
 
     $display("search of %0d offsets in %0d groups, %0d windows", SEARCH_OFFSETS, SEARCH_GROUPS, WINDOWS);
     for (int n = 0; n < WINDOWS; n++) begin
       if (n % 1000 == 0) begin
         window_valid <= 1'b0;
-        repeat (SEARCH_LATENCY + 1) @(posedge clk);
+        repeat (SEARCH_LATENCY + 1) @(negedge clk);
         threshold <= ($urandom_range(0, 9) == 0) ? 6'($urandom_range(40, 63)) : 6'($urandom_range(0, 6));
         target_unit <= SEARCH_UNIT_BITS'($urandom_range(0, SEARCH_OFFSETS - 1));
-        @(posedge clk);
+        scan_en <= $urandom_range(0, 4) == 0;
+        @(negedge clk);
         if (n % 5000 == 0) begin
           $display("  window %0d: threshold %0d, target unit %0d", n, threshold, target_unit);
         end
       end
+      // Leave the search idle on some windows, mostly in runs as in lock
+      if (n % 100 == 0) begin
+        enable <= $urandom_range(0, 1);
+      end else if ($urandom_range(0, 9) == 0) begin
+        enable <= !enable;
+      end
       window_valid <= $urandom_range(0, 2) != 0;
       window <= random_window();
       group <= SEARCH_GROUP_BITS'($urandom_range(0, SEARCH_GROUPS - 1));
-      @(posedge clk);
+      @(negedge clk);
     end
     window_valid <= 1'b0;
-    repeat (SEARCH_LATENCY + 2) @(posedge clk);
+    repeat (SEARCH_LATENCY + 2) @(negedge clk);
 
-    $display("%0d windows checked, %0d with a match, %0d with several", checks, found_count, several_count);
+    $display("%0d windows checked, %0d with a match, %0d with several, %0d idle", checks, found_count, several_count,
+             skipped_count);
     if (expected.size() != 0) begin
       errors++;
       $display("FAIL %0d windows without a result", expected.size());
     end
-    if (errors == 0 && checks > WINDOWS / 2 && found_count > 0 && several_count > 0) begin
+    if (errors == 0 && checks > WINDOWS / 2 && found_count > 0 && several_count > 0 && skipped_count > 0) begin
       $display("PASS rxa_marker_search");
     end else begin
       $display("FAIL rxa_marker_search: %0d errors", errors);
