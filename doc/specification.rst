@@ -113,8 +113,158 @@ of one group on every window, and moves to the next group (cyclically) after
 every MARKER_GROUPS x 85 words read, counted from the start of the hunt. Each
 such span contains exactly one marker, so each group is tested against one
 marker. When several offsets match in one window, the lowest offset is taken.
-The search is pipelined; its latency is internal and does not show at the
-pins.
+
+The search is pipelined in three stages of one core cycle each. The first
+stage counts the pattern errors of every offset and checks its lane field,
+the second compares each count with THRESHOLD, and the third picks the
+lowest matching offset with its lane number and the match at the offset
+that the lock machine holds. The slip window delays its aligned word by the
+same three cycles, so a result meets the aligned word of its own window.
+The latency is internal and does not show at the pins.
+
+Windows searched in each state
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The lock machine (next section) reads every result while it hunts, and
+outside the hunt only the match at its offset in the window at the marker
+position. The search therefore runs only on the windows whose results can
+be read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Windows searched
+   * - HUNT
+     - every window
+   * - CONFIRM, LOCK
+     - the window at the marker position and the windows that enter the
+       search after it until its judgement is registered, at most four a
+       marker period
+
+The windows behind the marker are searched because a marker that fails a
+confirmation or ends a lock puts the lane back in HUNT while they are
+still in the pipeline, and the hunt must find a candidate among them just
+as if every window had been searched, with the group in force when each
+entered. Lock time, the lowest-offset rule, STATUS, the counters,
+``lane_marker`` on a bad marker and the new hunt after a loss or a failed
+confirmation are therefore the same as with the search running on every
+window.
+
+Search enable
+^^^^^^^^^^^^^
+
+The lock machine gives the search an enable for the window that enters
+the first stage in the same cycle. It derives it from its own position
+count, the word in group w (0 to 84) and the group in period g of the next
+result, which steps on every valid result outside the hunt. The valid
+windows in the result stage and in the first two stages, k of them (0 to
+3), come before the entering window, so the entering window is k
+positions past the next result. The marker window has entered but is not
+yet judged exactly when its distance d from the next result is at most k,
+where
+
+* d = 0 at the marker position (w = 0 and g = 0),
+* d = 85 - w in the last group of the period (g = MARKER_GROUPS - 1),
+
+and d is more than 3 everywhere else. The enable is 1 while hunting or
+while d is at most k. It rises as the marker window enters and stays 1
+until the cycle in which the marker is judged. A judgement that sends the
+lane back to HUNT is registered on the next edge, from which the enable is
+1 because the lane hunts.
+
+With a valid window in every cycle, as in this example, k is 3 and the
+marker window and the three behind it are searched:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Next result (w in the last group)
+     - d
+     - Window entering
+     - Enable outside the hunt
+   * - t
+     - 82
+     - 3
+     - marker
+     - 1
+   * - t + 1
+     - 83
+     - 2
+     - marker + 1
+     - 1
+   * - t + 2
+     - 84
+     - 1
+     - marker + 2
+     - 1
+   * - t + 3
+     - marker, judged
+     - 0
+     - marker + 3
+     - 1
+   * - t + 4
+     - marker + 1
+     - period - 1
+     - marker + 4
+     - 0
+
+The enable and the lock machine's judgement use the same count and the
+same MARKER_GROUPS. A MARKER_GROUPS change that reaches the core in the
+four windows before a marker, or while its window is in the pipeline, can
+leave that window unsearched, and it is then judged a bad marker. Write
+MARKER_GROUPS while the lane hunts, as the testbenches do.
+
+Stages, clock gates and results
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each stage has its own clock gate on the lane's core clock, which is
+itself behind the lane's regional gate. A bit ``searched`` follows each
+window through the stages: it is set for a window that is valid and enters
+with the enable. The first stage's gate opens for such a window, and the
+second and third stages' gates open on its ``searched`` bit as the window
+reaches them, so a result moves down the pipeline in step with the slip
+window's aligned word. Every gate is also open while the lane's datapath
+reset (core or receive reset) is asserted, so that the stages take known
+values during the reset, and in scan shift through its test enable
+``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Clock
+     - Reset
+   * - window valid of each stage (``result_valid`` at the end)
+     - lane core clock
+     - datapath reset
+   * - ``searched`` of each stage
+     - lane core clock
+     - datapath reset
+   * - first stage: error counts, lane field checks, lane number bits
+     - first stage gate
+     - none
+   * - second stage: matches, lane number bits
+     - second stage gate
+     - none
+   * - third stage: found, lowest offset, lane number, match at the held
+       offset
+     - third stage gate
+     - none
+
+``result_valid`` is the window valid of every window, searched or not,
+because the lock machine counts positions and hands out words on it. The
+third stage's ``searched`` bit qualifies ``found``, ``found_offset``,
+``found_lane`` and ``target_match``, which read 0 for a window that was
+not searched. While the enable is 0 the window bits entering the search
+are held at 0, so the count logic does not toggle either. The bits are
+held by gating at the input rather than by an input register, which would
+add a stage and area that the partition's fixed outline does not have.
+
+An assertion in the lock machine checks in every simulation that each
+window judged at the marker position in CONFIRM or LOCK was searched.
+Synthesis and the equivalence checker leave it out.
 
 Lock machine
 ~~~~~~~~~~~~
