@@ -9,7 +9,7 @@ build=${BUILD:-build/work_rtl_lane/unit}
 jobs=${JOBS:-2}
 mkdir -p "$build"
 
-rtl=rtl
+rtl=${RTL:-rtl}
 models=tb/models
 unit=tests/unit
 gate_sources=("$rtl/clock_gate.sv" "$models/ICGx2_ASAP7_75t_R.sv")

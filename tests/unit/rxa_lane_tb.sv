@@ -47,6 +47,7 @@ module rxa_lane_tb;
   int          expected_index;
   int          words_checked;
   int          markers_seen;
+  bit          slipped;
 
   rxa_lane dut (
     .rx_clk(rx_clk),
@@ -124,19 +125,26 @@ module rxa_lane_tb;
     return line[index];
   endfunction
 
-  // Cut the stream into receive words at the bit offset
+  // Cut the stream into receive words at the bit offset. An offset of 64
+  // or more delays the stream by whole words as well.
   always @(posedge rx_clk) begin
-    if (bit_offset == 0) begin
-      rx_data <= line_word(sent);
+    int shift;
+    int delay;
+
+    shift = bit_offset % 64;
+    delay = bit_offset / 64;
+    if (shift == 0) begin
+      rx_data <= line_word(sent - delay);
     end else begin
-      rx_data <= (line_word(sent) << bit_offset) | (line_word(sent - 1) >> (64 - bit_offset));
+      rx_data <= (line_word(sent - delay) << shift) | (line_word(sent - delay - 1) >> (64 - shift));
     end
     sent <= sent + 1;
   end
 
-  // Check every word handed out against the line
+  // Check every word handed out against the line, except those between a
+  // slip and the loss of lock that it causes
   always @(posedge core_clk) begin
-    if (lane_valid) begin
+    if (lane_valid && !slipped) begin
       int position;
 
       if (expected_index < 0) begin
@@ -171,6 +179,7 @@ module rxa_lane_tb;
     end
     if (!lane_lock) begin
       expected_index = -1;
+      slipped = 0;
     end
   end
 
@@ -226,8 +235,20 @@ module rxa_lane_tb;
     end
   endtask
 
+  // Slip the line by some bits, then wait for the loss and the relock
+  task automatic slip_line(input string what, input int bits, input int most_periods);
+    slipped = 1;
+    bit_offset += bits;
+    $display("  %s: line slipped by %0d bits at line word %0d", what, bits, sent);
+    wait (!lane_lock);
+    $display("  %s: lock lost at line word %0d", what, sent);
+    await_lock(what, most_periods);
+    expect_register("STATUS after the slip", 2, {21'd0, 1'b0, 6'(bit_offset), 2'(LANE_NUMBER), 1'b0, 1'b1});
+  endtask
+
   initial begin
     logic [31:0] status_locked;
+    int          bits;
 
     errors = 0;
     words_checked = 0;
@@ -298,6 +319,18 @@ module rxa_lane_tb;
     expect_register("LOCK_COUNT after core reset", 3, 0);
     await_lock("lock after core reset", SEARCH_GROUPS + 1);
     expect_register("MARKER_GROUPS kept", 1, MARKER_GROUPS);
+    repeat (2 * PERIOD) @(posedge rx_clk);
+
+    // Move the marker to an offset of 56 to 63, then slip 8 bits so that it
+    // falls into the next window. That window is still in the pipeline when
+    // the lock is lost, so a single search group finds it at once and the
+    // lane relocks one period after the loss.
+    bits = (56 + $urandom_range(0, 7) - bit_offset % 64 + 64) % 64;
+    if (bits != 0) begin
+      slip_line("slip to a high offset", bits, SEARCH_GROUPS + 1);
+    end
+    repeat (2 * PERIOD) @(posedge rx_clk);
+    slip_line("slip across the word border", 8, SEARCH_GROUPS == 1 ? 1 : SEARCH_GROUPS + 1);
     repeat (2 * PERIOD) @(posedge rx_clk);
 
     $display("%0d words checked, %0d markers", words_checked, markers_seen);
