@@ -211,10 +211,14 @@ marker window and the three behind it are searched:
      - 0
 
 The enable and the lock machine's judgement use the same count and the
-same MARKER_GROUPS. A MARKER_GROUPS change that reaches the core in the
-four windows before a marker, or while its window is in the pipeline, can
-leave that window unsearched, and it is then judged a bad marker. Write
-MARKER_GROUPS while the lane hunts, as the testbenches do.
+same MARKER_GROUPS. The lock machine takes a new MARKER_GROUPS at once
+while it hunts, and otherwise only while the next result is not one of the
+last three words of a group. A spacing written while a lane confirms or is
+locked therefore takes effect at most three results late, and the count
+always wraps as the enable foresaw, so the marker window is searched
+whatever the spacing and whenever it is written. The testbench writes the
+spacing at start-up while lanes may already confirm a candidate found at
+the reset spacing.
 
 Stages, clock gates and results
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
