@@ -1,3 +1,128 @@
+RG3: the idle search at 96 seeds (revision 2.0)
+===============================================
+
+Revision 2.0 keeps the marker search idle outside the hunt (specification,
+section Marker search). RG3 runs every plusargs entry of the three benches
+that remain at 96 seeds, all on ``rtl/``, which now holds the SKEW change.
+The 1.2 top's bench on the patched copies (``ludhiana_rxa_tb@eco``) is being
+retired from the regression and was not run. Because ``make regress`` first
+patches those copies, the regression was started with the script itself:
+
+.. code-block:: text
+
+   python3 tools/regress.py --jobs 4 --timeout 300 --seeds 96 \
+     --only ludhiana_rxa_tb --only ludhiana_rxa_lanes_tb --only rxa_lane_tb \
+     --out build/regress
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Design and sources
+     - Entries
+     - Runs
+   * - ``ludhiana_rxa_tb``
+     - top, ``rtl/`` (design bench of both levels)
+     - 12, the skew run included
+     - 1,152
+   * - ``ludhiana_rxa_lanes_tb``
+     - top, ``rtl/`` (extra bench of the top)
+     - 5
+     - 480
+   * - ``rxa_lane_tb``
+     - partition, ``rtl/`` (extra bench of the partition)
+     - 5
+     - 480
+
+That is 2,112 runs, four at a time, each stopped as hung after 300 s. The
+lock machine's assertion that every marker window judged in CONFIRM or LOCK
+was searched is part of the RTL, so it is live in every run, as in the
+sign-off command's bench runs.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Idle search as first written (RTL of ``d6c97f1``, run at ``602bf76``)
+     - Spacing held off the group ends (``b97ff9b``)
+   * - ``ludhiana_rxa_tb``
+     - 1,121 of 1,152
+     - 1,152 of 1,152
+   * - ``ludhiana_rxa_lanes_tb``
+     - 480 of 480
+     - 480 of 480
+   * - ``rxa_lane_tb``
+     - 480 of 480
+     - 480 of 480
+   * - All
+     - 2,081 of 2,112, 31 failing, none hung
+     - 2,112 of 2,112, none hung
+   * - Wall time, builds included
+     - 17 min 3 s, builds 256 s
+     - 18 min 50 s, builds 278 s
+
+The longest run is ``search`` of the top, 9.3 s at seed 23 in the second
+run. Other sessions shared the machine, so the wall times are only a guide.
+
+Failing seeds and their cause
+-----------------------------
+
+All 31 failing runs stopped on the lock machine's assertion in the first
+500 ns, at 17 seeds of the design bench: 4, 9, 16, 19, 25, 26, 31, 32, 37,
+38, 51, 55, 67, 76, 78, 79 and 88. Runs that start alike fail together:
+seeds 26, 55 and 79 fail ``workload``, ``markers`` and ``lanes``, seeds 31
+and 76 fail ``locktime`` and ``skew``, seeds 16 and 88 both ``rxreset``
+runs, and the runs with a random start and ``search`` add the others. The
+first failing line of ``markers`` at seed 26:
+
+.. code-block:: text
+
+   [460000000] %Error: rxa_lock_machine.sv:169: Assertion failed in
+   ludhiana_rxa_tb.dut.u_lane4.u_lock_machine: lock machine: marker window
+   judged in confirm or lock without a search
+
+The cause is in the design. At start-up the bench writes MARKER_GROUPS
+after the resets and then pulses a core reset. Until the write reaches the
+core, the lanes hunt at the reset spacing of 1024 groups, and a lane can
+take a real marker as its candidate and confirm at that spacing. A trace of
+lane 4 at seed 26 (from a scratch copy of the RTL with a print in the lock
+machine) showed the lane in CONFIRM at word 84 of group 3 when the spacing
+of 4 groups arrived. The count then wrapped and judged the next window as
+the marker at the new spacing, but the enable for that window had been
+decided three windows earlier on 1024 groups, so the window was not
+searched. The core reset that follows hides the failed confirmation from
+the bench's checks, but the lane no longer did what it would have done with
+the search running on every window, which confirms there.
+
+``b97ff9b`` makes the lock machine take a new spacing at once while it
+hunts, and otherwise only while the next result is not one of the last
+three words of a group, so the count always wraps as the enable foresaw. A
+spacing written while a lane confirms or is locked takes effect at most
+three results later, which the asynchronous copy from the ring allows in any
+case. The 17 seeds are the fix's test: they pass in the second run, with
+every other seed.
+
+The assertion itself was seen to fail on a scratch copy of the RTL whose
+lock machine left the enable at 0 in CONFIRM. Both runs tried, ``markers``
+and ``locktime`` at seed 1, stopped on it at the first confirmation (478 and
+482 ns), with the message above.
+
+What RG3 does not cover
+-----------------------
+
+* The benches reach the windows behind a lost marker only at random, and
+  none of the 22 entries failed at seed 1 on a scratch copy that searched
+  the marker window alone. The lane unit test therefore slips the line by
+  8 bits across a word border and requires the relock one period after the
+  loss (``tests/unit/run_lane.sh``). That copy failed it with "lock took 2
+  periods, allowed 1", and ``rtl/`` passes it.
+* Entries without ``+verilator+rand+reset+2`` keep the simulator's seed at
+  1, as in RG2.
+* The netlists are not simulated.
+
 RG2: four benches at 96 seeds
 =============================
 
