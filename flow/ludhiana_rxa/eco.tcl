@@ -54,6 +54,7 @@ global_route -start_incremental
 repair_timing -setup -setup_margin 8
 top_repair_hold 5
 top_scan_output_hold 8.0
+top_scan_output_trim 8.0 8.0
 detailed_placement
 check_placement
 

@@ -263,3 +263,48 @@ proc top_scan_output_hold {margin} {
       [expr {min([top_port_slack $port max SS], [top_port_slack $port max shift_SS])}] $added]
   }
 }
+
+# Trim the receive chains' scan outputs in smaller steps
+# One more SLVT buffer adds about 8 ps of hold at FF and takes about 20 ps
+# of setup at SS, more than these ports have left after the routing stage.
+# Flat timing reads their hold about 5 ps worse than the top's own timing
+# (run L1), so the path's SLVT buffers go back to LVT one at a time, from
+# the port inward, until hold reaches the margin or setup would fall under
+# its floor.
+proc top_scan_output_trim {margin setup_floor} {
+  set block [ord::get_db_block]
+  for {set lane 0} {$lane < 8} {incr lane} {
+    set port "scan_out\[[expr {6 * $lane + 4}]\]"
+    set net [[$block findBTerm $port] getNet]
+    set swapped 0
+    while {1} {
+      set hold [expr {min([top_port_slack $port min FF], [top_port_slack $port min shift_FF])}]
+      if {$hold >= $margin} {
+        break
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set inst [$driver getInst]
+      if {![regexp {^(BUFx[0-9a-z]+)_ASAP7_75t_SL$} [[$inst getMaster] getName] -> cell]} {
+        set net [[$inst findITerm A] getNet]
+        if {![regexp {^BUFx} [[$inst getMaster] getName]]} {
+          break
+        }
+        continue
+      }
+      replace_cell [$inst getName] ${cell}_ASAP7_75t_L
+      set setup [expr {min([top_port_slack $port max SS], [top_port_slack $port max shift_SS])}]
+      if {$setup < $setup_floor} {
+        replace_cell [$inst getName] ${cell}_ASAP7_75t_SL
+        break
+      }
+      incr swapped
+      set net [[$inst findITerm A] getNet]
+    }
+    puts [format "timing: %s hold %.1f ps, setup %.1f ps, %d buffers back to LVT" $port \
+      [expr {min([top_port_slack $port min FF], [top_port_slack $port min shift_FF])}] \
+      [expr {min([top_port_slack $port max SS], [top_port_slack $port max shift_SS])}] $swapped]
+  }
+}
