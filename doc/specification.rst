@@ -974,14 +974,16 @@ groups labelled.
 Partition utilization
 ~~~~~~~~~~~~~~~~~~~~~
 
-The partition's outline still comes from its die-area goal, the functional
-cells at 62% (section Floorplan). Because the outline is rounded up to the
-placement grid, the functional cells take 61.2% of the 3,704 um2 core at the
-start. The spare cells add 22.7 um2, so the start utilization with them is
-61.8%, and after placement, with port buffers and repair, 64.5% (the
-floorplan check allows 62% to 72%). The marker search will gain isolation
-gates and three clock gates in a separate change. Their area comes on top of
-these figures.
+The partition's outline is release 1.4's die of 83.808 x 46.980 um, held by
+its die-area goal, and the top's floorplan and trunk are drawn around it. At
+release 1.4 the functional cells took 61.2% of its 3,704 um2 core at the
+start, from the planned 62% (section Floorplan) rounded up to the placement
+grid. The idle marker search adds the isolation of its 127 window bits,
+three clock gates and its enable logic, so at revision 2.0 the synthesized
+cells take 2,325.5 um2, 62.8% of the same core. The spare cells add 22.7
+um2, for 63.4% at the start, and after placement, with port buffers and
+repair, the cells fill 66.0% (run L1; the floorplan check allows 62% to
+72%).
 
 Changes the spares can carry
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
