@@ -800,10 +800,13 @@ lane k's chains stand on the north edge directly above the partition's own
 scan pins, because the functional budget of half a core cycle on every scan
 port cannot carry a chain 350 um from the middle of the edge to a far lane.
 
-The sizes follow from the partition's cell area. With band height b and
-channel c, the die height H solves (H - c)(H - b) = A, where A is one
-partition's core area at 62% utilization, and the die width is 8H. Each
-partition is then (H - c) wide and (H - b) high.
+The sizes follow from the partition's cell area at its first synthesis.
+With band height b and channel c, the die height H solves
+(H - c)(H - b) = A, where A is one partition's core area at 62%
+utilization, and the die width is 8H. Each partition is then (H - c) wide
+and (H - b) high. From revision 2.0 the partition's outline is held at the
+size so found (section Partition utilization), and the cells that later
+changes add raise its utilization instead of its size.
 
 .. list-table::
    :header-rows: 1
