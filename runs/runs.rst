@@ -199,6 +199,94 @@ Areas are standard-cell area, without the SRAMs and partitions.
      - 0 (router)
      - not measured
      - top_hold_cells.rst
+   * - SP1
+     - rxa_lane
+     - routed, 1.4 RTL with twelve spare groups; sign-off logic and timing
+     - 14,864 placed, 180 of them spares
+     - -1.4 at placement; +7.3 flow after routing
+     - 0
+     - +10.2 (flow)
+     - 0
+     - 0 (router)
+     - not measured
+     - layout_2_0.rst
+   * - SP2
+     - ludhiana_rxa
+     - routed, SKEW RTL with 24 spare groups; sign-off logic and timing
+     - 26,288 placed, 360 of them spares; 31,360 routed
+     - not measured
+     - 0
+     - -1.2 (sign-off, func FF, transcode to transit); flow shift FF -4.1
+     - 0 once the spare grid stopped 48 um short of the east edge (32 edges before)
+     - 0 (router)
+     - not measured
+     - layout_2_0.rst
+   * - I1
+     - both
+     - partition routed, sign-off; top stopped at global route
+     - 14,911 synthesized (rxa_lane)
+     - +17.8 (rxa_lane, sign-off)
+     - 0
+     - +6.0 (rxa_lane, sign-off)
+     - 3 gcell edges (top)
+     - not routed (top)
+     - die 4,090 (rxa_lane), goal 3,940
+     - layout_2_0.rst
+   * - I2
+     - ludhiana_rxa
+     - stopped at global route
+     - as I1
+     - not measured
+     - 0
+     - not measured
+     - 2 gcell edges
+     - not routed
+     - die 774.1 x 98.8 um
+     - layout_2_0.rst
+   * - I3
+     - ludhiana_rxa
+     - stopped at global route
+     - as I1, with the early cb and write trees
+     - not measured
+     - 0
+     - not measured
+     - 1 gcell edge
+     - not routed
+     - die 774.1 x 98.8 um
+     - layout_2_0.rst
+   * - L1
+     - both
+     - routed at the fixed outline, GDS, whole sign-off runs, flat timing
+     - 14,280 synthesized (rxa_lane), 14,730 (ludhiana_rxa); 817 hold cells at the top
+     - +14.9 (rxa_lane), +14.4 (ludhiana_rxa); flat -2.1
+     - 0; flat -2.1
+     - +9.9, +1.2; flat shift FF -2.7
+     - 0
+     - 0 (router); DRC deck clean
+     - 2,509 (rxa_lane), 4,085 (ludhiana_rxa)
+     - layout_2_0.rst
+   * - L2
+     - both
+     - routed; partition setup repaired to 15 ps, scan output guard relaxed at the top
+     - as L1
+     - +59.7 (rxa_lane flow); +0.9 (top flow)
+     - 0
+     - +9.6 (rxa_lane flow), +5.2 (top flow)
+     - 0
+     - 0 (router)
+     - not measured
+     - layout_2_0.rst
+   * - L3
+     - both
+     - routed; partition as L2, scan outputs trimmed to LVT at the top; flat timing
+     - as L1
+     - +8.3 (top flow); flat +8.5
+     - 0
+     - +4.3 (top flow, shift FF); flat +5.6 func, +5.8 shift
+     - 0
+     - 0 (router)
+     - not measured
+     - layout_2_0.rst
    * - H2
      - ludhiana_rxa
      - routed, flow timing only
