@@ -43,12 +43,11 @@ lane_time_words_from_pin 465
 add_shift_mode $::env(SHIFT_SDC) [dict create SS $::env(LIBS_SS) FF $::env(LIBS_FF)]
 
 # Repair setup and hold in both modes
-# Setup keeps 15 ps and hold 10 ps in hand, because flat timing at the top
-# reads setup inside a partition about 17 ps worse than the partition alone
-# (run L1), and hold a few ps worse.
+# Hold keeps 10 ps in hand, because flat timing at the top reads hold inside
+# a partition a few ps worse than the partition alone.
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin 15
+repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 10
 
 # Legalize

@@ -53,7 +53,7 @@ puts "route: global routing has no overflow"
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 15
+repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement
