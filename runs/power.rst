@@ -222,3 +222,71 @@ the goals yet, and the 1.4 layouts would fail them. The split of
 the flat logic by the registers that it reaches is an estimate, and it was
 not compared with a hierarchical synthesis. Run PW2 repeats the split and
 the share on the 2.0 layout with the same two targets.
+
+PW2: the partition's power by unit at revision 2.0
+==================================================
+
+PW2 repeats the split on the revision 2.0 partition (layout L6, recorded
+sign-off run S11), with the search idle outside the hunt, its three stage
+clock gates and the twelve spare groups. The run, the workload and the
+corner are PW1's. The spare cells have a unit of their own.
+
+.. list-table:: rxa_lane at TT, workload run, release 1.4 (PW1) and revision 2.0 (PW2)
+   :header-rows: 1
+
+   * - Unit
+     - PW1 (mW)
+     - PW2 (mW)
+     - PW2 cells
+   * - Marker search
+     - 7.0225
+     - 0.6001
+     - 9,912
+   * - Capture FIFO
+     - 1.4777
+     - 1.4528
+     - 2,937
+   * - Slip window
+     - 0.9237
+     - 0.8827
+     - 993
+   * - Lock machine
+     - 0.3759
+     - 0.4506
+     - 646
+   * - Counters
+     - 0.0848
+     - 0.0858
+     - 281
+   * - Ring node
+     - 0.2011
+     - 0.2004
+     - 888
+   * - Reset synchronizers
+     - 0.0096
+     - 0.0096
+     - 20
+   * - Spare cells
+     - 
+     - 0.0423
+     - 188
+   * - Clock tree
+     - 2.5028
+     - 1.2087
+     - 131
+   * - Total
+     - 12.5980
+     - 4.9329
+     - 30,428
+
+The search draws 6.42 mW less, 98% of the 6.54 mW that PW1 found
+available, and the clock tree 1.29 mW less, because the gated stages'
+leaves stop with the search. The lock machine gains 0.07 mW for the
+enable's logic. The partition's 4.93 mW meets its goal of 7.37 mW, and
+sign-off's goals check passes (run S11). The top's goal of 176.76 mW is
+judged in the same run.
+
+``make hunt-share`` on the revision 2.0 RTL gives lane 0 the same 7,576 of
+8,139 cycles outside the hunt from the end of reset (0.93083), and all
+lanes 60,272 of 65,112, cycle for cycle PW1's counts, as it must with
+nothing changed at the pins.
