@@ -312,3 +312,14 @@ G5.
        inverter.
      - sign-off constraint and timing checks, the scan shift run and the
        floorplan check at both levels
+
+Of these, G1 to G3 are covered by the design bench at both levels with the
+assertion live in every run, by the seed regression RG3 (2,112 runs
+passing after the spacing fault that it found was fixed) and by the lane
+unit test's slip across a word border (``runs/regress.rst``). G4 is covered
+by run H4 and by the hold-cell count of each later layout
+(``runs/top_hold_cells.rst``), with the port register limits in sign-off's
+timing checks. G5 is covered by the floorplan check's spare items at both
+levels (each seen failing in the selftests), the scan shift run through
+every chain with the spare flops, and sign-off's constraint and timing
+checks (run S11).
