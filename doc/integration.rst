@@ -6,29 +6,36 @@ Channel switch, built in ASAP7 for a 1.41 GHz core clock. You take it into
 the chip as one hard block of 760.320 x 97.740 um. Inside it, eight lane
 partitions (``rxa_lane``) stand in a row 2.688 um above the south edge, and
 a band across the north holds the top-level logic, eight 128 x 64 two-port
-memories and the core clock trunk. The pins and registers are given in the
-interface document and the function in the specification.
+memories, the core clock trunk and spare cells. The pins and registers are
+given in the interface document and the function in the specification.
 
-The layout described here is that of release 1.3: the routed top of
-releases 1.1 and 1.2 (commit ``2a91261``, unchanged at ``5c8626e``) with the
-SKEW registers added by an ECO that moved no cell and held every net that it
-did not need (``runs/eco_skew.rst``). Pins, outline, placement and the
-clock trunk are those of 1.2, and so are the figures below that name the
-1.2 layout; those that changed are given for the changed top. The
-partition's layout is that of run P4, unchanged since. Figures read from
-``build/`` name their report. A report named without a folder is in
-``build/ludhiana_rxa_eco/reports/``, and one under ``build/rxa_lane/``
-belongs to the partition.
+The layout described here is that of revision 2.0, which is not released
+yet. Both levels are laid out from the RTL, which holds the SKEW registers,
+at the outline of release 1.4, the partition at 83.808 x 46.980 um and the
+top at 760.320 x 97.740 um. The partition's marker search is idle outside
+the hunt behind three clock gates of its own, both levels carry spare cells,
+and the top clocks its ``cb`` input registers and memory write registers on
+early trees of their own. The current layout is run L6. It laid out the top
+from synthesis to GDS, and the partition's clock trees, routing and views
+from the partition's placement, which was made in an earlier run.
+
+Figures read from ``build/`` name their report and the run that made it. A
+report named without a folder is in ``build/ludhiana_rxa/reports/``, and
+one under ``build/rxa_lane/`` belongs to the partition. The layout of run
+L6 has not been signed off yet. Where these notes give a sign-off figure
+(slack, power or static drop), or a figure that run L6 has not measured, it
+is that of release 1.4 and says so.
 
 Deliverables
 ------------
 
-``make eco-finish`` writes the block's views into
-``build/ludhiana_rxa_eco/views/``, and ``make handoff`` copies them into
-``build/handoff/ludhiana_rxa/``. Release 1.2's views are written by ``make
-top-finish`` into ``build/ludhiana_rxa/views/``. The partition's views, from ``make
+``make top-finish`` writes the block's views into
+``build/ludhiana_rxa/views/``. The partition's views, from ``make
 lane-finish``, are in ``build/rxa_lane/views/`` under the same names with
-``rxa_lane`` in place of ``ludhiana_rxa``.
+``rxa_lane`` in place of ``ludhiana_rxa``. ``make handoff`` copies both into
+``build/handoff/<level>/``, one folder for each kind of file, adds the
+constraints of each mode and corner (see Pins and budgets) and writes a
+``MANIFEST`` that names the build stage behind each file.
 
 .. list-table::
    :header-rows: 1
@@ -48,20 +55,22 @@ lane-finish``, are in ``build/rxa_lane/views/`` under the same names with
    * - ``ludhiana_rxa.v``
      - Routed netlist of the top level, with the partitions (``u_lane0`` to
        ``u_lane7``) and the memories (``u_port<p>.u_deskew.u_sram<l>.u_mem``)
-       as instances
+       as instances. The hand-off copy also holds the ``rxa_lane`` module
+       ahead of the top's, so that it links as one file.
    * - ``ludhiana_rxa.spef``
      - Parasitics of the top-level nets. Those inside a partition are in
-       ``rxa_lane.spef``.
+       ``rxa_lane.spef``, which the hand-off holds beside it and which you
+       read once for each copy.
    * - ``ludhiana_rxa.sdc``
      - Functional constraints with ``scan_en`` held at 0, as read when the
-       views were written
+       views were written (``sdc/ludhiana_rxa.views.sdc`` in the hand-off)
 
-Each Liberty view is written in a session that loads its corner alone with
-the partition views of the same corner, because with several corners loaded
-the fast view would take the slow clock-to-output and hide hold misses. The
-views are written without the driving cell on the inputs, which would
-otherwise be counted into each arc from a clock pin. The 5 fF output load
-stays in. The arcs from each clock pin include its insertion delay, and each
+Each Liberty view is written in a run of the place-and-route tool that
+loads its corner alone with the partition views of the same corner, because
+with several corners loaded the fast view would take the slow
+clock-to-output and hide hold misses. The views are written without the
+driving cell on the inputs, which would otherwise be counted into each arc
+from a clock pin. The 5 fF output load stays in. The arcs from each clock pin include its insertion delay, and each
 clock pin also has min and max clock tree path arcs that your clock tree tool
 can read.
 
@@ -74,13 +83,14 @@ variation. The shift mode has no view. Its budgets are given under Scan.
 
 The routed top-level netlist, with the partitions and memories as boxes, is
 proved equal to its RTL with ``scan_en`` held at 0 (``make top-equiv``,
-``equiv.rpt``, commit ``2a91261``).
+``equiv.rpt``, on the layout of run L6).
 
 Pins and budgets
 ----------------
 
 All 2,307 signal pins are on the die edge. Pins on the north and south
-edges are on M5, and pins on the east and west edges on M4 and M6. Positions are pin centres from ``build/ludhiana_rxa/6_final.def``,
+edges are on M5, and pins on the east and west edges on M4 and M6.
+Positions are pin centres from ``build/ludhiana_rxa/6_final.def`` (run L6),
 with x counted from the west edge and y from the south edge.
 
 Every budget counts from the mean clock arrival at the block's registers,
@@ -103,18 +113,18 @@ driven by ``BUFx4_ASAP7_75t_R`` and each output loading 5 fF.
      -
    * - ``core_rst_n``, ``scan_en``
      - 2
-     - x = 378.6, 363.0
+     - x = 378.8, 363.0
      - ``core_clk``
      - input 354.5 (half the period)
    * - ``cb<p>_data``, ``cb<p>_valid``, ``cb<p>_marker``
      - 518
-     - x = 228.7 to 254.0 (port 0), 535.6 to 634.2 (port 1)
+     - x = 229.3 to 254.0 (port 0), 528.9 to 634.2 (port 1)
      - ``core_clk``
      - input 320 of 709
    * - ``cw<p>_data``, ``cw<p>_valid``, ``cw<p>_marker``, ``cw<p>_start``,
        ``cw<p>_phase``
      - 522
-     - x = 173.4 to 228.6 (port 0), 519.5 to 587.4 (port 1)
+     - x = 173.0 to 229.2 (port 0), 511.8 to 588.2 (port 1)
      - ``core_clk``
      - output 320
    * - ``scan_in``, ``scan_out`` 48 to 55
@@ -124,7 +134,7 @@ driven by ``BUFx4_ASAP7_75t_R`` and each output loading 5 fF.
      - half the period
    * - ``scan_in``, ``scan_out`` 6k to 6k+5
      - 96
-     - x = 7.2 to 86.8, plus 95.04 k
+     - x = 7.2 to 86.9, plus 95.04 k
      - chain's clock
      - half the period
 
@@ -138,17 +148,17 @@ driven by ``BUFx4_ASAP7_75t_R`` and each output loading 5 fF.
      - Budget outside (ps)
    * - ``rx_clk<k>``
      - 8
-     - under lane k
+     - x = 47.1, plus 95.04 k
      - clock pin
      -
    * - ``rx_data<k>``
      - 512
-     - x = 7.2 to 47.1, plus 95.04 k
+     - x = 7.2 to 27.2, plus 95.04 k
      - ``rx_clk<k>``
      - input 445 of 1107, from the edge at the pin
    * - ``rx_rst_n<k>``
      - 8
-     - under lane k
+     - x = 11.4, plus 95.04 k
      - ``rx_clk<k>``
      - input 553.5 (half the period)
 
@@ -162,12 +172,12 @@ driven by ``BUFx4_ASAP7_75t_R`` and each output loading 5 fF.
      - Budget outside (ps)
    * - ``mac<p>_data``, ``mac<p>_prim``, ``mac<p>_valid``
      - 538
-     - y = 59.1 to 96.7
+     - y = 58.4 to 96.7
      - ``core_clk``
      - output 390
    * - ``ring_out_*``
      - 42
-     - y = 40.6 to 60.2
+     - y = 41.0 to 60.7
      - ``ring_clk``
      - output 2000 of 5000
 
@@ -181,7 +191,7 @@ driven by ``BUFx4_ASAP7_75t_R`` and each output loading 5 fF.
      - Budget outside (ps)
    * - ``ring_clk``
      - 1
-     - y = 57.3 (M4)
+     - y = 60.7 (M6)
      - clock pin
      -
    * - ``ring_rst_n``
@@ -216,7 +226,7 @@ register, so the ``rx_data<k>`` and ``rx_rst_n<k>`` budgets count from the
 clock edge at the pin. The partition's own files
 (``build/handoff/rxa_lane/sdc/``) are built the same way.
 
-.. list-table:: Mean latency that the port delays hold, ps after the clock pin (release 1.3 layout)
+.. list-table:: Mean latency that the port delays hold, ps after the clock pin (run L6)
    :header-rows: 1
 
    * - Mode
@@ -227,47 +237,53 @@ clock edge at the pin. The partition's own files
      - Registers and memories
    * - func
      - ``core_clk``
-     - 364.6
-     - 276.3
-     - 228.4
-     - 4,661
+     - 378.3
+     - 286.7
+     - 237.1
+     - 4,709
    * - func
      - ``ring_clk``
-     - 306.0
-     - 247.4
-     - 217.6
+     - 318.8
+     - 255.2
+     - 222.6
      - 290
    * - shift
      - ``scan_clk``
-     - 361.2
-     - 274.6
-     - 227.8
-     - 4,951
+     - 374.9
+     - 284.9
+     - 236.2
+     - 4,999
 
 The shift files hold SE at 1 on the SE pin of every scan flop of the level
-(4,939 at the top, 3,112 in the partition) rather than on ``scan_en``, and
-leave ``scan_en`` free. A timer that passes no rising edge through a clock
-gate whose SE pin is held at 1, as OpenSTA 3.1.0 does, would otherwise leave
-every register behind the ten regional gates unclocked. With ``scan_en``
-free, the gates pass the clock in every timer, and two more checks are timed
-in the shift mode:
+(4,987 at the top, 3,155 in the partition, spare flip-flops included)
+rather than on ``scan_en``, and leave ``scan_en`` free. A timer that passes
+no rising edge through a clock gate whose SE pin is held at 1, as OpenSTA
+3.1.0 does, would otherwise leave every register behind the ten regional
+gates and the marker search's gates unclocked. With ``scan_en`` free, the
+gates pass the clock in every timer, and two more checks are timed in the
+shift mode:
 
 * The ``scan_en`` budget, 3,000 ps outside as for every tester input, is
   timed into the SE pins of the regional gates and the ``scan_en`` pins of
   the partitions. This is the timing of ``scan_en`` when your tester
   switches it between shift and capture. The paths from ``scan_en`` to the
   scan flops are timed in neither mode's file. The layout flow bounded them
-  to 7 ns from the pin. Inside the partition ``scan_en`` reaches only the
-  held SE pins, so its shift budget has no timed path there.
+  to 7 ns from the pin. Inside the partition ``scan_en`` also reaches the SE
+  pins of the marker search's three clock gates, and its shift budget is
+  timed there too.
 * The gates' ENA checks are timed as well, although SE holds every gate
-  open while the chains shift. They hold with more than 400 ps of hold and
-  9 ns of setup at SS. Treat them as margin rather than as a requirement.
+  open while the chains shift. In run L6 the regional gates hold with more
+  than 400 ps at SS and 220 ps at FF, the search's gates with at least
+  148 ps at SS and 70 ps at FF, and every gate has more than 9 ns of setup
+  at SS (``flat_shift_SS.rpt``, ``flat_shift_FF.rpt``). Treat them as
+  margin rather than as a requirement.
 
 ``make handoff-ports`` reads each mode's file at SS and at FF on the routed
 layout in the place-and-route tool, and in OpenSTA with the hand-off
 netlist, parasitics and timing views. It fails if either timer leaves a port
-with a delay untimed, and writes the two timers' worst slacks side by side.
-Both timers time every budget (run HC2):
+with a delay untimed, and writes the two timers' worst slacks side by side
+(``build/handoff/reports/timers.rpt``). Both timers time every budget
+(run L6):
 
 .. list-table:: Ports timed at SS and FF, the same in both timers
    :header-rows: 1
@@ -291,12 +307,15 @@ Both timers time every budget (run HC2):
      - 3 resets, under the constraints' hold false path
    * - rxa_lane, shift
      - 240
-     - 239, with ``scan_en`` reaching only held SE pins
+     - 240, with ``scan_en`` timed into the search's clock gates
      - none
 
-The worst setup and hold slack of the two timers agree within 0.6 ps at
-both levels in both modes at SS and FF, except the partition's shift setup
-at SS. There OpenSTA reads 1.5 ps more on a path with more than 6 ns of
+At the top the worst setup and hold slacks of the two timers agree within
+0.2 ps in both modes at SS and FF. In the partition they agree within
+0.5 ps, except for setup at SS. In the func mode the place-and-route tool
+reads +0.5 ps there and OpenSTA +9.3 ps, because on the tool's worst path,
+inside the marker search, OpenSTA has the data arrive 14.1 ps earlier. In
+the shift mode OpenSTA reads 1.5 ps more on a path with more than 6 ns of
 slack, because it gives one driver a faster output slew on its routed load.
 
 With your registers clocked at the block's mean arrival, an input with
@@ -308,8 +327,8 @@ difference comes out of these budgets. The Liberty views carry the same
 arcs, so chip timing with them shows the effect.
 
 The block meets these budgets on its routed layout with 5% OCV in both
-modes. The flow's final timing (``final_timing.rpt``, ``make top-finish`` on
-commit ``2a91261``) times the partitions through their views:
+modes. The flow's final timing (``final_timing.rpt``, ``make top-finish`` in
+run L6) times the partitions through their views:
 
 .. list-table::
    :header-rows: 1
@@ -317,46 +336,48 @@ commit ``2a91261``) times the partitions through their views:
    * - Check
      - Worst slack (ps)
    * - setup at SS, functional
-     - +2.4
+     - +9.4
    * - setup at FF, functional
-     - +158.6
+     - +150.5
    * - hold at FF, functional
      - +5.3
    * - hold at SS, functional
-     - +6.2
+     - +11.6
    * - setup at SS, shift
-     - +5680.7
+     - +5221.1
    * - hold at FF, shift
-     - +6.4
+     - +6.1
    * - hold at SS, shift
-     - +6.2
+     - +11.6
 
-The sign-off command, on its own extraction, reads the same layout as
-follows (run S2):
+The layout of run L6 has not been signed off yet. The sign-off command, on
+its own extraction, read the top of release 1.4 as follows (run S8,
+release 1.4):
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Worst slack (ps)
+     - Worst slack (ps), release 1.4
      - Where
    * - setup, every mode and corner
-     - +5.7
-     - ``u_clock.u_core_reset_sync.sync_stage[1]`` to
-       ``u_port1.u_primitive_check.primitive_count[2]``, func at SS
-   * - hold, every mode and corner
-     - +2.0
-     - ``u_port0.transcode_data[1]`` to ``u_port0.transit_data[1]``, FF
-   * - output hold, shift at FF
-     - +18.0
-     - ``u_lane1/scan_out[4]`` to ``scan_out[10]``
+     - +16.2
+     - func at SS
+   * - hold, func, every corner
+     - +3.3
+     - FF
+   * - hold, shift, every corner
+     - +6.3
+     - FF
 
 Flat timing of both levels (``make flat-timing``) reads the hand-off
 constraints of each mode at SS and FF, checks that each stated latency is
-within 1 ps of the flat mean of the top's registers and memories (they
-agree to 0.1 ps), and so times exactly what the chip is given:
+within 1 ps of the flat mean of the top's registers and memories, and so
+times exactly what the chip is given. It also times the enable of every one
+of the 34 clock gates. In run L6 the stated latencies equal the flat means
+to the 0.1 ps that the reports show, and the worst slacks are these:
 
-.. list-table::
+.. list-table:: Flat timing, run L6 (``flat_*.rpt``)
    :header-rows: 1
 
    * - Mode
@@ -364,16 +385,21 @@ agree to 0.1 ps), and so times exactly what the chip is given:
      - Hold at SS (ps)
      - Hold at FF (ps)
    * - func
-     - +6.0
-     - +6.2
+     - -2.1
+     - +11.6
      - +5.3
    * - shift
-     - +5701.6
-     - +6.2
-     - +6.0
+     - +5142.8
+     - +11.6
+     - +1.3
 
-The shift hold at FF is at ``scan_out[4]``, whose budget now counts from the
-mean (227.0 ps) rather than from the 1.1 reference register (226.6 ps).
+Flat timing of run L6 fails on one path. Setup at SS in the func mode is
+2.1 ps short from ``u_lane0/u_marker_search.chunk_count[1043]`` to
+``u_lane0/u_marker_search.match[43]``, inside lane 0's marker search, where
+the partition's own timing reads its worst setup at +9.4 ps
+(``build/rxa_lane/reports/route_timing.rpt``, run L6). The path touches no
+port, so no budget in these notes depends on it. The shift hold at FF is at
+``scan_out[10]``, one of the receive-chain outputs described under Scan.
 
 Clocks
 ------
@@ -417,7 +443,9 @@ trunk guide.
 
 The block gates its regions itself. It needs ``core_clk`` running whenever
 a lane receives, because the lane FIFOs have no full check (the
-specification, section Capture and FIFO).
+specification, section Capture and FIFO). Of the block's 24,237 ``core_clk``
+flip-flops, partitions included, 24,072 (99.32%) stand behind a regional
+gate (``gated_share.rpt``, run L6).
 
 .. list-table:: Insertion of core_clk, rising edge (ps)
    :header-rows: 1
@@ -426,23 +454,25 @@ specification, section Capture and FIFO).
      - SS
      - FF
      - Source
-   * - earliest top-level sink, lane 0's clock pin
-     - 215.1
-     - 139.8
-     - ``final_latency_SS.rpt``, ``final_latency_FF.rpt``
-   * - latest top-level sink, a port 1 memory at SS, a port 0 transit
-       register at FF
-     - 431.7
-     - 261.4
+   * - earliest top-level sink, a partition's clock pin (lane 7 at SS,
+       lane 6 at FF)
+     - 239.7
+     - 146.1
+     - ``final_latency_SS.rpt``, ``final_latency_FF.rpt``, run L6
+   * - latest top-level sink, a port 1 output register
+       (``u_port1.mac_data[38]``) at SS, a spare flip-flop
+       (``spare_15_flop_0``) at FF
+     - 428.3
+     - 269.5
      - same
-   * - latest flop inside a partition
+   * - latest flop inside a partition, release 1.4
      - 422.4
      - 249.5
-     - ``make trunk-report``
-   * - mean over every flop and memory, partitions included
+     - ``make trunk-report`` at release 1.4
+   * - mean over every flop and memory, partitions included, release 1.4
      - 367.7
      - 227.4
-     - ``make clock-figures``
+     - ``make clock-figures`` at release 1.4
 
 The limit on insertion is 646 ps at SS. Your clock tree must treat the
 ``core_clk`` pin as a macro clock pin with this insertion delay, and not as
@@ -453,20 +483,91 @@ stated in the hand-off constraints), counted from the edge at the
 balances the pin itself against the chip registers leaves the block late by
 that mean, which the outputs then lose from setup and the inputs from hold.
 
+Early trees of the input and write registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In each port the ``cb`` input registers (``u_port<p>.input_data``, 259 of
+them) and the memory write registers (``u_port<p>.u_deskew.band_data``,
+256) hang on trees of their own, each behind one tap buffer on the port's
+memory leg, so that they are clocked ahead of the rest of the port. The
+input registers are kept within 30 ps of the mean arrival at SS and FF,
+inside the 35.45 ps port register limit, and the write registers within
+15 ps ahead of the mean at FF. An input register that would stand more than
+40 um from the buffer at its pin is placed beside that buffer. Each memory's
+clock buffers hang higher up the memory leg, until the memory's inputs hold
+at FF with 15 ps or its setup at SS would fall under 50 ps. The input and
+write data thus need fewer hold cells. Run H4 took 485 hold cells on the
+``cb`` inputs and 22 on the memory write data, against 612 and 474 at
+release 1.4 (the run record H1 to H4, section H4).
+
+In run L6 the earliest input register stands 7.9 ps ahead of the mean at SS
+and 10.2 ps at FF in port 0, and 9.1 ps and 13.1 ps in port 1
+(``build/ludhiana_rxa/logs/6_route.log``). Your ``cb`` budgets do not
+change, because they count from the mean. The advance is taken inside the
+block, where it leaves the input registers more hold and less setup.
+
+Marker search clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Inside each partition the marker search has three clock gates, one for each
+stage of its pipeline (the specification, section Marker search). They sit
+on the lane's core clock behind the lane's regional gate ``u_cg_lane<k>``,
+so each register of the search is clocked through two gates, the regional
+gate at the top and its stage gate in the partition. About three quarters
+of the partition's ``core_clk`` flip-flops stand behind them (1,804 of
+2,442 in ``build/rxa_lane/reports/gated_share.rpt``, written at the
+partition's placement in the earlier run).
+
+.. list-table:: Gates in ``u_lane<k>/u_marker_search``, worst enable slack over the eight copies (ps, run L6)
+   :header-rows: 1
+
+   * - Gate
+     - Clocks
+     - Opens for
+     - Setup at SS
+     - Hold at FF
+   * - ``u_counted_gate.u_icg``
+     - the first stage's error counts and lane field checks
+     - a valid window that enters with the search enable
+     - +173.5
+     - +134.0
+   * - ``u_matched_gate.u_icg``
+     - the second stage's matches
+     - a searched window reaching the stage
+     - +180.1
+     - +112.6
+   * - ``u_result_gate.u_icg``
+     - the third stage's results (found, offset, lane number and the match
+       at the held offset)
+     - a searched window reaching the stage
+     - +294.0
+     - +70.0
+
+The search enable comes from the lock machine. It is 1 on every window
+while the lane hunts, and in confirm and lock only from the marker window
+until its judgement. Each gate is also open while the lane's core or
+receive reset holds its datapath in reset, and in scan shift through
+``scan_en`` on its test enable. The partition's timing views carry the
+gates inside their arcs. If you time the block flat with the hand-off
+netlist, your timer sees them as clock gating checks, and you must time
+their enables as flat timing does (``flat_*.rpt``, section Clock gate
+enables). The slacks above are the same in all eight copies, to 0.1 ps.
+
 Receive and ring clocks
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``rx_clk<k>`` reaches its partition's pin 4.5 to 6.2 ps after the die pin at
-SS (``final_latency_SS.rpt``), and the tree inside the partition
-adds 83.4 to 101.7 ps (``build/rxa_lane/reports/route_timing.rpt``, run P4).
-The top level has no register on ``rx_clk<k>``, so the ``rx_data<k>`` budget
-counts from the clock edge at the pin. Drive the clock and data of each lane
-from its SerDes as a pair. The lanes need no balancing against each other or
-against ``core_clk``, because the deskew inside the block absorbs lane skew.
+``rx_clk<k>`` reaches its partition's pin 5.5 to 7.3 ps after the die pin at
+SS (``final_latency_SS.rpt``, run L6), and the tree inside the partition
+adds 89.0 to 110.0 ps (``build/rxa_lane/reports/route_timing.rpt``,
+run L6). The top level has no register on ``rx_clk<k>``, so the
+``rx_data<k>`` budget counts from the clock edge at the pin. Drive the clock
+and data of each lane from its SerDes as a pair. The lanes need no balancing
+against each other or against ``core_clk``, because the deskew inside the
+block absorbs lane skew.
 
-``ring_clk`` reaches its sinks 218.5 to 325.2 ps after the pin at SS, with a
-mean at the top-level registers of 302.3 ps at SS and 215.0 ps at FF
-(``final_timing.rpt``). The ring budgets count from that mean.
+``ring_clk`` reaches its sinks 214.6 to 344.3 ps after the pin at SS, with a
+mean at the top-level registers of 318.8 ps at SS and 222.6 ps at FF
+(``final_timing.rpt``, run L6). The ring budgets count from that mean.
 
 Resets
 ------
@@ -501,9 +602,10 @@ run.
      - 3 ``ring_clk``
      - 16 ``ring_clk`` cycles (80 ns)
 
-Every regional gate is open while the core reset is active, so that the
-synchronous resets behind the gates take effect. The constraints bound each
-raw reset pin to one cycle of its clock, with no hold check. The bound on
+Every regional gate is open while the core reset is active, and every
+search gate while its lane's datapath reset is, so that the synchronous
+resets behind the gates take effect. The constraints bound each raw reset
+pin to one cycle of its clock, with no hold check. The bound on
 ``core_rst_n`` is two core cycles, because it also counts the pin's input
 delay and the mean clock arrival that the delay refers to. What each reset
 does is given in the specification, section Resets. The register ring drops
@@ -552,7 +654,10 @@ memory is taken at 4 mW. The static drop of 3% per rail is shared as 2.25%
 for the top level and 0.75% for each partition (the specification, section
 Floorplan).
 
-.. list-table:: Static IR drop, bumps as sources
+The layout of run L6 has not been through the drop analysis yet. The table
+gives the figures of release 1.4's sign-off.
+
+.. list-table:: Static IR drop, bumps as sources, release 1.4
    :header-rows: 1
 
    * - Level
@@ -561,23 +666,25 @@ Floorplan).
      - Limit
      - Run
    * - top
-     - 1.89% (13.2 mV at ``u_port0.u_deskew.u_sram1``)
-     - 1.67%
+     - 1.861% (13.03 mV)
+     - 1.70% (release 1.2, run S4)
      - 2.25%
-     - S2, sign-off
+     - S8, sign-off of release 1.4
    * - partition
-     - 0.71%
+     - 0.71% (5.0 mV)
      -
      - 0.75%
-     - P4, sign-off
+     - S8, sign-off of release 1.4 (the layout of run P4)
 
-The worst VDD drop at the top sits at a memory of port 0 that stands between
-bumps and draws its current across M8. It leaves 0.36% of the supply as
-margin. The block drew 221.1 mW in the same sign-off run, 26.8 mW of it in
-the top's standard cells. The two levels were analysed apart, so the
-partition's drop comes on top of the top's figure. If the chip's bumps stand
-elsewhere, or the chip grid adds drop ahead of the M9 pins, the analysis must
-be run again with the chip's bump plan.
+At release 1.4 the worst VDD drop at the top left 0.39% of the supply as
+margin, and the block drew 218.6 mW at TT with the workload's activity,
+26.7 mW of it in the top's standard cells (run S8, release 1.4). In release
+1.2 the worst VDD point was a memory of port 0 (``u_port0.u_deskew.u_sram1``)
+that stands between bumps and draws its current across M8. The two levels
+were analysed apart, so the partition's drop comes on top of the top's
+figure. If the chip's bumps stand elsewhere, or the chip grid adds drop
+ahead of the M9 pins, the analysis must be run again with the chip's bump
+plan.
 
 Memory model
 ------------
@@ -585,10 +692,62 @@ Memory model
 The memory (``fakeregfile_128x64``) has a typical-only Liberty model, which
 every corner reads. Its delays in the SS and FF analyses, and in the SS and
 FF views, are therefore estimates. The constraints derate its cell delays
-by 10% (0.90 early, 1.10 late) on top of the 5% OCV to cover them. The
-latest clock sink of the block is a memory clock pin, so an error in that
-estimate moves both the insertion and the block-wide skew. Time the memory
-with your own SS and FF models once you have them.
+by 10% (0.90 early, 1.10 late) on top of the 5% OCV to cover them. Each
+memory's clock is taken up its port's tree until its write inputs hold at
+FF (see Early trees of the input and write registers), so an error in that
+estimate moves the hold and setup of the write data. Time the memory with
+your own SS and FF models once you have them.
+
+Spare cells
+-----------
+
+Both levels carry groups of spare cells, so that small logic changes can be
+made in metal alone. Every group holds the same fifteen RVT cells, among
+them two scan flip-flops (SDFHx1), and their kinds and uses are given in the
+specification, section Spare cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Where
+     - Spare cells
+     - Spare flip-flops
+   * - ``rxa_lane``
+     - 12
+     - a 4 x 3 grid over the core, one group in each 20.4 x 15.1 um box
+     - 180
+     - 24
+   * - ``ludhiana_rxa``
+     - 24
+     - a 12 x 2 grid over the north band, x = 1.1 to 711.2 um and
+       y = 50.7 to 97.2 um, stopping 48 um short of the east edge
+     - 360
+     - 48
+
+Cells are named ``spare_<group>_<cell>``, for example ``spare_5_nor2_1`` or
+``spare_5_flop_0``, and each group's tie nets ``spare_<group>_high`` and
+``spare_<group>_low``. Every spare cell stands fixed, and the gates' inputs
+are tied and their outputs left open. ``spares.rpt`` gives the place of
+each group (run L6 at the top, the partition's from its placement in the
+earlier run).
+
+Each spare flip-flop is a working register. Inside a partition it is
+clocked from the partition's core clock net, behind the lane's regional
+gate, and at the top from the leaf of the port tree (``u_cg_port0`` or
+``u_cg_port1``) nearest it. Its SE pin comes from ``scan_en`` and its D
+pin from the group's tie-low cell, so it loads 0 on every functional clock,
+and its output feeds only its scan chain. Your timing, power and clock tools
+therefore see 48 more registers at the top and 24 more in each partition.
+In run L6 a spare flip-flop is the latest top-level ``core_clk`` sink at FF
+(see Core clock).
+
+Every spare flip-flop stands at the end of a ``core_clk`` scan chain, after
+every functional register of its chain. Each chain ends on the spare
+flip-flop nearest its ``scan_out`` pin, and the others join the chain that
+holds the register nearest them. The chain lengths given under Scan count
+them.
 
 Scan
 ----
@@ -605,39 +764,46 @@ pin.
    * - Chains
      - Registers
      - Flip-flops in each chain
+     - Of them spare
      - Report
    * - 6k to 6k+3
      - lane k, ``core_clk``
-     - 599, 599, 599, 598
-     - ``build/rxa_lane/reports/scan_chains.rpt`` (run P4)
+     - 610, 611, 610, 607
+     - 7, 7, 7, 3
+     - ``build/rxa_lane/reports/scan_chains.rpt`` (the partition's
+       placement in the earlier run)
    * - 6k+4
      - lane k, ``rx_clk<k>``
      - 585
+     - 0
      - same
    * - 6k+5
      - lane k, ``ring_clk``
      - 132
+     - 0
      - same
    * - 48 to 54
      - top level, ``core_clk``
-     - 641 or 642
-     - ``scan_chains.rpt``
+     - 671, 669, 669, 667, 672, 669, 682
+     - 7, 5, 4, 3, 7, 5, 17
+     - ``scan_chains.rpt`` (run L6)
    * - 55
      - top level, ``ring_clk``
-     - 260
+     - 288
+     - 0
      - same
 
-The longest chain has 642 flip-flops, so one load takes 642 shift cycles,
-6.42 us at 100 MHz. Both reports list the cells of each chain in shift
+The longest chain has 682 flip-flops, so one load takes 682 shift cycles,
+6.82 us at 100 MHz. Both reports list the cells of each chain in shift
 order.
 
 In the shift mode ``scan_en`` is 1, one scan clock of 10 ns is created on
-every clock pin, and every regional gate is held open through its test
-enable. Drive all ten clock pins from one scan clock source. Every input and
-output has 3 ns outside on each side, counted from the mean arrival of the
-scan clock. Hold from registers into the D inputs of scan flops is not
-checked in this mode, because with ``scan_en`` at 1 every scan flop takes
-SI. In functional operation ``scan_en`` must be 0. Change it only between
+every clock pin, and every regional gate and every search gate is held open
+through its test enable. Drive all ten clock pins from one scan clock
+source. Every input and output has 3 ns outside on each side, counted from
+the mean arrival of the scan clock. Hold from registers into the D inputs
+of scan flops is not checked in this mode, because with ``scan_en`` at 1
+every scan flop takes SI. In functional operation ``scan_en`` must be 0. Change it only between
 shift sequences, because the functional constraints hold it at 0 and the
 shift constraints hold the scan flops' SE pins at 1, so its paths to the
 scan flops are timed in neither mode.
@@ -649,15 +815,24 @@ from the netlists of the block and the partition.
 The eight receive-chain outputs ``scan_out[6k+4]`` are launched from the
 partition's ``rx_clk`` pin, a few ps after the scan clock edge, while the
 output budget counts from the mean scan clock arrival at the top's
-registers, most of them about 230 ps into the core trunk. Each of these
-outputs therefore passes through SLVT hold buffers at the top. Shift hold at
-these outputs is +18.0 ps at FF in sign-off (run S2), so the 0 ps minimum
-of the budget holds for them as for every other output. In run R3, before
-the buffers, the same outputs missed hold by 4.8 ps in sign-off.
+registers, 236.2 ps into the core trunk at FF (run L6). Each of these
+outputs therefore passes through nine hold buffers at the top. The flow
+adds them in SLVT and turns them back to LVT one at a time from the port
+inward, until hold reaches 8 ps or setup would fall under 8 ps. In run L6
+three or four of the nine on each output went back to LVT, and the flow
+then read 6.0 to 7.2 ps of shift hold at FF on these outputs with 9.4 to
+11.5 ps of setup at SS (``build/ludhiana_rxa/logs/6_eco.log``). Flat timing
+reads +1.3 ps at ``scan_out[10]``, so the 0 ps minimum of the budget holds
+for them as for every other output.
 
 What was not checked
 --------------------
 
+* Sign-off of the layout of run L6. The sign-off slack, power and static
+  drop in these notes are release 1.4's.
+* The clock figures (``make clock-figures``) and the trunk report
+  (``make trunk-report``) of run L6. The mean over every sink and the
+  latest flop inside a partition are release 1.4's.
 * The memory's SS and FF timing beyond the 10% derate, and its layout.
 * Flat IR analysis of the partitions and the top together, and dynamic drop.
 * Crosstalk, electromigration and metal fill.
