@@ -70,9 +70,9 @@ loads its corner alone with the partition views of the same corner, because
 with several corners loaded the fast view would take the slow
 clock-to-output and hide hold misses. The views are written without the
 driving cell on the inputs, which would otherwise be counted into each arc
-from a clock pin. The 5 fF output load stays in. The arcs from each clock pin include its insertion delay, and each
-clock pin also has min and max clock tree path arcs that your clock tree tool
-can read.
+from a clock pin. The 5 fF output load stays in. The arcs from each clock
+pin include its insertion delay, and each clock pin also has min and max
+clock tree path arcs that your clock tree tool can read.
 
 ``ludhiana_rxa.sdc`` holds ``scan_en`` at 0, so the views have no arc on
 that pin, and chip timing of the functional mode must hold it at 0 too. The
@@ -803,10 +803,10 @@ through its test enable. Drive all ten clock pins from one scan clock
 source. Every input and output has 3 ns outside on each side, counted from
 the mean arrival of the scan clock. Hold from registers into the D inputs
 of scan flops is not checked in this mode, because with ``scan_en`` at 1
-every scan flop takes SI. In functional operation ``scan_en`` must be 0. Change it only between
-shift sequences, because the functional constraints hold it at 0 and the
-shift constraints hold the scan flops' SE pins at 1, so its paths to the
-scan flops are timed in neither mode.
+every scan flop takes SI. In functional operation ``scan_en`` must be 0.
+Change it only between shift sequences, because the functional constraints
+hold it at 0 and the shift constraints hold the scan flops' SE pins at 1, so
+its paths to the scan flops are timed in neither mode.
 
 The kit's scan flip-flop (SDFH) has only an inverted output, so a chain
 inverts at every stage. Your pattern tool must take the polarity of each bit
