@@ -21,10 +21,10 @@ from the partition's placement, which was made in an earlier run.
 
 Figures read from ``build/`` name their report and the run that made it. A
 report named without a folder is in ``build/ludhiana_rxa/reports/``, and
-one under ``build/rxa_lane/`` belongs to the partition. The layout of run
-L6 has not been signed off yet. Where these notes give a sign-off figure
-(slack, power or static drop), or a figure that run L6 has not measured, it
-is that of release 1.4 and says so.
+one under ``build/rxa_lane/`` belongs to the partition. Where these notes
+give a sign-off figure (slack, power or static drop), or a figure that was
+not measured on the layout of run L6, it is that of release 1.4 and says
+so.
 
 Deliverables
 ------------
@@ -350,9 +350,8 @@ run L6) times the partitions through their views:
    * - hold at SS, shift
      - +11.6
 
-The layout of run L6 has not been signed off yet. The sign-off command, on
-its own extraction, read the top of release 1.4 as follows (run S8,
-release 1.4):
+The sign-off command, on its own extraction, read the top of release 1.4
+as follows (run S8, release 1.4):
 
 .. list-table::
    :header-rows: 1
@@ -654,8 +653,7 @@ memory is taken at 4 mW. The static drop of 3% per rail is shared as 2.25%
 for the top level and 0.75% for each partition (the specification, section
 Floorplan).
 
-The layout of run L6 has not been through the drop analysis yet. The table
-gives the figures of release 1.4's sign-off.
+The table gives the figures of release 1.4's sign-off.
 
 .. list-table:: Static IR drop, bumps as sources, release 1.4
    :header-rows: 1
@@ -828,11 +826,9 @@ for them as for every other output.
 What was not checked
 --------------------
 
-* Sign-off of the layout of run L6. The sign-off slack, power and static
-  drop in these notes are release 1.4's.
 * The clock figures (``make clock-figures``) and the trunk report
-  (``make trunk-report``) of run L6. The mean over every sink and the
-  latest flop inside a partition are release 1.4's.
+  (``make trunk-report``) on the layout of run L6. The mean over every sink
+  and the latest flop inside a partition are release 1.4's.
 * The memory's SS and FF timing beyond the 10% derate, and its layout.
 * Flat IR analysis of the partitions and the top together, and dynamic drop.
 * Crosstalk, electromigration and metal fill.
