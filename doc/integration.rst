@@ -350,23 +350,23 @@ run L6) times the partitions through their views:
    * - hold at SS, shift
      - +11.6
 
-The sign-off command, on its own extraction, read the top of release 1.4
-as follows (run S8, release 1.4):
+The sign-off command, on its own extraction, read the top of run L6 as
+follows (recorded run S11):
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Worst slack (ps), release 1.4
+     - Worst slack (ps)
      - Where
    * - setup, every mode and corner
-     - +16.2
+     - +7.2
      - func at SS
    * - hold, func, every corner
-     - +3.3
+     - +1.2
      - FF
    * - hold, shift, every corner
-     - +6.3
+     - +4.3
      - FF
 
 Flat timing of both levels (``make flat-timing``) reads the hand-off
@@ -464,14 +464,14 @@ gate (``gated_share.rpt``, run L6).
      - 428.3
      - 269.5
      - same
-   * - latest flop inside a partition, release 1.4
-     - 422.4
-     - 249.5
-     - ``make trunk-report`` at release 1.4
-   * - mean over every flop and memory, partitions included, release 1.4
-     - 367.7
-     - 227.4
-     - ``make clock-figures`` at release 1.4
+   * - latest flop inside a partition (lane 3 at SS, lane 2 at FF)
+     - 446.9
+     - 272.1
+     - ``clock_figures_SS.rpt``, ``clock_figures_FF.rpt``, run L6
+   * - mean over every flop and memory, partitions included
+     - 388.4
+     - 239.3
+     - same
 
 The limit on insertion is 646 ps at SS. Your clock tree must treat the
 ``core_clk`` pin as a macro clock pin with this insertion delay, and not as
@@ -653,9 +653,10 @@ memory is taken at 4 mW. The static drop of 3% per rail is shared as 2.25%
 for the top level and 0.75% for each partition (the specification, section
 Floorplan).
 
-The table gives the figures of release 1.4's sign-off.
+The table gives the figures of the recorded sign-off run S11 on the layout
+of run L6.
 
-.. list-table:: Static IR drop, bumps as sources, release 1.4
+.. list-table:: Static IR drop, bumps as sources, run S11
    :header-rows: 1
 
    * - Level
@@ -664,19 +665,20 @@ The table gives the figures of release 1.4's sign-off.
      - Limit
      - Run
    * - top
-     - 1.861% (13.03 mV)
-     - 1.70% (release 1.2, run S4)
+     - 1.855% (12.99 mV)
+     - not reported (1.70% at release 1.2, run S4)
      - 2.25%
-     - S8, sign-off of release 1.4
+     - S11
    * - partition
-     - 0.71% (5.0 mV)
-     -
+     - 0.59% (4.2 mV)
+     - not reported
      - 0.75%
-     - S8, sign-off of release 1.4 (the layout of run P4)
+     - S11
 
-At release 1.4 the worst VDD drop at the top left 0.39% of the supply as
-margin, and the block drew 218.6 mW at TT with the workload's activity,
-26.7 mW of it in the top's standard cells (run S8, release 1.4). In release
+In run S11 the worst VDD drop at the top leaves 0.39% of the supply as
+margin, and the block draws 158.2 mW at TT with the workload's activity,
+130.5 mW of it in the models of the memories and partitions (218.6 mW at
+release 1.4, whose partitions searched on every window). In release
 1.2 the worst VDD point was a memory of port 0 (``u_port0.u_deskew.u_sram1``)
 that stands between bumps and draws its current across M8. The two levels
 were analysed apart, so the partition's drop comes on top of the top's
@@ -826,9 +828,10 @@ for them as for every other output.
 What was not checked
 --------------------
 
-* The clock figures (``make clock-figures``) and the trunk report
-  (``make trunk-report``) on the layout of run L6. The mean over every sink
-  and the latest flop inside a partition are release 1.4's.
+* The block-wide core_clk skew at SS over every sink, memories and
+  partition flops included, is 140.9 ps on the layout of run L6, over the
+  120 ps limit (``clock_figures_SS.rpt``), between the result stage of a
+  partition's search and a memory of port 0. It is open.
 * The memory's SS and FF timing beyond the 10% derate, and its layout.
 * Flat IR analysis of the partitions and the top together, and dynamic drop.
 * Crosstalk, electromigration and metal fill.
