@@ -295,3 +295,70 @@ Not run: the sign-off command's own mutant check (no new draw), seeds
 other than the listed ones for the mutants other than 22 and 28, the
 extra benches, and the 1.2 top. The partition's mutant bench ran only at
 the listed seeds.
+
+M4: mutants of the idle search (revision 2.0)
+=============================================
+
+The sign-off command's mutant check ran on the revision 2.0 RTL, with the
+design bench alone at its listed seeds, in the recorded run S11 (the same
+draw as in L1's whole runs).
+
+.. list-table:: Mutants caught by the design bench alone
+   :header-rows: 1
+
+   * - Level
+     - All, 1.4
+     - Control, 1.4
+     - All, S11
+     - Control, S11
+     - Bar
+   * - rxa_lane
+     - 30 of 30
+     - 20 of 20
+     - 29 of 30
+     - 17 of 20
+     - 85%, 70%
+   * - ludhiana_rxa
+     - 30 of 30
+     - 20 of 20
+     - 29 of 30
+     - 20 of 20
+     - 85%, 70%
+
+Each survivor was read against the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Reading
+   * - partition 30
+     - ``enable`` stuck at 1 in ``window_valid && enable``
+     - The search runs on every window, as at 1.4. It changes only whether
+       the search toggles, never what the pins show.
+   * - top 20
+     - ``!reset_n`` stuck at 1 in the counted stage gate's enable
+       (``u_lane6``)
+     - The counted stage's gate stays open. It changes only whether the
+       search toggles.
+   * - partition 98
+     - ``searched`` stuck at 1 in ``result_found && searched``
+     - ``found`` is read only in HUNT, where every window is searched, and
+       the windows in flight when a lane returns to the hunt were searched
+       too (G3), so the qualification never changes the value read. It
+       changes nothing that the pins show.
+   * - partition 107
+     - the position count loses its reset
+     - The count is read only outside the hunt, after a candidate has set
+       it, and a reset puts the lane in HUNT. It changes nothing that the
+       pins show.
+   * - partition 97
+     - ``word_in_group < LAST_WORD - 2`` stuck at 0 in the spacing hold-off
+     - A new marker spacing is then taken only while hunting. A spacing
+       written while a lane confirms or is locked would take effect at the
+       next hunt, which the pins would show as lost markers. The design
+       bench writes the spacing during a confirmation only at start-up, at
+       seeds outside its listed ones (RG3's seeds 4, 9, 16 and 14 more),
+       and a core reset follows that clears the lane, so no listed run sees
+       it. It is left as a survivor of the locked bench.
