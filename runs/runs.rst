@@ -287,6 +287,61 @@ Areas are standard-cell area, without the SRAMs and partitions.
      - 0 (router)
      - not measured
      - layout_2_0.rst
+   * - L4
+     - both
+     - as L3, the kit's via resistance set before the flow's extraction
+     - as L1
+     - as L3 (the extraction was byte for byte L3's)
+     - 0
+     - as L3
+     - 0
+     - 0 (router)
+     - not measured
+     - layout_2_0.rst
+   * - L5
+     - ludhiana_rxa
+     - routed; hold ECO on an OpenROAD extraction with the kit's via resistance
+     - 1,512 hold cells
+     - +8.5 (flow)
+     - 0
+     - +5.3 (flow)
+     - 0
+     - 0 (router)
+     - not measured
+     - layout_2_0.rst
+   * - L6
+     - both
+     - L1's partition, L3's top scan output trim; flat timing
+     - 14,280 synthesized, 15,996 routed (rxa_lane); 14,730, 29,167 (ludhiana_rxa); 817 hold cells
+     - +9.4 (top flow); flat -2.1
+     - 0; flat -2.1
+     - +5.3 (top flow); flat +5.3 func, +1.3 shift
+     - 0
+     - 0 (router)
+     - 2,509 (rxa_lane), 4,085 (ludhiana_rxa)
+     - layout_2_0.rst
+   * - L7
+     - both
+     - L6 with the partition's routing repairing setup to 15 ps; stopped at the top's global route
+     - as L6
+     - +23.3 (rxa_lane flow)
+     - 0
+     - +9.5 (rxa_lane flow)
+     - 20 gcell edges (top)
+     - not routed (top)
+     - not measured
+     - layout_2_0.rst
+   * - S11
+     - both
+     - L6 signed off whole by make signoff --record
+     - as L6
+     - +14.9 (rxa_lane), +7.2 (ludhiana_rxa)
+     - 0
+     - +9.9, +1.2 (func FF); shift FF +4.3 at the top
+     - 0
+     - 0 (router); DRC deck clean
+     - 2,509 (rxa_lane), 4,085 (ludhiana_rxa)
+     - release.rst
    * - H2
      - ludhiana_rxa
      - routed, flow timing only
@@ -458,5 +513,6 @@ Test runs that decided something are recorded beside these: ``mutants.rst``
 layouts, and HC2, the shift constraints timed by both timers),
 ``eco_route.rst`` (RT1, routing an ECO with the other nets held),
 ``eco_skew.rst`` (K0 to K8, the SKEW ECO's method, and K10, the first try
-at the hold of moved flops) and ``regress.rst`` (RG1 and RG2, the seed
-regressions).
+at the hold of moved flops), ``regress.rst`` (RG1 to RG3, the seed
+regressions), ``mutants.rst`` (M2 to M4) and ``power.rst`` (PW1 and PW2,
+the partition's power by unit).

@@ -430,3 +430,64 @@ two variable names and comments.
 Not run: the whole sign-off of the top, ``make clock-figures`` and flat
 timing (both need the hand-off), the equivalence proof of the routed top,
 and a rerun from a clean build folder.
+
+H4 on the revision 2.0 layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the idle search in the partitions and the spare groups at both levels
+(layouts L1 and L6, whose tops differ only in the receive chains' scan
+outputs), the same tree stage leaves 817 hold cells, every class at or
+under its 1.4 count. Sign-off reads hold at FF +1.2 ps and setup at SS
++7.2 ps, and the port registers within 24.8 ps of the mean at SS, 16.7 ps
+at TT and 16.4 ps at FF on the top's own registers (run S11 and ``make
+clock-figures``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold cells by the ends they feed
+     - 1.4
+     - H4
+     - L6 (S11)
+   * - ``u_port<p>.input_data`` (from ``cb<p>``)
+     - 612
+     - 485
+     - 498
+   * - memory write data (``u_sram*.u_mem/wdata_in``)
+     - 474
+     - 22
+     - 30
+   * - ``u_port<p>.u_deskew.band_data``
+     - 84
+     - 9
+     - 0
+   * - ``u_port<p>.transit_data``
+     - 107
+     - 159
+     - 106
+   * - output ports ``mac*``, ``cw*``, ``scan_out``, ``ring_out*``
+     - 40
+     - 32
+     - 32
+   * - ``u_port<p>.mac_data``
+     - 33
+     - 16
+     - 17
+   * - the ECO's
+     - 43
+     - 0
+     - 0
+   * - the rest
+     - 140
+     - 206
+     - 134
+   * - all
+     - 1,533
+     - 929
+     - 817
+
+The earlier memory clocks cost block-wide skew. ``make clock-figures``
+reads 140.9 ps at SS over every sink, memories and partition flops
+included, against the 120 ps limit, between ``u_port0.u_deskew.u_sram2``'s
+write clock and the result stage of a partition's search (107.2 ps at TT,
+89.4 ps at FF). This stays open.
