@@ -1,3 +1,44 @@
+S11: revision 2.0, recorded
+===========================
+
+Revision 2.0 lays out both levels from ``rtl/``, which holds the SKEW
+change, with the marker search idle outside the hunt, spare groups at both
+levels and the top's early cb input and memory write trees. It is not a
+release yet: two of the project's own figures miss their limits (below).
+
+Run S11 recorded both levels with ``make signoff SIGNOFF_FLAGS=--record
+SIGNOFF_JOBS=8`` in the working checkout at commit ``d03ac93``, on the
+layouts of run L6, whose stages were up to date. It took 33 min 27 s to the
+end of flat timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Figures
+   * - rxa_lane
+     - SIGNOFF PASS, 27 checks
+     - setup +14.9 ps, hold +9.9 ps, power 4.93 mW (goal 7.37), IR 0.59%,
+       mutants 29 of 30 and 17 of 20
+   * - ludhiana_rxa
+     - SIGNOFF PASS, 29 checks
+     - setup +7.2 ps, hold +1.2 ps (shift +4.3 ps), power 158.18 mW (goal
+       176.76), IR 1.855%, mutants 29 of 30 and 20 of 20
+
+The recorded figures stand in ``runs/signoff.csv``. The project's scripts
+that the target runs before the sign-off command passed: both equivalence
+proofs, the net and slack checks, gated share (99.32%), the scan shift
+through every chain with the spare flops, ``handoff-check`` and
+``handoff-ports`` (run HC3: every constrained port of both modes timed by
+both timers at SS and FF). After it, flat timing failed at func setup at
+SS (-2.1 ps inside partition 0's search), so make stopped there, and
+``make clock-figures`` and ``make trunk-report`` were run alone on the same
+layouts: the clock figures fail the block-wide skew at SS (140.9 ps against
+120 ps) and pass every other item, and the trunk report was written.
+Both misses stand in ``tb/pending`` with their causes (``layout_2_0.rst``,
+``top_hold_cells.rst``). No ``--release`` run was made.
+
 S8 to S10: release 1.4
 ======================
 
