@@ -382,3 +382,30 @@ checked by ``make handoff-check`` alone. The constraint session's check that
 ``scan_en`` reaches no other pin has not been seen to fail. A difference
 over 1 ps between the timers is written with its cause, but does not fail
 the target.
+
+HC3: the hand-off of revision 2.0
+=================================
+
+``make handoff-ports`` ran in the recorded run S11 on the layouts of run L6
+(report ``build/handoff/reports/timers.rpt``, commit ``d03ac93``). Both
+timers time every constrained port of both modes at SS and FF: 239 func
+and 240 shift ports in the partition, 2,296 func and 2,297 shift ports at
+the top. The partition's shift mode now times all 240 ports, because
+``scan_en`` also reaches the test enable of the search's three clock gates.
+
+.. code-block:: text
+
+   == rxa_lane.func.SS
+   compare setup all         0.47       9.34      +8.87
+   == ludhiana_rxa.func.SS
+   compare setup all         9.39       9.42      +0.03
+   == ludhiana_rxa.shift.FF
+   compare hold  all         1.41       1.42      +0.01
+
+The two timers agree within 0.2 ps at the top and on every port figure. In
+the partition's func mode at SS they differ by 8.9 ps on the search's
+compare paths (``chunk_count`` to ``match``), which the place-and-route
+tool reads at +0.5 ps and OpenSTA at +9.3 ps against the hand-off
+constraints. The same paths are the ones that flat timing reads at -2.1 ps
+(``layout_2_0.rst``); the cause of the difference between the timers was
+not traced.
