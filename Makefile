@@ -296,9 +296,9 @@ check-routed: $(LANE)/6_final.def $(TOP)/6_final.def scripts/check_routed.tcl
 	$(call layout,scripts/check_routed.tcl,$(CHECK_THREADS),\
 	  CHECK_LEFS="$(ROUTED_LEFS_top)" CHECK_DEF=$(TOP)/6_final.def,$(TOP)/logs/check_routed.log)
 
-check-slack: $(LANE_REPORTS)/route_timing.rpt $(TOP_REPORTS)/final_timing.rpt \
+check-slack: $(LANE_REPORTS)/eco_timing.rpt $(TOP_REPORTS)/final_timing.rpt \
   scripts/check_slack.py tb/pending
-	$(PYTHON) scripts/check_slack.py --level rxa_lane --summary $(LANE_REPORTS)/route_timing.rpt --pending tb/pending
+	$(PYTHON) scripts/check_slack.py --level rxa_lane --summary $(LANE_REPORTS)/eco_timing.rpt --pending tb/pending
 	$(PYTHON) scripts/check_slack.py --level ludhiana_rxa --summary $(TOP_REPORTS)/final_timing.rpt --pending tb/pending
 
 # Checks on bad inputs

@@ -25,8 +25,18 @@ $(LANE)/5_cts.odb $(LANE)/5_cts.def &: $(LANE)/stamps/cts
 $(LANE)/stamps/route: FORCE $(LANE)/5_cts.odb $(LANE_SDC_FILES) $(LANE_FINISH_FLOW) flow/rxa_lane/route.tcl
 	$(call stamp,$@,$(filter-out FORCE,$^),$(LANE_FINISH_ENV) $(LANE_THREADS) $(KIT_SETTINGS))
 
-$(LANE)/6_final.odb $(LANE)/6_final.def $(LANE)/6_final.v $(LANE)/6_final.spef $(LANE_REPORTS)/route_timing.rpt &: $(LANE)/stamps/route
+$(LANE)/6_route.odb $(LANE)/6_route.def $(LANE)/6_route.v $(LANE)/6_route.spef $(LANE_REPORTS)/route_timing.rpt &: $(LANE)/stamps/route
 	$(call layout,flow/rxa_lane/route.tcl,$(LANE_THREADS),$(LANE_FINISH_ENV),$(LANE)/logs/6_route.log)
+
+# Setup ECO on the routed layout
+# Cells of register-to-register paths under the partition's setup margin
+# take their SLVT twins, which changes no wire; cells on port paths keep
+# their flavour, so that the timing views do not change.
+$(LANE)/stamps/eco: FORCE $(LANE)/6_route.odb $(LANE)/6_route.spef $(LANE_SDC_FILES) $(LANE_FINISH_FLOW) flow/rxa_lane/eco.tcl
+	$(call stamp,$@,$(filter-out FORCE,$^),$(LANE_FINISH_ENV) $(LANE_THREADS) $(KIT_SETTINGS))
+
+$(LANE)/6_final.odb $(LANE)/6_final.def $(LANE)/6_final.v $(LANE)/6_final.spef $(LANE_REPORTS)/eco_timing.rpt &: $(LANE)/stamps/eco
+	$(call layout,flow/rxa_lane/eco.tcl,$(LANE_THREADS),$(LANE_FINISH_ENV),$(LANE)/logs/6_eco.log)
 
 # GDS
 # KLayout places the kit's cell layouts under the routed DEF.
@@ -95,7 +105,7 @@ lane-finish-selftest: $(LANE)/5_cts.odb $(LANE)/6_final.def
 	if $(call layout,flow/rxa_lane/route.tcl,$(LANE_THREADS),$(LANE_FINISH_ENV) BUILD_DIR=$(LANE_SELFTEST) REPORTS_DIR=$(LANE_SELFTEST) ROUTE_ADJUSTMENT=0.85,$(LANE)/logs/selftest_route.log) > /dev/null; then \
 	  echo "selftest: routing went on past an overflow"; exit 1; fi
 	grep -q "^route: global routing left [0-9]* overflowing" $(LANE)/logs/selftest_route.log
-	test ! -e $(LANE_SELFTEST)/6_final.odb
+	test ! -e $(LANE_SELFTEST)/6_route.odb
 	echo "selftest: routing stopped on the overflow"
 	if $(call merge_gds,$(LANE)/6_final.def,$(LANE_SELFTEST)/missing.gds,$(firstword $(GDS_CELLS)),$(LANE)/logs/selftest_gds.log) > /dev/null; then \
 	  echo "selftest: the GDS merge passed cells without a layout"; exit 1; fi

@@ -119,16 +119,16 @@ puts [format "route: wire length %.1f um" $wire_length]
 
 # Save the routed layout
 # The database and DEF are written before extraction.
-write_db $build/6_final.odb
-write_def $build/6_final.def
-write_verilog -remove_cells {TAPCELL* DECAP* FILLER*} $build/6_final.v
-puts "route: wrote $build/6_final.odb"
+write_db $build/6_route.odb
+write_def $build/6_route.def
+write_verilog -remove_cells {TAPCELL* DECAP* FILLER*} $build/6_route.v
+puts "route: wrote $build/6_route.odb"
 
 # Extract the parasitics
 # The kit has one set of extraction rules, so SS and FF share one SPEF.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $build/6_final.spef
-read_spef $build/6_final.spef
+write_spef $build/6_route.spef
+read_spef $build/6_route.spef
 
 # Report timing on the extracted wires
 foreach corner {SS FF} {
