@@ -6,7 +6,8 @@ set build $::env(BUILD_DIR)
 set reports $::env(REPORTS_DIR)
 set clocks {core_clk ring_clk}
 
-# Read the routed layout and its extracted wires at both corners
+# Read the routed layout with its memory clocks moved, and its extracted
+# wires, at both corners
 set corner_libs [dict create \
   SS [concat $::env(LIBS_SS) $::env(SRAM_LIB) $::env(LANE_LIB_SS)] \
   FF [concat $::env(LIBS_FF) $::env(SRAM_LIB) $::env(LANE_LIB_FF)]]
@@ -16,7 +17,7 @@ dict for {corner libs} $corner_libs {
     read_liberty -corner $corner $lib
   }
 }
-read_db $build/6_route.odb
+read_db $build/6_clock.odb
 set ::clock_tree_built 1
 read_sdc -mode func $::env(SDC)
 set_propagated_clock [all_clocks]
@@ -25,7 +26,7 @@ add_shift_mode $::env(SHIFT_SDC) $corner_libs
 # Read the wires once every scene is defined
 # A scene defined after read_spef has no wires: the shift scenes then read
 # clock arrivals 80 ps early, and the ECO repaired shift hold on them.
-read_spef $build/6_route.spef
+read_spef $build/6_clock.spef
 top_read_constraints
 set_dont_use $::env(DONT_USE)
 top_set_wire_values

@@ -41,10 +41,21 @@ $(TOP)/stamps/route: FORCE $(TOP)/5_cts.odb $(LANE_VIEWS)/rxa_lane_SS.lib $(LANE
 $(TOP)/6_route.odb $(TOP)/6_route.def $(TOP)/6_route.spef $(TOP_REPORTS)/route_timing.rpt &: $(TOP)/stamps/route
 	$(call layout,flow/ludhiana_rxa/route.tcl,$(TOP_THREADS),$(TOP_ROUTE_ENV),$(TOP)/logs/6_route.log)
 
+# Memory clocks on the routed layout
+# A memory clocked more than its lead limit ahead of the top's registers
+# moves its clock buffers down their tree, and only those nets are routed
+# again.
+$(TOP)/stamps/clock: FORCE $(TOP)/6_route.odb $(TOP)/6_route.spef $(LANE_VIEWS)/rxa_lane_SS.lib \
+  $(LANE_VIEWS)/rxa_lane_FF.lib $(TOP_SDC_FILES) $(TOP_FLOW) flow/common/timing.tcl flow/ludhiana_rxa/memory_clocks.tcl
+	$(call stamp,$@,$(filter-out FORCE,$^),$(TOP_ROUTE_ENV) $(TOP_THREADS) $(KIT_SETTINGS))
+
+$(TOP)/6_clock.odb $(TOP)/6_clock.spef $(TOP_REPORTS)/memory_clocks.rpt &: $(TOP)/stamps/clock
+	$(call layout,flow/ludhiana_rxa/memory_clocks.tcl,$(TOP_THREADS),$(TOP_ROUTE_ENV),$(TOP)/logs/6_clock.log)
+
 # Hold ECO on the routed layout
 # Hold is repaired again on the extracted wires, and only the changed nets
 # are routed again.
-$(TOP)/stamps/eco: FORCE $(TOP)/6_route.odb $(TOP)/6_route.spef $(LANE_VIEWS)/rxa_lane_SS.lib \
+$(TOP)/stamps/eco: FORCE $(TOP)/6_clock.odb $(TOP)/6_clock.spef $(LANE_VIEWS)/rxa_lane_SS.lib \
   $(LANE_VIEWS)/rxa_lane_FF.lib $(TOP_SDC_FILES) $(TOP_FLOW) flow/common/timing.tcl flow/ludhiana_rxa/eco.tcl
 	$(call stamp,$@,$(filter-out FORCE,$^),$(TOP_ROUTE_ENV) $(TOP_THREADS) $(KIT_SETTINGS))
 
