@@ -13,9 +13,10 @@
 # those of cells that legalising moves are routed again. Moved at the clock
 # tree stage instead, the same memories changed the global routes' clock
 # estimates and the top's hold cells rose from 817 to 1,791; moved one
-# tree net down on the routed layout, the rerouted leg moved the registers
-# at the mean by 10 ps at FF and the scan outputs missed hold. The hold ECO
-# after this stage repairs what hold the delay gives back.
+# tree net down on the routed layout, the rerouted leg changed which
+# register stands at the mean, one 10 ps later at FF, and the scan outputs
+# missed hold. The hold ECO after this stage repairs what hold the delay
+# gives back.
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] .. common timing.tcl]
