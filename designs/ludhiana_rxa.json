@@ -130,7 +130,7 @@
   ],
   "bench": {
     "top": "ludhiana_rxa_tb",
-    "seconds": 31,
+    "seconds": 15,
     "files": [
       "model/rxa_model_pkg.sv",
       "model/rxa_lane_model_pkg.sv",

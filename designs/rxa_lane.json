@@ -51,7 +51,7 @@
   ],
   "bench": {
     "top": "ludhiana_rxa_tb",
-    "seconds": 31,
+    "seconds": 15,
     "files": [
       "rtl/ludhiana_rxa.sv",
       "rtl/rxa_clock_control.sv",

@@ -422,6 +422,38 @@ top-level bench alone caught 27 of 30 and 20 of 20 (the bar is 26 and 14).
 A later bench change that places near-markers on every pattern bit
 (mutant 28 caught at 31 of 32 seeds) is not in release 1.3.
 
+Bench time (2.0)
+----------------
+
+On the 2.0 RTL the sign-off command's bench check counts about half the
+time of 1.4: the marker search, the largest unit, is idle outside the hunt
+behind its stage clock gates, and the simulator skips the always blocks
+of a clock that does not toggle. The figure ``rtl_simulation_s`` of the
+command's bench check (``signoff run signoff/NAME.toml --only bench -j 5``,
+the twelve runs of the design's bench) on the quiet machine, at commit
+``bff8c04`` (the RTL of revision 2.0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Runs
+     - ``rtl_simulation_s``
+     - Load average (1, 5, 15 min) at start and end
+   * - ``ludhiana_rxa``
+     - 12
+     - 13.5 s
+     - 1.08, 1.18, 1.50 and 2.50, 1.56, 1.59
+   * - ``rxa_lane``
+     - 12
+     - 13.9 s
+     - 1.78, 1.47, 1.55 and 2.36, 1.70, 1.62
+
+The recorded run S11 had counted 13.6 s and 14.9 s beside the rest of the
+sign-off run. The bench ``seconds`` of both design files is set to 15 from
+these figures, rounded up to cover the loaded one; it was 31, release
+1.4's quiet figure for the same twelve runs on the 1.4 RTL.
+
 Bench time (1.4)
 ----------------
 
