@@ -1,5 +1,5 @@
-I1 to I3 and L1: the revision 2.0 layouts
-==========================================
+I1 to I3 and L1 to L10: the revision 2.0 layouts
+================================================
 
 Revision 2.0 lays out both levels from RTL with the idle marker search,
 spare groups at both levels and the top's early cb and memory write trees.
@@ -156,3 +156,104 @@ be matched on it too, not only the ECO.
 
 L6 is the layout of revision 2.0 at this point. Its flat setup miss of
 -2.1 ps stands in ``tb/pending``.
+
+Runs L8 to L10: flat setup and block-wide skew
+----------------------------------------------
+
+Two of the project's figures missed on L6: flat timing read -2.1 ps of
+setup at SS in partition 0's search, and the block-wide core_clk skew at SS
+was 140.9 ps against 120 ps. Each run below changed one level at a time
+and was judged on the flow's timing, the hold cell count (``make
+hold-cells``) and the clock figures (``make clock-figures``).
+
+The skew's two ends were read from the flat session at SS, by the mid
+arrival of every core_clk sink: the partitions' latest registers, the
+search's result stage, stood at 414.5 ps, 36 ps after the top's mean of
+378.4 ps, and port 0's memories 2 and 3 at 273.7 and 274.6 ps. Every other
+sink stood at 312.5 ps or later. The clock tree stage had hung those two
+memories' clock buffers four nets up their port's register tree, which
+clocked them 106 ps ahead of their registers once routed; memory 1 stood
+three nets up, 68 ps ahead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+   * - L8
+     - at the top's clock tree stage, a memory's climb is taken back where
+       it leaves the memory more than 90 ps ahead of its leg at SS (two
+       steps stood 37, three about 80 and four about 120 ps ahead there)
+     - memories 2 and 3 of port 0 stop three nets up; skew at SS 105.8 ps.
+       But the routing stage's hold repair, on global-route clock estimates
+       that the move changed by a few ps, took 1,791 hold cells (cb 918,
+       rest 667), so it was not kept
+   * - L9
+     - L6's tree and routing kept; on the routed and extracted layout, a
+       memory more than 80 ps ahead of the top's mean has its clock buffers
+       moved one tree net down, and those nets are routed again
+     - memories 2 and 3 lead by 68.4 and 70.0 ps. The leg's end net,
+       routed again, changed which register stands at the mean in the
+       shift constraints, one 10 ps later at FF (``spare_5_flop_1`` at
+       258.6 ps in place of ``u_port0.u_deskew.band_data[10]`` at 248.8
+       ps), and the receive scan outputs missed hold by 3.5 ps in the
+       flow; not kept
+   * - L10
+     - partition: a setup ECO stage after routing
+       (``flow/rxa_lane/eco.tcl``). Top: L6's tree and routing kept, and a
+       memory clock stage after routing (``flow/ludhiana_rxa/
+       memory_clocks.tcl``) puts a strong buffer and a delay buffer in
+       front of each clock pin of a memory over the 80 ps lead limit, next
+       to the memory, with every other cell locked
+     - partition setup at SS in its flow 25.2 ps (from 9.4), 294 cells to
+       SLVT; memories 2 and 3 of port 0 lead by 66.0 and 64.7 ps; 817 hold
+       cells, every class as at L6; flat timing and clock figures pass
+       (below)
+
+The partition's ECO swaps cells of register-to-register paths under 25 ps
+at SS to their SLVT twins, which have the same footprint, so no cell moves
+and no wire changes. Sequential cells, and every cell on a path from or to
+a data port or loading one, keep their flavour. The partition's FF and TT
+timing views came out byte for byte those of L6, and the SS view differs
+only in core_clk's minimum period (699.7 to 685.3 ps), so the top's layout
+built on it is L6's up to its routing, byte for byte. The margin of 25 ps
+covers the 11.5 ps by which flat timing read the search's paths worse than
+the partition alone.
+
+The memory clock stage changes no net of the tree: the new cells stand
+between each memory's own clock buffer and its clock pin, and only their
+nets are routed again. Hold at the top before the hold ECO is then that of
+L6 in every scene (func FF +2.9 ps, shift FF +2.0 ps), and the ECO adds
+the same cells.
+
+.. list-table:: L10 against L6
+   :header-rows: 1
+
+   * - Figure
+     - L6
+     - L10
+   * - Partition setup at SS, flow / sign-off (lane_so1)
+     - +9.4 / +14.9 ps
+     - +25.2 / +31.7 ps
+   * - Flat timing, func setup at SS
+     - -2.1 ps
+     - +9.5 ps
+   * - Flat timing, func hold at FF; shift hold at FF
+     - +5.3 ps; +1.3 ps
+     - +5.3 ps; +1.2 ps
+   * - Block-wide core_clk skew, SS / TT / FF
+     - 140.9 / 107.2 / 89.4 ps
+     - 102.2 / 79.6 / 68.1 ps
+   * - Port 0 memory clocks, mid arrival at SS
+     - 273.7 to 350.3 ps
+     - 312.3 to 350.3 ps (memories 2 and 3 at 312.3 and 313.7)
+   * - Hold cells at the top
+     - 817
+     - 817
+   * - Top flow, setup at SS; hold at FF; hold at shift FF
+     - +9.4; +5.3; +6.1 ps
+     - +9.4; +5.3; +6.1 ps
+
+L10 is the layout of revision 2.0. Run S12 (``release.rst``) signs it off.
+
