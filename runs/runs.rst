@@ -342,6 +342,39 @@ Areas are standard-cell area, without the SRAMs and partitions.
      - 0 (router); DRC deck clean
      - 2,509 (rxa_lane), 4,085 (ludhiana_rxa)
      - release.rst
+   * - L8
+     - ludhiana_rxa
+     - routed; memory clock climb held to 90 ps ahead of its leg at the tree stage
+     - 1,791 hold cells
+     - +8.1 (flow)
+     - 0
+     - +5.2 (flow, shift FF)
+     - 0
+     - 0 (router)
+     - not measured
+     - layout_2_0.rst
+   * - L9
+     - ludhiana_rxa
+     - routed; L6 with memory clock buffers one tree net down after routing
+     - 817 hold cells
+     - +9.4 (flow)
+     - 0
+     - -3.5 (flow, shift FF, scan outputs)
+     - 0
+     - 0 (router)
+     - not measured
+     - layout_2_0.rst
+   * - L10
+     - both
+     - partition setup ECO (294 cells to SLVT); top memory clock stage (8 buffers); flat timing and clock figures
+     - 14,280 synthesized, 15,996 routed (rxa_lane); 14,730, 29,175 (ludhiana_rxa); 817 hold cells
+     - +25.2 (rxa_lane flow), +9.4 (top flow); flat +9.5
+     - 0
+     - +9.6 (rxa_lane flow), +5.3 (top flow); flat +5.3 func, +1.2 shift
+     - 0
+     - 0 (router)
+     - 2,509 (rxa_lane), 4,085 (ludhiana_rxa)
+     - layout_2_0.rst
    * - H2
      - ludhiana_rxa
      - routed, flow timing only
