@@ -322,4 +322,4 @@ by run H4 and by the hold-cell count of each later layout
 timing checks. G5 is covered by the floorplan check's spare items at both
 levels (each seen failing in the selftests), the scan shift run through
 every chain with the spare flops, and sign-off's constraint and timing
-checks (run S11).
+checks (runs S11 and S12).

@@ -9,22 +9,24 @@ a band across the north holds the top-level logic, eight 128 x 64 two-port
 memories, the core clock trunk and spare cells. The pins and registers are
 given in the interface document and the function in the specification.
 
-The layout described here is that of revision 2.0, which is not released
-yet. Both levels are laid out from the RTL, which holds the SKEW registers,
+The layout described here is that of release 2.0. Both levels are laid out from the RTL, which holds the SKEW registers,
 at the outline of release 1.4, the partition at 83.808 x 46.980 um and the
 top at 760.320 x 97.740 um. The partition's marker search is idle outside
 the hunt behind three clock gates of its own, both levels carry spare cells,
 and the top clocks its ``cb`` input registers and memory write registers on
-early trees of their own. The current layout is run L6. It laid out the top
-from synthesis to GDS, and the partition's clock trees, routing and views
-from the partition's placement, which was made in an earlier run.
+early trees of their own. The layout is run L10: run L10's, with a setup
+ECO in the partition (294 cells of register paths swapped to their SLVT
+twins, no cell moved, no wire changed) and delay buffers in front of two
+memories' clock pins at the top. The release run S13 built both levels
+from their sources at the release commit and gave the same routed layouts
+byte for byte (``runs/release.rst``).
 
 Figures read from ``build/`` name their report and the run that made it. A
 report named without a folder is in ``build/ludhiana_rxa/reports/``, and
 one under ``build/rxa_lane/`` belongs to the partition. Where these notes
 give a sign-off figure (slack, power or static drop), or a figure that was
-not measured on the layout of run L6, it is that of release 1.4 and says
-so.
+not measured on the layout of run L10, it is that of an earlier run and
+says so.
 
 Deliverables
 ------------
@@ -83,14 +85,14 @@ variation. The shift mode has no view. Its budgets are given under Scan.
 
 The routed top-level netlist, with the partitions and memories as boxes, is
 proved equal to its RTL with ``scan_en`` held at 0 (``make top-equiv``,
-``equiv.rpt``, on the layout of run L6).
+``equiv.rpt``, on the layout of run L10).
 
 Pins and budgets
 ----------------
 
 All 2,307 signal pins are on the die edge. Pins on the north and south
 edges are on M5, and pins on the east and west edges on M4 and M6.
-Positions are pin centres from ``build/ludhiana_rxa/6_final.def`` (run L6),
+Positions are pin centres from ``build/ludhiana_rxa/6_final.def`` (run L10),
 with x counted from the west edge and y from the south edge.
 
 Every budget counts from the mean clock arrival at the block's registers,
@@ -226,7 +228,7 @@ register, so the ``rx_data<k>`` and ``rx_rst_n<k>`` budgets count from the
 clock edge at the pin. The partition's own files
 (``build/handoff/rxa_lane/sdc/``) are built the same way.
 
-.. list-table:: Mean latency that the port delays hold, ps after the clock pin (run L6)
+.. list-table:: Mean latency that the port delays hold, ps after the clock pin (run L10)
    :header-rows: 1
 
    * - Mode
@@ -251,7 +253,7 @@ clock edge at the pin. The partition's own files
      - ``scan_clk``
      - 374.9
      - 284.9
-     - 236.2
+     - 236.3
      - 4,999
 
 The shift files hold SE at 1 on the SE pin of every scan flop of the level
@@ -272,7 +274,7 @@ shift mode:
   pins of the marker search's three clock gates, and its shift budget is
   timed there too.
 * The gates' ENA checks are timed as well, although SE holds every gate
-  open while the chains shift. In run L6 the regional gates hold with more
+  open while the chains shift. In run L10 the regional gates hold with more
   than 400 ps at SS and 220 ps at FF, the search's gates with at least
   148 ps at SS and 70 ps at FF, and every gate has more than 9 ns of setup
   at SS (``flat_shift_SS.rpt``, ``flat_shift_FF.rpt``). Treat them as
@@ -283,7 +285,7 @@ layout in the place-and-route tool, and in OpenSTA with the hand-off
 netlist, parasitics and timing views. It fails if either timer leaves a port
 with a delay untimed, and writes the two timers' worst slacks side by side
 (``build/handoff/reports/timers.rpt``). Both timers time every budget
-(run L6):
+(run L10):
 
 .. list-table:: Ports timed at SS and FF, the same in both timers
    :header-rows: 1
@@ -328,7 +330,7 @@ arcs, so chip timing with them shows the effect.
 
 The block meets these budgets on its routed layout with 5% OCV in both
 modes. The flow's final timing (``final_timing.rpt``, ``make top-finish`` in
-run L6) times the partitions through their views:
+run L10) times the partitions through their views:
 
 .. list-table::
    :header-rows: 1
@@ -350,8 +352,8 @@ run L6) times the partitions through their views:
    * - hold at SS, shift
      - +11.6
 
-The sign-off command, on its own extraction, read the top of run L6 as
-follows (recorded run S11):
+The sign-off command, on its own extraction, read the top of run L10 as
+follows (recorded run S12):
 
 .. list-table::
    :header-rows: 1
@@ -373,10 +375,10 @@ Flat timing of both levels (``make flat-timing``) reads the hand-off
 constraints of each mode at SS and FF, checks that each stated latency is
 within 1 ps of the flat mean of the top's registers and memories, and so
 times exactly what the chip is given. It also times the enable of every one
-of the 34 clock gates. In run L6 the stated latencies equal the flat means
+of the 34 clock gates. In run L10 the stated latencies equal the flat means
 to the 0.1 ps that the reports show, and the worst slacks are these:
 
-.. list-table:: Flat timing, run L6 (``flat_*.rpt``)
+.. list-table:: Flat timing, run L10 (``flat_*.rpt``)
    :header-rows: 1
 
    * - Mode
@@ -384,21 +386,21 @@ to the 0.1 ps that the reports show, and the worst slacks are these:
      - Hold at SS (ps)
      - Hold at FF (ps)
    * - func
-     - -2.1
+     - +9.5
      - +11.6
      - +5.3
    * - shift
      - +5142.8
      - +11.6
-     - +1.3
+     - +1.2
 
-Flat timing of run L6 fails on one path. Setup at SS in the func mode is
-2.1 ps short from ``u_lane0/u_marker_search.chunk_count[1043]`` to
-``u_lane0/u_marker_search.match[43]``, inside lane 0's marker search, where
-the partition's own timing reads its worst setup at +9.4 ps
-(``build/rxa_lane/reports/route_timing.rpt``, run L6). The path touches no
-port, so no budget in these notes depends on it. The shift hold at FF is at
-``scan_out[10]``, one of the receive-chain outputs described under Scan.
+The worst func setup at SS is at the receive scan output ``scan_out[16]``
+from partition 2. Inside the partitions, flat timing reads the marker
+search's paths about 11.5 ps worse than the partition alone, so the
+partition keeps 25 ps of setup on its register paths at SS in its own
+timing (``build/rxa_lane/reports/eco_timing.rpt``, run L10). The shift
+hold at FF is at ``scan_out[10]``, one of the receive-chain outputs
+described under Scan.
 
 Clocks
 ------
@@ -444,7 +446,7 @@ The block gates its regions itself. It needs ``core_clk`` running whenever
 a lane receives, because the lane FIFOs have no full check (the
 specification, section Capture and FIFO). Of the block's 24,237 ``core_clk``
 flip-flops, partitions included, 24,072 (99.32%) stand behind a regional
-gate (``gated_share.rpt``, run L6).
+gate (``gated_share.rpt``, run L10).
 
 .. list-table:: Insertion of core_clk, rising edge (ps)
    :header-rows: 1
@@ -457,7 +459,7 @@ gate (``gated_share.rpt``, run L6).
        lane 6 at FF)
      - 239.7
      - 146.1
-     - ``final_latency_SS.rpt``, ``final_latency_FF.rpt``, run L6
+     - ``final_latency_SS.rpt``, ``final_latency_FF.rpt``, run L10
    * - latest top-level sink, a port 1 output register
        (``u_port1.mac_data[38]``) at SS, a spare flip-flop
        (``spare_15_flop_0``) at FF
@@ -467,7 +469,7 @@ gate (``gated_share.rpt``, run L6).
    * - latest flop inside a partition (lane 3 at SS, lane 2 at FF)
      - 446.9
      - 272.1
-     - ``clock_figures_SS.rpt``, ``clock_figures_FF.rpt``, run L6
+     - ``clock_figures_SS.rpt``, ``clock_figures_FF.rpt``, run L10
    * - mean over every flop and memory, partitions included
      - 388.4
      - 239.3
@@ -494,12 +496,18 @@ inside the 35.45 ps port register limit, and the write registers within
 15 ps ahead of the mean at FF. An input register that would stand more than
 40 um from the buffer at its pin is placed beside that buffer. Each memory's
 clock buffers hang higher up the memory leg, until the memory's inputs hold
-at FF with 15 ps or its setup at SS would fall under 50 ps. The input and
-write data thus need fewer hold cells. Run H4 took 485 hold cells on the
+at FF with 15 ps or its setup at SS would fall under 50 ps. After
+routing, a memory whose clock pins stand more than 80 ps ahead of the top's
+mean at SS gets a delay buffer and a strong buffer in front of each clock
+pin, next to the memory (``memory_clocks.rpt``): memories 2 and 3 of port 0
+stood 104 ps ahead in run L10 and 66 and 65 ps ahead after it, which keeps
+the block-wide core_clk skew at SS at 102.2 ps over every sink, within the
+120 ps limit (``clock_figures_SS.rpt``). The input and write data thus
+need fewer hold cells. Run H4 took 485 hold cells on the
 ``cb`` inputs and 22 on the memory write data, against 612 and 474 at
 release 1.4 (the run record H1 to H4, section H4).
 
-In run L6 the earliest input register stands 7.9 ps ahead of the mean at SS
+In run L10 the earliest input register stands 7.9 ps ahead of the mean at SS
 and 10.2 ps at FF in port 0, and 9.1 ps and 13.1 ps in port 1
 (``build/ludhiana_rxa/logs/6_route.log``). Your ``cb`` budgets do not
 change, because they count from the mean. The advance is taken inside the
@@ -517,7 +525,7 @@ of the partition's ``core_clk`` flip-flops stand behind them (1,804 of
 2,442 in ``build/rxa_lane/reports/gated_share.rpt``, written at the
 partition's placement in the earlier run).
 
-.. list-table:: Gates in ``u_lane<k>/u_marker_search``, worst enable slack over the eight copies (ps, run L6)
+.. list-table:: Gates in ``u_lane<k>/u_marker_search``, worst enable slack over the eight copies (ps, run L10)
    :header-rows: 1
 
    * - Gate
@@ -556,9 +564,9 @@ Receive and ring clocks
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 ``rx_clk<k>`` reaches its partition's pin 5.5 to 7.3 ps after the die pin at
-SS (``final_latency_SS.rpt``, run L6), and the tree inside the partition
+SS (``final_latency_SS.rpt``, run L10), and the tree inside the partition
 adds 89.0 to 110.0 ps (``build/rxa_lane/reports/route_timing.rpt``,
-run L6). The top level has no register on ``rx_clk<k>``, so the
+run L10). The top level has no register on ``rx_clk<k>``, so the
 ``rx_data<k>`` budget counts from the clock edge at the pin. Drive the clock
 and data of each lane from its SerDes as a pair. The lanes need no balancing
 against each other or against ``core_clk``, because the deskew inside the
@@ -566,7 +574,7 @@ block absorbs lane skew.
 
 ``ring_clk`` reaches its sinks 214.6 to 344.3 ps after the pin at SS, with a
 mean at the top-level registers of 318.8 ps at SS and 222.6 ps at FF
-(``final_timing.rpt``, run L6). The ring budgets count from that mean.
+(``final_timing.rpt``, run L10). The ring budgets count from that mean.
 
 Resets
 ------
@@ -653,10 +661,10 @@ memory is taken at 4 mW. The static drop of 3% per rail is shared as 2.25%
 for the top level and 0.75% for each partition (the specification, section
 Floorplan).
 
-The table gives the figures of the recorded sign-off run S11 on the layout
-of run L6.
+The table gives the figures of the recorded sign-off run S12 on the layout
+of run L10.
 
-.. list-table:: Static IR drop, bumps as sources, run S11
+.. list-table:: Static IR drop, bumps as sources, run S12
    :header-rows: 1
 
    * - Level
@@ -665,17 +673,17 @@ of run L6.
      - Limit
      - Run
    * - top
-     - 1.855% (12.99 mV)
-     - not reported (1.70% at release 1.2, run S4)
+     - 1.855% (13.0 mV)
+     - 1.646% (11.5 mV)
      - 2.25%
-     - S11
+     - S12
    * - partition
-     - 0.59% (4.2 mV)
-     - not reported
+     - 0.559% (3.9 mV)
+     - 0.593% (4.2 mV)
      - 0.75%
-     - S11
+     - S12
 
-In run S11 the worst VDD drop at the top leaves 0.39% of the supply as
+In run S12 the worst VDD drop at the top leaves 0.39% of the supply as
 margin, and the block draws 158.2 mW at TT with the workload's activity,
 130.5 mW of it in the models of the memories and partitions (218.6 mW at
 release 1.4, whose partitions searched on every window). In release
@@ -730,7 +738,7 @@ Cells are named ``spare_<group>_<cell>``, for example ``spare_5_nor2_1`` or
 ``spare_5_flop_0``, and each group's tie nets ``spare_<group>_high`` and
 ``spare_<group>_low``. Every spare cell stands fixed, and the gates' inputs
 are tied and their outputs left open. ``spares.rpt`` gives the place of
-each group (run L6 at the top, the partition's from its placement in the
+each group (run L10 at the top, the partition's from its placement in the
 earlier run).
 
 Each spare flip-flop is a working register. Inside a partition it is
@@ -740,7 +748,7 @@ gate, and at the top from the leaf of the port tree (``u_cg_port0`` or
 pin from the group's tie-low cell, so it loads 0 on every functional clock,
 and its output feeds only its scan chain. Your timing, power and clock tools
 therefore see 48 more registers at the top and 24 more in each partition.
-In run L6 a spare flip-flop is the latest top-level ``core_clk`` sink at FF
+In run L10 a spare flip-flop is the latest top-level ``core_clk`` sink at FF
 (see Core clock).
 
 Every spare flip-flop stands at the end of a ``core_clk`` scan chain, after
@@ -786,7 +794,7 @@ pin.
      - top level, ``core_clk``
      - 671, 669, 669, 667, 672, 669, 682
      - 7, 5, 4, 3, 7, 5, 17
-     - ``scan_chains.rpt`` (run L6)
+     - ``scan_chains.rpt`` (run L10)
    * - 55
      - top level, ``ring_clk``
      - 288
@@ -815,23 +823,19 @@ from the netlists of the block and the partition.
 The eight receive-chain outputs ``scan_out[6k+4]`` are launched from the
 partition's ``rx_clk`` pin, a few ps after the scan clock edge, while the
 output budget counts from the mean scan clock arrival at the top's
-registers, 236.2 ps into the core trunk at FF (run L6). Each of these
+registers, 236.3 ps into the core trunk at FF (run L10). Each of these
 outputs therefore passes through nine hold buffers at the top. The flow
 adds them in SLVT and turns them back to LVT one at a time from the port
-inward, until hold reaches 8 ps or setup would fall under 8 ps. In run L6
+inward, until hold reaches 8 ps or setup would fall under 8 ps. In run L10
 three or four of the nine on each output went back to LVT, and the flow
 then read 6.0 to 7.2 ps of shift hold at FF on these outputs with 9.4 to
 11.5 ps of setup at SS (``build/ludhiana_rxa/logs/6_eco.log``). Flat timing
-reads +1.3 ps at ``scan_out[10]``, so the 0 ps minimum of the budget holds
+reads +1.2 ps at ``scan_out[10]``, so the 0 ps minimum of the budget holds
 for them as for every other output.
 
 What was not checked
 --------------------
 
-* The block-wide core_clk skew at SS over every sink, memories and
-  partition flops included, is 140.9 ps on the layout of run L6, over the
-  120 ps limit (``clock_figures_SS.rpt``), between the result stage of a
-  partition's search and a memory of port 0. It is open.
 * The memory's SS and FF timing beyond the 10% derate, and its layout.
 * Flat IR analysis of the partitions and the top together, and dynamic drop.
 * Crosstalk, electromigration and metal fill.

@@ -383,6 +383,30 @@ checked by ``make handoff-check`` alone. The constraint session's check that
 over 1 ps between the timers is written with its cause, but does not fail
 the target.
 
+HC4: the hand-off of release 2.0
+================================
+
+``make handoff-ports`` ran again in the recorded run S12 on the layouts of
+run L10 (``build/handoff/reports/timers.rpt``, commit ``22eb9c7``), and
+passed on both timers in both modes at SS and FF with the port counts of
+HC3. The top's figures are those of HC3 to 0.1 ps:
+
+.. code-block:: text
+
+   == rxa_lane.func.SS
+   compare setup all        18.53      25.32      +6.79
+   compare setup ports      66.65      66.67      +0.02
+   == ludhiana_rxa.func.SS
+   compare setup all         9.39       9.42      +0.03
+   == ludhiana_rxa.shift.FF
+   compare hold  all         1.31       1.32      +0.01
+
+The partition's setup ECO took the search's compare paths from +0.5 to
++18.5 ps in the place-and-route tool's reading against the hand-off
+constraints, and from +9.3 to +25.3 ps in OpenSTA's; the two timers still
+differ by 6.8 ps on them, and by 0.02 ps at the ports. The cause of that
+difference was not traced.
+
 HC3: the hand-off of revision 2.0
 =================================
 

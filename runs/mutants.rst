@@ -301,7 +301,10 @@ M4: mutants of the idle search (revision 2.0)
 
 The sign-off command's mutant check ran on the revision 2.0 RTL, with the
 design bench alone at its listed seeds, in the recorded run S11 (the same
-draw as in L1's whole runs).
+draw as in L1's whole runs). The recorded run S12 on the release layout,
+with the same RTL and bench, caught the same counts with the same
+survivors (partition 30, 97, 98 and 107; top 20), and so did the release
+run S13 (``runs/release.rst``).
 
 .. list-table:: Mutants caught by the design bench alone
    :header-rows: 1

@@ -286,6 +286,12 @@ enable's logic. The partition's 4.93 mW meets its goal of 7.37 mW, and
 sign-off's goals check passes (run S11). The top's goal of 176.76 mW is
 judged in the same run.
 
+On the release layout L10 (recorded run S12) the partition's setup ECO
+swapped 294 cells of the search's and other register paths to SLVT. ``make
+power-split`` on S12 gives the search 0.6044 mW (0.6001 on L6) and every
+other unit as on L6 to 0.1 uW; the partition draws 4.9372 mW and the top
+158.24 mW (158.18 on L6), and both goals pass.
+
 ``make hunt-share`` on the revision 2.0 RTL gives lane 0 the same 7,576 of
 8,139 cycles outside the hunt from the end of reset (0.93083), and all
 lanes 60,272 of 65,112, cycle for cycle PW1's counts, as it must with

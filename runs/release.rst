@@ -1,3 +1,95 @@
+S12 and S13: release 2.0
+========================
+
+Release 2.0 is revision 2.0 on layout L10 (``layout_2_0.rst``): L6 with a
+setup ECO in the partition after routing and a memory clock stage at the
+top after routing, which close the two figures that kept S11 from a
+release (flat setup at SS and block-wide skew).
+
+Run S12 recorded both levels with ``make signoff SIGNOFF_FLAGS=--record
+SIGNOFF_JOBS=8`` in the working checkout at commit ``22eb9c7``, whose
+stages were up to date on L10 (the whole make, from the equivalence proofs
+to the trunk report, took 33 min 37 s). It ended with status 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Figures
+   * - rxa_lane
+     - SIGNOFF PASS, 27 checks
+     - setup +31.7 ps, hold +9.9 ps, power 4.94 mW (goal 7.37), IR 0.59%
+       (VSS; VDD 0.56%), mutants 29 of 30 and 17 of 20
+   * - ludhiana_rxa
+     - SIGNOFF PASS, 29 checks
+     - setup +7.2 ps, hold +1.2 ps (shift +4.3 ps), power 158.24 mW (goal
+       176.76), IR 1.855% (VDD; VSS 1.646%), mutants 29 of 30 and 20 of 20
+
+.. code-block:: text
+
+   SIGNOFF PASS rxa_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ludhiana_rxa: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The project's scripts that the target runs before the sign-off command
+passed: both equivalence proofs, the net and slack checks, gated share
+(99.32%), the scan shift through every chain with the spare flops,
+``handoff-check`` and ``handoff-ports`` (run HC4). After it, flat timing
+passed in both modes (func setup +9.5 ps at SS, shift hold +1.2 ps at FF),
+the clock figures passed every limit (block-wide core_clk skew 102.2 ps at
+SS), and the trunk report was written. The mutant survivors are those of
+M4 (``mutants.rst``). The recorded figures and the trunk table stand in
+commit ``7625bc4``, which is release 2.0.
+
+An earlier start of the same run, at commit ``cc08c40`` with the runs
+table edited in the working copy, stopped at ``handoff-check`` on a
+``MANIFEST.new`` in the top's hand-off folder. The file was gone when the
+folder was listed afterwards, and what wrote it was not traced; a run of
+the same target had been stopped by hand a few minutes before. The next
+start, at a clean commit, passed the check.
+
+Release 2.0 is built from commit ``7625bc4``, which commits the record of
+S12; the commits after it change only records, README, the notes and the
+tool notes. Run S13 made a fresh clone of it, with ``build/`` an empty
+folder, and ran::
+
+  make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12
+
+The run built both levels from their sources to GDS, wrote the hand-off
+views and constraints and timed every constrained port with both timers,
+ran the sign-off command on each level in turn and then flat timing, the
+clock figures and the trunk report, and ended with status 0 after 30 min
+45 s. In its first minutes the working checkout drew the layout pictures
+and split the partition's power by unit beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - rxa_lane
+     - ludhiana_rxa
+   * - ``--release``
+     - SIGNOFF PASS, 28 checks with the record compared
+     - SIGNOFF PASS, 30 checks with the record compared
+
+.. code-block:: text
+
+   SIGNOFF PASS rxa_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ludhiana_rxa: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its routed DEF files, netlists and GDS equal those of S12 byte for byte,
+and so do its figures: setup +31.7 ps and +7.2 ps, hold +9.9 ps and +1.2
+ps, power 4.9372 mW and 158.24 mW. The mutant check, with the design's own
+bench alone as a release counts it, caught 29 of 30 and 17 of 20 in the
+partition and 29 of 30 and 20 of 20 at the top, with the survivors of S12
+(partition 30, 97, 98 and 107; top 20; ``mutants.rst``, M4). The bench
+check counted 14.1 s (``rxa_lane``) and 14.5 s (``ludhiana_rxa``) for the
+twelve runs, within the 15 s that the design files state. Flat timing
+(func setup +9.5 ps at SS, shift hold +1.2 ps at FF) and the clock figures
+(block-wide skew 102.2 ps at SS) passed with the figures of S12. The trunk
+report rewrote ``doc/clock_trunk_table.rst`` with the clone's commit in
+its header and no other change.
+
 S11: revision 2.0, recorded
 ===========================
 

@@ -375,6 +375,28 @@ Areas are standard-cell area, without the SRAMs and partitions.
      - 0 (router)
      - 2,509 (rxa_lane), 4,085 (ludhiana_rxa)
      - layout_2_0.rst
+   * - S12
+     - both
+     - L10 signed off whole by make signoff --record
+     - as L10
+     - +31.7 (rxa_lane), +7.2 (ludhiana_rxa)
+     - 0
+     - +9.9, +1.2 (func FF); shift FF +4.3 at the top
+     - 0
+     - 0 (router); DRC deck clean
+     - 2,509 (rxa_lane), 4,085 (ludhiana_rxa)
+     - release.rst
+   * - S13
+     - both
+     - release 2.0 from a clean checkout of 7625bc4, make signoff SIGNOFF_FLAGS=--release
+     - as L10, byte for byte
+     - as S12
+     - 0
+     - as S12
+     - 0
+     - as S12
+     - as S12
+     - release.rst
    * - H2
      - ludhiana_rxa
      - routed, flow timing only

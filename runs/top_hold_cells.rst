@@ -490,4 +490,13 @@ The earlier memory clocks cost block-wide skew. ``make clock-figures``
 reads 140.9 ps at SS over every sink, memories and partition flops
 included, against the 120 ps limit, between ``u_port0.u_deskew.u_sram2``'s
 write clock and the result stage of a partition's search (107.2 ps at TT,
-89.4 ps at FF). This stays open.
+89.4 ps at FF).
+
+The release layout L10 keeps L6's tree and routing and adds, after routing,
+a delay buffer and a strong buffer in front of each clock pin of memories 2
+and 3 of port 0, which stood 104 ps ahead of the top's mean at SS
+(``runs/layout_2_0.rst``). The skew then reads 102.2 ps at SS, 79.6 ps at
+TT and 68.1 ps at FF, and the count by class is L6's, 817 in all: hold at
+the top before the hold ECO is L6's in every scene, and the ECO adds the
+same cells. Sign-off reads hold at FF +1.2 ps and setup at SS +7.2 ps again
+(run S12).
