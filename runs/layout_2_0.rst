@@ -257,3 +257,75 @@ the same cells.
 
 L10 is the layout of revision 2.0. Run S12 (``release.rst``) signs it off.
 
+
+Figures of release 2.0 worse than release 1.4's
+-----------------------------------------------
+
+Every figure meets its limit. These are worse than 1.4's (README, Targets
+and results), with the cause as far as it was read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.4
+     - 2.0
+     - Cause
+   * - Top setup (sign-off)
+     - +16.2 ps
+     - +7.2 ps
+     - the worst end is the receive scan output ``scan_out[10]`` in func at
+       SS; its path carries the hold buffers that shift hold at FF needs,
+       and the partition's last receive-chain flop (``capture_word[50]``)
+       reaches its pin sooner than 1.4's, so more of them (section on
+       L1 above)
+   * - Top hold (sign-off), func FF
+     - +3.3 ps
+     - +1.2 ps
+     - ``u_port1.transcode_data[246]`` to ``transit_data[246]``; the hold
+       ECO repairs to 5 ps on the flow's extraction (+5.3 ps there), and
+       sign-off's extraction, with the kit's via resistance, reads 4 ps
+       less (runs L3 to L5)
+   * - Top hold (sign-off), shift FF; flat shift hold at FF
+     - +6.3 ps; +5.2 ps
+     - +4.3 ps; +1.2 ps
+     - a scan path into ``u_port0.u_deskew.error_counted`` in sign-off;
+       flat timing's worst is the receive scan output ``scan_out[10]``,
+       whose window between shift hold and func setup is about 15 ps
+       (layout L1 above)
+   * - core_clk insertion at SS, partition and block
+     - 102 ps; 432.4 ps
+     - 123 ps; 446.9 ps
+     - the marker search's registers stand behind a stage clock gate and
+       its subtree inside the partition, one level more than at 1.4; the
+       latest flop is in a search
+   * - Block-wide core_clk skew at SS
+     - 77.2 ps
+     - 102.2 ps
+     - the search's result stage is the latest sink (36 ps after the top's
+       mean), and port 0's memories stand up to 66 ps ahead of it, hung
+       early for their write data's hold in place of 1.4's 474 hold cells
+       (H4)
+   * - Port registers on core_clk at SS, top's own registers
+     - 19.6 ps
+     - 24.8 ps
+     - ``u_port0.mac_data`` against a mean that the early cb input and
+       write trees move (H4); within the 35.45 ps limit
+   * - SLVT share, partition and top
+     - 5.7%; 9.7%
+     - 9.6%; 14.5%
+     - in the partition, 294 cells of the setup ECO (1.8 points) and the
+       repair of the longer paths through the search's isolation; at the
+       top the receive scan outputs' SLVT buffers and the flow's repair;
+       not traced cell by cell
+   * - Mutants caught, design bench alone
+     - 30 of 30, 20 of 20
+     - 29 of 30, 17 of 20 (partition); 29 of 30, 20 of 20 (top)
+     - survivors read in ``mutants.rst`` (M4): four change only whether the
+       search toggles, or nothing; partition 97 is a real survivor that the
+       locked bench's listed seeds do not reach
+   * - Cells at first synthesis and after routing, partition
+     - 13,827; 15,267
+     - 14,280; 15,996
+     - the search's clock gates, enable logic and isolation, and 180 spare
+       cells (section Partition outline above)
