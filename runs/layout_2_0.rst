@@ -283,9 +283,10 @@ and results), with the cause as far as it was read:
      - +3.3 ps
      - +1.2 ps
      - ``u_port1.transcode_data[246]`` to ``transit_data[246]``; the hold
-       ECO repairs to 5 ps on the flow's extraction (+5.3 ps there), and
-       sign-off's extraction, with the kit's via resistance, reads 4 ps
-       less (runs L3 to L5)
+       ECO repairs to 5 ps on the flow's extraction (worst +5.3 ps there),
+       and sign-off, on its own extraction with the kit's via resistance,
+       reads the worst end 4.1 ps lower (runs L3 to L5); this path was
+       not compared between the two
    * - Top hold (sign-off), shift FF; flat shift hold at FF
      - +6.3 ps; +5.2 ps
      - +4.3 ps; +1.2 ps
@@ -309,15 +310,13 @@ and results), with the cause as far as it was read:
    * - Port registers on core_clk at SS, top's own registers
      - 19.6 ps
      - 24.8 ps
-     - ``u_port0.mac_data`` against a mean that the early cb input and
-       write trees move (H4); within the 35.45 ps limit
+     - ``u_port0.mac_data``, 24.8 ps before the mean, within the 35.45 ps
+       limit; not traced further
    * - SLVT share, partition and top
      - 5.7%; 9.7%
      - 9.6%; 14.5%
-     - in the partition, 294 cells of the setup ECO (1.8 points) and the
-       repair of the longer paths through the search's isolation; at the
-       top the receive scan outputs' SLVT buffers and the flow's repair;
-       not traced cell by cell
+     - in the partition, 294 cells of the setup ECO give 1.8 points; the
+       rest, and the top's rise, were not traced cell by cell
    * - Mutants caught, design bench alone
      - 30 of 30, 20 of 20
      - 29 of 30, 17 of 20 (partition); 29 of 30, 20 of 20 (top)
