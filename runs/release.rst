@@ -90,6 +90,10 @@ twelve runs, within the 15 s that the design files state. Flat timing
 report rewrote ``doc/clock_trunk_table.rst`` with the clone's commit in
 its header and no other change.
 
+The CI entry (``.ci/run``) ran at commit ``5b697a5``, which adds this
+record, from a clean clone with an empty HOME, and passed in 21 min 57 s.
+The commits after it change records and README only.
+
 S11: revision 2.0, recorded
 ===========================
 
