@@ -219,6 +219,7 @@ lane-selftest: $(LANE)/4_place.def $(LANE)/1_synth.v scripts/scan_faults.tcl
 	done
 
 include flow/rxa_lane/finish.mk
+include flow/common/eco_src.mk
 -include flow/ludhiana_rxa/top.mk
 -include flow/ludhiana_rxa/finish.mk
 -include flow/ludhiana_rxa/eco_route.mk
@@ -242,6 +243,16 @@ SIGNOFF_JOBS := 6
 bench:
 	signoff run signoff/rxa_lane.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/rxa_lane_bench -j $(SIGNOFF_JOBS)
 	signoff run signoff/ludhiana_rxa.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/ludhiana_rxa_bench -j $(SIGNOFF_JOBS)
+
+# The same checks on the patched sources of revision 2.1
+.PHONY: bench-eco mutants-eco
+bench-eco: eco-src
+	signoff run signoff/rxa_lane_eco.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/rxa_lane_eco_bench -j $(SIGNOFF_JOBS)
+	signoff run signoff/ludhiana_rxa_eco.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/ludhiana_rxa_eco_bench -j $(SIGNOFF_JOBS)
+
+mutants-eco: eco-src
+	signoff run signoff/rxa_lane_eco.toml --only mutants --out $(SIGNOFF_OUT)/rxa_lane_eco_mutants -j $(SIGNOFF_JOBS)
+	signoff run signoff/ludhiana_rxa_eco.toml --only mutants --out $(SIGNOFF_OUT)/ludhiana_rxa_eco_mutants -j $(SIGNOFF_JOBS)
 
 mutants:
 	signoff run signoff/rxa_lane.toml --only mutants --out $(SIGNOFF_OUT)/rxa_lane_mutants -j $(SIGNOFF_JOBS)

@@ -297,6 +297,12 @@ The lock machine has three states.
      - LOSS_LIMIT bad markers in a row: go to HUNT. A good marker clears the
        count. A marker with another lane number is a bad marker.
 
+LOSS_LIMIT is CONFIG[11:8]; 0 is taken as 1. Its reset value is 5 from
+revision 2.1 (4 before), so with the default a locked lane keeps lock through
+four bad markers in a row and leaves LOCK at the fifth. A written loss limit
+behaves as before: with 4 written, the lane leaves at the fourth bad marker in
+a row.
+
 LOCK_COUNT counts entries to LOCK, LOSS_COUNT exits from LOCK, and
 MARKER_ERRORS bad markers in LOCK. A failed confirmation counts in none of
 them.
@@ -371,6 +377,14 @@ snapshot. The configuration (CONFIG, MARKER_GROUPS) is held on the ring side
 and copied to the core side whenever a toggle that follows each write is seen
 there, and once after each core reset.
 
+The two copies and the resets (revision 2.1): a ring reset sets every CONFIG
+and MARKER_GROUPS field to its reset value in the ring register and in the
+core copy, the loss limit to 5. A core reset keeps the ring register; the
+core copy holds the reset values during the core reset and takes the ring
+register's values again in the first cycle after it, so a loss limit written
+before a core reset still holds after it. The same holds for a lane disable
+and enable, which reset the lane's core side.
+
 Top level
 ---------
 
@@ -408,6 +422,27 @@ step 1 when:
 * the port is disabled.
 
 Each of these, except lock loss and disabling, counts in ALIGN_ERRORS.
+From revision 2.1 a lock loss counts too: an alignment left because an
+enabled lane of the port left lock, through bad markers or through its rx
+reset (the top cannot tell the two apart), counts once in ALIGN_ERRORS. The
+rules for counting, with t the cycle in which a condition is seen at the
+port's registers:
+
+* A lane k of an aligned port that is not leaving alignment counts a lock
+  loss in cycle t when its registered lock is 0, its ``lane_enable`` bit is 1
+  and the port is enabled in cycle t. The registered lock of a lane is
+  ``lane_lock & lane_enable`` a cycle earlier, so a lane disable (LANE_ENABLE
+  bit k cleared) drops the registered lock a cycle after the enable and
+  counts nothing; a port disable counts nothing either, also when a lane
+  loses lock in the first cycle of the disable.
+* An abandoned attempt, a word error (overflow or framing disagreement) and a
+  beat out of step count as before.
+* The port leaves alignment one cycle after any of these. Conditions in the
+  cycle when it is leaving do not count, so an alignment counts once however
+  many lanes lose lock, and a lock loss in the leaving cycle of another cause
+  adds nothing. Two causes in one cycle count once.
+* ALIGN_ERRORS takes each count two cycles after t, as for the other causes,
+  and saturates at 0xFFFF.
 
 The write and the read of one address never fall in one cycle, because an
 address is read only after its write has completed.
@@ -627,7 +662,8 @@ asserts there without ``rx_clk``.
    * - ``rx_rst_n<k>``
      - Resets lane k's capture register and FIFO write side, and holds the
        lane's FIFO read side, search and lock machine in reset. The lane
-       loses lock; its port leaves alignment. Lane counters keep their
+       loses lock; its port leaves alignment, which from revision 2.1 counts once
+       in the port's ALIGN_ERRORS. Lane counters keep their
        values. After the reset the lane hunts and locks again, and its port
        aligns anew.
    * - ``ring_rst_n``
