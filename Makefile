@@ -223,6 +223,8 @@ include flow/common/eco_src.mk
 -include flow/ludhiana_rxa/top.mk
 -include flow/ludhiana_rxa/finish.mk
 -include flow/ludhiana_rxa/eco_route.mk
+include flow/rxa_lane/spare_eco.mk
+include flow/ludhiana_rxa/spare_eco.mk
 
 # Scan shift and reset runs
 # scan-sim shifts a pattern through every chain of both placed netlists, and

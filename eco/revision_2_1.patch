@@ -1,14 +1,15 @@
 --- a/rtl/rxa_deskew.sv
 +++ b/rtl/rxa_deskew.sv
-@@ -88,6 +88,7 @@
+@@ -88,6 +88,8 @@
    logic                          become_aligned;
    logic                          abandon;
    logic                          lock_lost;
 +  logic                          lane_lost;
++  logic                          lane_lost_counted;
    logic                          overflow;
    logic                          out_of_step;
    logic                          word_error;
-@@ -189,6 +190,11 @@
+@@ -189,6 +191,16 @@
    assign overflow = aligned && (|(offered & lane_full));
    assign out_of_step = read_valid && (|aligned_marker) && !(&aligned_marker);
    assign align_error = !leaving && (abandon || word_error || out_of_step);
@@ -16,20 +17,30 @@
 +  // (bad markers or its rx reset) is counted too. A lane disable drops
 +  // band_lock a cycle after lane_enable, and a port disable clears
 +  // port_enable, so neither counts; nor does a loss in the leaving cycle.
++  // lane_enable comes from the clock control at the die's middle, too late
++  // to reach error_counted in the same cycle, so the loss is registered
++  // first and counted a cycle after the other causes. A loss in the cycle
++  // of another cause is left to that cause, which error_counted shows in
++  // the cycle when the registered loss would count, so that it counts once.
 +  assign lane_lost = aligned && !leaving && port_enable && (|(~band_lock & lane_enable));
    assign leave = !port_enable || align_error || (!leaving && lock_lost);
    assign drop = !port_enable || out_of_step || leaving;
    assign clear = !reset_n || leaving;
-@@ -201,7 +207,7 @@
+@@ -198,10 +210,12 @@
+       word_error <= 1'b0;
+       leaving <= 1'b0;
+       error_counted <= 1'b0;
++      lane_lost_counted <= 1'b0;
      end else begin
        word_error <= (overflow || (|framing_error)) && !leave && !leaving;
        leaving <= leave;
 -      error_counted <= align_error;
-+      error_counted <= align_error || lane_lost;
++      lane_lost_counted <= lane_lost;
++      error_counted <= align_error || (lane_lost_counted && !error_counted);
      end
    end
  
-@@ -323,7 +329,7 @@
+@@ -323,7 +337,7 @@
      end
    end
  

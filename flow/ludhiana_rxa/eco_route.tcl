@@ -1,6 +1,8 @@
-# Top ECO routing
+# ECO routing with held nets
 
 source [file join [file dirname [info script]] settings.tcl]
+set signal_layers [expr {[info exists ::env(ECO_ROUTE_LAYERS)] ? $::env(ECO_ROUTE_LAYERS) : $top_signal_layers}]
+set top_layer [expr {[info exists ::env(ECO_ROUTE_TOP_LAYER)] ? $::env(ECO_ROUTE_TOP_LAYER) : $top_top_layer}]
 set reports $::env(REPORTS_DIR)
 set input $::env(ECO_ROUTE_INPUT)
 set output_def $::env(ECO_ROUTE_DEF)
@@ -111,12 +113,13 @@ proc load_and_hold {start listed released} {
 # Route the free nets
 # The trunk and the upper trees are held, so the only clock nets routed are
 # leaf nets that gained a flop; they take the signal layers, as their wires
-# from the leaf buffers run low.
+# from the leaf buffers run low. ECO_ROUTE_LAYERS and ECO_ROUTE_TOP_LAYER
+# give the partition's layers in place of the top's.
 proc route_free {reports round} {
-  set_routing_layers -signal $::top_signal_layers -clock $::top_signal_layers
+  set_routing_layers -signal $::signal_layers -clock $::signal_layers
   global_route -allow_congestion -congestion_report_file $reports/eco_route_congestion_$round.rpt
   set drc_report $reports/eco_route_drc_$round.rpt
-  detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer $::top_top_layer \
+  detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer $::top_layer \
     -droute_end_iter 64 -verbose 1
   set channel [open $drc_report]
   set text [read $channel]
