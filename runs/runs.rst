@@ -569,5 +569,6 @@ layouts, and HC2, the shift constraints timed by both timers),
 ``eco_route.rst`` (RT1, routing an ECO with the other nets held),
 ``eco_skew.rst`` (K0 to K8, the SKEW ECO's method, and K10, the first try
 at the hold of moved flops), ``regress.rst`` (RG1 to RG3, the seed
-regressions), ``mutants.rst`` (M2 to M4) and ``power.rst`` (PW1 and PW2,
-the partition's power by unit).
+regressions), ``mutants.rst`` (M2 to M4), ``power.rst`` (PW1 and PW2,
+the partition's power by unit) and ``hc5.rst`` (HC5, the two timers on the
+search's compare paths and the port register goal at SS).
