@@ -125,3 +125,25 @@ reason = "Status snapshots, held still until the synchronized request toggle let
 [[goal]]
 figure = "power_mw"
 max = 7.37
+
+# Frozen base
+# Revision 2.1 is a metal-only change on release 2.0's routed layout, which
+# the flow of release 2.0 rebuilds byte for byte. Only spare cells are wired
+# in: every cell stays where it stands, and the clock tree, pins and outline
+# are release 2.0's.
+[frozen]
+start = "build/rxa_lane/6_final.def"
+keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
+
+# ECO targets
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0

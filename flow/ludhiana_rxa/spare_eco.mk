@@ -81,12 +81,13 @@ $(TOP_ECO)/6_final.odb $(TOP_ECO)/6_final.def $(TOP_ECO)/6_final.v $(TOP_ECO)/6_
 	grep -v '^  listed' $(TOP_ECO_REPORTS)/final_wires.rpt
 
 # GDS with the changed partition's layout
+TOP_ECO_GDS_CELLS := $(GDS_CELLS) $(LANE_ECO_VIEWS)/rxa_lane.gds
+TOP_ECO_GDS_LEFS := $(SRAM_LEF) $(LANE_ECO_VIEWS)/rxa_lane.lef
 $(TOP_ECO)/stamps/gds: FORCE $(TOP_ECO)/6_final.def $(LANE_ECO_VIEWS)/rxa_lane.gds $(LANE_ECO_VIEWS)/rxa_lane.lef flow/common/gds.py
 	$(call stamp,$@,$(filter-out FORCE,$^),$(KIT_SETTINGS) $(GDS_TECH) $(GDS_CELLS) $(SRAM_LEF))
 
 $(TOP_ECO)/6_final.gds: $(TOP_ECO)/stamps/gds
-	$(call merge_gds,$(TOP_ECO)/6_final.def,$@,$(GDS_CELLS) $(LANE_ECO_VIEWS)/rxa_lane.gds,$(TOP_ECO)/logs/6_gds.log,\
-	  fakeregfile_.*,$(SRAM_LEF) $(LANE_ECO_VIEWS)/rxa_lane.lef)
+	$(call merge_gds,$(TOP_ECO)/6_final.def,$@,$(TOP_ECO_GDS_CELLS),$(TOP_ECO)/logs/6_gds.log,fakeregfile_.*,$(TOP_ECO_GDS_LEFS))
 
 # Hand-off views, with release 2.0's view script
 TOP_ECO_VIEWS_ENV := BUILD_DIR=$(TOP_ECO) REPORTS_DIR=$(TOP_ECO_REPORTS) SDC=$(TOP_SDC) SDC_TIMING_VIEWS=1 \
