@@ -392,3 +392,4 @@ signoff: lane lane-finish lane-equiv top top-finish top-equiv check-routed check
 -include flow/common/measure.mk
 -include flow/common/handoff.mk
 -include flow/common/trunk.mk
+-include flow/common/eco_signoff.mk

@@ -6,17 +6,22 @@
 # count from the clock ports with the mean latency that their head states.
 # The ports are then timed against exactly the figures that the chip is
 # given.
+# MEASURE_TOP, MEASURE_LANE and MEASURE_HANDOFF point the figures at other
+# routed levels and their hand-off, such as those of revision 2.1.
 MEASURE_THREADS := 4
-MEASURE_REPORTS := $(TOP)/reports
-MEASURE_LOGS := $(TOP)/logs
-MEASURE_WORK := $(TOP)/measure_selftest
-MEASURE_INPUTS := $(TOP)/6_final.v $(TOP)/6_final.spef $(LANE)/6_final.v $(LANE)/6_final.spef
-measure_sdc = $(HANDOFF)/ludhiana_rxa/sdc/ludhiana_rxa.$(1).$(2).sdc
+MEASURE_TOP := $(TOP)
+MEASURE_LANE := $(LANE)
+MEASURE_HANDOFF = $(HANDOFF)
+MEASURE_REPORTS := $(MEASURE_TOP)/reports
+MEASURE_LOGS := $(MEASURE_TOP)/logs
+MEASURE_WORK := $(MEASURE_TOP)/measure_selftest
+MEASURE_INPUTS := $(MEASURE_TOP)/6_final.v $(MEASURE_TOP)/6_final.spef $(MEASURE_LANE)/6_final.v $(MEASURE_LANE)/6_final.spef
+measure_sdc = $(MEASURE_HANDOFF)/ludhiana_rxa/sdc/ludhiana_rxa.$(1).$(2).sdc
 
 # $(call measure_env,CORNER,MODE) gives the session's environment.
 measure_env = CORNER=$(1) MODE=$(2) LIBS="$(LIBS_$(1)) $(SRAM_LIB)" \
-  TOP_NETLIST=$(TOP)/6_final.v LANE_NETLIST=$(LANE)/6_final.v \
-  TOP_SPEF=$(TOP)/6_final.spef LANE_SPEF=$(LANE)/6_final.spef \
+  TOP_NETLIST=$(MEASURE_TOP)/6_final.v LANE_NETLIST=$(MEASURE_LANE)/6_final.v \
+  TOP_SPEF=$(MEASURE_TOP)/6_final.spef LANE_SPEF=$(MEASURE_LANE)/6_final.spef \
   SDC=$(call measure_sdc,$(2),$(1)) HANDOFF_SDC=$(call measure_sdc,$(2),$(1))
 
 # $(call measure_run,SCRIPT,ENVIRONMENT,LOG) runs a script and shows its

@@ -83,13 +83,17 @@ def simulate(work, top, sources, lengths):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", default="build", help="build folder")
+    parser.add_argument("--lane-netlist", help="partition netlist, by default the placed one")
+    parser.add_argument("--top-netlist", help="top netlist, by default the placed one")
+    parser.add_argument("--work", default="work_scan", help="work folder under the build folder")
     args = parser.parse_args()
     build = (ROOT / args.build).resolve()
-    work = build / "work_scan"
+    work = build / args.work
     lane_report = build / "rxa_lane" / "reports" / "scan_chains.rpt"
     top_report = build / "ludhiana_rxa" / "reports" / "scan_chains.rpt"
-    top_source = build / "ludhiana_rxa" / "4_place.v"
-    for path in (lane_report, top_report, build / "rxa_lane" / "4_place.v", top_source):
+    lane_source = (ROOT / args.lane_netlist) if args.lane_netlist else build / "rxa_lane" / "4_place.v"
+    top_source = (ROOT / args.top_netlist) if args.top_netlist else build / "ludhiana_rxa" / "4_place.v"
+    for path in (lane_report, top_report, lane_source, top_source):
         if not path.exists():
             sys.exit(f"scan: {path} is missing; place both levels first")
     models = kit_models()
@@ -112,7 +116,7 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
     lane_netlist = work / "rxa_lane.v"
     top_netlist = work / "ludhiana_rxa.v"
-    simulation_netlist(build / "rxa_lane" / "4_place.v", lane_netlist)
+    simulation_netlist(lane_source, lane_netlist)
     simulation_netlist(top_source, top_netlist)
     lane_sources = [lane_netlist, physical, *models, checker, ROOT / "tests" / "scan" / "rxa_lane_scan_tb.sv"]
     top_sources = [top_netlist, lane_netlist, physical, *models, ROOT / "tb" / "models" / "fakeregfile_128x64.sv",
@@ -139,7 +143,7 @@ def main():
     if flops:
         cut = flops[len(flops) // 2]
         broken_netlist = work / "rxa_lane_cut.v"
-        simulation_netlist(build / "rxa_lane" / "4_place.v", broken_netlist)
+        simulation_netlist(lane_source, broken_netlist)
         cut_scan_input(broken_netlist, cut)
         print(f"scan: shifting the lane with chain {broken_chain} cut at {cut.replace(chr(92), '')}", flush=True)
         sources = [broken_netlist, *lane_sources[1:]]
