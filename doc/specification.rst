@@ -441,8 +441,11 @@ port's registers:
   cycle when it is leaving do not count, so an alignment counts once however
   many lanes lose lock, and a lock loss in the leaving cycle of another cause
   adds nothing. Two causes in one cycle count once.
-* ALIGN_ERRORS takes each count two cycles after t, as for the other causes,
-  and saturates at 0xFFFF.
+* ALIGN_ERRORS takes the count of an abandoned attempt, a word error or a
+  beat out of step two cycles after t. A lock loss is registered first,
+  because ``lane_enable`` comes from the clock control, and counts three
+  cycles after t. When another cause falls in the same cycle t, that cause
+  alone counts, two cycles after t. The count saturates at 0xFFFF.
 
 The write and the read of one address never fall in one cycle, because an
 address is read only after its write has completed.
