@@ -339,9 +339,12 @@ routed-selftest: $(LANE)/6_final.def scripts/check_routed.tcl scripts/check_slac
 # Continuous integration: bench, both levels through detailed routing at full
 # size with their equivalence proofs, early sign-off on the placed layouts,
 # floorplan, net and slack checks, the scan shift and reset runs, then
-# mutants.
+# mutants; for revision 2.1 the bench on the patched sources, the check that
+# the base is release 2.0's, both ECO stages with the view comparison, the
+# partition's equivalence and the scan shift of the ECO'd netlists.
 ci: bench lane lane-finish lane-equiv top top-finish top-equiv check-routed check-slack \
-  routed-selftest gated-share early scan-sim reset-sim mutants
+  routed-selftest gated-share early scan-sim reset-sim mutants \
+  bench-eco eco-base-check lane-eco top-eco lane-eco-equiv eco-scan-sim
 
 # Power by unit
 # The split reads a sign-off run's per-instance power and the routed netlist
@@ -373,13 +376,26 @@ hunt-share: tests/power/run.sh tests/power/hunt_share.sv
 	tests/power/run.sh
 
 # Sign-off
-# Every level is built from its sources to GDS and its hand-off views, the
-# sign-off command runs whole on each level in turn, and the project's own
-# figures are measured. Every step runs, and the target fails at the end if
-# any of them failed. SIGNOFF_FLAGS passes --release or --record on.
+# Release 2.0's levels are built from their sources to GDS, and the
+# revision 2.1 ECO runs on them. The sign-off command runs whole on each
+# ECO'd level in turn, and the project's own figures are measured on them.
+# Every step runs, and the target fails at the end if any of them failed.
+# SIGNOFF_FLAGS passes --release or --record on.
 SIGNOFF_FLAGS :=
-.PHONY: signoff
+.PHONY: signoff signoff-2.0
 signoff: lane lane-finish lane-equiv top top-finish top-equiv check-routed check-slack \
+  gated-share scan-sim eco-base-check lane-eco top-eco lane-eco-equiv eco-scan-sim eco-handoff-check
+	status=0; \
+	$(MAKE) top-eco-equiv || status=1; \
+	$(MAKE) eco-handoff-ports || status=1; \
+	signoff run signoff/rxa_lane_eco.toml --out $(SIGNOFF_OUT)/rxa_lane_eco -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/ludhiana_rxa_eco.toml --out $(SIGNOFF_OUT)/ludhiana_rxa_eco -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) eco-flat-timing eco-clock-figures || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: a step failed, see above"; fi; \
+	exit $$status
+
+# Release 2.0's sign-off, as release 2.0 ran it
+signoff-2.0: lane lane-finish lane-equiv top top-finish top-equiv check-routed check-slack \
   gated-share scan-sim handoff-check handoff-ports
 	status=0; \
 	signoff run signoff/rxa_lane.toml --out $(SIGNOFF_OUT)/rxa_lane -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \

@@ -23,3 +23,31 @@ eco-clock-figures: lane-eco top-eco
 # Scan shift through every chain of both ECO'd netlists
 eco-scan-sim: $(LANE_ECO)/6_final.v $(TOP_ECO)/6_final.v $(LANE)/4_place.v $(TOP)/4_place.v tests/scan/run.py
 	$(PYTHON) tests/scan/run.py --lane-netlist $(LANE_ECO)/6_final.v --top-netlist $(TOP_ECO)/6_final.v --work work_scan_eco
+
+# Release 2.0's routed layouts
+# The ECO starts from release 2.0's routed databases, which the flow of
+# release 2.0 rebuilds. Their DEF, netlists and GDS must equal those of the
+# recorded run S12, whose hashes stand in eco/base_2_0.sha256; make
+# eco-base-hashes wrote that file from S12's build.
+ECO_BASE_FILES := $(foreach level,$(LANE) $(TOP),$(addprefix $(level)/6_final,.def .v .gds))
+ECO_BASE_HASHES := eco/base_2_0.sha256
+
+.PHONY: eco-base-check eco-base-hashes eco-base-selftest
+eco-base-check: $(ECO_BASE_FILES)
+	grep -v '^#' $(ECO_BASE_HASHES) | sha256sum --check --strict -
+	@echo "eco-base-check: the routed layouts are release 2.0's byte for byte"
+
+eco-base-hashes:
+	{ echo "# Release 2.0's routed layouts (run S12), written by make eco-base-hashes"; sha256sum $(ECO_BASE_FILES); } > $(ECO_BASE_HASHES)
+
+# Check on a bad input
+# A copy of the partition's DEF with one more comment line must fail.
+ECO_BASE_SELFTEST := build/eco_base_selftest
+eco-base-selftest: $(ECO_BASE_FILES)
+	@mkdir -p $(ECO_BASE_SELFTEST)
+	{ cat $(LANE)/6_final.def; echo "# changed"; } > $(ECO_BASE_SELFTEST)/6_final.def
+	grep -v '^#' $(ECO_BASE_HASHES) | sed 's|$(LANE)/6_final.def|$(ECO_BASE_SELFTEST)/6_final.def|' > $(ECO_BASE_SELFTEST)/hashes
+	if sha256sum --check --strict $(ECO_BASE_SELFTEST)/hashes > $(ECO_BASE_SELFTEST)/check.log 2>&1; then \
+	  echo "selftest: the base check passed a changed DEF"; exit 1; fi
+	grep -q "$(ECO_BASE_SELFTEST)/6_final.def: FAILED" $(ECO_BASE_SELFTEST)/check.log
+	echo "selftest: the base check failed the changed DEF"
