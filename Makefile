@@ -384,7 +384,7 @@ hunt-share: tests/power/run.sh tests/power/hunt_share.sv
 SIGNOFF_FLAGS :=
 .PHONY: signoff signoff-2.0
 signoff: lane lane-finish lane-equiv top top-finish top-equiv check-routed check-slack \
-  gated-share scan-sim eco-base-check lane-eco top-eco lane-eco-equiv eco-scan-sim eco-handoff-check
+  gated-share scan-sim eco-base-check lane-eco top-eco lane-eco-equiv eco-scan-sim eco-floorplan-check eco-handoff-check
 	status=0; \
 	$(MAKE) top-eco-equiv || status=1; \
 	$(MAKE) eco-handoff-ports || status=1; \

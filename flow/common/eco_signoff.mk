@@ -51,3 +51,25 @@ eco-base-selftest: $(ECO_BASE_FILES)
 	  echo "selftest: the base check passed a changed DEF"; exit 1; fi
 	grep -q "$(ECO_BASE_SELFTEST)/6_final.def: FAILED" $(ECO_BASE_SELFTEST)/check.log
 	echo "selftest: the base check failed the changed DEF"
+
+# Floorplan check on the ECO'd layouts
+# The check judges placed layouts. On a routed DEF it reads the fillers as
+# cells, so utilization fails on release 2.0's routed layouts too, and a
+# spare gate that carries the change is off its tie nets, so spare_ties
+# fails for its group. The ECO'd layouts must fail those two items and no
+# other.
+ECO_FLOORPLAN_EXPECTED := spare_ties utilization
+eco_floorplan_items = grep '^FAIL' $(1) | sed 's/^FAIL \([a-z_]*\).*/\1/' | sort -u | xargs
+
+.PHONY: eco-floorplan-check
+eco-floorplan-check: $(LANE_ECO)/6_final.def $(TOP_ECO)/6_final.def $(LANE_ECO_VIEWS)/rxa_lane.lef
+	$(call layout,scripts/check_floorplan.tcl,$(CHECK_THREADS),$(call lane_check_env,$(LANE_ECO)/6_final.def,$(LANE_ECO_REPORTS)/check_floorplan.rpt),$(LANE_ECO)/logs/check_floorplan.log) > /dev/null || true
+	$(call layout,scripts/check_floorplan.tcl,$(CHECK_THREADS),LEVEL=ludhiana_rxa CHECK_DEF=$(TOP_ECO)/6_final.def CHECK_REPORT=$(TOP_ECO_REPORTS)/check_floorplan.rpt CHECK_LEFS="$(SRAM_LEF) $(LANE_ECO_VIEWS)/rxa_lane.lef",$(TOP_ECO)/logs/check_floorplan.log) > /dev/null || true
+	@for report in $(LANE_ECO_REPORTS)/check_floorplan.rpt $(TOP_ECO_REPORTS)/check_floorplan.rpt; do \
+	  test -s $$report || { echo "eco-floorplan-check: $$report is missing"; exit 1; }; \
+	  items="$$($(call eco_floorplan_items,$$report))"; \
+	  grep '^FAIL spare_ties' $$report; \
+	  if [ "$$items" != "$(ECO_FLOORPLAN_EXPECTED)" ]; then \
+	    echo "eco-floorplan-check: $$report fails '$$items', not '$(ECO_FLOORPLAN_EXPECTED)'"; exit 1; fi; \
+	  echo "eco-floorplan-check: $$report passes $$(grep -c '^PASS' $$report) items and fails only $$items"; \
+	done
