@@ -41,6 +41,14 @@ fi
 # Copy the netlist without the scan outputs
 python3 "$repo/tools/remove_ports.py" "$EQUIV_NETLIST" "$work/inputs/net.v" "${scan_outputs[@]}"
 
+# Give spare flops that carry a change their register's name
+# eqcheck pairs no register with a spare flop of another name (INCONCLUSIVE,
+# no relation between the registers), so the copy takes the RTL's name for
+# each instance that EQUIV_RENAME lists, one "INSTANCE REGISTER" a line.
+if [ -n "${EQUIV_RENAME:-}" ]; then
+  python3 "$repo/tools/rename_instances.py" "$work/inputs/net.v" "$EQUIV_RENAME"
+fi
+
 # Copy the synthesis stages
 cp -r "$(realpath "$EQUIV_STAGES")" "$work/inputs/stages"
 echo "equiv: copied the synthesis stages of $EQUIV_STAGES"
