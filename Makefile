@@ -409,3 +409,4 @@ signoff-2.0: lane lane-finish lane-equiv top top-finish top-equiv check-routed c
 -include flow/common/handoff.mk
 -include flow/common/trunk.mk
 -include flow/common/eco_signoff.mk
+-include flow/common/via_timing.mk
