@@ -10,7 +10,7 @@ VIA_TIMING := build/via_timing
 VIA_THREADS := 4
 VIA_LANE_ECO ?= $(LANE_ECO)
 VIA_TOP_ECO ?= $(TOP_ECO)
-VIA_HANDOFF_SDC ?= $(HANDOFF)/ludhiana_rxa/sdc
+VIA_HANDOFF_SDC ?= $(HANDOFF_ECO)/ludhiana_rxa/sdc
 
 # $(call via_run,SCRIPT,ENVIRONMENT,LOG[,PROGRAM]) runs a script in
 # OpenROAD or PROGRAM and shows its progress.
