@@ -73,3 +73,25 @@ eco-floorplan-check: $(LANE_ECO)/6_final.def $(TOP_ECO)/6_final.def $(LANE_ECO_V
 	    echo "eco-floorplan-check: $$report fails '$$items', not '$(ECO_FLOORPLAN_EXPECTED)'"; exit 1; fi; \
 	  echo "eco-floorplan-check: $$report passes $$(grep -c '^PASS' $$report) items and fails only $$items"; \
 	done
+
+# Pictures of the changed nets (yellow) and the spares that carry them (red),
+# with the other spares in blue
+.PHONY: eco-pictures
+eco-pictures: $(LANE_ECO)/rxa_lane_eco.png $(TOP_ECO)/ludhiana_rxa_eco.png
+
+# The top's close-ups take each port's deskew and the groups next to it.
+TOP_ECO_ZOOMS = IMAGE_ZOOMS="$(abspath $(TOP_ECO))/ludhiana_rxa_eco_port0.png 195 45 300 97.7 \
+  $(abspath $(TOP_ECO))/ludhiana_rxa_eco_port1.png 490 45 580 97.7"
+
+# $(call eco_picture,DEF,NETS,CELLS,EXTRA_LEFS,IMAGE,LOG[,SETTINGS])
+eco_picture = QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(1) ECO_NETS=$(2) ECO_CELLS=$(3) EXTRA_LEFS="$(4)" \
+  IMAGE_FILE=$(abspath $(5)) IMAGE_WIDTH=1600 $(7) \
+  $(OPENROAD) -gui -exit -no_init -no_splash -threads 4 flow/common/spare_eco_picture.tcl 2>&1 | tee $(6); \
+  grep -q "^spare_eco_picture: wrote" $(6)
+
+$(LANE_ECO)/rxa_lane_eco.png: $(LANE_ECO)/6_final.def $(LANE_ECO)/5_spare_nets.txt $(LANE_ECO)/5_spare_cells.txt flow/common/spare_eco_picture.tcl
+	$(call eco_picture,$(LANE_ECO)/6_final.def,$(LANE_ECO)/5_spare_nets.txt,$(LANE_ECO)/5_spare_cells.txt,,$@,$(LANE_ECO)/logs/picture.log)
+
+$(TOP_ECO)/ludhiana_rxa_eco.png: $(TOP_ECO)/6_final.def $(TOP_ECO)/5_spare_nets.txt $(TOP_ECO)/5_spare_cells.txt \
+  $(LANE_ECO_VIEWS)/rxa_lane.lef flow/common/spare_eco_picture.tcl
+	$(call eco_picture,$(TOP_ECO)/6_final.def,$(TOP_ECO)/5_spare_nets.txt,$(TOP_ECO)/5_spare_cells.txt,$(SRAM_LEF) $(LANE_ECO_VIEWS)/rxa_lane.lef,$@,$(TOP_ECO)/logs/picture.log,$(TOP_ECO_ZOOMS))
