@@ -23,7 +23,11 @@
 # kind would spread one path over three groups: the gates from lane_enable
 # to the flop share the flop's group, and the rest take the groups next to
 # it. Port 1's flop must be on port 1's gated clock, which the groups over
-# port 1's memories (8 and 20) are not.
+# port 1's memories (8 and 20) are not, so it stands in group 9 and takes
+# its D from group 8, where lane 4's enable passes; that enable reaches
+# group 9 with a slew over the limit (320.5 ps at SS). Port 1's flop takes
+# reset_n from the reset tree's buffer next to group 8, which is 125 ps
+# earlier at SS than the one that feeds error_counted's AND.
 
 # Port 0
 gate port0_lost01 ao22 group=4 A1=u_port0.u_deskew.band_lock[0]$_SDFF_PP0_/QN A2=rebuffer5852/Y B1=u_port0.u_deskew.band_lock[1]$_SDFF_PP0_/QN B2=max_length23316/Y
@@ -42,17 +46,17 @@ gate port0_error_next ao22 group=16 A1=rebuffer5788/Y A2=_24181_/Y B1=rebuffer57
 move u_port0.u_deskew.error_counted$_SDFF_PP0_/D @port0_error_next
 
 # Port 1
-gate port1_lost01 ao22 group=9 A1=u_port1.u_deskew.band_lock[0]$_SDFF_PP0_/QN A2=_24321_/Y B1=u_port1.u_deskew.band_lock[1]$_SDFF_PP0_/QN B2=_24300_/Y
-gate port1_lost23_n aoi22 group=9 A1=u_port1.u_deskew.band_lock[2]$_SDFF_PP0_/QN A2=rebuffer5840/Y B1=u_port1.u_deskew.band_lock[3]$_SDFF_PP0_/QN B2=rebuffer5841/Y
-gate port1_lost23 inv group=9 A=@port1_lost23_n
-gate port1_lost_n nor2 group=9 A=@port1_lost01 B=@port1_lost23
-gate port1_held nor2 group=8 A=u_port1.u_deskew.aligned$_SDFFE_PP0P_/QN B=_19283_/Y
-gate port1_reset inv group=8 A=rebuffer10460/Y
-gate port1_open nor2 group=8 A=rebuffer791/Y B=@port1_reset
+gate port1_lost01 ao22 group=8 A1=u_port1.u_deskew.band_lock[0]$_SDFF_PP0_/QN A2=_24321_/Y B1=u_port1.u_deskew.band_lock[1]$_SDFF_PP0_/QN B2=_24300_/Y
+gate port1_lost23_n aoi22 group=8 A1=u_port1.u_deskew.band_lock[2]$_SDFF_PP0_/QN A2=rebuffer5840/Y B1=u_port1.u_deskew.band_lock[3]$_SDFF_PP0_/QN B2=rebuffer5841/Y
+gate port1_lost23 inv group=8 A=@port1_lost23_n
+gate port1_lost_n nor2 group=8 A=@port1_lost01 B=@port1_lost23
+gate port1_held nor2 group=20 A=u_port1.u_deskew.aligned$_SDFFE_PP0P_/QN B=_19283_/Y
+gate port1_reset inv group=8 A=rebuffer5798/Y
+gate port1_open nor2 group=20 A=rebuffer791/Y B=@port1_reset
 gate port1_taken_n nand2 group=8 A=@port1_held B=@port1_open
-gate port1_lost_next nor2 group=9 A=@port1_lost_n B=@port1_taken_n
+gate port1_lost_next nor2 group=8 A=@port1_lost_n B=@port1_taken_n
 gate port1_lost_counted flop group=9 clock=*port1_sram* D=@port1_lost_next
-gate port1_error_counted inv group=20 A=u_port1.u_deskew.error_counted$_SDFF_PP0_/QN
-gate port1_counted nor2 group=20 A=@port1_lost_counted B=@port1_error_counted
+gate port1_error_counted inv group=21 A=u_port1.u_deskew.error_counted$_SDFF_PP0_/QN
+gate port1_counted nor2 group=21 A=@port1_lost_counted B=@port1_error_counted
 gate port1_error_next ao22 group=20 A1=rebuffer10460/Y A2=_24548_/Y B1=rebuffer10460/Y B2=@port1_counted
 move u_port1.u_deskew.error_counted$_SDFF_PP0_/D @port1_error_next
