@@ -323,3 +323,81 @@ timing checks. G5 is covered by the floorplan check's spare items at both
 levels (each seen failing in the selftests), the scan shift run through
 every chain with the spare flops, and sign-off's constraint and timing
 checks (runs S11 and S12).
+
+Revision 2.1 plan
+-----------------
+
+The plan of revision 2.1 (a metal-only change on release 2.0's routed
+layouts: the loss limit's reset value 5 in the partition, ALIGN_ERRORS
+counting alignments lost to a lane's lock loss at the top) was read before
+work against the requirements, the specification and release 2.0's RTL,
+records and scripts. Each fault below is fixed in the plan and has the test
+or run named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - H1
+     - ``band_lock`` is ``lane_lock & lane_enable``, so a term "lock lost
+       while enabled" taken from ``band_lock`` alone counts an rx reset of a
+       lane of an aligned port (which release 2.0's bench expects not to
+       count) and also a lane disable, whose ``band_lock`` falls a cycle
+       after its enable.
+     - high
+     - A loss of an enabled lane counts, through bad markers or an rx reset
+       alike, since the top cannot tell them apart. The term takes
+       ``lane_enable``, and neither a lane disable nor a port disable
+       counts. The bench's rx reset expectation changes in the patch.
+     - patched top bench (one count after an rx reset in traffic, none
+       after a lane disable or a port disable); deskew unit bench
+   * - H2
+     - A spare flop that registers the loss and ORs it in a cycle later
+       counts a loss in the cycle of a word error twice: once through
+       ``align_error`` and once through the flop.
+     - medium
+     - The registered loss counts only when ``error_counted`` is not set by
+       another cause of the same alignment (``runs/eco_2_1.rst``, C2 at the
+       top), and the specification and model state the cycle it counts in.
+     - deskew unit bench: a loss with a word error, with a beat out of
+       step, and in the leaving cycle of another cause
+   * - H3
+     - A term without ``port_enable`` or without ``!leaving`` differs from
+       the right one only in single cycles that the top bench cannot place
+       through the ring's enable synchronizer. Equivalence proves only that
+       the netlist is the patch.
+     - medium
+     - Those cases go in the deskew's unit bench, which drives the lanes
+       and ``port_enable`` cycle by cycle.
+     - deskew unit bench, each case with its exact count, shown failing on
+       copies of the patched RTL with the term planted wrong
+   * - H4
+     - The top's synthesis takes the partition's SS view, so views written
+       in place would make make rebuild the base top. Views from another
+       extraction move every arc under a top whose hold at FF is +1.2 ps.
+     - medium
+     - The ECO'd views go to a folder of their own, written by release
+       2.0's view script on the flow's own extraction. The via-resistance
+       extraction is read only. The new Liberty is compared with 2.0's.
+     - ``make eco-base-check`` (base byte for byte), ``make
+       lane-eco-compare`` (abstract equal, Liberty within 0.25 ps outside
+       the changed register's arcs), sign-off and flat timing of the ECO'd
+       top, run V1
+   * - H5
+     - "The lock machine uses 5 from the end of either reset" is wrong for a
+       core reset, after which the core copy holds 5 for one cycle and then
+       takes a written limit from the ring.
+     - low
+     - The specification says that a ring reset sets 5 in both copies and
+       that a core reset keeps CONFIG and takes it from the ring again.
+     - patched bench: a written limit of 4 kept through a core reset
+
+Work on the layout found one more case, which the plan had not named: the
+term's ``lane_enable`` comes from the clock control's registers at the
+die's middle and reaches port 0's deskew 850 ps after the edge at SS, so the
+term could not join ``error_counted`` in the same cycle (run E2). The
+registered form of H2 carries it.
