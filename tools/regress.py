@@ -18,10 +18,14 @@ import tomllib
 
 # Benches
 # Each sign-off configuration gives its design bench, its extra benches or
-# both. The partition's design bench is the top's, so it runs once.
+# both. The partition's design bench is the top's, so it runs once. The
+# revision 2.1 configurations name the patched copy of the sources, and
+# their benches carry the suffix @eco.
 CONFIGS = [
     {"level": "ludhiana_rxa", "design_bench": True, "extra_benches": True, "suffix": ""},
     {"level": "rxa_lane", "design_bench": False, "extra_benches": True, "suffix": ""},
+    {"level": "ludhiana_rxa_eco", "design_bench": True, "extra_benches": True, "suffix": "@eco"},
+    {"level": "rxa_lane_eco", "design_bench": False, "extra_benches": True, "suffix": "@eco"},
 ]
 MODELS = "tb/models/*.sv"
 
