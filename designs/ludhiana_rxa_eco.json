@@ -130,7 +130,7 @@
   ],
   "bench": {
     "top": "ludhiana_rxa_tb",
-    "seconds": 15,
+    "seconds": 14,
     "files": [
       "build/eco/src/model/rxa_model_pkg.sv",
       "build/eco/src/model/rxa_lane_model_pkg.sv",

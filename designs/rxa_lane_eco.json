@@ -51,7 +51,7 @@
   ],
   "bench": {
     "top": "ludhiana_rxa_tb",
-    "seconds": 15,
+    "seconds": 14,
     "files": [
       "build/eco/src/rtl/ludhiana_rxa.sv",
       "build/eco/src/rtl/rxa_clock_control.sv",
