@@ -279,7 +279,18 @@
  
      note("lane disable and enable back to back");
      for (int delay = 0; delay < 6; delay += 2) begin
-@@ -1235,6 +1244,8 @@
+@@ -1225,6 +1234,10 @@
+       wait_ring(60);
+       expect_register(ADDR_GATE_STATUS, 32'hFF, lane_enable, "lane gate after disable and enable");
+       #(3.0 * period_ns(j));
++
++      // Realignment is allowed here, so each marker beat leaves the checker
++      // undecided until the beat after it. Wait that beat out.
++      while (cw_check[1].pending) wait_core(1);
+       check(cw_check[1].aligned && cw_check[1].run_beats > 100, "port 1 not aligned after a lane disable and enable");
+       hold_stable(1);
+     end
+@@ -1235,6 +1248,8 @@
        marker_errors[j] = bad_markers;
        check(losses == loss_count[j], $sformatf("lane %0d LOSS_COUNT %0d after disable and enable", j, losses));
      end
@@ -288,7 +299,7 @@
  
      note("port disable in traffic, then enable");
      begin
-@@ -1282,6 +1293,8 @@
+@@ -1282,6 +1297,8 @@
      expect_alignment(1, 4'b0, issue_ns, $realtime + 30.0 * RING_PERIOD_NS, earlier);
      hold_stable(1);
      expect_register(ADDR_GATE_STATUS, 32'h3FF, {port_enable, lane_enable}, "GATE_STATUS with port 1 enabled again");
@@ -297,7 +308,7 @@
  
      note("primitive count across a dropped lane");
      begin
-@@ -1301,6 +1314,7 @@
+@@ -1301,6 +1318,7 @@
        expect_alignment(0, 4'(1 << k), issue_ns - RESET_CYCLES * rx_period_ns[k], issue_ns + 30.0, earlier);
        hold_stable(0);
        lock_count[k]++;
@@ -305,7 +316,7 @@
        flags_before = mac_check[0].prim_flags_seen;
        // One ordered set, then two: only the third since the interruption completes a sequence
        for (int i = 0; i < 4; i++) blocks[i] = i < 3 ? decoder::data_block() : decoder::ordered_set(payload);
-@@ -1319,6 +1333,7 @@
+@@ -1319,6 +1337,7 @@
      check_lane_set(8'hFF, 1, 0, "");
      check_port_aligned(0);
      check_port_aligned(1);
@@ -313,7 +324,7 @@
    endtask
  
    // Resets alone and together in traffic, and swept over clock crossings
-@@ -1351,6 +1366,30 @@
+@@ -1351,6 +1370,30 @@
        loss_count[k] = 0;
        marker_errors[k] = 0;
      end
@@ -344,7 +355,7 @@
    endtask
  
    task automatic core_reset_in_traffic();
-@@ -1395,8 +1434,10 @@
+@@ -1395,8 +1438,10 @@
      expect_alignment(p, 4'(1 << (k % 4)), assert_ns, release_ns + 10.0, earlier);
      hold_stable(p);
      lock_count[k]++;
@@ -356,7 +367,7 @@
    endtask
  
    task automatic ring_reset_in_traffic(real extra);
-@@ -1597,6 +1638,9 @@
+@@ -1597,6 +1642,9 @@
      release_ns = $realtime;
      realign_after_hunt(assert_ns, release_ns + 10.0, earlier);
      for (int k = 0; k < 8; k++) lock_count[k]++;
@@ -366,7 +377,7 @@
    endtask
  
    // rx resets inside a core reset, with markers in every word written
-@@ -1676,6 +1720,8 @@
+@@ -1676,6 +1724,8 @@
      hold_stable(1);
      lanes_held_cycle[1] = -1;
      for (int k = 4; k < 8; k++) lock_count[k]++;
@@ -375,7 +386,7 @@
      drain_reload[1] = 128;
      ring_write(ADDR_DRAIN_RELOAD, {16'h0, 8'(drain_reload[1]), 8'(drain_reload[0])});
      run_beats(200);
-@@ -1821,9 +1867,12 @@
+@@ -1821,9 +1871,12 @@
        hold_stable(0);
        hold_stable(1);
        for (int k = 0; k < 8; k++) lock_count[k]++;
@@ -388,7 +399,7 @@
    endtask
  
    // Search windows as the lane forms them from the rx words
-@@ -2456,8 +2505,8 @@
+@@ -2456,8 +2509,8 @@
      end
  
      // Restore the markers from the next one on and relock at the lane's own offset
@@ -399,7 +410,7 @@
      ring_write(lane_address(k, REG_CONFIG), {20'h0, 4'(loss_limit[k]), 2'b0, 6'(threshold[k])});
      wait_ring(13);
      border_cleaning[k] = 0;
-@@ -2607,6 +2656,8 @@
+@@ -2607,6 +2660,8 @@
      #(RESET_CYCLES * rx_period_ns[0] + 2.0);
      for (int k = 0; k < 8; k++) rx_rst_n[k] = 1'b1;
      release_ns = $realtime;
@@ -408,7 +419,7 @@
  
      wait_until(first_ns - 50.0);
      ring_rst_n = 1'b0;
-@@ -2616,8 +2667,8 @@
+@@ -2616,8 +2671,8 @@
      write_spacing();
      wait_ring(12);
      for (int k = 0; k < 8; k++) begin
@@ -419,7 +430,7 @@
      end
      begin
        logic [31:0] wanted[8];
-@@ -2674,10 +2725,12 @@
+@@ -2674,10 +2729,12 @@
      expect_no_beats(p, 2.0 * period_ns(c), "while two lanes carry one lane number");
      expect_register(lane_address(c, REG_STATUS), 32'h00F, {other, 2'b01}, "lane locked to the repeated number");
      ring_read(port_address(p, REG_ALIGN_ERRORS), value);
@@ -433,7 +444,7 @@
    endtask
  
    // CONFIG of every lane from the testbench's threshold and loss limit, then
-@@ -2742,6 +2795,8 @@
+@@ -2742,6 +2799,8 @@
        loss_count[k]++;
        lock_count[k]++;
      end
@@ -442,7 +453,7 @@
    endtask
  
    function automatic longint marker_on_every_lane(int ahead_words);
-@@ -2752,18 +2807,25 @@
+@@ -2752,18 +2811,25 @@
  
    // CONFIG at its reset value on every lane, with no write since the ring
    // reset: a marker with 4 pattern errors matches and one with 5 is bad,
@@ -474,7 +485,7 @@
    endtask
  
    // Loss limit 8 on every lane: seven bad markers in a row keep lock and the
-@@ -2786,8 +2848,91 @@
+@@ -2786,8 +2852,91 @@
      expect_all_status(wanted, "after seven bad markers at loss limit 8");
      lose_every_lock(m + 7 * period_words);
      check_every_counter("after bad markers at loss limit 8");
@@ -566,7 +577,7 @@
    endtask
  
    task automatic test_config();
-@@ -2801,6 +2946,7 @@
+@@ -2801,6 +2950,7 @@
      ring_reset_in_hunt();
      default_limits();
      written_loss_limit();
@@ -574,7 +585,7 @@
  
      note("rx resets released as a marker arrives");
      allow_realign(0);
-@@ -2820,6 +2966,9 @@
+@@ -2820,6 +2970,9 @@
      hold_stable(0);
      hold_stable(1);
      check_lanes("after the rx resets at the marker", 0);
@@ -584,7 +595,7 @@
  
      note("a repeated lane number on each port");
      fork
-@@ -2830,6 +2979,7 @@
+@@ -2830,6 +2983,7 @@
      check_lanes("at the end");
      check_port_aligned(0);
      check_port_aligned(1);
@@ -592,7 +603,7 @@
    endtask
  
    `include "ludhiana_rxa_skew.svh"
-@@ -2877,8 +3027,8 @@
+@@ -2877,8 +3031,8 @@
        rx_pause[k] = 0;
        rx_index[k] = 0;
        rx_data[k] = '0;
@@ -603,7 +614,7 @@
        lock_count[k] = 0;
        loss_count[k] = 0;
        marker_errors[k] = 0;
-@@ -2898,6 +3048,7 @@
+@@ -2898,6 +3052,7 @@
      for (int p = 0; p < 2; p++) begin
        mac_check[p] = new(p);
        decoders[p] = new(p, DECODER_LATENCY);
