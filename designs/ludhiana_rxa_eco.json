@@ -138,7 +138,7 @@
       "build/eco/src/tb/ludhiana_rxa_tb.sv"
     ],
     "inc": [
-      "tb"
+      "build/eco/src/tb"
     ],
     "plusargs": [
       "+test=workload +seed=1",

@@ -68,7 +68,7 @@
       "build/eco/src/tb/ludhiana_rxa_tb.sv"
     ],
     "inc": [
-      "tb"
+      "build/eco/src/tb"
     ],
     "instance": "dut.u_lane0",
     "plusargs": [

@@ -128,24 +128,32 @@
        return value;
      endfunction
  
-@@ -227,6 +250,41 @@
+@@ -227,6 +250,57 @@
      endfunction
    endclass
  
 +  // ALIGN_ERRORS of a port. The conditions of cycle t are those at the
-+  // port's registers; a lock loss counts only for an enabled lane of an
-+  // aligned and enabled port, and nothing counts while the port leaves
-+  // alignment, so two causes in one cycle count once.
-+  function automatic bit align_error_counted(bit aligned, bit leaving, bit port_enable, logic [3:0] lock,
-+                                             logic [3:0] lane_enable, bit abandon, bit word_error, bit out_of_step);
-+    bit lane_lost = aligned && port_enable && (|(~lock & lane_enable));
-+    return !leaving && (abandon || word_error || out_of_step || lane_lost);
++  // port's registers, and nothing counts while the port leaves alignment.
++  // An abandoned attempt, a word error or a beat out of step counts two
++  // cycles later. A lock loss counts only for an enabled lane of an aligned
++  // and enabled port, three cycles later, and not at all when another cause
++  // counts in the same cycle, so two causes in one cycle count once.
++  function automatic bit align_error_counted(bit leaving, bit abandon, bit word_error, bit out_of_step);
++    return !leaving && (abandon || word_error || out_of_step);
 +  endfunction
 +
-+  // The count takes a cycle's conditions two cycles later and saturates
++  function automatic bit lane_loss_counted(bit aligned, bit leaving, bit port_enable, logic [3:0] lock,
++                                           logic [3:0] lane_enable);
++    return aligned && !leaving && port_enable && (|(~lock & lane_enable));
++  endfunction
++
++  // The count saturates
 +  class align_error_count;
 +    int value;
-+    bit counted[2];
++    bit other;
++    bit lost;
++    bit lost_registered;
++    bit counted;
 +
 +    function new();
 +      clear();
@@ -153,17 +161,25 @@
 +
 +    function automatic void clear();
 +      value = 0;
-+      counted = '{0, 0};
++      other = 0;
++      lost = 0;
++      lost_registered = 0;
++      counted = 0;
 +    endfunction
 +
 +    function automatic void add(int times = 1);
 +      value = value + times > 65535 ? 65535 : value + times;
 +    endfunction
 +
-+    function automatic void cycle(bit counts);
-+      if (counted[1]) add();
-+      counted[1] = counted[0];
-+      counted[0] = counts;
++    // Take the conditions of one cycle
++    function automatic void cycle(bit counts, bit lane_lost = 1'b0);
++      bit counted_next;
++      if (counted) add();
++      counted_next = other || (lost_registered && !counted);
++      lost_registered = lost;
++      counted = counted_next;
++      other = counts;
++      lost = lane_lost;
 +    endfunction
 +  endclass
 +
@@ -730,17 +746,18 @@
  sources[rxa_transcode_tb]="$rtl/rxa_transcode.sv"
 --- a/tests/unit/rxa_deskew_tb.sv
 +++ b/tests/unit/rxa_deskew_tb.sv
-@@ -2,6 +2,9 @@
+@@ -2,6 +2,10 @@
  
  module rxa_deskew_tb;
  
 +  import rxa_model_pkg::align_error_counted;
++  import rxa_model_pkg::lane_loss_counted;
 +  import rxa_model_pkg::align_error_count;
 +
    // Three groups between markers keep skews up to 120 words unambiguous
    localparam int PERIOD = 3 * 85;
  
-@@ -40,12 +43,26 @@
+@@ -40,12 +44,26 @@
    int  spurious_marker_at [4];
    int  missing_start_at [4];
  
@@ -767,7 +784,7 @@
  
    rxa_deskew dut (
      .clk(clk),
-@@ -92,6 +109,17 @@
+@@ -92,6 +110,17 @@
  
    // Drive each lane's next word, late by a cycle now and then
    task automatic drive_lanes();
@@ -785,7 +802,7 @@
      for (int j = 0; j < 4; j++) begin
        int index;
        bit valid;
-@@ -115,6 +143,10 @@
+@@ -115,6 +144,10 @@
        lane_data[j] = valid ? {8'(number[j]), 8'(j), 16'd0, 32'(index)} : 64'd0;
        lane_marker[j] = valid && (index % PERIOD == 0 || index == spurious_marker_at[j]);
        lane_start[j] = valid && starts_codeword(index) && index != missing_start_at[j];
@@ -796,7 +813,7 @@
        lane_phase[j] = lane_start[j] ? 2'(index % 85 / 21) : 2'd0;
        lane_number[j] = 2'(number[j]);
        lane_lock[j] = locked[j];
-@@ -173,12 +205,38 @@
+@@ -173,12 +206,38 @@
      end
    endtask
  
@@ -807,8 +824,8 @@
 +      reference.clear();
 +      return;
 +    end
-+    reference.cycle(align_error_counted(aligned, dut.leaving, port_enable, dut.band_lock, lane_enable, dut.abandon,
-+                                        dut.word_error, dut.out_of_step));
++    reference.cycle(align_error_counted(dut.leaving, dut.abandon, dut.word_error, dut.out_of_step),
++                    lane_loss_counted(aligned, dut.leaving, port_enable, dut.band_lock, lane_enable));
 +
 +    // Note which coincidence of a lock loss and another condition a case reached
 +    begin
@@ -835,7 +852,7 @@
        cycle++;
      end
    endtask
-@@ -213,6 +271,49 @@
+@@ -213,6 +272,49 @@
      end
    endtask
  
@@ -885,7 +902,7 @@
    // Run aligned for a while and count the beats
    task automatic run_aligned(input string what, input int cycles);
      int first;
-@@ -246,7 +347,17 @@
+@@ -246,7 +348,17 @@
        slow[j] = 1'b0;
        spurious_marker_at[j] = -1;
        missing_start_at[j] = -1;
@@ -903,7 +920,7 @@
  
      reset_n = 1'b0;
      port_enable = 1'b1;
-@@ -258,40 +369,65 @@
+@@ -258,40 +370,65 @@
      run_aligned("start", 3000);
      expect_errors(0, 0, "start");
  
@@ -986,7 +1003,7 @@
      $display("marker out of step");
      spurious_marker_at[3] = next_index[3] + PERIOD - next_index[3] % PERIOD + 85;
      wait_error_change(errors_before);
-@@ -301,6 +437,7 @@
+@@ -301,6 +438,7 @@
      run_aligned("marker out of step", 2000);
      errors_before = align_errors;
  
@@ -994,7 +1011,7 @@
      $display("framing disagreement");
      missing_start_at[0] = next_index[0] + 85 - next_index[0] % 85 + 21;
      wait_error_change(errors_before);
-@@ -310,6 +447,7 @@
+@@ -310,6 +448,7 @@
      run_aligned("framing", 2000);
      errors_before = align_errors;
  
@@ -1002,7 +1019,7 @@
      $display("overflow");
      slow[1] = 1'b1;
      wait_error_change(errors_before);
-@@ -325,6 +463,7 @@
+@@ -325,6 +464,7 @@
      run_aligned("overflow", 2000);
      errors_before = align_errors;
  
