@@ -21,6 +21,19 @@ memories' clock pins at the top. The release run S13 built both levels
 from their sources at the release commit and gave the same routed layouts
 byte for byte (``runs/release.rst``).
 
+Release 2.1 changes this layout in metal alone, with spare cells that
+release 2.0 placed: a lane's loss limit resets to 5 (CONFIG 0x0504), and a
+port's ALIGN_ERRORS also counts alignments lost to a lane's lock loss. The
+outline, pins, clock trees, cells and their places are release 2.0's, and
+only 9 nets of the partition and 69 of the top are routed again
+(``runs/eco_2_1.rst``). ``make signoff`` builds release 2.1's views into
+``build/rxa_lane_eco/views/`` and ``build/ludhiana_rxa_eco/views/``, and
+its hand-off into ``build/handoff_eco/<level>/`` in the form described
+below. The partition's abstract is release 2.0's, and its timing views
+differ only at the ring input and ``lane_id`` setup arcs. The figures below
+are release 2.0's; release 2.1's sign-off figures equal them within 0.1 ps
+and 0.01 mW (run S14).
+
 Figures read from ``build/`` name their report and the run that made it. A
 report named without a folder is in ``build/ludhiana_rxa/reports/``, and
 one under ``build/rxa_lane/`` belongs to the partition. Where these notes

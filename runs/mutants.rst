@@ -365,3 +365,44 @@ Each survivor was read against the RTL:
        seeds outside its listed ones (RG3's seeds 4, 9, 16 and 14 more),
        and a core reset follows that clears the lane, so no listed run sees
        it. It is left as a survivor of the locked bench.
+
+M5: mutants of revision 2.1
+===========================
+
+The sign-off command's mutant check ran on the patched sources of revision
+2.1, with the design bench alone at its listed seeds, in the recorded run
+S14 (``release.rst``). The test record T1 (``tests_2_1.rst``) gives the
+tests that the patch added for release 2.0's survivors and the planted
+faults that each was seen failing on.
+
+.. list-table:: Mutants caught by the design bench alone
+   :header-rows: 1
+
+   * - Level
+     - All, S12
+     - Control, S12
+     - All, S14
+     - Control, S14
+     - Bar
+   * - rxa_lane
+     - 29 of 30
+     - 17 of 20
+     - 29 of 30
+     - 18 of 20
+     - 85%, 70%
+   * - ludhiana_rxa
+     - 29 of 30
+     - 20 of 20
+     - 29 of 30
+     - 20 of 20
+     - 85%, 70%
+
+Partition 97 (the spacing hold-off never holding) is now caught by the
+``config`` run, which writes the marker spacing while every lane is locked.
+Partition 30 and top 20 change only whether the search's counted stage is
+clocked. The design bench may observe only the pins and the ring (the
+sign-off command's design check fails a bench that names anything inside
+the design), so they survive it; the marker search unit test counts that
+stage's clock edges and fails on both. Partition 98 and 107 survive as read
+in M4. No mutant of either draw fell in the changed lines of the deskew,
+whose planted faults the deskew unit test catches.

@@ -1,3 +1,13 @@
+RG4: the revision 2.1 benches at 96 seeds
+=========================================
+
+``make regress-eco`` runs every plusargs entry of the three benches on the
+patched sources of revision 2.1 at 96 seeds (2,112 runs). The first run
+found one bench race, which was fixed in the patch; on the patch of the
+release every run passed, none hung, in 9 min 31 s. The test record T1
+(``tests_2_1.rst``, section RG4) gives the runs, the failing seeds and
+their cause.
+
 RG3: the idle search at 96 seeds (revision 2.0)
 ===============================================
 

@@ -1,3 +1,54 @@
+S14 and S15: release 2.1
+========================
+
+Release 2.1 is revision 2.1 on release 2.0's routed layouts: the base of
+run L10, rebuilt by release 2.0's flow and checked against S12's hashes,
+with the metal-only change of runs E1 (partition) and E6 (top) on it
+(``eco_2_1.rst``). The sign-off configurations are ``rxa_lane_eco`` and
+``ludhiana_rxa_eco``, with the levels' limits, the patched design and
+bench, a ``[frozen]`` table against the base and goals of no cell added,
+removed or moved.
+
+Run S14 recorded both ECO levels with ``make signoff SIGNOFF_FLAGS=--record
+SIGNOFF_JOBS=8`` in the working checkout at commit ``59fd189``, whose base
+stages were up to date (36 min 5 s in all). It ended with status 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Figures
+   * - rxa_lane_eco
+     - SIGNOFF PASS, 28 checks
+     - frozen 5 of 5, no cell added, removed or moved; setup +31.7 ps,
+       hold +9.9 ps, power 4.94 mW, IR 0.59%, mutants 29 of 30 and 18 of 20
+   * - ludhiana_rxa_eco
+     - SIGNOFF PASS, 30 checks
+     - frozen 5 of 5, no cell added, removed or moved; setup +7.2 ps, hold
+       +1.2 ps (shift +4.3 ps), power 158.25 mW, IR 1.855%, mutants 29 of
+       30 and 20 of 20
+
+.. code-block:: text
+
+   SIGNOFF PASS rxa_lane_eco: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ludhiana_rxa_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Before the sign-off command, the target rebuilt nothing of release 2.0 and
+passed its equivalence proofs, net and slack checks, gated share and scan
+shift, then the base check against S12's hashes, both ECO stages with the
+partition's view comparison, the equivalence of both ECO'd netlists with
+the patched RTL, the scan shift through every chain of both ECO'd netlists,
+the floorplan check on them (only ``spare_ties`` and the fillers'
+``utilization`` fail), and the ECO'd hand-off with its port timing on both
+timers (run HC5 on 2.1: the partition's compare paths differ by 6.79 ps, as
+HC5 explains). After it, flat timing of the ECO'd levels passed in both
+modes (func setup +9.5 ps at SS, hold +5.3 ps at FF; shift hold +1.2 ps at
+FF), and the clock figures passed every limit (block-wide skew 102.2 ps at
+SS; the 30 ps port register goal over all sinks missed at SS, 34.8 ps, as
+at 2.0). Every timing, power and drop figure equals release 2.0's S12 within 0.1 ps or 0.01 mW.
+The recorded figures stand in ``runs/signoff.csv``.
+
 S12 and S13: release 2.0
 ========================
 

@@ -397,6 +397,94 @@ Areas are standard-cell area, without the SRAMs and partitions.
      - as S12
      - as S12
      - release.rst
+   * - E1
+     - rxa_lane
+     - revision 2.1 C1 by spares on L10 (4 cells of group 11, 9 nets routed again, every other net held)
+     - as L10, no cell added, removed or moved
+     - +25.2 (flow); changed nets +254.5
+     - 0
+     - +9.6 (flow); changed nets +65.5
+     - 0
+     - 0 (router)
+     - 2,509
+     - eco_2_1.rst
+   * - E2
+     - ludhiana_rxa
+     - revision 2.1 C2 as a term of error_counted's next state, nearest spares
+     - as L10
+     - -79.8 (flow, lane_enable to port 0's error_counted)
+     - -89.1
+     - +5.3 (flow)
+     - 0
+     - 0 (router)
+     - 4,085
+     - eco_2_1.rst
+   * - E3
+     - ludhiana_rxa
+     - C2 registered in a spare flop without align_error's cycles, nearest spares
+     - as L10
+     - -125.4 (flow, align_error through five gates)
+     - -227.3
+     - +5.3 (flow)
+     - 0
+     - 0 (router)
+     - 4,085
+     - eco_2_1.rst
+   * - E4
+     - ludhiana_rxa
+     - C2 registered, held off by error_counted, groups named
+     - as L10
+     - +9.4 (flow); changed nets +32.9
+     - 0
+     - +5.3 (flow)
+     - 0
+     - 0 (router); sign-off slew 320.5 ps at spare_9_ao22/A2
+     - 4,085
+     - eco_2_1.rst
+   * - E5
+     - ludhiana_rxa
+     - E4 with port 1's enable gates in group 8
+     - as L10
+     - -40.8 (flow, reset_n to port 1's flop)
+     - -40.8
+     - +5.3 (flow)
+     - 0
+     - 0 (router)
+     - 4,085
+     - eco_2_1.rst
+   * - E6
+     - ludhiana_rxa
+     - E5 with port 1's flop reset from the buffer beside group 8 (26 spares, 69 nets routed again)
+     - as L10, no cell added, removed or moved
+     - +9.4 (flow); changed nets +18.1
+     - 0
+     - +5.3 (flow); changed nets +28.2
+     - 0
+     - 0 (router)
+     - 4,085
+     - eco_2_1.rst
+   * - V1
+     - both
+     - E1 and E6 timed on an OpenROAD extraction with the kit's via resistance, for reading only
+     - as E1, E6
+     - +30.7 (rxa_lane), +7.2 (top); changed nets +265.5, +28.8
+     - 0
+     - +9.9, +1.2 (func FF); shift FF -8.0 at the top's receive scan outputs
+     - 0
+     - not run
+     - as E1, E6
+     - eco_2_1_vias.rst
+   * - S14
+     - both
+     - E1 and E6 signed off whole as rxa_lane_eco and ludhiana_rxa_eco by make signoff --record
+     - as E1, E6
+     - +31.7 (rxa_lane_eco), +7.2 (ludhiana_rxa_eco)
+     - 0
+     - +9.9, +1.2 (func FF); shift FF +4.3 at the top
+     - 0
+     - 0 (router); DRC deck clean
+     - 2,509 (rxa_lane), 4,085 (ludhiana_rxa)
+     - release.rst
    * - H2
      - ludhiana_rxa
      - routed, flow timing only
@@ -570,5 +658,7 @@ layouts, and HC2, the shift constraints timed by both timers),
 ``eco_skew.rst`` (K0 to K8, the SKEW ECO's method, and K10, the first try
 at the hold of moved flops), ``regress.rst`` (RG1 to RG3, the seed
 regressions), ``mutants.rst`` (M2 to M4), ``power.rst`` (PW1 and PW2,
-the partition's power by unit) and ``hc5.rst`` (HC5, the two timers on the
-search's compare paths and the port register goal at SS).
+the partition's power by unit), ``hc5.rst`` (HC5, the two timers on the
+search's compare paths and the port register goal at SS) and
+``tests_2_1.rst`` (T1, the tests of revision 2.1, its mutants and the seed
+regression RG4).
