@@ -237,6 +237,11 @@ scan-sim: $(LANE)/4_place.v $(TOP)/4_place.v tests/scan/run.py
 reset-sim:
 	tests/reset/run.sh
 
+# The same four-state run on the patched RTL of revision 2.1
+.PHONY: reset-sim-eco
+reset-sim-eco: eco-src
+	RESET_RTL=$(ECO_SRC)/rtl RESET_BUILD=build/work_reset_eco tests/reset/run.sh
+
 # Sign-off command runs
 # Each run gets its own folder, because a run empties its folder first.
 SIGNOFF_OUT := build/signoff_runs
@@ -344,7 +349,7 @@ routed-selftest: $(LANE)/6_final.def scripts/check_routed.tcl scripts/check_slac
 # partition's equivalence and the scan shift of the ECO'd netlists.
 ci: bench lane lane-finish lane-equiv top top-finish top-equiv check-routed check-slack \
   routed-selftest gated-share early scan-sim reset-sim mutants \
-  bench-eco eco-base-check lane-eco top-eco lane-eco-equiv eco-scan-sim
+  bench-eco eco-base-check lane-eco top-eco lane-eco-equiv eco-scan-sim reset-sim-eco
 
 # Power by unit
 # The split reads a sign-off run's per-instance power and the routed netlist

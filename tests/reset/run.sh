@@ -3,8 +3,11 @@
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
-build=build/work_reset
+# RESET_RTL names another RTL folder, such as the patched copy of revision 2.1
+rtl=${RESET_RTL:-rtl}
+build=${RESET_BUILD:-build/work_reset}
 top=ludhiana_rxa_reset_tb
+[ -f "$rtl/rxa_pkg.sv" ] || { echo "FAIL reset: no RTL in $rtl"; exit 1; }
 mkdir -p "$build"
 
 # List the RTL of a folder, package first, with the models and the bench
@@ -24,7 +27,7 @@ failed=0
 
 # Run the RTL
 echo "reset: running the RTL from X"
-file_list rtl > "$build/files.f"
+file_list "$rtl" > "$build/files.f"
 start=$(date +%s)
 if tools/bench_sim.sh "$build/files.f" "$top" "" > "$build/rtl.log" 2>&1 \
      && grep -q -E "^[0-9]+ passed, 0 failed$" "$build/rtl.log"; then
@@ -40,9 +43,9 @@ fi
 # The run must then find unknown control outputs.
 mutant=$build/no_core_reset
 rm -rf "$mutant"
-cp -r rtl "$mutant"
+cp -r "$rtl" "$mutant"
 sed -i 's/\.d(core_rst_n)/.d(1'"'"'b1)/' "$mutant/rxa_clock_control.sv"
-if cmp -s rtl/rxa_clock_control.sv "$mutant/rxa_clock_control.sv"; then
+if cmp -s "$rtl/rxa_clock_control.sv" "$mutant/rxa_clock_control.sv"; then
   echo "FAIL copy without the core reset: the core reset synchronizer was not found"
   failed=$((failed + 1))
 else
