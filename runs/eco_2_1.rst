@@ -251,11 +251,14 @@ Timing of the changed paths
 ---------------------------
 
 The flow's reading is its own extraction in the place-and-route tool, as
-for release 2.0. Run V1 (``runs/eco_2_1_vias.rst``, ``make
-eco-via-timing``) reads the same layouts on an OpenROAD extraction with the
-kit's via resistance, timed by the same timer, for reading only. It found
-that the flow's own SPEF already carries the via resistance (within 2% of
-OpenROAD's net by net), because the databases hold the kit's cut values.
+for release 2.0. Sign-off's reading takes the SPEF that the sign-off
+command extracted in the recorded run S14 (``make eco-signoff-spef-timing``)
+into the same timing session, so that only the extraction differs. Run V1
+(``runs/eco_2_1_vias.rst``, ``make eco-via-timing``) extracts the same
+layouts again in OpenROAD with the kit's via resistance, for reading only,
+and its slacks equal those on sign-off's SPEF. V1 also found that the
+flow's own SPEF already carries the via resistance, within 2% of OpenROAD's
+net by net, because the databases hold the kit's cut values.
 
 .. list-table:: Worst slack over the changed nets (ps)
    :header-rows: 1
@@ -263,30 +266,38 @@ OpenROAD's net by net), because the databases hold the kit's cut values.
    * - Level
      - Check
      - Flow's extraction
-     - With via resistance
+     - Sign-off's extraction (S14)
+     - OpenROAD with via resistance (V1)
    * - ``rxa_lane``
      - setup at SS
      - 254.5
+     - 265.5
      - 265.5
    * - ``rxa_lane``
      - hold at FF
      - 65.5
      - 64.5
+     - 64.5
    * - ``ludhiana_rxa``
      - setup at SS
      - 18.1
+     - 28.8
      - 28.8
    * - ``ludhiana_rxa``
      - hold at FF
      - 28.2
      - 27.6
+     - 27.6
 
-On the via reading the top's worst hold at FF is +1.2 ps in the functional
-mode and -8.0 ps in the shift mode, at eight receive scan outputs whose
-budgets count from a register that the via reading clocks 5 ps later; flat
-timing on it keeps +1.2 ps (func) and +1.0 ps (shift) of hold at FF, and
-its latency check fails, as the hand-off constraints state the flow's
-clock latency. These paths are release 2.0's, untouched by the change.
+On sign-off's extraction the flow's timer reads the top's worst hold at FF
++1.2 ps in the functional mode and -8.0 ps in the shift mode, at eight
+receive scan outputs whose budgets count from a register that this
+extraction clocks 5 ps later. These paths are release 2.0's and the change
+does not touch them; the sign-off command itself, with its own timer and
+the hand-off budgets, reads shift hold +4.3 ps at FF on the same layout
+(S14). Flat timing on the via extraction keeps +1.2 ps (func) and +1.0 ps
+(shift) of hold at FF, and its latency check fails, because the hand-off
+constraints state the clock latency of the flow's reading.
 
 The floorplan check
 -------------------

@@ -60,6 +60,22 @@ $(VIA_TIMING)/flow_spef/%/changed_nets.rpt: FORCE $(VIA_SCRIPTS)
 	$(call via_run,scripts/via_timing.tcl,$(VIA_ENV_$*) VIA_STEP=time VIA_OUT=$(VIA_TIMING)/flow_spef/$* \
 	  VIA_SPEF=$(call via_eco,$*)/6_final.spef,$(VIA_TIMING)/logs/flow_spef_$*_time.log,$(VIA_TIMER))
 
+# The same session on sign-off's own extraction
+# A sign-off run of the ECO level leaves its SPEF (one for both corners,
+# from one set of rules) under its parasitics folder. SIGNOFF_SPEF_RUN names
+# the run folder of each level.
+SIGNOFF_SPEF_RUN ?= $(SIGNOFF_OUT)
+.PHONY: eco-signoff-spef-timing
+eco-signoff-spef-timing: $(VIA_TIMING)/signoff_spef/rxa_lane/changed_nets.rpt $(VIA_TIMING)/signoff_spef/ludhiana_rxa/changed_nets.rpt
+	@for level in rxa_lane ludhiana_rxa; do \
+	  echo "eco-signoff-spef-timing: $$level: $$(tail -1 $(VIA_TIMING)/signoff_spef/$$level/changed_nets.rpt)"; done
+
+$(VIA_TIMING)/signoff_spef/%/changed_nets.rpt: FORCE $(VIA_SCRIPTS)
+	rm -f $@
+	test -s $(SIGNOFF_SPEF_RUN)/$*_eco/parasitics/SS.spef
+	$(call via_run,scripts/via_timing.tcl,$(VIA_ENV_$*) VIA_STEP=time VIA_OUT=$(VIA_TIMING)/signoff_spef/$* \
+	  VIA_SPEF=$(SIGNOFF_SPEF_RUN)/$*_eco/parasitics/SS.spef,$(VIA_TIMING)/logs/signoff_spef_$*_time.log,$(VIA_TIMER))
+
 # Resistance of the changed nets in the three extractions
 $(VIA_TIMING)/%/resistance.rpt: $(VIA_TIMING)/%/6_final.spef scripts/spef_resistance.py
 	$(PYTHON) scripts/spef_resistance.py --flow $(call via_eco,$*)/6_final.spef \
