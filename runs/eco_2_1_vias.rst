@@ -8,6 +8,39 @@ resistance, as sign-off's extraction does, and compares it with the flow's
 own reading. The result is for reading only: no layout stage and no view
 takes it.
 
+The tables below were read on the top's change of run E4, before port 1's
+gates moved to group 8 (runs E5 and E6, ``eco_2_1.rst``); the partition's
+change is run E1 throughout. ``make eco-via-timing`` ran again on E6, the
+release layout, with the hand-off constraints of revision 2.1:
+
+.. list-table:: Run E6, flow's reading against the reading with vias (ps)
+   :header-rows: 1
+
+   * - Figure
+     - Partition
+     - Top
+   * - Worst changed-net setup at SS
+     - 254.5 / 265.5
+     - 18.1 / 28.8
+   * - Worst changed-net hold at FF
+     - 65.5 / 64.5
+     - 28.2 / 27.6
+   * - Setup at SS
+     - 25.2 / 30.7
+     - 9.4 / 7.2
+   * - Hold at FF
+     - 9.6 / 9.9
+     - 5.3 / 1.2
+   * - Hold at shift FF
+     - 9.6 / 9.9
+     - 6.1 / -8.0
+
+Flat timing of E6 on the via reading: func setup +8.5 ps at SS, hold +1.2
+ps at FF; shift hold +1.0 ps at FF. Its latency check failed as below, by
+4.2 to 4.9 ps on core_clk and scan_clk and 9.8 to 11.6 ps on ring_clk. The changed nets on the SPEF of
+sign-off's own run S14 read exactly as on the via reading
+(``eco_2_1.rst``, Timing of the changed paths).
+
 How to run it
 -------------
 
