@@ -665,8 +665,8 @@ asserts there without ``rx_clk``.
    * - ``rx_rst_n<k>``
      - Resets lane k's capture register and FIFO write side, and holds the
        lane's FIFO read side, search and lock machine in reset. The lane
-       loses lock; its port leaves alignment, which from revision 2.1 counts once
-       in the port's ALIGN_ERRORS. Lane counters keep their
+       loses lock; its port leaves alignment, which from revision 2.1
+       counts once in the port's ALIGN_ERRORS. Lane counters keep their
        values. After the reset the lane hunts and locks again, and its port
        aligns anew.
    * - ``ring_rst_n``
