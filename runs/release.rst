@@ -46,8 +46,43 @@ HC5 explains). After it, flat timing of the ECO'd levels passed in both
 modes (func setup +9.5 ps at SS, hold +5.3 ps at FF; shift hold +1.2 ps at
 FF), and the clock figures passed every limit (block-wide skew 102.2 ps at
 SS; the 30 ps port register goal over all sinks missed at SS, 34.8 ps, as
-at 2.0). Every timing, power and drop figure equals release 2.0's S12 within 0.1 ps or 0.01 mW.
-The recorded figures stand in ``runs/signoff.csv``.
+at 2.0). Every timing, power and drop figure equals release 2.0's S12
+within 0.1 ps or 0.01 mW. The recorded figures stand in
+``runs/signoff.csv``.
+
+Release 2.1 is built from commit ``de559d5``, which commits the record of
+S14; the commits after it add records, README and notes, the four-state
+run on the patched RTL (``make reset-sim-eco``), the timing of the changed
+nets on sign-off's extraction and ``patch`` in the CI entry's install list,
+and change no stage of ``make signoff``. Run S15 made a fresh clone of it,
+with ``build/`` an empty folder, and ran::
+
+  make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12
+
+The run built release 2.0's levels from their sources to GDS, found them
+equal to S12's hashes, ran both ECO stages, the equivalence proofs, scan
+shift, floorplan check, hand-off and port timing of the ECO'd levels, the
+sign-off command on each ECO'd level in turn, and flat timing and the clock
+figures, and ended with status 0 after 33 min 55 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - rxa_lane_eco
+     - ludhiana_rxa_eco
+   * - ``--release``
+     - SIGNOFF PASS, 29 checks with the record compared
+     - SIGNOFF PASS, 31 checks with the record compared
+
+.. code-block:: text
+
+   SIGNOFF PASS rxa_lane_eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ludhiana_rxa_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Its ECO'd DEF files, netlists, GDS and the partition's abstract equal those
+of S14 byte for byte, and its mutant survivors are S14's (partition 30, 98
+and 107; top 20; ``mutants.rst``, M5).
 
 S12 and S13: release 2.0
 ========================

@@ -485,6 +485,17 @@ Areas are standard-cell area, without the SRAMs and partitions.
      - 0 (router); DRC deck clean
      - 2,509 (rxa_lane), 4,085 (ludhiana_rxa)
      - release.rst
+   * - S15
+     - both
+     - release 2.1 from a clean checkout of de559d5, make signoff SIGNOFF_FLAGS=--release
+     - as S14, byte for byte
+     - as S14
+     - 0
+     - as S14
+     - 0
+     - as S14
+     - as S14
+     - release.rst
    * - H2
      - ludhiana_rxa
      - routed, flow timing only
