@@ -84,6 +84,12 @@ Its ECO'd DEF files, netlists, GDS and the partition's abstract equal those
 of S14 byte for byte, and its mutant survivors are S14's (partition 30, 98
 and 107; top 20; ``mutants.rst``, M5).
 
+The CI entry (``.ci/run``, ``make ci``) ran on a fresh clone of ``d359d9c``
+with an empty ``HOME`` and passed in 29 min 8 s, the revision 2.1 bench,
+base check, ECO stages with the view comparison, the partition's ECO
+equivalence, the ECO'd scan shift and the four-state run on the patched RTL
+included. The commits after it change README and records only.
+
 S12 and S13: release 2.0
 ========================
 
