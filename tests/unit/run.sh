@@ -11,7 +11,8 @@ mkdir -p "$build"
 rtl=rtl
 models=tb/models
 unit=tests/unit
-common=("$rtl/rxa_pkg.sv" "$rtl/sync_cell.sv" "$rtl/sram_2p_128x64.sv" "$models/fakeregfile_128x64.sv" "$unit/rxa_unit_pkg.sv")
+common=("$rtl/rxa_pkg.sv" "$rtl/sync_cell.sv" "$rtl/sram_2p_128x64.sv" "$models/fakeregfile_128x64.sv" "$unit/rxa_unit_pkg.sv"
+  model/rxa_model_pkg.sv)
 
 declare -A sources
 sources[rxa_transcode_tb]="$rtl/rxa_transcode.sv"

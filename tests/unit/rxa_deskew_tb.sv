@@ -2,6 +2,10 @@
 
 module rxa_deskew_tb;
 
+  import rxa_model_pkg::align_error_counted;
+  import rxa_model_pkg::lane_loss_counted;
+  import rxa_model_pkg::align_error_count;
+
   // Three groups between markers keep skews up to 120 words unambiguous
   localparam int PERIOD = 3 * 85;
 
@@ -40,12 +44,26 @@ module rxa_deskew_tb;
   int  spurious_marker_at [4];
   int  missing_start_at [4];
 
+  // Lock losses placed on a cycle: at a drive cycle, a number of cycles
+  // after a missing start is driven, or with the next beat out of step
+  int  lock_drop_cycle [4];
+  int  port_off_cycle;
+  int  loss_lane;
+  int  loss_after_start;
+  int  step_loss_lane;
+
   // Checker state
   bit  expect_marker;
   int  last_index;
   int  beats;
   int  errors;
   bit  corrupt;
+  string            case_name;
+  int               case_errors;
+  bit               count_differs;
+  bit               lost_before;
+  bit [3:0]         reached;
+  align_error_count reference;
 
   rxa_deskew dut (
     .clk(clk),
@@ -92,6 +110,17 @@ module rxa_deskew_tb;
 
   // Drive each lane's next word, late by a cycle now and then
   task automatic drive_lanes();
+    // A beat out of step shows in the next cycle when the memory stage holds
+    // markers of some lanes only
+    if (step_loss_lane >= 0 && dut.memory_valid && (|dut.memory_marker) && !(&dut.memory_marker)) begin
+      locked[step_loss_lane] = 1'b0;
+      step_loss_lane = -1;
+    end
+    for (int j = 0; j < 4; j++) begin
+      if (cycle == lock_drop_cycle[j]) locked[j] = 1'b0;
+    end
+    if (cycle == port_off_cycle) port_enable = 1'b0;
+
     for (int j = 0; j < 4; j++) begin
       int index;
       bit valid;
@@ -115,6 +144,10 @@ module rxa_deskew_tb;
       lane_data[j] = valid ? {8'(number[j]), 8'(j), 16'd0, 32'(index)} : 64'd0;
       lane_marker[j] = valid && (index % PERIOD == 0 || index == spurious_marker_at[j]);
       lane_start[j] = valid && starts_codeword(index) && index != missing_start_at[j];
+      if (valid && index == missing_start_at[j] && loss_after_start >= 0) begin
+        lock_drop_cycle[loss_lane] = cycle + loss_after_start;
+        loss_after_start = -1;
+      end
       lane_phase[j] = lane_start[j] ? 2'(index % 85 / 21) : 2'd0;
       lane_number[j] = 2'(number[j]);
       lane_lock[j] = locked[j];
@@ -173,12 +206,38 @@ module rxa_deskew_tb;
     end
   endtask
 
+  // Follow ALIGN_ERRORS with the model's rule, from the conditions the
+  // registers take at the next edge
+  task automatic check_count();
+    if (!reset_n) begin
+      reference.clear();
+      return;
+    end
+    reference.cycle(align_error_counted(dut.leaving, dut.abandon, dut.word_error, dut.out_of_step),
+                    lane_loss_counted(aligned, dut.leaving, port_enable, dut.band_lock, lane_enable));
+
+    // Note which coincidence of a lock loss and another condition a case reached
+    begin
+      bit lost = aligned && (|(~dut.band_lock & lane_enable));
+      if (lost && !dut.leaving && !port_enable) reached[0] = 1'b1;
+      if (lost && !dut.leaving && dut.word_error) reached[1] = 1'b1;
+      if (lost && dut.leaving && !lost_before) reached[2] = 1'b1;
+      if (lost && !dut.leaving && dut.out_of_step) reached[3] = 1'b1;
+      lost_before = lost;
+    end
+    if (int'(align_errors) != reference.value && !count_differs) begin
+      fail($sformatf("%s: ALIGN_ERRORS %0d, the model's rule gives %0d", case_name, align_errors, reference.value));
+      count_differs = 1'b1;
+    end
+  endtask
+
   task automatic step(input int count);
     repeat (count) begin
       @(negedge clk);
       drive_lanes();
       #1;
       check_outputs();
+      check_count();
       cycle++;
     end
   endtask
@@ -213,6 +272,49 @@ module rxa_deskew_tb;
     end
   endtask
 
+  // A case starts on an aligned port and ends aligned again, with its exact count
+  task automatic begin_case(input string name);
+    case_name = name;
+    case_errors = align_errors;
+    count_differs = 1'b0;
+    reached = '0;
+    // Take the count as it stands, so that each case is judged on its own
+    reference.value = case_errors;
+    $display("%s", name);
+    if (!aligned) fail($sformatf("%s: not aligned at the start", name));
+  endtask
+
+  task automatic end_case(input int added, input int coincidence = -1);
+    if (coincidence >= 0 && !reached[coincidence]) fail($sformatf("%s: the case did not reach its cycle", case_name));
+    wait_aligned(case_name);
+    run_aligned(case_name, 2000);
+    expect_errors(case_errors, added, case_name);
+    for (int j = 0; j < 4; j++) lock_drop_cycle[j] = -1;
+    port_off_cycle = -1;
+    loss_after_start = -1;
+    step_loss_lane = -1;
+  endtask
+
+  // Hold a lane out of lock once it has dropped, then lock it again
+  task automatic relock_lane(input int j);
+    int waited;
+
+    waited = 0;
+    while (locked[j] && waited < 3000) begin
+      step(1);
+      waited++;
+    end
+    if (locked[j]) fail($sformatf("%s: lane %0d never dropped its lock", case_name, j));
+    step(30);
+    if (aligned) fail($sformatf("%s: still aligned without lock", case_name));
+    locked[j] = 1'b1;
+  endtask
+
+  // Next codeword start of lane 0, past the words in flight
+  function automatic int start_ahead();
+    return next_index[0] + 85 - next_index[0] % 85 + 21;
+  endfunction
+
   // Run aligned for a while and count the beats
   task automatic run_aligned(input string what, input int cycles);
     int first;
@@ -246,7 +348,17 @@ module rxa_deskew_tb;
       slow[j] = 1'b0;
       spurious_marker_at[j] = -1;
       missing_start_at[j] = -1;
+      lock_drop_cycle[j] = -1;
     end
+    port_off_cycle = -1;
+    loss_after_start = -1;
+    step_loss_lane = -1;
+    loss_lane = 0;
+    case_name = "start";
+    count_differs = 1'b0;
+    lost_before = 1'b0;
+    reached = '0;
+    reference = new();
 
     reset_n = 1'b0;
     port_enable = 1'b1;
@@ -258,40 +370,65 @@ module rxa_deskew_tb;
     run_aligned("start", 3000);
     expect_errors(0, 0, "start");
 
-    $display("lock loss of one lane");
-    errors_before = align_errors;
+    begin_case("lock loss of one lane");
     locked[1] = 1'b0;
-    step(30);
-    if (aligned) begin
-      fail("still aligned without lock");
-    end
-    locked[1] = 1'b1;
-    wait_aligned("lock loss");
-    run_aligned("lock loss", 2000);
-    expect_errors(errors_before, 0, "lock loss");
+    relock_lane(1);
+    end_case(1);
 
-    $display("lane disabled");
+    begin_case("lock loss in the first cycle of a port disable");
+    lock_drop_cycle[2] = cycle;
+    port_off_cycle = cycle + 1;
+    step(100);
+    if (aligned || dut.write_enable != 4'd0) begin
+      fail("port disable");
+    end
+    port_enable = 1'b1;
+    locked[2] = 1'b1;
+    end_case(0, 0);
+
+    begin_case("lock loss in the cycle of a word error");
+    loss_lane = 2;
+    loss_after_start = 1;
+    missing_start_at[0] = start_ahead();
+    relock_lane(2);
+    missing_start_at[0] = -1;
+    end_case(1, 1);
+
+    begin_case("lock loss in the leaving cycle of a word error");
+    loss_lane = 3;
+    loss_after_start = 2;
+    missing_start_at[0] = start_ahead();
+    relock_lane(3);
+    missing_start_at[0] = -1;
+    end_case(1, 2);
+
+    begin_case("lock loss in the cycle of a beat out of step");
+    step_loss_lane = 1;
+    spurious_marker_at[3] = next_index[3] + PERIOD - next_index[3] % PERIOD + 85;
+    relock_lane(1);
+    spurious_marker_at[3] = -1;
+    end_case(1, 3);
+
+    begin_case("lane disabled");
     enabled[2] = 1'b0;
     step(30);
     if (aligned) begin
       fail("still aligned with a lane disabled");
     end
     enabled[2] = 1'b1;
-    wait_aligned("lane disable");
-    run_aligned("lane disable", 2000);
-    expect_errors(errors_before, 0, "lane disable");
+    end_case(0);
 
-    $display("port disabled");
+    begin_case("port disabled");
     port_enable = 1'b0;
     step(100);
     if (aligned || dut.write_enable != 4'd0) begin
       fail("port disable");
     end
     port_enable = 1'b1;
-    wait_aligned("port disable");
-    run_aligned("port disable", 2000);
-    expect_errors(errors_before, 0, "port disable");
+    end_case(0);
+    errors_before = align_errors;
 
+    case_name = "marker out of step";
     $display("marker out of step");
     spurious_marker_at[3] = next_index[3] + PERIOD - next_index[3] % PERIOD + 85;
     wait_error_change(errors_before);
@@ -301,6 +438,7 @@ module rxa_deskew_tb;
     run_aligned("marker out of step", 2000);
     errors_before = align_errors;
 
+    case_name = "framing disagreement";
     $display("framing disagreement");
     missing_start_at[0] = next_index[0] + 85 - next_index[0] % 85 + 21;
     wait_error_change(errors_before);
@@ -310,6 +448,7 @@ module rxa_deskew_tb;
     run_aligned("framing", 2000);
     errors_before = align_errors;
 
+    case_name = "overflow";
     $display("overflow");
     slow[1] = 1'b1;
     wait_error_change(errors_before);
@@ -325,6 +464,7 @@ module rxa_deskew_tb;
     run_aligned("overflow", 2000);
     errors_before = align_errors;
 
+    case_name = "repeated lane number";
     $display("repeated lane number");
     locked[3] = 1'b0;
     step(10);

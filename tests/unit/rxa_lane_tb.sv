@@ -271,7 +271,7 @@ module rxa_lane_tb;
     ring_rst_n <= 1'b1;
     repeat (4) @(posedge ring_clk);
     expect_register("ID", 6, {17'd0, 7'(SEARCH_OFFSETS), 5'd0, 3'(LANE_ID)});
-    expect_register("CONFIG", 0, 32'h0404);
+    expect_register("CONFIG", 0, 32'h0504);
     ring_write(1, MARKER_GROUPS);
     ring_write(0, {20'd0, 4'(LOSS_LIMIT), 2'd0, 6'd4});
     expect_register("MARKER_GROUPS", 1, MARKER_GROUPS);
@@ -319,6 +319,7 @@ module rxa_lane_tb;
     expect_register("LOCK_COUNT after core reset", 3, 0);
     await_lock("lock after core reset", SEARCH_GROUPS + 1);
     expect_register("MARKER_GROUPS kept", 1, MARKER_GROUPS);
+    expect_register("CONFIG kept", 0, {20'd0, 4'(LOSS_LIMIT), 2'd0, 6'd4});
     repeat (2 * PERIOD) @(posedge rx_clk);
 
     // Move the marker to an offset of 56 to 63, then slip 8 bits so that it

@@ -41,6 +41,8 @@ module rxa_marker_search_tb;
   int      several_count;
   int      skipped_count;
   bit      corrupt;
+  int      idle_edges;
+  int      reset_edges;
 
   rxa_marker_search dut (
     .clk(clk),
@@ -194,6 +196,14 @@ module rxa_marker_search_tb;
     end
   end
 
+  // The counted stage's gate opens only for a searched window, in reset and
+  // in scan shift. An edge for a window that is idle or not valid would
+  // clock the search outside the hunt, which no result shows.
+  always @(posedge dut.counted_clk) begin
+    if (!reset_n) reset_edges++;
+    else if (!scan_en && !(window_valid && enable)) idle_edges++;
+  end
+
   // Drive windows with gaps, changing the settings between bursts. Inputs
   // change on the falling edge, because the simulator takes a change made
   // on the rising edge into the stages behind the clock gates.
@@ -203,6 +213,8 @@ module rxa_marker_search_tb;
     found_count = 0;
     several_count = 0;
     skipped_count = 0;
+    idle_edges = 0;
+    reset_edges = 0;
     cycle = 0;
     corrupt = $test$plusargs("corrupt");
     reset_n = 1'b0;
@@ -248,6 +260,11 @@ module rxa_marker_search_tb;
     if (expected.size() != 0) begin
       errors++;
       $display("FAIL %0d windows without a result", expected.size());
+    end
+    if (idle_edges != 0 || reset_edges == 0) begin
+      errors++;
+      $display("FAIL the counted stage was clocked %0d times for idle windows and %0d times in reset", idle_edges,
+               reset_edges);
     end
     if (errors == 0 && checks > WINDOWS / 2 && found_count > 0 && several_count > 0 && skipped_count > 0) begin
       $display("PASS rxa_marker_search");
