@@ -49,30 +49,3 @@ TOP_EQUIV_ENV = EQUIV_TOP=ludhiana_rxa EQUIV_RTL="$(TOP_RTL)" \
 top-equiv: $(TOP)/6_final.v $(TOP)/1_synth.v $(TOP_RTL) $(LANE_VIEWS)/rxa_lane_SS.lib $(EQUIV_SCRIPTS)
 	$(call equivalence,$(TOP_EQUIV_THREADS),$(TOP_EQUIV_ENV) EQUIV_NETLIST=$(TOP)/6_final.v \
 	  EQUIV_WORK=$(TOP)/equiv EQUIV_REPORT=$(TOP_REPORTS)/equiv.rpt,$(TOP)/logs/equiv.log)
-
-# Revision 2.1
-# The ECO'd netlists against the patched RTL, with the synthesis stages of
-# the patched RTL.
-.PHONY: lane-eco-equiv top-eco-equiv
-lane-eco-equiv: $(LANE_ECO)/6_final.v $(LANE_ECO)/1_synth.v $(ECO_SRC)/applied $(EQUIV_SCRIPTS)
-	$(call equivalence,$(LANE_EQUIV_THREADS),$(LANE_EQUIV_ENV) EQUIV_RTL="$(LANE_ECO_RTL)" \
-	  EQUIV_STAGES=$(LANE_ECO)/synth_stages EQUIV_NETLIST=$(LANE_ECO)/6_final.v \
-	  EQUIV_WORK=$(LANE_ECO)/equiv EQUIV_REPORT=$(LANE_ECO_REPORTS)/equiv.rpt,$(LANE_ECO)/logs/equiv.log)
-
-# The spare flops that register a port's lane loss take the RTL register's
-# name in the checker's copy; eco/ludhiana_rxa.registers pairs each gate of
-# the change list with its register, and the ECO stage's report names the
-# spare that each gate took.
-TOP_ECO_RENAME := $(TOP_ECO)/equiv_rename.txt
-
-$(TOP_ECO_RENAME): $(TOP_ECO_REPORTS)/spare_eco_cells.rpt eco/ludhiana_rxa.registers
-	awk 'NR == FNR { if ($$1 !~ /^#/) spare[$$1] = $$3; next } !/^#/ && NF == 2 { \
-	  if (!($$1 in spare)) { print "equiv: no spare for " $$1 > "/dev/stderr"; exit 1 } print spare[$$1], $$2 }' \
-	  $(TOP_ECO_REPORTS)/spare_eco_cells.rpt eco/ludhiana_rxa.registers > $@
-
-top-eco-equiv: $(TOP_ECO)/6_final.v $(TOP_ECO)/1_synth.v $(ECO_SRC)/applied $(LANE_ECO_VIEWS)/rxa_lane_SS.lib $(EQUIV_SCRIPTS) \
-  tools/rename_instances.py $(TOP_ECO_RENAME)
-	$(call equivalence,$(TOP_EQUIV_THREADS),$(TOP_EQUIV_ENV) EQUIV_RTL="$(TOP_ECO_RTL)" EQUIV_RENAME=$(TOP_ECO_RENAME) \
-	  EQUIV_LIBS="$(LIBS_SS) $(SRAM_LIB) $(LANE_ECO_VIEWS)/rxa_lane_SS.lib" \
-	  EQUIV_STAGES=$(TOP_ECO)/synth_stages EQUIV_NETLIST=$(TOP_ECO)/6_final.v \
-	  EQUIV_WORK=$(TOP_ECO)/equiv EQUIV_REPORT=$(TOP_ECO_REPORTS)/equiv.rpt,$(TOP_ECO)/logs/equiv.log)

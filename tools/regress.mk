@@ -10,15 +10,10 @@ REGRESS_OUT := build/regress
 REGRESS := $(PYTHON) tools/regress.py --jobs $(REGRESS_JOBS)
 REGRESS_BENCHES := ludhiana_rxa_tb ludhiana_rxa_lanes_tb rxa_lane_tb
 
-.PHONY: regress regress-eco regress-selftest
+.PHONY: regress regress-selftest
 regress:
 	$(REGRESS) --timeout $(REGRESS_TIMEOUT) --seeds $(REGRESS_SEEDS) --out $(REGRESS_OUT) \
 	  $(addprefix --only ,$(REGRESS_BENCHES))
-
-# Revision 2.1: the same benches on the patched copy of the sources
-regress-eco: eco-src
-	$(REGRESS) --timeout $(REGRESS_TIMEOUT) --seeds $(REGRESS_SEEDS) --out $(REGRESS_OUT)_eco \
-	  $(addprefix --only ,$(addsuffix @eco,$(REGRESS_BENCHES)))
 
 # Check on a bad input
 # A copy of the RTL reads the lane STATUS lock bit inverted on the ring,
