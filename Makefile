@@ -219,12 +219,9 @@ lane-selftest: $(LANE)/4_place.def $(LANE)/1_synth.v scripts/scan_faults.tcl
 	done
 
 include flow/rxa_lane/finish.mk
-include flow/common/eco_src.mk
 -include flow/ludhiana_rxa/top.mk
 -include flow/ludhiana_rxa/finish.mk
 -include flow/ludhiana_rxa/eco_route.mk
-include flow/rxa_lane/spare_eco.mk
-include flow/ludhiana_rxa/spare_eco.mk
 
 # Scan shift and reset runs
 # scan-sim shifts a pattern through every chain of both placed netlists, and
@@ -237,11 +234,6 @@ scan-sim: $(LANE)/4_place.v $(TOP)/4_place.v tests/scan/run.py
 reset-sim:
 	tests/reset/run.sh
 
-# The same four-state run on the patched RTL of revision 2.1
-.PHONY: reset-sim-eco
-reset-sim-eco: eco-src
-	RESET_RTL=$(ECO_SRC)/rtl RESET_BUILD=build/work_reset_eco tests/reset/run.sh
-
 # Sign-off command runs
 # Each run gets its own folder, because a run empties its folder first.
 SIGNOFF_OUT := build/signoff_runs
@@ -250,16 +242,6 @@ SIGNOFF_JOBS := 6
 bench:
 	signoff run signoff/rxa_lane.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/rxa_lane_bench -j $(SIGNOFF_JOBS)
 	signoff run signoff/ludhiana_rxa.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/ludhiana_rxa_bench -j $(SIGNOFF_JOBS)
-
-# The same checks on the patched sources of revision 2.1
-.PHONY: bench-eco mutants-eco
-bench-eco: eco-src
-	signoff run signoff/rxa_lane_eco.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/rxa_lane_eco_bench -j $(SIGNOFF_JOBS)
-	signoff run signoff/ludhiana_rxa_eco.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/ludhiana_rxa_eco_bench -j $(SIGNOFF_JOBS)
-
-mutants-eco: eco-src
-	signoff run signoff/rxa_lane_eco.toml --only mutants --out $(SIGNOFF_OUT)/rxa_lane_eco_mutants -j $(SIGNOFF_JOBS)
-	signoff run signoff/ludhiana_rxa_eco.toml --only mutants --out $(SIGNOFF_OUT)/ludhiana_rxa_eco_mutants -j $(SIGNOFF_JOBS)
 
 mutants:
 	signoff run signoff/rxa_lane.toml --only mutants --out $(SIGNOFF_OUT)/rxa_lane_mutants -j $(SIGNOFF_JOBS)
@@ -344,12 +326,9 @@ routed-selftest: $(LANE)/6_final.def scripts/check_routed.tcl scripts/check_slac
 # Continuous integration: bench, both levels through detailed routing at full
 # size with their equivalence proofs, early sign-off on the placed layouts,
 # floorplan, net and slack checks, the scan shift and reset runs, then
-# mutants; for revision 2.1 the bench on the patched sources, the check that
-# the base is release 2.0's, both ECO stages with the view comparison, the
-# partition's equivalence and the scan shift of the ECO'd netlists.
+# mutants.
 ci: bench lane lane-finish lane-equiv top top-finish top-equiv check-routed check-slack \
-  routed-selftest gated-share early scan-sim reset-sim mutants \
-  bench-eco eco-base-check lane-eco top-eco lane-eco-equiv eco-scan-sim reset-sim-eco
+  routed-selftest gated-share early scan-sim reset-sim mutants
 
 # Power by unit
 # The split reads a sign-off run's per-instance power and the routed netlist
@@ -381,26 +360,13 @@ hunt-share: tests/power/run.sh tests/power/hunt_share.sv
 	tests/power/run.sh
 
 # Sign-off
-# Release 2.0's levels are built from their sources to GDS, and the
-# revision 2.1 ECO runs on them. The sign-off command runs whole on each
-# ECO'd level in turn, and the project's own figures are measured on them.
-# Every step runs, and the target fails at the end if any of them failed.
+# Both levels are built from their sources to GDS, and the sign-off command
+# runs whole on each in turn. The project's own figures follow. Every step
+# runs, and the target fails at the end if any of them failed.
 # SIGNOFF_FLAGS passes --release or --record on.
 SIGNOFF_FLAGS :=
-.PHONY: signoff signoff-2.0
+.PHONY: signoff
 signoff: lane lane-finish lane-equiv top top-finish top-equiv check-routed check-slack \
-  gated-share scan-sim eco-base-check lane-eco top-eco lane-eco-equiv eco-scan-sim eco-floorplan-check eco-handoff-check
-	status=0; \
-	$(MAKE) top-eco-equiv || status=1; \
-	$(MAKE) eco-handoff-ports || status=1; \
-	signoff run signoff/rxa_lane_eco.toml --out $(SIGNOFF_OUT)/rxa_lane_eco -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/ludhiana_rxa_eco.toml --out $(SIGNOFF_OUT)/ludhiana_rxa_eco -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) eco-flat-timing eco-clock-figures || status=1; \
-	if [ $$status -ne 0 ]; then echo "signoff: a step failed, see above"; fi; \
-	exit $$status
-
-# Release 2.0's sign-off, as release 2.0 ran it
-signoff-2.0: lane lane-finish lane-equiv top top-finish top-equiv check-routed check-slack \
   gated-share scan-sim handoff-check handoff-ports
 	status=0; \
 	signoff run signoff/rxa_lane.toml --out $(SIGNOFF_OUT)/rxa_lane -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
@@ -413,5 +379,3 @@ signoff-2.0: lane lane-finish lane-equiv top top-finish top-equiv check-routed c
 -include flow/common/measure.mk
 -include flow/common/handoff.mk
 -include flow/common/trunk.mk
--include flow/common/eco_signoff.mk
--include flow/common/via_timing.mk
