@@ -9,30 +9,18 @@ a band across the north holds the top-level logic, eight 128 x 64 two-port
 memories, the core clock trunk and spare cells. The pins and registers are
 given in the interface document and the function in the specification.
 
-The layout described here is that of release 2.0. Both levels are laid out from the RTL, which holds the SKEW registers,
-at the outline of release 1.4, the partition at 83.808 x 46.980 um and the
-top at 760.320 x 97.740 um. The partition's marker search is idle outside
-the hunt behind three clock gates of its own, both levels carry spare cells,
-and the top clocks its ``cb`` input registers and memory write registers on
-early trees of their own. The layout is run L10: run L10's, with a setup
-ECO in the partition (294 cells of register paths swapped to their SLVT
-twins, no cell moved, no wire changed) and delay buffers in front of two
-memories' clock pins at the top. The release run S13 built both levels
-from their sources at the release commit and gave the same routed layouts
-byte for byte (``runs/release.rst``).
+Both levels are laid out from the RTL at fixed outlines, the partition at
+83.808 x 46.980 um and the top at 760.320 x 97.740 um. The partition's
+marker search is idle outside the hunt behind three clock gates of its own,
+both levels carry spare cells, and the top clocks its ``cb`` input
+registers and memory write registers on early trees of their own.
 
-Release 2.1 changes this layout in metal alone, with spare cells that
-release 2.0 placed: a lane's loss limit resets to 5 (CONFIG 0x0504), and a
-port's ALIGN_ERRORS also counts alignments lost to a lane's lock loss. The
-outline, pins, clock trees, cells and their places are release 2.0's, and
-only 9 nets of the partition and 69 of the top are routed again
-(``runs/eco_2_1.rst``). ``make signoff`` builds release 2.1's views into
-``build/rxa_lane_eco/views/`` and ``build/ludhiana_rxa_eco/views/``, and
-its hand-off into ``build/handoff_eco/<level>/`` in the form described
-below. The partition's abstract is release 2.0's, and its timing views
-differ only at the ring input and ``lane_id`` setup arcs. The figures below
-are release 2.0's; release 2.1's sign-off figures equal them within 0.1 ps
-and 0.01 mW (run S14).
+The layout figures in these notes are those of run L10, which has a setup
+repair in the partition (294 cells of register paths swapped to their SLVT
+twins, no cell moved, no wire changed) and delay buffers in front of two
+memories' clock pins at the top. Run L10 was laid out from an earlier state
+of the RTL, so its figures stand in for those of the present RTL until the
+present RTL is laid out.
 
 Figures read from ``build/`` name their report and the run that made it. A
 report named without a folder is in ``build/ludhiana_rxa/reports/``, and
@@ -517,8 +505,8 @@ stood 104 ps ahead in run L10 and 66 and 65 ps ahead after it, which keeps
 the block-wide core_clk skew at SS at 102.2 ps over every sink, within the
 120 ps limit (``clock_figures_SS.rpt``). The input and write data thus
 need fewer hold cells. Run H4 took 485 hold cells on the
-``cb`` inputs and 22 on the memory write data, against 612 and 474 at
-release 1.4 (the run record H1 to H4, section H4).
+``cb`` inputs and 22 on the memory write data (the run record H1 to H4,
+section H4).
 
 In run L10 the earliest input register stands 7.9 ps ahead of the mean at SS
 and 10.2 ps at FF in port 0, and 9.1 ps and 13.1 ps in port 1
@@ -698,10 +686,7 @@ of run L10.
 
 In run S12 the worst VDD drop at the top leaves 0.39% of the supply as
 margin, and the block draws 158.2 mW at TT with the workload's activity,
-130.5 mW of it in the models of the memories and partitions (218.6 mW at
-release 1.4, whose partitions searched on every window). In release
-1.2 the worst VDD point was a memory of port 0 (``u_port0.u_deskew.u_sram1``)
-that stands between bumps and draws its current across M8. The two levels
+130.5 mW of it in the models of the memories and partitions. The two levels
 were analysed apart, so the partition's drop comes on top of the top's
 figure. If the chip's bumps stand elsewhere, or the chip grid adds drop
 ahead of the M9 pins, the analysis must be run again with the chip's bump

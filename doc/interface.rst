@@ -279,8 +279,7 @@ Lane node k (address 0xk0 to 0xkF, k = 0 to 7):
      - [5:0] match threshold: the most bits of the 48-bit marker pattern that
        may differ in a match; [11:8] loss limit: consecutive bad markers that
        end lock (0 is taken as 1)
-     - threshold 4, loss limit 5 (0x0504; release 2.0 and before: loss limit
-       4, 0x0404)
+     - threshold 4, loss limit 5 (0x0504)
    * - MARKER_GROUPS
      - 0xk1
      - RW
@@ -333,17 +332,17 @@ Port node p (node 8 + p):
    * - ALIGN_ERRORS
      - 0x81 + 16p
      - RO
-     - [15:0] alignments abandoned or left (repeated lane number, overflow,
-       marker out of step, framing disagreement, and from release 2.1 a lock
-       loss of an enabled lane of the port, through bad markers or its rx
-       reset; a lane or port disable does not count), saturating
+     - [15:0] alignments abandoned or left through a repeated lane number,
+       overflow, marker out of step, framing disagreement or a lock loss of
+       an enabled lane of the port (bad markers or its rx reset), saturating.
+       A lane or port disable does not count.
      - 0
    * - PRIMITIVES
      - 0x82 + 16p
      - RO
      - [15:0] primitive sequences found (a run reaching three), saturating
      - 0
-   * - SKEW (added in release 1.3)
+   * - SKEW
      - 0x83 + 16p
      - RO
      - [6:0] lane skew of the last alignment in words, 0 to 126

@@ -297,11 +297,9 @@ The lock machine has three states.
      - LOSS_LIMIT bad markers in a row: go to HUNT. A good marker clears the
        count. A marker with another lane number is a bad marker.
 
-LOSS_LIMIT is CONFIG[11:8]; 0 is taken as 1. Its reset value is 5 from
-revision 2.1 (4 before), so with the default a locked lane keeps lock through
-four bad markers in a row and leaves LOCK at the fifth. A written loss limit
-behaves as before: with 4 written, the lane leaves at the fourth bad marker in
-a row.
+LOSS_LIMIT is CONFIG[11:8], and 0 is taken as 1. Its reset value is 5, so
+with the default a locked lane keeps lock through four bad markers in a row
+and leaves LOCK at the fifth.
 
 LOCK_COUNT counts entries to LOCK, LOSS_COUNT exits from LOCK, and
 MARKER_ERRORS bad markers in LOCK. A failed confirmation counts in none of
@@ -421,12 +419,10 @@ step 1 when:
   its word counted from its marker (framing disagreement),
 * the port is disabled.
 
-Each of these, except lock loss and disabling, counts in ALIGN_ERRORS.
-From revision 2.1 a lock loss counts too: an alignment left because an
-enabled lane of the port left lock, through bad markers or through its rx
-reset (the top cannot tell the two apart), counts once in ALIGN_ERRORS. The
-rules for counting, with t the cycle in which a condition is seen at the
-port's registers:
+Each of these except a disable counts in ALIGN_ERRORS. A lock loss counts
+when an enabled lane of the port left lock, through bad markers or through
+its rx reset (the top cannot tell the two apart). The rules for counting,
+with t the cycle in which a condition is seen at the port's registers:
 
 * A lane k of an aligned port that is not leaving alignment counts a lock
   loss in cycle t when its registered lock is 0, its ``lane_enable`` bit is 1
@@ -435,8 +431,6 @@ port's registers:
   bit k cleared) drops the registered lock a cycle after the enable and
   counts nothing; a port disable counts nothing either, also when a lane
   loses lock in the first cycle of the disable.
-* An abandoned attempt, a word error (overflow or framing disagreement) and a
-  beat out of step count as before.
 * The port leaves alignment one cycle after any of these. Conditions in the
   cycle when it is leaving do not count, so an alignment counts once however
   many lanes lose lock, and a lock loss in the leaving cycle of another cause
@@ -453,10 +447,10 @@ address is read only after its write has completed.
 Lane skew
 ~~~~~~~~~
 
-Added in release 1.3 by ECO, and part of the RTL since revision 2.0. Each
-port measures the lane skew of its alignments, so
-that you can qualify cables and backplanes against the deskew depth of
-141.7 ns. The skew is the write pointer of the lane that started first less
+Each port measures the lane skew of its alignments, so that you can
+qualify cables and backplanes against the 120 words (132.9 ns) of lane skew
+that the interface allows. Above that a port may fail to align and count
+ALIGN_ERRORS. The skew is the write pointer of the lane that started first less
 that of the lane that started last, in words, in the cycle in which the port
 becomes aligned. A restart sets a pointer to 1 and a lane is ready only while
 its pointer is below 128, so the skew is 0 to 126 words.
@@ -665,8 +659,8 @@ asserts there without ``rx_clk``.
    * - ``rx_rst_n<k>``
      - Resets lane k's capture register and FIFO write side, and holds the
        lane's FIFO read side, search and lock machine in reset. The lane
-       loses lock; its port leaves alignment, which from revision 2.1
-       counts once in the port's ALIGN_ERRORS. Lane counters keep their
+       loses lock; its port leaves alignment, which counts once in the
+       port's ALIGN_ERRORS. Lane counters keep their
        values. After the reset the lane hunts and locks again, and its port
        aligns anew.
    * - ``ring_rst_n``
@@ -843,9 +837,9 @@ The sizes follow from the partition's cell area at its first synthesis.
 With band height b and channel c, the die height H solves
 (H - c)(H - b) = A, where A is one partition's core area at 62%
 utilization, and the die width is 8H. Each partition is then (H - c) wide
-and (H - b) high. From revision 2.0 the partition's outline is held at the
-size so found (section Partition utilization), and the cells that later
-changes add raise its utilization instead of its size.
+and (H - b) high. The partition's outline is held at the size so found
+(section Partition utilization), and added cells raise its utilization
+instead of its size.
 
 .. list-table::
    :header-rows: 1
@@ -1016,16 +1010,14 @@ groups labelled.
 Partition utilization
 ~~~~~~~~~~~~~~~~~~~~~
 
-The partition's outline is release 1.4's die of 83.808 x 46.980 um, held by
-its die-area goal, and the top's floorplan and trunk are drawn around it. At
-release 1.4 the functional cells took 61.2% of its 3,704 um2 core at the
-start, from the planned 62% (section Floorplan) rounded up to the placement
-grid. The idle marker search adds the isolation of its 127 window bits,
-three clock gates and its enable logic, so at revision 2.0 the synthesized
-cells take 2,325.5 um2, 62.8% of the same core. The spare cells add 22.7
-um2, for 63.4% at the start, and after placement, with port buffers and
-repair, the cells fill 66.0% (run L1; the floorplan check allows 62% to
-72%).
+The partition's outline is 83.808 x 46.980 um, held by its die-area goal,
+and the top's floorplan and trunk are drawn around it. Its 3,704 um2 core
+comes from the planned 62% (section Floorplan) rounded up to the placement grid.
+The idle marker search adds the isolation of its 127 window bits, three
+clock gates and its enable logic, and in run L1 the synthesized cells take
+2,325.5 um2, 62.8% of the core. The spare cells add 22.7 um2, for 63.4% at
+the start, and after placement, with port buffers and repair, the cells
+fill 66.0%. The floorplan check allows 62% to 72%.
 
 Changes the spares can carry
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
