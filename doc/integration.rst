@@ -443,9 +443,8 @@ logic. An eleventh, ungated branch clocks the clock control. The trunk and
 its legs are described, with their measured arrivals, in the core clock
 trunk guide.
 
-The block gates its regions itself. It needs ``core_clk`` running whenever
-a lane receives, because the lane FIFOs have no full check (the
-specification, section Capture and FIFO). Of the block's 24,237 ``core_clk``
+The block gates its regions itself, but ``core_clk`` must run as the
+interface document requires (section Clocks and resets). Of the block's 24,237 ``core_clk``
 flip-flops, partitions included, 24,072 (99.32%) stand behind a regional
 gate (``gated_share.rpt``, run L10).
 
@@ -616,10 +615,9 @@ resets behind the gates take effect. The constraints bound each raw reset
 pin to one cycle of its clock, with no hold check. The bound on
 ``core_rst_n`` is two core cycles, because it also counts the pin's input
 delay and the mean clock arrival that the delay refers to. What each reset
-does is given in the specification, section Resets. The register ring drops
-transactions during ``ring_rst_n`` and shortly after it, and a port drops
-corrected blocks until one of its lanes leaves the hunt (the interface
-document, sections Register ring and Corrected block input).
+does is given in the specification, section Resets, and what the register
+ring and the ports take just after a reset in the interface document,
+sections Register ring and Corrected block input.
 
 Power
 -----

@@ -52,6 +52,13 @@ Clocks and resets
 Every clock is asynchronous to every other. In scan shift every clock input
 carries the 100 MHz scan clock and ``scan_en`` is 1.
 
+``core_clk`` must run whenever a lane receives and whenever a configuration
+register is written. The lane FIFOs have no full check, and a write made
+while ``core_clk`` is stopped can be lost, because a second write to the
+same crossing flips its update toggle back before the core has seen it. A
+lane's CONFIG and MARKER_GROUPS share one crossing, and each clock control
+register has its own.
+
 Each scan chain holds registers of one functional clock domain only:
 
 .. list-table::
@@ -111,8 +118,13 @@ Lane inputs
 
 A word is taken in every ``rx_clk<k>`` cycle. There is no valid signal.
 Lanes 0 to 3 form port 0 and lanes 4 to 7 port 1. The four lanes of a port
-carry one far-end clock, so their long-term rates are equal; their phase and
+carry one far-end clock, so their long-term rates are equal. Their phase and
 bit offset are free, up to 120 words of skew between the lanes of a port.
+
+Hold ``rx_rst_n<k>`` low while ``rx_clk<k>`` is stopped. A lane whose clock
+stops outside its reset keeps stale words in its port's deskew memory, and
+the port can pair the lane's old marker with later markers of the other
+lanes.
 
 Codeword output (to the decoder)
 --------------------------------
@@ -176,10 +188,11 @@ the other 19 blocks of the marker codeword are ordinary payload. A block with
 ``cb<p>_marker`` set is dropped and never reaches the MAC.
 
 The decoder may offer a block in any cycle. A block is accepted only while
-the port is active (specification, section "Port clock gate"); a block
-offered while the port is inactive is dropped without notice. Every port is
-inactive from reset until one of its lanes finds a marker candidate, so a
-block offered in the first cycle after any reset ends is dropped.
+the port is active (specification, section "Port clock gate"), and a block
+offered while the port is inactive is dropped without notice. A port is
+inactive after a core reset until one of its lanes finds a marker
+candidate, so a block offered in the first cycle after a core reset ends is
+dropped.
 
 MAC output
 ----------
@@ -251,10 +264,10 @@ One transaction can enter in every cycle.
 * Transactions keep their order, so a read that enters after a write to the
   same register returns the written value.
 
-While ``ring_rst_n`` is low, and in the first two ``ring_clk`` cycles after
-it rises, transactions are dropped and ``ring_out_valid`` is 0. A transaction
-that enters in the fourth cycle after the release or later is taken; one in
-the third cycle may be dropped or taken.
+While ``ring_rst_n`` is low, transactions are dropped and ``ring_out_valid``
+is 0. Counting the ``ring_clk`` rising edges after ``ring_rst_n`` rises, a
+transaction on ``ring_in_*`` sampled at the first two is dropped, at the third it may be
+dropped or taken, and from the fourth it is taken.
 
 Registers
 ~~~~~~~~~
@@ -326,8 +339,9 @@ Port node p (node 8 + p):
    * - STATUS
      - 0x80 + 16p
      - RO
-     - [0] aligned; [9:2] lane map: bits 2l+3 to 2l+2 give the port lane
-       (0 to 3) that carries logical lane l
+     - [0] aligned; [9:2] lane map, in which bits 2l+3 to 2l+2 give the
+       port lane (0 to 3) that carries logical lane l. The map is that of the
+       last alignment, kept while [0] is 0, and 0 after a core reset.
      - 0
    * - ALIGN_ERRORS
      - 0x81 + 16p
