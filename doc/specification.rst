@@ -107,12 +107,15 @@ Marker search
 
 The search tests SEARCH_OFFSETS bit offsets of each window at once (the
 package parameter, 16 to 64; 64 in this design, the value nearest the
-planned partition size). The 64 offsets are divided
-into 64 / SEARCH_OFFSETS groups. While hunting, the search tests the offsets
-of one group on every window, and moves to the next group (cyclically) after
-every MARKER_GROUPS x 85 words read, counted from the start of the hunt. Each
-such span contains exactly one marker, so each group is tested against one
-marker. When several offsets match in one window, the lowest offset is taken.
+planned partition size). The 64 offsets are divided into 64 /
+SEARCH_OFFSETS groups, and group g holds offsets g x SEARCH_OFFSETS to
+(g + 1) x SEARCH_OFFSETS - 1. While hunting, the search tests the offsets of
+one group on every window, starting with group 0 after a reset. It moves to
+the next group (cyclically) after every span of MARKER_GROUPS x 85 windows.
+Each return to HUNT starts the count again, from the first window that
+enters the search in HUNT. Each span contains exactly one marker, so each
+group is tested against one marker. When several offsets match in one
+window, the lowest offset is taken.
 
 The search is pipelined in three stages of one core cycle each. The first
 stage counts the pattern errors of every offset and checks its lane field,
@@ -301,9 +304,9 @@ LOSS_LIMIT is CONFIG[11:8], and 0 is taken as 1. Its reset value is 5, so
 with the default a locked lane keeps lock through four bad markers in a row
 and leaves LOCK at the fifth.
 
-LOCK_COUNT counts entries to LOCK, LOSS_COUNT exits from LOCK, and
-MARKER_ERRORS bad markers in LOCK. A failed confirmation counts in none of
-them.
+LOCK_COUNT counts entries to LOCK, LOSS_COUNT exits from LOCK through bad
+markers (a reset does not count), and MARKER_ERRORS bad markers in LOCK. A
+failed confirmation counts in none of them.
 
 In LOCK the lane outputs each aligned word with ``lane_valid``, the word at
 each marker position with ``lane_marker``, and ``lane_start`` with
@@ -312,7 +315,8 @@ the marker (phases 0, 1, 2 and 3). ``lane_number`` holds n and ``lane_lock``
 is 1. A bad marker in LOCK is still flagged with ``lane_marker``, since the
 position is known. The marker that ends lock is not output, so ``lane_valid``
 is never 1 while ``lane_lock`` is 0. Outside LOCK, ``lane_number`` and the
-offset in STATUS keep the last candidate's values.
+offset in STATUS keep the last candidate's values until a core or rx reset
+of the lane sets them to 0.
 
 After a lost lock the hunt starts again with the group that held the lock.
 After a failed confirmation it continues with the next group.
@@ -600,8 +604,9 @@ synchronized bit.
 * To enable, the gate opens with the reset asserted, and the reset is
   released 16 cycles later.
 
-A lane in its disable or enable sequence completes the sequence before it
-follows a new value of its enable bit.
+A lane in its disable or enable sequence completes the sequence and then
+follows the value that its enable bit has then, so a change of the bit that
+is undone before the sequence ends is not acted on.
 
 Port clock gate
 ~~~~~~~~~~~~~~~
@@ -658,16 +663,16 @@ asserts there without ``rx_clk``.
        Shadows show reset values within 16 ``ring_clk`` cycles of the end.
    * - ``rx_rst_n<k>``
      - Resets lane k's capture register and FIFO write side, and holds the
-       lane's FIFO read side, search and lock machine in reset. The lane
-       loses lock; its port leaves alignment, which counts once in the
-       port's ALIGN_ERRORS. Lane counters keep their
-       values. After the reset the lane hunts and locks again, and its port
-       aligns anew.
+       lane's FIFO read side, search and lock machine in reset, so STATUS
+       reads 0x002. The lane loses lock, and its port leaves alignment,
+       which counts once in the port's ALIGN_ERRORS. Lane counters keep
+       their values. After the reset the lane hunts and locks again, and its
+       port aligns anew.
    * - ``ring_rst_n``
      - Resets every ring node and register to its reset value; transactions
        are dropped during the reset. The reset values (all lanes and ports
        enabled, default threshold, spacing and drain reload) reach the core
-       after the reset as after any write.
+       during the reset or within 12 ``ring_clk`` cycles after it.
 
 The minimum lengths in the interface document cover the two synchronizer
 stages, the registered lane reset of the clock control, the lane's own
