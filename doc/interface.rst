@@ -272,9 +272,13 @@ dropped or taken, and from the fourth it is taken.
 Registers
 ~~~~~~~~~
 
-Fields not listed read 0. RW registers are written from the ring; RO
-registers are shadow copies of core-domain state, refreshed at least once
-every 16 ``ring_clk`` cycles while the core clock of their region runs.
+Fields not listed read 0. RW registers are written from the ring. RO
+registers are shadow copies of core-domain state, and a read returns core
+state at most 16 ``ring_clk`` cycles old while the core clock of its region
+runs. For 8 ``ring_clk`` cycles after ``ring_rst_n`` rises, a read may
+return a value from before the ring reset. A disabled lane's RO registers
+keep the values from before its disable, or show their reset values, until
+the lane is enabled again, also across a core reset.
 
 Lane node k (address 0xk0 to 0xkF, k = 0 to 7):
 
@@ -398,7 +402,7 @@ Clock control node (node 10):
      - 0x000
 
 A configuration write reaches the core domain within 12 ``ring_clk``
-cycles. A write that reaches the core while the core is in reset is applied
+cycles after the write passes its node. A write that reaches the core while the core is in reset is applied
 when the reset ends.
 
 Where requests meet
@@ -409,8 +413,9 @@ Where requests meet
 * A configuration write that arrives while the core copies the previous
   value is copied again, so the core always ends with the last value written.
 * A shadow read during a core reset returns the value from before the reset
-  or the reset value; within 16 ``ring_clk`` cycles after the core reset
-  ends it returns the reset value.
+  or the reset value. Within 16 ``ring_clk`` cycles after the core reset
+  ends it returns the reset value, or a later value if the state has moved
+  on, and GATE_STATUS the gates as they stand.
 
 Lane partition ``rxa_lane``
 ---------------------------
