@@ -508,8 +508,8 @@ usual 256b/257b transcoding of RS-FEC Ethernet PHYs (IEEE 802.3, clause 91,
    * - b[0] = 0, b[4:1] = 1111
      - Invalid: four error blocks.
 
-The 4-bit code is the high nibble of the block type, and the type is
-restored by this table:
+The 4-bit code is the low nibble of the block type, the first four bits of
+the type on the line, and the type is restored by this table:
 
 .. list-table::
    :header-rows: 1
@@ -531,20 +531,20 @@ restored by this table:
      - E
      - F
    * - Type
-     - 1E
-     - 2D
+     - E1
+     - D2
      - 33
-     - 4B
+     - B4
      - 55
      - 66
-     - 78
      - 87
+     - 78
      - 99
      - AA
-     - B4
+     - 4B
      - CC
-     - D2
-     - E1
+     - 2D
+     - 1E
      - FF
 
 Code 0 is invalid and turns all four blocks of that 257-bit block into error
@@ -556,7 +556,8 @@ A block with ``cb<p>_marker`` set is dropped here.
 Primitive check
 ~~~~~~~~~~~~~~~
 
-An ordered set is a control block of type 0x4B. The check follows the blocks
+An ordered set is a control block of type 0x4B, which has code B when it is
+the first control block of its 257-bit block. The check follows the blocks
 in order, block 0 to 3 of each beat, across beats; cycles with no valid beat
 and dropped marker blocks are skipped. A run is a series of ordered sets with
 equal payloads (bits 65 to 10) and no other block between them. ``mac<p>_prim``
