@@ -113,8 +113,11 @@ SEARCH_OFFSETS groups, and group g holds offsets g x SEARCH_OFFSETS to
 one group on every window, starting with group 0 after a reset. It moves to
 the next group (cyclically) after every span of MARKER_GROUPS x 85 windows.
 Each return to HUNT starts the count again, from the first window that
-enters the search in HUNT. Each span contains exactly one marker, so each
-group is tested against one marker. When several offsets match in one
+enters the search in HUNT. Like a marker period (section Lock machine), a
+span ends after the last window of any group of 85 at or past group
+MARKER_GROUPS - 1, so a spacing written below the count ends the span with
+the group in progress. At a steady spacing each span contains exactly one
+marker, so each group is tested against one marker. When several offsets match in one
 window, the lowest offset is taken.
 
 The search is pipelined in three stages of one core cycle each. The first
@@ -168,7 +171,8 @@ yet judged exactly when its distance d from the next result is at most k,
 where
 
 * d = 0 at the marker position (w = 0 and g = 0),
-* d = 85 - w in the last group of the period (g = MARKER_GROUPS - 1),
+* d = 85 - w in the last group of the period (g at or past
+  MARKER_GROUPS - 1),
 
 and d is more than 3 everywhere else. The enable is 1 while hunting or
 while d is at most k. It rises as the marker window enters and stays 1
@@ -299,6 +303,12 @@ The lock machine has three states.
        checked.
      - LOSS_LIMIT bad markers in a row: go to HUNT. A good marker clears the
        count. A marker with another lane number is a bad marker.
+
+Outside the hunt the lock machine counts the position of each result in
+the marker period, from the candidate on. The period ends after the last
+word of any group at or past group MARKER_GROUPS - 1. A spacing written
+below the count therefore ends the period with the group in progress, and
+the next group starts a period of the new spacing.
 
 LOSS_LIMIT is CONFIG[11:8], and 0 is taken as 1. Its reset value is 5, so
 with the default a locked lane keeps lock through four bad markers in a row
