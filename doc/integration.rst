@@ -605,7 +605,8 @@ run.
      - 3 of each clock
      - 16 ``rx_clk<k>`` cycles (17.7 ns), with ``core_clk`` running
    * - ``ring_rst_n``
-     - two stages on ``ring_clk`` at the top and in each partition
+     - two stages on ``ring_clk`` at the top and in each partition, then two
+       stages on ``core_clk`` in the clock control for the port gates
      - 3 ``ring_clk``
      - 16 ``ring_clk`` cycles (80 ns)
 

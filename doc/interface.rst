@@ -187,12 +187,20 @@ block only, so the decoder asserts ``cb<p>_marker`` on that one block, and
 the other 19 blocks of the marker codeword are ordinary payload. A block with
 ``cb<p>_marker`` set is dropped and never reaches the MAC.
 
-The decoder may offer a block in any cycle. A block is accepted only while
-the port is active (specification, section "Port clock gate"), and a block
+The decoder may offer a block in any cycle. A block is accepted in every
+cycle in which the port is active (specification, section "Port clock
+gate"), except a cycle in which the port clears its pipeline, and a block
 offered while the port is inactive is dropped without notice. A port is
 inactive after a core reset until one of its lanes finds a marker
 candidate, so a block offered in the first cycle after a core reset ends is
 dropped.
+
+A block offered at most DRAIN_RELOAD - 3 cycles after the port's last beat
+on ``cw<p>`` is delivered. The port clears its pipeline as its drain counter
+reaches zero, DRAIN_RELOAD + 1 cycles after that beat, so blocks offered
+DRAIN_RELOAD - 2 to DRAIN_RELOAD + 1 cycles after it are lost. A block
+offered later is delivered only while the port stays active through its
+lanes.
 
 MAC output
 ----------
@@ -219,7 +227,8 @@ payload. A data block has bit 0 = 0 and bit 1 = 1; a control block has bit
 is its block type.
 
 A block accepted on ``cb<p>`` in cycle t gives its four blocks on ``mac<p>``
-in cycle t + 4 exactly. ``mac<p>_data`` and ``mac<p>_prim`` are 0 when
+in cycle t + 4, unless the port clears its pipeline in cycle t + 1, t + 2
+or t + 3. ``mac<p>_data`` and ``mac<p>_prim`` are 0 when
 ``mac<p>_valid`` is 0.
 
 Register ring
@@ -277,8 +286,9 @@ registers are shadow copies of core-domain state, and a read returns core
 state at most 16 ``ring_clk`` cycles old while the core clock of its region
 runs. For 8 ``ring_clk`` cycles after ``ring_rst_n`` rises, a read may
 return a value from before the ring reset. A disabled lane's RO registers
-keep the values from before its disable, or show their reset values, until
-the lane is enabled again, also across a core reset.
+keep the values from before its disable or show their reset values, also
+across a core reset, and show their reset values after a ring reset, until
+the lane is enabled again.
 
 Lane node k (address 0xk0 to 0xkF, k = 0 to 7):
 
@@ -392,13 +402,14 @@ Clock control node (node 10):
      - 0xA2
      - RW
      - [7:0] port 0, [15:8] port 1: cycles that a port stays active after its
-       last codeword beat; set it to at least the decoder's maximum latency
-       plus 4
+       last codeword beat. Set it to at least the decoder's maximum latency,
+       from the last beat of a codeword on ``cw<p>`` to its last block on
+       ``cb<p>``, plus 4.
      - 128, 128
    * - GATE_STATUS
      - 0xA3
      - RO
-     - [7:0] lane gate k open; [9:8] port gate p open (port active)
+     - [7:0] lane gate k open; [9:8] port gate p open
      - 0x000
 
 A configuration write reaches the core domain within 12 ``ring_clk``

@@ -575,9 +575,11 @@ bit i is set when block i is the third or a later ordered set of a run, so
 three identical ordered sets make a primitive sequence. PRIMITIVES counts
 each run that reaches three.
 
-The run state is cleared by reset, when the port is disabled, and when the
-port's drain counter reaches zero, whether or not the gate then closes. A
-lane that loses lock for a while therefore always restarts the count.
+The run state is cleared by reset, by every clear of the port's pipeline
+(section Port clock gate), and once in the cycle after a port disable
+reaches the core. Blocks taken in the drain that follows a disable can
+therefore form a new run. A lane that loses lock for a while always
+restarts the count.
 
 Latency
 ~~~~~~~
@@ -598,10 +600,10 @@ Regional gates
 ``u_cg_lane0`` to ``u_cg_lane7`` for the lane partitions and ``u_cg_port0``,
 ``u_cg_port1`` for the ports' SRAMs and logic. An eleventh, ungated branch
 clocks the clock control: the enable registers, the enable synchronizers, the
-drain counters and the core reset synchronizer. Every gate's test enable is
-``scan_en``, so all gates are open in scan shift. While the core reset is
-active every gate is open, so that the synchronous resets behind them take
-effect.
+drain counters and the synchronizers of the core reset and the ring reset.
+Every gate's test enable is ``scan_en``, so all gates are open in scan
+shift. While the core reset is active every gate is open, so that the
+synchronous resets behind them take effect.
 
 Lane gate sequence
 ~~~~~~~~~~~~~~~~~~
@@ -623,8 +625,9 @@ Port clock gate
 ~~~~~~~~~~~~~~~
 
 Each port has a drain counter on the ungated branch. It is loaded with
-DRAIN_RELOAD on every valid codeword beat of the port and counts down to
-zero otherwise. The port is *active*, and its gate open, while
+DRAIN_RELOAD at the end of every cycle with a valid beat on ``cw<p>`` and
+counts down to zero otherwise, so it reaches zero DRAIN_RELOAD + 1 cycles
+after the port's last beat. The port is *active*, and its gate open, while
 
 * PORT_ENABLE bit p is set and any of its four lanes has left the hunt
   (``lane_hunt`` = 0 and the lane enabled), or
@@ -633,22 +636,29 @@ zero otherwise. The port is *active*, and its gate open, while
 A lane leaves the hunt a marker period before it locks, so the gate is open
 when the first locked word arrives.
 
-The gate stays open for 63 more cycles after the port goes inactive, and
-after the core reset. The port's status handshake to its ring shadows runs
-on the gated clock, and this hold lets it deliver the final and the reset
-values before the clock stops. GATE_STATUS shows the gate itself, hold
-included. In the cycle in which the drain counter
-reaches zero the port clears its transcode and primitive-check state and its
-pipeline valids, whether the gate then closes or not.
+The gate stays open for 63 more cycles after the port goes inactive and
+after the core reset, and while the register ring is in reset and for 63
+cycles after the ring reset ends. The port's status handshake to its ring
+shadows runs on the gated clock, and this hold lets it deliver the port's
+final values, and its reset values after a core reset, before the clock
+stops. GATE_STATUS shows the gate itself, hold included.
+
+The port clears its pipeline valids and its transcode and primitive-check
+state in the cycle in which the drain counter reaches zero and in the cycle
+in which the port goes inactive, whether the gate then closes or not. No
+block is accepted in such a cycle.
 
 Port disable and enable
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 When PORT_ENABLE bit p is cleared, the port stops writing and reading its
 deskew memories, drops alignment and codeword valid at once, and keeps
-accepting corrected blocks until the drain counter expires; then its state is
-cleared and the gate closes. When the bit is set again the gate opens (its
-lanes are still locked), and the port aligns anew from the next markers.
+accepting corrected blocks until the drain counter expires. Then its state
+is cleared and the gate closes. While the bit is 0 the deskew takes no lane
+word, so none of the words that its input registers hold counts as new when
+the gate opens again. When the bit is set again the gate opens (its lanes
+are still locked), and the port aligns anew from the next markers, with
+each lane's words consecutive and ALIGN_ERRORS unchanged.
 
 Resets
 ------
