@@ -413,8 +413,9 @@ Clock control node (node 10):
      - 0x000
 
 A configuration write reaches the core domain within 12 ``ring_clk``
-cycles after the write passes its node. A write that reaches the core while the core is in reset is applied
-when the reset ends.
+cycles after the write passes its node. A write that reaches the core while
+the core is in reset takes effect a few cycles after the reset ends
+(specification, section Counters and ring node).
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~

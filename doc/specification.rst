@@ -385,17 +385,24 @@ The lock machine's counters run on ``core_clk``. The lane's status and
 counters are copied to ring shadow registers by a two-phase handshake: the
 core side holds a snapshot and toggles a request, the ring side copies the
 snapshot and returns the toggle, and only then does the core side take a new
-snapshot. The configuration (CONFIG, MARKER_GROUPS) is held on the ring side
-and copied to the core side whenever a toggle that follows each write is seen
-there, and once after each core reset.
+snapshot. The configuration (CONFIG, MARKER_GROUPS) is held on the ring
+side. The ring node flips an update toggle on the edge that writes either
+register, and the core side copies the ring value whenever it sees the
+synchronized toggle move.
 
-The two copies and the resets (revision 2.1): a ring reset sets every CONFIG
-and MARKER_GROUPS field to its reset value in the ring register and in the
-core copy, the loss limit to 5. A core reset keeps the ring register; the
-core copy holds the reset values during the core reset and takes the ring
-register's values again in the first cycle after it, so a loss limit written
-before a core reset still holds after it. The same holds for a lane disable
-and enable, which reset the lane's core side.
+A ring reset sets every CONFIG and MARKER_GROUPS field to its reset value in
+the ring register, and the toggle then carries the reset values to the core
+copy (section Resets). A core reset keeps the ring register. The core copy
+holds the reset values during the core reset and until the fifth
+``core_clk`` edge after it, counting the first edge that sees the reset
+released. It samples the ring register at that first edge and puts the
+sample in force at the fifth, unless the toggle moves in between, in which
+case the toggle's copy takes the ring value as after any write. The wait
+lets a write that lands on the sampling edge show in the toggle, so that a
+value caught while it changes is never put in force. A loss limit written
+before a core reset therefore holds again from the fifth edge after it. The
+same holds for a lane disable and enable, which reset the lane's core side,
+and for the configuration registers of the clock control.
 
 Top level
 ---------
@@ -621,6 +628,11 @@ A lane in its disable or enable sequence completes the sequence and then
 follows the value that its enable bit has then, so a change of the bit that
 is undone before the sequence ends is not acted on.
 
+After a core reset every lane starts enabled, because the clock control
+holds the reset value of LANE_ENABLE until the fifth ``core_clk`` edge
+(section Counters and ring node). A lane whose bit is 0 then runs its
+disable sequence.
+
 Port clock gate
 ~~~~~~~~~~~~~~~
 
@@ -678,10 +690,10 @@ asserts there without ``rx_clk``.
    * - ``core_rst_n``
      - Resets all ``core_clk`` logic: the lanes' read side, search, lock
        machines and counters, the ports and the clock control. Gates are
-       open during the reset. Lanes hunt again after it; ports are inactive
-       until a lane leaves the hunt. Ring registers keep their values; the
-       core takes the configuration from the ring again when the reset ends.
-       Shadows show reset values within 16 ``ring_clk`` cycles of the end.
+       open during the reset. Lanes hunt again after it, and ports are
+       inactive until a lane leaves the hunt. Ring registers keep their
+       values, and the core takes the configuration from them again after
+       the reset (section Counters and ring node).
    * - ``rx_rst_n<k>``
      - Resets lane k's capture register and FIFO write side, and holds the
        lane's FIFO read side, search and lock machine in reset, so STATUS
