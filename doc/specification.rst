@@ -352,8 +352,8 @@ power that sign-off reports at TT on the workload run
 (``+test=workload +seed=1``) of the top-level testbench, for lane 0 and
 over the whole run.
 
-At release 1.4 the partition draws 12.60 mW on that run, and the marker
-search 7.02 mW of it, counting the flat logic and buffers that feed its
+With the search running on every window, the partition draws 12.60 mW on
+that run, and the marker search 7.02 mW of it, counting the flat logic and buffers that feed its
 registers. Lane 0 spends 93.08% of its core clock cycles outside the hunt
 from the end of reset (92.80% over the whole run). Outside the hunt the
 search therefore draws 7.02 x 0.9308 = 6.54 mW. The partition's goal
@@ -366,7 +366,7 @@ the partition's saving.
    :header-rows: 1
 
    * - Level
-     - Release 1.4
+     - Search always on
      - Saving
      - Goal
    * - ``rxa_lane``
