@@ -444,9 +444,9 @@ its legs are described, with their measured arrivals, in the core clock
 trunk guide.
 
 The block gates its regions itself, but ``core_clk`` must run as the
-interface document requires (section Clocks and resets). Of the block's 24,237 ``core_clk``
-flip-flops, partitions included, 24,072 (99.32%) stand behind a regional
-gate (``gated_share.rpt``, run L10).
+interface document requires (section Clocks and resets). Of the block's
+24,237 ``core_clk`` flip-flops, partitions included, 24,072 (99.32%) stand
+behind a regional gate (``gated_share.rpt``, run L10).
 
 .. list-table:: Insertion of core_clk, rising edge (ps)
    :header-rows: 1

@@ -275,8 +275,8 @@ One transaction can enter in every cycle.
 
 While ``ring_rst_n`` is low, transactions are dropped and ``ring_out_valid``
 is 0. Counting the ``ring_clk`` rising edges after ``ring_rst_n`` rises, a
-transaction on ``ring_in_*`` sampled at the first two is dropped, at the third it may be
-dropped or taken, and from the fourth it is taken.
+transaction on ``ring_in_*`` sampled at the first two is dropped, at the
+third it may be dropped or taken, and from the fourth it is taken.
 
 Registers
 ~~~~~~~~~

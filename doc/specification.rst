@@ -117,8 +117,8 @@ enters the search in HUNT. Like a marker period (section Lock machine), a
 span ends after the last window of any group of 85 at or past group
 MARKER_GROUPS - 1, so a spacing written below the count ends the span with
 the group in progress. At a steady spacing each span contains exactly one
-marker, so each group is tested against one marker. When several offsets match in one
-window, the lowest offset is taken.
+marker, so each group is tested against one marker. When several offsets
+match in one window, the lowest offset is taken.
 
 The search is pipelined in three stages of one core cycle each. The first
 stage counts the pattern errors of every offset and checks its lane field,
@@ -353,14 +353,14 @@ power that sign-off reports at TT on the workload run
 over the whole run.
 
 With the search running on every window, the partition draws 12.60 mW on
-that run, and the marker search 7.02 mW of it, counting the flat logic and buffers that feed its
-registers. Lane 0 spends 93.08% of its core clock cycles outside the hunt
-from the end of reset (92.80% over the whole run). Outside the hunt the
-search therefore draws 7.02 x 0.9308 = 6.54 mW. The partition's goal
-counts on 80% of that, because stopping the search leaves its leakage and
-the logic that stops it, and it is rounded down to 0.01 mW. The top counts
-each lane with the power of the lane's own run, so it gains eight times
-the partition's saving.
+that run, and the marker search 7.02 mW of it, counting the flat logic and
+buffers that feed its registers. Lane 0 spends 93.08% of its core clock
+cycles outside the hunt from the end of reset (92.80% over the whole run).
+Outside the hunt the search therefore draws 7.02 x 0.9308 = 6.54 mW. The
+partition's goal counts on 80% of that, because stopping the search leaves
+its leakage and the logic that stops it, and it is rounded down to 0.01 mW.
+The top counts each lane with the power of the lane's own run, so it gains
+eight times the partition's saving.
 
 .. list-table:: Power goals (``power_mw``, TT, workload run)
    :header-rows: 1
@@ -452,6 +452,8 @@ with t the cycle in which a condition is seen at the port's registers:
   bit k cleared) drops the registered lock a cycle after the enable and
   counts nothing; a port disable counts nothing either, also when a lane
   loses lock in the first cycle of the disable.
+* The other causes count in cycle t: an abandoned attempt, a word error
+  (overflow or framing disagreement) and a beat out of step.
 * The port leaves alignment one cycle after any of these. Conditions in the
   cycle when it is leaving do not count, so an alignment counts once however
   many lanes lose lock, and a lock loss in the leaving cycle of another cause
@@ -468,13 +470,13 @@ address is read only after its write has completed.
 Lane skew
 ~~~~~~~~~
 
-Each port measures the lane skew of its alignments, so that you can
-qualify cables and backplanes against the 120 words (132.9 ns) of lane skew
-that the interface allows. Above that a port may fail to align and count
-ALIGN_ERRORS. The skew is the write pointer of the lane that started first less
-that of the lane that started last, in words, in the cycle in which the port
-becomes aligned. A restart sets a pointer to 1 and a lane is ready only while
-its pointer is below 128, so the skew is 0 to 126 words.
+Each port measures the lane skew of its alignments, so that you can qualify
+cables and backplanes against the 120 words (132.9 ns) of lane skew that the
+interface allows. Above that a port may fail to align and count
+ALIGN_ERRORS. The skew is the write pointer of the lane that started first
+less that of the lane that started last, in words, in the cycle in which the
+port becomes aligned. A restart sets a pointer to 1 and a lane is ready only
+while its pointer is below 128, so the skew is 0 to 126 words.
 
 The port keeps the skew of its last alignment and the largest since the core
 reset in its SKEW register. The pointers of the aligning cycle are taken
@@ -1050,8 +1052,8 @@ Partition utilization
 
 The partition's outline is 83.808 x 46.980 um, held by its die-area goal,
 and the top's floorplan and trunk are drawn around it. Its 3,704 um2 core
-comes from the planned 62% (section Floorplan) rounded up to the placement grid.
-The idle marker search adds the isolation of its 127 window bits, three
+comes from the planned 62% (section Floorplan) rounded up to the placement
+grid. The idle marker search adds the isolation of its 127 window bits, three
 clock gates and its enable logic, and in run L1 the synthesized cells take
 2,325.5 um2, 62.8% of the core. The spare cells add 22.7 um2, for 63.4% at
 the start, and after placement, with port buffers and repair, the cells
