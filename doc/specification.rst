@@ -293,8 +293,8 @@ The lock machine has three states.
      - A match is found at offset o with lane number n: go to CONFIRM, with
        the offset and lane number held.
    * - CONFIRM
-     - The window at offset o is checked exactly MARKER_GROUPS x 85 words
-       after the candidate.
+     - The window at offset o is checked one marker period after the
+       candidate, MARKER_GROUPS x 85 words at a steady spacing.
      - That window is a match with lane number n: go to LOCK, and this marker
        is the first word out. Otherwise go to HUNT, continuing with the next
        group.
