@@ -52,6 +52,13 @@ Clocks and resets
 Every clock is asynchronous to every other. In scan shift every clock input
 carries the 100 MHz scan clock and ``scan_en`` is 1.
 
+``core_clk`` must run whenever a lane receives and whenever a configuration
+register is written. The lane FIFOs have no full check, and a write made
+while ``core_clk`` is stopped can be lost, because a second write to the
+same crossing flips its update toggle back before the core has seen it. A
+lane's CONFIG and MARKER_GROUPS share one crossing, and each clock control
+register has its own.
+
 Each scan chain holds registers of one functional clock domain only:
 
 .. list-table::
@@ -111,8 +118,13 @@ Lane inputs
 
 A word is taken in every ``rx_clk<k>`` cycle. There is no valid signal.
 Lanes 0 to 3 form port 0 and lanes 4 to 7 port 1. The four lanes of a port
-carry one far-end clock, so their long-term rates are equal; their phase and
+carry one far-end clock, so their long-term rates are equal. Their phase and
 bit offset are free, up to 120 words of skew between the lanes of a port.
+
+Hold ``rx_rst_n<k>`` low while ``rx_clk<k>`` is stopped. A lane whose clock
+stops outside its reset keeps stale words in its port's deskew memory, and
+the port can pair the lane's old marker with later markers of the other
+lanes.
 
 Codeword output (to the decoder)
 --------------------------------
@@ -175,11 +187,20 @@ block only, so the decoder asserts ``cb<p>_marker`` on that one block, and
 the other 19 blocks of the marker codeword are ordinary payload. A block with
 ``cb<p>_marker`` set is dropped and never reaches the MAC.
 
-The decoder may offer a block in any cycle. A block is accepted only while
-the port is active (specification, section "Port clock gate"); a block
-offered while the port is inactive is dropped without notice. Every port is
-inactive from reset until one of its lanes finds a marker candidate, so a
-block offered in the first cycle after any reset ends is dropped.
+The decoder may offer a block in any cycle. A block is accepted in every
+cycle in which the port is active (specification, section "Port clock
+gate"), except a cycle in which the port clears its pipeline, and a block
+offered while the port is inactive is dropped without notice. A port is
+inactive after a core reset until one of its lanes finds a marker
+candidate, so a block offered in the first cycle after a core reset ends is
+dropped.
+
+A block offered at most DRAIN_RELOAD - 3 cycles after the port's last beat
+on ``cw<p>`` is delivered. The port clears its pipeline as its drain counter
+reaches zero, DRAIN_RELOAD + 1 cycles after that beat, so blocks offered
+DRAIN_RELOAD - 2 to DRAIN_RELOAD + 1 cycles after it are lost. A block
+offered later is delivered only while the port stays active through its
+lanes.
 
 MAC output
 ----------
@@ -206,7 +227,8 @@ payload. A data block has bit 0 = 0 and bit 1 = 1; a control block has bit
 is its block type.
 
 A block accepted on ``cb<p>`` in cycle t gives its four blocks on ``mac<p>``
-in cycle t + 4 exactly. ``mac<p>_data`` and ``mac<p>_prim`` are 0 when
+in cycle t + 4, unless the port clears its pipeline in cycle t + 1, t + 2
+or t + 3. ``mac<p>_data`` and ``mac<p>_prim`` are 0 when
 ``mac<p>_valid`` is 0.
 
 Register ring
@@ -251,17 +273,22 @@ One transaction can enter in every cycle.
 * Transactions keep their order, so a read that enters after a write to the
   same register returns the written value.
 
-While ``ring_rst_n`` is low, and in the first two ``ring_clk`` cycles after
-it rises, transactions are dropped and ``ring_out_valid`` is 0. A transaction
-that enters in the fourth cycle after the release or later is taken; one in
-the third cycle may be dropped or taken.
+While ``ring_rst_n`` is low, transactions are dropped and ``ring_out_valid``
+is 0. Counting the ``ring_clk`` rising edges after ``ring_rst_n`` rises, a
+transaction on ``ring_in_*`` sampled at the first two is dropped, at the
+third it may be dropped or taken, and from the fourth it is taken.
 
 Registers
 ~~~~~~~~~
 
-Fields not listed read 0. RW registers are written from the ring; RO
-registers are shadow copies of core-domain state, refreshed at least once
-every 16 ``ring_clk`` cycles while the core clock of their region runs.
+Fields not listed read 0. RW registers are written from the ring. RO
+registers are shadow copies of core-domain state, and a read returns core
+state at most 16 ``ring_clk`` cycles old while the core clock of its region
+runs. For 8 ``ring_clk`` cycles after ``ring_rst_n`` rises, a read may
+return a value from before the ring reset. A disabled lane's RO registers
+keep the values from before its disable or show their reset values, also
+across a core reset, and show their reset values after a ring reset, until
+the lane is enabled again.
 
 Lane node k (address 0xk0 to 0xkF, k = 0 to 7):
 
@@ -279,8 +306,7 @@ Lane node k (address 0xk0 to 0xkF, k = 0 to 7):
      - [5:0] match threshold: the most bits of the 48-bit marker pattern that
        may differ in a match; [11:8] loss limit: consecutive bad markers that
        end lock (0 is taken as 1)
-     - threshold 4, loss limit 5 (0x0504; release 2.0 and before: loss limit
-       4, 0x0404)
+     - threshold 4, loss limit 5 (0x0504)
    * - MARKER_GROUPS
      - 0xk1
      - RW
@@ -327,23 +353,24 @@ Port node p (node 8 + p):
    * - STATUS
      - 0x80 + 16p
      - RO
-     - [0] aligned; [9:2] lane map: bits 2l+3 to 2l+2 give the port lane
-       (0 to 3) that carries logical lane l
+     - [0] aligned; [9:2] lane map, in which bits 2l+3 to 2l+2 give the
+       port lane (0 to 3) that carries logical lane l. The map is that of the
+       last alignment, kept while [0] is 0, and 0 after a core reset.
      - 0
    * - ALIGN_ERRORS
      - 0x81 + 16p
      - RO
-     - [15:0] alignments abandoned or left (repeated lane number, overflow,
-       marker out of step, framing disagreement, and from release 2.1 a lock
-       loss of an enabled lane of the port, through bad markers or its rx
-       reset; a lane or port disable does not count), saturating
+     - [15:0] alignments abandoned or left through a repeated lane number,
+       overflow, marker out of step, framing disagreement or a lock loss of
+       an enabled lane of the port (bad markers or its rx reset), saturating.
+       A lane or port disable does not count.
      - 0
    * - PRIMITIVES
      - 0x82 + 16p
      - RO
      - [15:0] primitive sequences found (a run reaching three), saturating
      - 0
-   * - SKEW (added in release 1.3)
+   * - SKEW
      - 0x83 + 16p
      - RO
      - [6:0] lane skew of the last alignment in words, 0 to 126
@@ -375,18 +402,20 @@ Clock control node (node 10):
      - 0xA2
      - RW
      - [7:0] port 0, [15:8] port 1: cycles that a port stays active after its
-       last codeword beat; set it to at least the decoder's maximum latency
-       plus 4
+       last codeword beat. Set it to at least the decoder's maximum latency,
+       from the last beat of a codeword on ``cw<p>`` to its last block on
+       ``cb<p>``, plus 4.
      - 128, 128
    * - GATE_STATUS
      - 0xA3
      - RO
-     - [7:0] lane gate k open; [9:8] port gate p open (port active)
+     - [7:0] lane gate k open; [9:8] port gate p open
      - 0x000
 
 A configuration write reaches the core domain within 12 ``ring_clk``
-cycles. A write that reaches the core while the core is in reset is applied
-when the reset ends.
+cycles after the write passes its node. A write that reaches the core while
+the core is in reset takes effect a few cycles after the reset ends
+(specification, section Counters and ring node).
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -396,8 +425,9 @@ Where requests meet
 * A configuration write that arrives while the core copies the previous
   value is copied again, so the core always ends with the last value written.
 * A shadow read during a core reset returns the value from before the reset
-  or the reset value; within 16 ``ring_clk`` cycles after the core reset
-  ends it returns the reset value.
+  or the reset value. Within 16 ``ring_clk`` cycles after the core reset
+  ends it returns the reset value, or a later value if the state has moved
+  on, and GATE_STATUS the gates as they stand.
 
 Lane partition ``rxa_lane``
 ---------------------------

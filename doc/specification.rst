@@ -107,12 +107,18 @@ Marker search
 
 The search tests SEARCH_OFFSETS bit offsets of each window at once (the
 package parameter, 16 to 64; 64 in this design, the value nearest the
-planned partition size). The 64 offsets are divided
-into 64 / SEARCH_OFFSETS groups. While hunting, the search tests the offsets
-of one group on every window, and moves to the next group (cyclically) after
-every MARKER_GROUPS x 85 words read, counted from the start of the hunt. Each
-such span contains exactly one marker, so each group is tested against one
-marker. When several offsets match in one window, the lowest offset is taken.
+planned partition size). The 64 offsets are divided into 64 /
+SEARCH_OFFSETS groups, and group g holds offsets g x SEARCH_OFFSETS to
+(g + 1) x SEARCH_OFFSETS - 1. While hunting, the search tests the offsets of
+one group on every window, starting with group 0 after a reset. It moves to
+the next group (cyclically) after every span of MARKER_GROUPS x 85 windows.
+Each return to HUNT starts the count again, from the first window that
+enters the search in HUNT. Like a marker period (section Lock machine), a
+span ends after the last window of any group of 85 at or past group
+MARKER_GROUPS - 1, so a spacing written below the count ends the span with
+the group in progress. At a steady spacing each span contains exactly one
+marker, so each group is tested against one marker. When several offsets
+match in one window, the lowest offset is taken.
 
 The search is pipelined in three stages of one core cycle each. The first
 stage counts the pattern errors of every offset and checks its lane field,
@@ -165,7 +171,8 @@ yet judged exactly when its distance d from the next result is at most k,
 where
 
 * d = 0 at the marker position (w = 0 and g = 0),
-* d = 85 - w in the last group of the period (g = MARKER_GROUPS - 1),
+* d = 85 - w in the last group of the period (g at or past
+  MARKER_GROUPS - 1),
 
 and d is more than 3 everywhere else. The enable is 1 while hunting or
 while d is at most k. It rises as the marker window enters and stays 1
@@ -286,8 +293,8 @@ The lock machine has three states.
      - A match is found at offset o with lane number n: go to CONFIRM, with
        the offset and lane number held.
    * - CONFIRM
-     - The window at offset o is checked exactly MARKER_GROUPS x 85 words
-       after the candidate.
+     - The window at offset o is checked one marker period after the
+       candidate, MARKER_GROUPS x 85 words at a steady spacing.
      - That window is a match with lane number n: go to LOCK, and this marker
        is the first word out. Otherwise go to HUNT, continuing with the next
        group.
@@ -297,15 +304,19 @@ The lock machine has three states.
      - LOSS_LIMIT bad markers in a row: go to HUNT. A good marker clears the
        count. A marker with another lane number is a bad marker.
 
-LOSS_LIMIT is CONFIG[11:8]; 0 is taken as 1. Its reset value is 5 from
-revision 2.1 (4 before), so with the default a locked lane keeps lock through
-four bad markers in a row and leaves LOCK at the fifth. A written loss limit
-behaves as before: with 4 written, the lane leaves at the fourth bad marker in
-a row.
+Outside the hunt the lock machine counts the position of each result in
+the marker period, from the candidate on. The period ends after the last
+word of any group at or past group MARKER_GROUPS - 1. A spacing written
+below the count therefore ends the period with the group in progress, and
+the next group starts a period of the new spacing.
 
-LOCK_COUNT counts entries to LOCK, LOSS_COUNT exits from LOCK, and
-MARKER_ERRORS bad markers in LOCK. A failed confirmation counts in none of
-them.
+LOSS_LIMIT is CONFIG[11:8], and 0 is taken as 1. Its reset value is 5, so
+with the default a locked lane keeps lock through four bad markers in a row
+and leaves LOCK at the fifth.
+
+LOCK_COUNT counts entries to LOCK, LOSS_COUNT exits from LOCK through bad
+markers (a reset does not count), and MARKER_ERRORS bad markers in LOCK. A
+failed confirmation counts in none of them.
 
 In LOCK the lane outputs each aligned word with ``lane_valid``, the word at
 each marker position with ``lane_marker``, and ``lane_start`` with
@@ -314,7 +325,8 @@ the marker (phases 0, 1, 2 and 3). ``lane_number`` holds n and ``lane_lock``
 is 1. A bad marker in LOCK is still flagged with ``lane_marker``, since the
 position is known. The marker that ends lock is not output, so ``lane_valid``
 is never 1 while ``lane_lock`` is 0. Outside LOCK, ``lane_number`` and the
-offset in STATUS keep the last candidate's values.
+offset in STATUS keep the last candidate's values until a core or rx reset
+of the lane sets them to 0.
 
 After a lost lock the hunt starts again with the group that held the lock.
 After a failed confirmation it continues with the next group.
@@ -340,21 +352,21 @@ power that sign-off reports at TT on the workload run
 (``+test=workload +seed=1``) of the top-level testbench, for lane 0 and
 over the whole run.
 
-At release 1.4 the partition draws 12.60 mW on that run, and the marker
-search 7.02 mW of it, counting the flat logic and buffers that feed its
-registers. Lane 0 spends 93.08% of its core clock cycles outside the hunt
-from the end of reset (92.80% over the whole run). Outside the hunt the
-search therefore draws 7.02 x 0.9308 = 6.54 mW. The partition's goal
-counts on 80% of that, because stopping the search leaves its leakage and
-the logic that stops it, and it is rounded down to 0.01 mW. The top counts
-each lane with the power of the lane's own run, so it gains eight times
-the partition's saving.
+With the search running on every window, the partition draws 12.60 mW on
+that run, and the marker search 7.02 mW of it, counting the flat logic and
+buffers that feed its registers. Lane 0 spends 93.08% of its core clock
+cycles outside the hunt from the end of reset (92.80% over the whole run).
+Outside the hunt the search therefore draws 7.02 x 0.9308 = 6.54 mW. The
+partition's goal counts on 80% of that, because stopping the search leaves
+its leakage and the logic that stops it, and it is rounded down to 0.01 mW.
+The top counts each lane with the power of the lane's own run, so it gains
+eight times the partition's saving.
 
 .. list-table:: Power goals (``power_mw``, TT, workload run)
    :header-rows: 1
 
    * - Level
-     - Release 1.4
+     - Search always on
      - Saving
      - Goal
    * - ``rxa_lane``
@@ -373,17 +385,24 @@ The lock machine's counters run on ``core_clk``. The lane's status and
 counters are copied to ring shadow registers by a two-phase handshake: the
 core side holds a snapshot and toggles a request, the ring side copies the
 snapshot and returns the toggle, and only then does the core side take a new
-snapshot. The configuration (CONFIG, MARKER_GROUPS) is held on the ring side
-and copied to the core side whenever a toggle that follows each write is seen
-there, and once after each core reset.
+snapshot. The configuration (CONFIG, MARKER_GROUPS) is held on the ring
+side. The ring node flips an update toggle on the edge that writes either
+register, and the core side copies the ring value whenever it sees the
+synchronized toggle move.
 
-The two copies and the resets (revision 2.1): a ring reset sets every CONFIG
-and MARKER_GROUPS field to its reset value in the ring register and in the
-core copy, the loss limit to 5. A core reset keeps the ring register; the
-core copy holds the reset values during the core reset and takes the ring
-register's values again in the first cycle after it, so a loss limit written
-before a core reset still holds after it. The same holds for a lane disable
-and enable, which reset the lane's core side.
+A ring reset sets every CONFIG and MARKER_GROUPS field to its reset value in
+the ring register, and the toggle then carries the reset values to the core
+copy (section Resets). A core reset keeps the ring register. The core copy
+holds the reset values during the core reset and until the fifth
+``core_clk`` edge after it, counting the first edge that sees the reset
+released. It samples the ring register at that first edge and puts the
+sample in force at the fifth, unless the toggle moves in between, in which
+case the toggle's copy takes the ring value as after any write. The wait
+lets a write that lands on the sampling edge show in the toggle, so that a
+value caught while it changes is never put in force. A loss limit written
+before a core reset therefore holds again from the fifth edge after it. The
+same holds for a lane disable and enable, which reset the lane's core side,
+and for the configuration registers of the clock control.
 
 Top level
 ---------
@@ -421,12 +440,10 @@ step 1 when:
   its word counted from its marker (framing disagreement),
 * the port is disabled.
 
-Each of these, except lock loss and disabling, counts in ALIGN_ERRORS.
-From revision 2.1 a lock loss counts too: an alignment left because an
-enabled lane of the port left lock, through bad markers or through its rx
-reset (the top cannot tell the two apart), counts once in ALIGN_ERRORS. The
-rules for counting, with t the cycle in which a condition is seen at the
-port's registers:
+Each of these except a disable counts in ALIGN_ERRORS. A lock loss counts
+when an enabled lane of the port left lock, through bad markers or through
+its rx reset (the top cannot tell the two apart). The rules for counting,
+with t the cycle in which a condition is seen at the port's registers:
 
 * A lane k of an aligned port that is not leaving alignment counts a lock
   loss in cycle t when its registered lock is 0, its ``lane_enable`` bit is 1
@@ -435,8 +452,8 @@ port's registers:
   bit k cleared) drops the registered lock a cycle after the enable and
   counts nothing; a port disable counts nothing either, also when a lane
   loses lock in the first cycle of the disable.
-* An abandoned attempt, a word error (overflow or framing disagreement) and a
-  beat out of step count as before.
+* The other causes count in cycle t: an abandoned attempt, a word error
+  (overflow or framing disagreement) and a beat out of step.
 * The port leaves alignment one cycle after any of these. Conditions in the
   cycle when it is leaving do not count, so an alignment counts once however
   many lanes lose lock, and a lock loss in the leaving cycle of another cause
@@ -453,13 +470,13 @@ address is read only after its write has completed.
 Lane skew
 ~~~~~~~~~
 
-Added in release 1.3 by ECO, and part of the RTL since revision 2.0. Each
-port measures the lane skew of its alignments, so
-that you can qualify cables and backplanes against the deskew depth of
-141.7 ns. The skew is the write pointer of the lane that started first less
-that of the lane that started last, in words, in the cycle in which the port
-becomes aligned. A restart sets a pointer to 1 and a lane is ready only while
-its pointer is below 128, so the skew is 0 to 126 words.
+Each port measures the lane skew of its alignments, so that you can qualify
+cables and backplanes against the 120 words (132.9 ns) of lane skew that the
+interface allows. Above that a port may fail to align and count
+ALIGN_ERRORS. The skew is the write pointer of the lane that started first
+less that of the lane that started last, in words, in the cycle in which the
+port becomes aligned. A restart sets a pointer to 1 and a lane is ready only
+while its pointer is below 128, so the skew is 0 to 126 words.
 
 The port keeps the skew of its last alignment and the largest since the core
 reset in its SKEW register. The pointers of the aligning cycle are taken
@@ -510,8 +527,8 @@ usual 256b/257b transcoding of RS-FEC Ethernet PHYs (IEEE 802.3, clause 91,
    * - b[0] = 0, b[4:1] = 1111
      - Invalid: four error blocks.
 
-The 4-bit code is the high nibble of the block type, and the type is
-restored by this table:
+The 4-bit code is the low nibble of the block type, the first four bits of
+the type on the line, and the type is restored by this table:
 
 .. list-table::
    :header-rows: 1
@@ -533,20 +550,20 @@ restored by this table:
      - E
      - F
    * - Type
-     - 1E
-     - 2D
+     - E1
+     - D2
      - 33
-     - 4B
+     - B4
      - 55
      - 66
-     - 78
      - 87
+     - 78
      - 99
      - AA
-     - B4
+     - 4B
      - CC
-     - D2
-     - E1
+     - 2D
+     - 1E
      - FF
 
 Code 0 is invalid and turns all four blocks of that 257-bit block into error
@@ -558,7 +575,8 @@ A block with ``cb<p>_marker`` set is dropped here.
 Primitive check
 ~~~~~~~~~~~~~~~
 
-An ordered set is a control block of type 0x4B. The check follows the blocks
+An ordered set is a control block of type 0x4B, which has code B when it is
+the first control block of its 257-bit block. The check follows the blocks
 in order, block 0 to 3 of each beat, across beats; cycles with no valid beat
 and dropped marker blocks are skipped. A run is a series of ordered sets with
 equal payloads (bits 65 to 10) and no other block between them. ``mac<p>_prim``
@@ -566,9 +584,11 @@ bit i is set when block i is the third or a later ordered set of a run, so
 three identical ordered sets make a primitive sequence. PRIMITIVES counts
 each run that reaches three.
 
-The run state is cleared by reset, when the port is disabled, and when the
-port's drain counter reaches zero, whether or not the gate then closes. A
-lane that loses lock for a while therefore always restarts the count.
+The run state is cleared by reset, by every clear of the port's pipeline
+(section Port clock gate), and once in the cycle after a port disable
+reaches the core. Blocks taken in the drain that follows a disable can
+therefore form a new run. A lane that loses lock for a while always
+restarts the count.
 
 Latency
 ~~~~~~~
@@ -589,10 +609,10 @@ Regional gates
 ``u_cg_lane0`` to ``u_cg_lane7`` for the lane partitions and ``u_cg_port0``,
 ``u_cg_port1`` for the ports' SRAMs and logic. An eleventh, ungated branch
 clocks the clock control: the enable registers, the enable synchronizers, the
-drain counters and the core reset synchronizer. Every gate's test enable is
-``scan_en``, so all gates are open in scan shift. While the core reset is
-active every gate is open, so that the synchronous resets behind them take
-effect.
+drain counters and the synchronizers of the core reset and the ring reset.
+Every gate's test enable is ``scan_en``, so all gates are open in scan
+shift. While the core reset is active every gate is open, so that the
+synchronous resets behind them take effect.
 
 Lane gate sequence
 ~~~~~~~~~~~~~~~~~~
@@ -606,15 +626,22 @@ synchronized bit.
 * To enable, the gate opens with the reset asserted, and the reset is
   released 16 cycles later.
 
-A lane in its disable or enable sequence completes the sequence before it
-follows a new value of its enable bit.
+A lane in its disable or enable sequence completes the sequence and then
+follows the value that its enable bit has then, so a change of the bit that
+is undone before the sequence ends is not acted on.
+
+After a core reset every lane starts enabled, because the clock control
+holds the reset value of LANE_ENABLE until the fifth ``core_clk`` edge
+(section Counters and ring node). A lane whose bit is 0 then runs its
+disable sequence.
 
 Port clock gate
 ~~~~~~~~~~~~~~~
 
 Each port has a drain counter on the ungated branch. It is loaded with
-DRAIN_RELOAD on every valid codeword beat of the port and counts down to
-zero otherwise. The port is *active*, and its gate open, while
+DRAIN_RELOAD at the end of every cycle with a valid beat on ``cw<p>`` and
+counts down to zero otherwise, so it reaches zero DRAIN_RELOAD + 1 cycles
+after the port's last beat. The port is *active*, and its gate open, while
 
 * PORT_ENABLE bit p is set and any of its four lanes has left the hunt
   (``lane_hunt`` = 0 and the lane enabled), or
@@ -623,22 +650,29 @@ zero otherwise. The port is *active*, and its gate open, while
 A lane leaves the hunt a marker period before it locks, so the gate is open
 when the first locked word arrives.
 
-The gate stays open for 63 more cycles after the port goes inactive, and
-after the core reset. The port's status handshake to its ring shadows runs
-on the gated clock, and this hold lets it deliver the final and the reset
-values before the clock stops. GATE_STATUS shows the gate itself, hold
-included. In the cycle in which the drain counter
-reaches zero the port clears its transcode and primitive-check state and its
-pipeline valids, whether the gate then closes or not.
+The gate stays open for 63 more cycles after the port goes inactive and
+after the core reset, and while the register ring is in reset and for 63
+cycles after the ring reset ends. The port's status handshake to its ring
+shadows runs on the gated clock, and this hold lets it deliver the port's
+final values, and its reset values after a core reset, before the clock
+stops. GATE_STATUS shows the gate itself, hold included.
+
+The port clears its pipeline valids and its transcode and primitive-check
+state in the cycle in which the drain counter reaches zero and in the cycle
+in which the port goes inactive, whether the gate then closes or not. No
+block is accepted in such a cycle.
 
 Port disable and enable
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 When PORT_ENABLE bit p is cleared, the port stops writing and reading its
 deskew memories, drops alignment and codeword valid at once, and keeps
-accepting corrected blocks until the drain counter expires; then its state is
-cleared and the gate closes. When the bit is set again the gate opens (its
-lanes are still locked), and the port aligns anew from the next markers.
+accepting corrected blocks until the drain counter expires. Then its state
+is cleared and the gate closes. While the bit is 0 the deskew takes no lane
+word, so none of the words that its input registers hold counts as new when
+the gate opens again. When the bit is set again the gate opens (its lanes
+are still locked), and the port aligns anew from the next markers, with
+each lane's words consecutive and ALIGN_ERRORS unchanged.
 
 Resets
 ------
@@ -658,22 +692,22 @@ asserts there without ``rx_clk``.
    * - ``core_rst_n``
      - Resets all ``core_clk`` logic: the lanes' read side, search, lock
        machines and counters, the ports and the clock control. Gates are
-       open during the reset. Lanes hunt again after it; ports are inactive
-       until a lane leaves the hunt. Ring registers keep their values; the
-       core takes the configuration from the ring again when the reset ends.
-       Shadows show reset values within 16 ``ring_clk`` cycles of the end.
+       open during the reset. Lanes hunt again after it, and ports are
+       inactive until a lane leaves the hunt. Ring registers keep their
+       values, and the core takes the configuration from them again after
+       the reset (section Counters and ring node).
    * - ``rx_rst_n<k>``
      - Resets lane k's capture register and FIFO write side, and holds the
-       lane's FIFO read side, search and lock machine in reset. The lane
-       loses lock; its port leaves alignment, which from revision 2.1
-       counts once in the port's ALIGN_ERRORS. Lane counters keep their
-       values. After the reset the lane hunts and locks again, and its port
-       aligns anew.
+       lane's FIFO read side, search and lock machine in reset, so STATUS
+       reads 0x002. The lane loses lock, and its port leaves alignment,
+       which counts once in the port's ALIGN_ERRORS. Lane counters keep
+       their values. After the reset the lane hunts and locks again, and its
+       port aligns anew.
    * - ``ring_rst_n``
      - Resets every ring node and register to its reset value; transactions
        are dropped during the reset. The reset values (all lanes and ports
        enabled, default threshold, spacing and drain reload) reach the core
-       after the reset as after any write.
+       during the reset or within 12 ``ring_clk`` cycles after it.
 
 The minimum lengths in the interface document cover the two synchronizer
 stages, the registered lane reset of the clock control, the lane's own
@@ -843,9 +877,9 @@ The sizes follow from the partition's cell area at its first synthesis.
 With band height b and channel c, the die height H solves
 (H - c)(H - b) = A, where A is one partition's core area at 62%
 utilization, and the die width is 8H. Each partition is then (H - c) wide
-and (H - b) high. From revision 2.0 the partition's outline is held at the
-size so found (section Partition utilization), and the cells that later
-changes add raise its utilization instead of its size.
+and (H - b) high. The partition's outline is held at the size so found
+(section Partition utilization), and added cells raise its utilization
+instead of its size.
 
 .. list-table::
    :header-rows: 1
@@ -1016,16 +1050,14 @@ groups labelled.
 Partition utilization
 ~~~~~~~~~~~~~~~~~~~~~
 
-The partition's outline is release 1.4's die of 83.808 x 46.980 um, held by
-its die-area goal, and the top's floorplan and trunk are drawn around it. At
-release 1.4 the functional cells took 61.2% of its 3,704 um2 core at the
-start, from the planned 62% (section Floorplan) rounded up to the placement
-grid. The idle marker search adds the isolation of its 127 window bits,
-three clock gates and its enable logic, so at revision 2.0 the synthesized
-cells take 2,325.5 um2, 62.8% of the same core. The spare cells add 22.7
-um2, for 63.4% at the start, and after placement, with port buffers and
-repair, the cells fill 66.0% (run L1; the floorplan check allows 62% to
-72%).
+The partition's outline is 83.808 x 46.980 um, held by its die-area goal,
+and the top's floorplan and trunk are drawn around it. Its 3,704 um2 core
+comes from the planned 62% (section Floorplan) rounded up to the placement
+grid. The idle marker search adds the isolation of its 127 window bits, three
+clock gates and its enable logic, and in run L1 the synthesized cells take
+2,325.5 um2, 62.8% of the core. The spare cells add 22.7 um2, for 63.4% at
+the start, and after placement, with port buffers and repair, the cells
+fill 66.0%. The floorplan check allows 62% to 72%.
 
 Changes the spares can carry
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
