@@ -179,7 +179,7 @@ reason = "The toggles of the configuration copy and status shadow handshakes."
 [[crossing]]
 scheme = "qualified"
 from = ["*.u_node.lane_enable", "*.u_node.port_enable", "*.u_node.drain_reload"]
-reason = "Ring configuration registers of the clock node, copied into core_clk after the synchronized update toggle."
+reason = "Ring configuration registers of the clock node, copied into core_clk after the synchronized update toggle. After a core reset the sample taken at the first edge is put in force four core cycles later, and only if the synchronized toggle has not moved since, which a write on the sampling edge would have made it do."
 
 [[crossing]]
 scheme = "qualified"

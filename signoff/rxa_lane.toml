@@ -111,7 +111,7 @@ reason = "FIFO words, read on core_clk only once the synchronized write pointer 
 [[crossing]]
 scheme = "qualified"
 from = ["*.ring_threshold", "*.ring_loss_limit", "*.ring_marker_groups"]
-reason = "Ring configuration registers, copied into core_clk after the synchronized update toggle."
+reason = "Ring configuration registers, copied into core_clk after the synchronized update toggle. After a core reset the sample taken at the first edge is put in force four core cycles later, and only if the synchronized toggle has not moved since, which a write on the sampling edge would have made it do."
 
 [[crossing]]
 scheme = "qualified"
