@@ -177,9 +177,20 @@ from = ["*.update_toggle", "*.request", "*.acknowledge"]
 reason = "The toggles of the configuration copy and status shadow handshakes."
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_reset_sync.sync_stage[1]"]
+reason = "The ring's synchronized reset, taken into core_clk by the clock control's two-stage synchronizer, which keeps the port gates open while the ring is in reset and for their hold after it."
+
+[[crossing]]
+scheme = "other"
+from = ["*.u_node.lane_enable", "*.u_node.port_enable", "*.u_node.drain_reload"]
+to = ["*.first_value"]
+reason = "The configuration copy's sample at the first core_clk edge after a core reset, taken with no synchronizer. It goes into force four core cycles later only if the synchronized update toggle has not moved since. The clock node flips the toggle on the edge that changes the value, so a write that lands on the sampling edge shows in the toggle within three cycles, and the toggle's copy then replaces the sample, which is never used. The unit testbench of the configuration copy checks that no value goes into force that the ring register held for less than a core period."
+
+[[crossing]]
 scheme = "qualified"
 from = ["*.u_node.lane_enable", "*.u_node.port_enable", "*.u_node.drain_reload"]
-reason = "Ring configuration registers of the clock node, copied into core_clk after the synchronized update toggle. After a core reset the sample taken at the first edge is put in force four core cycles later, and only if the synchronized toggle has not moved since, which a write on the sampling edge would have made it do."
+reason = "Ring configuration registers of the clock node, copied into core_clk after the synchronized update toggle."
 
 [[crossing]]
 scheme = "qualified"

@@ -109,9 +109,15 @@ from = ["*.storage"]
 reason = "FIFO words, read on core_clk only once the synchronized write pointer shows the entry written."
 
 [[crossing]]
+scheme = "other"
+from = ["*.ring_threshold", "*.ring_loss_limit", "*.ring_marker_groups"]
+to = ["*.first_value"]
+reason = "The configuration copy's sample at the first core_clk edge after a core reset, taken with no synchronizer. It goes into force four core cycles later only if the synchronized update toggle has not moved since. The ring node flips the toggle on the edge that changes the value, so a write that lands on the sampling edge shows in the toggle within three cycles, and the toggle's copy then replaces the sample, which is never used. The unit testbench of the configuration copy checks that no value goes into force that the ring register held for less than a core period."
+
+[[crossing]]
 scheme = "qualified"
 from = ["*.ring_threshold", "*.ring_loss_limit", "*.ring_marker_groups"]
-reason = "Ring configuration registers, copied into core_clk after the synchronized update toggle. After a core reset the sample taken at the first edge is put in force four core cycles later, and only if the synchronized toggle has not moved since, which a write on the sampling edge would have made it do."
+reason = "Ring configuration registers, copied into core_clk after the synchronized update toggle."
 
 [[crossing]]
 scheme = "qualified"
