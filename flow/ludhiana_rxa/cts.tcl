@@ -226,6 +226,13 @@ foreach port {0 1} {
       lappend bands $iterm
       continue
     }
+    # Keep the transit registers on the memory leg with the transcode
+    # registers that feed them. Both stand near the middle between the two
+    # legs, and a pair split across them takes hold cells at FF.
+    if {[string match u_port$port.transit_data* [[$iterm getInst] getName]]} {
+      lappend near $iterm
+      continue
+    }
     set x [lindex [centre $iterm] 0]
     if {abs($x - $sram_x) <= abs($x - $east_x)} {
       lappend near $iterm
