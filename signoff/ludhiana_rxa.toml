@@ -145,6 +145,18 @@ plusargs = [
   "+test=search +seed=4 +first=48 +last=63",
 ]
 
+# Top bench, further runs
+# The design's bench holds the twelve runs that the sign-off command
+# allows, so later runs of the same bench, built from the same files, stand
+# here.
+[[extra_bench]]
+top = "ludhiana_rxa_tb"
+files = ["model/rxa_model_pkg.sv", "model/rxa_lane_model_pkg.sv", "tb/bench_pkg.sv", "tb/ludhiana_rxa_tb.sv"]
+inc = ["tb"]
+plusargs = [
+  "+test=transcode +seed=13",
+]
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }

@@ -69,6 +69,29 @@ module rxa_transcode_tb;
       check("round trip");
     end
 
+    // Blocks laid out by hand as a clause 91 transmitter does, with the
+    // type's low nibble as the code of the first control block
+    $display("type codes of a standard transmitter");
+    for (int first = 0; first < 4; first++) begin
+      for (int t = 0; t < 15; t++) begin
+        block = '0;
+        for (int i = 0; i < 4; i++) begin
+          original[i] = i == first ? control_block(BLOCK_TYPES[t], {$urandom, $urandom}) : data_block({$urandom, $urandom});
+          block[1+i] = i != first;
+          if (i < first) begin
+            block[64*i+5 +: 64] = original[i][65:2];
+          end else if (i == first) begin
+            block[64*i+5 +: 4] = BLOCK_TYPES[t][3:0];
+            block[64*i+9 +: 56] = original[i][65:10];
+          end else begin
+            block[64*i+1 +: 64] = original[i][65:2];
+          end
+        end
+        expected = original;
+        check($sformatf("type %h at block %0d", BLOCK_TYPES[t], first));
+      end
+    end
+
     // Invalid header and invalid code
     $display("invalid blocks");
     for (int n = 0; n < 2000; n++) begin

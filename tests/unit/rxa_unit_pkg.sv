@@ -7,10 +7,11 @@ package rxa_unit_pkg;
   localparam logic [65:0] ERROR_BLOCK = {{8{7'h1E}}, 8'h1E, SYNC_CONTROL};
   localparam logic [7:0] ORDERED_SET_TYPE = 8'h4B;
 
-  // Block types that the 4-bit code can restore, code 1 first
+  // Block types that the 4-bit code can restore, code 1 first. The code is
+  // the low nibble of the type, the first four bits sent.
   localparam logic [14:0][7:0] BLOCK_TYPES = {
-    8'hFF, 8'hE1, 8'hD2, 8'hCC, 8'hB4, 8'hAA, 8'h99, 8'h87,
-    8'h78, 8'h66, 8'h55, 8'h4B, 8'h33, 8'h2D, 8'h1E
+    8'hFF, 8'h1E, 8'h2D, 8'hCC, 8'h4B, 8'hAA, 8'h99, 8'h78,
+    8'h87, 8'h66, 8'h55, 8'hB4, 8'h33, 8'hD2, 8'hE1
   };
 
   function automatic logic [7:0] type_of_code(input logic [3:0] code);
@@ -44,7 +45,7 @@ package rxa_unit_pkg;
         packed_block[1+i] = blocks[i][1:0] == SYNC_DATA;
         if (blocks[i][1:0] != SYNC_DATA && !seen_control) begin
           seen_control = 1'b1;
-          packed_block[position +: 4] = blocks[i][9:6];
+          packed_block[position +: 4] = blocks[i][5:2];
           packed_block[position+4 +: 56] = blocks[i][65:10];
           position = position + 60;
         end else begin
