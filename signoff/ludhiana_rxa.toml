@@ -155,6 +155,7 @@ files = ["model/rxa_model_pkg.sv", "model/rxa_lane_model_pkg.sv", "tb/bench_pkg.
 inc = ["tb"]
 plusargs = [
   "+test=transcode +seed=13",
+  "+test=respace +seed=14",
 ]
 
 # Scan

@@ -235,6 +235,22 @@ module rxa_lane_tb;
     end
   endtask
 
+  // Wait a bounded time for lock, in marker periods from now
+  task automatic await_lock_within(input string what, input int most_periods);
+    int start_word;
+
+    start_word = sent;
+    while (!lane_lock && sent < start_word + most_periods * PERIOD + GROUP_WORDS) begin
+      @(posedge rx_clk);
+    end
+    if (!lane_lock) begin
+      errors++;
+      $display("FAIL %s: no lock within %0d marker periods", what, most_periods);
+    end else begin
+      $display("  %s: lock after %0d words", what, sent - start_word);
+    end
+  endtask
+
   // Slip the line by some bits, then wait for the loss and the relock
   task automatic slip_line(input string what, input int bits, input int most_periods);
     slipped = 1;
@@ -249,6 +265,7 @@ module rxa_lane_tb;
   initial begin
     logic [31:0] status_locked;
     int          bits;
+    int          hunt_start;
 
     errors = 0;
     words_checked = 0;
@@ -332,6 +349,26 @@ module rxa_lane_tb;
     end
     repeat (2 * PERIOD) @(posedge rx_clk);
     slip_line("slip across the word border", 8, SEARCH_GROUPS == 1 ? 1 : SEARCH_GROUPS + 1);
+    repeat (2 * PERIOD) @(posedge rx_clk);
+
+    // Hunt at 6 groups from an offset in the second half of the search
+    // groups, and write the lane's own spacing back while the hunt's span
+    // count is in group 3 to 5, past the new last group
+    rx_rst_n <= 1'b0;
+    repeat (20) @(posedge rx_clk);
+    ring_write(1, 6);
+    bit_offset = (bit_offset / 64) * 64 + 32 + $urandom_range(0, 31);
+    repeat (4) @(posedge rx_clk);
+    rx_rst_n <= 1'b1;
+    hunt_start = sent;
+    wait (sent == hunt_start + 330);
+    ring_write(1, MARKER_GROUPS);
+    $display("  spacing %0d written %0d words into a hunt at 6 groups, offset %0d", MARKER_GROUPS, sent - hunt_start,
+             bit_offset % 64);
+    await_lock_within("lock after a spacing written below the span count", SEARCH_GROUPS + 2);
+    expect_register("STATUS after the spacing in the hunt", 2,
+                    {21'd0, 1'b0, 6'(bit_offset), 2'(LANE_NUMBER), 1'b0, 1'b1});
+    expect_register("MARKER_GROUPS after the hunt", 1, MARKER_GROUPS);
     repeat (2 * PERIOD) @(posedge rx_clk);
 
     $display("%0d words checked, %0d markers", words_checked, markers_seen);
