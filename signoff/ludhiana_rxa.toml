@@ -156,6 +156,7 @@ inc = ["tb"]
 plusargs = [
   "+test=transcode +seed=13",
   "+test=respace +seed=14",
+  "+test=shadows +seed=15",
   "+test=reenable +seed=16",
 ]
 
