@@ -158,6 +158,7 @@ plusargs = [
   "+test=respace +seed=14",
   "+test=shadows +seed=15",
   "+test=reenable +seed=16",
+  "+test=configcopy +seed=17",
 ]
 
 # Scan

@@ -18,11 +18,12 @@ declare -A sources
 sources[rxa_transcode_tb]="$rtl/rxa_transcode.sv"
 sources[rxa_primitive_check_tb]="$rtl/rxa_primitive_check.sv"
 sources[rxa_deskew_tb]="$rtl/rxa_deskew.sv"
+sources[rxa_config_sync_tb]="$rtl/rxa_config_sync.sv $rtl/rxa_shadow_sync.sv $rtl/rxa_lane_ring_node.sv"
 sources[rxa_clock_control_tb]="$rtl/clock_gate.sv $models/ICGx2_ASAP7_75t_R.sv $rtl/rxa_config_sync.sv $rtl/rxa_shadow_sync.sv $rtl/rxa_clock_node.sv $rtl/rxa_clock_control.sv"
 
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=(rxa_transcode_tb rxa_primitive_check_tb rxa_deskew_tb rxa_clock_control_tb)
+  tests=(rxa_transcode_tb rxa_primitive_check_tb rxa_deskew_tb rxa_config_sync_tb rxa_clock_control_tb)
 fi
 
 failed=0
