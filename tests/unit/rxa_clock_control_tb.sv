@@ -222,7 +222,10 @@ module rxa_clock_control_tb;
     end
     ring_rst_n = 1'b1;
     core_rst_n = 1'b1;
-    repeat (20) @(posedge ring_clk);
+
+    // The port gates also hold for 63 core cycles after the ring reset, which
+    // reaches the core through its own synchronizers after the core reset
+    repeat (30) @(posedge ring_clk);
 
     $display("reset values");
     if (lane_gate_enable != '1 || lane_core_reset_n != '1 || port_gate_enable != '0) begin
