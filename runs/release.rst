@@ -1,3 +1,44 @@
+S16 and S17: release 3.0
+========================
+
+Release 3.0 is revision 3.0 on layout L12 (``layout_3_0.rst``): both levels
+laid out again from the RTL that holds the change of release 2.1 and the
+five mends of ``tests_3_0.rst``, with the sign-off configurations
+``rxa_lane`` and ``ludhiana_rxa`` and the levels' limits.
+
+Run S16 recorded both levels with ``make signoff SIGNOFF_FLAGS=--record
+SIGNOFF_JOBS=10`` in the working checkout at commit ``7818aae``, whose
+layout stages were up to date on L12 (the whole make, from the equivalence
+proofs to the trunk report, took 50 min 27 s). It ended with status 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Figures
+   * - rxa_lane
+     - SIGNOFF PASS, 27 checks
+     - setup +29.5 ps, hold +4.5 ps (func, FF), power 5.13 mW (goal 7.37),
+       IR 0.53%, mutants 29 of 30 and 17 of 20
+   * - ludhiana_rxa
+     - SIGNOFF PASS, 29 checks
+     - setup +16.0 ps, hold +5.4 ps (func, FF; shift +6.6 ps), power 161.19
+       mW (goal 176.76), IR 1.865%, mutants 28 of 30 and 19 of 20
+
+.. code-block:: text
+
+   SIGNOFF PASS rxa_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ludhiana_rxa: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The project's scripts that the target runs before the sign-off command
+passed: both equivalence proofs, the net and slack checks, gated share
+(99.18%), the scan shift through every chain, ``handoff-check`` and
+``handoff-ports``. After it, flat timing passed in both modes (func setup
++15.2 ps at SS, hold +3.1 ps at SS and +7.0 ps at FF), the clock figures
+passed every limit, and the trunk report was written. The mutant survivors
+are read in ``mutants.rst`` (M6).
+
 S14 and S15: release 2.1
 ========================
 
