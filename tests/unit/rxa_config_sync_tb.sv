@@ -98,16 +98,18 @@ module rxa_config_sync_tb;
   int     trial_offset;
   logic [25:0] previous;
 
-  // Whether the ring register held a value unchanged over the core period
-  // before some core edge from the first after the reset up to this one,
-  // and kept it past that edge
+  // Whether the ring register held a value unchanged over the two core
+  // periods before some core edge from the first after the reset up to this
+  // one, and kept it past that edge. A copy through the synchronized toggle
+  // comes at least two periods after the write, and so must a sample that
+  // goes into force unsynchronized.
   function automatic bit held_before(logic [25:0] value, longint edge_ps);
     for (int i = 0; i < change_ps.size(); i++) begin
       longint start = change_ps[i];
       longint stop = i + 1 < change_ps.size() ? change_ps[i + 1] : edge_ps + 1;
       longint earliest;
       if (change_value[i] != value) continue;
-      earliest = start + CORE_PS > first_edge_ps ? start + CORE_PS : first_edge_ps;
+      earliest = start + 2 * CORE_PS > first_edge_ps ? start + 2 * CORE_PS : first_edge_ps;
       for (longint sample = first_edge_ps; sample <= edge_ps; sample += CORE_PS) begin
         if (sample >= earliest && sample < stop) return 1;
       end
@@ -133,7 +135,7 @@ module rxa_config_sync_tb;
         if (errors <= 20) begin
           $display("FAIL write %0d ps from the first core edge after the reset: the core copy takes %h at %0d ps,",
                    trial_offset, core_copy, edge_ps);
-          $display("  a value that the ring held for less than a core period before any edge since the reset");
+          $display("  a value that the ring held for less than two core periods before any edge since the reset");
         end
       end
     end
