@@ -406,3 +406,71 @@ the design), so they survive it; the marker search unit test counts that
 stage's clock edges and fails on both. Partition 98 and 107 survive as read
 in M4. No mutant of either draw fell in the changed lines of the deskew,
 whose planted faults the deskew unit test catches.
+
+M6: mutants of revision 3.0
+===========================
+
+The sign-off command's mutant check ran on the mended RTL, with the design
+bench alone at its listed seeds, in the recorded run S16 (``release.rst``).
+
+.. list-table:: Mutants caught by the design bench alone
+   :header-rows: 1
+
+   * - Level
+     - All, S14
+     - Control, S14
+     - All, S16
+     - Control, S16
+     - Bar
+   * - rxa_lane
+     - 29 of 30
+     - 18 of 20
+     - 29 of 30
+     - 17 of 20
+     - 85%, 70%
+   * - ludhiana_rxa
+     - 29 of 30
+     - 20 of 20
+     - 28 of 30
+     - 19 of 20
+     - 85%, 70%
+
+The mended RTL draws new mutants. Each survivor was read, and each new one
+was planted by hand in a scratch copy of the RTL and run through the unit
+benches:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Mutation
+     - Read
+   * - partition 6
+     - the configuration copy's ``first_wait == 3'd1`` inverted, so the
+       first sample goes into force in the wait's other cycles
+     - ``rxa_config_sync_tb`` fails 38 of 80 writes
+   * - partition 108
+     - ``core_started`` stuck at 0 where the first sample is taken, so the
+       sample is taken in every cycle and the one that goes into force is
+       a cycle old
+     - passed ``rxa_config_sync_tb`` while it asked for one core period of
+       stable ring value; with two periods, as the toggle path gives, it
+       fails 12 of 80 writes, and release 2.1's copy 26 (it failed 13 with
+       one period)
+   * - top 4
+     - bit 2 of the clock control's LANE_ENABLE copy's ``first_wait`` read
+       inverted
+     - the same mutation in the unit bench's copy fails 14 of 80 writes
+   * - top 100
+     - the lock machine's ``in_last_group`` stuck at 1 in the search enable,
+       so the last windows of every group are searched
+     - changes power only; ``rxa_lock_machine_tb`` fails it (75 windows
+       searched in confirm and lock, at most 56 wanted)
+   * - partition 98 and 107, top 20
+     - as in M4 and M5
+     - the design bench cannot observe them; top 20 fails the marker
+       search unit test
+
+The design bench may observe only the pins and the ring, and a value that
+goes into force a few cycles early or late after a reset, or a search
+enable that is 1 too often, does not show there.
