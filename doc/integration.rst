@@ -15,19 +15,19 @@ marker search is idle outside the hunt behind three clock gates of its own,
 both levels carry spare cells, and the top clocks its ``cb`` input
 registers and memory write registers on early trees of their own.
 
-The layout figures in these notes are those of run L10, which has a setup
-repair in the partition (294 cells of register paths swapped to their SLVT
-twins, no cell moved, no wire changed) and delay buffers in front of two
-memories' clock pins at the top. Run L10 was laid out from an earlier state
-of the RTL, so its figures stand in for those of the present RTL until the
-present RTL is laid out.
+The layout figures in these notes are those of run L12, laid out from the
+present RTL, whose partition and top-level placement are those of run L11.
+The partition has a setup repair (127 cells of register paths swapped to
+their SLVT twins, no cell moved, no wire changed), and at the top the clock
+pins of port 0's four memories are driven through buffers placed next to
+them.
 
 Figures read from ``build/`` name their report and the run that made it. A
 report named without a folder is in ``build/ludhiana_rxa/reports/``, and
-one under ``build/rxa_lane/`` belongs to the partition. Where these notes
-give a sign-off figure (slack, power or static drop), or a figure that was
-not measured on the layout of run L10, it is that of an earlier run and
-says so.
+one under ``build/rxa_lane/`` belongs to the partition. Sign-off figures
+(slack, power and static drop) are those of the recorded sign-off run S16
+on the layout of run L12. A figure that was not measured on that layout
+names the earlier run that made it.
 
 Deliverables
 ------------
@@ -86,7 +86,7 @@ variation. The shift mode has no view. Its budgets are given under Scan.
 
 The routed top-level netlist, with the partitions and memories as boxes, is
 proved equal to its RTL with ``scan_en`` held at 0 (``make top-equiv``,
-``equiv.rpt``, on the layout of run L10).
+``equiv.rpt``, on the layout of run L12).
 
 Pins and budgets
 ----------------
