@@ -93,7 +93,7 @@ Pins and budgets
 
 All 2,307 signal pins are on the die edge. Pins on the north and south
 edges are on M5, and pins on the east and west edges on M4 and M6.
-Positions are pin centres from ``build/ludhiana_rxa/6_final.def`` (run L10),
+Positions are pin centres from ``build/ludhiana_rxa/6_final.def`` (run L12),
 with x counted from the west edge and y from the south edge.
 
 Every budget counts from the mean clock arrival at the block's registers,
@@ -116,18 +116,18 @@ driven by ``BUFx4_ASAP7_75t_R`` and each output loading 5 fF.
      -
    * - ``core_rst_n``, ``scan_en``
      - 2
-     - x = 378.8, 363.0
+     - x = 379.0, 363.0
      - ``core_clk``
      - input 354.5 (half the period)
    * - ``cb<p>_data``, ``cb<p>_valid``, ``cb<p>_marker``
      - 518
-     - x = 229.3 to 254.0 (port 0), 528.9 to 634.2 (port 1)
+     - x = 228.7 to 254.0 (port 0), 546.7 to 634.2 (port 1)
      - ``core_clk``
      - input 320 of 709
    * - ``cw<p>_data``, ``cw<p>_valid``, ``cw<p>_marker``, ``cw<p>_start``,
        ``cw<p>_phase``
      - 522
-     - x = 173.0 to 229.2 (port 0), 511.8 to 588.2 (port 1)
+     - x = 173.2 to 228.6 (port 0), 513.1 to 587.0 (port 1)
      - ``core_clk``
      - output 320
    * - ``scan_in``, ``scan_out`` 48 to 55
@@ -156,12 +156,12 @@ driven by ``BUFx4_ASAP7_75t_R`` and each output loading 5 fF.
      -
    * - ``rx_data<k>``
      - 512
-     - x = 7.2 to 27.2, plus 95.04 k
+     - x = 8.7 to 29.3, plus 95.04 k
      - ``rx_clk<k>``
      - input 445 of 1107, from the edge at the pin
    * - ``rx_rst_n<k>``
      - 8
-     - x = 11.4, plus 95.04 k
+     - x = 12.5, plus 95.04 k
      - ``rx_clk<k>``
      - input 553.5 (half the period)
 
@@ -175,12 +175,12 @@ driven by ``BUFx4_ASAP7_75t_R`` and each output loading 5 fF.
      - Budget outside (ps)
    * - ``mac<p>_data``, ``mac<p>_prim``, ``mac<p>_valid``
      - 538
-     - y = 58.4 to 96.7
+     - y = 58.9 to 96.7
      - ``core_clk``
      - output 390
    * - ``ring_out_*``
      - 42
-     - y = 41.0 to 60.7
+     - y = 41.0 to 60.3
      - ``ring_clk``
      - output 2000 of 5000
 
@@ -194,7 +194,7 @@ driven by ``BUFx4_ASAP7_75t_R`` and each output loading 5 fF.
      - Budget outside (ps)
    * - ``ring_clk``
      - 1
-     - y = 60.7 (M6)
+     - y = 58.6 (M6)
      - clock pin
      -
    * - ``ring_rst_n``
@@ -229,7 +229,7 @@ register, so the ``rx_data<k>`` and ``rx_rst_n<k>`` budgets count from the
 clock edge at the pin. The partition's own files
 (``build/handoff/rxa_lane/sdc/``) are built the same way.
 
-.. list-table:: Mean latency that the port delays hold, ps after the clock pin (run L10)
+.. list-table:: Mean latency that the port delays hold, ps after the clock pin (run L12)
    :header-rows: 1
 
    * - Mode
@@ -240,25 +240,25 @@ clock edge at the pin. The partition's own files
      - Registers and memories
    * - func
      - ``core_clk``
-     - 378.3
-     - 286.7
-     - 237.1
-     - 4,709
+     - 351.4
+     - 267.6
+     - 222.6
+     - 4,748
    * - func
      - ``ring_clk``
-     - 318.8
-     - 255.2
-     - 222.6
-     - 290
+     - 315.1
+     - 252.8
+     - 221.1
+     - 287
    * - shift
      - ``scan_clk``
-     - 374.9
-     - 284.9
-     - 236.3
-     - 4,999
+     - 349.3
+     - 266.8
+     - 222.5
+     - 5,035
 
 The shift files hold SE at 1 on the SE pin of every scan flop of the level
-(4,987 at the top, 3,155 in the partition, spare flip-flops included)
+(5,021 at the top, 3,185 in the partition, spare flip-flops included)
 rather than on ``scan_en``, and leave ``scan_en`` free. A timer that passes
 no rising edge through a clock gate whose SE pin is held at 1, as OpenSTA
 3.1.0 does, would otherwise leave every register behind the ten regional
@@ -275,10 +275,10 @@ shift mode:
   pins of the marker search's three clock gates, and its shift budget is
   timed there too.
 * The gates' ENA checks are timed as well, although SE holds every gate
-  open while the chains shift. In run L10 the regional gates hold with more
-  than 400 ps at SS and 220 ps at FF, the search's gates with at least
-  148 ps at SS and 70 ps at FF, and every gate has more than 9 ns of setup
-  at SS (``flat_shift_SS.rpt``, ``flat_shift_FF.rpt``). Treat them as
+  open while the chains shift. In run L12 the regional gates hold with at
+  least 392.5 ps at SS and 220.7 ps at FF, the search's gates with at least
+  133.4 ps at SS and 66.5 ps at FF, and every gate has more than 9 ns of
+  setup at SS (``flat_shift_SS.rpt``, ``flat_shift_FF.rpt``). Treat them as
   margin rather than as a requirement.
 
 ``make handoff-ports`` reads each mode's file at SS and at FF on the routed
@@ -286,7 +286,7 @@ layout in the place-and-route tool, and in OpenSTA with the hand-off
 netlist, parasitics and timing views. It fails if either timer leaves a port
 with a delay untimed, and writes the two timers' worst slacks side by side
 (``build/handoff/reports/timers.rpt``). Both timers time every budget
-(run L10):
+(run L12):
 
 .. list-table:: Ports timed at SS and FF, the same in both timers
    :header-rows: 1
@@ -313,13 +313,8 @@ with a delay untimed, and writes the two timers' worst slacks side by side
      - 240, with ``scan_en`` timed into the search's clock gates
      - none
 
-At the top the worst setup and hold slacks of the two timers agree within
-0.2 ps in both modes at SS and FF. In the partition they agree within
-0.5 ps, except for setup at SS. In the func mode the place-and-route tool
-reads +0.5 ps there and OpenSTA +9.3 ps, because on the tool's worst path,
-inside the marker search, OpenSTA has the data arrive 14.1 ps earlier. In
-the shift mode OpenSTA reads 1.5 ps more on a path with more than 6 ns of
-slack, because it gives one driver a faster output slew on its routed load.
+The worst setup and hold slacks of the two timers agree within 0.1 ps at
+the top and within 0.4 ps in the partition, in both modes at SS and FF.
 
 With your registers clocked at the block's mean arrival, an input with
 320 ps outside must be stable at the pin within 320 ps of that edge and must
@@ -331,7 +326,7 @@ arcs, so chip timing with them shows the effect.
 
 The block meets these budgets on its routed layout with 5% OCV in both
 modes. The flow's final timing (``final_timing.rpt``, ``make top-finish`` in
-run L10) times the partitions through their views:
+run L12) times the partitions through their views:
 
 .. list-table::
    :header-rows: 1
@@ -339,19 +334,19 @@ run L10) times the partitions through their views:
    * - Check
      - Worst slack (ps)
    * - setup at SS, functional
-     - +9.4
+     - +16.9
    * - setup at FF, functional
-     - +150.5
+     - +181.0
    * - hold at FF, functional
-     - +5.3
+     - +5.2
    * - hold at SS, functional
-     - +11.6
+     - +6.0
    * - setup at SS, shift
-     - +5221.1
+     - +5812.7
    * - hold at FF, shift
-     - +6.1
+     - +5.2
    * - hold at SS, shift
-     - +11.6
+     - +6.0
 
 The sign-off command, on its own extraction, read the top of run L10 as
 follows (recorded run S12):
