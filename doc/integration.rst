@@ -371,10 +371,10 @@ Flat timing of both levels (``make flat-timing``) reads the hand-off
 constraints of each mode at SS and FF, checks that each stated latency is
 within 1 ps of the flat mean of the top's registers and memories, and so
 times exactly what the chip is given. It also times the enable of every one
-of the 34 clock gates. In run L10 the stated latencies equal the flat means
+of the 34 clock gates. In run L12 the stated latencies equal the flat means
 to the 0.1 ps that the reports show, and the worst slacks are these:
 
-.. list-table:: Flat timing, run L10 (``flat_*.rpt``)
+.. list-table:: Flat timing, run L12 (``flat_*.rpt``)
    :header-rows: 1
 
    * - Mode
@@ -382,21 +382,21 @@ to the 0.1 ps that the reports show, and the worst slacks are these:
      - Hold at SS (ps)
      - Hold at FF (ps)
    * - func
-     - +9.5
-     - +11.6
-     - +5.3
+     - +15.2
+     - +3.1
+     - +7.0
    * - shift
-     - +5142.8
-     - +11.6
-     - +1.2
+     - +5261.4
+     - +5.2
+     - +7.1
 
-The worst func setup at SS is at the receive scan output ``scan_out[16]``
-from partition 2. Inside the partitions, flat timing reads the marker
-search's paths about 11.5 ps worse than the partition alone, so the
-partition keeps 25 ps of setup on its register paths at SS in its own
-timing (``build/rxa_lane/reports/eco_timing.rpt``, run L10). The shift
-hold at FF is at ``scan_out[10]``, one of the receive-chain outputs
-described under Scan.
+The worst func setup at SS is inside the marker search of partition 7
+(``u_lane7/u_marker_search.match[43]``). Flat timing reads the two marker
+search paths among its five worst 8.3 and 11.8 ps worse than the partition
+alone, so the partition keeps 25 ps of setup on its register paths at SS in
+its own timing (``eco_setup_SS.rpt`` and ``eco_timing.rpt`` in
+``build/rxa_lane/reports/``, run L12). The worst hold in both modes is at a
+``mac`` output, ``mac0_data[21]`` at SS and ``mac1_data[105]`` at FF.
 
 Clocks
 ------
