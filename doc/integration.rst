@@ -440,8 +440,8 @@ trunk guide.
 
 The block gates its regions itself, but ``core_clk`` must run as the
 interface document requires (section Clocks and resets). Of the block's
-24,237 ``core_clk`` flip-flops, partitions included, 24,072 (99.32%) stand
-behind a regional gate (``gated_share.rpt``, run L10).
+24,516 ``core_clk`` flip-flops, partitions included, 24,314 (99.18%) stand
+behind a regional gate (``gated_share.rpt``, run L12).
 
 .. list-table:: Insertion of core_clk, rising edge (ps)
    :header-rows: 1
@@ -450,25 +450,24 @@ behind a regional gate (``gated_share.rpt``, run L10).
      - SS
      - FF
      - Source
-   * - earliest top-level sink, a partition's clock pin (lane 7 at SS,
-       lane 6 at FF)
-     - 239.7
-     - 146.1
-     - ``final_latency_SS.rpt``, ``final_latency_FF.rpt``, run L10
-   * - latest top-level sink, a port 1 output register
-       (``u_port1.mac_data[38]``) at SS, a spare flip-flop
-       (``spare_15_flop_0``) at FF
-     - 428.3
-     - 269.5
+   * - earliest top-level sink, lane 7's clock pin
+     - 195.9
+     - 130.3
+     - ``final_latency_SS.rpt``, ``final_latency_FF.rpt``, run L12
+   * - latest top-level sink, a port 0 read register
+       (``u_port0.u_deskew.read_data[141]``) at SS, a port 0 transit
+       register (``u_port0.transit_data[95]``) at FF
+     - 397.5
+     - 257.1
      - same
    * - latest flop inside a partition (lane 3 at SS, lane 2 at FF)
      - 446.9
      - 272.1
      - ``clock_figures_SS.rpt``, ``clock_figures_FF.rpt``, run L10
    * - mean over every flop and memory, partitions included
-     - 388.4
-     - 239.3
-     - same
+     - 349.5
+     - 220.0
+     - ``clock_figures_SS.rpt``, ``clock_figures_FF.rpt``, run L12
 
 The limit on insertion is 646 ps at SS. Your clock tree must treat the
 ``core_clk`` pin as a macro clock pin with this insertion delay, and not as
@@ -493,17 +492,20 @@ inside the 35.45 ps port register limit, and the write registers within
 clock buffers hang higher up the memory leg, until the memory's inputs hold
 at FF with 15 ps or its setup at SS would fall under 50 ps. After
 routing, a memory whose clock pins stand more than 80 ps ahead of the top's
-mean at SS gets a delay buffer and a strong buffer in front of each clock
-pin, next to the memory (``memory_clocks.rpt``): memories 2 and 3 of port 0
-stood 104 ps ahead in run L10 and 66 and 65 ps ahead after it, which keeps
-the block-wide core_clk skew at SS at 102.2 ps over every sink, within the
-120 ps limit (``clock_figures_SS.rpt``). The input and write data thus
+mean at SS gets a strong buffer on each clock pin, next to the memory, and
+then delay buffers in front of it until the memory is within that limit
+(``memory_clocks.rpt``). In run L12 memories 0 and 1 of port 0 stood 94.5
+and 94.9 ps ahead and took a delay buffer on each pin as well, and
+memories 2 and 3 stood 92.6 and 91.6 ps ahead and took the strong buffers
+alone. Routed again, the four stand 55.9, 56.1, 78.0 and 77.3 ps ahead,
+and the block-wide core_clk skew at SS is 94.5 ps over every sink, within
+the 120 ps limit (``clock_figures_SS.rpt``). The input and write data thus
 need fewer hold cells. Run H4 took 485 hold cells on the
 ``cb`` inputs and 22 on the memory write data (the run record H1 to H4,
 section H4).
 
-In run L10 the earliest input register stands 7.9 ps ahead of the mean at SS
-and 10.2 ps at FF in port 0, and 9.1 ps and 13.1 ps in port 1
+In run L12 the earliest input register stands 6.5 ps ahead of the mean at SS
+and 12.8 ps at FF in port 0, and 13.4 ps and 14.9 ps in port 1
 (``build/ludhiana_rxa/logs/6_route.log``). Your ``cb`` budgets do not
 change, because they count from the mean. The advance is taken inside the
 block, where it leaves the input registers more hold and less setup.
@@ -517,10 +519,10 @@ on the lane's core clock behind the lane's regional gate ``u_cg_lane<k>``,
 so each register of the search is clocked through two gates, the regional
 gate at the top and its stage gate in the partition. About three quarters
 of the partition's ``core_clk`` flip-flops stand behind them (1,804 of
-2,442 in ``build/rxa_lane/reports/gated_share.rpt``, written at the
-partition's placement in the earlier run).
+2,472 in ``build/rxa_lane/reports/gated_share.rpt``, written at the
+partition's placement, run L12).
 
-.. list-table:: Gates in ``u_lane<k>/u_marker_search``, worst enable slack over the eight copies (ps, run L10)
+.. list-table:: Gates in ``u_lane<k>/u_marker_search``, worst enable slack over the eight copies (ps, run L12)
    :header-rows: 1
 
    * - Gate
@@ -531,19 +533,19 @@ partition's placement in the earlier run).
    * - ``u_counted_gate.u_icg``
      - the first stage's error counts and lane field checks
      - a valid window that enters with the search enable
-     - +173.5
-     - +134.0
+     - +143.5
+     - +126.5
    * - ``u_matched_gate.u_icg``
      - the second stage's matches
      - a searched window reaching the stage
-     - +180.1
-     - +112.6
+     - +291.1
+     - +122.1
    * - ``u_result_gate.u_icg``
      - the third stage's results (found, offset, lane number and the match
        at the held offset)
      - a searched window reaching the stage
-     - +294.0
-     - +70.0
+     - +423.6
+     - +66.5
 
 The search enable comes from the lock machine. It is 1 on every window
 while the lane hunts, and in confirm and lock only from the marker window
@@ -558,18 +560,18 @@ enables). The slacks above are the same in all eight copies, to 0.1 ps.
 Receive and ring clocks
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``rx_clk<k>`` reaches its partition's pin 5.5 to 7.3 ps after the die pin at
-SS (``final_latency_SS.rpt``, run L10), and the tree inside the partition
-adds 89.0 to 110.0 ps (``build/rxa_lane/reports/route_timing.rpt``,
-run L10). The top level has no register on ``rx_clk<k>``, so the
+``rx_clk<k>`` reaches its partition's pin 5.0 to 6.7 ps after the die pin at
+SS (``final_latency_SS.rpt``, run L12), and the tree inside the partition
+adds 85.3 to 105.3 ps (``build/rxa_lane/reports/route_timing.rpt``,
+run L12). The top level has no register on ``rx_clk<k>``, so the
 ``rx_data<k>`` budget counts from the clock edge at the pin. Drive the clock
 and data of each lane from its SerDes as a pair. The lanes need no balancing
 against each other or against ``core_clk``, because the deskew inside the
 block absorbs lane skew.
 
-``ring_clk`` reaches its sinks 214.6 to 344.3 ps after the pin at SS, with a
-mean at the top-level registers of 318.8 ps at SS and 222.6 ps at FF
-(``final_timing.rpt``, run L10). The ring budgets count from that mean.
+``ring_clk`` reaches its sinks 205.2 to 341.3 ps after the pin at SS, with a
+mean at the top-level registers of 315.1 ps at SS and 221.1 ps at FF
+(``final_timing.rpt``, run L12). The ring budgets count from that mean.
 
 Resets
 ------
