@@ -732,8 +732,7 @@ Cells are named ``spare_<group>_<cell>``, for example ``spare_5_nor2_1`` or
 ``spare_5_flop_0``, and each group's tie nets ``spare_<group>_high`` and
 ``spare_<group>_low``. Every spare cell stands fixed, and the gates' inputs
 are tied and their outputs left open. ``spares.rpt`` gives the place of
-each group (run L10 at the top, the partition's from its placement in the
-earlier run).
+each group at both levels (run L12).
 
 Each spare flip-flop is a working register. Inside a partition it is
 clocked from the partition's core clock net, behind the lane's regional
@@ -742,8 +741,6 @@ gate, and at the top from the leaf of the port tree (``u_cg_port0`` or
 pin from the group's tie-low cell, so it loads 0 on every functional clock,
 and its output feeds only its scan chain. Your timing, power and clock tools
 therefore see 48 more registers at the top and 24 more in each partition.
-In run L10 a spare flip-flop is the latest top-level ``core_clk`` sink at FF
-(see Core clock).
 
 Every spare flip-flop stands at the end of a ``core_clk`` scan chain, after
 every functional register of its chain. Each chain ends on the spare
@@ -770,10 +767,9 @@ pin.
      - Report
    * - 6k to 6k+3
      - lane k, ``core_clk``
-     - 610, 611, 610, 607
-     - 7, 7, 7, 3
-     - ``build/rxa_lane/reports/scan_chains.rpt`` (the partition's
-       placement in the earlier run)
+     - 618, 616, 616, 618
+     - 7, 5, 5, 7
+     - ``build/rxa_lane/reports/scan_chains.rpt`` (run L12)
    * - 6k+4
      - lane k, ``rx_clk<k>``
      - 585
@@ -786,17 +782,17 @@ pin.
      - same
    * - 48 to 54
      - top level, ``core_clk``
-     - 671, 669, 669, 667, 672, 669, 682
-     - 7, 5, 4, 3, 7, 5, 17
-     - ``scan_chains.rpt`` (run L10)
+     - 675, 674, 677, 672, 677, 674, 687
+     - 5, 5, 7, 3, 7, 4, 17
+     - ``scan_chains.rpt`` (run L12)
    * - 55
      - top level, ``ring_clk``
-     - 288
+     - 285
      - 0
      - same
 
-The longest chain has 682 flip-flops, so one load takes 682 shift cycles,
-6.82 us at 100 MHz. Both reports list the cells of each chain in shift
+The longest chain has 687 flip-flops, so one load takes 687 shift cycles,
+6.87 us at 100 MHz. Both reports list the cells of each chain in shift
 order.
 
 In the shift mode ``scan_en`` is 1, one scan clock of 10 ns is created on
@@ -817,15 +813,16 @@ from the netlists of the block and the partition.
 The eight receive-chain outputs ``scan_out[6k+4]`` are launched from the
 partition's ``rx_clk`` pin, a few ps after the scan clock edge, while the
 output budget counts from the mean scan clock arrival at the top's
-registers, 236.3 ps into the core trunk at FF (run L10). Each of these
-outputs therefore passes through nine hold buffers at the top. The flow
-adds them in SLVT and turns them back to LVT one at a time from the port
-inward, until hold reaches 8 ps or setup would fall under 8 ps. In run L10
-three or four of the nine on each output went back to LVT, and the flow
-then read 6.0 to 7.2 ps of shift hold at FF on these outputs with 9.4 to
-11.5 ps of setup at SS (``build/ludhiana_rxa/logs/6_eco.log``). Flat timing
-reads +1.2 ps at ``scan_out[10]``, so the 0 ps minimum of the budget holds
-for them as for every other output.
+registers, 222.5 ps into the core trunk at FF (run L12). Each of these
+outputs therefore passes through 14 or 15 SLVT buffers at the top, 6 or 7
+of them added by the routing stage to meet hold. After routing, the flow
+turns them back to LVT one at a time from the port inward while hold is
+under 8 ps, and stops before setup would fall under 8 ps. In run L12 the
+flow read 14.3 to 22.1 ps of hold at FF on these outputs with 16.9 to
+33.0 ps of setup at SS, so none went back to LVT
+(``build/ludhiana_rxa/logs/6_eco.log``). Flat timing reads no hold under
++7.1 ps at FF in shift mode, so the 0 ps minimum of the budget holds for
+them as for every other output.
 
 What was not checked
 --------------------
