@@ -348,8 +348,8 @@ run L12) times the partitions through their views:
    * - hold at SS, shift
      - +6.0
 
-The sign-off command, on its own extraction, read the top of run L10 as
-follows (recorded run S12):
+The sign-off command, on its own extraction, read the top of run L12 as
+follows (recorded run S16):
 
 .. list-table::
    :header-rows: 1
@@ -358,13 +358,13 @@ follows (recorded run S12):
      - Worst slack (ps)
      - Where
    * - setup, every mode and corner
-     - +7.2
+     - +16.0
      - func at SS
    * - hold, func, every corner
-     - +1.2
+     - +5.4
      - FF
    * - hold, shift, every corner
-     - +4.3
+     - +6.6
      - FF
 
 Flat timing of both levels (``make flat-timing``) reads the hand-off
@@ -460,10 +460,11 @@ behind a regional gate (``gated_share.rpt``, run L12).
      - 397.5
      - 257.1
      - same
-   * - latest flop inside a partition (lane 3 at SS, lane 2 at FF)
-     - 446.9
-     - 272.1
-     - ``clock_figures_SS.rpt``, ``clock_figures_FF.rpt``, run L10
+   * - latest flop inside a partition, from its timing view (lane 2 at SS,
+       lane 1 at FF)
+     - 390.6
+     - 245.3
+     - ``trunk_SS.rpt``, ``trunk_FF.rpt``, run L12
    * - mean over every flop and memory, partitions included
      - 349.5
      - 220.0
@@ -658,10 +659,10 @@ memory is taken at 4 mW. The static drop of 3% per rail is shared as 2.25%
 for the top level and 0.75% for each partition (the specification, section
 Floorplan).
 
-The table gives the figures of the recorded sign-off run S12 on the layout
-of run L10.
+The table gives the figures of the recorded sign-off run S16 on the layout
+of run L12.
 
-.. list-table:: Static IR drop, bumps as sources, run S12
+.. list-table:: Static IR drop, bumps as sources, run S16
    :header-rows: 1
 
    * - Level
@@ -670,19 +671,19 @@ of run L10.
      - Limit
      - Run
    * - top
-     - 1.855% (13.0 mV)
-     - 1.646% (11.5 mV)
+     - 1.865% (13.1 mV)
+     - 1.654% (11.6 mV)
      - 2.25%
-     - S12
+     - S16
    * - partition
-     - 0.559% (3.9 mV)
-     - 0.593% (4.2 mV)
+     - 0.516% (3.6 mV)
+     - 0.533% (3.7 mV)
      - 0.75%
-     - S12
+     - S16
 
-In run S12 the worst VDD drop at the top leaves 0.39% of the supply as
-margin, and the block draws 158.2 mW at TT with the workload's activity,
-130.5 mW of it in the models of the memories and partitions. The two levels
+In run S16 the worst VDD drop at the top leaves 0.38% of the supply as
+margin, and the block draws 161.2 mW at TT with the workload's activity,
+132.7 mW of it in the models of the memories and partitions. The two levels
 were analysed apart, so the partition's drop comes on top of the top's
 figure. If the chip's bumps stand elsewhere, or the chip grid adds drop
 ahead of the M9 pins, the analysis must be run again with the chip's bump
