@@ -15,19 +15,19 @@ marker search is idle outside the hunt behind three clock gates of its own,
 both levels carry spare cells, and the top clocks its ``cb`` input
 registers and memory write registers on early trees of their own.
 
-The layout figures in these notes are those of run L10, which has a setup
-repair in the partition (294 cells of register paths swapped to their SLVT
-twins, no cell moved, no wire changed) and delay buffers in front of two
-memories' clock pins at the top. Run L10 was laid out from an earlier state
-of the RTL, so its figures stand in for those of the present RTL until the
-present RTL is laid out.
+The layout figures in these notes are those of run L12, laid out from the
+present RTL, whose partition and top-level placement are those of run L11.
+The partition has a setup repair (127 cells of register paths swapped to
+their SLVT twins, no cell moved, no wire changed), and at the top the clock
+pins of port 0's four memories are driven through buffers placed next to
+them.
 
 Figures read from ``build/`` name their report and the run that made it. A
 report named without a folder is in ``build/ludhiana_rxa/reports/``, and
-one under ``build/rxa_lane/`` belongs to the partition. Where these notes
-give a sign-off figure (slack, power or static drop), or a figure that was
-not measured on the layout of run L10, it is that of an earlier run and
-says so.
+one under ``build/rxa_lane/`` belongs to the partition. Sign-off figures
+(slack, power and static drop) are those of the recorded sign-off run S16
+on the layout of run L12. A figure that was not measured on that layout
+names the earlier run that made it.
 
 Deliverables
 ------------
@@ -86,14 +86,14 @@ variation. The shift mode has no view. Its budgets are given under Scan.
 
 The routed top-level netlist, with the partitions and memories as boxes, is
 proved equal to its RTL with ``scan_en`` held at 0 (``make top-equiv``,
-``equiv.rpt``, on the layout of run L10).
+``equiv.rpt``, on the layout of run L12).
 
 Pins and budgets
 ----------------
 
 All 2,307 signal pins are on the die edge. Pins on the north and south
 edges are on M5, and pins on the east and west edges on M4 and M6.
-Positions are pin centres from ``build/ludhiana_rxa/6_final.def`` (run L10),
+Positions are pin centres from ``build/ludhiana_rxa/6_final.def`` (run L12),
 with x counted from the west edge and y from the south edge.
 
 Every budget counts from the mean clock arrival at the block's registers,
@@ -116,18 +116,18 @@ driven by ``BUFx4_ASAP7_75t_R`` and each output loading 5 fF.
      -
    * - ``core_rst_n``, ``scan_en``
      - 2
-     - x = 378.8, 363.0
+     - x = 379.0, 363.0
      - ``core_clk``
      - input 354.5 (half the period)
    * - ``cb<p>_data``, ``cb<p>_valid``, ``cb<p>_marker``
      - 518
-     - x = 229.3 to 254.0 (port 0), 528.9 to 634.2 (port 1)
+     - x = 228.7 to 254.0 (port 0), 546.7 to 634.2 (port 1)
      - ``core_clk``
      - input 320 of 709
    * - ``cw<p>_data``, ``cw<p>_valid``, ``cw<p>_marker``, ``cw<p>_start``,
        ``cw<p>_phase``
      - 522
-     - x = 173.0 to 229.2 (port 0), 511.8 to 588.2 (port 1)
+     - x = 173.2 to 228.6 (port 0), 513.1 to 587.0 (port 1)
      - ``core_clk``
      - output 320
    * - ``scan_in``, ``scan_out`` 48 to 55
@@ -156,12 +156,12 @@ driven by ``BUFx4_ASAP7_75t_R`` and each output loading 5 fF.
      -
    * - ``rx_data<k>``
      - 512
-     - x = 7.2 to 27.2, plus 95.04 k
+     - x = 8.7 to 29.3, plus 95.04 k
      - ``rx_clk<k>``
      - input 445 of 1107, from the edge at the pin
    * - ``rx_rst_n<k>``
      - 8
-     - x = 11.4, plus 95.04 k
+     - x = 12.5, plus 95.04 k
      - ``rx_clk<k>``
      - input 553.5 (half the period)
 
@@ -175,12 +175,12 @@ driven by ``BUFx4_ASAP7_75t_R`` and each output loading 5 fF.
      - Budget outside (ps)
    * - ``mac<p>_data``, ``mac<p>_prim``, ``mac<p>_valid``
      - 538
-     - y = 58.4 to 96.7
+     - y = 58.9 to 96.7
      - ``core_clk``
      - output 390
    * - ``ring_out_*``
      - 42
-     - y = 41.0 to 60.7
+     - y = 41.0 to 60.3
      - ``ring_clk``
      - output 2000 of 5000
 
@@ -194,7 +194,7 @@ driven by ``BUFx4_ASAP7_75t_R`` and each output loading 5 fF.
      - Budget outside (ps)
    * - ``ring_clk``
      - 1
-     - y = 60.7 (M6)
+     - y = 58.6 (M6)
      - clock pin
      -
    * - ``ring_rst_n``
@@ -229,7 +229,7 @@ register, so the ``rx_data<k>`` and ``rx_rst_n<k>`` budgets count from the
 clock edge at the pin. The partition's own files
 (``build/handoff/rxa_lane/sdc/``) are built the same way.
 
-.. list-table:: Mean latency that the port delays hold, ps after the clock pin (run L10)
+.. list-table:: Mean latency that the port delays hold, ps after the clock pin (run L12)
    :header-rows: 1
 
    * - Mode
@@ -240,25 +240,25 @@ clock edge at the pin. The partition's own files
      - Registers and memories
    * - func
      - ``core_clk``
-     - 378.3
-     - 286.7
-     - 237.1
-     - 4,709
+     - 351.4
+     - 267.6
+     - 222.6
+     - 4,748
    * - func
      - ``ring_clk``
-     - 318.8
-     - 255.2
-     - 222.6
-     - 290
+     - 315.1
+     - 252.8
+     - 221.1
+     - 287
    * - shift
      - ``scan_clk``
-     - 374.9
-     - 284.9
-     - 236.3
-     - 4,999
+     - 349.3
+     - 266.8
+     - 222.5
+     - 5,035
 
 The shift files hold SE at 1 on the SE pin of every scan flop of the level
-(4,987 at the top, 3,155 in the partition, spare flip-flops included)
+(5,021 at the top, 3,185 in the partition, spare flip-flops included)
 rather than on ``scan_en``, and leave ``scan_en`` free. A timer that passes
 no rising edge through a clock gate whose SE pin is held at 1, as OpenSTA
 3.1.0 does, would otherwise leave every register behind the ten regional
@@ -275,10 +275,10 @@ shift mode:
   pins of the marker search's three clock gates, and its shift budget is
   timed there too.
 * The gates' ENA checks are timed as well, although SE holds every gate
-  open while the chains shift. In run L10 the regional gates hold with more
-  than 400 ps at SS and 220 ps at FF, the search's gates with at least
-  148 ps at SS and 70 ps at FF, and every gate has more than 9 ns of setup
-  at SS (``flat_shift_SS.rpt``, ``flat_shift_FF.rpt``). Treat them as
+  open while the chains shift. In run L12 the regional gates hold with at
+  least 392.5 ps at SS and 220.7 ps at FF, the search's gates with at least
+  133.4 ps at SS and 66.5 ps at FF, and every gate has more than 9 ns of
+  setup at SS (``flat_shift_SS.rpt``, ``flat_shift_FF.rpt``). Treat them as
   margin rather than as a requirement.
 
 ``make handoff-ports`` reads each mode's file at SS and at FF on the routed
@@ -286,7 +286,7 @@ layout in the place-and-route tool, and in OpenSTA with the hand-off
 netlist, parasitics and timing views. It fails if either timer leaves a port
 with a delay untimed, and writes the two timers' worst slacks side by side
 (``build/handoff/reports/timers.rpt``). Both timers time every budget
-(run L10):
+(run L12):
 
 .. list-table:: Ports timed at SS and FF, the same in both timers
    :header-rows: 1
@@ -313,13 +313,8 @@ with a delay untimed, and writes the two timers' worst slacks side by side
      - 240, with ``scan_en`` timed into the search's clock gates
      - none
 
-At the top the worst setup and hold slacks of the two timers agree within
-0.2 ps in both modes at SS and FF. In the partition they agree within
-0.5 ps, except for setup at SS. In the func mode the place-and-route tool
-reads +0.5 ps there and OpenSTA +9.3 ps, because on the tool's worst path,
-inside the marker search, OpenSTA has the data arrive 14.1 ps earlier. In
-the shift mode OpenSTA reads 1.5 ps more on a path with more than 6 ns of
-slack, because it gives one driver a faster output slew on its routed load.
+The worst setup and hold slacks of the two timers agree within 0.1 ps at
+the top and within 0.4 ps in the partition, in both modes at SS and FF.
 
 With your registers clocked at the block's mean arrival, an input with
 320 ps outside must be stable at the pin within 320 ps of that edge and must
@@ -331,7 +326,7 @@ arcs, so chip timing with them shows the effect.
 
 The block meets these budgets on its routed layout with 5% OCV in both
 modes. The flow's final timing (``final_timing.rpt``, ``make top-finish`` in
-run L10) times the partitions through their views:
+run L12) times the partitions through their views:
 
 .. list-table::
    :header-rows: 1
@@ -339,22 +334,22 @@ run L10) times the partitions through their views:
    * - Check
      - Worst slack (ps)
    * - setup at SS, functional
-     - +9.4
+     - +16.9
    * - setup at FF, functional
-     - +150.5
+     - +181.0
    * - hold at FF, functional
-     - +5.3
+     - +5.2
    * - hold at SS, functional
-     - +11.6
+     - +6.0
    * - setup at SS, shift
-     - +5221.1
+     - +5812.7
    * - hold at FF, shift
-     - +6.1
+     - +5.2
    * - hold at SS, shift
-     - +11.6
+     - +6.0
 
-The sign-off command, on its own extraction, read the top of run L10 as
-follows (recorded run S12):
+The sign-off command, on its own extraction, read the top of run L12 as
+follows (recorded run S16):
 
 .. list-table::
    :header-rows: 1
@@ -363,23 +358,23 @@ follows (recorded run S12):
      - Worst slack (ps)
      - Where
    * - setup, every mode and corner
-     - +7.2
+     - +16.0
      - func at SS
    * - hold, func, every corner
-     - +1.2
+     - +5.4
      - FF
    * - hold, shift, every corner
-     - +4.3
+     - +6.6
      - FF
 
 Flat timing of both levels (``make flat-timing``) reads the hand-off
 constraints of each mode at SS and FF, checks that each stated latency is
 within 1 ps of the flat mean of the top's registers and memories, and so
 times exactly what the chip is given. It also times the enable of every one
-of the 34 clock gates. In run L10 the stated latencies equal the flat means
+of the 34 clock gates. In run L12 the stated latencies equal the flat means
 to the 0.1 ps that the reports show, and the worst slacks are these:
 
-.. list-table:: Flat timing, run L10 (``flat_*.rpt``)
+.. list-table:: Flat timing, run L12 (``flat_*.rpt``)
    :header-rows: 1
 
    * - Mode
@@ -387,21 +382,21 @@ to the 0.1 ps that the reports show, and the worst slacks are these:
      - Hold at SS (ps)
      - Hold at FF (ps)
    * - func
-     - +9.5
-     - +11.6
-     - +5.3
+     - +15.2
+     - +3.1
+     - +7.0
    * - shift
-     - +5142.8
-     - +11.6
-     - +1.2
+     - +5261.4
+     - +5.2
+     - +7.1
 
-The worst func setup at SS is at the receive scan output ``scan_out[16]``
-from partition 2. Inside the partitions, flat timing reads the marker
-search's paths about 11.5 ps worse than the partition alone, so the
-partition keeps 25 ps of setup on its register paths at SS in its own
-timing (``build/rxa_lane/reports/eco_timing.rpt``, run L10). The shift
-hold at FF is at ``scan_out[10]``, one of the receive-chain outputs
-described under Scan.
+The worst func setup at SS is inside the marker search of partition 7
+(``u_lane7/u_marker_search.match[43]``). Flat timing reads the two marker
+search paths among its five worst 8.3 and 11.8 ps worse than the partition
+alone, so the partition keeps 25 ps of setup on its register paths at SS in
+its own timing (``eco_setup_SS.rpt`` and ``eco_timing.rpt`` in
+``build/rxa_lane/reports/``, run L12). The worst hold in both modes is at a
+``mac`` output, ``mac0_data[21]`` at SS and ``mac1_data[105]`` at FF.
 
 Clocks
 ------
@@ -445,8 +440,8 @@ trunk guide.
 
 The block gates its regions itself, but ``core_clk`` must run as the
 interface document requires (section Clocks and resets). Of the block's
-24,237 ``core_clk`` flip-flops, partitions included, 24,072 (99.32%) stand
-behind a regional gate (``gated_share.rpt``, run L10).
+24,516 ``core_clk`` flip-flops, partitions included, 24,314 (99.18%) stand
+behind a regional gate (``gated_share.rpt``, run L12).
 
 .. list-table:: Insertion of core_clk, rising edge (ps)
    :header-rows: 1
@@ -455,25 +450,25 @@ behind a regional gate (``gated_share.rpt``, run L10).
      - SS
      - FF
      - Source
-   * - earliest top-level sink, a partition's clock pin (lane 7 at SS,
-       lane 6 at FF)
-     - 239.7
-     - 146.1
-     - ``final_latency_SS.rpt``, ``final_latency_FF.rpt``, run L10
-   * - latest top-level sink, a port 1 output register
-       (``u_port1.mac_data[38]``) at SS, a spare flip-flop
-       (``spare_15_flop_0``) at FF
-     - 428.3
-     - 269.5
+   * - earliest top-level sink, lane 7's clock pin
+     - 195.9
+     - 130.3
+     - ``final_latency_SS.rpt``, ``final_latency_FF.rpt``, run L12
+   * - latest top-level sink, a port 0 read register
+       (``u_port0.u_deskew.read_data[141]``) at SS, a port 0 transit
+       register (``u_port0.transit_data[95]``) at FF
+     - 397.5
+     - 257.1
      - same
-   * - latest flop inside a partition (lane 3 at SS, lane 2 at FF)
-     - 446.9
-     - 272.1
-     - ``clock_figures_SS.rpt``, ``clock_figures_FF.rpt``, run L10
+   * - latest flop inside a partition, from its timing view (lane 2 at SS,
+       lane 1 at FF)
+     - 390.6
+     - 245.3
+     - ``trunk_SS.rpt``, ``trunk_FF.rpt``, run L12
    * - mean over every flop and memory, partitions included
-     - 388.4
-     - 239.3
-     - same
+     - 349.5
+     - 220.0
+     - ``clock_figures_SS.rpt``, ``clock_figures_FF.rpt``, run L12
 
 The limit on insertion is 646 ps at SS. Your clock tree must treat the
 ``core_clk`` pin as a macro clock pin with this insertion delay, and not as
@@ -498,17 +493,20 @@ inside the 35.45 ps port register limit, and the write registers within
 clock buffers hang higher up the memory leg, until the memory's inputs hold
 at FF with 15 ps or its setup at SS would fall under 50 ps. After
 routing, a memory whose clock pins stand more than 80 ps ahead of the top's
-mean at SS gets a delay buffer and a strong buffer in front of each clock
-pin, next to the memory (``memory_clocks.rpt``): memories 2 and 3 of port 0
-stood 104 ps ahead in run L10 and 66 and 65 ps ahead after it, which keeps
-the block-wide core_clk skew at SS at 102.2 ps over every sink, within the
-120 ps limit (``clock_figures_SS.rpt``). The input and write data thus
+mean at SS gets a strong buffer on each clock pin, next to the memory, and
+then delay buffers in front of it until the memory is within that limit
+(``memory_clocks.rpt``). In run L12 memories 0 and 1 of port 0 stood 94.5
+and 94.9 ps ahead and took a delay buffer on each pin as well, and
+memories 2 and 3 stood 92.6 and 91.6 ps ahead and took the strong buffers
+alone. Routed again, the four stand 55.9, 56.1, 78.0 and 77.3 ps ahead,
+and the block-wide core_clk skew at SS is 94.5 ps over every sink, within
+the 120 ps limit (``clock_figures_SS.rpt``). The input and write data thus
 need fewer hold cells. Run H4 took 485 hold cells on the
 ``cb`` inputs and 22 on the memory write data (the run record H1 to H4,
 section H4).
 
-In run L10 the earliest input register stands 7.9 ps ahead of the mean at SS
-and 10.2 ps at FF in port 0, and 9.1 ps and 13.1 ps in port 1
+In run L12 the earliest input register stands 6.5 ps ahead of the mean at SS
+and 12.8 ps at FF in port 0, and 13.4 ps and 14.9 ps in port 1
 (``build/ludhiana_rxa/logs/6_route.log``). Your ``cb`` budgets do not
 change, because they count from the mean. The advance is taken inside the
 block, where it leaves the input registers more hold and less setup.
@@ -522,10 +520,10 @@ on the lane's core clock behind the lane's regional gate ``u_cg_lane<k>``,
 so each register of the search is clocked through two gates, the regional
 gate at the top and its stage gate in the partition. About three quarters
 of the partition's ``core_clk`` flip-flops stand behind them (1,804 of
-2,442 in ``build/rxa_lane/reports/gated_share.rpt``, written at the
-partition's placement in the earlier run).
+2,472 in ``build/rxa_lane/reports/gated_share.rpt``, written at the
+partition's placement, run L12).
 
-.. list-table:: Gates in ``u_lane<k>/u_marker_search``, worst enable slack over the eight copies (ps, run L10)
+.. list-table:: Gates in ``u_lane<k>/u_marker_search``, worst enable slack over the eight copies (ps, run L12)
    :header-rows: 1
 
    * - Gate
@@ -536,19 +534,19 @@ partition's placement in the earlier run).
    * - ``u_counted_gate.u_icg``
      - the first stage's error counts and lane field checks
      - a valid window that enters with the search enable
-     - +173.5
-     - +134.0
+     - +143.5
+     - +126.5
    * - ``u_matched_gate.u_icg``
      - the second stage's matches
      - a searched window reaching the stage
-     - +180.1
-     - +112.6
+     - +291.1
+     - +122.1
    * - ``u_result_gate.u_icg``
      - the third stage's results (found, offset, lane number and the match
        at the held offset)
      - a searched window reaching the stage
-     - +294.0
-     - +70.0
+     - +423.6
+     - +66.5
 
 The search enable comes from the lock machine. It is 1 on every window
 while the lane hunts, and in confirm and lock only from the marker window
@@ -563,18 +561,18 @@ enables). The slacks above are the same in all eight copies, to 0.1 ps.
 Receive and ring clocks
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``rx_clk<k>`` reaches its partition's pin 5.5 to 7.3 ps after the die pin at
-SS (``final_latency_SS.rpt``, run L10), and the tree inside the partition
-adds 89.0 to 110.0 ps (``build/rxa_lane/reports/route_timing.rpt``,
-run L10). The top level has no register on ``rx_clk<k>``, so the
+``rx_clk<k>`` reaches its partition's pin 5.0 to 6.7 ps after the die pin at
+SS (``final_latency_SS.rpt``, run L12), and the tree inside the partition
+adds 85.3 to 105.3 ps (``build/rxa_lane/reports/route_timing.rpt``,
+run L12). The top level has no register on ``rx_clk<k>``, so the
 ``rx_data<k>`` budget counts from the clock edge at the pin. Drive the clock
 and data of each lane from its SerDes as a pair. The lanes need no balancing
 against each other or against ``core_clk``, because the deskew inside the
 block absorbs lane skew.
 
-``ring_clk`` reaches its sinks 214.6 to 344.3 ps after the pin at SS, with a
-mean at the top-level registers of 318.8 ps at SS and 222.6 ps at FF
-(``final_timing.rpt``, run L10). The ring budgets count from that mean.
+``ring_clk`` reaches its sinks 205.2 to 341.3 ps after the pin at SS, with a
+mean at the top-level registers of 315.1 ps at SS and 221.1 ps at FF
+(``final_timing.rpt``, run L12). The ring budgets count from that mean.
 
 Resets
 ------
@@ -661,10 +659,10 @@ memory is taken at 4 mW. The static drop of 3% per rail is shared as 2.25%
 for the top level and 0.75% for each partition (the specification, section
 Floorplan).
 
-The table gives the figures of the recorded sign-off run S12 on the layout
-of run L10.
+The table gives the figures of the recorded sign-off run S16 on the layout
+of run L12.
 
-.. list-table:: Static IR drop, bumps as sources, run S12
+.. list-table:: Static IR drop, bumps as sources, run S16
    :header-rows: 1
 
    * - Level
@@ -673,19 +671,19 @@ of run L10.
      - Limit
      - Run
    * - top
-     - 1.855% (13.0 mV)
-     - 1.646% (11.5 mV)
+     - 1.865% (13.1 mV)
+     - 1.654% (11.6 mV)
      - 2.25%
-     - S12
+     - S16
    * - partition
-     - 0.559% (3.9 mV)
-     - 0.593% (4.2 mV)
+     - 0.516% (3.6 mV)
+     - 0.533% (3.7 mV)
      - 0.75%
-     - S12
+     - S16
 
-In run S12 the worst VDD drop at the top leaves 0.39% of the supply as
-margin, and the block draws 158.2 mW at TT with the workload's activity,
-130.5 mW of it in the models of the memories and partitions. The two levels
+In run S16 the worst VDD drop at the top leaves 0.38% of the supply as
+margin, and the block draws 161.2 mW at TT with the workload's activity,
+132.7 mW of it in the models of the memories and partitions. The two levels
 were analysed apart, so the partition's drop comes on top of the top's
 figure. If the chip's bumps stand elsewhere, or the chip grid adds drop
 ahead of the M9 pins, the analysis must be run again with the chip's bump
@@ -735,8 +733,7 @@ Cells are named ``spare_<group>_<cell>``, for example ``spare_5_nor2_1`` or
 ``spare_5_flop_0``, and each group's tie nets ``spare_<group>_high`` and
 ``spare_<group>_low``. Every spare cell stands fixed, and the gates' inputs
 are tied and their outputs left open. ``spares.rpt`` gives the place of
-each group (run L10 at the top, the partition's from its placement in the
-earlier run).
+each group at both levels (run L12).
 
 Each spare flip-flop is a working register. Inside a partition it is
 clocked from the partition's core clock net, behind the lane's regional
@@ -745,8 +742,6 @@ gate, and at the top from the leaf of the port tree (``u_cg_port0`` or
 pin from the group's tie-low cell, so it loads 0 on every functional clock,
 and its output feeds only its scan chain. Your timing, power and clock tools
 therefore see 48 more registers at the top and 24 more in each partition.
-In run L10 a spare flip-flop is the latest top-level ``core_clk`` sink at FF
-(see Core clock).
 
 Every spare flip-flop stands at the end of a ``core_clk`` scan chain, after
 every functional register of its chain. Each chain ends on the spare
@@ -773,10 +768,9 @@ pin.
      - Report
    * - 6k to 6k+3
      - lane k, ``core_clk``
-     - 610, 611, 610, 607
-     - 7, 7, 7, 3
-     - ``build/rxa_lane/reports/scan_chains.rpt`` (the partition's
-       placement in the earlier run)
+     - 618, 616, 616, 618
+     - 7, 5, 5, 7
+     - ``build/rxa_lane/reports/scan_chains.rpt`` (run L12)
    * - 6k+4
      - lane k, ``rx_clk<k>``
      - 585
@@ -789,17 +783,17 @@ pin.
      - same
    * - 48 to 54
      - top level, ``core_clk``
-     - 671, 669, 669, 667, 672, 669, 682
-     - 7, 5, 4, 3, 7, 5, 17
-     - ``scan_chains.rpt`` (run L10)
+     - 675, 674, 677, 672, 677, 674, 687
+     - 5, 5, 7, 3, 7, 4, 17
+     - ``scan_chains.rpt`` (run L12)
    * - 55
      - top level, ``ring_clk``
-     - 288
+     - 285
      - 0
      - same
 
-The longest chain has 682 flip-flops, so one load takes 682 shift cycles,
-6.82 us at 100 MHz. Both reports list the cells of each chain in shift
+The longest chain has 687 flip-flops, so one load takes 687 shift cycles,
+6.87 us at 100 MHz. Both reports list the cells of each chain in shift
 order.
 
 In the shift mode ``scan_en`` is 1, one scan clock of 10 ns is created on
@@ -820,15 +814,16 @@ from the netlists of the block and the partition.
 The eight receive-chain outputs ``scan_out[6k+4]`` are launched from the
 partition's ``rx_clk`` pin, a few ps after the scan clock edge, while the
 output budget counts from the mean scan clock arrival at the top's
-registers, 236.3 ps into the core trunk at FF (run L10). Each of these
-outputs therefore passes through nine hold buffers at the top. The flow
-adds them in SLVT and turns them back to LVT one at a time from the port
-inward, until hold reaches 8 ps or setup would fall under 8 ps. In run L10
-three or four of the nine on each output went back to LVT, and the flow
-then read 6.0 to 7.2 ps of shift hold at FF on these outputs with 9.4 to
-11.5 ps of setup at SS (``build/ludhiana_rxa/logs/6_eco.log``). Flat timing
-reads +1.2 ps at ``scan_out[10]``, so the 0 ps minimum of the budget holds
-for them as for every other output.
+registers, 222.5 ps into the core trunk at FF (run L12). Each of these
+outputs therefore passes through 14 or 15 SLVT buffers at the top, 6 or 7
+of them added by the routing stage to meet hold. After routing, the flow
+turns them back to LVT one at a time from the port inward while hold is
+under 8 ps, and stops before setup would fall under 8 ps. In run L12 the
+flow read 14.3 to 22.1 ps of hold at FF on these outputs with 16.9 to
+33.0 ps of setup at SS, so none went back to LVT
+(``build/ludhiana_rxa/logs/6_eco.log``). Flat timing reads no hold under
++7.1 ps at FF in shift mode, so the 0 ps minimum of the budget holds for
+them as for every other output.
 
 What was not checked
 --------------------
