@@ -150,7 +150,11 @@ read their hold at 14.3 to 22.1 ps, above its 8 ps margin, and the trim
 only turns buffers back to LVT to gain hold, so it left them. Removing the
 surplus buffers was not tried.
 
-L12 is the layout of revision 3.0.
+L12 is the layout of revision 3.0. Its pictures are
+``runs/rxa_lane_place.png`` and ``runs/rxa_lane_routed.png`` (the
+partition, as in L11), ``runs/ludhiana_rxa_place.png`` and
+``runs/ludhiana_rxa_routed.png``, and the trunk picture at the head of the
+README (``make top-picture``).
 
 Not run on L11 and L12 before the recorded sign-off: the whole sign-off
 command, whose benches needed the tests of the mends first.

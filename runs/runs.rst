@@ -496,6 +496,39 @@ Areas are standard-cell area, without the SRAMs and partitions.
      - as S14
      - as S14
      - release.rst
+   * - L11
+     - both
+     - routed from the revision 3.0 RTL with release 2.0's settings; sign-off timing and crossings
+     - 14,499 synthesized, 16,313 routed (rxa_lane); 14,806 synthesized, 1,256 hold cells (ludhiana_rxa)
+     - +29.5 (rxa_lane), +12.9 (ludhiana_rxa, sign-off)
+     - 0
+     - +4.5, +4.1 (sign-off)
+     - 0
+     - 0 (router)
+     - 2,547 (rxa_lane)
+     - layout_3_0.rst
+   * - L12
+     - ludhiana_rxa
+     - L11 with the transit registers on the memory leg; routed, sign-off timing
+     - 29,035 routed, 660 hold cells
+     - +16.0 (sign-off)
+     - 0
+     - +5.4 (sign-off)
+     - 0
+     - 0 (router)
+     - 4,173
+     - layout_3_0.rst
+   * - S16
+     - both
+     - L11's partition and L12's top signed off whole by make signoff --record
+     - as L11, L12
+     - +29.5 (rxa_lane), +16.0 (ludhiana_rxa)
+     - 0
+     - +4.5, +5.4 (func FF); shift FF +6.6 at the top
+     - 0
+     - 0 (router); DRC deck clean
+     - 2,547 (rxa_lane), 4,173 (ludhiana_rxa)
+     - release.rst
    * - H2
      - ludhiana_rxa
      - routed, flow timing only
@@ -672,4 +705,5 @@ regressions), ``mutants.rst`` (M2 to M4), ``power.rst`` (PW1 and PW2,
 the partition's power by unit), ``hc5.rst`` (HC5, the two timers on the
 search's compare paths and the port register goal at SS) and
 ``tests_2_1.rst`` (T1, the tests of revision 2.1, its mutants and the seed
-regression RG4).
+regression RG4) and ``tests_3_0.rst`` (T2, the tests of the revision 3.0
+mends), with their mutants in ``mutants.rst`` (M6).
