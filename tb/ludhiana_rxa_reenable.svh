@@ -2,12 +2,13 @@
 
   // Timing that places the sweep, as the RTL shows it on this bench. A
   // clock control write takes effect at the third core edge after the ring
-  // edge that comes eleven ring edges after it enters the ring. A disabled
-  // port's gate has its last open edge DRAIN_RELOAD plus CLOSE_AFTER_BEAT
-  // core cycles after the edge that gave its last codeword beat, and a
-  // lane's marker reaches the port's lane inputs at the first core edge
-  // MARKER_TO_PORT ns or more after the rx edge that drives it. The steps
-  // below reach a cycle either side of each point.
+  // edge that writes the clock control's register, ten ring edges after
+  // the write enters the ring. A disabled port's gate has its last open
+  // edge DRAIN_RELOAD plus CLOSE_AFTER_BEAT core cycles after the edge that
+  // gave its last codeword beat, and a lane's marker reaches the port's
+  // lane inputs at the first core edge MARKER_TO_PORT ns or more after the
+  // rx edge that drives it. The steps below reach a cycle either side of
+  // each point.
   localparam int ENABLE_EDGE = 3;
   localparam int CLOSE_AFTER_BEAT = 65;
   localparam real MARKER_TO_PORT = 6.55;
@@ -51,7 +52,7 @@
 
   // Ring entry time for a clock control write that takes effect at a core edge
   function automatic real enable_entry(real edge_ns);
-    return edge_ns - (real'(ENABLE_EDGE) - 0.5) * core_period_ns - 11.0 * RING_PERIOD_NS;
+    return edge_ns - (real'(ENABLE_EDGE) - 0.5) * core_period_ns - 10.0 * RING_PERIOD_NS;
   endfunction
 
   // Lanes of port 0 apart by whole words: one first, the others 5 to 12 words later

@@ -8,8 +8,8 @@
 
   // Write MARKER_GROUPS of lane k so that the new value reaches the lane's
   // core about when line word `word` does. The write reaches node k after
-  // k + 1 ring edges, its toggle one edge later and the core after the
-  // synchronizer, which the 12 ns below stand for.
+  // k + 1 ring edges and the core through the update's synchronizer, which
+  // the 12 ns below stand for within a few words.
   task automatic write_spacing_at(int k, longint word, int groups, output real landed_ns);
     real due = word_time(k, word) - real'(k) * RING_PERIOD_NS - 12.0;
     if (due < $realtime) fail($sformatf("lane %0d: the spacing write for word %0d is %.1f ns late", k, word,
