@@ -62,6 +62,15 @@ the twelve runs that the sign-off command allows.
        653 ps before the first edge to 4 ps before it and one exactly on
        it; with two, 26 of 80
 
+The mend of the configuration copy announces a write on the ring edge that
+makes it, a ring cycle sooner than before, so ``+test=reenable`` was aimed
+again at the current RTL (commit ``141c024``). The aimed run was then seen
+failing on a scratch copy of the present RTL with only the port enable mend
+taken out, with the same error as above, and passing on the present RTL
+(``tools/regress.py --first-seed 16 --seeds 1 --only
+ludhiana_rxa_tb:test=reenable``, with and without ``--rtl`` pointing at the
+copy).
+
 A simulation shows no metastability, so ``+test=configcopy`` passes on the
 RTL before its mend as well. For that fault the unit property and the
 sign-off crossing check stand as its tests. The check lists the first
@@ -83,7 +92,8 @@ reset too.
 Results on the mended RTL
 -------------------------
 
-At commit ``dfa60c6``, ``tests/unit/run.sh`` and ``tests/unit/run_lane.sh``
+At commit ``dfa60c6`` (before the aim of ``+test=reenable`` was moved),
+``tests/unit/run.sh`` and ``tests/unit/run_lane.sh``
 passed, each unit bench failing as it should on its corrupted expectation.
 ``make bench`` passed at both levels:
 
