@@ -39,6 +39,38 @@ passed: both equivalence proofs, the net and slack checks, gated share
 passed every limit, and the trunk report was written. The mutant survivors
 are read in ``mutants.rst`` (M6).
 
+Release 3.0 is built from commit ``542be81``, which holds S16's record and
+the re-aimed ``+test=reenable`` (``tests_3_0.rst``); the commits after it
+change only records, README and the tool notes. Run S17 made a fresh clone
+of it, with ``build/`` an empty folder, and ran::
+
+  make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=10
+
+The run built both levels from their sources to GDS, ran the equivalence
+proofs, net and slack checks, gated share, scan shift, hand-off and both
+timers' port timing, the sign-off command on each level in turn, then flat
+timing, the clock figures and the trunk report, and ended with status 0
+after 50 min 46 s. Its routed DEF, netlists and GDS of both levels are byte
+for byte those of S16.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - rxa_lane
+     - ludhiana_rxa
+   * - ``--release``
+     - SIGNOFF PASS, 28 checks with the record compared
+     - SIGNOFF PASS, 30 checks with the record compared
+
+.. code-block:: text
+
+   SIGNOFF PASS rxa_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ludhiana_rxa: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+A clean-clone run of the CI entry (``.ci/run`` with an empty ``HOME``) at
+the same commit went alongside S17 and passed in 44 min 8 s.
+
 S14 and S15: release 2.1
 ========================
 

@@ -529,6 +529,17 @@ Areas are standard-cell area, without the SRAMs and partitions.
      - 0 (router); DRC deck clean
      - 2,547 (rxa_lane), 4,173 (ludhiana_rxa)
      - release.rst
+   * - S17
+     - both
+     - release 3.0 from a clean checkout of 542be81, make signoff SIGNOFF_FLAGS=--release
+     - as S16, byte for byte
+     - as S16
+     - 0
+     - as S16
+     - 0
+     - as S16
+     - as S16
+     - release.rst
    * - H2
      - ludhiana_rxa
      - routed, flow timing only
