@@ -69,7 +69,8 @@ for byte those of S16.
    SIGNOFF PASS ludhiana_rxa: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 A clean-clone run of the CI entry (``.ci/run`` with an empty ``HOME``) at
-the same commit went alongside S17 and passed in 44 min 8 s.
+the same commit went alongside S17 and passed in 44 min 8 s. A second one,
+started after S17 on a quiet machine, passed in 43 min 39 s.
 
 S14 and S15: release 2.1
 ========================
