@@ -399,7 +399,13 @@ released. It samples the ring register at that first edge and puts the
 sample in force at the fifth, unless the toggle moves in between, in which
 case the toggle's copy takes the ring value as after any write. The wait
 lets a write that lands on the sampling edge show in the toggle, so that a
-value caught while it changes is never put in force. A loss limit written
+value caught while it changes is never put in force. A ring reset changes
+the ring register too but need not move the toggle, so the core copy takes
+the ring reset through a synchronizer of its own, and a ring reset seen
+during the wait cancels the sample and keeps the reset values in force. The
+ring side's reset synchronizer asserts its output a ``ring_clk`` cycle
+before the ring register takes its reset value, so a ring reset that lands
+on the sampling edge is seen within the wait. A loss limit written
 before a core reset therefore holds again from the fifth edge after it. The
 same holds for a lane disable and enable, which reset the lane's core side,
 and for the configuration registers of the clock control.
