@@ -137,6 +137,14 @@ foreach port {0 1} {
   }
 }
 
+# Keep global placement out of the strip east of lane 7 as well
+# It is half a channel wide, and every wire of a cell placed in it leaves
+# through its north end. MAC output buffers placed there overflowed that
+# mouth (run L13).
+set strip_west [expr {7 * $slot + $lane_offset + $lane_width + $top_halo}]
+lappend soft_blockages [list $strip_west $top_core_margin_y \
+  [expr {$die_width - $top_core_margin_x}] $lane_top]
+
 # Keep global placement out of the channels between memories
 # It would pack them with logic, and the routes would overflow at their
 # mouths. Repair and legalization may still put buffers there.
