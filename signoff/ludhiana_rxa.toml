@@ -195,13 +195,13 @@ reason = "The toggles of the configuration copy and status shadow handshakes."
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_reset_sync.sync_stage[1]"]
-reason = "The ring's synchronized reset, taken into core_clk by the clock control's two-stage synchronizer, which keeps the port gates open while the ring is in reset and for their hold after it."
+reason = "The ring's synchronized reset, taken into core_clk by two-stage synchronizers: the clock control's, which keeps the port gates open while the ring is in reset and for their hold after it, and one in each of its configuration copies, which drops a first sample that the reset may have changed."
 
 [[crossing]]
 scheme = "other"
 from = ["*.u_node.lane_enable", "*.u_node.port_enable", "*.u_node.drain_reload"]
 to = ["*.first_value"]
-reason = "The configuration copy's sample at the first core_clk edge after a core reset, taken with no synchronizer. It goes into force four core cycles later only if the synchronized update toggle has not moved since. The clock node flips the toggle on the edge that changes the value, so a write that lands on the sampling edge shows in the toggle within three cycles, and the toggle's copy then replaces the sample, which is never used. The unit testbench of the configuration copy checks that no value goes into force that the ring register held for less than a core period."
+reason = "The configuration copy's sample at the first core_clk edge after a core reset, taken with no synchronizer. It goes into force four core cycles later only if neither the synchronized update toggle nor the copy's own synchronized ring reset has moved since. The clock node flips the toggle on the edge that writes the value, so a write that lands on the sampling edge shows in the toggle within three cycles, and the toggle's copy then replaces the sample. A ring reset sets the value without always moving the toggle, but the ring side's synchronized reset falls a ring_clk cycle before it does, so the copy sees the reset within the wait and drops the sample. The unit testbench of the configuration copy treats a sample taken within 30 ps of a change of the ring register as a mix of old and new bits, and checks over writes and ring resets around the first edges that no value goes into force that the ring register held for less than two core periods."
 
 [[crossing]]
 scheme = "qualified"

@@ -104,6 +104,11 @@ from = ["*.write_gray", "*.update_toggle", "*.request", "*.acknowledge"]
 reason = "The FIFO's Gray write pointer and the toggles of the configuration copy and status shadow handshakes."
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_reset_sync.sync_stage[1]"]
+reason = "The ring's synchronized reset, taken into core_clk by the configuration copy's two-stage synchronizer, which drops a first sample that the reset may have changed."
+
+[[crossing]]
 scheme = "qualified"
 from = ["*.storage"]
 reason = "FIFO words, read on core_clk only once the synchronized write pointer shows the entry written."
@@ -112,7 +117,7 @@ reason = "FIFO words, read on core_clk only once the synchronized write pointer 
 scheme = "other"
 from = ["*.ring_threshold", "*.ring_loss_limit", "*.ring_marker_groups"]
 to = ["*.first_value"]
-reason = "The configuration copy's sample at the first core_clk edge after a core reset, taken with no synchronizer. It goes into force four core cycles later only if the synchronized update toggle has not moved since. The ring node flips the toggle on the edge that changes the value, so a write that lands on the sampling edge shows in the toggle within three cycles, and the toggle's copy then replaces the sample, which is never used. The unit testbench of the configuration copy checks that no value goes into force that the ring register held for less than a core period."
+reason = "The configuration copy's sample at the first core_clk edge after a core reset, taken with no synchronizer. It goes into force four core cycles later only if neither the synchronized update toggle nor the copy's own synchronized ring reset has moved since. The ring node flips the toggle on the edge that writes the value, so a write that lands on the sampling edge shows in the toggle within three cycles, and the toggle's copy then replaces the sample. A ring reset sets the value without always moving the toggle, but the ring side's synchronized reset falls a ring_clk cycle before it does, so the copy sees the reset within the wait and drops the sample. The unit testbench of the configuration copy treats a sample taken within 30 ps of a change of the ring register as a mix of old and new bits, and checks over writes and ring resets around the first edges that no value goes into force that the ring register held for less than two core periods."
 
 [[crossing]]
 scheme = "qualified"
