@@ -474,3 +474,58 @@ benches:
 The design bench may observe only the pins and the ring, and a value that
 goes into force a few cycles early or late after a reset, or a search
 enable that is 1 too often, does not show there.
+
+M7: mutants of revision 3.1
+===========================
+
+The sign-off command's mutant check ran on revision 3.1's RTL, with the
+design bench alone at its listed seeds, in the recorded run S18
+(``release.rst``).
+
+.. list-table:: Mutants caught by the design bench alone
+   :header-rows: 1
+
+   * - Level
+     - All, S16
+     - Control, S16
+     - All, S18
+     - Control, S18
+     - Bar
+   * - rxa_lane
+     - 29 of 30
+     - 17 of 20
+     - 29 of 30
+     - 17 of 20
+     - 85%, 70%
+   * - ludhiana_rxa
+     - 28 of 30
+     - 19 of 20
+     - 28 of 30 (1 more proved equivalent)
+     - 19 of 20
+     - 85%, 70%
+
+The survivors are M6's mutations. The partition's keep their numbers (6,
+98, 107, 108); at the top the clock control's ``first_wait`` bit is now
+mutant 5 (M6's top 4), and 20 and 100 are as before. The three in the
+configuration copy were planted again by hand in scratch copies of
+revision 3.1's RTL and run through ``rxa_config_sync_tb`` with its ring
+reset case (``tests_3_1.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Mutation
+     - ``rxa_config_sync_tb``
+   * - partition 6
+     - ``first_wait == 3'd1`` inverted
+     - fails, 39 errors in 80 writes and 164 ring resets
+   * - partition 108
+     - ``core_started`` stuck at 0 where the first sample is taken
+     - fails, 12 errors
+   * - top 5
+     - bit 2 of ``first_wait`` read inverted (planted in the unit bench's
+       copy, which the lane's ring node drives)
+     - fails, 26 errors
+
+Partition 98 and 107 and top 20 and 100 were not run again; M6 reads them.

@@ -540,6 +540,39 @@ Areas are standard-cell area, without the SRAMs and partitions.
      - as S16
      - as S16
      - release.rst
+   * - L13
+     - both
+     - routed from the revision 3.1 RTL with release 3.0's settings; the top stopped at global routing
+     - 14,653 synthesized, 16,426 routed (rxa_lane); 14,804 synthesized (ludhiana_rxa)
+     - +26.3 (rxa_lane, flow)
+     - 0
+     - +9.3 (rxa_lane, flow)
+     - 0 (rxa_lane); 24 gcell edges (ludhiana_rxa)
+     - 0 (router, rxa_lane)
+     - 2,542 (rxa_lane)
+     - layout_3_1.rst
+   * - L14
+     - ludhiana_rxa
+     - L13 with the strip east of lane 7 kept out of global placement; routed
+     - 29,452 routed, 751 hold cells
+     - +15.9 (flow)
+     - 0
+     - +5.4 (flow)
+     - 0
+     - 0 (router)
+     - 4,045
+     - layout_3_1.rst
+   * - S18
+     - both
+     - L13's partition and L14's top signed off whole by make signoff --record
+     - as L13, L14
+     - +31.2 (rxa_lane), +16.8 (ludhiana_rxa)
+     - 0
+     - +9.2, +5.0 (func FF); shift FF +5.0 at the top
+     - 0
+     - 0 (router); DRC deck clean
+     - 2,542 (rxa_lane), 4,045 (ludhiana_rxa)
+     - release.rst
    * - H2
      - ludhiana_rxa
      - routed, flow timing only
