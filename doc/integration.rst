@@ -15,19 +15,18 @@ marker search is idle outside the hunt behind three clock gates of its own,
 both levels carry spare cells, and the top clocks its ``cb`` input
 registers and memory write registers on early trees of their own.
 
-The layout figures in these notes are those of run L12, laid out from the
-present RTL, whose partition and top-level placement are those of run L11.
-The partition has a setup repair (127 cells of register paths swapped to
-their SLVT twins, no cell moved, no wire changed), and at the top the clock
-pins of port 0's four memories are driven through buffers placed next to
-them.
+The layout figures in these notes are those of runs L13 (partition) and
+L14 (top), both laid out from the present RTL. The partition has a setup
+repair (209 cells of register paths swapped to their SLVT twins, no cell
+moved, no wire changed), and at the top the clock pins of memories 1 to 3
+of port 0 are driven through buffers placed next to them.
 
 Figures read from ``build/`` name their report and the run that made it. A
 report named without a folder is in ``build/ludhiana_rxa/reports/``, and
 one under ``build/rxa_lane/`` belongs to the partition. Sign-off figures
-(slack, power and static drop) are those of the recorded sign-off run S16
-on the layout of run L12. A figure that was not measured on that layout
-names the earlier run that made it.
+(slack, power and static drop) are those of the recorded sign-off run S18
+on the layouts of runs L13 and L14. A figure that was not measured on those
+layouts names the earlier run that made it.
 
 Deliverables
 ------------
@@ -86,14 +85,14 @@ variation. The shift mode has no view. Its budgets are given under Scan.
 
 The routed top-level netlist, with the partitions and memories as boxes, is
 proved equal to its RTL with ``scan_en`` held at 0 (``make top-equiv``,
-``equiv.rpt``, on the layout of run L12).
+``equiv.rpt``, on the layout of run L14).
 
 Pins and budgets
 ----------------
 
 All 2,307 signal pins are on the die edge. Pins on the north and south
 edges are on M5, and pins on the east and west edges on M4 and M6.
-Positions are pin centres from ``build/ludhiana_rxa/6_final.def`` (run L12),
+Positions are pin centres from ``build/ludhiana_rxa/6_final.def`` (run L14),
 with x counted from the west edge and y from the south edge.
 
 Every budget counts from the mean clock arrival at the block's registers,
@@ -116,18 +115,18 @@ driven by ``BUFx4_ASAP7_75t_R`` and each output loading 5 fF.
      -
    * - ``core_rst_n``, ``scan_en``
      - 2
-     - x = 379.0, 363.0
+     - x = 378.6, 363.0
      - ``core_clk``
      - input 354.5 (half the period)
    * - ``cb<p>_data``, ``cb<p>_valid``, ``cb<p>_marker``
      - 518
-     - x = 228.7 to 254.0 (port 0), 546.7 to 634.2 (port 1)
+     - x = 229.3 to 254.0 (port 0), 609.4 to 634.2 (port 1)
      - ``core_clk``
      - input 320 of 709
    * - ``cw<p>_data``, ``cw<p>_valid``, ``cw<p>_marker``, ``cw<p>_start``,
        ``cw<p>_phase``
      - 522
-     - x = 173.2 to 228.6 (port 0), 513.1 to 587.0 (port 1)
+     - x = 174.2 to 229.2 (port 0), 543.5 to 609.3 (port 1)
      - ``core_clk``
      - output 320
    * - ``scan_in``, ``scan_out`` 48 to 55
@@ -156,12 +155,12 @@ driven by ``BUFx4_ASAP7_75t_R`` and each output loading 5 fF.
      -
    * - ``rx_data<k>``
      - 512
-     - x = 8.7 to 29.3, plus 95.04 k
+     - x = 7.6 to 27.9, plus 95.04 k
      - ``rx_clk<k>``
      - input 445 of 1107, from the edge at the pin
    * - ``rx_rst_n<k>``
      - 8
-     - x = 12.5, plus 95.04 k
+     - x = 10.1, plus 95.04 k
      - ``rx_clk<k>``
      - input 553.5 (half the period)
 
@@ -175,12 +174,12 @@ driven by ``BUFx4_ASAP7_75t_R`` and each output loading 5 fF.
      - Budget outside (ps)
    * - ``mac<p>_data``, ``mac<p>_prim``, ``mac<p>_valid``
      - 538
-     - y = 58.9 to 96.7
+     - y = 58.6 to 96.7
      - ``core_clk``
      - output 390
    * - ``ring_out_*``
      - 42
-     - y = 41.0 to 60.3
+     - y = 37.1 to 61.7
      - ``ring_clk``
      - output 2000 of 5000
 
@@ -194,7 +193,7 @@ driven by ``BUFx4_ASAP7_75t_R`` and each output loading 5 fF.
      - Budget outside (ps)
    * - ``ring_clk``
      - 1
-     - y = 58.6 (M6)
+     - y = 57.3 (M4)
      - clock pin
      -
    * - ``ring_rst_n``
@@ -229,7 +228,7 @@ register, so the ``rx_data<k>`` and ``rx_rst_n<k>`` budgets count from the
 clock edge at the pin. The partition's own files
 (``build/handoff/rxa_lane/sdc/``) are built the same way.
 
-.. list-table:: Mean latency that the port delays hold, ps after the clock pin (run L12)
+.. list-table:: Mean latency that the port delays hold, ps after the clock pin (run L14)
    :header-rows: 1
 
    * - Mode
@@ -240,22 +239,22 @@ clock edge at the pin. The partition's own files
      - Registers and memories
    * - func
      - ``core_clk``
-     - 351.4
-     - 267.6
-     - 222.6
-     - 4,748
+     - 346.8
+     - 264.0
+     - 219.8
+     - 4,754
    * - func
      - ``ring_clk``
-     - 315.1
-     - 252.8
-     - 221.1
+     - 292.9
+     - 235.8
+     - 206.6
      - 287
    * - shift
      - ``scan_clk``
-     - 349.3
-     - 266.8
-     - 222.5
-     - 5,035
+     - 343.7
+     - 262.4
+     - 219.0
+     - 5,041
 
 The shift files hold SE at 1 on the SE pin of every scan flop of the level
 (5,021 at the top, 3,185 in the partition, spare flip-flops included)
@@ -275,9 +274,9 @@ shift mode:
   pins of the marker search's three clock gates, and its shift budget is
   timed there too.
 * The gates' ENA checks are timed as well, although SE holds every gate
-  open while the chains shift. In run L12 the regional gates hold with at
-  least 392.5 ps at SS and 220.7 ps at FF, the search's gates with at least
-  133.4 ps at SS and 66.5 ps at FF, and every gate has more than 9 ns of
+  open while the chains shift. In run L14 the regional gates hold with at
+  least 384.1 ps at SS and 221.9 ps at FF, the search's gates with at least
+  140.7 ps at SS and 67.5 ps at FF, and every gate has more than 9 ns of
   setup at SS (``flat_shift_SS.rpt``, ``flat_shift_FF.rpt``). Treat them as
   margin rather than as a requirement.
 
@@ -286,7 +285,7 @@ layout in the place-and-route tool, and in OpenSTA with the hand-off
 netlist, parasitics and timing views. It fails if either timer leaves a port
 with a delay untimed, and writes the two timers' worst slacks side by side
 (``build/handoff/reports/timers.rpt``). Both timers time every budget
-(run L12):
+(runs L13 and L14):
 
 .. list-table:: Ports timed at SS and FF, the same in both timers
    :header-rows: 1
@@ -313,8 +312,8 @@ with a delay untimed, and writes the two timers' worst slacks side by side
      - 240, with ``scan_en`` timed into the search's clock gates
      - none
 
-The worst setup and hold slacks of the two timers agree within 0.1 ps at
-the top and within 0.4 ps in the partition, in both modes at SS and FF.
+The worst setup and hold slacks of the two timers agree within 0.11 ps at
+the top and within 0.39 ps in the partition, in both modes at SS and FF.
 
 With your registers clocked at the block's mean arrival, an input with
 320 ps outside must be stable at the pin within 320 ps of that edge and must
@@ -326,7 +325,7 @@ arcs, so chip timing with them shows the effect.
 
 The block meets these budgets on its routed layout with 5% OCV in both
 modes. The flow's final timing (``final_timing.rpt``, ``make top-finish`` in
-run L12) times the partitions through their views:
+run L14) times the partitions through their views:
 
 .. list-table::
    :header-rows: 1
@@ -334,22 +333,22 @@ run L12) times the partitions through their views:
    * - Check
      - Worst slack (ps)
    * - setup at SS, functional
-     - +16.9
+     - +15.9
    * - setup at FF, functional
-     - +181.0
+     - +166.1
    * - hold at FF, functional
-     - +5.2
+     - +5.4
    * - hold at SS, functional
-     - +6.0
+     - +5.8
    * - setup at SS, shift
-     - +5812.7
+     - +5649.3
    * - hold at FF, shift
-     - +5.2
+     - +5.4
    * - hold at SS, shift
-     - +6.0
+     - +5.8
 
-The sign-off command, on its own extraction, read the top of run L12 as
-follows (recorded run S16):
+The sign-off command, on its own extraction, read the top of run L14 as
+follows (recorded run S18):
 
 .. list-table::
    :header-rows: 1
@@ -358,23 +357,23 @@ follows (recorded run S16):
      - Worst slack (ps)
      - Where
    * - setup, every mode and corner
-     - +16.0
+     - +16.8
      - func at SS
    * - hold, func, every corner
-     - +5.4
+     - +5.0
      - FF
    * - hold, shift, every corner
-     - +6.6
+     - +5.0
      - FF
 
 Flat timing of both levels (``make flat-timing``) reads the hand-off
 constraints of each mode at SS and FF, checks that each stated latency is
 within 1 ps of the flat mean of the top's registers and memories, and so
 times exactly what the chip is given. It also times the enable of every one
-of the 34 clock gates. In run L12 the stated latencies equal the flat means
+of the 34 clock gates. In run L14 the stated latencies equal the flat means
 to the 0.1 ps that the reports show, and the worst slacks are these:
 
-.. list-table:: Flat timing, run L12 (``flat_*.rpt``)
+.. list-table:: Flat timing, run L14 (``flat_*.rpt``)
    :header-rows: 1
 
    * - Mode
@@ -382,21 +381,22 @@ to the 0.1 ps that the reports show, and the worst slacks are these:
      - Hold at SS (ps)
      - Hold at FF (ps)
    * - func
-     - +15.2
-     - +3.1
-     - +7.0
+     - +16.0
+     - +5.8
+     - +6.8
    * - shift
-     - +5261.4
-     - +5.2
-     - +7.1
+     - +5489.9
+     - +5.8
+     - +6.8
 
-The worst func setup at SS is inside the marker search of partition 7
-(``u_lane7/u_marker_search.match[43]``). Flat timing reads the two marker
-search paths among its five worst 8.3 and 11.8 ps worse than the partition
-alone, so the partition keeps 25 ps of setup on its register paths at SS in
-its own timing (``eco_setup_SS.rpt`` and ``eco_timing.rpt`` in
-``build/rxa_lane/reports/``, run L12). The worst hold in both modes is at a
-``mac`` output, ``mac0_data[21]`` at SS and ``mac1_data[105]`` at FF.
+The five worst func setup paths at SS all end at receive-chain scan
+outputs (see Scan), the worst from ``u_lane2/u_capture_fifo.capture_word[44]``
+to ``scan_out[16]``, and no register path inside a partition is among them.
+In its own timing the partition keeps 26.3 ps of setup on its register paths
+at SS (``eco_setup_SS.rpt`` and ``eco_timing.rpt`` in
+``build/rxa_lane/reports/``, run L13). The worst hold in both modes is at the
+scan input of a port 1 write register, ``u_port1.u_deskew.band_data[237]``
+at SS and ``u_port1.u_deskew.band_data[243]`` at FF.
 
 Clocks
 ------
@@ -440,8 +440,8 @@ trunk guide.
 
 The block gates its regions itself, but ``core_clk`` must run as the
 interface document requires (section Clocks and resets). Of the block's
-24,516 ``core_clk`` flip-flops, partitions included, 24,314 (99.18%) stand
-behind a regional gate (``gated_share.rpt``, run L12).
+24,538 ``core_clk`` flip-flops, partitions included, 24,330 (99.15%) stand
+behind a regional gate (``gated_share.rpt``, run L14).
 
 .. list-table:: Insertion of core_clk, rising edge (ps)
    :header-rows: 1
@@ -450,25 +450,24 @@ behind a regional gate (``gated_share.rpt``, run L12).
      - SS
      - FF
      - Source
-   * - earliest top-level sink, lane 7's clock pin
-     - 195.9
-     - 130.3
-     - ``final_latency_SS.rpt``, ``final_latency_FF.rpt``, run L12
-   * - latest top-level sink, a port 0 read register
-       (``u_port0.u_deskew.read_data[141]``) at SS, a port 0 transit
-       register (``u_port0.transit_data[95]``) at FF
-     - 397.5
-     - 257.1
+   * - earliest top-level sink, lane 0's clock pin at SS, lane 4's at FF
+     - 200.3
+     - 131.7
+     - ``final_latency_SS.rpt``, ``final_latency_FF.rpt``, run L14
+   * - latest top-level sink, a port 1 MAC output register
+       (``u_port1.mac_data[7]`` at SS, ``u_port1.mac_data[228]`` at FF)
+     - 392.3
+     - 249.0
      - same
-   * - latest flop inside a partition, from its timing view (lane 2 at SS,
+   * - latest flop inside a partition, from its timing view (lane 3 at SS,
        lane 1 at FF)
-     - 390.6
-     - 245.3
-     - ``trunk_SS.rpt``, ``trunk_FF.rpt``, run L12
+     - 389.1
+     - 240.0
+     - ``trunk_SS.rpt``, ``trunk_FF.rpt``, run L14
    * - mean over every flop and memory, partitions included
-     - 349.5
-     - 220.0
-     - ``clock_figures_SS.rpt``, ``clock_figures_FF.rpt``, run L12
+     - 348.6
+     - 219.4
+     - ``clock_figures_SS.rpt``, ``clock_figures_FF.rpt``, run L14
 
 The limit on insertion is 646 ps at SS. Your clock tree must treat the
 ``core_clk`` pin as a macro clock pin with this insertion delay, and not as
@@ -495,18 +494,20 @@ at FF with 15 ps or its setup at SS would fall under 50 ps. After
 routing, a memory whose clock pins stand more than 80 ps ahead of the top's
 mean at SS gets a strong buffer on each clock pin, next to the memory, and
 then delay buffers in front of it until the memory is within that limit
-(``memory_clocks.rpt``). In run L12 memories 0 and 1 of port 0 stood 94.5
-and 94.9 ps ahead and took a delay buffer on each pin as well, and
-memories 2 and 3 stood 92.6 and 91.6 ps ahead and took the strong buffers
-alone. Routed again, the four stand 55.9, 56.1, 78.0 and 77.3 ps ahead,
-and the block-wide core_clk skew at SS is 94.5 ps over every sink, within
-the 120 ps limit (``clock_figures_SS.rpt``). The input and write data thus
-need fewer hold cells. Run H4 took 485 hold cells on the
-``cb`` inputs and 22 on the memory write data (the run record H1 to H4,
-section H4).
+(``memory_clocks.rpt``). In run L14 memory 3 of port 0 stood 122.7 ps
+ahead and took two delay buffers on each pin as well, and memories 1 and 2
+of port 0 stood 80.7 and 81.3 ps ahead and took the strong buffers alone.
+Memory 0 of port 0 (49.6 ps) and the four memories of port 1 (32.4 to
+36.2 ps) were within the limit and took none. Routed again, memories 1 to 3
+of port 0 stand 65.9, 66.5 and 60.3 ps ahead, and the block-wide core_clk
+skew at SS is 84.9 ps over every sink, within the 120 ps limit
+(``clock_figures_SS.rpt``). The input and write data thus need fewer hold
+cells. Run L14 has 458 hold cells on the ``cb`` inputs and 6 on the memory
+write data (``hold_cells.rpt``), where run H4 took 485 and 22 (the run
+record H1 to H4, section H4).
 
-In run L12 the earliest input register stands 6.5 ps ahead of the mean at SS
-and 12.8 ps at FF in port 0, and 13.4 ps and 14.9 ps in port 1
+In run L14 the earliest input register stands 4.6 ps ahead of the mean at SS
+and 5.6 ps at FF in port 0, and 2.8 ps and 9.8 ps in port 1
 (``build/ludhiana_rxa/logs/6_route.log``). Your ``cb`` budgets do not
 change, because they count from the mean. The advance is taken inside the
 block, where it leaves the input registers more hold and less setup.
@@ -520,10 +521,10 @@ on the lane's core clock behind the lane's regional gate ``u_cg_lane<k>``,
 so each register of the search is clocked through two gates, the regional
 gate at the top and its stage gate in the partition. About three quarters
 of the partition's ``core_clk`` flip-flops stand behind them (1,804 of
-2,472 in ``build/rxa_lane/reports/gated_share.rpt``, written at the
-partition's placement, run L12).
+2,474 in ``build/rxa_lane/reports/gated_share.rpt``, written at the
+partition's placement, run L13).
 
-.. list-table:: Gates in ``u_lane<k>/u_marker_search``, worst enable slack over the eight copies (ps, run L12)
+.. list-table:: Gates in ``u_lane<k>/u_marker_search``, worst enable slack over the eight copies (ps, run L14)
    :header-rows: 1
 
    * - Gate
@@ -534,19 +535,19 @@ partition's placement, run L12).
    * - ``u_counted_gate.u_icg``
      - the first stage's error counts and lane field checks
      - a valid window that enters with the search enable
-     - +143.5
-     - +126.5
+     - +152.8
+     - +140.7
    * - ``u_matched_gate.u_icg``
      - the second stage's matches
      - a searched window reaching the stage
-     - +291.1
-     - +122.1
+     - +221.5
+     - +124.8
    * - ``u_result_gate.u_icg``
      - the third stage's results (found, offset, lane number and the match
        at the held offset)
      - a searched window reaching the stage
-     - +423.6
-     - +66.5
+     - +326.8
+     - +67.5
 
 The search enable comes from the lock machine. It is 1 on every window
 while the lane hunts, and in confirm and lock only from the marker window
@@ -562,17 +563,17 @@ Receive and ring clocks
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 ``rx_clk<k>`` reaches its partition's pin 5.0 to 6.7 ps after the die pin at
-SS (``final_latency_SS.rpt``, run L12), and the tree inside the partition
-adds 85.3 to 105.3 ps (``build/rxa_lane/reports/route_timing.rpt``,
-run L12). The top level has no register on ``rx_clk<k>``, so the
+SS (``final_latency_SS.rpt``, run L14), and the tree inside the partition
+adds 85.5 to 105.7 ps (``build/rxa_lane/reports/route_timing.rpt``,
+run L13). The top level has no register on ``rx_clk<k>``, so the
 ``rx_data<k>`` budget counts from the clock edge at the pin. Drive the clock
 and data of each lane from its SerDes as a pair. The lanes need no balancing
 against each other or against ``core_clk``, because the deskew inside the
 block absorbs lane skew.
 
-``ring_clk`` reaches its sinks 205.2 to 341.3 ps after the pin at SS, with a
-mean at the top-level registers of 315.1 ps at SS and 221.1 ps at FF
-(``final_timing.rpt``, run L12). The ring budgets count from that mean.
+``ring_clk`` reaches its sinks 213.9 to 316.8 ps after the pin at SS, with a
+mean at the top-level registers of 292.9 ps at SS and 206.6 ps at FF
+(``final_timing.rpt``, run L14). The ring budgets count from that mean.
 
 Resets
 ------
@@ -659,10 +660,10 @@ memory is taken at 4 mW. The static drop of 3% per rail is shared as 2.25%
 for the top level and 0.75% for each partition (the specification, section
 Floorplan).
 
-The table gives the figures of the recorded sign-off run S16 on the layout
-of run L12.
+The table gives the figures of the recorded sign-off run S18 on the layouts
+of runs L13 and L14.
 
-.. list-table:: Static IR drop, bumps as sources, run S16
+.. list-table:: Static IR drop, bumps as sources, run S18
    :header-rows: 1
 
    * - Level
@@ -672,18 +673,18 @@ of run L12.
      - Run
    * - top
      - 1.865% (13.1 mV)
-     - 1.654% (11.6 mV)
+     - 1.652% (11.6 mV)
      - 2.25%
-     - S16
+     - S18
    * - partition
-     - 0.516% (3.6 mV)
-     - 0.533% (3.7 mV)
+     - 0.705% (4.9 mV)
+     - 0.657% (4.6 mV)
      - 0.75%
-     - S16
+     - S18
 
-In run S16 the worst VDD drop at the top leaves 0.38% of the supply as
-margin, and the block draws 161.2 mW at TT with the workload's activity,
-132.7 mW of it in the models of the memories and partitions. The two levels
+In run S18 the worst VDD drop at the top leaves 0.38% of the supply as
+margin, and the block draws 161.0 mW at TT with the workload's activity,
+133.1 mW of it in the models of the memories and partitions. The two levels
 were analysed apart, so the partition's drop comes on top of the top's
 figure. If the chip's bumps stand elsewhere, or the chip grid adds drop
 ahead of the M9 pins, the analysis must be run again with the chip's bump
@@ -733,7 +734,7 @@ Cells are named ``spare_<group>_<cell>``, for example ``spare_5_nor2_1`` or
 ``spare_5_flop_0``, and each group's tie nets ``spare_<group>_high`` and
 ``spare_<group>_low``. Every spare cell stands fixed, and the gates' inputs
 are tied and their outputs left open. ``spares.rpt`` gives the place of
-each group at both levels (run L12).
+each group at both levels (runs L13 and L14).
 
 Each spare flip-flop is a working register. Inside a partition it is
 clocked from the partition's core clock net, behind the lane's regional
@@ -768,9 +769,9 @@ pin.
      - Report
    * - 6k to 6k+3
      - lane k, ``core_clk``
-     - 618, 616, 616, 618
-     - 7, 5, 5, 7
-     - ``build/rxa_lane/reports/scan_chains.rpt`` (run L12)
+     - 618, 617, 615, 618
+     - 7, 6, 4, 7
+     - ``build/rxa_lane/reports/scan_chains.rpt`` (run L13)
    * - 6k+4
      - lane k, ``rx_clk<k>``
      - 585
@@ -783,9 +784,9 @@ pin.
      - same
    * - 48 to 54
      - top level, ``core_clk``
-     - 675, 674, 677, 672, 677, 674, 687
-     - 5, 5, 7, 3, 7, 4, 17
-     - ``scan_chains.rpt`` (run L12)
+     - 674, 678, 674, 677, 671, 675, 687
+     - 5, 8, 5, 7, 1, 5, 17
+     - ``scan_chains.rpt`` (run L14)
    * - 55
      - top level, ``ring_clk``
      - 285
@@ -814,15 +815,15 @@ from the netlists of the block and the partition.
 The eight receive-chain outputs ``scan_out[6k+4]`` are launched from the
 partition's ``rx_clk`` pin, a few ps after the scan clock edge, while the
 output budget counts from the mean scan clock arrival at the top's
-registers, 222.5 ps into the core trunk at FF (run L12). Each of these
-outputs therefore passes through 14 or 15 SLVT buffers at the top, 6 or 7
+registers, 219.0 ps into the core trunk at FF (run L14). Each of these
+outputs therefore passes through 12 or 13 SLVT buffers at the top, 8 or 9
 of them added by the routing stage to meet hold. After routing, the flow
 turns them back to LVT one at a time from the port inward while hold is
-under 8 ps, and stops before setup would fall under 8 ps. In run L12 the
-flow read 14.3 to 22.1 ps of hold at FF on these outputs with 16.9 to
-33.0 ps of setup at SS, so none went back to LVT
+under 8 ps, and stops before setup would fall under 8 ps. In run L14 the
+flow read 14.9 to 20.0 ps of hold at FF on these outputs with 15.9 to
+25.8 ps of setup at SS, so none went back to LVT
 (``build/ludhiana_rxa/logs/6_eco.log``). Flat timing reads no hold under
-+7.1 ps at FF in shift mode, so the 0 ps minimum of the budget holds for
++6.8 ps at FF in shift mode, so the 0 ps minimum of the budget holds for
 them as for every other output.
 
 What was not checked
