@@ -1,3 +1,81 @@
+S18 and S19: release 3.1
+========================
+
+Release 3.1 is revision 3.1 on layouts L13 (partition) and L14 (top)
+(``layout_3_1.rst``): both levels laid out again from the RTL of release
+3.0 with the configuration copy's ring reset mend (``tests_3_1.rst``), with
+the sign-off configurations ``rxa_lane`` and ``ludhiana_rxa`` and the
+levels' limits.
+
+Run S18 recorded both levels with ``make signoff SIGNOFF_FLAGS=--record
+SIGNOFF_JOBS=10`` in the working checkout at commit ``5f127c1``, whose
+layout stages were up to date on L13 and L14 (the whole make, from the
+equivalence proofs to the trunk report, took 46 min). It ended with
+status 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Figures
+   * - rxa_lane
+     - SIGNOFF PASS, 27 checks
+     - setup +31.2 ps, hold +9.2 ps (func, FF), power 5.16 mW (goal 7.37),
+       IR 0.70%, mutants 29 of 30 and 17 of 20
+   * - ludhiana_rxa
+     - SIGNOFF PASS, 29 checks
+     - setup +16.8 ps, hold +5.0 ps (func and shift, FF), power 160.98 mW
+       (goal 176.76), IR 1.865%, mutants 28 of 30 and 19 of 20
+
+.. code-block:: text
+
+   SIGNOFF PASS rxa_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ludhiana_rxa: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The project's scripts that the target runs before the sign-off command
+passed: both equivalence proofs, the net and slack checks, gated share
+(99.15%), the scan shift through every chain, ``handoff-check`` and
+``handoff-ports``. After it, flat timing passed in both modes (func setup
++16.0 ps at SS, hold +5.8 ps at SS and +6.8 ps at FF), the clock figures
+passed every limit (block-wide skew 84.9 ps at SS, the 30 ps port register
+goal met over all sinks at 27.5 ps), and the trunk report was written. The
+mutant survivors are read in ``mutants.rst`` (M7).
+
+Release 3.1 is built from commit ``9d4f428``, which holds S18's record;
+the commits after it change only records, README and the documents. Run S19
+made a fresh clone of it, with ``build/`` an empty folder, and ran::
+
+  make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=10
+
+The run built both levels from their sources to GDS, ran the equivalence
+proofs, net and slack checks, gated share, scan shift, hand-off and both
+timers' port timing, the sign-off command on each level in turn, then flat
+timing, the clock figures and the trunk report, and ended with status 0
+after 55 min 41 s, alongside the CI run below. Its routed DEF, netlists and
+GDS of both levels are byte for byte those of S18, and the trunk table that
+it wrote differs from the committed one only in the commit named in its
+first line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - rxa_lane
+     - ludhiana_rxa
+   * - ``--release``
+     - SIGNOFF PASS, 28 checks with the record compared
+     - SIGNOFF PASS, 30 checks with the record compared
+
+.. code-block:: text
+
+   SIGNOFF PASS rxa_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ludhiana_rxa: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+A clean-clone run of the CI entry (``.ci/run`` with an empty ``HOME``) at
+the same commit went alongside S19 and passed in 49 min 44 s; its routed
+DEF of both levels is byte for byte S18's.
+
 S16 and S17: release 3.0
 ========================
 

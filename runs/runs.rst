@@ -573,6 +573,17 @@ Areas are standard-cell area, without the SRAMs and partitions.
      - 0 (router); DRC deck clean
      - 2,542 (rxa_lane), 4,045 (ludhiana_rxa)
      - release.rst
+   * - S19
+     - both
+     - release 3.1 from a clean checkout of 9d4f428, make signoff SIGNOFF_FLAGS=--release
+     - as S18, byte for byte
+     - as S18
+     - 0
+     - as S18
+     - 0
+     - as S18
+     - as S18
+     - release.rst
    * - H2
      - ludhiana_rxa
      - routed, flow timing only
