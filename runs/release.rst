@@ -74,7 +74,9 @@ first line.
 
 A clean-clone run of the CI entry (``.ci/run`` with an empty ``HOME``) at
 the same commit went alongside S19 and passed in 49 min 44 s; its routed
-DEF of both levels is byte for byte S18's.
+DEF of both levels is byte for byte S18's. A second one, at commit
+``b4c3994`` (records and documents added) on a quiet machine, passed in
+42 min 11 s.
 
 S16 and S17: release 3.0
 ========================
